@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each row gives the failing case, its
+severity, the fix taken into the specification, and the test or run that covers it. A second set of cases (S1 to S5) came
+later from a reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A uniform string converged at 500 V sees its photocurrent refreshed by -0.1 A. Bypass was decided on the step at the
+       old current, every substring clamped, sum(r) was zero and the current ran to the float limit.
+     - high
+     - Each iteration is a full Newton step of the bordered system. A substring starts from max(0, V0 - r0 dI) and is
+       bypassed only if it starts at zero and its step stays below zero. The state word holds V' and r of two substrings.
+     - model sweep (``model/sweep.py``), bench run ``sweep``
+   * - O2
+     - With one partial sum per adder stage, sum(V') differed by one ulp between a 3-cycle and a 4-cycle adder.
+     - medium
+     - Exactly four partial sums per lane by issue count, a fixed reduction tree and Norton order 0 to 3.
+     - model test of the summation order, string unit test
+   * - L1
+     - At Vin = 0 every substring clamps, sum(r) = 0 and recip(0) saturates; one step at -1 mV then traps the current.
+     - high
+     - Vin clamped at zero, dI bounded by dimax, I held in [0, imax], the all-bypassed rule of the string update, and the
+       conductance ceiling gceil.
+     - bench run ``limits``
+   * - L2
+     - Tile 7 ran its first steps on power-up memory contents; an input enabled late used terms never written.
+     - high
+     - Initialization refreshes every input and cold-starts every string before ``lk_in_ready`` first rises; frame slots
+       carry valid flags and default terms stand until two frames are valid; an input enabled or retyped is refreshed and
+       cold-started before its next step.
+     - bench runs ``ring`` and ``reset_core``, gate simulation from random starts and all ones
+   * - L3
+     - An input disabled through reset closed its root gate before its reset register saw the reset.
+     - high
+     - Gate enables are forced on during reset; port registers and the root gate enable run on the ungated clock.
+     - four-state simulation after reset, bench run ``ring`` (an input enabled after reset)
+   * - L4
+     - A commit waiting for a step boundary, with the ring having no ready, never completed at bring-up.
+     - high
+     - Write set and held set in the ring domain, a four-phase level handshake, application at once when idle.
+     - bench runs ``ring`` and ``reset_ring``
+   * - L5
+     - A late frame drove the interpolation weight above one and the irradiance negative.
+     - medium
+     - The weight is held at one with the ``frame_late`` flag; irradiance and temperature are clamped.
+     - bench run ``frames``
+   * - B1
+     - The first tile outline left less area per logic cell than arithmetic maps to.
+     - high
+     - The tile and top outlines are derived from the first synthesis.
+     - first synthesis, recorded in the runs table
+   * - B2
+     - The top's 2.0% drop share fails with one feed point per bump.
+     - high
+     - Bumps modelled as the M9 strap segments under a 16 um pad, VDD and VSS bumps each on a 50 um pitch, wide M8 and M9
+       straps.
+     - first IR run on the placed top (open)
+   * - B3
+     - The planned datapath counts above the cell estimates.
+     - medium
+     - The estimates stand; LANES is set from the first synthesis within the step target.
+     - first synthesis count, recorded in the specification
+   * - B4
+     - A utilization that counts macros cannot reach 62% at the top.
+     - medium
+     - Utilization is standard-cell area over the core left for standard cells, measured by the floorplan check.
+     - floorplan check on each placed level
+   * - B5
+     - Ungated register-file clocks draw 3.2 mW each.
+     - medium
+     - The memory wrappers gate the clock pins from the registered access enables.
+     - idle power run (open)
+   * - S1
+     - A string bypassed at Vin = 0 was set to the largest photocurrent without reading Vin, and stayed there when Vin rose
+       above open circuit.
+     - high
+     - The all-bypassed case takes the Newton step of the substring with the largest Id.
+     - model sweep case, bench run ``limits``
+   * - S2
+     - A cold start at 600 V overshot to 700 V per substring, where E saturated, 1/g flushed and the string stuck at imax.
+     - high
+     - The start voltage is clamped to the type's vmax, just above open circuit.
+     - model sweep case, bench run ``limits``
+   * - S3
+     - A commit under full load needed eight refreshes before one boundary and broke the 600-cycle step.
+     - high
+     - Under load a transfer switches one input per step, each after its own refresh in the step gap.
+     - bench run ``ring`` (commit under traffic with sustained steps)
+   * - S4
+     - A toggle handshake made the outcome of a reset of one domain depend on the parity of earlier commits.
+     - high
+     - Four-phase level handshakes, and the core always loads the held set after its own reset.
+     - bench runs ``reset_core`` and ``reset_ring``
+   * - S5
+     - With two lanes and partial sums by substring index mod 4, each lane used two partial sums, each needed again after two
+       cycles inside a four-stage adder.
+     - high
+     - Partial sums are assigned by the lane's issue count mod 4.
+     - string unit test, model test of the summation order

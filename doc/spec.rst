@@ -1,0 +1,196 @@
+Specification of pv_engine
+==========================
+
+``pv_engine`` is the solar-array model of a power-electronics hardware-in-the-loop simulator. Every simulation step of
+500 ns (600 cycles of the 1.2 GHz core clock) the converter solver sends the voltages of eight DC inputs, and the engine
+returns for each input the array current and its incremental conductance. Each input is four parallel strings of 20
+modules, and each module is three cell substrings, each with its own bypass diode: 32 strings, 640 modules and 1,920
+substrings in all. Eight identical solver tiles (``pv_tile``), one per input, are hardened once and placed eight times. The
+top level holds the link, the Norton sum, the frame store, the feeder and the register ring. The ports, registers and
+protocols are in :doc:`interface`, the number formats and operators in :doc:`arithmetic`.
+
+Solver
+------
+
+For each string the unknowns are the string current I and the 60 substring voltages V. Each iteration is one Newton step on
+the string's bordered system (60 substring equations and the string equation sum(V) = Vin), with the substring corrections
+applied at the start of the next iteration. Every step runs exactly four iterations, warm-started from the last step's
+voltages, slopes and currents.
+
+The order of the float operations below is part of the specification. The reference model follows it, and the RTL must
+neither reassociate nor fuse any of them. ``+``, ``-`` and ``*`` are the rounded f24 operators, ``exp2`` and ``recip`` the
+table operators, and clamps and comparisons are exact.
+
+Substring step
+~~~~~~~~~~~~~~
+
+Substring s (0 to 59) of string k belongs to module s/3 of the string and uses the type's photocurrent scale s mod 3. Its
+stored start voltage V0 and slope r0 are those written back by the last iteration, or zero while the string is cold. I and
+dI are the string's current and its last change. Rs, Gsh, vmax and the scale come from the string's tile configuration,
+and Iph, b and c = -\|c\| from the module's operating-point word.
+
+==== ============================== =================================================================
+Step Operation                      Note
+==== ============================== =================================================================
+1    t1 = r0 * dI
+2    v = V0 - t1                    start correction along the string's last change
+3    V = min(max(v, 0), vmax)       start_zero when V is zero
+4    t2 = I * Rs
+5    Vj = V + t2                    junction voltage
+6    t3 = b * Vj
+7    x = t3 - \|c\|
+8    E = exp2(x)                    diode term
+9    Ip = Iph * scale
+10   t4 = Gsh * Vj
+11   t5 = Ip - t4
+12   Id = t5 - E                    substring current at V
+13   bl = b * LN2                   LN2 is ln 2 rounded to f24
+14   t6 = E * bl
+15   g = t6 + Gsh                   conductance
+16   e = Id - I                     residual
+17   rg = recip(g)
+18   t7 = e * rg
+19   Vn = V + t7                    local Newton step
+20   rn = rg + Rs                   slope, exactly -dVn/dI
+21   bypass = start_zero and Vn < 0 then Vo = 0 and ro = 0, else Vo = Vn and ro = rn
+==== ============================== =================================================================
+
+The lane writes Vo and ro back in the narrow state forms of :doc:`arithmetic` as the next start value and slope. The
+accumulation below uses the full f24 values.
+
+The ideal bypass diode is modelled by step 21: a substring that starts at zero and whose step stays below zero is bypassed.
+Every other substring contributes its unclamped Vn and rn, so the string update sees the full linear model. The ceiling
+vmax keeps a substring from starting far above its open-circuit voltage, where E and g would saturate and recip(g) would
+flush to zero, so a Newton overshoot (for example a cold start at 600 V) cannot stick.
+
+Accumulation
+~~~~~~~~~~~~
+
+With two lanes, lane l takes substrings 2q+l in issue order q = 0 to 29. Each lane keeps exactly four partial sums of Vo and
+four of ro, where issue q adds into partial sum q mod 4, each starting at +0. A lane's sum is
+(P0 + P1) + (P2 + P3), and the string's sum SV is lane 0's plus lane 1's. SR is formed alike. Because the assignment
+follows the issue count, each partial sum is used again four cycles later, whatever the adder's depth up to four, and an
+adder of fewer stages is padded, so retiming changes no result bit.
+
+Each lane also keeps the substring with the largest Id. A later substring replaces the held one only if its Id is strictly
+greater. Lane 1's holder replaces lane 0's if its Id is greater, or equal with a lower substring index. (Vu, ru) are the
+unclamped Vn and rn of the holder.
+
+String update
+~~~~~~~~~~~~~
+
+==== ==================================================================================================
+Step Operation
+==== ==================================================================================================
+1    Vin = max(step voltage, 0)
+2    if SR is zero: num = Vu - Vin and den = ru, else num = SV - Vin and den = SR
+3    d = num * recip(den)
+4    d = min(max(d, -dimax), dimax)
+5    In = min(max(I + d, 0), imax)
+6    dI = In - I, then I = In, and the string is no longer cold
+7    after iteration 3 the string reports I and the conductance recip(SR), or gceil when SR is zero
+==== ==================================================================================================
+
+SR is zero only when every substring is bypassed. The plan's first rule for that case, setting I to the largest
+photocurrent, never read Vin, so a string bypassed at Vin = 0 stayed at that current when Vin rose above the open-circuit
+voltage. Step 2 instead takes the Newton step of the substring that will leave bypass first, so the string follows Vin. A
+disabled string still runs and reports +0 and +0. A cold start sets I and dI to +0 and marks the string cold, so its first
+iteration starts every substring from zero without reading the state memory. Reset leaves every string cold.
+
+Norton sum
+~~~~~~~~~~
+
+Per input, the currents of strings 0, 1, 2 and 3 are added in that order starting from +0, and the conductances alike. A
+disabled string reports +0, which leaves the sum unchanged, and a disabled input returns +0 and +0.
+
+Schedule
+--------
+
+A tile works on one string at a time, both lanes on the same string. A string takes 30 cycles, an iteration of the four
+strings 120 cycles, and a step 480 cycles of lane work. Iteration j of string k issues in cycles 120j + 30k to
+120j + 30k + 29 after the tile's start. The string's next iteration starts 120 cycles after the last one started, so its
+update must be back within 90 cycles of its last issue. The lane pipeline and the string unit's tail share that window,
+and the string-unit loop cannot be pipelined deeper.
+
+The latency budget from the accepting edge to the result register is 590 cycles:
+
+=================================== ======= ==========================================================
+Item                                Cycles  Note
+=================================== ======= ==========================================================
+request register to tile port       4       centre register, band register, tile port register
+state and operating-point read      3       register file read and the wrapper's output register
+lane work                           480     four iterations of four strings of 30 cycles
+lane pipeline                       about 45
+string tail                         about 30 four-level reduction, recip, multiply, clamps, update
+result path and Norton sum          about 15
+result register                     1
+=================================== ======= ==========================================================
+
+The measured figure is the testbench's ``latency_cycles``.
+
+Operating-point terms
+---------------------
+
+The feeder turns each module's irradiance G and temperature T into the three terms that the lanes read. It interpolates
+between the previous frame (A) and the current frame (B) with the weight w, in this order:
+
+==== ==========================================================================================================
+Step Operation
+==== ==========================================================================================================
+1    with two valid frames G = max(GA + w * (GB - GA), 0) and T = min(max(TA + w * (TB - TA), tmin), tmax),
+     otherwise G = 0 and T = tdef
+2    dT = T - tref
+3    Iph = max(G * (p0 + p1 * dT), 0)
+4    b = kb * recip(T)
+5    c = min(c0 + c1 * dT, 0), stored as its magnitude
+==== ==========================================================================================================
+
+The three terms are stored in the 21-bit operating-point form, one module per 64-bit word. The saturation current is
+modelled by a linear law in log2, which stays within a few percent of the full law over the clamped temperature range,
+and b falls as 1/T.
+
+The weight w restarts at zero when a frame becomes current at a step boundary. At every other boundary
+w = min(w + wstep, 1), and the flag ``frame_late`` is set when the sum reaches one. In the gap of step n (from cycle 500 of
+the step on, after the lanes have finished reading) the feeder refreshes one input: the next input of a configuration
+transfer in progress, or else input n mod 8 if it is enabled. Every iteration of a step therefore sees one version of the
+terms, and an enabled input's terms are refreshed every eight steps (4 us). After ``rst_n`` the core loads the held set and
+refreshes all eight inputs (640 cycles) before ``lk_in_ready`` first rises.
+
+Memories
+--------
+
+============================= ==================== ====== ===========================================================
+Memory                        Macro                Count  Content
+============================= ==================== ====== ===========================================================
+frame store                   fakeram_256x64       8      input t's 80 modules in three slots of 40 words
+substring state               fakeregfile_128x64   8      word 30k+q: substrings 60k+2q and 60k+2q+1, V0 and r0 each
+operating-point terms         fakeregfile_128x64   8      word m: Iph, b and \|c\| of module m
+============================= ==================== ====== ===========================================================
+
+Word w = 40 x slot + i of frame memory t holds modules 2i and 2i+1 of input t in the frame stream's beat layout. A state
+word holds, from bit 0, V0 and r0 of lane 0 (17 and 15 bits) and then V0 and r0 of lane 1. An operating-point word holds
+Iph in bits 20:0, b in bits 41:21 and \|c\| in bits 62:42. Each memory sits behind a wrapper (``pv_sram_frame``,
+``pv_rf_tile``) that gates its clock pins from the registered access enables, so an idle memory draws no clock power.
+
+Clocks and resets
+-----------------
+
+The core clock ``clk`` (1.2 GHz) and the ring clock ``rg_clk`` (100 MHz) are asynchronous. The only crossings are the
+configuration handshake levels (request and load acknowledgement from the ring, acknowledgement and load request back) and
+the status flags, each through the two-flop synchronizer wrapper ``pv_sync``, and the held set, which the core reads as
+qualified data while the request is held. Resets are synchronous in each domain. A synchronous reset cannot pass a closed
+clock gate, so every gate enable is forced on while its domain's reset is low, and the tile's port registers and root gate
+enable register run on the ungated clock. The minimum reset lengths (32 ``clk`` cycles for ``rst_n``, 4 ``rg_clk`` cycles
+for ``rg_rst_n``) cover the reset pipeline to the farthest tile and the clearing of every pipeline valid chain.
+
+Scan is full scan: mux-scan flops are swapped in after the floorplan and stitched by location, with ``clk`` and ``rg_clk``
+chains kept apart and no chain ending on a synchronizer's first stage. Clock gates use the kit's ICG with its test enable
+tied to ``scan_en``. Datapath registers load only when their stage is valid, which gates their clocks and isolates the
+multiplier operands.
+
+Sizing parameter
+----------------
+
+``LANES`` is the number of lanes per tile. Two lanes give the 480-cycle step that fits the 600-cycle step. One lane needs
+960 cycles (a 1 us step), and three would need three substrings in one state word, which holds two. ``pv_tile`` therefore
+accepts only ``LANES = 2`` and stops elaboration otherwise.
