@@ -1,0 +1,53 @@
+module pv_f24_narrow_tb #(
+    parameter bit SIGNED = 1'b1,
+    parameter int EXP_BITS = 6,
+    parameter int FRAC_BITS = 10
+);
+
+    localparam int MAX_VECTORS = 1 << 21;
+    localparam int WIDTH = int'(SIGNED) + EXP_BITS + FRAC_BITS;
+
+    logic [23:0] a;
+    logic [WIDTH-1:0] y;
+
+    pv_f24_narrow #(
+        .SIGNED    (SIGNED),
+        .EXP_BITS  (EXP_BITS),
+        .FRAC_BITS (FRAC_BITS)
+    ) dut (.*);
+
+    logic [47:0] vectors [MAX_VECTORS];
+
+    initial begin
+        string path;
+        int    count;
+        int    errors;
+
+        if (!$value$plusargs("vectors=%s", path) || !$value$plusargs("count=%d", count)) begin
+            $fatal(1, "usage: +vectors=FILE +count=N");
+        end
+        if (count > MAX_VECTORS) begin
+            $fatal(1, "too many vectors: %0d", count);
+        end
+        $readmemh(path, vectors, 0, count - 1);
+
+        errors = 0;
+        for (int i = 0; i < count; i++) begin
+            a = vectors[i][24 +: 24];
+            #1;
+            if (y !== vectors[i][0 +: WIDTH]) begin
+                errors++;
+                if (errors <= 10) begin
+                    $display("MISMATCH %0d a=%06x y=%06x expected=%06x", i, a, y, vectors[i][0 +: WIDTH]);
+                end
+            end
+        end
+
+        if (errors != 0) begin
+            $fatal(1, "FAIL pv_f24_narrow %0d errors in %0d vectors", errors, count);
+        end
+        $display("PASS pv_f24_narrow %0d vectors", count);
+        $finish;
+    end
+
+endmodule
