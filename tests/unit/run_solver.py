@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+"""Unit tests of pv_lane and pv_string_unit against the engine model."""
+
+import argparse
+import math
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import pvfloat as pf  # noqa: E402
+from model import physics  # noqa: E402
+from model.engine import Lane, LaneAccumulator, LaneOutput, StringUnit  # noqa: E402
+
+BUILD = ROOT / "build" / "solver"
+RTL = ROOT / "rtl"
+TESTS = ROOT / "tests" / "unit"
+
+ZERO = pf.F24_ZERO
+ISSUES = 30
+LANES = 2
+
+# cycles from a string's last lane output (the cycle it is at the string unit's input) until the
+# updated I and dI can be seen at the outputs
+CURRENT_TAIL = 32
+UPDATE_TAIL = 35
+
+ARITH = ["pv_arith_pkg.sv", "pv_fadd.sv", "pv_fmul.sv", "pv_exp2.sv", "pv_exp2_table.sv",
+         "pv_recip.sv", "pv_recip_table.sv"]
+SOLVER = ["pv_lane_pkg.sv", "pv_delay.sv", "pv_lane.sv", "pv_string_sum.sv", "pv_string_tree.sv", "pv_string_unit.sv"]
+
+BENCHES = {
+    "lane": ("pv_lane_tb", "pv_lane"),
+    "string": ("pv_string_unit_tb", "pv_string_unit"),
+}
+
+LINT_WAIVERS = TESTS / "solver_lint.vlt"
+
+
+# number forms
+
+def f24(x):
+    return pf.from_float(x)
+
+
+def op_term(x):
+    return pf.op_to_f24(pf.f24_to_op(pf.from_float(abs(x))))
+
+
+def voltage_state(x):
+    return pf.widen17(pf.narrow17(f24(x)))
+
+
+def slope_state(x):
+    return pf.widen15(pf.narrow15(f24(x)))
+
+
+def random_f24(rng):
+    """Any pattern, with zeros in their one canonical form as every unit writes them."""
+    value = rng.getrandbits(24)
+    if pf.f24_is_zero(value):
+        return ZERO
+    return value
+
+
+# module strings
+
+class PhysicalString:
+    """One string of a module type with per-module irradiance at one temperature."""
+
+    def __init__(self, rng, type_index=None, irradiance=None, temperature=None):
+        if type_index is None:
+            type_index = rng.randrange(len(physics.MODULE_TYPES))
+        self.parameters = physics.type_parameters(physics.MODULE_TYPES[type_index])
+        if temperature is None:
+            temperature = rng.uniform(physics.TMIN, physics.TMAX)
+        if irradiance is None:
+            irradiance = [rng.uniform(600.0, 1100.0)] * physics.MODULES_PER_STRING
+        elif not isinstance(irradiance, (list, tuple)):
+            irradiance = [irradiance] * physics.MODULES_PER_STRING
+        self.rs = f24(self.parameters["rs"])
+        self.gsh = f24(self.parameters["gsh"])
+        self.vmax = f24(self.parameters["vmax"])
+        self.scales = [f24(self.parameters[name]) for name in ("scale0", "scale1", "scale2")]
+        self.terms = []
+        for g in irradiance:
+            iph, b, c = physics.module_terms(self.parameters, g, temperature)
+            self.terms.append((op_term(iph), op_term(b), op_term(c)))
+
+    def lane_inputs(self, s, V0, r0, I, dI):
+        iph, b, c_mag = self.terms[s // 3]
+        return (V0, r0, I, dI, self.rs, self.gsh, self.vmax, self.scales[s % 3], iph, b, c_mag)
+
+
+# lane vectors
+
+def tag_value(k, j, q):
+    return (k << 7) | (j << 5) | q
+
+
+def lane_string(rng, kind, k):
+    """Inputs of the 30 issues of one lane for one string, per kind of case."""
+    lane = rng.randrange(LANES)
+    if kind == "random":
+        per_string = [random_f24(rng) for _ in range(5)]
+        rows = []
+        for _ in range(ISSUES):
+            V0, r0, scale, iph, b, c_mag = (random_f24(rng) for _ in range(6))
+            I, dI, rs, gsh, vmax = per_string
+            rows.append((V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag))
+        return rows
+
+    if kind == "night":
+        string = PhysicalString(rng, irradiance=0.0)
+    elif kind == "bypass":
+        shade = [rng.choice((1000.0, 1000.0, 150.0, 40.0)) for _ in range(physics.MODULES_PER_STRING)]
+        string = PhysicalString(rng, irradiance=shade)
+    else:
+        string = PhysicalString(rng)
+    vmax = pf.to_float(string.vmax)
+
+    if kind == "cold":
+        I = dI = ZERO
+    elif kind in ("bypass", "night"):
+        I, dI = f24(rng.uniform(6.0, 12.0)), f24(rng.uniform(-0.5, 1.5))
+    elif kind == "vmax":
+        I, dI = f24(rng.uniform(0.0, 2.0)), ZERO
+    else:
+        I, dI = f24(rng.uniform(0.0, 10.5)), f24(rng.uniform(-1.0, 1.0))
+
+    rows = []
+    for q in range(ISSUES):
+        s = LANES * q + lane
+        if kind == "cold":
+            V0 = r0 = ZERO
+        elif kind == "vmax":
+            V0, r0 = voltage_state(rng.uniform(vmax, 3.0 * vmax)), slope_state(rng.uniform(0.01, 2.0))
+        elif kind in ("bypass", "night"):
+            V0 = rng.choice((ZERO, voltage_state(rng.uniform(0.0, 0.5)), voltage_state(rng.uniform(-1.0, 0.0))))
+            r0 = rng.choice((ZERO, slope_state(rng.uniform(0.01, 1.0))))
+        else:
+            V0, r0 = voltage_state(rng.uniform(-0.5, vmax)), slope_state(rng.uniform(0.005, 3.0))
+        rows.append(string.lane_inputs(s, V0, r0, I, dI))
+    return rows
+
+
+def lane_cases(row, out, coverage):
+    V0, r0, I, dI, rs, gsh, vmax = row[:7]
+    v = pf.fsub(V0, pf.fmul(r0, dI))
+    V = pf.f24_min(pf.f24_max0(v), vmax)
+    start_zero = pf.f24_is_zero(V)
+    cases = {
+        "cold start": pf.f24_is_zero(V0) and pf.f24_is_zero(r0) and pf.f24_is_zero(I),
+        "start below zero": pf.f24_is_neg(v),
+        "vmax clamp": pf.f24_gt(pf.f24_max0(v), vmax),
+        "bypass": start_zero and pf.f24_is_neg(out.vn),
+        "start zero, not bypassed": start_zero and not pf.f24_is_neg(out.vn),
+        "diode term saturated": out.id == (pf.SIGN_BIT | pf.F24_MAX),
+    }
+    for name, hit in cases.items():
+        coverage[name] = coverage.get(name, 0) + int(bool(hit))
+
+
+def lane_vectors(rng, strings, coverage):
+    kinds = ["warm"] * 6 + ["cold", "vmax", "bypass", "night", "random", "random"]
+    model = Lane()
+    stimulus = []
+    expected = []
+    for n in range(strings):
+        kind = kinds[n % len(kinds)]
+        k = n % 4
+        j = rng.randrange(4)
+        for q, row in enumerate(lane_string(rng, kind, k)):
+            gap = 0 if rng.random() < 0.8 else rng.randrange(1, 6)
+            if q == 0 and rng.random() < 0.3:
+                gap = rng.randrange(10, 60)
+            tag = tag_value(k, j, q)
+            out = model.evaluate(*row)
+            lane_cases(row, out, coverage)
+            stimulus.append((gap, tag) + row)
+            expected.append((tag, out.vo, out.ro, out.vn, out.r, out.id))
+    return stimulus, expected
+
+
+def write_lane_files(folder, stimulus, expected):
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "stimulus.hex", "w") as f:
+        for gap, tag, *values in stimulus:
+            f.write("%04x%04x" % (gap, tag) + "".join("%06x" % v for v in values) + "\n")
+    write_rows(folder / "expected.hex", ["%04x" % tag + "".join("%06x" % v for v in values)
+                                         for tag, *values in expected])
+
+
+def write_rows(path, rows):
+    with open(path, "w") as f:
+        f.write("\n".join(rows) + "\n")
+
+
+# string unit vectors
+
+class StringBench:
+    """Cycle records for the string unit bench and the state expected in every cycle."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.inputs = []
+        self.events = {}
+        self.model = StringUnit()
+        self.config = (ZERO, ZERO, ZERO, ZERO, 0)
+        self.results = 0
+        self.coverage = {}
+
+    def count(self, name, hit):
+        self.coverage[name] = self.coverage.get(name, 0) + int(bool(hit))
+
+    def event(self, cycle, change):
+        self.events.setdefault(cycle, []).append(change)
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.record(False, 0, None)
+
+    def record(self, valid, tag, lanes, cold=0):
+        self.inputs.append({"cold": cold, "config": self.config, "valid": valid, "tag": tag, "lanes": lanes})
+
+    def cold_start(self):
+        self.record(False, 0, None, cold=1)
+        self.model.cold_start()
+        self.event(len(self.inputs), ("cold",))
+
+    def step_config(self, vin, imax, dimax, gceil, enable):
+        self.config = (f24(vin) if isinstance(vin, float) else vin,
+                       f24(imax) if isinstance(imax, float) else imax,
+                       f24(dimax) if isinstance(dimax, float) else dimax,
+                       f24(gceil) if isinstance(gceil, float) else gceil, enable)
+
+    def string(self, k, j, outputs):
+        """outputs[q][l] is the LaneOutput of issue q of lane l."""
+        accumulators = [LaneAccumulator() for _ in range(LANES)]
+        for q in range(ISSUES):
+            for lane in range(LANES):
+                accumulators[lane].add(q, LANES * q + lane, outputs[q][lane])
+            self.record(True, tag_value(k, j, q), outputs[q])
+        last = len(self.inputs) - 1
+
+        vin, imax, dimax, gceil, enable = self.config
+        SV, SR, Vu, ru = self.model.combine(accumulators)
+        self.string_cases(accumulators, SV, SR, Vu, ru, k)
+        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax)
+        self.event(last + CURRENT_TAIL, ("current", k, self.model.I[k]))
+        self.event(last + UPDATE_TAIL, ("change", k, self.model.dI[k]))
+        if j == 3:
+            current, conductance = self.model.result(k, (enable >> k) & 1, gceil)
+            self.event(last + CURRENT_TAIL, ("result", k, current, conductance))
+            self.results += 1
+
+    def string_cases(self, accumulators, SV, SR, Vu, ru, k):
+        vin, imax, dimax, _, _ = self.config
+        first, second = accumulators[0].holder, accumulators[1].holder
+        equal = not pf.f24_gt(first[0], second[0]) and not pf.f24_gt(second[0], first[0])
+        Vin = pf.f24_max0(vin)
+        if pf.f24_is_zero(SR):
+            num, den = pf.fsub(Vu, Vin), ru
+        else:
+            num, den = pf.fsub(SV, Vin), SR
+        d = pf.fmul(num, pf.recip(den))
+        total = pf.fadd(self.model.I[k], pf.f24_clamp(d, pf.f24_neg(dimax), dimax))
+        self.count("every substring bypassed", pf.f24_is_zero(SR))
+        self.count("Vin zero", pf.f24_is_zero(vin))
+        self.count("Vin negative", pf.f24_is_neg(vin))
+        self.count("step clamped at dimax", pf.f24_gt(d, dimax) or pf.f24_gt(pf.f24_neg(dimax), d))
+        self.count("current clamped at imax", pf.f24_gt(pf.f24_max0(total), imax))
+        self.count("current clamped at zero", pf.f24_is_neg(total))
+        self.count("lane 1 leads, greater Id", pf.f24_gt(second[0], first[0]))
+        self.count("lane 1 leads, equal Id", equal and second[1] < first[1])
+        self.count("lane 0 leads, equal Id", equal and second[1] > first[1])
+
+    def physical_step(self, strings, gaps=False):
+        """Four iterations of four strings in the tile's order, lane outputs from the lane model."""
+        lane = Lane()
+        for j in range(4):
+            for k in range(4):
+                I, dI, cold = self.model.I[k], self.model.dI[k], self.model.cold[k]
+                outputs = []
+                for q in range(ISSUES):
+                    pair = []
+                    for l in range(LANES):
+                        s = LANES * q + l
+                        if cold:
+                            V0 = r0 = ZERO
+                        else:
+                            V0, r0 = self.state[k][s]
+                        out = lane.evaluate(*strings[k].lane_inputs(s, V0, r0, I, dI))
+                        self.state[k][s] = (pf.widen17(pf.narrow17(out.vo)), pf.widen15(pf.narrow15(out.ro)))
+                        pair.append(out)
+                    outputs.append(pair)
+                self.string(k, j, outputs)
+                if gaps:
+                    self.idle(self.rng.choice((0, 0, 1, 7, 40)))
+
+    def synthetic_step(self, kind, gaps=False):
+        rng = self.rng
+        for j in range(4):
+            for k in range(4):
+                tie = f24(rng.uniform(-2.0, 9.0))
+                outputs = []
+                for q in range(ISSUES):
+                    pair = []
+                    for _ in range(LANES):
+                        pair.append(synthetic_output(rng, kind, tie))
+                    outputs.append(pair)
+                self.string(k, j, outputs)
+                if gaps:
+                    self.idle(rng.choice((0, 1, 3, 30)))
+
+    def files(self, folder):
+        rng = self.rng
+        state = {"current": [ZERO] * 4, "change": [ZERO] * 4, "cold": [1] * 4}
+        stimulus = []
+        expected = []
+        for n, record in enumerate(self.inputs):
+            result = None
+            for change in self.events.get(n, []):
+                if change[0] == "cold":
+                    state = {"current": [ZERO] * 4, "change": [ZERO] * 4, "cold": [1] * 4}
+                elif change[0] == "current":
+                    state["current"][change[1]] = change[2]
+                    state["cold"][change[1]] = 0
+                elif change[0] == "change":
+                    state["change"][change[1]] = change[2]
+                else:
+                    result = change[1:]
+            cold_bits = sum(bit << k for k, bit in enumerate(state["cold"]))
+            word = (1 << 246) | (result[0] << 244) | (result[1] << 220) | (result[2] << 196) if result else 0
+            word |= cold_bits << 192
+            for k in range(4):
+                word |= state["current"][k] << (96 + 24 * k)
+                word |= state["change"][k] << (24 * k)
+            expected.append("%062x" % word)
+
+            # inputs of this cycle, early signals from the next record
+            vin, imax, dimax, gceil, enable = record["config"]
+            following = self.inputs[n + 1] if n + 1 < len(self.inputs) else None
+            early_valid = int(following is not None and following["valid"])
+            early_issue = (following["tag"] & 0x1F) if early_valid else rng.getrandbits(5)
+            word = record["cold"]
+            for field in (vin, imax, dimax, gceil):
+                word = (word << 24) | field
+            word = (word << 4) | enable
+            word = (word << 1) | early_valid
+            word = (word << 5) | early_issue
+            word = (word << 1) | int(record["valid"])
+            word = (word << 9) | (record["tag"] if record["valid"] else rng.getrandbits(9))
+            for lane in (1, 0):
+                if record["valid"]:
+                    out = record["lanes"][lane]
+                    values = (out.vo, out.ro, out.vn, out.r, out.id)
+                else:
+                    values = tuple(rng.getrandbits(24) for _ in range(5))
+                for value in values:
+                    word = (word << 24) | value
+            stimulus.append("%090x" % word)
+
+        folder.mkdir(parents=True, exist_ok=True)
+        write_rows(folder / "stimulus.hex", stimulus)
+        write_rows(folder / "expected.hex", expected)
+        return len(stimulus)
+
+
+def synthetic_output(rng, kind, tie):
+    if kind == "extreme":
+        vo, ro = random_f24(rng), random_f24(rng)
+        return LaneOutput(vo, ro, vo if rng.random() < 0.5 else random_f24(rng), ro, random_f24(rng))
+    if kind == "bypassed":
+        vn = f24(-rng.uniform(0.001, 3.0))
+        return LaneOutput(ZERO, ZERO, vn, f24(rng.uniform(0.01, 4.0)), tie if rng.random() < 0.3
+                          else f24(rng.uniform(-8.0, 9.0)))
+    if kind == "ties":
+        vn, r = f24(rng.uniform(-1.0, 14.0)), f24(rng.uniform(0.01, 4.0))
+        return LaneOutput(vn, r, vn, r, tie if rng.random() < 0.5 else f24(rng.uniform(-8.0, 1.0)))
+    vn, r = f24(rng.uniform(-2.0, 14.0)), f24(rng.uniform(0.005, 5.0))
+    if rng.random() < 0.2:
+        vn = f24(-rng.uniform(0.001, 2.0))
+        return LaneOutput(ZERO, ZERO, vn, r, f24(rng.uniform(-8.0, 9.0)))
+    return LaneOutput(vn, r, vn, r, f24(rng.uniform(-8.0, 9.0)))
+
+
+def string_vectors(rng, random_steps):
+    bench = StringBench(rng)
+    bench.state = [[(ZERO, ZERO)] * 60 for _ in range(4)]
+    imax, dimax, gceil = physics.IMAX, physics.DIMAX, physics.GCEIL
+    uniform = [PhysicalString(rng, type_index=k, irradiance=1000.0, temperature=physics.TREF) for k in range(4)]
+    night = [PhysicalString(rng, type_index=k, irradiance=0.0, temperature=physics.TREF) for k in range(4)]
+    shaded = [PhysicalString(rng, type_index=k, temperature=300.0,
+                             irradiance=[1000.0] * 12 + [200.0] * 4 + [50.0] * 4) for k in range(4)]
+    bench.idle(3)
+
+    def step(strings, vin, cold=False, imax_value=imax, dimax_value=dimax, enable=0xF, gaps=False):
+        bench.step_config(vin, imax_value, dimax_value, gceil, enable)
+        bench.idle(2)
+        if cold:
+            bench.cold_start()
+        bench.idle(2)
+        if isinstance(strings, str):
+            bench.synthetic_step(strings, gaps)
+        else:
+            bench.physical_step(strings, gaps)
+        bench.idle(60)
+
+    # directed physical steps
+    step(uniform, 500.0, cold=True)
+    step(uniform, 480.0)
+    step(uniform, 0.0)
+    step(uniform, -0.001)
+    step(night, 300.0)
+    step(night, 0.0)
+    step(uniform, 500.0)
+    step(uniform, 600.0, cold=True, dimax_value=0.5)
+    step(uniform, 100.0, imax_value=4.0)
+    step(shaded, 400.0, cold=True, enable=0b1010)
+    step(uniform, 600.0, cold=True)
+
+    # directed synthetic steps
+    step("random", 350.0, gaps=True)
+    step("bypassed", 0.0)
+    step("bypassed", 20.0, dimax_value=0.25)
+    step("ties", 200.0, enable=0b0110)
+    step("random", -5.0, imax_value=3.0, dimax_value=ZERO)
+    step("extreme", random_f24(rng), imax_value=random_f24(rng), dimax_value=random_f24(rng))
+
+    # random steps
+    for n in range(random_steps):
+        if n % 3 == 2:
+            step(rng.choice(("random", "extreme", "bypassed", "ties")), random_f24(rng) if n % 2 else
+                 f24(rng.uniform(-10.0, 800.0)), cold=rng.random() < 0.2, enable=rng.randrange(16), gaps=True)
+            continue
+        strings = [PhysicalString(rng, irradiance=[rng.choice((1000.0, 800.0, 300.0, 0.0))] * 20)
+                   for _ in range(4)]
+        step(strings, rng.uniform(-1.0, 800.0), cold=rng.random() < 0.3, imax_value=rng.choice((imax, 6.0)),
+             dimax_value=rng.choice((dimax, 1.0)), enable=rng.randrange(16), gaps=rng.random() < 0.5)
+    return bench
+
+
+# build and run
+
+def verilate_command():
+    return shlex.split(os.environ.get("SIM_VERILATE") or "verilator")
+
+
+def lint(top):
+    files = [str(RTL / name) for name in ARITH + SOLVER]
+    command = ["verilator", "--lint-only", "-Wall", "--top-module", top, str(LINT_WAIVERS)] + files
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        return False
+    return True
+
+
+def build(name):
+    top, _ = BENCHES[name]
+    work = BUILD / name
+    work.mkdir(parents=True, exist_ok=True)
+    files = [str(RTL / f) for f in ARITH + SOLVER] + [str(TESTS / (top + ".sv"))]
+    command = verilate_command() + [
+        "--binary", "--timing", "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "-Mdir", str(work / "obj"), "-o", "sim", "--build-jobs", "4",
+    ] + files
+    log = open(work / "build.log", "w")
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
+
+
+def run(name, expected, count):
+    work = BUILD / name
+    command = [str(work / "obj" / "sim"), "+stimulus=%s" % (work / "stimulus.hex"),
+               "+expected=%s" % expected, "+count=%d" % count]
+    result = subprocess.run(command, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    match = re.search(r"^[a-z ]+: (\d+) passed, (\d+) failed$", output, re.MULTILINE)
+    if match is None:
+        return False, 0, 0, output
+    passed, failed = int(match.group(1)), int(match.group(2))
+    ok = result.returncode == 0 and failed == 0 and passed == count
+    return ok, passed, failed, output
+
+
+def corrupt(source, target, line_index, bit):
+    lines = source.read_text().splitlines()
+    value = int(lines[line_index], 16) ^ (1 << bit)
+    lines[line_index] = "%0*x" % (len(lines[line_index]), value)
+    target.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--strings", type=int, default=240, help="lane test strings of 30 issues")
+    parser.add_argument("--steps", type=int, default=24, help="random string unit steps after the directed ones")
+    args = parser.parse_args()
+
+    ok = True
+    for top in ("pv_lane", "pv_string_unit"):
+        clean = lint(top)
+        print("lint %s: %s" % (top, "clean" if clean else "FAILED"))
+        ok &= clean
+
+    rng = random.Random(args.seed)
+    lane_coverage = {}
+    stimulus, expected = lane_vectors(rng, args.strings, lane_coverage)
+    write_lane_files(BUILD / "lane", stimulus, expected)
+    counts = {"lane": len(stimulus)}
+
+    bench = string_vectors(random.Random(args.seed + 1), args.steps)
+    counts["string"] = bench.files(BUILD / "string")
+    print("vectors: %d lane issues, %d string unit cycles with %d results"
+          % (counts["lane"], counts["string"], bench.results))
+    for unit, coverage in (("lane", lane_coverage), ("string unit", bench.coverage)):
+        for name, hits in coverage.items():
+            print("  %s case %-28s %5d" % (unit, name, hits))
+            if hits == 0:
+                print("%s case never hit: %s" % (unit, name))
+                ok = False
+
+    builds = {name: build(name) for name in BENCHES}
+    for name, process in builds.items():
+        if process.wait() != 0:
+            print("build %s FAILED, see %s" % (name, BUILD / name / "build.log"))
+            print("\n".join((BUILD / name / "build.log").read_text().splitlines()[-20:]))
+            ok = False
+    if not ok:
+        print("solver: 0 passed, %d failed" % len(BENCHES))
+        return 1
+
+    passed = failed = 0
+    for name in BENCHES:
+        good, bench_passed, bench_failed, output = run(name, BUILD / name / "expected.hex", counts[name])
+        print(output.strip())
+        print("%s: %s" % (name, "PASS" if good else "FAIL"))
+        passed += int(good)
+        failed += int(not good)
+
+    # one flipped bit in a compared value must fail each bench
+    controls = {
+        "lane": (len(expected) // 2, 96 + 5),
+        "string": (last_update_line(BUILD / "string" / "expected.hex"), 96 + 3),
+    }
+    for name, (line_index, bit) in controls.items():
+        bad = BUILD / name / "expected_corrupt.hex"
+        corrupt(BUILD / name / "expected.hex", bad, line_index, bit)
+        good, _, bench_failed, output = run(name, bad, counts[name])
+        caught = not good and bench_failed > 0
+        first = next((line for line in output.splitlines() if line.startswith("MISMATCH")), "no mismatch reported")
+        print("%s with a flipped expected bit: %s (%s)" % (name, "fails as it must" if caught else "NOT CAUGHT", first))
+        passed += int(caught)
+        failed += int(not caught)
+
+    print("solver: %d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+def last_update_line(path):
+    """A cycle in the middle of the run whose expected i_cur[0] is nonzero."""
+    lines = path.read_text().splitlines()
+    for index in range(len(lines) // 2, len(lines)):
+        if (int(lines[index], 16) >> 96) & 0x7FFFFF:
+            return index
+    raise RuntimeError("no cycle with a nonzero string current to corrupt")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
