@@ -5,8 +5,8 @@ module pv_tile #(
     input  logic        rst_n,
 
     input  logic        scan_en,
-    input  logic [9:0]  scan_in,
-    output logic [9:0]  scan_out,
+    input  logic [15:0] scan_in,
+    output logic [15:0] scan_out,
 
     input  logic        step_valid,
     input  logic        step_active,
@@ -31,7 +31,7 @@ module pv_tile #(
     end
 
     // scan chains are stitched after placement
-    logic [9:0] unused_scan_in;
+    logic [15:0] unused_scan_in;
 
     assign unused_scan_in = scan_in;
     assign scan_out = '0;

@@ -1,0 +1,78 @@
+module pv_band_bus #(
+    parameter int ADDR_WIDTH = 5,
+    parameter int DATA_WIDTH = 24
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+
+    input  logic                    in_valid,
+    input  logic [2:0]              in_tile,
+    input  logic [ADDR_WIDTH-1:0]   in_addr,
+    input  logic [DATA_WIDTH-1:0]   in_data,
+    output logic                    busy,
+
+    output logic [7:0]              tile_valid,
+    output logic [8*ADDR_WIDTH-1:0] tile_addr,
+    output logic [8*DATA_WIDTH-1:0] tile_data
+);
+
+    // centre stage
+    logic                  centre_valid;
+    logic [2:0]            centre_tile;
+    logic [ADDR_WIDTH-1:0] centre_addr;
+    logic [DATA_WIDTH-1:0] centre_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            centre_valid <= 1'b0;
+        end else begin
+            centre_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
+            centre_tile <= in_tile;
+            centre_addr <= in_addr;
+            centre_data <= in_data;
+        end
+    end
+
+    // band stage above each tile pair
+    logic [3:0] pair_valid;
+
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+        logic                  load;
+        logic                  band_valid;
+        logic                  band_odd;
+        logic [ADDR_WIDTH-1:0] band_addr;
+        logic [DATA_WIDTH-1:0] band_data;
+
+        assign load = centre_valid && centre_tile[2:1] == 2'(pair);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                band_valid <= 1'b0;
+            end else begin
+                band_valid <= load;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (load) begin
+                band_odd <= centre_tile[0];
+                band_addr <= centre_addr;
+                band_data <= centre_data;
+            end
+        end
+
+        assign pair_valid[pair] = band_valid;
+        assign tile_valid[2 * pair] = band_valid && !band_odd;
+        assign tile_valid[2 * pair + 1] = band_valid && band_odd;
+        assign tile_addr[2 * pair * ADDR_WIDTH +: 2 * ADDR_WIDTH] = {2{band_addr}};
+        assign tile_data[2 * pair * DATA_WIDTH +: 2 * DATA_WIDTH] = {2{band_data}};
+    end
+
+    assign busy = centre_valid || (|pair_valid);
+
+endmodule

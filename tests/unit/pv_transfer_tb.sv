@@ -1,0 +1,719 @@
+`timescale 1ps / 1ps
+
+module pv_transfer_tb;
+
+    localparam logic [3:0] NODE = 4'd3;
+    localparam int CLK_PERIOD = 833;
+    localparam int RG_PERIOD = 10007;
+    localparam int CORE_RESET = 32;
+    localparam int RING_RESET = 4;
+
+    logic clk = 1'b0;
+    logic rg_clk = 1'b0;
+    always #(CLK_PERIOD / 2) clk = ~clk;
+    always #(RG_PERIOD / 2) rg_clk = ~rg_clk;
+
+    int errors = 0;
+    int checks = 0;
+    bit corrupt;
+
+    task automatic check(input bit condition, input string what);
+        checks++;
+        if (!condition) begin
+            errors++;
+            if (errors < 30) begin
+                $display("FAIL %s (time %0t)", what, $time);
+            end
+        end
+    endtask
+
+    // design
+    logic        rst_n;
+    logic        rg_rst_n;
+    logic        rg_in_valid;
+    logic [15:0] rg_in_data;
+    logic        rg_out_valid;
+    logic [15:0] rg_out_data;
+
+    logic transfer_request;
+    logic load_grant;
+    logic core_ack;
+    logic core_load_request;
+    logic [3:0] core_status;
+
+    logic [7:0][10:0][23:0] held_type;
+    logic [31:0][3:0]       held_string;
+    logic [7:0]             held_inputs;
+    logic [7:0][23:0]       held_global;
+
+    pv_ring #(.NODE_ID(NODE)) u_ring (
+        .rg_clk(rg_clk),
+        .rg_rst_n(rg_rst_n),
+        .rg_in_valid(rg_in_valid),
+        .rg_in_data(rg_in_data),
+        .rg_out_valid(rg_out_valid),
+        .rg_out_data(rg_out_data),
+        .transfer_request(transfer_request),
+        .load_grant(load_grant),
+        .core_ack(core_ack),
+        .core_load_request(core_load_request),
+        .core_status(core_status),
+        .held_type(held_type),
+        .held_string(held_string),
+        .held_inputs(held_inputs),
+        .held_global(held_global)
+    );
+
+    logic         lk_in_valid;
+    logic         lk_in_ready;
+    logic         lk_out_valid;
+    logic [383:0] lk_out_data;
+    logic         init_done;
+    logic         apply_busy;
+    logic         step_valid;
+    logic [2:0]   step_number;
+    logic [9:0]   step_cycle;
+    logic         link_idle;
+    logic [191:0] step_vin;
+    logic         result_valid;
+
+    pv_link u_link (
+        .clk(clk),
+        .rst_n(rst_n),
+        .port_rst_n(rst_n),
+        .lk_in_valid(lk_in_valid),
+        .lk_in_ready(lk_in_ready),
+        .lk_in_data(192'd0),
+        .lk_out_valid(lk_out_valid),
+        .lk_out_ready(1'b1),
+        .lk_out_data(lk_out_data),
+        .init_done(init_done),
+        .apply_busy(apply_busy),
+        .step_valid(step_valid),
+        .step_number(step_number),
+        .step_cycle(step_cycle),
+        .link_idle(link_idle),
+        .step_vin(step_vin),
+        .result_valid(result_valid),
+        .result_data(384'd0)
+    );
+
+    assign result_valid = step_cycle == 10'd570;
+
+    logic [7:0]            input_active;
+    logic                  frame_flags_clear;
+    logic [23:0]           weight_step;
+    logic                  refresh_start;
+    logic [2:0]            refresh_input;
+    logic                  refresh_next;
+    logic [3:0][2:0]       refresh_types;
+    logic                  refresh_busy;
+    logic [7:0][4:0][23:0] applied_types;
+    logic [7:0][4:0][23:0] next_types;
+    logic [3:0][23:0]      applied_temps;
+    logic [3:0][23:0]      next_temps;
+    logic [7:0]            tile_cfg_valid;
+    logic [39:0]           tile_cfg_addr;
+    logic [191:0]          tile_cfg_data;
+
+    pv_cfg u_cfg (
+        .clk(clk),
+        .rst_n(rst_n),
+        .transfer_request(transfer_request),
+        .load_grant(load_grant),
+        .core_ack(core_ack),
+        .core_load_request(core_load_request),
+        .core_status(core_status),
+        .held_type(held_type),
+        .held_string(held_string),
+        .held_inputs(held_inputs),
+        .held_global(held_global),
+        .step_valid(step_valid),
+        .step_number(step_number),
+        .step_cycle(step_cycle),
+        .link_idle(link_idle),
+        .init_done(init_done),
+        .apply_busy(apply_busy),
+        .input_active(input_active),
+        .two_frames(1'b0),
+        .frame_late(1'b0),
+        .frame_error(1'b0),
+        .frame_flags_clear(frame_flags_clear),
+        .weight_step(weight_step),
+        .refresh_start(refresh_start),
+        .refresh_input(refresh_input),
+        .refresh_next(refresh_next),
+        .refresh_types(refresh_types),
+        .refresh_busy(refresh_busy),
+        .applied_types(applied_types),
+        .next_types(next_types),
+        .applied_temps(applied_temps),
+        .next_temps(next_temps),
+        .tile_cfg_valid(tile_cfg_valid),
+        .tile_cfg_addr(tile_cfg_addr),
+        .tile_cfg_data(tile_cfg_data)
+    );
+
+    logic         frame_read_valid;
+    logic [2:0]   frame_read_input;
+    logic         frame_read_slot;
+    logic [5:0]   frame_read_word;
+    logic [7:0]   tile_op_valid;
+    logic [55:0]  tile_op_addr;
+    logic [511:0] tile_op_data;
+
+    pv_feeder u_feeder (
+        .clk(clk),
+        .rst_n(rst_n),
+        .refresh_start(refresh_start),
+        .refresh_input(refresh_input),
+        .refresh_next(refresh_next),
+        .refresh_types(refresh_types),
+        .refresh_busy(refresh_busy),
+        .applied_types(applied_types),
+        .next_types(next_types),
+        .applied_temps(applied_temps),
+        .next_temps(next_temps),
+        .frame_weight(24'd0),
+        .two_frames(1'b0),
+        .frame_read_valid(frame_read_valid),
+        .frame_read_input(frame_read_input),
+        .frame_read_slot(frame_read_slot),
+        .frame_read_word(frame_read_word),
+        .frame_read_data_valid(1'b0),
+        .frame_read_data(64'd0),
+        .tile_op_valid(tile_op_valid),
+        .tile_op_addr(tile_op_addr),
+        .tile_op_data(tile_op_data)
+    );
+
+    // tiles: configuration registers, reset by rst_n, and a count of operating-point words
+    logic [23:0] tile_cfg [8][32];
+    bit          tile_cold [8];
+    int          op_words [8];
+
+    always @(posedge clk) begin
+        for (int u = 0; u < 8; u++) begin
+            if (!rst_n) begin
+                for (int a = 0; a < 32; a++) begin
+                    tile_cfg[u][a] = 24'd0;
+                end
+                tile_cold[u] = 1'b0;
+            end else if (tile_cfg_valid[u]) begin
+                if (tile_cfg_addr[5 * u +: 5] == 5'd31) begin
+                    tile_cold[u] = tile_cfg_data[24 * u + 1];
+                end
+                tile_cfg[u][tile_cfg_addr[5 * u +: 5]] = tile_cfg_data[24 * u +: 24];
+            end
+            if (tile_op_valid[u]) begin
+                op_words[u]++;
+            end
+        end
+    end
+
+    // the held set as the core captured it
+    logic [7:0][10:0][23:0] snap_type;
+    logic [31:0][3:0]       snap_string;
+    logic [7:0]             snap_inputs;
+    logic [7:0][23:0]       snap_global;
+    bit                     reading;
+    int                     captures;
+    int                     init_captures;
+    int                     acks;
+    bit                     ack_q;
+    bit                     bad_hold;
+    bit                     started;
+
+    always @(posedge clk) begin
+        if (u_cfg.capture) begin
+            snap_type = held_type;
+            snap_string = held_string;
+            snap_inputs = held_inputs;
+            snap_global = held_global;
+            reading = 1'b1;
+            captures++;
+            if (u_cfg.init_pending) begin
+                init_captures++;
+            end
+            for (int u = 0; u < 8; u++) begin
+                op_words[u] = 0;
+            end
+        end else if (reading && !core_load_request) begin
+            reading = 1'b0;
+        end
+        if (reading) begin
+            bad_hold = held_type != snap_type || held_string != snap_string || held_inputs != snap_inputs
+                || held_global != snap_global;
+            check(!bad_hold, "held set changed while the core may read it");
+        end
+
+        // an acknowledgement always finds the request still up on the ring side
+        if (core_ack && !ack_q && started) begin
+            acks++;
+            check(transfer_request === 1'b1, "acknowledgement without a pending request");
+        end
+        ack_q = core_ack;
+    end
+
+    // the ring drops a request either on the core's acknowledgement or, in a reset of both
+    // sides, without one
+    int completions;
+    int drops;
+    bit request_q;
+    bit ack_sync_q;
+
+    always @(posedge rg_clk) begin
+        #1;
+        if (started && request_q && !transfer_request) begin
+            if (ack_sync_q) begin
+                completions++;
+            end else begin
+                drops++;
+            end
+        end
+        request_q = transfer_request;
+        ack_sync_q = u_ring.ack_sync;
+    end
+
+    // operating-point and configuration words reach a tile only outside its lane work
+    always @(posedge clk) begin
+        if (started && rst_n && step_cycle < 10'(500) && ((|tile_op_valid) || (|tile_cfg_valid))) begin
+            check(1'b0, $sformatf("tile write in step cycle %0d", step_cycle));
+        end
+    end
+
+    // how long the link is held for an at-once transfer, and how long initialization takes
+    int busy_cycles;
+    int busy_longest;
+    int init_cycles;
+    int init_longest;
+    bit init_ring_reset;
+
+    always @(posedge clk) begin
+        if (apply_busy) begin
+            busy_cycles++;
+        end else begin
+            busy_longest = busy_cycles > busy_longest ? busy_cycles : busy_longest;
+            busy_cycles = 0;
+        end
+        if (rst_n && !init_done) begin
+            init_cycles++;
+            init_ring_reset |= !rg_rst_n;
+        end else begin
+            if (!init_ring_reset) begin
+                init_longest = init_cycles > init_longest ? init_cycles : init_longest;
+            end
+            init_cycles = 0;
+            init_ring_reset = !rg_rst_n;
+        end
+    end
+
+    // ring traffic, driven a little after each ring edge
+    logic [23:0] write_model [1024];
+    logic [23:0] version [1024];
+    bit          ring_in_reset;
+
+    function automatic int width_of(int address);
+        if (address < 'h080) begin
+            return (address % 16 < 11) ? 24 : 0;
+        end
+        if (address < 'h0A0) begin
+            return 4;
+        end
+        if (address == 'h0A0) begin
+            return 8;
+        end
+        if (address <= 'h0A8) begin
+            return 24;
+        end
+        return 0;
+    endfunction
+
+    task automatic ring_word(input logic valid, input logic [15:0] word);
+        rg_in_valid = valid;
+        rg_in_data = word;
+        @(posedge rg_clk);
+        #100;
+    endtask
+
+    // a packet cut by a ring reset would leave its tail to be read as a header, so
+    // resets wait for the gap between packets
+    bit ring_busy;
+    bit ring_hold;
+
+    task automatic ring_write(input int address, input logic [23:0] data);
+        wait (!ring_in_reset && !ring_hold);
+        ring_busy = 1'b1;
+        ring_word(1'b1, {NODE, 2'd1, 10'(address)});
+        ring_word(1'b1, {8'd0, data[23:16]});
+        ring_word(1'b1, data[15:0]);
+        if (width_of(address) > 0) begin
+            write_model[address] = data & ((24'h1 << width_of(address)) - 24'h1);
+        end
+        ring_busy = 1'b0;
+        ring_word(1'b0, 16'd0);
+    endtask
+
+    task automatic ring_commit(output bit accepted);
+        wait (!ring_in_reset && !ring_hold);
+        ring_busy = 1'b1;
+        ring_word(1'b1, {NODE, 2'd3, 10'd0});
+        ring_word(1'b1, 16'd0);
+        ring_word(1'b1, 16'd0);
+        accepted = rg_out_valid && rg_out_data == 16'd1;
+        ring_busy = 1'b0;
+        ring_word(1'b0, 16'd0);
+    endtask
+
+    function automatic logic [23:0] random_value(int address);
+        if (address >= 'h080 && address < 'h0A0) begin
+            return 24'($urandom_range(0, 15));
+        end
+        return 24'($urandom());
+    endfunction
+
+    task automatic ring_random_writes(input int count);
+        for (int i = 0; i < count; i++) begin
+            int address;
+            int pick;
+            pick = $urandom_range(0, 9);
+            if (pick < 3) begin
+                address = 'h080 + $urandom_range(0, 31);
+            end else if (pick < 4) begin
+                address = 'h0A0;
+            end else if (pick < 6) begin
+                address = 'h0A1 + $urandom_range(0, 7);
+            end else begin
+                address = 16 * $urandom_range(0, 7) + $urandom_range(0, 10);
+            end
+            ring_write(address, random_value(address));
+        end
+    endtask
+
+    // resets, each at least its specified length
+    task automatic core_reset(input int cycles);
+        @(posedge clk);
+        #100;
+        rst_n = 1'b0;
+        repeat (cycles) @(posedge clk);
+        #100;
+        rst_n = 1'b1;
+    endtask
+
+    task automatic ring_quiet();
+        ring_hold = 1'b1;
+        @(posedge rg_clk);
+        #100;
+        while (ring_busy) begin
+            @(posedge rg_clk);
+            #100;
+        end
+    endtask
+
+    task automatic ring_reset(input int cycles);
+        rg_rst_n = 1'b0;
+        ring_in_reset = 1'b1;
+        repeat (cycles) @(posedge rg_clk);
+        #100;
+        rg_rst_n = 1'b1;
+        ring_in_reset = 1'b0;
+        ring_hold = 1'b0;
+        for (int a = 0; a < 1024; a++) begin
+            write_model[a] = 24'd0;
+        end
+    endtask
+
+    task automatic both_reset(input int core_cycles, input int ring_cycles);
+        ring_quiet();
+        fork
+            core_reset(core_cycles);
+            ring_reset(ring_cycles);
+        join
+    endtask
+
+    // settled: no transfer on either side for a while
+    task automatic settle(input string when);
+        int quiet;
+        int waited;
+        quiet = 0;
+        waited = 0;
+        while (quiet < 400 && waited < 40000) begin
+            @(posedge clk);
+            waited++;
+            if (!u_ring.busy && init_done && !core_load_request && !core_ack && rst_n && rg_rst_n) begin
+                quiet++;
+            end else begin
+                quiet = 0;
+            end
+        end
+        check(quiet >= 400, $sformatf("engine settles after %s", when));
+    endtask
+
+    // the core's applied configuration and the tiles against one register set
+    task automatic check_applied(input logic [23:0] set [1024], input string when);
+        bit ok;
+        ok = 1'b1;
+        for (int t = 0; t < 8; t++) begin
+            for (int p = 0; p < 5; p++) begin
+                ok &= applied_types[t][p] == set[16 * t + 6 + p];
+            end
+        end
+        for (int i = 0; i < 4; i++) begin
+            ok &= applied_temps[i] == set['h0A5 + i];
+        end
+        ok &= weight_step == set['h0A4];
+        ok &= input_active == set['h0A0][7:0];
+        for (int s = 0; s < 32; s++) begin
+            ok &= u_cfg.applied_strings[s] == set['h080 + s][3:0];
+        end
+        check(ok, $sformatf("applied configuration after %s", when));
+
+        ok = 1'b1;
+        for (int u = 0; u < 8; u++) begin
+            for (int k = 0; k < 4; k++) begin
+                logic [3:0] string_word;
+                int         type_base;
+                string_word = set['h080 + 4 * u + k][3:0];
+                type_base = 16 * string_word[3:1];
+                ok &= tile_cfg[u][8 * k] == {23'd0, string_word[0]};
+                for (int f = 0; f < 6; f++) begin
+                    ok &= tile_cfg[u][8 * k + 1 + f] == set[type_base + f];
+                end
+            end
+            ok &= tile_cfg[u][7] == set['h0A1];
+            ok &= tile_cfg[u][15] == set['h0A2];
+            ok &= tile_cfg[u][23] == set['h0A3];
+            ok &= tile_cfg[u][31][0] == set['h0A0][u];
+            ok &= op_words[u] >= 80;
+        end
+        check(ok, $sformatf("tile configuration after %s", when));
+    endtask
+
+    task automatic check_snapshot(input logic [23:0] set [1024], input string when);
+        bit ok;
+        ok = 1'b1;
+        for (int a = 0; a < 'h0A9; a++) begin
+            if (width_of(a) > 0) begin
+                logic [23:0] value;
+                if (a < 'h080) begin
+                    value = snap_type[a / 16][a % 16];
+                end else if (a < 'h0A0) begin
+                    value = {20'd0, snap_string[a - 'h080]};
+                end else if (a == 'h0A0) begin
+                    value = {16'd0, snap_inputs};
+                end else begin
+                    value = snap_global[a - 'h0A1];
+                end
+                ok &= value == set[a];
+            end
+        end
+        check(ok, $sformatf("set read by the core after %s", when));
+    endtask
+
+    logic [23:0] zero_set [1024];
+    logic [23:0] previous [1024];
+
+    // cold starts: an input that comes on, or whose strings change
+    task automatic check_cold(input logic [23:0] old_set [1024], input logic [23:0] new_set [1024], input string when);
+        bit ok;
+        ok = 1'b1;
+        for (int u = 0; u < 8; u++) begin
+            bit expect_cold;
+            expect_cold = new_set['h0A0][u] && !old_set['h0A0][u];
+            for (int k = 0; k < 4; k++) begin
+                expect_cold |= new_set['h080 + 4 * u + k] != old_set['h080 + 4 * u + k];
+            end
+            ok &= tile_cold[u] == expect_cold;
+        end
+        check(ok, $sformatf("cold starts after %s", when));
+    endtask
+
+    // ring traffic while a transfer runs: writes, and commits that the node may refuse
+    bit activity_stop;
+    int accepted_commits;
+
+    task automatic ring_activity();
+        bit accepted;
+        while (!activity_stop) begin
+            repeat ($urandom_range(0, 40)) @(posedge rg_clk);
+            #100;
+            if (activity_stop) begin
+                break;
+            end
+            ring_random_writes($urandom_range(1, 3));
+            if ($urandom_range(0, 1) == 1) begin
+                ring_commit(accepted);
+                if (accepted) begin
+                    accepted_commits++;
+                    version = write_model;
+                end
+            end
+        end
+    endtask
+
+    // a single step request somewhere around a transfer
+    task automatic lone_request(input int delay);
+        repeat (delay) @(posedge clk);
+        #100;
+        lk_in_valid = 1'b1;
+        do begin
+            @(negedge clk);
+        end while (!lk_in_ready);
+        @(posedge clk);
+        #100;
+        lk_in_valid = 1'b0;
+    endtask
+
+    // one commit with a reset at an offset from its reply
+    task automatic run_case(input int kind, input int offset, input bit traffic, input bit long_reset,
+                           input int request_at);
+        bit    accepted;
+        int    captures_before;
+        int    init_before;
+        int    acks_before;
+        int    completions_before;
+        int    drops_before;
+        bit    outstanding;
+        string name;
+
+        name = $sformatf("%s reset at %0d%s", kind == 0 ? "no" : kind == 1 ? "core" : kind == 2 ? "ring" : "both",
+            offset, traffic ? " under traffic" : "");
+        previous = version;
+        outstanding = 1'b0;
+        lk_in_valid = traffic;
+        if (traffic) begin
+            repeat (700) @(posedge clk);
+        end
+        ring_random_writes($urandom_range(4, 10));
+        captures_before = captures;
+        init_before = init_captures;
+        acks_before = acks;
+        completions_before = completions;
+        drops_before = drops;
+        ring_commit(accepted);
+        check(accepted, $sformatf("commit accepted before %s", name));
+        version = write_model;
+        accepted_commits = 1;
+
+        activity_stop = kind == 0;
+        fork
+            begin
+                repeat (offset) @(posedge clk);
+                case (kind)
+                    1: core_reset(long_reset ? $urandom_range(CORE_RESET, 400) : CORE_RESET);
+                    2: begin
+                        ring_quiet();
+                        outstanding = completions - completions_before < accepted_commits;
+                        ring_reset(long_reset ? $urandom_range(RING_RESET, 30) : RING_RESET);
+                    end
+                    3: begin
+                        both_reset(long_reset ? $urandom_range(CORE_RESET, 400) : CORE_RESET,
+                                   long_reset ? $urandom_range(RING_RESET, 30) : RING_RESET);
+                        version = zero_set;
+                    end
+                    default: ;
+                endcase
+                activity_stop = 1'b1;
+            end
+            ring_activity();
+            if (request_at >= 0) begin
+                lone_request(request_at);
+            end else if (!traffic && $urandom_range(0, 1) == 1) begin
+                lone_request($urandom_range(0, 1500));
+            end
+        join
+        if (corrupt) begin
+            version['h0A3] ^= 24'h1;
+        end
+
+        settle(name);
+        lk_in_valid = 1'b0;
+        settle(name);
+        check_snapshot(version, name);
+        check_applied(version, name);
+        if (kind == 0) begin
+            check_cold(previous, version, name);
+        end
+        if (kind == 2 && outstanding) begin
+            check(held_type == snap_type && held_string == snap_string && held_inputs == snap_inputs
+                && held_global == snap_global, $sformatf("held set kept through %s", name));
+        end
+        if (kind == 0 || kind == 2) begin
+            check(captures - captures_before == accepted_commits, $sformatf("one capture a commit for %s", name));
+            check(acks - acks_before == accepted_commits, $sformatf("one acknowledgement a commit for %s", name));
+        end else begin
+            check(init_captures == init_before + 1, $sformatf("one initial load for %s", name));
+            check(captures - captures_before <= accepted_commits + 1, $sformatf("captures for %s", name));
+        end
+        if (kind == 3) begin
+            check(completions - completions_before + drops - drops_before == accepted_commits,
+                $sformatf("every request ends after %s", name));
+        end else begin
+            check(completions - completions_before == accepted_commits && drops == drops_before,
+                $sformatf("every commit completed once after %s", name));
+        end
+
+        // nothing starts by itself
+        captures_before = captures;
+        repeat ($urandom_range(300, 2500)) @(posedge clk);
+        check(captures == captures_before && !core_load_request, $sformatf("no transfer after %s", name));
+    endtask
+
+    initial begin
+        int step;
+        corrupt = $test$plusargs("corrupt");
+        for (int a = 0; a < 1024; a++) begin
+            write_model[a] = 24'd0;
+            zero_set[a] = 24'd0;
+            version[a] = 24'd0;
+        end
+        rst_n = 1'b1;
+        rg_rst_n = 1'b1;
+        rg_in_valid = 1'b0;
+        rg_in_data = 16'd0;
+        lk_in_valid = 1'b0;
+
+        // both resets at their minimum lengths, from whatever state the flops hold
+        #3000;
+        fork
+            core_reset(CORE_RESET);
+            ring_reset(RING_RESET);
+        join
+        started = 1'b1;
+        settle("power-up");
+        check_snapshot(zero_set, "power-up");
+        check_applied(zero_set, "power-up");
+
+        // commits without resets, at once and input by input
+        for (int i = 0; i < 4; i++) begin
+            run_case(0, 0, i[0], 1'b0, -1);
+        end
+
+        // a step request at every offset from a commit made while the link was idle
+        for (int offset = 0; offset < 400; offset++) begin
+            run_case(0, 0, 1'b0, 1'b0, offset);
+        end
+
+        // a reset at every offset of an at-once transfer, then of one that goes input by input
+        step = $test$plusargs("quick") ? 37 : 1;
+        for (int kind = 1; kind <= 3; kind++) begin
+            for (int offset = 0; offset < 1100; offset += step) begin
+                run_case(kind, offset, 1'b0, offset % 7 == 3, -1);
+            end
+            for (int offset = 0; offset < 6000; offset += 11 * step) begin
+                run_case(kind, offset, 1'b1, offset % 5 == 2, -1);
+            end
+        end
+
+        $display("longest at-once hold of the link: %0d cycles", busy_longest);
+        $display("longest initialization with the ring out of reset: %0d cycles", init_longest);
+        $display("%0d checks, %0d errors", checks, errors);
+        if (errors == 0) begin
+            $display("PASS");
+        end else begin
+            $display("FAIL");
+        end
+        $finish;
+    end
+
+endmodule
