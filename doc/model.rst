@@ -1,0 +1,297 @@
+Reference model
+===============
+
+The reference model is a Python description of ``pv_engine`` at the level of steps and register-ring packets. It computes
+every float operation of the solver, the feeder and the Norton sum in the order of :doc:`spec`, with the bit-exact
+operators of :doc:`arithmetic` (``model/pvfloat.py``), so the RTL must match its results bit for bit. The model generates
+the vectors that the top-level testbench plays, and it carries a convergence sweep against an independent float64 solver.
+
+Organization
+------------
+
+``model/engine.py`` has one class per unit of the design, with the state named as in the specification.
+
+======================= =================== ================================================================================
+Class                   Unit                State and work
+======================= =================== ================================================================================
+``RingNode``            ``pv_ring``         write set, held set, ``pending``, ``refused``, register widths, status read
+``ConfigUnit``          ``pv_cfg``          configuration applied to each input, transfer in progress, tile writes,
+                                            cold-start decisions, refresh schedule of the step gaps
+``FrameStore``          ``pv_frame_store``  three slots with valid flags, prev, cur and recv roles, stream writer, w,
+                                            ``frame_late``, ``frame_error``
+``Feeder``              ``pv_feeder``       interpolation, photocurrent and saturation terms, operating-point words
+``Lane``                ``pv_lane``         steps 1 to 21 of the substring evaluation
+``LaneAccumulator``     ``pv_string_unit``  partial sums P and R by q mod 4, reduction tree, largest-Id holder of a lane
+``StringUnit``          ``pv_string_unit``  I, dI, cold and SR of the four strings, string update, string result
+``Tile``                ``pv_tile``         configuration registers, operating-point memory, V0 and r0 in their narrow
+                                            forms, iteration order, cold-start request
+``Norton``              ``pv_norton``       sum of the string results in string order
+``Link``                ``pv_link``         step number
+``Engine``              ``pv_engine``       the units above, resets, initialization, and the events of the vector files
+======================= =================== ================================================================================
+
+``model/physics.py`` holds the module types and the independent string solver. ``model/gen_vectors.py`` writes the bench
+scenarios, ``model/sweep.py`` runs the convergence sweep, and ``tests/model/test_model.py`` checks the model itself.
+
+What is modelled
+----------------
+
+A request is processed whole: the step boundary (frame rotation or weight update), the four iterations of every active
+tile, the Norton sum, and the work of the step gap (the refresh of one input, or the switch of one input during a
+transfer). A configuration that is written in a gap is therefore seen from the next step on, as in the design. Ring
+packets act on the ring node at once, and a commit is applied at once or scheduled on the step gaps as the specification
+says. Both lane counts are modelled (``Tile(lanes=1)`` takes the substrings in order with partial sums by s mod 4), and
+two lanes are the default.
+
+The model has no notion of cycles. Handshake timing, latency, backpressure, the schedule inside a step, clock gating and
+scan are left to the testbench and the RTL. The data of short and long frames is not modelled, since both are discarded.
+Where the outcome of an event depends on where it falls against a crossing between the clocks, the model raises
+``TimingError`` instead of guessing. The generator keeps to the event orders below, which the vector format makes
+deterministic.
+
+=============================================== ==================================================================
+Event                                           Order that fixes its outcome
+=============================================== ==================================================================
+commit applied at once                          no request since reset, or at least 1,100 idle cycles after the
+                                                last result was taken, then ``wait_ready``
+commit applied input by input                   right after ``req``, with at most four ring packets between them
+commit after a completed transfer               after the result of a later step, after 400 idle cycles, or after
+                                                four ring packets that follow ``wait_ready``
+status read of ``frame_late`` or ``two_frames`` after the result of the step
+status read of ``frame_error`` after a bad      after a good frame and the request that waited for it
+frame
+``frame``                                       never while a complete frame waits for its boundary
+link idle during a transfer input by input      less than 1,000 or at least 1,100 cycles after the last request
+=============================================== ==================================================================
+
+Frames that arrive in a ``sustain`` block are placed right after a ``req``, so that the stream finishes well inside the
+600-cycle step.
+
+Settled points
+--------------
+
+These points were left open by the specification and are settled as follows in the model.
+
+#. The first step after ``rst_n`` is step 0, and the periodic refresh of step n is input n mod 8.
+#. The interpolation weight w resets to +0. It rises from the first step after reset even before any frame has arrived,
+   so ``frame_late`` is set after 1/wstep steps without frames.
+#. A transfer switches the tile configuration, the input enable, the string enables and types of input u in its gap. The
+   feeder refreshes a switched input with the new p0, p1, kb, c0, c1, tdef, tmin, tmax and tref, and inputs not yet
+   switched are not refreshed until the transfer ends. The new wstep takes effect at the end of the transfer, and the
+   end clears ``frame_late`` and ``frame_error``.
+#. A transfer that goes input by input and finds the link idle (no request for 1,024 cycles) switches its remaining
+   inputs at once.
+#. A written value is masked to its register's width (24 bits, 4 bits for a string, 8 bits for the input enables).
+   Writes to read-only or unmapped addresses are ignored, and unmapped addresses read as zero.
+#. rs and gsh are the series resistance and shunt conductance of one 20-cell substring.
+#. A cold-start request of a tile waits for the next step in which the tile is active. An input is cold-started on every
+   enable, so the choice is not visible in the results.
+#. ``rst_n`` alone during a pending transfer: the core forgets the transfer, loads the held set, which contains the
+   pending commit, during its initialization, and acknowledges it.
+#. A substring whose step is exactly +0 from a start at zero is not bypassed, because step 21 bypasses only on a
+   negative nonzero Vn. At a bypass knee a string can therefore settle with the knee substrings in SR, and it reports the
+   shunt-side conductance of the knee. The current stays within the sweep's tolerance.
+#. The largest-Id holder of a lane starts with the first substring issued, bypassed or not.
+#. f24_neg of +0 is +0, so dimax = +0 bounds the Newton step to exactly +0.
+
+Module types
+------------
+
+Every module has 60 cells in three substrings of 20. The type registers are derived in ``model/physics.py`` from the
+data-sheet figures below at 1000 W/m2 and 298.15 K. kb is q / (n 20 k ln 2), p0 is Isc (1 + rs gsh) / 1000 A per W/m2,
+and p1 follows the Isc coefficient. c0 and c1 are fitted so that the open-circuit voltage follows the Voc
+coefficient between 273.15 and 323.15 K. vmax is 5% above the substring's open-circuit voltage at tmin and 1200 W/m2,
+rounded up to 0.25 V.
+
+==== =========== ======= ======= ==== ======= ======== ========= ========= ================ ======== =========
+Type Name        Isc (A) Voc (V) n    Rs (Ω)  Rsh (Ω)  Isc %/K   Voc %/K   Scales           vmax (V) c0
+==== =========== ======= ======= ==== ======= ======== ========= ========= ================ ======== =========
+0    mono 285    9.05    38.4    1.05 0.30    400      +0.050    -0.30     1, 1, 1          15.00    -31.06
+1    poly 250    8.25    37.2    1.10 0.42    300      +0.060    -0.33     1, 0.98, 1       14.75    -28.62
+2    perc 300    9.60    40.1    1.00 0.25    500      +0.045    -0.29     1, 1, 1          15.50    -34.28
+3    hjt 310     8.70    44.6    1.20 0.36    350      +0.050    -0.26     0.99, 1, 1.01    17.00    -31.68
+4    perc 320    10.00   41.5    1.08 0.22    600      +0.040    -0.27     1, 1, 1          16.00    -32.65
+5    poly soiled 9.30    39.0    1.30 0.48    250      +0.055    -0.35     1, 1, 0.85       15.50    -24.88
+6    mono aged   8.50    42.8    1.15 0.33    450      +0.050    -0.30     1.02, 0.97, 1    16.75    -31.76
+7    hjt 330     9.80    45.0    1.25 0.28    550      +0.048    -0.25     1, 1, 1          17.25    -30.41
+==== =========== ======= ======= ==== ======= ======== ========= ========= ================ ======== =========
+
+The array settings used by the vectors and the sweep:
+
+======== ========= ==========================================================================================
+Register Value      Reason
+======== ========= ==========================================================================================
+imax     14 A       above the short-circuit current of every type at 1200 W/m2 and 85 C
+dimax    1 A        larger bounds let a cold or dark string reach Imax and, with mismatch, enter a limit cycle
+gceil    64 S       reported conductance of a string with every substring bypassed
+wstep    0.25       a frame every four steps (1 in the ``sweep`` run, so a new frame applies in full)
+tdef     298.15 K   terms until two frames are valid
+tmin     248.15 K   clamp of the interpolated temperature
+tmax     358.15 K   clamp of the interpolated temperature
+tref     298.15 K   reference of the type laws
+======== ========= ==========================================================================================
+
+dimax is the setting that decides convergence from a poor start. With 8 A, a cold start of the shaded sweep string at
+100 W/m2 and 300 V cycles between 0 and Imax with a period of eight steps and never settles, and 2 A still fails at
+300 V. The cause is the first iteration from V = 0: the shunt-region extrapolation puts every substring at vmax, where
+the slope is small and the Newton step large. A bound of 1 A keeps the string current near its short-circuit value
+until the substrings have come down, and the sweep below passes with it.
+
+Bench scenarios
+---------------
+
+``python3 model/gen_vectors.py`` writes ``tests/cases/NAME.vec`` for every scenario (or only the scenarios named on its
+command line). The output depends on nothing but the model, so the files are committed with it. Every scenario starts
+with ``reset both 32`` and configures through the ring. The model run times are those of one run on the development
+machine.
+
+=========== ===== ============================================================================================ ========
+Scenario    Steps Content                                                                                      Model
+=========== ===== ============================================================================================ ========
+full_load   34    all inputs and strings, moving cloud, frames every four steps, ``sustain 24``                10.4 s
+two_input   30    inputs 2 and 5, ``sustain 20``                                                               2.2 s
+idle        28    no input enabled, requests and frames running, ``sustain 20``                                0.0 s
+frames      30    short and long frames, stalled stream to w = 1 and ``frame_late``, status reads, flags       3.3 s
+                  cleared by a transfer
+ring        34    every register kind with read-back and width masking, foreign packets, commits with and      4.7 s
+                  without traffic, a refused commit, input 3 enabled and a string type changed mid-run, a
+                  transfer whose requests stop
+link_stall  27    four inputs with a transfer in progress, for runs with result backpressure                   4.0 s
+reset_core  25    ``rst_n`` alone in the middle of a step, held set reloaded, frames resent                    2.9 s
+reset_ring  21    ``rg_rst_n`` alone during a step and during a pending transfer, ring access right after it   3.5 s
+reset_both  20    both resets in the middle of a step, zero configuration, then a new configuration            2.0 s
+limits      25    Vin = 0, -1 mV, -600 V and 760 V, dark inputs at 0 V and at their voltage, all bypassed      6.1 s
+                  then back up, an input enabled at 600 V
+sweep       33    the sweep strings on every input at 6 to 750 V with photocurrent steps of +1, -1 and -0.5 A  9.6 s
+=========== ===== ============================================================================================ ========
+
+Convergence sweep
+-----------------
+
+``python3 model/sweep.py --grid`` runs one tile of four strings (types 0, 2, 5 and 7, with modules 0 to 3 of string 3 at
+30% irradiance) through its configuration and operating-point ports, at 800 W/m2 and 318.15 K. For each Vin the tile is
+cold-started and settled, and then every photocurrent step is applied to a copy of the settled tile for one step of four
+iterations. The reference is the float64 solver of ``model/physics.py``: each substring is solved for its junction voltage
+by bisection, clamped at zero by an ideal bypass diode, and the string current is found by bisection so that the
+substring voltages sum to Vin. It uses the operating-point terms that the tile holds, so parameter rounding is not
+counted as error.
+
+A current is within tolerance when it is within 1 mA of the reference plus the reference conductance times two ulp of Vin
+in f24. The second term is the resolution of the string voltage sum (15.6 mV between 512 and 1024 V), which limits every
+f24 solution near open circuit. The conductance must be within 2% of the reference on either side of a bypass knee within
+the current tolerance. A photocurrent step passes when every string is within tolerance after at most four iterations
+and stays there. A limit case passes when it settles within eight steps, before the input's next refresh.
+
+Photocurrent steps from a settled point. The settle column is the number of steps from a cold start, and the iterations
+column the iterations after the step until every string stays within tolerance.
+
+=======  ========  ======  =======================  =====================  ============  ==========  ======
+Vin (V)  dIph (A)  settle  I of strings 0 to 3 (A)  worst dI / limit (mA)  worst dG (%)  iterations  result
+=======  ========  ======  =======================  =====================  ============  ==========  ======
+6        -1        4       6.312 6.749 6.522 6.915  -0.05 / 1.00           0.00          1           pass
+6        -0.5      4       6.812 7.249 7.021 7.415  +0.06 / 1.00           0.00          1           pass
+6        +0.5      4       7.811 8.248 8.019 8.415  -0.13 / 1.00           0.00          1           pass
+6        +1        4       8.311 8.748 8.518 8.914  -0.15 / 1.00           0.00          1           pass
+50       -1        4       6.307 6.745 6.509 6.910  -0.08 / 1.00           0.00          1           pass
+50       -0.5      4       6.807 7.244 7.008 7.410  +0.05 / 1.00           0.00          1           pass
+50       +0.5      4       7.806 8.244 8.006 8.410  +0.20 / 1.00           0.00          1           pass
+50       +1        4       8.305 8.743 8.505 8.909  -0.22 / 1.00           0.00          1           pass
+100      -1        4       6.301 6.740 6.494 6.904  -0.07 / 1.00           0.00          1           pass
+100      -0.5      4       6.800 7.239 6.993 7.404  -0.08 / 1.00           0.00          1           pass
+100      +0.5      4       7.800 8.239 7.991 8.404  -0.04 / 1.00           0.00          1           pass
+100      +1        4       8.299 8.739 8.490 8.903  +0.27 / 1.00           0.01          1           pass
+200      -1        4       6.288 6.729 6.462 6.893  -0.07 / 1.00           0.11          1           pass
+200      -0.5      4       6.788 7.229 6.960 7.393  +0.07 / 1.00           0.00          1           pass
+200      +0.5      4       7.787 8.229 7.958 8.393  +0.16 / 1.00           0.01          1           pass
+200      +1        4       8.287 8.729 8.457 8.892  +0.17 / 1.00           0.00          1           pass
+300      -1        4       6.276 6.720 6.360 6.881  +0.07 / 1.00           0.09          2           pass
+300      -0.5      4       6.775 7.219 6.850 7.381  +0.08 / 1.00           0.00          1           pass
+300      +0.5      4       7.774 8.219 7.828 8.381  +0.10 / 1.00           0.02          1           pass
+300      +1        4       8.274 8.719 8.315 8.880  +0.13 / 1.00           0.18          2           pass
+400      -1        4       6.260 6.709 5.531 6.865  +0.06 / 1.01           0.37          1           pass
+400      -0.5      4       6.760 7.209 5.955 7.364  +0.09 / 1.00           0.20          1           pass
+400      +0.5      4       7.758 8.208 6.802 8.363  +0.28 / 1.00           0.28          1           pass
+400      +1        4       8.258 8.708 7.226 8.862  -0.14 / 1.00           0.50          1           pass
+500      -1        4       6.198 6.685 5.464 6.748  -0.06 / 1.05           0.77          1           pass
+500      -0.5      4       6.693 7.184 5.887 7.240  -0.05 / 1.06           0.62          1           pass
+500      +0.5      4       7.681 8.181 6.731 8.223  -0.17 / 1.01           0.43          1           pass
+500      +1        4       8.174 8.679 7.153 8.713  -0.23 / 1.01           0.41          2           pass
+550      -1        3       6.025 6.630 5.275 6.371  -0.09 / 1.06           0.61          2           pass
+550      -0.5      3       6.506 7.125 5.679 6.839  -0.24 / 1.46           0.46          2           pass
+550      +0.5      3       7.461 8.114 6.476 7.770  +0.33 / 1.52           0.14          2           pass
+550      +1        3       7.937 8.607 6.869 8.231  -0.21 / 1.40           0.44          2           pass
+600      -1        3       5.401 6.406 4.404 5.016  -0.30 / 1.83           0.21          2           pass
+600      -0.5      3       5.835 6.885 4.746 5.413  +0.21 / 1.88           0.02          2           pass
+600      +0.5      3       6.690 7.837 5.408 6.195  -0.18 / 1.32           0.03          2           pass
+600      +1        3       7.110 8.310 5.728 6.580  +0.36 / 2.65           0.20          2           pass
+650      -1        4       3.619 5.548 2.602 1.588  +0.22 / 1.92           0.22          3           pass
+650      -0.5      4       3.960 5.973 2.863 1.875  -2.85 / 3.98           0.33          2           pass
+650      +0.5      4       4.622 6.807 3.368 2.872  +1.00 / 2.83           0.28          2           pass
+650      +1        4       4.943 7.219 3.612 3.371  +1.01 / 2.14           0.32          2           pass
+700      -1        4       0.147 3.100 0.000 1.354  +1.41 / 3.20           0.20          2           pass
+700      -0.5      4       0.385 3.418 0.145 1.852  -2.26 / 3.73           0.27          1           pass
+700      +0.5      4       0.853 4.043 0.523 2.850  -1.42 / 3.41           0.27          2           pass
+700      +1        4       1.078 4.348 0.705 3.348  -0.75 / 3.48           0.20          2           pass
+750      -1        4       0.000 0.000 0.000 1.329  +0.04 / 1.02           0.11          1           pass
+750      -0.5      4       0.000 0.000 0.000 1.827  -0.01 / 1.02           0.22          1           pass
+750      +0.5      4       0.000 0.000 0.000 2.822  +0.01 / 1.03           0.18          1           pass
+750      +1        4       0.000 0.000 0.000 3.319  -0.03 / 1.04           0.38          1           pass
+=======  ========  ======  =======================  =====================  ============  ==========  ======
+
+Limit cases, in this order on one tile. The cold start in low light starts from a new tile.
+
+===============================  =======  ========  =====  =======================  =====================  =============  ======
+case                             Vin (V)  G (W/m2)  steps  I of strings 0 to 3 (A)  worst dI / limit (mA)  steps at Imax  result
+===============================  =======  ========  =====  =======================  =====================  =============  ======
+cold start                       600      800       3      6.265 7.361 5.081 5.807  +0.32 / 1.93           0              pass
+daylight short circuit           0        800       2      7.312 7.749 7.522 7.915  +0.04 / 1.00           0              pass
+Vin = -1 mV in daylight          -0.001   800       1      7.312 7.749 7.522 7.915  +0.04 / 1.00           0              pass
+all bypassed, Vin back to 600 V  600      800       3      6.264 7.361 5.081 5.806  +0.45 / 1.93           0              pass
+zero irradiance                  600      0         2      0.000 0.000 0.000 0.000  +0.00 / 1.00           0              pass
+night, Vin = 0                   0        0         1      0.000 0.000 0.000 0.000  +0.00 / 1.00           0              pass
+night, Vin = -1 mV               -0.001   0         1      0.000 0.000 0.000 0.000  +0.00 / 1.00           0              pass
+sunrise at Vin = 0               0        800       4      7.312 7.749 7.522 7.915  +0.04 / 1.00           0              pass
+back to normal operation         600      800       3      6.264 7.361 5.081 5.806  +0.45 / 1.93           0              pass
+cold start in low light          300      100       4      0.877 0.939 0.829 0.955  +0.02 / 1.02           0              pass
+===============================  =======  ========  =====  =======================  =====================  =============  ======
+
+Steps to settle, and stay settled, after a change of irradiance at constant Vin from three start states (a cold tile, a
+tile settled in the dark, a tile settled at 800 W/m2).
+
+========  ========  ===  =====  =====  =====  =====  =====
+start     G (W/m2)  0 V  100 V  300 V  500 V  600 V  700 V
+========  ========  ===  =====  =====  =====  =====  =====
+cold      30        1    1      2      3      4      2
+cold      100       4    4      4      4      4      3
+cold      300       4    7      8      6      6      4
+cold      800       4    4      4      4      3      4
+cold      1100      4    5      5      4      3      4
+dark      30        1    1      2      3      4      2
+dark      100       4    4      4      4      4      3
+dark      300       4    7      8      6      6      4
+dark      800       4    4      4      4      3      4
+dark      1100      4    5      5      4      3      4
+800 W/m2  30        2    3      4      5      6      2
+800 W/m2  100       2    3      3      4      4      2
+800 W/m2  300       2    2      6      4      2      1
+800 W/m2  800       1    1      1      1      1      1
+800 W/m2  1100      4    4      4      4      3      1
+========  ========  ===  =====  =====  =====  =====  =====
+
+The run took 366 s, the grid most of it. Without ``--grid`` it takes about 30 s.
+
+The model passes every case, and the worst step errors are those near open circuit, where the current error is set by
+the voltage resolution. The slowest limit cases are a sunrise at Vin = 0 and a cold start in low light, which take four
+steps. Of the grid of start states, cold starts at 300 W/m2 between 100 and 300 V are the slowest, at seven and eight
+steps. The ``limits`` bench run has a harder case: a string at Vin = -1 mV whose modules are half under a cloud edge
+reaches Imax once and settles after seven steps.
+
+Tests
+-----
+
+``python3 tests/model/test_model.py`` runs hand-checked lane and string-update cases, the bypass and start clamps, the
+reduction tree, the summation order against a cycle model of an accumulator with one to four adder stages padded to a
+four-cycle loop (and against accumulators without the padding, whose bits differ), the largest-Id tie rules, the frame
+slots and weight, bad frames, register widths, commits at once and input by input, refusal, the refresh schedule during a
+transfer, a transfer whose requests stop, the cases that raise ``TimingError``, and each reset alone and both together.
+It prints one line per test and exits with 1 if any fails.

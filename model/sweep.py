@@ -1,0 +1,354 @@
+import argparse
+import copy
+import math
+import sys
+import time
+from pathlib import Path
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import engine as en
+from model import physics as ph
+from model import pvfloat as pf
+
+F = pf.from_float
+
+# four strings of one tile, the last one shaded
+SWEEP_TYPES = (0, 2, 5, 7)
+SHADED_STRING = 3
+SHADED_MODULES = range(4)
+SHADED_FRACTION = 0.3
+
+VINS = (6.0, 50.0, 100.0, 200.0, 300.0, 400.0, 500.0, 550.0, 600.0, 650.0, 700.0, 750.0)
+PHOTOCURRENT_STEPS = (-1.0, -0.5, 0.5, 1.0)
+IRRADIANCE = 800.0
+TEMPERATURE = 318.15
+SETTLE_STEPS = 12
+
+# pass criteria
+TOLERANCE_A = 0.001
+CONDUCTANCE_TOLERANCE = 0.02
+SWEEP_ITERATIONS = 4
+
+
+def settings_registers(wstep=ph.WSTEP):
+    values = {"imax": ph.IMAX, "dimax": ph.DIMAX, "gceil": ph.GCEIL, "wstep": wstep,
+              "tdef": ph.TDEF, "tmin": ph.TMIN, "tmax": ph.TMAX, "tref": ph.TREF}
+    return {en.global_address(name): F(value) for name, value in values.items()}
+
+
+def type_registers(types=range(len(ph.MODULE_TYPES))):
+    registers = {}
+    for t in types:
+        parameters = ph.type_parameters(ph.MODULE_TYPES[t])
+        for field in en.TYPE_FIELDS:
+            registers[en.type_address(t, field)] = F(parameters[field])
+    return registers
+
+
+def string_irradiance(k, irradiance, shading=True):
+    values = [irradiance] * 20
+    if shading and k == SHADED_STRING:
+        for m in SHADED_MODULES:
+            values[m] = irradiance * SHADED_FRACTION
+    return values
+
+
+class StringBench:
+    """One tile of four strings driven straight through its configuration and operating-point ports."""
+
+    def __init__(self, types=SWEEP_TYPES, lanes=2):
+        registers = type_registers()
+        registers.update(settings_registers())
+        for k, t in enumerate(types):
+            registers[en.STRING_BASE + k] = en.string_word(1, t)
+        registers[en.INPUT_ENABLES] = 1
+        self.config = en.Configuration(registers)
+        self.types = types
+        self.tile = en.Tile(lanes)
+        self.feeder = en.Feeder()
+        for address, data in en.ConfigUnit().tile_writes(self.config, 0, cold=True):
+            self.tile.write_cfg(address, data)
+        self.irradiance = [0.0] * en.MODULES
+        self.temperature = TEMPERATURE
+
+    def set_irradiance(self, irradiance, temperature=TEMPERATURE):
+        self.irradiance = list(irradiance)
+        self.temperature = temperature
+        for m in range(en.MODULES):
+            parameters = self.config.string_parameters(0, m // 20)
+            terms = self.feeder.terms(self.config, parameters, F(irradiance[m]), F(temperature))
+            self.tile.write_op(m, self.feeder.word(*terms))
+
+    def uniform(self, irradiance, photocurrent_step=0.0):
+        """Irradiance of every module, shaded where it applies, plus a photocurrent step in amperes."""
+        values = []
+        dt = self.temperature - ph.TREF
+        for k, t in enumerate(self.types):
+            parameters = ph.type_parameters(ph.MODULE_TYPES[t])
+            per_watt = parameters["p0"] + parameters["p1"] * dt
+            for g in string_irradiance(k, irradiance):
+                values.append(max(0.0, g + photocurrent_step / per_watt))
+        return values
+
+    def step(self, vin):
+        trace = []
+        results = self.tile.step(F(vin), True, trace)
+        iterations = [[] for _ in range(en.STRINGS)]
+        for k, _, _, current in trace:
+            iterations[k].append(pf.to_float(current))
+        return results, iterations
+
+    def solvers(self):
+        solvers = []
+        for k in range(en.STRINGS):
+            parameters = self.config.string_parameters(0, k)
+            scales = [pf.to_float(parameters["scale%d" % i]) for i in range(3)]
+            iph, b, c = [], [], []
+            for s in range(en.SUBSTRINGS):
+                ip, slope, c_mag = self.tile.operating_point(20 * k + s // 3)
+                iph.append(pf.to_float(ip) * scales[s % 3])
+                b.append(pf.to_float(slope))
+                c.append(-pf.to_float(c_mag))
+            solvers.append(ph.StringSolver(iph, b, c, pf.to_float(parameters["rs"]),
+                                           pf.to_float(parameters["gsh"]), pf.to_float(self.config.imax)))
+        return solvers
+
+
+def ulp(value):
+    if value <= 0.0:
+        return 0.0
+    return 2.0 ** (math.floor(math.log2(value)) - pf.FRAC_BITS)
+
+
+def tolerance(vin, conductance):
+    """Current tolerance: 2 mA plus two ulp of the string voltage seen through the conductance."""
+    return TOLERANCE_A + (conductance or 0.0) * 2.0 * ulp(vin)
+
+
+def iterations_needed(iterations, target, limit):
+    """Iterations after which the current stays within tolerance, or None."""
+    needed = None
+    for j, current in enumerate(iterations):
+        if abs(current - target) > limit:
+            needed = None
+        elif needed is None:
+            needed = j + 1
+    return needed
+
+
+def evaluate(bench, vin, results, iterations):
+    outcome = []
+    for k, solver in enumerate(bench.solvers()):
+        current = pf.to_float(results[k][0])
+        conductance = pf.to_float(results[k][1])
+        target = solver.solve(vin)
+        target_conductance = solver.conductance(target)
+        limit = tolerance(vin, target_conductance)
+
+        # one-sided conductance at a bypass knee: either side is accepted
+        if target_conductance is None:
+            conductance_error = 0.0 if results[k][1] == bench.config.gceil else 1.0
+        else:
+            errors = [conductance / target_conductance - 1.0]
+            for probe in (current - limit, current, current + limit):
+                side = solver.conductance(max(probe, 0.0))
+                if side is not None:
+                    errors.append(conductance / side - 1.0)
+            conductance_error = min(errors, key=abs)
+
+        outcome.append({"current": current, "target": target, "error": current - target,
+                        "limit": limit, "conductance_error": conductance_error,
+                        "iterations": iterations_needed(iterations[k], target, limit)})
+    return outcome
+
+
+def within(outcome):
+    return all(abs(row["error"]) <= row["limit"] for row in outcome)
+
+
+def settle(bench, vin, limit=SETTLE_STEPS):
+    for n in range(1, limit + 1):
+        results, iterations = bench.step(vin)
+        outcome = evaluate(bench, vin, results, iterations)
+        if within(outcome):
+            return n, outcome
+    return None, outcome
+
+
+def run_sweep(lanes=2):
+    rows = []
+    for vin in VINS:
+        bench = StringBench(lanes=lanes)
+        bench.set_irradiance(bench.uniform(IRRADIANCE))
+        steps, _ = settle(bench, vin)
+        for photocurrent_step in PHOTOCURRENT_STEPS:
+            trial = copy.deepcopy(bench)
+            trial.set_irradiance(trial.uniform(IRRADIANCE, photocurrent_step))
+            results, iterations = trial.step(vin)
+            outcome = evaluate(trial, vin, results, iterations)
+            needed = [row["iterations"] for row in outcome]
+            passed = (steps is not None and all(n is not None and n <= SWEEP_ITERATIONS for n in needed)
+                      and all(abs(row["conductance_error"]) <= CONDUCTANCE_TOLERANCE for row in outcome))
+            rows.append({"vin": vin, "step": photocurrent_step, "settle": steps, "outcome": outcome,
+                         "iterations": None if None in needed else max(needed), "passed": passed})
+    return rows
+
+
+# limit cases in order on one tile: name, Vin, irradiance, fresh (cold) tile
+LIMIT_PHASES = (
+    ("cold start", 600.0, IRRADIANCE, True),
+    ("daylight short circuit", 0.0, IRRADIANCE, False),
+    ("Vin = -1 mV in daylight", -0.001, IRRADIANCE, False),
+    ("all bypassed, Vin back to 600 V", 600.0, IRRADIANCE, False),
+    ("zero irradiance", 600.0, 0.0, False),
+    ("night, Vin = 0", 0.0, 0.0, False),
+    ("night, Vin = -1 mV", -0.001, 0.0, False),
+    ("sunrise at Vin = 0", 0.0, IRRADIANCE, False),
+    ("back to normal operation", 600.0, IRRADIANCE, False),
+    ("cold start in low light", 300.0, 100.0, True),
+)
+
+# a limit case must settle before the input's next refresh
+LIMIT_STEPS = 8
+
+
+def run_limits(lanes=2):
+    rows = []
+    for name, vin, irradiance, fresh in LIMIT_PHASES:
+        if fresh:
+            bench = StringBench(lanes=lanes)
+            imax = bench.config.imax
+        bench.set_irradiance(bench.uniform(irradiance))
+        at_imax = 0
+        steps = None
+        for n in range(1, LIMIT_STEPS + 1):
+            results, iterations = bench.step(vin)
+            outcome = evaluate(bench, vin, results, iterations)
+            if any(current == imax for current, _ in results):
+                at_imax += 1
+            if within(outcome):
+                steps = n
+                break
+        rows.append({"name": name, "vin": vin, "irradiance": irradiance, "steps": steps, "outcome": outcome,
+                     "at_imax": at_imax, "passed": steps is not None})
+    return rows
+
+
+# start states for the grid
+GRID_STARTS = (("cold", None), ("dark", 0.0), ("800 W/m2", 800.0))
+GRID_IRRADIANCE = (30.0, 100.0, 300.0, 800.0, 1100.0)
+GRID_VINS = (0.0, 100.0, 300.0, 500.0, 600.0, 700.0)
+GRID_STEPS = 16
+
+
+def settle_from(start, irradiance, vin, lanes=2):
+    bench = StringBench(lanes=lanes)
+    if start is not None:
+        bench.set_irradiance(bench.uniform(start))
+        for _ in range(SETTLE_STEPS):
+            bench.step(vin)
+    bench.set_irradiance(bench.uniform(irradiance))
+    steps = None
+    for n in range(1, GRID_STEPS + 1):
+        results, iterations = bench.step(vin)
+        if within(evaluate(bench, vin, results, iterations)):
+            steps = steps or n
+        else:
+            steps = None
+    return steps
+
+
+def run_grid(lanes=2):
+    rows = []
+    for label, start in GRID_STARTS:
+        for irradiance in GRID_IRRADIANCE:
+            rows.append((label, irradiance, [settle_from(start, irradiance, vin, lanes) for vin in GRID_VINS]))
+    return rows
+
+
+def table(header, lines):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
+    rule = "  ".join("=" * width for width in widths)
+    out = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for line in lines:
+        out.append("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip())
+    out.append(rule)
+    return "\n".join(out)
+
+
+def milliamperes(value):
+    return "%+.2f" % (1000.0 * value)
+
+
+def main():
+    global TOLERANCE_A
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--detail", action="store_true", help="print every string of every case")
+    parser.add_argument("--tolerance-ma", type=float, default=1000 * TOLERANCE_A)
+    parser.add_argument("--grid", action="store_true", help="also settle from three start states over a grid")
+    arguments = parser.parse_args()
+    TOLERANCE_A = arguments.tolerance_ma / 1000.0
+
+    start = time.time()
+    sweep = run_sweep(arguments.lanes)
+    limits = run_limits(arguments.lanes)
+
+    print("Photocurrent steps around a converged point, %g W/m2, %.2f K, strings of types %s, "
+          "string %d shaded (modules 0 to 3 at %d%%)" % (IRRADIANCE, TEMPERATURE, SWEEP_TYPES, SHADED_STRING,
+                                                           100 * SHADED_FRACTION))
+    print()
+    lines = []
+    for row in sweep:
+        worst = max(row["outcome"], key=lambda item: abs(item["error"]) / item["limit"])
+        worst_g = max(abs(item["conductance_error"]) for item in row["outcome"])
+        lines.append(("%g" % row["vin"], "%+g" % row["step"], row["settle"] or "-",
+                      " ".join("%.3f" % item["current"] for item in row["outcome"]),
+                      "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"]), "%.2f" % (100 * worst_g),
+                      row["iterations"] or "-",
+                      "pass" if row["passed"] else "FAIL"))
+    print(table(("Vin (V)", "dIph (A)", "settle", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "worst dG (%)",
+                 "iterations", "result"), lines))
+    print()
+
+    lines = []
+    for row in limits:
+        worst = max(row["outcome"], key=lambda item: abs(item["error"]) / item["limit"])
+        lines.append((row["name"], "%g" % row["vin"], "%g" % row["irradiance"], row["steps"] or "-",
+                      " ".join("%.3f" % item["current"] for item in row["outcome"]),
+                      "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"]), row["at_imax"],
+                      "pass" if row["passed"] else "FAIL"))
+    print(table(("case", "Vin (V)", "G (W/m2)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)",
+                 "steps at Imax", "result"), lines))
+
+    grid = run_grid(arguments.lanes) if arguments.grid else []
+    if grid:
+        print()
+        print("Steps to settle and stay settled (of %d) after a change from each start state" % GRID_STEPS)
+        print()
+        lines = [(label, "%g" % irradiance) + tuple(steps or "never" for steps in results)
+                 for label, irradiance, results in grid]
+        print(table(("start", "G (W/m2)") + tuple("%g V" % vin for vin in GRID_VINS), lines))
+
+    if arguments.detail:
+        print()
+        for row in sweep:
+            for k, item in enumerate(row["outcome"]):
+                print("%6g %+5g string %d  I %.5f  ref %.5f  dG %+.3f%%  iterations %s" % (
+                    row["vin"], row["step"], k, item["current"], item["target"],
+                    100 * item["conductance_error"], item["iterations"]))
+
+    failures = sum(not row["passed"] for row in sweep + limits)
+    failures += sum(steps is None for _, _, results in grid for steps in results)
+    cases = len(sweep) + len(limits) + sum(len(results) for _, _, results in grid)
+    print()
+    print("tolerance: %.1f mA plus two ulp of Vin times the conductance on the current, %.0f%% on the "
+          "conductance; %d of %d cases failed; %.1f s" % (1000 * TOLERANCE_A, 100 * CONDUCTANCE_TOLERANCE, failures,
+                                                          cases, time.time() - start))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

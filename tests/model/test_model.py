@@ -1,0 +1,426 @@
+import random
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+from model import engine as en  # noqa: E402
+from model import physics as ph  # noqa: E402
+from model import pvfloat as pf  # noqa: E402
+from model import sweep as sw  # noqa: E402
+
+F = pf.from_float
+V = pf.to_float
+ZERO = pf.F24_ZERO
+
+
+def close(value, expected, tolerance):
+    return abs(V(value) - expected) <= tolerance
+
+
+# lane
+
+def test_lane_hand_case():
+    # V = 10 - 0.5 * 2 = 9, Vj = 9 + 4 * 0.25 = 10, x = 0.5 * 10 - 8 = -3, E = 1/8
+    # Id = 6 - 0.125 * 10 - 0.125 = 4.625, g = 0.125 + 0.125 * 0.5 ln2, Vn = 9 + 0.625 / g
+    out = en.Lane().evaluate(F(10.0), F(0.5), F(4.0), F(2.0), F(0.25), F(0.125), F(15.0), F(1.0),
+                             F(6.0), F(0.5), F(8.0))
+    g = 0.125 + 0.125 * 0.5 * 0.6931471805599453
+    assert out.id == F(4.625)
+    assert close(out.vn, 9.0 + 0.625 / g, 2e-3)
+    assert close(out.r, 1.0 / g + 0.25, 1e-3)
+    assert out.vo == out.vn and out.ro == out.r
+
+
+def test_lane_bypass_only_from_zero_start():
+    lane = en.Lane()
+
+    # start at zero and a negative step: bypassed, unclamped values still given
+    out = lane.evaluate(ZERO, ZERO, F(8.0), ZERO, F(0.25), F(0.125), F(15.0), F(1.0), F(6.0), F(0.5), F(8.0))
+    assert pf.f24_is_neg(out.vn)
+    assert out.vo == ZERO and out.ro == ZERO
+    assert not pf.f24_is_zero(out.r)
+
+    # same current from a positive start: the negative step is passed on
+    out = lane.evaluate(F(0.5), ZERO, F(8.0), ZERO, F(0.25), F(0.125), F(15.0), F(1.0), F(6.0), F(0.5), F(8.0))
+    assert pf.f24_is_neg(out.vn)
+    assert out.vo == out.vn and out.ro == out.r
+
+
+def test_lane_start_clamps():
+    lane = en.Lane()
+    high = lane.evaluate(F(300.0), ZERO, ZERO, ZERO, ZERO, F(0.01), F(15.0), F(1.0), F(6.0), F(0.5), F(8.0))
+    at_ceiling = lane.evaluate(F(15.0), ZERO, ZERO, ZERO, ZERO, F(0.01), F(15.0), F(1.0), F(6.0), F(0.5), F(8.0))
+    assert high == at_ceiling
+
+    low = lane.evaluate(F(-3.0), ZERO, ZERO, ZERO, ZERO, F(0.01), F(15.0), F(1.0), F(6.0), F(0.5), F(8.0))
+    at_zero = lane.evaluate(ZERO, ZERO, ZERO, ZERO, ZERO, F(0.01), F(15.0), F(1.0), F(6.0), F(0.5), F(8.0))
+    assert low == at_zero
+
+
+# accumulation
+
+def test_reduction_tree_order():
+    # (1 + 2^-16) + (2^-16 + 0) rounds to 1 twice, while 1 + (2^-16 + 2^-16) would give 1 + 2^-15
+    accumulator = en.LaneAccumulator()
+    for q, value in enumerate((1.0, 2.0 ** -16, 2.0 ** -16, 0.0)):
+        accumulator.add(q, q, en.LaneOutput(F(value), ZERO, ZERO, ZERO, ZERO))
+    sv, _ = accumulator.sums()
+    assert sv == pf.F24_ONE
+    assert sv != F(1.0 + 2.0 ** -15)
+
+
+def pipelined_sum(values, depth):
+    """Cycle model of one lane accumulator: an adder of `depth` stages, then pad registers up to a loop of four."""
+    stages = [None] * 4
+    partial = [ZERO] * 4
+    for cycle in range(len(values) + 4):
+        leaving = stages.pop()
+        if leaving is not None:
+            partial[leaving[0]] = leaving[3]
+        stages.insert(0, None)
+
+        # the sum forms in the last adder stage, the pad registers only delay it
+        entry = stages[depth - 1]
+        if entry is not None:
+            stages[depth - 1] = (entry[0], entry[1], entry[2], pf.fadd(entry[1], entry[2]))
+
+        if cycle < len(values):
+            p = cycle % 4
+            stages[0] = (p, partial[p], values[cycle], None)
+            if depth == 1:
+                stages[0] = (p, partial[p], values[cycle], pf.fadd(partial[p], values[cycle]))
+    return pf.fadd(pf.fadd(partial[0], partial[1]), pf.fadd(partial[2], partial[3]))
+
+
+def unpadded_sum(values, depth):
+    partial = [ZERO] * depth
+    for q, value in enumerate(values):
+        partial[q % depth] = pf.fadd(partial[q % depth], value)
+    total = ZERO
+    for value in partial:
+        total = pf.fadd(total, value)
+    return total
+
+
+def test_summation_independent_of_adder_depth():
+    rng = random.Random(7)
+    differ = 0
+    for _ in range(200):
+        values = [F(rng.uniform(-1.0, 14.0)) for _ in range(30)]
+        accumulator = en.LaneAccumulator()
+        for q, value in enumerate(values):
+            accumulator.add(q, q, en.LaneOutput(value, ZERO, ZERO, ZERO, ZERO))
+        expected, _ = accumulator.sums()
+        for depth in (1, 2, 3, 4):
+            assert pipelined_sum(values, depth) == expected
+        differ += unpadded_sum(values, 3) != unpadded_sum(values, 4)
+
+    # without the fixed four partial sums the bits would follow the adder depth
+    assert differ > 0
+
+
+def test_largest_id_tie_rules():
+    lane0 = en.LaneAccumulator()
+    lane1 = en.LaneAccumulator()
+    for q, (id0, id1) in enumerate(((2.0, 1.0), (3.0, 3.0), (3.0, 2.0))):
+        lane0.add(q, 2 * q, en.LaneOutput(ZERO, ZERO, F(10.0 + q), ZERO, F(id0)))
+        lane1.add(q, 2 * q + 1, en.LaneOutput(ZERO, ZERO, F(20.0 + q), ZERO, F(id1)))
+
+    # a later equal Id in one lane does not replace the holder
+    assert lane0.holder[1] == 2
+    assert lane1.holder[1] == 3
+
+    # across lanes an equal Id goes to the lower substring index
+    assert en.largest_id([lane0.holder, lane1.holder])[1] == 2
+    lane1.holder = (F(3.0), 1, ZERO, ZERO)
+    assert en.largest_id([lane0.holder, lane1.holder])[1] == 1
+    lane1.holder = (F(2.5), 1, ZERO, ZERO)
+    assert en.largest_id([lane0.holder, lane1.holder])[1] == 2
+
+
+# string update
+
+def test_string_update_hand_cases():
+    unit = en.StringUnit()
+    unit.I[0] = F(5.0)
+
+    # (620 - 600) / 2 = 10, bounded to dimax
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
+    assert unit.I[0] == F(6.0) and unit.dI[0] == F(1.0) and not unit.cold[0]
+
+    # (598 - 600) / 4 = -0.5
+    unit.update(0, F(598.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
+    assert unit.I[0] == F(5.5) and unit.dI[0] == F(-0.5)
+
+    # the ceiling holds and the change is the clamped one
+    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(6.0), F(8.0))
+    assert unit.I[0] == F(6.0) and unit.dI[0] == F(0.5)
+
+    # negative Vin counts as zero, and with every substring bypassed the largest-Id substring steers
+    unit.update(0, ZERO, ZERO, F(-100.0), F(200.0), F(-0.001), F(14.0), F(8.0))
+    assert unit.I[0] == F(5.5) and unit.SR[0] == ZERO
+    assert unit.result(0, 1, F(64.0)) == (F(5.5), F(64.0))
+    assert unit.result(0, 0, F(64.0)) == (ZERO, ZERO)
+
+    # the current never goes below zero
+    unit.update(0, ZERO, ZERO, F(-100.0), F(1.0), ZERO, F(14.0), F(8.0))
+    assert unit.I[0] == ZERO
+
+
+# tile
+
+def test_cold_start_ignores_state_memory():
+    bench = sw.StringBench()
+    bench.set_irradiance(bench.uniform(800.0))
+    clean, _ = bench.step(600.0)
+
+    other = sw.StringBench()
+    other.set_irradiance(other.uniform(800.0))
+    other.tile.V0 = [pf.narrow17(F(-77.0))] * len(other.tile.V0)
+    other.tile.r0 = [pf.narrow15(F(5.0))] * len(other.tile.r0)
+    dirty, _ = other.step(600.0)
+    assert clean == dirty
+
+
+def test_one_lane_matches_in_the_linear_region():
+    # one lane keeps other partial sums, so only the current is compared, to a few ulp
+    two = sw.StringBench(lanes=2)
+    one = sw.StringBench(lanes=1)
+    for bench in (two, one):
+        bench.set_irradiance(bench.uniform(800.0))
+        for _ in range(3):
+            results, _ = bench.step(300.0)
+    for (current_two, _), (current_one, _) in zip(two.step(300.0)[0], one.step(300.0)[0]):
+        assert abs(V(current_two) - V(current_one)) < 2e-3
+
+
+def test_norton_sum_order():
+    results = [(F(1.0), F(0.5)), (F(2.0 ** -16), ZERO), (F(2.0 ** -16), ZERO), (ZERO, F(0.25))]
+    current, conductance = en.Norton().sum(results)
+    assert current == pf.F24_ONE
+    assert conductance == F(0.75)
+    assert en.Norton().sum(None) == (ZERO, ZERO)
+
+
+# frames
+
+def frame(value):
+    word = (ph.frame_float(300.0) << 48) | (ph.frame_float(value) << 32) | (ph.frame_float(300.0) << 16)
+    return [word | ph.frame_float(value)] * en.FRAME_BEATS
+
+
+def test_frame_slots_and_weight():
+    store = en.FrameStore()
+    store.wstep = F(0.25)
+    for index in range(en.FRAME_BEATS):
+        store.beat(1, index == en.FRAME_BEATS - 1)
+    assert store.ready and not store.two_frames
+    store.boundary()
+    assert store.w == ZERO and not store.two_frames
+
+    for weight in (0.25, 0.5, 0.75):
+        store.boundary()
+        assert store.w == F(weight) and not store.frame_late
+    store.boundary()
+    assert store.w == pf.F24_ONE and store.frame_late
+    store.boundary()
+    assert store.w == pf.F24_ONE
+
+    for index, beat in enumerate(frame(500.0)):
+        store.beat(beat, index == en.FRAME_BEATS - 1)
+    store.boundary()
+    assert store.two_frames and store.w == ZERO
+    assert store.read(0, 0)[2] == F(500.0)
+
+
+def test_bad_frames_are_discarded():
+    store = en.FrameStore()
+    for index in range(100):
+        store.beat(7, index == 99)
+    assert store.frame_error and not store.ready
+    for index in range(400):
+        store.beat(7, index == 399)
+    assert not store.ready
+    for index, beat in enumerate(frame(200.0)):
+        store.beat(beat, index == en.FRAME_BEATS - 1)
+    assert store.ready
+
+
+# ring, transfers and resets
+
+def configured_engine(enables=0xFF):
+    engine = en.Engine()
+    engine.wait_ready()
+    registers = sw.type_registers()
+    registers.update(sw.settings_registers())
+    for s in range(32):
+        registers[en.STRING_BASE + s] = en.string_word(1, s % 8)
+    registers[en.INPUT_ENABLES] = enables
+    for address, data in sorted(registers.items()):
+        engine.write(address, data)
+    assert engine.commit() == 1
+    engine.wait_ready()
+    return engine
+
+
+def step(engine, count=1):
+    for _ in range(count):
+        engine.request([F(600.0)] * 8)
+        engine.take_result()
+
+
+def test_register_widths_and_reads():
+    ring = en.RingNode()
+    ring.write(0x065, 0xFFFFFFFF)
+    ring.write(0x085, 0xFFFFFFFF)
+    ring.write(0x0A0, 0x1FF)
+    ring.write(0x00B, 5)
+    ring.write(0x150, 5)
+    assert ring.read(0x065, 0) == 0xFFFFFF
+    assert ring.read(0x085, 0) == 0xF
+    assert ring.read(0x0A0, 0) == 0xFF
+    assert ring.read(0x00B, 0) == 0 and ring.read(0x150, 0) == 0 and ring.read(0x3FF, 0) == 0
+
+
+def test_commit_at_once_and_refusal():
+    engine = configured_engine(0x01)
+    assert engine.cfg.applied[0].input_enable[0] and not engine.ring.pending
+    assert engine.read(en.HELD_BASE + en.INPUT_ENABLES) == 0x01
+
+    step(engine)
+    engine.write(en.INPUT_ENABLES, 0x03)
+    engine.request([F(600.0)] * 8)
+    assert engine.commit() == 1
+    engine.take_result()
+    engine.request([F(600.0)] * 8)
+    assert engine.commit() == 0
+    assert engine.ring.refused and engine.ring.pending
+
+
+def test_transfer_input_by_input():
+    engine = configured_engine(0x01)
+    step(engine, 3)
+    engine.write(en.INPUT_ENABLES, 0xFF)
+    engine.request([F(600.0)] * 8)
+    n = engine.link.step - 1
+    assert engine.commit() == 1
+    engine.take_result()
+
+    # input u switches in the gap of step n+u+1 and is active from step n+u+2
+    for u in range(8):
+        assert not engine.cfg.step_active(u) or u == 0
+        step(engine)
+        assert engine.link.step - 1 == n + u + 1
+        assert engine.cfg.step_active(u)
+        assert engine.tiles[u].cold_request or u == 0
+    assert not engine.ring.pending and engine.cfg.transfer is None
+
+
+def test_periodic_refresh_waits_for_the_transfer():
+    engine = configured_engine(0xFF)
+    step(engine, 2)
+    written = []
+    engine.feeder.refresh = lambda u, *rest: written.append(u)
+    engine.request([F(600.0)] * 8)
+    engine.commit()
+    engine.take_result()
+    step(engine, 9)
+    assert written == [2] + list(range(8)) + [3]
+
+
+def test_stalled_transfer_finishes_at_once():
+    engine = configured_engine(0x01)
+    step(engine, 1)
+    engine.write(en.INPUT_ENABLES, 0xFF)
+    engine.request([F(600.0)] * 8)
+    engine.commit()
+    engine.take_result()
+    step(engine, 2)
+    assert engine.cfg.step_active(0) and not engine.cfg.step_active(2)
+    engine.idle(1500)
+    assert all(engine.cfg.step_active(u) for u in range(8)) and not engine.ring.pending
+
+
+def test_undetermined_orders_are_refused():
+    engine = configured_engine(0x01)
+    step(engine, 1)
+    engine.idle(600)
+    try:
+        engine.commit()
+    except en.TimingError:
+        pass
+    else:
+        raise AssertionError("a commit 600 cycles after a result was taken")
+
+
+def test_ring_reset_alone():
+    engine = configured_engine(0x01)
+    step(engine, 1)
+    engine.reset(core=False, ring=True)
+    assert engine.read(en.INPUT_ENABLES) == 0
+    assert engine.read(en.HELD_BASE + en.INPUT_ENABLES) == 0
+    assert engine.cfg.step_active(0)
+
+    # during a pending transfer the held set stays and the transfer completes
+    engine.write(en.INPUT_ENABLES, 0x03)
+    engine.request([F(600.0)] * 8)
+    engine.commit()
+    engine.take_result()
+    engine.reset(core=False, ring=True)
+    assert engine.read(en.HELD_BASE + en.INPUT_ENABLES) == 0x03
+    assert engine.read(en.INPUT_ENABLES) == 0 and not engine.ring.refused
+    step(engine, 8)
+    assert engine.cfg.step_active(1) and not engine.ring.pending
+
+
+def test_core_reset_alone():
+    engine = configured_engine(0x01)
+    beat = frame(800.0)
+    engine.frame(beat)
+    step(engine, 1)
+    engine.frame(beat)
+    step(engine, 10)
+    assert engine.frames.two_frames and engine.link.step == 11
+    engine.write(en.INPUT_ENABLES, 0x05)
+    engine.reset(core=True, ring=False)
+    engine.wait_ready()
+
+    # the held set comes back, frames and steps restart, every string is cold
+    assert engine.cfg.step_active(0) and not engine.cfg.step_active(2)
+    assert not engine.frames.two_frames and engine.link.step == 0
+    assert all(engine.tiles[0].string_unit.cold)
+    assert engine.read(en.INPUT_ENABLES) == 0x05
+
+
+def test_both_resets():
+    engine = configured_engine(0x01)
+    step(engine, 1)
+    engine.reset(core=True, ring=True)
+    engine.wait_ready()
+    assert not any(engine.cfg.step_active(u) for u in range(8))
+    assert engine.read(en.HELD_BASE + en.type_address(0, "rs")) == 0
+
+
+TESTS = [(name, function) for name, function in sorted(globals().items())
+         if name.startswith("test_") and callable(function)]
+
+
+def main():
+    failures = 0
+    for name, function in TESTS:
+        try:
+            function()
+        except Exception:
+            failures += 1
+            print("FAIL %s" % name)
+            traceback.print_exc()
+        else:
+            print("pass %s" % name)
+    print("%d of %d model tests failed" % (failures, len(TESTS)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
