@@ -1,0 +1,629 @@
+`timescale 1ns/1ps
+
+module pv_engine_tb;
+
+  localparam int FRAME_BEATS = 320;
+  localparam int READY_TIMEOUT = 5000;
+  localparam int RESULT_TIMEOUT = 2000;
+  localparam int NODE = 3;
+
+  // clocks
+  real period_ns;
+  logic clk;
+  logic rg_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8333;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ring clock runs at 100 MHz with an odd offset, so its edges drift against clk
+  initial begin
+    rg_clk = 1'b0;
+    #3.7;
+    forever begin
+      #5.0;
+      rg_clk = ~rg_clk;
+    end
+  end
+
+  // design
+  logic rst_n;
+  logic rg_rst_n;
+  logic lk_in_valid;
+  logic lk_in_ready;
+  logic [191:0] lk_in_data;
+  logic lk_out_valid;
+  logic lk_out_ready;
+  logic [383:0] lk_out_data;
+  logic fs_tvalid;
+  logic fs_tready;
+  logic [63:0] fs_tdata;
+  logic fs_tlast;
+  logic rg_in_valid;
+  logic [15:0] rg_in_data;
+  logic rg_out_valid;
+  logic [15:0] rg_out_data;
+  logic scan_en;
+  logic [143:0] scan_in;
+  logic [143:0] scan_out;
+
+  pv_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lk_in_valid(lk_in_valid),
+    .lk_in_ready(lk_in_ready),
+    .lk_in_data(lk_in_data),
+    .lk_out_valid(lk_out_valid),
+    .lk_out_ready(lk_out_ready),
+    .lk_out_data(lk_out_data),
+    .fs_tvalid(fs_tvalid),
+    .fs_tready(fs_tready),
+    .fs_tdata(fs_tdata),
+    .fs_tlast(fs_tlast),
+    .rg_clk(rg_clk),
+    .rg_rst_n(rg_rst_n),
+    .rg_in_valid(rg_in_valid),
+    .rg_in_data(rg_in_data),
+    .rg_out_valid(rg_out_valid),
+    .rg_out_data(rg_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bookkeeping
+  int errors = 0;
+  int checks = 0;
+  longint cycle = 0;
+  longint rg_cycle = 0;
+  string test_name;
+  int seed;
+  bit fs_gaps;
+  bit link_stall;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge rg_clk) begin
+    rg_cycle <= rg_cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH ERROR at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  function automatic string f24_text(input logic [23:0] value);
+    real magnitude;
+    int exponent;
+    if (value[22:15] == 8'd0) begin
+      return $sformatf("%06h (0)", value);
+    end
+    exponent = int'(value[22:15]) - 127;
+    magnitude = (1.0 + real'(value[14:0]) / 32768.0) * (2.0 ** exponent);
+    if (value[23]) begin
+      magnitude = -magnitude;
+    end
+    return $sformatf("%06h (%g)", value, magnitude);
+  endfunction
+
+  // reset state seen by the port checks: a register output may still be high in the first cycle of a reset
+  logic rst_seen;
+  logic rg_rst_seen;
+
+  always @(posedge clk) begin
+    rst_seen <= !rst_n;
+  end
+
+  always @(posedge rg_clk) begin
+    rg_rst_seen <= !rg_rst_n;
+  end
+
+  // ports behind a reset accept nothing
+  always @(posedge clk) begin
+    if (rst_seen && !rst_n) begin
+      if (lk_in_ready !== 1'b0) begin
+        fail("lk_in_ready high during rst_n");
+      end
+      if (lk_out_valid !== 1'b0) begin
+        fail("lk_out_valid high during rst_n");
+      end
+      if (fs_tready !== 1'b0) begin
+        fail("fs_tready high during rst_n");
+      end
+    end
+  end
+
+  always @(posedge rg_clk) begin
+    if (rg_rst_seen && !rg_rst_n && rg_out_valid !== 1'b0) begin
+      fail("rg_out_valid high during rg_rst_n");
+    end
+  end
+
+  // no unknown control output once reset has acted
+  always @(posedge clk) begin
+    if (rst_seen === 1'b0 && rst_n) begin
+      if ($isunknown({lk_in_ready, lk_out_valid, fs_tready})) begin
+        fail("unknown control output on the core side");
+      end
+    end
+  end
+
+  // result held while not taken
+  logic hold_valid;
+  logic [383:0] hold_data;
+
+  always @(posedge clk) begin
+    if (rst_n && hold_valid) begin
+      if (lk_out_valid !== 1'b1) begin
+        fail("lk_out_valid dropped before the result was taken");
+      end else if (lk_out_data !== hold_data) begin
+        fail("lk_out_data changed while the result waited");
+      end
+    end
+    hold_valid <= rst_n && lk_out_valid && !lk_out_ready;
+    hold_data <= lk_out_data;
+  end
+
+  // link request timing
+  longint last_accept = -1;
+  longint max_latency = 0;
+  longint max_step = 0;
+  int sustain_left = 0;
+  longint sustain_last = -1;
+  int requests = 0;
+
+  // ring monitor: every word leaves one rg_clk cycle after it entered
+  typedef struct {
+    longint due;
+    logic [15:0] data;
+    logic [15:0] mask;
+  } ring_word_t;
+
+  ring_word_t ring_expect[$];
+
+  always @(posedge rg_clk) begin
+    if (rg_rst_n && rg_out_valid === 1'b1) begin
+      if (ring_expect.size() == 0) begin
+        fail($sformatf("ring word %04h with none expected", rg_out_data));
+      end else begin
+        ring_word_t word;
+        word = ring_expect.pop_front();
+        checks++;
+        if (word.due != rg_cycle) begin
+          fail($sformatf("ring word left at rg cycle %0d, expected %0d", rg_cycle, word.due));
+        end
+        if ((rg_out_data & word.mask) !== (word.data & word.mask)) begin
+          fail($sformatf("ring word %04h, expected %04h under mask %04h", rg_out_data, word.data, word.mask));
+        end
+      end
+    end
+  end
+
+  task automatic ring_word(input logic [15:0] data, input logic [15:0] expect_data, input logic [15:0] expect_mask);
+    ring_word_t word;
+    @(negedge rg_clk);
+    rg_in_valid = 1'b1;
+    rg_in_data = data;
+    word.due = rg_cycle + 1;
+    word.data = expect_data;
+    word.mask = expect_mask;
+    ring_expect.push_back(word);
+  endtask
+
+  task automatic ring_packet(input int node, input int op, input int address, input logic [31:0] data,
+                             input logic [31:0] expect_data, input logic [31:0] expect_mask);
+    logic [15:0] header;
+    header = {4'(node), 2'(op), 10'(address)};
+    ring_word(header, header, 16'hffff);
+    ring_word(data[31:16], expect_data[31:16], expect_mask[31:16]);
+    ring_word(data[15:0], expect_data[15:0], expect_mask[15:0]);
+    @(negedge rg_clk);
+    rg_in_valid = 1'b0;
+    rg_in_data = 16'h0;
+    while (ring_expect.size() != 0) begin
+      @(posedge rg_clk);
+    end
+    @(negedge rg_clk);
+  endtask
+
+  // frame stream, sent in the background
+  typedef logic [63:0] beat_t;
+  beat_t frame_queue[$];
+  bit last_queue[$];
+  int frames_pending = 0;
+
+  initial begin
+    fs_tvalid = 1'b0;
+    fs_tdata = 64'h0;
+    fs_tlast = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (frame_queue.size() == 0) begin
+        fs_tvalid = 1'b0;
+        continue;
+      end
+      if (fs_gaps && ($urandom % 4) == 0) begin
+        fs_tvalid = 1'b0;
+        continue;
+      end
+      fs_tvalid = 1'b1;
+      fs_tdata = frame_queue[0];
+      fs_tlast = last_queue[0];
+      @(posedge clk);
+      if (fs_tready === 1'b1 && rst_n) begin
+        void'(frame_queue.pop_front());
+        if (last_queue.pop_front()) begin
+          frames_pending--;
+        end
+      end
+    end
+  end
+
+  task automatic frames_done();
+    int waited;
+    waited = 0;
+    while (frames_pending != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("frame stream stalled");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drop_frames();
+    frame_queue.delete();
+    last_queue.delete();
+    frames_pending = 0;
+  endtask
+
+  // link
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    @(posedge clk);
+    while (lk_in_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > READY_TIMEOUT) begin
+        fail("lk_in_ready did not rise");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic send_request(input logic [191:0] data);
+    int waited;
+    frames_done();
+    @(negedge clk);
+    lk_in_valid = 1'b1;
+    lk_in_data = data;
+    waited = 0;
+    @(posedge clk);
+    while (!(lk_in_ready === 1'b1)) begin
+      waited++;
+      if (waited > READY_TIMEOUT) begin
+        fail("request not accepted");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    if (sustain_left > 0) begin
+      if (sustain_last >= 0 && cycle - sustain_last > max_step) begin
+        max_step = cycle - sustain_last;
+      end
+      sustain_last = cycle;
+      sustain_left--;
+    end
+    last_accept = cycle;
+    requests++;
+    @(negedge clk);
+    lk_in_valid = 1'b0;
+    lk_in_data = {6{32'hdead_beef}};
+  endtask
+
+  task automatic take_result(input logic [383:0] expected);
+    int waited;
+    longint latency;
+    waited = 0;
+    @(posedge clk);
+    while (lk_out_valid !== 1'b1) begin
+      waited++;
+      if (waited > RESULT_TIMEOUT) begin
+        fail("no result");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    latency = cycle - last_accept;
+    if (latency > max_latency) begin
+      max_latency = latency;
+    end
+    for (int input_index = 0; input_index < 8; input_index++) begin
+      logic [23:0] current;
+      logic [23:0] conductance;
+      logic [23:0] want_current;
+      logic [23:0] want_conductance;
+      current = lk_out_data[48 * input_index +: 24];
+      conductance = lk_out_data[48 * input_index + 24 +: 24];
+      want_current = expected[48 * input_index +: 24];
+      want_conductance = expected[48 * input_index + 24 +: 24];
+      checks++;
+      if (current !== want_current) begin
+        fail($sformatf("request %0d input %0d current %s, expected %s", requests, input_index,
+                       f24_text(current), f24_text(want_current)));
+      end
+      if (conductance !== want_conductance) begin
+        fail($sformatf("request %0d input %0d conductance %s, expected %s", requests, input_index,
+                       f24_text(conductance), f24_text(want_conductance)));
+      end
+    end
+    if (link_stall && ($urandom % 2) == 0) begin
+      repeat ($urandom % 200) begin
+        @(posedge clk);
+      end
+    end
+    @(negedge clk);
+    lk_out_ready = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    lk_out_ready = 1'b0;
+  endtask
+
+  // resets
+  task automatic reset_core(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    drop_frames();
+    fs_tvalid = 1'b0;
+    repeat (length) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_ring(input int length);
+    @(negedge rg_clk);
+    rg_rst_n = 1'b0;
+    ring_expect.delete();
+    repeat (length) begin
+      @(posedge rg_clk);
+    end
+    @(negedge rg_clk);
+    rg_rst_n = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    if (ring_expect.size() != 0) begin
+      fail("ring words still expected at the end");
+    end
+    if (max_step > 0) begin
+      $display("FIGURE step_cycles %0d", max_step);
+    end
+    if (max_latency > 0) begin
+      $display("FIGURE latency_cycles %0d", max_latency);
+    end
+    $display("checks %0d, errors %0d, requests %0d", checks, errors, requests);
+    if (checks == 0) begin
+      $display("BENCH FAIL: nothing was checked");
+    end else if (errors != 0) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #5ms;
+    fail("watchdog");
+    finish_run();
+  end
+
+  // scenario player
+  initial begin
+    int fd;
+    string line;
+    string command;
+    string path;
+    int count;
+    int number;
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [23:0] voltage [8];
+    logic [23:0] result [16];
+    logic [191:0] request;
+    logic [383:0] expected;
+    beat_t beat;
+
+    rst_n = 1'b0;
+    rg_rst_n = 1'b0;
+    lk_in_valid = 1'b0;
+    lk_in_data = '0;
+    lk_out_ready = 1'b0;
+    rg_in_valid = 1'b0;
+    rg_in_data = 16'h0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "full_load";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    fs_gaps = $test$plusargs("fs_gaps");
+    link_stall = $test$plusargs("link_stall");
+    void'($urandom(seed));
+
+    path = {"tests/cases/", test_name, ".vec"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("BENCH FAIL: cannot open %s", path);
+      $finish;
+    end
+
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
+        continue;
+      end
+      command = "";
+      void'($sscanf(line, "%s", command));
+
+      if (command == "reset") begin
+        string which;
+        count = $sscanf(line, "reset %s %d", which, number);
+        if (count != 2) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        if (which == "both") begin
+          fork
+            reset_core(number);
+            reset_ring(number);
+          join
+        end else if (which == "core") begin
+          reset_core(number);
+        end else if (which == "ring") begin
+          reset_ring(number);
+        end else begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        hold_valid = 1'b0;
+      end else if (command == "wait_ready") begin
+        // an at-once transfer lowers lk_in_ready a few cycles after its request crosses to the core
+        repeat (64) begin
+          @(posedge clk);
+        end
+        wait_ready();
+      end else if (command == "idle") begin
+        count = $sscanf(line, "idle %d", number);
+        if (count != 1) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        repeat (number) begin
+          @(posedge clk);
+        end
+      end else if (command == "write") begin
+        count = $sscanf(line, "write %h %h", address, data);
+        if (count != 2) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        ring_packet(NODE, 1, int'(address), data, data, 32'hffff_ffff);
+      end else if (command == "read") begin
+        count = $sscanf(line, "read %h %h", address, data);
+        if (count != 2) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        ring_packet(NODE, 2, int'(address), $urandom, data, 32'hffff_ffff);
+      end else if (command == "read_mask") begin
+        count = $sscanf(line, "read_mask %h %h %h", address, data, mask);
+        if (count != 3) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        ring_packet(NODE, 2, int'(address), $urandom, data, mask);
+      end else if (command == "foreign") begin
+        logic [31:0] payload;
+        payload = $urandom;
+        number = (NODE + 1 + ($urandom % 15)) % 16;
+        ring_packet(number, 1 + ($urandom % 3), $urandom % 1024, payload, payload, 32'hffff_ffff);
+      end else if (command == "commit") begin
+        count = $sscanf(line, "commit %d", number);
+        if (count != 1) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        data = $urandom;
+        ring_packet(NODE, 3, 0, data, {data[31:16], 16'(number)}, 32'hffff_ffff);
+      end else if (command == "frame") begin
+        for (int index = 0; index < FRAME_BEATS; index++) begin
+          line = "";
+          void'($fgets(line, fd));
+          count = $sscanf(line, "%h", beat);
+          if (count != 1) begin
+            fail({"bad frame line: ", line});
+            finish_run();
+          end
+          frame_queue.push_back(beat);
+          last_queue.push_back(index == FRAME_BEATS - 1);
+        end
+        frames_pending++;
+      end else if (command == "frame_short" || command == "frame_long") begin
+        string name;
+        count = $sscanf(line, "%s %d", name, number);
+        if (count != 2 || number < 1) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        for (int index = 0; index < number; index++) begin
+          frame_queue.push_back({$urandom, $urandom});
+          last_queue.push_back(index == number - 1);
+        end
+        frames_pending++;
+      end else if (command == "req") begin
+        count = $sscanf(line, "req %h %h %h %h %h %h %h %h", voltage[0], voltage[1], voltage[2], voltage[3],
+                        voltage[4], voltage[5], voltage[6], voltage[7]);
+        if (count != 8) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        for (int index = 0; index < 8; index++) begin
+          request[24 * index +: 24] = voltage[index];
+        end
+        send_request(request);
+      end else if (command == "res") begin
+        count = $sscanf(line, "res %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                        result[0], result[1], result[2], result[3], result[4], result[5], result[6], result[7],
+                        result[8], result[9], result[10], result[11], result[12], result[13], result[14], result[15]);
+        if (count != 16) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        for (int index = 0; index < 16; index++) begin
+          expected[24 * index +: 24] = result[index];
+        end
+        take_result(expected);
+      end else if (command == "sustain") begin
+        count = $sscanf(line, "sustain %d", number);
+        if (count != 1) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        sustain_left = number;
+        sustain_last = -1;
+      end else begin
+        fail({"unknown command: ", line});
+        finish_run();
+      end
+    end
+    $fclose(fd);
+    frames_done();
+    repeat (50) begin
+      @(posedge rg_clk);
+    end
+    finish_run();
+  end
+
+endmodule
