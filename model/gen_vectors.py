@@ -34,7 +34,10 @@ class Scenario:
 
     def emit(self, line):
         if self.sustain_left and not line.startswith(("req", "res", "frame")):
-            raise ValueError("only requests, results and frames may stand in a sustain block")
+            # a commit right after a request is switched one input per step, so it keeps the step rate
+            if not (line.startswith("commit") and self.lines[-1].startswith("req")):
+                raise ValueError("only requests, results, frames and a commit after a request may stand in a "
+                                 "sustain block")
         self.lines.append(line)
 
     def comment(self, text):
@@ -182,23 +185,63 @@ def start(scenario, input_enables, **options):
     scenario.wait_ready()
 
 
-def two_frames(scenario, voltages=operating_voltages, first=0, **weather):
-    scenario.frame(*sky(first, **weather))
+def two_frames(scenario, voltages=operating_voltages, first=0, weather=sky, **options):
+    scenario.frame(*weather(first, **options))
     scenario.step(voltages(0))
-    scenario.frame(*sky(first + 1, **weather))
+    scenario.frame(*weather(first + 1, **options))
     scenario.step(voltages(1))
 
 
-def run(scenario, steps, first_step, frame_every=4, first_frame=2, voltages=operating_voltages, **weather):
+def run(scenario, steps, first_step, frame_every=4, first_frame=2, voltages=operating_voltages, weather=sky,
+        **options):
     """Steps with a new frame sent alongside every few requests."""
     frame = first_frame
     for n in range(first_step, first_step + steps):
         scenario.req(voltages(n))
         if frame_every and n % frame_every == 0:
-            scenario.frame(*sky(frame, **weather))
+            scenario.frame(*weather(frame, **options))
             frame += 1
         scenario.res()
     return frame
+
+
+# model checks
+
+def reference_currents(engine, u, vin):
+    """Current and tolerance of each string of input u from the float64 solver, on the terms its tile holds."""
+    tile = engine.tiles[u]
+    config = engine.cfg.applied[u]
+    references = []
+    for k in range(en.STRINGS):
+        parameters = config.string_parameters(u, k)
+        scales = [pf.to_float(parameters["scale%d" % i]) for i in range(3)]
+        iph, b, c = [], [], []
+        for s in range(en.SUBSTRINGS):
+            photocurrent, slope, c_magnitude = tile.operating_point(20 * k + s // 3)
+            iph.append(pf.to_float(photocurrent) * scales[s % 3])
+            b.append(pf.to_float(slope))
+            c.append(-pf.to_float(c_magnitude))
+        solver = ph.StringSolver(iph, b, c, pf.to_float(parameters["rs"]), pf.to_float(parameters["gsh"]),
+                                 pf.to_float(config.imax))
+        current = solver.solve(vin)
+        references.append((current, sw.tolerance(vin, solver.conductance(current))))
+    return references
+
+
+def check_settled(scenario, u, vin, what):
+    unit = scenario.engine.tiles[u].string_unit
+    references = reference_currents(scenario.engine, u, vin)
+    errors = [pf.to_float(unit.I[k]) - current for k, (current, _) in enumerate(references)]
+    if any(abs(error) > limit for error, (_, limit) in zip(errors, references)):
+        raise AssertionError("%s: input %d %s, string errors %s A" % (
+            scenario.name, u, what, " ".join("%+.4f" % error for error in errors)))
+
+
+def check_all_bypassed(scenario, u):
+    unit = scenario.engine.tiles[u].string_unit
+    if not all(pf.f24_is_zero(sr) and not pf.f24_is_zero(current) for sr, current in zip(unit.SR, unit.I)):
+        raise AssertionError("%s: input %d does not carry current with every substring bypassed" % (
+            scenario.name, u))
 
 
 # scenarios
@@ -209,8 +252,21 @@ def full_load():
     two_frames(s)
     s.comment("photocurrents reach each input at its refresh, one input per step")
     frame = run(s, 8, 2)
+
+    s.comment("every string of every input gets a new type in the write set")
+    types = [(t + 1) % len(ph.MODULE_TYPES) for t in default_string_types()]
+    for string, t in enumerate(types):
+        s.write(en.STRING_BASE + string, en.string_word(1, t))
+
     s.sustain(24)
-    run(s, 24, 10, first_frame=frame)
+    frame = run(s, 3, 10, first_frame=frame)
+    s.comment("commit under load: input u switches in the gap of step 14 + u and cold-starts in the next step")
+    s.req(operating_voltages(13))
+    s.commit(1)
+    s.res()
+    run(s, 20, 14, first_frame=frame)
+    if s.engine.ring.pending or any(s.engine.cfg.applied[u].string_type != types for u in range(en.INPUTS)):
+        raise AssertionError("full_load: the transfer did not finish inside the sustained block")
     return s
 
 
@@ -391,18 +447,23 @@ def link_stall():
     return s
 
 
+def core_reset_in_step(scenario, n):
+    scenario.comment("the result of this request is lost in the reset")
+    scenario.req(operating_voltages(n))
+    scenario.idle(300)
+    scenario.reset("core", CORE_RESET)
+    scenario.wait_ready()
+    scenario.idle(400)
+
+
 def reset_core():
-    s = Scenario("reset_core", "rst_n alone in the middle of a step, then traffic again")
+    s = Scenario("reset_core", "rst_n alone after one commit and again after two more, each followed by traffic")
     start(s, 0xC3)
     two_frames(s)
     frame = run(s, 6, 2)
 
-    s.comment("the result of this request is lost in the reset")
-    s.req(operating_voltages(8))
-    s.idle(300)
-    s.reset("core", CORE_RESET)
-    s.wait_ready()
-    s.idle(400)
+    s.comment("core reset after one commit")
+    core_reset_in_step(s, 8)
     s.read(en.STATUS)
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
 
@@ -410,18 +471,51 @@ def reset_core():
     for n in range(9, 11):
         s.step(operating_voltages(n))
     two_frames(s, first=frame)
-    run(s, 12, 11, first_frame=frame + 2)
+    frame = run(s, 6, 11, first_frame=frame + 2)
+
+    s.comment("second commit with traffic: input 2 enabled")
+    s.write(en.INPUT_ENABLES, 0xC7)
+    s.req(operating_voltages(17))
+    s.commit(1)
+    s.res()
+    frame = run(s, 9, 18, first_frame=frame)
+
+    s.comment("third commit while idle: input 0 off, string 1 of input 6 becomes type 2, imax 12 A")
+    s.idle(1100)
+    s.write(en.INPUT_ENABLES, 0xC6)
+    s.write(en.STRING_BASE + 25, en.string_word(1, 2))
+    s.write(en.global_address("imax"), F(12.0))
+    s.commit(1)
+    s.wait_ready()
+    frame = run(s, 3, 27, first_frame=frame)
+
+    s.comment("core reset after two more commits")
+    core_reset_in_step(s, 30)
+    s.read(en.STATUS)
+    s.read(en.HELD_BASE + en.INPUT_ENABLES)
+    s.read(en.HELD_BASE + en.STRING_BASE + 25)
+    for n in range(31, 33):
+        s.step(operating_voltages(n))
+    two_frames(s, first=frame)
+    run(s, 8, 33, first_frame=frame + 2)
     return s
 
 
 def reset_ring():
-    s = Scenario("reset_ring", "rg_rst_n alone in mid-traffic and during a pending transfer")
+    s = Scenario("reset_ring", "rg_rst_n alone after two commits and after a third, pending, commit")
     start(s, 0x3C)
     two_frames(s)
-    frame = run(s, 4, 2)
+    frame = run(s, 2, 2)
 
-    s.comment("ring reset while a step is in flight, ring access right after it")
-    s.req(operating_voltages(6))
+    s.comment("second commit with traffic: input 1 enabled")
+    s.write(en.INPUT_ENABLES, 0x3E)
+    s.req(operating_voltages(4))
+    s.commit(1)
+    s.res()
+    frame = run(s, 10, 5, first_frame=frame)
+
+    s.comment("ring reset after two commits, while a step is in flight, ring access right after it")
+    s.req(operating_voltages(15))
     s.reset("ring", RING_RESET)
     s.write(en.global_address("gceil"), F(32.0))
     s.res()
@@ -430,25 +524,26 @@ def reset_ring():
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
     s.read(en.HELD_BASE + en.type_address(2, "kb"))
     s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED)
-    frame = run(s, 3, 7, first_frame=frame)
+    frame = run(s, 3, 16, first_frame=frame)
 
-    s.comment("new write set, committed with traffic, then a ring reset while the transfer is pending")
+    s.comment("third commit with traffic, then a ring reset while its transfer is pending")
     types = default_string_types()
     types[9] = 4
     configure(s, 0x3D, string_types=types)
-    s.req(operating_voltages(10))
+    s.req(operating_voltages(19))
     s.commit(1)
     s.res()
-    s.step(operating_voltages(11))
-    s.req(operating_voltages(12))
+    s.step(operating_voltages(20))
+    s.req(operating_voltages(21))
     s.reset("ring", RING_RESET)
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
     s.res()
     s.read(en.INPUT_ENABLES)
-    run(s, 8, 13, first_frame=frame)
+    run(s, 8, 22, first_frame=frame)
     s.idle(300)
     s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
     s.read(en.HELD_BASE + en.STRING_BASE + 9)
+    s.read(en.HELD_BASE + en.global_address("gceil"))
     return s
 
 
@@ -477,37 +572,79 @@ def reset_both():
     return s
 
 
+# input 5 stays in short circuit until a cloud leaves it bypassed, then goes above open circuit
+SHORT_CIRCUIT_END = 18
+OPEN_CIRCUIT_END = 21
+ABOVE_OPEN_CIRCUIT = 900.0
+CLOUD_FRAME = 3
+UNEVEN_PHOTOCURRENTS = (8.0, 6.0)
+
+
 def limit_voltages(n):
-    normal = operating_voltages(n)
-    vin = list(normal)
+    vin = operating_voltages(n)
     if n < 8:
         vin[0] = 0.0
         vin[1] = -0.001
         vin[3] = 0.0
+    if n < SHORT_CIRCUIT_END:
         vin[5] = 0.0
-    elif n < 10:
-        vin[5] = 300.0
+    elif n < OPEN_CIRCUIT_END:
+        vin[5] = ABOVE_OPEN_CIRCUIT
     vin[6] = 600.0
     vin[7] = 760.0 if n % 2 else -600.0
     return vin
 
 
+def photocurrent_irradiance(t, photocurrent, temperature):
+    parameters = ph.type_parameters(ph.MODULE_TYPES[t])
+    return photocurrent / (parameters["p0"] + parameters["p1"] * (temperature - ph.TREF))
+
+
+def limits_sky(index, dark_inputs=()):
+    irradiance, temperature = sky(index, dark_inputs=dark_inputs)
+    types = default_string_types()
+    for m in range(en.MODULES):
+        # input 5: full sun until the cloud frame
+        module = 5 * en.MODULES + m
+        irradiance[module] = 1000.0 if index < CLOUD_FRAME else 150.0
+        temperature[module] = sw.TEMPERATURE
+
+        # input 6: modules 0 to 9 of each string at the higher photocurrent
+        module = 6 * en.MODULES + m
+        t = types[6 * en.STRINGS + m // 20]
+        irradiance[module] = photocurrent_irradiance(t, UNEVEN_PHOTOCURRENTS[m % 20 >= 10], sw.TEMPERATURE)
+        temperature[module] = sw.TEMPERATURE
+    return irradiance, temperature
+
+
 def limits():
     s = Scenario("limits", "Vin at and below zero, zero irradiance, short circuit, all bypassed, cold start at 600 V")
     s.comment("input 0 short circuit, 1 at -1 mV, 2 dark at its voltage, 3 dark at 0 V, 4 normal,")
-    s.comment("5 all bypassed then back up, 6 enabled later at 600 V, 7 far beyond both ends")
+    s.comment("5 short circuit in sun until a cloud leaves every substring bypassed, then above open circuit,")
+    s.comment("6 enabled later at 600 V with uneven shading, 7 far beyond both ends")
     start(s, 0xBF)
     dark = (2, 3)
-    two_frames(s, voltages=limit_voltages, dark_inputs=dark)
-    frame = run(s, 8, 2, voltages=limit_voltages, dark_inputs=dark)
+    two_frames(s, voltages=limit_voltages, weather=limits_sky, dark_inputs=dark)
+    frame = run(s, 8, 2, voltages=limit_voltages, weather=limits_sky, dark_inputs=dark)
 
-    s.comment("normal voltages return, input 6 is enabled and cold-starts at 600 V")
+    s.comment("normal voltages return, input 6 is enabled and switches in the gap of step 17")
     s.write(en.INPUT_ENABLES, 0xFF)
     s.req(limit_voltages(10))
     s.commit(1)
     s.res()
-    s.comment("irradiance returns on inputs 2 and 3 with the next frames")
-    run(s, 14, 11, voltages=limit_voltages, first_frame=frame)
+    s.comment("irradiance returns on input 3 and the cloud reaches input 5, each at its switch")
+    frame = run(s, SHORT_CIRCUIT_END - 11, 11, voltages=limit_voltages, weather=limits_sky, first_frame=frame)
+    check_all_bypassed(s, 5)
+    if any(current for current, _ in reference_currents(s.engine, 5, ABOVE_OPEN_CIRCUIT)):
+        raise AssertionError("limits: %g V is not above the open circuit of input 5" % ABOVE_OPEN_CIRCUIT)
+
+    s.comment("input 5 goes from 0 V with every substring bypassed to %g V, above open circuit" % ABOVE_OPEN_CIRCUIT)
+    s.comment("input 6 cold-starts at 600 V, half of its modules at 8 A and half at 6 A of photocurrent")
+    frame = run(s, OPEN_CIRCUIT_END - SHORT_CIRCUIT_END, SHORT_CIRCUIT_END, voltages=limit_voltages,
+                weather=limits_sky, first_frame=frame)
+    check_settled(s, 5, ABOVE_OPEN_CIRCUIT, "has not followed Vin above open circuit")
+    run(s, 25 - OPEN_CIRCUIT_END, OPEN_CIRCUIT_END, voltages=limit_voltages, weather=limits_sky, first_frame=frame)
+    check_settled(s, 6, 600.0, "has not settled from its cold start")
     return s
 
 

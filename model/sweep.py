@@ -213,6 +213,10 @@ LIMIT_PHASES = (
 # a limit case must settle before the input's next refresh
 LIMIT_STEPS = 8
 
+# a cloud at Vin = 0 leaves every substring bypassed, then Vin goes above open circuit
+CLOUD_IRRADIANCE = 150.0
+ABOVE_OPEN_CIRCUIT = 900.0
+
 
 def run_limits(lanes=2):
     rows = []
@@ -233,7 +237,29 @@ def run_limits(lanes=2):
                 break
         rows.append({"name": name, "vin": vin, "irradiance": irradiance, "steps": steps, "outcome": outcome,
                      "at_imax": at_imax, "passed": steps is not None})
+    rows.append(run_above_open_circuit(lanes))
     return rows
+
+
+def run_above_open_circuit(lanes=2):
+    bench = StringBench(lanes=lanes)
+    bench.set_irradiance(bench.uniform(IRRADIANCE))
+    settle(bench, 0.0)
+    bench.set_irradiance(bench.uniform(CLOUD_IRRADIANCE))
+    bench.step(0.0)
+    bypassed = all(pf.f24_is_zero(sr) for sr in bench.tile.string_unit.SR)
+    steps = None
+    at_imax = 0
+    for n in range(1, LIMIT_STEPS + 1):
+        results, iterations = bench.step(ABOVE_OPEN_CIRCUIT)
+        outcome = evaluate(bench, ABOVE_OPEN_CIRCUIT, results, iterations)
+        at_imax += any(current == bench.config.imax for current, _ in results)
+        if within(outcome):
+            steps = n
+            break
+    return {"name": "all bypassed at 0 V, Vin above open circuit", "vin": ABOVE_OPEN_CIRCUIT,
+            "irradiance": CLOUD_IRRADIANCE, "steps": steps, "outcome": outcome, "at_imax": at_imax,
+            "passed": bypassed and steps is not None}
 
 
 # start states for the grid

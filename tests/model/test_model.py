@@ -121,6 +121,31 @@ def test_summation_independent_of_adder_depth():
     assert differ > 0
 
 
+def test_two_lane_sums_follow_issue_count():
+    bench = sw.StringBench(lanes=2)
+    bench.set_irradiance(bench.uniform(800.0))
+    bench.step(300.0)
+
+    issued = [[], []]
+    for l, lane in enumerate(bench.tile.lanes):
+        def record(*operands, evaluate=lane.evaluate, outputs=issued[l]):
+            outputs.append(evaluate(*operands))
+            return outputs[-1]
+        lane.evaluate = record
+
+    # with partial sums by substring index, lane 0 would use only P0 and P2 and lane 1 only P1 and P3
+    for k in range(en.STRINGS):
+        for outputs in issued:
+            outputs.clear()
+        trace = []
+        bench.tile.iterate(k, F(300.0), trace)
+        _, sv, sr, _ = trace[0]
+        for depth in (3, 4):
+            lane_sv = [pipelined_sum([out.vo for out in outputs], depth) for outputs in issued]
+            lane_sr = [pipelined_sum([out.ro for out in outputs], depth) for outputs in issued]
+            assert pf.fadd(*lane_sv) == sv and pf.fadd(*lane_sr) == sr
+
+
 def test_largest_id_tie_rules():
     lane0 = en.LaneAccumulator()
     lane1 = en.LaneAccumulator()
