@@ -30,13 +30,13 @@ rg_in_data      in    16    rg_clk    ring word
 rg_out_valid    out   1     rg_clk    ring word valid, to the next node
 rg_out_data     out   16    rg_clk    ring word
 scan_en         in    1               scan shift enable, held low in functional mode
-scan_in         in    96              scan chain inputs
-scan_out        out   96              scan chain outputs
+scan_in         in    144             scan chain inputs
+scan_out        out   144             scan chain outputs
 =============== ===== ===== ========= ==================================================================
 
 The link ports lie on the north edge, the frame stream, ring and scan ports on the south edge, and ``clk`` and ``rst_n`` at
-the centre of the north edge. Scan chains 10t to 10t+9 run through tile t, chains 80 to 91 through the top's ``clk``
-registers and chains 92 to 95 through its ``rg_clk`` registers.
+the centre of the north edge. Scan chains 16t to 16t+15 run through tile t, chains 128 to 137 through the top's ``clk``
+registers and chains 138 to 143 through its ``rg_clk`` registers, so no chain holds more than about 1,000 flops.
 
 Converter-solver link
 ---------------------
@@ -154,7 +154,8 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A commit copies the write set into the held set in one ``rg_clk`` cycle and requests a transfer to the core. A commit that
-arrives while a transfer is pending is refused and sets ``refused``. The held set never changes while the core may read it.
+arrives while a transfer is pending, or before the core has finished its initialization, is refused and sets
+``refused``. The held set never changes while the core may read it.
 
 The core takes a transfer in one of two ways:
 
