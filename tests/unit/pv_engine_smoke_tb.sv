@@ -57,7 +57,7 @@ module pv_engine_smoke_tb;
     logic [15:0]  rg_in_data;
     logic         rg_out_valid;
     logic [15:0]  rg_out_data;
-    logic [95:0]  scan_out;
+    logic [143:0] scan_out;
 
     pv_engine dut (
         .clk(clk),
