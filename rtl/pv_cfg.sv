@@ -378,7 +378,13 @@ module pv_cfg (
             applied_strings <= '0;
             input_active <= 8'd0;
         end else if (cfg_last) begin
-            applied_strings[4 * cfg_input +: 4] <= next_strings[4 * cfg_input +: 4];
+            // each input's slice is written at a constant base, because a variable base becomes a
+            // shift that Yosys prints as a partly out-of-range part-select, which Verilator misreads
+            for (int u = 0; u < 8; u++) begin
+                if (cfg_input == 3'(u)) begin
+                    applied_strings[4 * u +: 4] <= next_strings[4 * u +: 4];
+                end
+            end
             input_active[cfg_input] <= next_inputs[cfg_input];
         end
     end
