@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all unit FORCE
+
+all: unit
+
+include tools/tools.mk
+
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS = LVT RVT SLVT
+
+kit_libs = $(foreach vt,$(KIT_VTS),\
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export LIBS_SS = $(strip $(call kit_libs,SS))
+export LIBS_TT = $(strip $(call kit_libs,TT))
+export LIBS_FF = $(strip $(call kit_libs,FF))
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KIT_RC = $(PLATFORM_DIR)/setRC.tcl
+export KIT_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export KIT_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export KIT_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export THREADS
+
+# the sources of a design, from its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+STAMP = python3 scripts/stamp.py
+comma := ,
+OPENROAD ?= openroad
+
+unit:
+	python3 tests/unit/run_unit.py
+
+include flow/pv_tile.mk
+include flow/pv_engine.mk
+
+FORCE:

@@ -1,0 +1,21 @@
+# a picture of a saved stage, drawn by openroad: PICTURE_DEF to PICTURE_PNG
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+set options {}
+foreach {control value} {
+    "Rows/asap7sc7p5t" false
+    "Tracks/Pref" false
+    "Tracks/Non Pref" false
+    "Nets/Power" false
+    "Nets/Ground" false
+} {
+    lappend options -display_option [list $control $value]
+}
+if {![info exists ::env(PICTURE_WIRES)]} {
+    lappend options -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}
+}
+save_image {*}$options -width 1600 $::env(PICTURE_PNG)

@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,notes
+tile-01,worktree,pv_tile,synth,,,,,,10724.2,"first full-size synthesis: 67113 cells, 16079 flops, 2709 clock gates; met by the synthesis estimate; area includes both register files (561.8 um2)"
+tile-02,worktree,pv_tile,place,20.1,0.0,-11.1,,,11726.2,"floorplan from tile-01 at 68% target; 16 scan chains stitched; early sign-off PARTIAL; utilization 66.9%, growth factor then lowered to 1.02"
+tile-03,worktree,pv_tile,route,10.3,0.0,7.4,0,531,12500.1,"register files turned R270 so that pins face north; all but 2 router violations at their M4 pins; orientation dropped"
+tile-04,worktree,pv_tile,route,10.6,0.0,7.2,0,10,12520.1,"register files upright (MY west, R0 east), pins facing the middle; 10 violations at three pins beside the files' VSS stripes"
+tile-05,worktree,pv_tile,route,8.7,0.0,6.9,0,0,12360.9,"files 0.54 um up, pins centred on M4 tracks with their inner end on a track; route clean; sign-off slack +14.3 ps setup SS, +6.8 ps hold FF"
+tile-06,worktree,pv_tile,route,16.8,0.0,6.0,0,0,12437.7,"buffers on every port, growth factor 1.02: placed utilization 68.2%; sign-off slack, electrical, clocks, placement, macros, grid, routing, power and ir pass; 34.9 mW, IR drop 0.33%"
