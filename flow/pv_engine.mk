@@ -1,0 +1,107 @@
+TOP := build/pv_engine
+TOP_FLOW := flow/pv_engine
+TOP_JSON := design.json
+TOP_RTL ?= $(if $(wildcard $(TOP_JSON)),$(call design_files,$(TOP_JSON)),$(error $(TOP_JSON) is missing))
+TOP_SDC := constraints/pv_engine.func.sdc
+
+# the tile as the top sees it: its abstract, and its timing views once they are written
+TOP_TILE_LEF ?= $(TILE)/views/pv_tile.lef
+TOP_TILE_LIB_SS ?= $(wildcard $(TILE)/views/pv_tile_SS.lib)
+TOP_TILE_LIB_TT ?= $(wildcard $(TILE)/views/pv_tile_TT.lib)
+TOP_TILE_LIB_FF ?= $(wildcard $(TILE)/views/pv_tile_FF.lib)
+TOP_MEMORY_LIB := $(KIT_LIB_DIR)/fakeram_256x64.lib
+TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-check top-ir top-early top-bumps signoff-top
+
+top_env = DESIGN=pv_engine DESIGN_DIR=$(TOP) DESIGN_FLOW=$(TOP_FLOW) DESIGN_SDC=$(TOP_SDC) \
+	MACRO_LIBS_SS="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_SS)" MACRO_LIBS_TT="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_TT)" \
+	MACRO_LIBS_FF="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_FF)" MACRO_LEFS="$(TOP_LEFS)"
+
+# synthesis, with the tile as a black box given by its slow view when there is one
+top-synth: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.hash: FORCE
+	@mkdir -p $(TOP)
+	@printf '%s\n' $(TOP_RTL) > $(TOP)/1_synth.f.partial
+	@cmp -s $(TOP)/1_synth.f.partial $(TOP)/1_synth.f || mv $(TOP)/1_synth.f.partial $(TOP)/1_synth.f
+	@rm -f $(TOP)/1_synth.f.partial
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LIB_SS) \
+		--value "libs=$(LIBS_SS) $(TOP_MEMORY_LIB) $(TOP_TILE_LIB_SS)"
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	$(top_env) MACRO_LIBS_SS="$(TOP_MEMORY_LIB)" BLOCK_LIBS_SS="$(TOP_TILE_LIB_SS)" \
+		$(call synthesize,pv_engine,$(TOP)/1_synth.f,$(TOP_SDC),$@,pv_tile)
+	@grep -h "" $(TOP)/1_synth.results.rpt
+
+# layout stages, each redone when the database before it, its scripts, its settings, the constraints
+# or the tile's views change
+TOP_SETUP := $(TOP_FLOW)/setup.tcl
+TOP_COMMON_SETTINGS := dont_use,signal_layers,clock_layers,clock_wire_layer,hold_margin
+TOP_FLOORPLAN_SETTINGS := site,utilization,layout_growth,core_margin,macro_halo,tile_master,tile_pattern,tile_count,tile_channel,tile_row_margin,memory_master,memory_orientation,memory_gap,north_units,north_band_least,south_band_rows,pin_layer,pin_spacing,tap_master,tap_distance,scan_master,scan_enable,port_buffer,tile_chains,rail_straps,rail_connects,mesh_straps,tile_power_layer,memory_power_layer
+TOP_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,port_buffer
+TOP_CTS_SETTINGS := clock_trunk_buffer,clock_root_buffer,clock_buffers,memory_clock_buffer,cts_setup_margin,tile_pattern,tile_count,memory_master,macro_halo
+TOP_GROUTE_SETTINGS := route_adjustment,route_setup_margin
+TOP_FINAL_SETTINGS := fill_cells
+TOP_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
+
+# stage, database before it, further scripts, settings
+define top_stage
+$(TOP)/$(1).hash: $(TOP)/$(2) FORCE
+	@$$(STAMP) $$@ $(TOP)/$(2) flow/lib/$(1).tcl flow/lib/design.tcl $(TOP_SDC) $(TOP_VIEWS) $(3) $$(LAYOUT_HOOK) \
+		--settings $(TOP_SETUP):$(TOP_COMMON_SETTINGS)$(if $(4),$(comma)$(4))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).hash
+	$$(top_env) $$(call layout,flow/lib/$(1).tcl,$(TOP)/$(1).log)
+	@grep -A4 "^$(1):" $(TOP)/$(1).log | head -5
+
+$(TOP)/$(1).def: $(TOP)/$(1).odb
+endef
+
+$(eval $(call top_stage,2_floorplan,1_synth.v,flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_FLOW)/chains.tcl,$(TOP_FLOORPLAN_SETTINGS)))
+$(eval $(call top_stage,3_place,2_floorplan.odb,flow/lib/floorplan.tcl flow/lib/scan.tcl,$(TOP_PLACE_SETTINGS)))
+$(eval $(call top_stage,4_cts,3_place.odb,flow/lib/clock_gates.tcl flow/lib/floorplan.tcl $(TOP_FLOW)/clock.tcl,$(TOP_CTS_SETTINGS)))
+$(eval $(call top_stage,5_1_groute,4_cts.odb,,$(TOP_GROUTE_SETTINGS)))
+$(eval $(call top_stage,5_route,5_1_groute.odb,$(TOP_FLOW)/eco.tcl,))
+$(eval $(call top_stage,6_final,5_route.odb,,$(TOP_FINAL_SETTINGS)))
+
+top-floorplan: $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.png
+top-place: $(TOP)/3_place.odb $(TOP)/3_place.png top-check
+top-cts: $(TOP)/4_cts.odb
+top-groute: $(TOP)/5_1_groute.odb
+top-route: $(TOP)/5_route.odb $(TOP)/5_route.png
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+# GDS, with the kit's drawings of the cells and the tile's own; the frame memories have an abstract only
+$(TOP)/6_final.gds: $(TOP)/6_final.odb flow/lib/merge_gds.py $(TILE)/6_final.gds
+	python3 flow/lib/merge_gds.py --def $(TOP)/6_final.def --layers $(KIT_LAYERS) --out $@ \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS),--lef $(lef)) \
+		$(foreach gds,$(CELL_GDS) $(TILE)/6_final.gds,--gds $(gds)) --allow-empty 'fakeram_*'
+
+$(TOP)/%.png: $(TOP)/%.def flow/lib/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ MACRO_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(TOP)/$*.png.log 2>&1 || { tail -5 $(TOP)/$*.png.log; false; }
+
+# the placed top against the floorplan, scan, threshold-voltage and clock-gating targets
+top-check: $(TOP)/3_place.def
+	python3 tests/scripts/test_analysis.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)
+	python3 scripts/check_floorplan.py pv_engine $< --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS) \
+		--layers $$(sed -n 's/^set signal_layers //p' $(TOP_FLOW)/setup.tcl)
+	python3 scripts/slvt_share.py $< --lef $(TOP_LEFS)
+	python3 scripts/cg_share.py $(TOP)/1_synth.v --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)
+
+# static drop of the mesh on the placed top
+top-ir: $(TOP)/3_place.odb flow/pv_engine/ir.tcl
+	$(top_env) $(call layout,flow/pv_engine/ir.tcl,$(TOP)/ir.log)
+	@grep -h "Percentage drop" $(TOP)/ir.log
+
+# sign-off: constraints and taps on the placed top, then every check
+top-early: $(TOP)/3_place.def
+	signoff run signoff/pv_engine.toml --early $<
+
+signoff-top: $(TOP)/6_final.def $(TOP)/6_final.gds
+	signoff run signoff/pv_engine.toml
+
+# supply feed points for sign-off, from the mesh of the floorplan (the file is committed)
+top-bumps: $(TOP)/2_floorplan.def
+	python3 scripts/bump_sources.py $< signoff/pv_engine.bumps.toml
