@@ -25,7 +25,7 @@ later from a reading of the plan and the requirements.
      - With one partial sum per adder stage, sum(V') differed by one ulp between a 3-cycle and a 4-cycle adder.
      - medium
      - Exactly four partial sums per lane by issue count, a fixed reduction tree and Norton order 0 to 3.
-     - model test of the summation order, string unit test
+     - model tests of the summation order at adder depths 1 to 4 and of two lanes at depths 3 and 4, string unit test
    * - L1
      - At Vin = 0 every substring clamps, sum(r) = 0 and recip(0) saturates; one step at -1 mV then traps the current.
      - high
@@ -85,25 +85,26 @@ later from a reading of the plan and the requirements.
        above open circuit.
      - high
      - The all-bypassed case takes the Newton step of the substring with the largest Id.
-     - model sweep case, bench run ``limits``
+     - model sweep case with every substring bypassed at 0 V and then 900 V, bench run ``limits`` (input 5)
    * - S2
      - A cold start at 600 V overshot to 700 V per substring, where E saturated, 1/g flushed and the string stuck at imax.
      - high
      - The start voltage is clamped to the type's vmax, just above open circuit.
-     - model sweep case, bench run ``limits``
+     - model sweep cold-start cases, bench run ``limits`` (input 6, half its modules at 8 A and half at 6 A)
    * - S3
      - A commit under full load needed eight refreshes before one boundary and broke the 600-cycle step.
      - high
      - Under load a transfer switches one input per step, each after its own refresh in the step gap.
-     - bench run ``ring`` (commit under traffic with sustained steps)
+     - bench run ``full_load``: a type change of all 32 strings committed inside the sustained block, step_cycles 600
    * - S4
      - A toggle handshake made the outcome of a reset of one domain depend on the parity of earlier commits.
      - high
      - Four-phase level handshakes, and the core always loads the held set after its own reset.
-     - bench runs ``reset_core`` and ``reset_ring``
+     - bench runs ``reset_core`` (core resets after one and after three commits) and ``reset_ring`` (ring resets
+       after two and after three)
    * - S5
      - With two lanes and partial sums by substring index mod 4, each lane used two partial sums, each needed again after two
        cycles inside a four-stage adder.
      - high
      - Partial sums are assigned by the lane's issue count mod 4.
-     - string unit test, model test of the summation order
+     - model test of two lanes at adder depths 3 and 4, string unit test

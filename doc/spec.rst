@@ -112,21 +112,25 @@ strings 120 cycles, and a step 480 cycles of lane work. Iteration j of string k 
 update must be back within 90 cycles of its last issue. The lane pipeline and the string unit's tail share that window,
 and the string-unit loop cannot be pipelined deeper.
 
-The latency budget from the accepting edge to the result register is 590 cycles:
+The latency budget from the accepting edge to the result register is 590 cycles. The figures below are those of the
+RTL, and the total is the testbench's ``latency_cycles``:
 
 =================================== ======= ==========================================================
 Item                                Cycles  Note
 =================================== ======= ==========================================================
-request register to tile port       4       centre register, band register, tile port register
-state and operating-point read      3       register file read and the wrapper's output register
+request register to tile port       3       centre register, band register, tile port register
+state and operating-point read      5       register-file input register, macro read, output and
+                                            lane operand registers
 lane work                           480     four iterations of four strings of 30 cycles
-lane pipeline                       about 45
-string tail                         about 30 four-level reduction, recip, multiply, clamps, update
-result path and Norton sum          about 15
-result register                     1
+lane pipeline                       41
+string tail                         32      reduction, recip, multiply, clamps and update
+result path and Norton sum          17      band register, shared adders, result register
+total                               578
 =================================== ======= ==========================================================
 
-The measured figure is the testbench's ``latency_cycles``.
+The string loop closes with 14 cycles to spare: the updated current of a string is ready 41 + 35 cycles after its
+last issue, and its next iteration issues 90 cycles after that issue.
+
 
 Operating-point terms
 ---------------------
@@ -194,3 +198,34 @@ Sizing parameter
 ``LANES`` is the number of lanes per tile. Two lanes give the 480-cycle step that fits the 600-cycle step. One lane needs
 960 cycles (a 1 us step), and three would need three substrings in one state word, which holds two. ``pv_tile`` therefore
 accepts only ``LANES = 2`` and stops elaboration otherwise.
+
+Size
+----
+
+The first synthesis at full size (slow corner, 1.2 GHz, registers kept, clock gates inferred) gave these counts:
+
+============ ========= ======== ============ ============================================================
+Level        Cells     Flops    Area (um2)   Note
+============ ========= ======== ============ ============================================================
+pv_tile      67,113    16,079   10,724       both register files included (562 um2); 2,709 clock gates
+pv_engine    49,433    14,530   13,447       own cells, with the eight frame memories (5,504 um2)
+============ ========= ======== ============ ============================================================
+
+Both levels lie well above the requirement's estimates (37,000 cells a tile, 25,000 at the top), though inside the
+planned ceilings of 74,000 and 50,000. In a tile, each lane maps to about 25,000 cells: the arithmetic units alone are
+about 17,800 (a multiplier is about 1,100 cells, exp2 2,400, the reciprocal 1,600), and the pipeline registers that
+carry operands across the 41 stages are most of the rest. The string unit is about 12,500 cells. At the top, the ring's
+write and held sets hold about 4,900 flops, and the feeder about 18,500 cells. The design is neither padded nor cut
+to reach the estimate.
+
+``LANES`` is 2. With one lane the step would take 960 cycles of lane work, beyond the 600-cycle step, and three lanes
+would need three substrings in one state word. Two lanes therefore come nearest the requirement's size within the step.
+
+Outline
+~~~~~~~
+
+The tile's core is sized so that its standard cells, with scan flops, taps and the growth that placement repair adds,
+fill 68% of the core left beside the register files and their halos. From the first synthesis this gives a die of
+119.8 x 155.0 um (core 117.6 x 152.8 um), and a placed utilization of 68.2%. Eight tiles in a row with channels of at
+most 10 um set the top's width, and its north and south bands are sized so that the top's own cells fill 62% of the
+area left for standard cells.

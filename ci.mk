@@ -1,0 +1,31 @@
+CI_OUT := build/ci
+
+.PHONY: ci ci-tests ci-function ci-tile ci-top
+
+ci: ci-tests ci-function ci-tile ci-top
+
+# unit, model and arithmetic tests
+ci-tests:
+	python3 tests/unit/run_unit.py
+	python3 tests/unit/run_solver.py
+	python3 tests/unit/run_tile_smoke.py
+	python3 tests/unit/run_config_units.py
+	python3 tests/unit/run_top_path.py
+	python3 tests/unit/run_engine_smoke.py
+	python3 tests/model/test_model.py
+	python3 tests/scripts/test_analysis.py
+	python3 model/gen_tables.py --check
+	python3 model/sweep.py
+
+# bench, mutants and coverage on the RTL
+ci-function:
+	signoff run signoff/pv_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pv_engine
+	signoff run signoff/pv_tile.toml --only lock,design --out $(CI_OUT)/pv_tile
+
+# the tile at full size through detailed routing, its gate, equivalence and early sign-off
+ci-tile: tile-final tile-views tile-check tile-gate tile-eqcheck
+	signoff run signoff/pv_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/pv_tile.early
+
+# the top as far as its flow goes
+ci-top: top-place top-check
+	signoff run signoff/pv_engine.toml --early $(TOP)/3_place.def --out $(CI_OUT)/pv_engine.early
