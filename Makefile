@@ -5,6 +5,7 @@ SHELL := /bin/bash
 all: unit
 
 include tools/tools.mk
+export SIM SIM_VERILATE
 
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -42,5 +43,6 @@ unit:
 
 include flow/pv_tile.mk
 include flow/pv_engine.mk
+include ci.mk
 
 FORCE:
