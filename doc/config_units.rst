@@ -2,11 +2,11 @@ Configuration units
 ===================
 
 The register ring node ``pv_ring`` keeps the write set and the held set on ``rg_clk``. A commit copies the write set
-into the held set, and ``pv_cfg`` reads the held set on ``clk`` and applies it: it writes the tile configuration
-registers, keeps the applied copy that the feeder and the step broadcast use, and schedules the refreshes of the
-operating-point terms. ``pv_feeder`` computes the terms of one input at a time from the frame store and writes them to
-that input's tile. The two clocks meet only in ``pv_sync`` instances and in the held set, which the core reads as
-qualified data.
+into the held set, and ``pv_cfg`` reads the held set on ``clk``, one word at a time, and applies it: it writes the tile
+configuration registers, keeps the applied copy that the feeder and the step broadcast use, and schedules the
+refreshes of the operating-point terms. ``pv_feeder`` computes the terms of one input at a time from the frame store and
+writes them to that input's tile, and takes the type parameters of each module from a read port of ``pv_cfg``. The two
+clocks meet only in ``pv_sync`` instances and in the held set, which the core reads as qualified data.
 
 Ring node
 ---------
@@ -32,6 +32,10 @@ the write set into the held set in the same cycle, raises ``transfer_request`` a
 refused and sets ``refused``. A transfer is in progress while any of the four handshake levels below is high. Status
 bit 0 shows ``transfer_request`` only, so it is set from the accepted commit until the ring sees the acknowledgement.
 
+Every register of the write set sits behind its own clock gate, opened by its write, and the held set behind one gate,
+opened by an accepted commit. Each gate is also open while ``rg_rst_n`` is low, so that the reset reaches its
+registers.
+
 Transfer between the clocks
 ---------------------------
 
@@ -52,9 +56,9 @@ The core reads the held set only while it holds ``core_load_request``, also for 
 
 #. The ring raises ``transfer_request``.
 #. The core sees it, waits until ``load_grant`` is low, and raises ``core_load_request``.
-#. After 64 cycles, and once ``load_grant`` is high, the core copies the type parameters it needs, the temperature
-   settings, ``wstep``, the strings and the input enables into its next-configuration registers in one cycle. The
-   cycle of this copy is the cycle in which the transfer is seen.
+#. After 64 cycles, and once ``load_grant`` is high, the transfer is seen. From that cycle on the core reads the type
+   parameters it needs, the strings, the input enables, ``wstep`` and the temperature settings into its
+   next-configuration registers, one word a cycle (see `Held set read port`_).
 #. The core applies the configuration at once or input by input (next section). The tile parameters are read from
    the held set while they are written to the tiles.
 #. The core raises ``core_ack``, the ring drops ``transfer_request``, and the core drops ``core_ack`` and
@@ -70,15 +74,41 @@ request has started. By the end of the wait the ring has seen the new request, w
 (36 ``clk`` cycles), so the held set is frozen from then on. The wait also holds for a ring clock down to about
 60 MHz.
 
+Held set read port
+------------------
+
+The ring drives ``held_data`` from a multiplexer of the held set, selected by ``held_address``, a register of
+``pv_cfg``. Addresses are those of the ring's register map, and an unmapped address reads as zero. The core reads only
+while it holds ``core_load_request``, when the held set cannot change, so only the path from ``held_address`` through
+the multiplexer is timed as a ``clk`` path. The word is caught in ``write_data`` and, during a load, stored in its
+next-configuration register one cycle later.
+
+A load starts in the cycle in which the transfer is seen and reads 78 words in this order:
+
+=========================== ==========================================
+Addresses                   Content
+=========================== ==========================================
+16y+6 to 16y+10, y = 0 to 7 p0, p1, kb, c0 and c1 of each type
+0x080 to 0x09F              strings
+0x0A0                       input enables
+0x0A4 to 0x0A8              ``wstep``, tdef, tmin, tmax, tref
+=========================== ==========================================
+
+The cold-start rule is evaluated when the last word is stored. A transfer applied at once, and the initialization,
+switch their first input in the cycle after that. A transfer that goes input by input switches no input before step
+cycle 467 of the next step, long after the load has ended, and elaboration stops if the load could outlast that.
+While the tile registers are written, the same port reads rs to vmax of the string's type and imax to gceil, one word
+for each address written.
+
 Applying a configuration
 ------------------------
 
-The core applies the held set at once when ``link_idle`` is high in the cycle after the copy (no request accepted in
-the last 1,024 cycles, or none since reset). It raises ``apply_busy`` and checks ``link_idle`` again in the next cycle.
-A request taken at the edge where ``apply_busy`` rose leaves ``link_idle`` low, and the transfer then goes input by
-input with that request's step as the step in which it was seen. Otherwise the eight inputs are switched 80 cycles
-apart, and ``apply_busy`` falls once the last operating-point and configuration words have left the band, 676 cycles
-after it rose.
+The core applies the held set at once when ``link_idle`` is high in the cycle after the transfer is seen (no request
+accepted in the last 1,024 cycles, or none since reset). It raises ``apply_busy`` and checks ``link_idle`` again in the
+next cycle. A request taken at the edge where ``apply_busy`` rose leaves ``link_idle`` low, and the transfer then goes
+input by input with that request's step as the step in which it was seen. Otherwise the first input is switched once
+the held set has been read, the eight inputs are switched 80 cycles apart, and ``apply_busy`` falls once the last
+operating-point and configuration words have left the band, 753 cycles after it rose.
 
 Input by input, a transfer seen in step n switches input u in the gap of step n+u+1. A transfer that goes input by
 input and then finds ``link_idle`` high, because the requests stopped, switches its remaining inputs at once in the same
@@ -104,9 +134,9 @@ parameters, temperature settings and ``wstep`` when the transfer ends. At the en
 ``frame_flags_clear``.
 
 Initialization after ``rst_n`` is a transfer of the same kind, applied at once with every input cold-started. The core
-raises ``core_load_request`` one cycle after the reset. If a commit was pending on the ring side when the held
-set was copied, the core acknowledges it at the end. ``init_done`` rises within 750 cycles after ``rst_n`` rises, with
-a ring that is not in reset.
+raises ``core_load_request`` one cycle after the reset. If a commit was pending on the ring side when the transfer
+was seen, the core acknowledges it at the end. ``init_done`` rises within 830 cycles after ``rst_n`` rises, with a ring
+that is not in reset.
 
 Refresh schedule
 ----------------
@@ -152,13 +182,18 @@ Stage  Operation entering the stage
 24     word register, then the centre and pair registers of the band
 ====== ==================================================================================
 
-Each parameter is loaded into a register one stage before its use, from the next or the applied table according to
-the refresh, by the type of the module's string. The stage numbers follow from the latencies of the arithmetic units.
-Elaboration stops if the reciprocal and the multiply branch no longer meet at stage 17, or if a refresh would still be
-converting when the next can start.
+The type parameters of a module are read from ``pv_cfg`` at stage 12, by the type of the module's string and from the
+next or the applied table according to the refresh. They come back registered one cycle later. p1 and c1 are then
+loaded into the operand registers of their multipliers, and p0, kb and c0 follow the module to stage 17 through a delay
+line. The temperature settings are loaded one stage before their use, tref already negated. The weight and T are held,
+and dT is formed, once for each unit that takes them, so every arithmetic unit of the feeder starts from registers
+next to it. The stage numbers follow from the latencies of the arithmetic units. Elaboration stops if the reciprocal
+and the multiply branch no longer meet at stage 17, or if a refresh would still be converting when the next can start.
 
 The operating-point bus and the tile configuration bus each pass a centre register and one register above each tile
-pair (``pv_band_bus``), and then the tile's own port register.
+pair (``pv_band_bus``), and then the tile's own port register. The centre stage keeps a select register for each pair,
+and a pair's registers load only on their own select. The enable of each pair's clock gate thus comes from a register
+that is placed in the pair's band segment rather than from the feeder or the configuration unit.
 
 Resets
 ------
@@ -208,10 +243,9 @@ Crossings
    * - ``u_cfg.core_status``
      - synchronizer
      - ``u_ring.u_status_sync``
-   * - ``u_ring.held_*``
+   * - ``u_ring.held_*``, through the read port multiplexer
      - qualified
-     - ``u_cfg.next_*`` (loaded by the copy) and ``u_cfg.write_data`` (loaded by a configuration read), both while
-       ``core_load_request`` is held
+     - ``u_cfg.write_data``, loaded during a load or a tile register write, both while ``core_load_request`` is held
 
 The qualified paths need a bound (one ``clk`` period is enough, since the held set is stable for many cycles before it
 is read) and no hold check. A scan chain must not end on the first stage of a ``pv_sync``.
@@ -226,6 +260,7 @@ Port                  Dir   Width        Use
 ===================== ===== ============ ==================================================================
 rg_clk                in    1            ring clock
 rg_rst_n              in    1            ring reset
+scan_en               in    1            test enable of the clock gates
 rg_in_valid           in    1            word valid from the previous node
 rg_in_data            in    16           word from the previous node
 rg_out_valid          out   1            word valid to the next node
@@ -235,13 +270,11 @@ load_grant            out   1            level to the core
 core_ack              in    1            level from the core
 core_load_request     in    1            level from the core
 core_status           in    4            levels from the core, status bits 5 to 2
-held_type             out   8 x 11 x 24  held set, field f of type t is register 16t + f
-held_string           out   32 x 4       held set, strings
-held_inputs           out   8            held set, input enables
-held_global           out   8 x 24       held set, imax to tref (registers 0x0A1 to 0x0A8)
+held_address          in    8            held set read address, in the register map
+held_data             out   24           held set word at held_address
 ===================== ===== ============ ==================================================================
 
-``pv_cfg`` (``clk``, ``rst_n`` and the held set as above):
+``pv_cfg`` (``clk``, ``rst_n`` and the held set read port as above):
 
 ===================== ===== ============ ==================================================================
 Port                  Dir   Width        Use
@@ -268,8 +301,10 @@ refresh_input         out   3            input to refresh
 refresh_next          out   1            take the parameters from the next tables
 refresh_types         out   4 x 3        types of the input's four strings
 refresh_busy          in    1            feeder busy, band included
-applied_types         out   8 x 5 x 24   p0, p1, kb, c0, c1 of each type, applied
-next_types            out   8 x 5 x 24   the same, from the transfer in progress
+type_read_valid       in    1            type parameter read
+type_read_next        in    1            read from the next table, else from the applied one
+type_read_index       in    3            type
+type_read_data        out   5 x 24       p0, p1, kb, c0, c1 of the type, a cycle after the read
 applied_temps         out   4 x 24       tdef, tmin, tmax, tref, applied
 next_temps            out   4 x 24       the same, from the transfer in progress
 tile_cfg_valid        out   8            configuration write to tile t
@@ -277,7 +312,8 @@ tile_cfg_addr         out   40           address, tile t at bits 5t + 4 to 5t
 tile_cfg_data         out   192          data, tile t at bits 24t + 23 to 24t
 ===================== ===== ============ ==================================================================
 
-``pv_feeder`` (``clk``, ``rst_n``, and the refresh and table ports of ``pv_cfg`` in the other direction):
+``pv_feeder`` (``clk``, ``rst_n``, and the refresh, type read and temperature ports of ``pv_cfg`` in the other
+direction):
 
 ===================== ===== ============ ==================================================================
 Port                  Dir   Width        Use
@@ -303,9 +339,10 @@ Tests
 -----
 
 ``tests/unit/run_config_units.py`` lints the units and runs three benches under ``build/cfg/``. The ring bench checks
-pass-through, every register's write and read-back, commits, refusals, status and the three kinds of reset. The feeder
-bench compares 64 refreshes (sweeps of eight back to back, single refreshes from either table, with and without two
-frames) word by word with the model's feeder, and checks the 32-cycle latency. The transfer bench joins the ring, the
+pass-through, every register's write and read-back, commits, refusals, status, the held set read port at every address
+and the three kinds of reset. The feeder bench answers the type reads as ``pv_cfg`` does, compares 64 refreshes (sweeps
+of eight back to back, single refreshes from either table, with and without two frames) word by word with the model's
+feeder, and checks the 32-cycle latency. The transfer bench joins the ring, the
 configuration unit, the feeder and the link, starts from a random state, and places a core, ring or both reset at every
 ``clk`` cycle of an at-once transfer and every eleventh cycle of one that goes input by input, while further writes and
 commits arrive on the ring. It checks that the held set never changes while the core may read it, that each accepted

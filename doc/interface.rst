@@ -160,7 +160,7 @@ arrives while a transfer is pending, or before the core has finished its initial
 The core takes a transfer in one of two ways:
 
 * When the engine is idle, that is when no request has been accepted in the last 1,024 cycles or since reset, the transfer
-  is applied at once: ``lk_in_ready`` stays low while all eight inputs are refreshed and reconfigured (at most 700 cycles),
+  is applied at once: ``lk_in_ready`` stays low while all eight inputs are refreshed and reconfigured (at most 760 cycles),
   and the core then acknowledges.
 * Otherwise the inputs are switched one per step. A transfer first seen by the core in step n reconfigures input u in the
   gap of step n+u+1, and input u uses its new configuration from step n+u+2. Each input refreshed in its gap gets its

@@ -12,7 +12,9 @@ Reset
 
 ``rst_n`` is registered once at the north centre, and the registered copy resets every top unit on ``clk`` and is the
 ``rst_n`` of each tile. The link and frame stream handshakes are also masked by the ``rst_n`` pin itself, so
-``lk_in_ready``, ``lk_out_valid`` and ``fs_tready`` are low from the first cycle of a reset.
+``lk_in_ready``, ``lk_out_valid`` and ``fs_tready`` are low from the first cycle of a reset. In the link the pin reaches
+only these masks. Its accept and take are formed from the unmasked ready and valid registers, and whatever they start
+in the first cycle of a reset is cleared by the registered reset one cycle later.
 
 Step timing
 -----------
@@ -34,8 +36,13 @@ earliest next accepting edge                600
 ``link_idle`` rises with no new request     1024
 =========================================== =====
 
+The centre stage of the broadcast holds a copy of the step valid for each tile pair, and a pair's band registers load
+on that copy alone. The copy is placed in the pair's band segment, so no clock gate enable crosses the die in the
+cycle in which it is used.
+
 A string result registered at the tile's ``res_*`` port at edge R reaches the band register at R+1 and the Norton holding
-register at R+2. The holding registers are served by a slot that visits each input every eight cycles, so the last add of
+register at R+2. The band registers of each tile sit behind their own clock gate, opened by the tile's ``res_valid``
+and while ``rst_n`` is low. The holding registers are served by a slot that visits each input every eight cycles, so the last add of
 a step issues at most eight cycles later, and its sum is written three adder cycles after that. The step is complete one
 cycle after the last string 3 sum is written, and the result register loads at R+16 at the latest. ``lk_out_valid`` is
 seen high one edge later. Because each input is served only in its own slot, the results of one tile must come at least

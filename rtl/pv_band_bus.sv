@@ -17,22 +17,26 @@ module pv_band_bus #(
 );
 
     // centre stage
-    logic                  centre_valid;
-    logic [2:0]            centre_tile;
+    // the pair selects are registered here but serve only their own pair, so each
+    // can be placed in its band segment and drive the band registers' clock gate there
+    logic [3:0]            centre_select;
+    logic                  centre_odd;
     logic [ADDR_WIDTH-1:0] centre_addr;
     logic [DATA_WIDTH-1:0] centre_data;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            centre_valid <= 1'b0;
+            centre_select <= 4'd0;
         end else begin
-            centre_valid <= in_valid;
+            for (int pair = 0; pair < 4; pair++) begin
+                centre_select[pair] <= in_valid && in_tile[2:1] == 2'(pair);
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (in_valid) begin
-            centre_tile <= in_tile;
+            centre_odd <= in_tile[0];
             centre_addr <= in_addr;
             centre_data <= in_data;
         end
@@ -42,25 +46,22 @@ module pv_band_bus #(
     logic [3:0] pair_valid;
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-        logic                  load;
         logic                  band_valid;
         logic                  band_odd;
         logic [ADDR_WIDTH-1:0] band_addr;
         logic [DATA_WIDTH-1:0] band_data;
 
-        assign load = centre_valid && centre_tile[2:1] == 2'(pair);
-
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 band_valid <= 1'b0;
             end else begin
-                band_valid <= load;
+                band_valid <= centre_select[pair];
             end
         end
 
         always_ff @(posedge clk) begin
-            if (load) begin
-                band_odd <= centre_tile[0];
+            if (centre_select[pair]) begin
+                band_odd <= centre_odd;
                 band_addr <= centre_addr;
                 band_data <= centre_data;
             end
@@ -73,6 +74,6 @@ module pv_band_bus #(
         assign tile_data[2 * pair * DATA_WIDTH +: 2 * DATA_WIDTH] = {2{band_data}};
     end
 
-    assign busy = centre_valid || (|pair_valid);
+    assign busy = (|centre_select) || (|pair_valid);
 
 endmodule

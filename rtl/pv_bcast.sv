@@ -15,16 +15,21 @@ module pv_bcast (
 );
 
     // centre stage
+    // each pair has its own copy of the valid, placed in its band segment, so that
+    // the band registers' clock gates are enabled from a register nearby
     logic [191:0] centre_vin;
+    logic [3:0]   centre_select;
 
     // the active bits reset with the valids because the tiles and the Norton sum
     // treat them as control
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             centre_valid <= 1'b0;
+            centre_select <= 4'd0;
             centre_active <= 8'd0;
         end else begin
             centre_valid <= step_valid;
+            centre_select <= {4{step_valid}};
             if (step_valid) begin
                 centre_active <= input_active;
             end
@@ -48,15 +53,15 @@ module pv_bcast (
                 band_valid <= 1'b0;
                 band_active <= 2'd0;
             end else begin
-                band_valid <= centre_valid;
-                if (centre_valid) begin
+                band_valid <= centre_select[pair];
+                if (centre_select[pair]) begin
                     band_active <= centre_active[2 * pair +: 2];
                 end
             end
         end
 
         always_ff @(posedge clk) begin
-            if (centre_valid) begin
+            if (centre_select[pair]) begin
                 band_vin <= centre_vin[48 * pair +: 48];
             end
         end

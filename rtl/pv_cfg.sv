@@ -7,10 +7,8 @@ module pv_cfg (
     output logic                   core_ack,
     output logic                   core_load_request,
     output logic [3:0]             core_status,
-    input  logic [7:0][10:0][23:0] held_type,
-    input  logic [31:0][3:0]       held_string,
-    input  logic [7:0]             held_inputs,
-    input  logic [7:0][23:0]       held_global,
+    output logic [7:0]             held_address,
+    input  logic [23:0]            held_data,
 
     input  logic                   step_valid,
     input  logic [2:0]             step_number,
@@ -31,8 +29,10 @@ module pv_cfg (
     output logic                   refresh_next,
     output logic [3:0][2:0]        refresh_types,
     input  logic                   refresh_busy,
-    output logic [7:0][4:0][23:0]  applied_types,
-    output logic [7:0][4:0][23:0]  next_types,
+    input  logic                   type_read_valid,
+    input  logic                   type_read_next,
+    input  logic [2:0]             type_read_index,
+    output logic [4:0][23:0]       type_read_data,
     output logic [3:0][23:0]       applied_temps,
     output logic [3:0][23:0]       next_temps,
 
@@ -61,10 +61,22 @@ module pv_cfg (
         $error("pv_cfg: configuration writes do not fit the refresh spacing");
     end
 
-    // held set fields
-    localparam int HELD_P0 = 6;
-    localparam int GLOBAL_WSTEP = 3;
-    localparam int GLOBAL_TDEF = 4;
+    // held set addresses
+    localparam logic [7:0] HELD_P0 = 8'h06;
+    localparam logic [7:0] HELD_C1 = 8'h0A;
+    localparam logic [7:0] HELD_STRING = 8'h80;
+    localparam logic [7:0] HELD_INPUTS = 8'hA0;
+    localparam logic [7:0] HELD_IMAX = 8'hA1;
+    localparam logic [7:0] HELD_WSTEP = 8'hA4;
+    localparam logic [7:0] HELD_TDEF = 8'hA5;
+    localparam logic [7:0] HELD_TREF = 8'hA8;
+
+    // words of a held set load
+    localparam int LOAD_CYCLES = 8 * 5 + 32 + 1 + 5;
+
+    if (LOAD_CYCLES + 2 >= REFRESH_DECISION) begin : g_load_check
+        $error("pv_cfg: the held set load does not end before the first switch of a transfer by input");
+    end
 
     typedef enum logic [3:0] {
         S_IDLE,
@@ -106,31 +118,101 @@ module pv_cfg (
         end
     end
 
-    // next configuration
-    logic             capture;
-    logic [31:0][3:0] next_strings;
-    logic [7:0]       next_inputs;
-    logic [23:0]      next_wstep;
+    // held set load
+    // each word is caught in write_data and stored a cycle later, so the read path
+    // through the ring ends on a single register
+    logic        capture;
+    logic        loading;
+    logic        load_last;
+    logic [7:0]  load_next;
+    logic        store_valid;
+    logic        store_last;
+    logic [7:0]  store_address;
+    logic        load_busy;
+    logic [7:0]  select_address;
+    logic        cfg_running;
+    logic [23:0] write_data;
+
+    assign load_last = loading && held_address == HELD_TREF;
+    assign store_last = store_valid && store_address == HELD_TREF;
+    assign load_busy = loading || store_valid;
+
+    always_comb begin
+        if (!held_address[7] && held_address[3:0] == HELD_C1[3:0]) begin
+            load_next = held_address[6:4] == 3'd7 ? HELD_STRING : held_address + 8'd12;
+        end else if (held_address == HELD_INPUTS) begin
+            load_next = HELD_WSTEP;
+        end else begin
+            load_next = held_address + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            loading <= 1'b0;
+            store_valid <= 1'b0;
+        end else begin
+            store_valid <= loading;
+            if (capture) begin
+                loading <= 1'b1;
+            end else if (load_last) begin
+                loading <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (loading) begin
+            store_address <= held_address;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (capture) begin
-            for (int t = 0; t < 8; t++) begin
-                for (int p = 0; p < 5; p++) begin
-                    next_types[t][p] <= held_type[t][HELD_P0 + p];
+            held_address <= HELD_P0;
+        end else if (loading) begin
+            held_address <= load_next;
+        end else if (cfg_running) begin
+            held_address <= select_address;
+        end
+    end
+
+    // next configuration
+    logic [7:0][4:0][23:0] next_types;
+    logic [31:0][3:0]      next_strings;
+    logic [7:0]            next_inputs;
+    logic [23:0]           next_wstep;
+
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < 8; t++) begin
+            for (int p = 0; p < 5; p++) begin
+                if (store_valid && store_address == 8'(16 * t) + HELD_P0 + 8'(p)) begin
+                    next_types[t][p] <= write_data;
                 end
             end
-            for (int i = 0; i < 4; i++) begin
-                next_temps[i] <= held_global[GLOBAL_TDEF + i];
+        end
+        for (int s = 0; s < 32; s++) begin
+            if (store_valid && store_address == HELD_STRING + 8'(s)) begin
+                next_strings[s] <= write_data[3:0];
             end
-            next_wstep <= held_global[GLOBAL_WSTEP];
-            next_strings <= held_string;
-            next_inputs <= held_inputs;
+        end
+        if (store_valid && store_address == HELD_INPUTS) begin
+            next_inputs <= write_data[7:0];
+        end
+        if (store_valid && store_address == HELD_WSTEP) begin
+            next_wstep <= write_data;
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (store_valid && store_address == HELD_TDEF + 8'(i)) begin
+                next_temps[i] <= write_data;
+            end
         end
     end
 
     // applied configuration
-    logic             finish;
-    logic [31:0][3:0] applied_strings;
+    logic                  finish;
+    logic [7:0][4:0][23:0] applied_types;
+    logic [31:0][3:0]      applied_strings;
 
     always_ff @(posedge clk) begin
         if (finish) begin
@@ -169,7 +251,7 @@ module pv_cfg (
 
     // refresh schedule
     assign switch_now = (state == S_BY_INPUT && armed && step_cycle == 10'(REFRESH_DECISION))
-        || (state == S_SWEEP && sweep_wait == 7'd0);
+        || (state == S_SWEEP && !load_busy && sweep_wait == 7'd0);
     assign gap_refresh = !switch_now && step_cycle == 10'(REFRESH_DECISION) && input_active[step_number];
 
     always_ff @(posedge clk) begin
@@ -196,6 +278,12 @@ module pv_cfg (
                 next_switch <= next_switch + 3'd1;
             end
 
+            // no input switches while the held set loads, so this still compares with
+            // the configuration applied before the transfer
+            if (store_last) begin
+                cold <= cold_next;
+            end
+
             case (state)
                 S_IDLE: begin
                     if (init_pending || (request_sync && !grant_sync)) begin
@@ -220,7 +308,6 @@ module pv_cfg (
                 end
 
                 S_DECIDE: begin
-                    cold <= cold_next;
                     next_switch <= 3'd0;
                     armed <= 1'b0;
                     sweep_wait <= 7'd0;
@@ -257,14 +344,15 @@ module pv_cfg (
                     end
                 end
 
+                // the first switch waits for the end of the held set load
                 S_SWEEP: begin
-                    if (sweep_wait == 7'd0) begin
+                    if (sweep_wait != 7'd0) begin
+                        sweep_wait <= sweep_wait - 7'd1;
+                    end else if (!load_busy) begin
                         sweep_wait <= 7'(SWEEP_SPACING - 1);
                         if (next_switch == 3'd7) begin
                             state <= S_DRAIN;
                         end
-                    end else begin
-                        sweep_wait <= sweep_wait - 7'd1;
                     end
                 end
 
@@ -328,10 +416,16 @@ module pv_cfg (
         end
     end
 
+    // type parameters for the feeder
+    always_ff @(posedge clk) begin
+        if (type_read_valid) begin
+            type_read_data <= type_read_next ? next_types[type_read_index] : applied_types[type_read_index];
+        end
+    end
+
     // tile configuration writes
     logic       cfg_waiting;
     logic [4:0] cfg_wait_count;
-    logic       cfg_running;
     logic [4:0] cfg_index;
     logic [2:0] cfg_input;
     logic       cfg_last;
@@ -423,12 +517,14 @@ module pv_cfg (
         end
     end
 
+    // rs to vmax of the string's type, or imax to gceil
+    assign select_address = select_source == SOURCE_GLOBAL ? HELD_IMAX + {5'd0, select_field}
+        : {1'b0, string_word[3:1], 1'b0, select_field};
+
     logic       select_valid;
+    logic       select_local_source;
     logic [4:0] select_addr;
     logic [2:0] select_tile;
-    logic [1:0] select_source_q;
-    logic [2:0] select_type_q;
-    logic [2:0] select_field_q;
     logic [1:0] select_local_q;
 
     always_ff @(posedge clk) begin
@@ -443,9 +539,7 @@ module pv_cfg (
         if (cfg_running) begin
             select_addr <= cfg_index;
             select_tile <= cfg_input;
-            select_source_q <= select_source;
-            select_type_q <= string_word[3:1];
-            select_field_q <= select_field;
+            select_local_source <= select_source == SOURCE_LOCAL;
             select_local_q <= select_local;
         end
     end
@@ -453,18 +547,11 @@ module pv_cfg (
     // held set read, qualified by the granted load request
     logic [23:0] held_word;
 
-    always_comb begin
-        case (select_source_q)
-            SOURCE_TYPE: held_word = held_type[select_type_q][select_field_q];
-            SOURCE_GLOBAL: held_word = held_global[select_field_q];
-            default: held_word = {22'd0, select_local_q};
-        endcase
-    end
+    assign held_word = select_valid && select_local_source ? {22'd0, select_local_q} : held_data;
 
     logic        write_valid;
     logic [4:0]  write_addr;
     logic [2:0]  write_tile;
-    logic [23:0] write_data;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -478,6 +565,8 @@ module pv_cfg (
         if (select_valid) begin
             write_addr <= select_addr;
             write_tile <= select_tile;
+        end
+        if (select_valid || loading) begin
             write_data <= held_word;
         end
     end

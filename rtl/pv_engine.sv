@@ -48,16 +48,15 @@ module pv_engine #(
     logic                   core_ack;
     logic                   core_load_request;
     logic [3:0]             core_status;
-    logic [7:0][10:0][23:0] held_type;
-    logic [31:0][3:0]       held_string;
-    logic [7:0]             held_inputs;
-    logic [7:0][23:0]       held_global;
+    logic [7:0]             held_address;
+    logic [23:0]            held_data;
 
     pv_ring #(
         .NODE_ID(NODE_ID)
     ) u_ring (
         .rg_clk(rg_clk),
         .rg_rst_n(rg_rst_n),
+        .scan_en(scan_en),
         .rg_in_valid(rg_in_valid),
         .rg_in_data(rg_in_data),
         .rg_out_valid(rg_out_valid),
@@ -67,10 +66,8 @@ module pv_engine #(
         .core_ack(core_ack),
         .core_load_request(core_load_request),
         .core_status(core_status),
-        .held_type(held_type),
-        .held_string(held_string),
-        .held_inputs(held_inputs),
-        .held_global(held_global)
+        .held_address(held_address),
+        .held_data(held_data)
     );
 
     logic                  step_valid;
@@ -92,8 +89,10 @@ module pv_engine #(
     logic                  refresh_next;
     logic [3:0][2:0]       refresh_types;
     logic                  refresh_busy;
-    logic [7:0][4:0][23:0] applied_types;
-    logic [7:0][4:0][23:0] next_types;
+    logic                  type_read_valid;
+    logic                  type_read_next;
+    logic [2:0]            type_read_index;
+    logic [4:0][23:0]      type_read_data;
     logic [3:0][23:0]      applied_temps;
     logic [3:0][23:0]      next_temps;
     logic [7:0]            tile_cfg_valid;
@@ -108,10 +107,8 @@ module pv_engine #(
         .core_ack(core_ack),
         .core_load_request(core_load_request),
         .core_status(core_status),
-        .held_type(held_type),
-        .held_string(held_string),
-        .held_inputs(held_inputs),
-        .held_global(held_global),
+        .held_address(held_address),
+        .held_data(held_data),
         .step_valid(step_valid),
         .step_number(step_number),
         .step_cycle(step_cycle),
@@ -129,8 +126,10 @@ module pv_engine #(
         .refresh_next(refresh_next),
         .refresh_types(refresh_types),
         .refresh_busy(refresh_busy),
-        .applied_types(applied_types),
-        .next_types(next_types),
+        .type_read_valid(type_read_valid),
+        .type_read_next(type_read_next),
+        .type_read_index(type_read_index),
+        .type_read_data(type_read_data),
         .applied_temps(applied_temps),
         .next_temps(next_temps),
         .tile_cfg_valid(tile_cfg_valid),
@@ -157,8 +156,10 @@ module pv_engine #(
         .refresh_next(refresh_next),
         .refresh_types(refresh_types),
         .refresh_busy(refresh_busy),
-        .applied_types(applied_types),
-        .next_types(next_types),
+        .type_read_valid(type_read_valid),
+        .type_read_next(type_read_next),
+        .type_read_index(type_read_index),
+        .type_read_data(type_read_data),
         .applied_temps(applied_temps),
         .next_temps(next_temps),
         .frame_weight(frame_weight),
@@ -258,6 +259,7 @@ module pv_engine #(
     pv_result_band u_result_band (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .res_valid(res_valid),
         .res_string(res_string),
         .res_current(res_current),

@@ -8,8 +8,10 @@ module pv_feeder (
     input  logic [3:0][2:0]       refresh_types,
     output logic                  refresh_busy,
 
-    input  logic [7:0][4:0][23:0] applied_types,
-    input  logic [7:0][4:0][23:0] next_types,
+    output logic                  type_read_valid,
+    output logic                  type_read_next,
+    output logic [2:0]            type_read_index,
+    input  logic [4:0][23:0]      type_read_data,
     input  logic [3:0][23:0]      applied_temps,
     input  logic [3:0][23:0]      next_temps,
 
@@ -209,9 +211,12 @@ module pv_feeder (
     end
 
     // stage control
+    // the type read is issued two stages ahead of the first multiply that needs it
+    localparam int STAGE_TYPE_READ = STAGE_SCALE - 2;
+
     logic [STAGE_WORD:0] stage_valid;
     logic [STAGE_WORD:0] stage_first;
-    logic [3:0]          stage_control [STAGE_POLY];
+    logic [3:0]          stage_control [STAGE_TYPE_READ + 1];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -231,39 +236,27 @@ module pv_feeder (
                 stage_first[t] <= stage_first[t-1];
             end
         end
-        for (int t = 1; t < STAGE_POLY; t++) begin
+        for (int t = 1; t <= STAGE_TYPE_READ; t++) begin
             if (stage_valid[t-1]) begin
                 stage_control[t] <= stage_control[t-1];
             end
         end
     end
 
-    // parameters, a stage ahead
+    // temperature settings, a stage ahead
+    // tref is kept negated, so that the subtraction starts from the register
     logic [23:0] temp_min;
     logic [23:0] temp_max;
     logic [23:0] temp_def;
-    logic [23:0] temp_ref;
-    logic [23:0] param_p0;
-    logic [23:0] param_p1;
-    logic [23:0] param_kb;
-    logic [23:0] param_c0;
-    logic [23:0] param_c1;
+    logic [23:0] temp_ref_negated;
 
-    logic       low_next;
-    logic       high_next;
-    logic       temp_next;
-    logic       scale_next;
-    logic       poly_next;
-    logic [2:0] scale_type;
-    logic [2:0] poly_type;
+    logic low_next;
+    logic high_next;
+    logic temp_next;
 
     assign low_next = stage_control[STAGE_LOW-1][3];
     assign high_next = stage_control[STAGE_HIGH-1][3];
     assign temp_next = stage_control[STAGE_TEMP-1][3];
-    assign scale_next = stage_control[STAGE_SCALE-1][3];
-    assign poly_next = stage_control[STAGE_POLY-1][3];
-    assign scale_type = stage_control[STAGE_SCALE-1][2:0];
-    assign poly_type = stage_control[STAGE_POLY-1][2:0];
 
     always_ff @(posedge clk) begin
         if (stage_valid[STAGE_LOW-1]) begin
@@ -274,18 +267,39 @@ module pv_feeder (
             temp_def <= high_next ? next_temps[TEMP_DEF] : applied_temps[TEMP_DEF];
         end
         if (stage_valid[STAGE_TEMP-1]) begin
-            temp_ref <= temp_next ? next_temps[TEMP_REF] : applied_temps[TEMP_REF];
-        end
-        if (stage_valid[STAGE_SCALE-1]) begin
-            param_p1 <= scale_next ? next_types[scale_type][TYPE_P1] : applied_types[scale_type][TYPE_P1];
-            param_c1 <= scale_next ? next_types[scale_type][TYPE_C1] : applied_types[scale_type][TYPE_C1];
-        end
-        if (stage_valid[STAGE_POLY-1]) begin
-            param_p0 <= poly_next ? next_types[poly_type][TYPE_P0] : applied_types[poly_type][TYPE_P0];
-            param_kb <= poly_next ? next_types[poly_type][TYPE_KB] : applied_types[poly_type][TYPE_KB];
-            param_c0 <= poly_next ? next_types[poly_type][TYPE_C0] : applied_types[poly_type][TYPE_C0];
+            temp_ref_negated <= negate(temp_next ? next_temps[TEMP_REF] : applied_temps[TEMP_REF]);
         end
     end
+
+    // type parameters
+    // p1 and c1 load in front of their multipliers, and p0, kb and c0 follow the
+    // module to the polynomial stage
+    logic [23:0] param_p0;
+    logic [23:0] param_p1;
+    logic [23:0] param_kb;
+    logic [23:0] param_c0;
+    logic [23:0] param_c1;
+
+    assign type_read_valid = stage_valid[STAGE_TYPE_READ];
+    assign type_read_next = stage_control[STAGE_TYPE_READ][3];
+    assign type_read_index = stage_control[STAGE_TYPE_READ][2:0];
+
+    always_ff @(posedge clk) begin
+        if (stage_valid[STAGE_SCALE-1]) begin
+            param_p1 <= type_read_data[TYPE_P1];
+            param_c1 <= type_read_data[TYPE_C1];
+        end
+    end
+
+    pv_delay #(
+        .WIDTH(72),
+        .DEPTH(STAGE_POLY - STAGE_SCALE + 1)
+    ) u_poly_param_delay (
+        .clk(clk),
+        .enable(stage_valid[STAGE_POLY-1:STAGE_SCALE-1]),
+        .in_data({type_read_data[TYPE_C0], type_read_data[TYPE_KB], type_read_data[TYPE_P0]}),
+        .out_data({param_c0, param_kb, param_p0})
+    );
 
     // converted frame values
     logic [23:0] ga;
@@ -328,6 +342,18 @@ module pv_feeder (
         .y(diff_t)
     );
 
+    // the weight is fixed while a refresh runs, so each multiplier takes its own copy
+    // a stage ahead
+    logic [23:0] weight_g_operand;
+    logic [23:0] weight_t_operand;
+
+    always_ff @(posedge clk) begin
+        if (stage_valid[STAGE_WEIGHT-1]) begin
+            weight_g_operand <= frame_weight;
+            weight_t_operand <= frame_weight;
+        end
+    end
+
     logic        weight_g_valid;
     logic        weight_t_valid;
     logic [23:0] weight_g;
@@ -337,7 +363,7 @@ module pv_feeder (
         .clk(clk),
         .rst_n(rst_n),
         .in_valid(diff_g_valid),
-        .a(frame_weight),
+        .a(weight_g_operand),
         .b(diff_g),
         .out_valid(weight_g_valid),
         .y(weight_g)
@@ -347,7 +373,7 @@ module pv_feeder (
         .clk(clk),
         .rst_n(rst_n),
         .in_valid(diff_t_valid),
-        .a(frame_weight),
+        .a(weight_t_operand),
         .b(diff_t),
         .out_valid(weight_t_valid),
         .y(weight_t)
@@ -405,37 +431,53 @@ module pv_feeder (
     end
 
     // default without two frames
+    // T is held twice, one copy for the subtraction and one for the reciprocal
     logic [23:0] g_final;
     logic [23:0] t_final;
+    logic [23:0] t_final_recip;
 
     always_ff @(posedge clk) begin
         if (stage_valid[STAGE_HIGH]) begin
             g_final <= two_frames ? g_positive : F24_ZERO;
             t_final <= two_frames ? f24_min(t_low, temp_max) : temp_def;
+            t_final_recip <= two_frames ? f24_min(t_low, temp_max) : temp_def;
         end
     end
 
     // dT and recip(T)
-    logic        temp_diff_valid;
+    // dT is formed twice, so that each multiplier of the next stage has its own operand register
+    logic        temp_diff_p_valid;
+    logic        temp_diff_c_valid;
     logic        temp_recip_valid;
-    logic [23:0] temp_diff;
+    logic [23:0] temp_diff_p;
+    logic [23:0] temp_diff_c;
     logic [23:0] temp_recip;
 
-    pv_fadd u_temp_diff (
+    pv_fadd u_temp_diff_p (
         .clk(clk),
         .rst_n(rst_n),
         .in_valid(stage_valid[STAGE_TEMP]),
         .a(t_final),
-        .b(negate(temp_ref)),
-        .out_valid(temp_diff_valid),
-        .y(temp_diff)
+        .b(temp_ref_negated),
+        .out_valid(temp_diff_p_valid),
+        .y(temp_diff_p)
+    );
+
+    pv_fadd u_temp_diff_c (
+        .clk(clk),
+        .rst_n(rst_n),
+        .in_valid(stage_valid[STAGE_TEMP]),
+        .a(t_final),
+        .b(temp_ref_negated),
+        .out_valid(temp_diff_c_valid),
+        .y(temp_diff_c)
     );
 
     pv_recip u_temp_recip (
         .clk(clk),
         .rst_n(rst_n),
         .in_valid(stage_valid[STAGE_TEMP]),
-        .a(t_final),
+        .a(t_final_recip),
         .out_valid(temp_recip_valid),
         .y(temp_recip)
     );
@@ -449,9 +491,9 @@ module pv_feeder (
     pv_fmul u_scale_p (
         .clk(clk),
         .rst_n(rst_n),
-        .in_valid(temp_diff_valid),
+        .in_valid(temp_diff_p_valid),
         .a(param_p1),
-        .b(temp_diff),
+        .b(temp_diff_p),
         .out_valid(scale_p_valid),
         .y(scale_p)
     );
@@ -459,9 +501,9 @@ module pv_feeder (
     pv_fmul u_scale_c (
         .clk(clk),
         .rst_n(rst_n),
-        .in_valid(temp_diff_valid),
+        .in_valid(temp_diff_c_valid),
         .a(param_c1),
-        .b(temp_diff),
+        .b(temp_diff_c),
         .out_valid(scale_c_valid),
         .y(scale_c)
     );

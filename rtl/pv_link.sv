@@ -40,8 +40,11 @@ module pv_link (
     // first cycle of an at-once transfer and never a later one
     assign lk_in_ready = ready_q && !apply_busy && port_rst_n;
     assign lk_out_valid = out_valid_q && port_rst_n;
-    assign accept = lk_in_valid && lk_in_ready;
-    assign taken = lk_out_valid && lk_out_ready;
+
+    // the rst_n pin masks only the ports, and an accept in the first cycle of a reset
+    // is cleared by the registered reset one cycle later
+    assign accept = lk_in_valid && ready_q && !apply_busy;
+    assign taken = out_valid_q && lk_out_ready;
 
     // step spacing and idle
     always_comb begin

@@ -1,6 +1,7 @@
 module pv_result_band (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic [7:0]   res_valid,
     input  logic [15:0]  res_string,
@@ -23,6 +24,12 @@ module pv_result_band (
         for (genvar side = 0; side < 2; side++) begin : g_tile
             localparam int TILE = 2 * pair + side;
 
+            logic        gate_enable;
+            logic        gated_clk;
+            logic        last;
+            logic [23:0] current;
+            logic [23:0] conductance;
+
             always_ff @(posedge clk) begin
                 if (!rst_n) begin
                     pair_valid[side] <= 1'b0;
@@ -31,13 +38,26 @@ module pv_result_band (
                 end
             end
 
-            always_ff @(posedge clk) begin
+            assign gate_enable = res_valid[TILE] || !rst_n;
+
+            pv_clock_gate u_gate (
+                .clk(clk),
+                .enable(gate_enable),
+                .scan_en(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always_ff @(posedge gated_clk) begin
                 if (res_valid[TILE]) begin
-                    pair_last[side] <= res_string[2 * TILE +: 2] == 2'd3;
-                    pair_current[24 * side +: 24] <= res_current[24 * TILE +: 24];
-                    pair_conductance[24 * side +: 24] <= res_conductance[24 * TILE +: 24];
+                    last <= res_string[2 * TILE +: 2] == 2'd3;
+                    current <= res_current[24 * TILE +: 24];
+                    conductance <= res_conductance[24 * TILE +: 24];
                 end
             end
+
+            assign pair_last[side] = last;
+            assign pair_current[24 * side +: 24] = current;
+            assign pair_conductance[24 * side +: 24] = conductance;
         end
 
         assign band_valid[2 * pair +: 2] = pair_valid;

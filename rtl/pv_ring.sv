@@ -3,6 +3,7 @@ module pv_ring #(
 ) (
     input  logic                   rg_clk,
     input  logic                   rg_rst_n,
+    input  logic                   scan_en,
 
     input  logic                   rg_in_valid,
     input  logic [15:0]            rg_in_data,
@@ -15,10 +16,8 @@ module pv_ring #(
     input  logic                   core_load_request,
     input  logic [3:0]             core_status,
 
-    output logic [7:0][10:0][23:0] held_type,
-    output logic [31:0][3:0]       held_string,
-    output logic [7:0]             held_inputs,
-    output logic [7:0][23:0]       held_global
+    input  logic [7:0]             held_address,
+    output logic [23:0]            held_data
 );
 
     localparam logic [1:0] OP_WRITE = 2'd1;
@@ -147,54 +146,100 @@ module pv_ring #(
 
     assign write_value = {data_high, rg_in_data};
 
+    // one clock gate per register, opened by its write and by the reset
     for (genvar t = 0; t < 8; t++) begin : g_type
         for (genvar f = 0; f < TYPE_FIELDS; f++) begin : g_field
-            logic write_here;
+            logic        write_here;
+            logic        gated_clk;
+            logic [23:0] value;
 
             assign write_here = write_strobe && header_address == 10'(16 * t + f);
 
-            always_ff @(posedge rg_clk) begin
+            pv_clock_gate u_gate (
+                .clk(rg_clk),
+                .enable(write_here || !rg_rst_n),
+                .scan_en(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always_ff @(posedge gated_clk) begin
                 if (!rg_rst_n) begin
-                    write_type[t][f] <= 24'd0;
+                    value <= 24'd0;
                 end else if (write_here) begin
-                    write_type[t][f] <= write_value;
+                    value <= write_value;
                 end
             end
+
+            assign write_type[t][f] = value;
         end
     end
 
     for (genvar s = 0; s < 32; s++) begin : g_string
-        logic write_here;
+        logic       write_here;
+        logic       gated_clk;
+        logic [3:0] value;
 
         assign write_here = write_strobe && header_address == 10'(12'h080 + s);
 
-        always_ff @(posedge rg_clk) begin
+        pv_clock_gate u_gate (
+            .clk(rg_clk),
+            .enable(write_here || !rg_rst_n),
+            .scan_en(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
             if (!rg_rst_n) begin
-                write_string[s] <= 4'd0;
+                value <= 4'd0;
             end else if (write_here) begin
-                write_string[s] <= write_value[3:0];
+                value <= write_value[3:0];
             end
         end
+
+        assign write_string[s] = value;
     end
 
     for (genvar g = 0; g < 8; g++) begin : g_global
-        logic write_here;
+        logic        write_here;
+        logic        gated_clk;
+        logic [23:0] value;
 
         assign write_here = write_strobe && header_address == 10'(12'h0A1 + g);
 
-        always_ff @(posedge rg_clk) begin
+        pv_clock_gate u_gate (
+            .clk(rg_clk),
+            .enable(write_here || !rg_rst_n),
+            .scan_en(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
             if (!rg_rst_n) begin
-                write_global[g] <= 24'd0;
+                value <= 24'd0;
             end else if (write_here) begin
-                write_global[g] <= write_value;
+                value <= write_value;
             end
         end
+
+        assign write_global[g] = value;
     end
 
-    always_ff @(posedge rg_clk) begin
+    logic inputs_write;
+    logic inputs_clk;
+
+    assign inputs_write = write_strobe && header_address == 10'h0A0;
+
+    pv_clock_gate u_inputs_gate (
+        .clk(rg_clk),
+        .enable(inputs_write || !rg_rst_n),
+        .scan_en(scan_en),
+        .gated_clk(inputs_clk)
+    );
+
+    always_ff @(posedge inputs_clk) begin
         if (!rg_rst_n) begin
             write_inputs <= 8'd0;
-        end else if (write_strobe && header_address == 10'h0A0) begin
+        end else if (inputs_write) begin
             write_inputs <= write_value[7:0];
         end
     end
@@ -203,8 +248,13 @@ module pv_ring #(
     // a reset of the ring clears it unless a transfer was under way when the reset
     // began or the core has started to read since; a core in reset too will load it
     // again, so then it is cleared in any case
-    logic held_keep;
-    logic held_clear;
+    logic                   held_keep;
+    logic                   held_clear;
+    logic                   held_clk;
+    logic [7:0][10:0][23:0] held_type;
+    logic [31:0][3:0]       held_string;
+    logic [7:0]             held_inputs;
+    logic [7:0][23:0]       held_global;
 
     always_ff @(posedge rg_clk) begin
         if (!rg_rst_n) begin
@@ -216,7 +266,14 @@ module pv_ring #(
 
     assign held_clear = !rg_rst_n && (core_in_reset || !(busy || held_keep));
 
-    always_ff @(posedge rg_clk) begin
+    pv_clock_gate u_held_gate (
+        .clk(rg_clk),
+        .enable(commit_accept || !rg_rst_n),
+        .scan_en(scan_en),
+        .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
         if (held_clear) begin
             held_type <= '0;
             held_string <= '0;
@@ -305,5 +362,10 @@ module pv_ring #(
             rg_out_data <= word_out;
         end
     end
+
+    // held set read by the core
+    // the address comes from a core register and the word goes to core registers that
+    // load only while the core holds its load request, when the held set cannot change
+    assign held_data = set_word(held_address, held_type, held_string, held_inputs, held_global);
 
 endmodule

@@ -40,6 +40,10 @@ module pv_feeder_tb;
     logic                  refresh_busy;
     logic [7:0][4:0][23:0] applied_types;
     logic [7:0][4:0][23:0] next_types;
+    logic                  type_read_valid;
+    logic                  type_read_next;
+    logic [2:0]            type_read_index;
+    logic [4:0][23:0]      type_read_data;
     logic [3:0][23:0]      applied_temps;
     logic [3:0][23:0]      next_temps;
     logic [23:0]           frame_weight;
@@ -62,8 +66,10 @@ module pv_feeder_tb;
         .refresh_next(refresh_next),
         .refresh_types(refresh_types),
         .refresh_busy(refresh_busy),
-        .applied_types(applied_types),
-        .next_types(next_types),
+        .type_read_valid(type_read_valid),
+        .type_read_next(type_read_next),
+        .type_read_index(type_read_index),
+        .type_read_data(type_read_data),
         .applied_temps(applied_temps),
         .next_temps(next_temps),
         .frame_weight(frame_weight),
@@ -78,6 +84,13 @@ module pv_feeder_tb;
         .tile_op_addr(tile_op_addr),
         .tile_op_data(tile_op_data)
     );
+
+    // type parameter read port of the configuration unit, registered
+    always @(posedge clk) begin
+        if (type_read_valid) begin
+            type_read_data <= type_read_next ? next_types[type_read_index] : applied_types[type_read_index];
+        end
+    end
 
     // frame memories, read data three cycles after the request
     logic [2:0]  read_pending;

@@ -24,14 +24,14 @@ module pv_ring_tb;
     logic        core_load_request;
     logic [3:0]  core_status;
 
-    logic [7:0][10:0][23:0] held_type;
-    logic [31:0][3:0]       held_string;
-    logic [7:0]             held_inputs;
-    logic [7:0][23:0]       held_global;
+    logic        rg_scan_en;
+    logic [7:0]  held_address;
+    logic [23:0] held_data;
 
     pv_ring #(.NODE_ID(NODE)) dut (
         .rg_clk(rg_clk),
         .rg_rst_n(rg_rst_n),
+        .scan_en(rg_scan_en),
         .rg_in_valid(rg_in_valid),
         .rg_in_data(rg_in_data),
         .rg_out_valid(rg_out_valid),
@@ -41,10 +41,8 @@ module pv_ring_tb;
         .core_ack(core_ack),
         .core_load_request(core_load_request),
         .core_status(core_status),
-        .held_type(held_type),
-        .held_string(held_string),
-        .held_inputs(held_inputs),
-        .held_global(held_global)
+        .held_address(held_address),
+        .held_data(held_data)
     );
 
     // reference register sets
@@ -68,18 +66,12 @@ module pv_ring_tb;
         return 0;
     endfunction
 
-    function automatic logic [23:0] held_port(int address);
-        if (address < 'h080) begin
-            return held_type[address / 16][address % 16];
-        end
-        if (address < 'h0A0) begin
-            return {20'd0, held_string[address - 'h080]};
-        end
-        if (address == 'h0A0) begin
-            return {16'd0, held_inputs};
-        end
-        return held_global[address - 'h0A1];
-    endfunction
+    // the core's read port is combinational, so each address settles within a picosecond
+    task automatic held_port(input int address, output logic [23:0] value);
+        held_address = 8'(address);
+        #0.001;
+        value = held_data;
+    endtask
 
     task automatic check(input bit condition, input string what);
         checks++;
@@ -170,12 +162,14 @@ module pv_ring_tb;
     task automatic check_held(input string when);
         int bad;
         bad = 0;
-        for (int a = 0; a < 'h0A9; a++) begin
-            if (width_of(a) > 0 && held_port(a) !== held_set[a]) begin
+        for (int a = 0; a < 256; a++) begin
+            logic [23:0] value;
+            held_port(a, value);
+            if (value !== (width_of(a) > 0 ? held_set[a] : 24'd0)) begin
                 bad++;
             end
         end
-        check(bad == 0, $sformatf("held set ports after %s (%0d registers differ)", when, bad));
+        check(bad == 0, $sformatf("held set read port after %s (%0d registers differ)", when, bad));
     endtask
 
     task automatic read_all(input string when);
@@ -226,6 +220,8 @@ module pv_ring_tb;
         end
         rg_in_valid = 1'b0;
         rg_in_data = 16'h0;
+        rg_scan_en = 1'b0;
+        held_address = 8'h00;
         core_ack = 1'b0;
         core_load_request = 1'b0;
         core_status = 4'b0000;

@@ -139,6 +139,7 @@ module pv_top_path_tb;
     pv_result_band u_result_band (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(1'b0),
         .res_valid(res_valid),
         .res_string(res_string),
         .res_current(res_current),

@@ -41,14 +41,13 @@ module pv_transfer_tb;
     logic core_load_request;
     logic [3:0] core_status;
 
-    logic [7:0][10:0][23:0] held_type;
-    logic [31:0][3:0]       held_string;
-    logic [7:0]             held_inputs;
-    logic [7:0][23:0]       held_global;
+    logic [7:0]  held_address;
+    logic [23:0] held_data;
 
     pv_ring #(.NODE_ID(NODE)) u_ring (
         .rg_clk(rg_clk),
         .rg_rst_n(rg_rst_n),
+        .scan_en(1'b0),
         .rg_in_valid(rg_in_valid),
         .rg_in_data(rg_in_data),
         .rg_out_valid(rg_out_valid),
@@ -58,11 +57,20 @@ module pv_transfer_tb;
         .core_ack(core_ack),
         .core_load_request(core_load_request),
         .core_status(core_status),
-        .held_type(held_type),
-        .held_string(held_string),
-        .held_inputs(held_inputs),
-        .held_global(held_global)
+        .held_address(held_address),
+        .held_data(held_data)
     );
+
+    // the held set itself, for the checks
+    logic [7:0][10:0][23:0] held_type;
+    logic [31:0][3:0]       held_string;
+    logic [7:0]             held_inputs;
+    logic [7:0][23:0]       held_global;
+
+    assign held_type = u_ring.held_type;
+    assign held_string = u_ring.held_string;
+    assign held_inputs = u_ring.held_inputs;
+    assign held_global = u_ring.held_global;
 
     logic         lk_in_valid;
     logic         lk_in_ready;
@@ -108,8 +116,10 @@ module pv_transfer_tb;
     logic                  refresh_next;
     logic [3:0][2:0]       refresh_types;
     logic                  refresh_busy;
-    logic [7:0][4:0][23:0] applied_types;
-    logic [7:0][4:0][23:0] next_types;
+    logic                  type_read_valid;
+    logic                  type_read_next;
+    logic [2:0]            type_read_index;
+    logic [4:0][23:0]      type_read_data;
     logic [3:0][23:0]      applied_temps;
     logic [3:0][23:0]      next_temps;
     logic [7:0]            tile_cfg_valid;
@@ -124,10 +134,8 @@ module pv_transfer_tb;
         .core_ack(core_ack),
         .core_load_request(core_load_request),
         .core_status(core_status),
-        .held_type(held_type),
-        .held_string(held_string),
-        .held_inputs(held_inputs),
-        .held_global(held_global),
+        .held_address(held_address),
+        .held_data(held_data),
         .step_valid(step_valid),
         .step_number(step_number),
         .step_cycle(step_cycle),
@@ -145,8 +153,10 @@ module pv_transfer_tb;
         .refresh_next(refresh_next),
         .refresh_types(refresh_types),
         .refresh_busy(refresh_busy),
-        .applied_types(applied_types),
-        .next_types(next_types),
+        .type_read_valid(type_read_valid),
+        .type_read_next(type_read_next),
+        .type_read_index(type_read_index),
+        .type_read_data(type_read_data),
         .applied_temps(applied_temps),
         .next_temps(next_temps),
         .tile_cfg_valid(tile_cfg_valid),
@@ -170,8 +180,10 @@ module pv_transfer_tb;
         .refresh_next(refresh_next),
         .refresh_types(refresh_types),
         .refresh_busy(refresh_busy),
-        .applied_types(applied_types),
-        .next_types(next_types),
+        .type_read_valid(type_read_valid),
+        .type_read_next(type_read_next),
+        .type_read_index(type_read_index),
+        .type_read_data(type_read_data),
         .applied_temps(applied_temps),
         .next_temps(next_temps),
         .frame_weight(24'd0),
@@ -455,7 +467,7 @@ module pv_transfer_tb;
         ok = 1'b1;
         for (int t = 0; t < 8; t++) begin
             for (int p = 0; p < 5; p++) begin
-                ok &= applied_types[t][p] == set[16 * t + 6 + p];
+                ok &= u_cfg.applied_types[t][p] == set[16 * t + 6 + p];
             end
         end
         for (int i = 0; i < 4; i++) begin

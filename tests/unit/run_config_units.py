@@ -33,13 +33,19 @@ ARITH = [
     "rtl/pv_f24_to_op.sv",
 ]
 
+# the clock gate wrapper instantiates the kit's cell, whose model comes from the kit
+PLATFORM = Path(os.environ.get("PLATFORM_DIR",
+                               Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
+KIT_CELLS = PLATFORM / "verilog" / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+GATE = ["rtl/pv_clock_gate.sv", KIT_CELLS]
+
 BENCHES = {
-    "ring": ("pv_ring_tb", ["rtl/pv_sync.sv", "rtl/pv_ring.sv"]),
+    "ring": ("pv_ring_tb", ["rtl/pv_sync.sv", "rtl/pv_ring.sv"] + GATE),
     "feeder": ("pv_feeder_tb", ARITH + ["rtl/pv_feeder_pkg.sv", "rtl/pv_band_bus.sv", "rtl/pv_feeder.sv"]),
     "transfer": ("pv_transfer_tb", ARITH + [
         "rtl/pv_feeder_pkg.sv", "rtl/pv_sync.sv", "rtl/pv_ring.sv", "rtl/pv_band_bus.sv",
         "rtl/pv_cfg.sv", "rtl/pv_feeder.sv", "rtl/pv_link.sv",
-    ]),
+    ] + GATE),
 }
 
 # units that must lint clean on their own, with the files they need
@@ -47,7 +53,7 @@ LINT_WAIVER = "tests/unit/config_lint.vlt"
 LINT = {
     "pv_sync": ["rtl/pv_sync.sv"],
     "pv_band_bus": ["rtl/pv_band_bus.sv"],
-    "pv_ring": ["rtl/pv_sync.sv", "rtl/pv_ring.sv"],
+    "pv_ring": ["rtl/pv_sync.sv", "rtl/pv_ring.sv"] + GATE,
     "pv_cfg": [LINT_WAIVER] + ARITH + ["rtl/pv_feeder_pkg.sv", "rtl/pv_sync.sv", "rtl/pv_band_bus.sv",
                                        "rtl/pv_cfg.sv"],
     "pv_feeder": [LINT_WAIVER] + ARITH + ["rtl/pv_feeder_pkg.sv", "rtl/pv_band_bus.sv", "rtl/pv_feeder.sv"],
@@ -197,7 +203,17 @@ def verilate_command():
 
 
 def lint(name, files):
-    command = verilate_command() + ["--lint-only", "-Wall", "--top-module", name] + [str(ROOT / f) for f in files]
+    missing = [str(f) for f in files if not (ROOT / f).exists()]
+    if missing:
+        print("lint %-12s FAILED: missing sources: %s" % (name, " ".join(missing)))
+        return False
+    # warnings inside the kit's cell models are not ours
+    BUILD.mkdir(parents=True, exist_ok=True)
+    waiver = BUILD / "kit_cells.vlt"
+    waiver.write_text('`verilator_config\nlint_off -file "%s"\n' % KIT_CELLS)
+    command = verilate_command() + ["--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timescale", "1ps/1ps",
+                                   "--top-module", name, str(waiver)]
+    command += [str(ROOT / f) for f in files]
     result = subprocess.run(command, capture_output=True, text=True)
     ok = result.returncode == 0 and "%Warning" not in result.stderr
     if not ok:
@@ -209,6 +225,7 @@ def lint(name, files):
 def run_bench(key, plusargs, random_state):
     top, files = BENCHES[key]
     build = BUILD / key
+    build.mkdir(parents=True, exist_ok=True)
     sources = [ROOT / f for f in files] + [ROOT / "tests" / "unit" / (top + ".sv")]
     missing = [str(s) for s in sources if not s.exists()]
     if missing:
