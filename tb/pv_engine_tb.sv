@@ -118,8 +118,9 @@ module pv_engine_tb;
   endfunction
 
   // reset state seen by the port checks: a register output may still be high in the first cycle of a reset
-  logic rst_seen;
-  logic rg_rst_seen;
+  // set at time zero, since a gate-level run fills every variable without a value with ones
+  logic rst_seen = 1'b0;
+  logic rg_rst_seen = 1'b0;
 
   always @(posedge clk) begin
     rst_seen <= !rst_n;
@@ -160,7 +161,7 @@ module pv_engine_tb;
   end
 
   // result held while not taken
-  logic hold_valid;
+  logic hold_valid = 1'b0;
   logic [383:0] hold_data;
 
   always @(posedge clk) begin
@@ -453,6 +454,9 @@ module pv_engine_tb;
 
     rst_n = 1'b0;
     rg_rst_n = 1'b0;
+    rst_seen = 1'b0;
+    rg_rst_seen = 1'b0;
+    hold_valid = 1'b0;
     lk_in_valid = 1'b0;
     lk_in_data = '0;
     lk_out_ready = 1'b0;
