@@ -14,6 +14,7 @@ ci-tests:
 	python3 tests/unit/run_engine_smoke.py
 	python3 tests/model/test_model.py
 	python3 tests/scripts/test_analysis.py
+	python3 scripts/reset_x.py
 	python3 model/gen_tables.py --check
 	python3 model/sweep.py
 
@@ -23,7 +24,8 @@ ci-function:
 	signoff run signoff/pv_tile.toml --only lock,design --out $(CI_OUT)/pv_tile
 
 # the tile at full size through detailed routing, its gate, equivalence and early sign-off
-ci-tile: tile-final tile-views tile-check tile-gate tile-eqcheck
+ci-tile: tile-final tile-views tile-gate tile-eqcheck
+	python3 scripts/scan_shift.py --level pv_tile
 	signoff run signoff/pv_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/pv_tile.early
 
 # the top as far as its flow goes
