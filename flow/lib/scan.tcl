@@ -41,6 +41,26 @@ proc swap_scan_flops {scan_enable} {
         incr swapped
     }
     puts "scan: $swapped flops swapped"
+
+    # synthesis ties the test enable of the clock gates it infers low, which would stop every
+    # flop behind them during shift, so each gate's SE joins scan_en and loose tie cells go
+    set rewired 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_pin [$inst findITerm SE]
+        set old_net [$test_pin getNet]
+        if {$old_net eq $enable_net} continue
+        $test_pin disconnect
+        $test_pin connect $enable_net
+        incr rewired
+        if {$old_net eq "NULL" || [llength [$old_net getITerms]] != 1} continue
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+        }
+    }
+    puts "scan: $rewired clock gates take scan_en"
     return $swapped
 }
 
