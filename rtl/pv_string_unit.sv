@@ -212,7 +212,10 @@ module pv_string_unit
 
     // update valids
     logic [U_DELTA:1] update_pipe;
+    // only the stages that start an operation are read
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [U_DELTA:0] update_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
