@@ -14,3 +14,14 @@ synthesize = SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) S
 
 # one layout stage: $(call layout,SCRIPT,LOG)
 layout = $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); false; }
+
+# equivalence of a final netlist with the RTL: $(call equivalence,TOP,FOLDER,NETLIST,JOB,LIBS,REMOVED_OUTPUTS)
+equivalence = SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
+
+# the tile's scan-stitched final netlist, with scan_en held low and scan_out left out; the tile's
+# make file reaches it through TILE_EQUIVALENCE
+TILE_EQUIVALENCE = tile-eqcheck
+
+.PHONY: tile-eqcheck
+tile-eqcheck: tile-final
+	$(call equivalence,pv_tile,$(TILE),$(TILE)/6_final.v,tools/pv_tile.eqcheck.yaml,$(LIBS_SS) $(TILE_LIBS),scan_out)

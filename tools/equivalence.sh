@@ -1,0 +1,41 @@
+#!/bin/bash
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
+# the real FOLDER/eqcheck with every input copied into in/ below it.
+set -euo pipefail
+top=$1
+folder=$2
+netlist=$3
+job=$4
+libs=$5
+removed=$6
+
+run=$(readlink -f "$folder")/eqcheck
+rm -rf "$run"
+mkdir -p "$run/in"
+
+# reference from the synthesized sources, without the outputs that scan adds
+ref_options=()
+copy_options=()
+for lib in $libs; do
+    ref_options+=(--lib "$lib")
+done
+for port in $removed; do
+    ref_options+=(--remove-port "$port")
+    copy_options+=(--remove-output "$port")
+done
+mapfile -t sources < "$folder/1_synth.f"
+${SYNTH:-gatesyn} ref --top "$top" "${ref_options[@]}" --findings "$run/in/ref.findings" -o "$run/in/ref.v" \
+    "${sources[@]}" > "$run/ref.log" 2>&1 || { tail -20 "$run/ref.log"; exit 1; }
+
+python3 scripts/netlist_copy.py "$netlist" "$run/in/net.v" "${copy_options[@]}"
+cp -r "$folder/1_synth.stages" "$run/in/stages"
+
+list=$(printf "'%s', " $libs)
+sed "s|LIBERTY_FILES|[${list%, }]|" "$job" > "$run/job.yaml"
+
+start=$SECONDS
+status=0
+(cd "$run" && ${EQCHECK:-eqcheck} --config job.yaml > eqcheck.out 2>&1) || status=$?
+grep -h "Verdict" "$run/eqcheck.out" || tail -5 "$run/eqcheck.out"
+echo "equivalence of $netlist: exit $status after $((SECONDS - start)) s, logs in $run"
+exit $status
