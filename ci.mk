@@ -24,10 +24,18 @@ ci-function:
 	signoff run signoff/pv_tile.toml --only lock,design --out $(CI_OUT)/pv_tile
 
 # the tile at full size through detailed routing, its gate, equivalence and early sign-off
-ci-tile: tile-final tile-views tile-gate tile-eqcheck
+ci-tile: tile-final tile-views tile-check tile-gate tile-equivalence
 	python3 scripts/scan_shift.py --level pv_tile
 	signoff run signoff/pv_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/pv_tile.early
 
 # the top as far as its flow goes
 ci-top: top-place top-check
 	signoff run signoff/pv_engine.toml --early $(TOP)/3_place.def --out $(CI_OUT)/pv_engine.early
+
+# floorplan, SLVT and clock-gating checks of the placed tile
+.PHONY: tile-check
+tile-check: $(TILE)/3_place.def
+	python3 scripts/check_floorplan.py pv_tile $< --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_LEFS) \
+		--layers $$(sed -n 's/^set signal_layers //p' $(TILE_FLOW)/setup.tcl)
+	python3 scripts/slvt_share.py $< --lef $(TILE_LEFS)
+	python3 scripts/cg_share.py $(TILE)/1_synth.v --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_LEFS)

@@ -6,7 +6,7 @@ TILE_SDC := constraints/pv_tile.func.sdc
 TILE_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib
 TILE_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-final tile-views signoff-tile tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-final tile-views signoff-tile tile-early tile-gate tile-equivalence
 
 tile_env = DESIGN=pv_tile DESIGN_DIR=$(TILE) DESIGN_FLOW=$(TILE_FLOW) DESIGN_SDC=$(TILE_SDC) \
 	MACRO_LIBS_SS="$(TILE_LIBS)" MACRO_LIBS_TT="$(TILE_LIBS)" MACRO_LIBS_FF="$(TILE_LIBS)" \
@@ -62,6 +62,13 @@ tile-cts: $(TILE)/4_cts.odb
 tile-groute: $(TILE)/5_1_groute.odb
 tile-route: $(TILE)/5_route.odb $(TILE)/5_route.png
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
+
+# the flow gate: constraints, placement, macros, supplies, router DRC and slack of the last stage
+tile-gate: $(TILE)/6_final.odb
+	python3 scripts/flow_gate.py pv_tile --dir $(TILE) --stage 6_final
+
+# equivalence of the final netlist with the RTL; the recipe is kept with the tools
+tile-equivalence: $(TILE_EQUIVALENCE)
 
 # GDS, with the kit's drawings of the cells; the register file has an abstract only
 $(TILE)/6_final.gds: $(TILE)/6_final.odb flow/lib/merge_gds.py

@@ -5,3 +5,4 @@ tile-03,worktree,pv_tile,route,10.3,0.0,7.4,0,531,12500.1,"register files turned
 tile-04,worktree,pv_tile,route,10.6,0.0,7.2,0,10,12520.1,"register files upright (MY west, R0 east), pins facing the middle; 10 violations at three pins beside the files' VSS stripes"
 tile-05,worktree,pv_tile,route,8.7,0.0,6.9,0,0,12360.9,"files 0.54 um up, pins centred on M4 tracks with their inner end on a track; route clean; sign-off slack +14.3 ps setup SS, +6.8 ps hold FF"
 tile-06,worktree,pv_tile,route,16.8,0.0,6.0,0,0,12437.7,"buffers on every port, growth factor 1.02: placed utilization 68.2%; sign-off slack, electrical, clocks, placement, macros, grid, routing, power and ir pass; 34.9 mW, IR drop 0.33%"
+tile-07,worktree,pv_tile,signoff,16.8,0.0,6.0,0,0,12437.7,"layout of tile-06 with fault reports at every stage; flow gate PASS; final netlist proved equal to the RTL in 22 s; first whole sign-off FAIL on mutants (80%), gatesim and record (no row yet); gatesim passed 22 of 22 once the bench's reset flags had start values; the 25 other judged checks pass"

@@ -8,6 +8,7 @@ global_connect
 check_placement
 save_stage 6_final
 write_verilog $design_dir/6_final.v
+count_route_violations 6_final
 
 read_routed_parasitics 6_final
 report_stage 6_final
