@@ -25,21 +25,24 @@ proc tree_buffer {name master x y input} {
     return $output
 }
 
+# A wire longer than clock_repeater_distance gets repeaters at even steps. Each branch of a level is
+# as long as its sibling, so the repeaters keep the tree balanced.
+proc tree_wire {name from_x from_y to_x to_y input} {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {int(ceil(double($length) / [dbu $::clock_repeater_distance]))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
+        set y [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
+        set input [tree_buffer ${name}_repeater$step $::clock_trunk_buffer $x $y $input]
+    }
+    return $input
+}
+
 # clock gates beside their registers
 place_clock_gates_with_sinks
 detailed_placement
 
-# The frame memories come off the register tree: their clock pins leave the gates' outputs while the
-# tree is built, or the tree builder would put them on a macro tree of their own, far earlier than the
-# registers around them.
-set memory_clocks {}
-foreach memory [macro_insts $memory_master] {
-    set pin [$memory findITerm clk]
-    lappend memory_clocks $pin [$pin getNet]
-    $pin disconnect
-}
-
-# One-dimensional H-tree in the north band. The root sits under the clk pin, each level halves the
+# One-dimensional H-tree in the north strip. The root sits under the clk pin, each level halves the
 # row, and each leaf sits above the clock pin at the middle of its tile's north edge, so every tile
 # clock pin sees the same wire from the root.
 set clock_net [[$block findBTerm clk] getNet]
@@ -50,19 +53,25 @@ for {set t 0} {$t < $tile_count} {incr t} {
     lappend tiles $tile
     lappend leaf_x [lindex [iterm_centre [$tile findITerm clk]] 0]
 }
+set tile_bottom [[[lindex $tiles 0] getBBox] yMin]
 set tile_top [[[lindex $tiles 0] getBBox] yMax]
-set tree_y [expr {($tile_top + [dbu $macro_halo] + [[$block getCoreArea] yMax]) / 2}]
+set strip [expr {$band_strip_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set tree_y [expr {$tile_top + [dbu $macro_halo] + $strip / 2}]
+set south_y [expr {$tile_bottom - [dbu $macro_halo] - $strip / 2}]
 
 # a buffer at the middle of the leaves it serves, then the two halves below it
-proc tree_level {name xs y input} {
+proc tree_level {name xs y input {from_x ""}} {
     set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    if {$from_x ne ""} {
+        set input [tree_wire $name $from_x $y $x $y $input]
+    }
     set net [tree_buffer $name $::clock_trunk_buffer $x $y $input]
     if {[llength $xs] == 1} {
         return [list $net]
     }
     set half [expr {[llength $xs] / 2}]
-    concat [tree_level ${name}_0 [lrange $xs 0 [expr {$half - 1}]] $y $net] \
-        [tree_level ${name}_1 [lrange $xs $half end] $y $net]
+    concat [tree_level ${name}_0 [lrange $xs 0 [expr {$half - 1}]] $y $net $x] \
+        [tree_level ${name}_1 [lrange $xs $half end] $y $net $x]
 }
 
 set sinks [clock_sinks $clock_net]
@@ -71,39 +80,78 @@ foreach sink $sinks {
 }
 set leaves [tree_level clock_tree $leaf_x $tree_y $clock_net]
 
-# each tile on its own leaf, every other sink of clk on the leaf nearest to it along the row
+# The south band hangs on a trunk of its own from the root down the centre channel, so that its
+# registers and memories share one branch rather than the ends of four tile leaves.
+set root_x [expr {([lindex $leaf_x 0] + [lindex $leaf_x end]) / 2}]
+set root_net [[[$block findInst clock_tree] findITerm Y] getNet]
+set south_leaf [tree_buffer clock_south $clock_trunk_buffer $root_x $south_y \
+    [tree_wire clock_south $root_x $tree_y $root_x $south_y $root_net]]
+
+# each tile on its own leaf, the south band on its trunk, every other sink on the leaf nearest to it
 foreach sink $sinks {
-    set x [lindex [iterm_centre $sink] 0]
+    lassign [iterm_centre $sink] x y
+    set inst [$sink getInst]
+    set index [lsearch $tiles $inst]
+    if {$index >= 0} {
+        $sink connect [lindex $leaves $index]
+        continue
+    }
+    if {$y < $tile_bottom} {
+        $sink connect $south_leaf
+        continue
+    }
     set nearest 0
     foreach candidate [lsearch -all $leaf_x *] {
         if {abs([lindex $leaf_x $candidate] - $x) < abs([lindex $leaf_x $nearest] - $x)} {
             set nearest $candidate
         }
     }
-    set inst [$sink getInst]
-    set index [lsearch $tiles $inst]
-    if {$index >= 0} {
-        set nearest $index
-    }
     $sink connect [lindex $leaves $nearest]
 }
 detailed_placement
 
-# The tree builder works below the leaves and balances the gated branches against the rest. The trunk
-# is held as it stands, or the builder would buffer it again.
+# The tree builder works below the leaves and balances the gated branches, memories included, against
+# the rest and against the tiles' own insertion delay. The trunk is held as it stands, or the builder
+# would buffer it again.
 foreach inst [$block getInsts] {
-    if {[string match clock_tree* [$inst getName]]} {
+    if {[string match clock_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
         set_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
     }
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size 16 -sink_clustering_max_diameter 30 {*}[tool_options clock_tree_synthesis]
-
-# An x1 gate cannot drive a memory clock pin by itself (500 ps of slew), so each gets a buffer at the pin.
-foreach {pin net} $memory_clocks {
-    lassign [iterm_centre $pin] x y
-    $pin connect [tree_buffer [[$pin getInst] getName]_clock $memory_clock_buffer $x [expr {$y + [dbu 1.0]}] $net]
-}
 repair_clock_nets
 detailed_placement
+
+# Each memory's clock gate moves memory_clock_levels up the tree, so that the memory is clocked ahead
+# of the registers that feed it: hold at its inputs is met without padding, and its read data leaves
+# earlier. The 50 ps hold of the memory would otherwise take about a buffer on every input.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+foreach memory [macro_insts $memory_master] {
+    set net [[$memory findITerm clk] getNet]
+    set gate ""
+    while {$gate eq "" && [set driver [net_driver $net]] ne ""} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gate $inst
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    set input [$gate findITerm CLK]
+    for {set level 0} {$level < $memory_clock_levels} {incr level} {
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} break
+        $input disconnect
+        $input connect [[[$driver getInst] findITerm A] getNet]
+    }
+}

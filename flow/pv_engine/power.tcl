@@ -6,10 +6,10 @@ proc add_straps {grid straps} {
 }
 
 # M1 and M2 rails under the rows of the bands, M5 and M6 straps that carry them up, and the M7, M8 and
-# M9 mesh over the whole block. The tiles join the mesh from their M6 supply pins through M7, the
-# memories from their M4 stripes through M6.
+# M9 mesh over the whole block. The tiles join the mesh from their M6 supply pins through M7. The
+# memories stand upright, so their M4 stripes run along the rows and get M5 straps of their own.
 proc build_top_power_grid {} {
-    global rail_straps rail_connects mesh_straps tile_master memory_master tile_power_layer memory_power_layer macro_halo
+    global rail_straps rail_connects mesh_straps tile_master memory_master tile_power_layer memory_straps memory_connects macro_halo
 
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -34,7 +34,10 @@ proc build_top_power_grid {} {
     add_pdn_connect -grid tiles -layers [list $tile_power_layer M7] -cut_pitch {0.34 0.08}
 
     define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_master -halo [lrepeat 4 $macro_halo]
-    add_pdn_connect -grid memories -layers [list $memory_power_layer M6]
+    add_straps memories $memory_straps
+    foreach layers $memory_connects {
+        add_pdn_connect -grid memories -layers $layers
+    }
 
     pdngen
 }

@@ -8,20 +8,26 @@ set hold_margin 6
 # floorplan
 set site asap7sc7p5t
 set utilization 0.62
-set layout_growth 1.10
+set layout_growth 1.14
 set core_margin 1.08
 set macro_halo 2.16
 set tile_master pv_tile
 set tile_pattern u_tile%d
 set tile_count 8
 set tile_channel 4.32
+set centre_channel 8.64
+set channel_rows_height 21.6
 set tile_row_margin 0.54
 set memory_master fakeram_256x64
-set memory_orientation R270
 set memory_gap 4.32
-set north_units {u_link.* u_norton.* u_bcast.* u_result_band.*}
-set north_band_least 5.4
-set south_band_rows 8
+set memory_lift 0.54
+set memory_route_height 8.64
+set band_strip_rows 4
+set south_centre_least 64.0
+set north_centre_units {u_link u_norton}
+set link_margin 10.0
+set north_centre_least 12.96
+set least_logic_width 40.0
 set pin_layer M5
 set pin_spacing 0.384
 set tap_master TAPCELL_ASAP7_75t_R
@@ -45,7 +51,10 @@ set mesh_straps {
     {M9 1.6 0.9 5.04 2.0}
 }
 set tile_power_layer M6
-set memory_power_layer M4
+set memory_straps {
+    {M5 0.12 0.072 2.7 1.0}
+}
+set memory_connects {{M4 M5} {M5 M6}}
 
 # drop estimate on the placed top: bumps of each net on a square pitch, the tile's power from its own
 # layout at the typical corner with the default activity, the memory's from the specification
@@ -55,9 +64,7 @@ set tile_power_mw 103.0
 set memory_power_mw 3.0
 
 # placement and scan: chains 0 to 127 run through the tiles, 128 to 137 hold the top's clk flops, 138 to 143 its rg_clk flops
-# The bands are a millimetre long and 5 to 24 um high. At densities of 0.70 and 0.85 the placer spread
-# the feeder and the link along them, and their worst paths were chains of wire buffers.
-set place_density 0.95
+set place_density 0.72
 set place_setup_margin 0
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -68,7 +75,8 @@ set scan_avoid_last {*_sync.stage1*}
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set memory_clock_buffer BUFx8_ASAP7_75t_L
+set clock_repeater_distance 130
+set memory_clock_levels 1
 set cts_setup_margin 0
 
 # routing
