@@ -12,32 +12,37 @@ The design is **not signed off**. What is closed and what is open is listed belo
 
 ## Targets and results
 
-Figures from the commit named in each row's run (see `runs/runs.csv`); the SS corner is 0.63 V, 100 C with 5% OCV.
+Figures come from the runs named in each row (`runs/runs.csv` gives each run's commit); the SS corner is 0.63 V and 100 C
+with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.2 GHz | tile: +16.8 ps setup at SS, +6.0 ps hold at FF, routed; top: not closed | tile-06; top runs |
-| Step throughput | 600 cycles | 600 (`bench_step_cycles`) | bench `full_load` |
+| Core clock | 1.2 GHz | tile: setup +16.8 ps at SS, hold +6.0 ps at FF, routed and extracted; top: setup +31.4 ps at SS after placement, clock tree and routing open | tile-07; top-02 |
+| Step throughput | 600 cycles | 600 (`bench_step_cycles`), a commit under load included | bench `full_load` |
 | Request to result latency | 590 cycles | 578 (`bench_latency_cycles`) | bench `full_load` |
 | Results bit-exact to the model | every result | 11 of 11 bench runs pass | `signoff --only bench` |
 | Tile utilization | 68% | 68.2% | tile-06 |
-| Tile static IR drop | 0.5% | 0.33% (estimate: typical-only register files) | tile-06 |
-| Coverage, lines and branches | 90% | 99.0%, 99.0% | `signoff --only coverage` |
-| Mutants, all and control | 85%, 70% | 26 of 30, 12 of 20 (open) | `signoff --only mutants` |
-| Top utilization, channels | 62%, 10 um | see `runs/` | top runs |
-| SLVT share | 28% | top 8.1% | `scripts/slvt_share.py` |
-| Clock-gating share | 90% | open | `scripts/cg_share.py` |
-| Idle and two-input power | 15%, 40% of full load | not measured | |
+| Top utilization | 62% | 59.9% | top-02, `scripts/check_floorplan.py` |
+| Channels between tiles | 10 um | 4.3 to 8.6 um | top-02 |
+| Tile static IR drop | 0.5% | 0.33% (estimate: typical-only register files) | tile-07 |
 | Top static IR drop | 2.0% | not measured on a routed top | |
+| SLVT share | 28% | tile 14.7%, top 3.5% | `scripts/slvt_share.py` |
+| Clock-gating share | 90% | tile 99.9%, top 98.4% | `scripts/cg_share.py` |
+| Coverage, lines and branches | 90% | 99.0%, 99.0% | `signoff --only coverage` |
+| Mutants, all and control | 85%, 70% | engine 26 of 30, 12 of 20; tile 24 of 30, 17 of 20 (open) | runs/engine-02-mutants.rst |
+| Idle and two-input power | 15%, 40% of full load | not measured | |
+| Tile power, full load | | 34.9 mW (estimate) | tile-07 |
 
 ## Closed and open
 
 Closed: the specification, the bit-exact model, the full-size RTL of both levels, the bench with its eleven runs, the
-tile's layout through detailed routing with no router violation, and the tile's sign-off items for slack, electrical,
-clocks, placement, macros, grid, routing, power, IR, DRC and LVS.
+tile's layout through detailed routing with no router violation and its final netlist proved equal to the RTL, the
+tile's sign-off items for slack, electrical, clocks, placement, macros, grid, routing, power, IR, DRC and LVS, the scan
+shift through all sixteen tile chains, and the top's placement at timing.
 
-Open: the top level's timing closure and routing, the whole sign-off runs of both levels, the power ratios, and the
-mutant bar for control logic. Each miss stands in `signoff/pending` with its figure and cause.
+Open: the top's clock tree, routing, GDS and whole sign-off run; the tile's mutant bar, gate simulation and record
+check; the power ratios from the three workloads; flat timing across the hierarchy. Each sign-off miss stands in
+`signoff/pending` with its figure and cause. RTL freeze has not been declared.
 
 ## Use
 
