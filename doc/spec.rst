@@ -228,4 +228,7 @@ The tile's core is sized so that its standard cells, with scan flops, taps and t
 fill 68% of the core left beside the register files and their halos. From the first synthesis this gives a die of
 119.8 x 155.0 um (core 117.6 x 152.8 um), and a placed utilization of 68.2%. Eight tiles in a row with channels of at
 most 10 um set the top's width, and its north and south bands are sized so that the top's own cells fill 62% of the
-area left for standard cells.
+area left for standard cells. The top's placed cells take 10,384 um2, and the bands that hold them with the memories,
+their route space and the link pins give a die of 996.0 x 237.6 um (about 4.2:1), with a placed utilization of 59.9% by
+this definition. The block is less elongated than the first estimate of 5:1 because each tile came out taller (155 um)
+than the 115 um first estimated.
