@@ -12,8 +12,8 @@ The design is **not signed off**. What is closed and what is open is listed belo
 
 ## Targets and results
 
-Figures come from the runs named in each row (`runs/runs.csv` gives each run's commit); the SS corner is 0.63 V and 100 C
-with 5% OCV.
+Figures come from the runs named in each row; `runs/runs.csv` gives each run's commit (91c17f2 to 8f9bf1e for the
+layouts, f7253c4 for the bench and mutants). The SS corner is 0.63 V and 100 C with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
