@@ -46,6 +46,6 @@ die (um)                     991.7 x    996.0 x
                              186.3      237.6
 ============================ ========== ==========
 
-The placed top is pictured in ``doc/images/pv_engine_place.png`` (tiles blue, memories green, the top's cells grey).
+The placed top is pictured in ``doc/images/pv_engine_place.png`` (tiles blue, frame memories green).
 Hold at placement is repaired after the clock tree. The clock tree, global route and detailed route of ``top-02`` are
 not judged here.
