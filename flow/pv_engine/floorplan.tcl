@@ -20,6 +20,51 @@ proc ceil_rows {height} {
     expr {ceil($height / $::row_height - 1e-6) * $::row_height}
 }
 
+# the rows under blocked boxes, so that no tap lands there
+proc cut_rows {boxes} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set pieces [list [list [$box xMin] [$box xMax]]]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece left right
+                if {$right <= $x0 || $left >= $x1} {
+                    lappend kept $piece
+                    continue
+                }
+                if {$left < $x0} {
+                    lappend kept [list $left $x0]
+                }
+                if {$right > $x1} {
+                    lappend kept [list $x1 $right]
+                }
+            }
+            set pieces $kept
+        }
+        if {$pieces eq [list [list [$box xMin] [$box xMax]]]} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        set index 0
+        foreach piece $pieces {
+            lassign $piece left right
+            set start [expr {$origin_x + (($left - $origin_x + $step - 1) / $step) * $step}]
+            set count [expr {($right - $start) / $step}]
+            if {$count > 0} {
+                odb::dbRow_create $block ${name}_$index $site $start $origin_y $orient HORIZONTAL $count $step
+                incr index
+            }
+        }
+    }
+}
+
 # Synthesis leaves the logic between registers unnamed. Such a cell counts with the unit whose cells
 # its outputs reach, and a named cell with the unit at the start of its name.
 proc cell_unit {inst} {
@@ -85,8 +130,9 @@ dict for {unit area} [lsort -stride 2 -index 1 -real -decreasing $unit_area] {
 # Outline. The tile row sets the width and the upright memories the height of the south band. Each
 # band is full width only in a strip of rows beside the tiles, which holds the band registers and the
 # clock tree; the rest of it is a centre block, in the north as wide as the link's pins and as tall as
-# the link and the Norton sum need, in the south as tall as the memories and as wide as the
-# utilization target leaves. The band's corners outside the strip and the centre are blocked.
+# the link and the Norton sum need, in the south at least as tall as the memories with the free
+# channel above them, and as wide as the utilization target leaves. The band's corners outside the
+# strip and the centre are blocked.
 set width [expr {$tile_count * $tile_width + ($tile_count - 2) * $tile_channel + $centre_channel + 2 * $tile_row_margin}]
 set strip [expr {$band_strip_rows * $row_height}]
 set free_needed [expr {$cell_area / $utilization}]
@@ -96,7 +142,7 @@ set north_centre_width [expr {[llength $link_ports] * $pin_spacing + 2 * $link_m
 set north_centre_rows [ceil_rows [expr {max($strip, $north_centre_least, $north_centre_area / $utilization / $north_centre_width)}]]
 set north_height [expr {$macro_halo + $north_centre_rows}]
 set north_free [expr {$width * $strip + $north_centre_width * ($north_centre_rows - $strip)}]
-set channel_free [expr {max(0.0, $centre_channel - 2 * $macro_halo) * $channel_rows_height}]
+set channel_free [expr {max(0.0, $centre_channel - 2 * $macro_halo) * $channel_windows * $channel_window_height}]
 
 set memory_stack [expr {$memory_lift + $memory_height + $macro_halo + $memory_route_height}]
 set south_height [ceil_rows [expr {max($memory_stack, $south_centre_least) + $macro_halo + $strip}]]
@@ -163,69 +209,33 @@ foreach left [list $south_left [expr {$south_right - $group_width}]] {
     lappend blocked [list $left $route_bottom [expr {$left + $group_width}] [expr {$route_bottom + $memory_route_height}]]
 }
 
-# Band corners and memory channels. Rows go as well as cells, so that no tap lands there.
-proc cut_rows {boxes} {
-    set block [ord::get_db_block]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set pieces [list [list [$box xMin] [$box xMax]]]
-        foreach corner $boxes {
-            lassign $corner x0 y0 x1 y1
-            if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
-            set kept {}
-            foreach piece $pieces {
-                lassign $piece left right
-                if {$right <= $x0 || $left >= $x1} {
-                    lappend kept $piece
-                    continue
-                }
-                if {$left < $x0} {
-                    lappend kept [list $left $x0]
-                }
-                if {$right > $x1} {
-                    lappend kept [list $x1 $right]
-                }
-            }
-            set pieces $kept
-        }
-        if {$pieces eq [list [list [$box xMin] [$box xMax]]]} continue
-        set site [$row getSite]
-        set step [$site getWidth]
-        lassign [$row getOrigin] origin_x origin_y
-        set name [$row getName]
-        set orient [$row getOrient]
-        odb::dbRow_destroy $row
-        set index 0
-        foreach piece $pieces {
-            lassign $piece left right
-            set start [expr {$origin_x + (($left - $origin_x + $step - 1) / $step) * $step}]
-            set count [expr {($right - $start) / $step}]
-            if {$count > 0} {
-                odb::dbRow_create $block ${name}_$index $site $start $origin_y $orient HORIZONTAL $count $step
-                incr index
-            }
-        }
-    }
+# The centre channel keeps rows only in short windows, evenly along it, for the repeaters of the
+# clock trunk and of the reset and link wires that run between the bands. With rows all the way, the
+# placer filled it with the south band's logic, and the router could not get 700 nets in and out
+# between the tiles.
+set channel_left [expr {$middle_x - $centre_channel / 2 + $macro_halo}]
+set channel_right [expr {$middle_x + $centre_channel / 2 - $macro_halo}]
+set channel_bottom $tile_y
+for {set window 1} {$window <= $channel_windows} {incr window} {
+    set window_y [expr {$tile_y + $tile_height * $window / ($channel_windows + 1) - $channel_window_height / 2}]
+    set window_y [expr {$core_y + round(($window_y - $core_y) / $row_height) * $row_height}]
+    lappend blocked [list $channel_left $channel_bottom $channel_right $window_y]
+    set channel_bottom [expr {$window_y + $channel_window_height}]
 }
+lappend blocked [list $channel_left $channel_bottom $channel_right [expr {$tile_y + $tile_height}]]
 
+# band corners
 set south_strip_y [expr {$tile_y - $macro_halo - $strip}]
 set north_strip_y [expr {$tile_y + $tile_height + $macro_halo + $strip}]
 set north_left [expr {$middle_x - $north_centre_width / 2}]
 set north_right [expr {$middle_x + $north_centre_width / 2}]
-# The centre channel keeps rows only at mid-height, for the repeaters of the clock trunk and of the
-# reset and link wires that run along it. With rows all the way, the placer filled it with the south
-# band's logic, and the router could not get 700 nets in and out between the tiles.
-set channel_left [expr {$middle_x - $centre_channel / 2 + $macro_halo}]
-set channel_right [expr {$middle_x + $centre_channel / 2 - $macro_halo}]
-set channel_middle [expr {$tile_y + $tile_height / 2}]
-lappend blocked \
-    [list $channel_left $tile_y $channel_right [expr {$channel_middle - $channel_rows_height / 2}]] \
-    [list $channel_left [expr {$channel_middle + $channel_rows_height / 2}] $channel_right [expr {$tile_y + $tile_height}]]
 lappend blocked \
     [list $core_x $core_y $south_left $south_strip_y] \
     [list $south_right $core_y $core_right $south_strip_y] \
     [list $core_x $north_strip_y $north_left $core_top] \
     [list $north_right $north_strip_y $core_right $core_top]
+
+# blockages, and the rows under them
 set boxes {}
 foreach box $blocked {
     lassign [lmap value $box { dbu $value }] x0 y0 x1 y1
@@ -235,7 +245,6 @@ foreach box $blocked {
     }
 }
 cut_rows $boxes
-
 
 # Pins. The link sits in the middle of the north edge with clk and rst_n at its centre, requests west of
 # them and results east. The frame stream is at the middle of the south edge with the top's own scan

@@ -16,13 +16,16 @@ set tile_pattern u_tile%d
 set tile_count 8
 set tile_channel 4.32
 set centre_channel 8.64
-set channel_rows_height 21.6
+set channel_windows 3
+set channel_window_height 5.4
 set tile_row_margin 0.54
 set memory_master fakeram_256x64
 set memory_gap 4.32
 set memory_lift 0.54
 set memory_route_height 8.64
 set band_strip_rows 4
+# The south centre is taller than the memories need, so that its logic stands less wide: at the
+# memories' own height it reached 78% after the clock tree and overflowed M6 beside the memories.
 set south_centre_least 64.0
 set north_centre_units {u_link u_norton}
 set link_margin 10.0
@@ -38,8 +41,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 set tile_chains 16
 
 # power grid, straps as {layer width spacing pitch offset}
-# M5 straps of twice the tile's width and two M8 and M9 straps a net every 10 um hold the drop of the
-# placed top under 2% (ir.tcl), where single ones reached 2.4%.
+# M5 straps of twice the tile's width and two M8 and M9 straps a net every 10.8 um hold the drop of
+# the placed top under 2% (ir.tcl), where single ones reached 2.4%. Straps of M8 and M9 as long as the
+# die need 1.0 um to their neighbours, which sets their pitch.
 set rail_straps {
     {M5 0.216 0.072 5.4 0.300}
     {M6 0.288 0.096 5.4 0.513}
@@ -47,8 +51,8 @@ set rail_straps {
 set rail_connects {{M1 M2} {M2 M5} {M5 M6}}
 set mesh_straps {
     {M7 0.544 0.256 10.08 2.0}
-    {M8 1.6 0.9 5.04 2.0}
-    {M9 1.6 0.9 5.04 2.0}
+    {M8 1.6 1.0 5.4 2.0}
+    {M9 1.6 1.0 5.4 2.0}
 }
 set tile_power_layer M6
 set memory_straps {
