@@ -12,21 +12,21 @@ The design is **not signed off**. What is closed and what is open is listed belo
 
 ## Targets and results
 
-Figures come from the runs named in each row; `runs/runs.csv` gives each run's commit (91c17f2 to 8f9bf1e for the
+Figures come from the runs named in each row; `runs/runs.csv` gives each run's commit (91c17f2 to 400573e for the
 layouts, f7253c4 for the bench and mutants). The SS corner is 0.63 V and 100 C with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.2 GHz | tile: setup +16.8 ps at SS, hold +6.0 ps at FF, routed and extracted; top: setup +31.4 ps at SS after placement, clock tree and routing open | tile-07; top-02 |
+| Core clock | 1.2 GHz | tile: setup +16.8 ps at SS, hold +6.0 ps at FF, routed and extracted; top: routed, setup -4.3 ps at SS, hold +6.6 ps (open) | tile-07; top-06 |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`), a commit under load included | bench `full_load` |
 | Request to result latency | 590 cycles | 578 (`bench_latency_cycles`) | bench `full_load` |
 | Results bit-exact to the model | every result | 11 of 11 bench runs pass | `signoff --only bench` |
 | Tile utilization | 68% | 68.2% | tile-06 |
-| Top utilization | 62% | 59.9% | top-02, `scripts/check_floorplan.py` |
-| Channels between tiles | 10 um | 4.3 to 8.6 um | top-02 |
+| Top utilization | 62% | 59.8% (open) | top-06, `scripts/check_floorplan.py` |
+| Channels between tiles | 10 um | 4.3 to 8.6 um | top-06 |
 | Tile static IR drop | 0.5% | 0.33% (estimate: typical-only register files) | tile-07 |
-| Top static IR drop | 2.0% | not measured on a routed top | |
-| SLVT share | 28% | tile 14.7%, top 3.5% | `scripts/slvt_share.py` |
+| Top static IR drop | 2.0% | 1.39% on the placed top (estimate, typical corner) | top-06 |
+| SLVT share | 28% | tile 14.7%, top 3.7% | `scripts/slvt_share.py`, top-06 |
 | Clock-gating share | 90% | tile 99.9%, top 98.4% | `scripts/cg_share.py` |
 | Coverage, lines and branches | 90% | 99.0%, 99.0% | `signoff --only coverage` |
 | Mutants, all and control | 85%, 70% | engine 26 of 30, 12 of 20; tile 24 of 30, 17 of 20 (open) | runs/engine-02-mutants.rst |
@@ -38,9 +38,9 @@ layouts, f7253c4 for the bench and mutants). The SS corner is 0.63 V and 100 C w
 Closed: the specification, the bit-exact model, the full-size RTL of both levels, the bench with its eleven runs, the
 tile's layout through detailed routing with no router violation and its final netlist proved equal to the RTL, the
 tile's sign-off items for slack, electrical, clocks, placement, macros, grid, routing, power, IR, DRC and LVS, the scan
-shift through all sixteen tile chains, and the top's placement at timing.
+shift through all sixteen tile chains, and the top's detailed route with no router violation.
 
-Open: the top's clock tree, routing, GDS and whole sign-off run; the tile's mutant bar, gate simulation and record
+Open: the top's last 4.3 ps of setup, its final stage (fill stops on a missing filler), GDS and whole sign-off run; the tile's mutant bar, gate simulation and record
 check; the power ratios from the three workloads; flat timing across the hierarchy. Each sign-off miss stands in
 `signoff/pending` with its figure and cause. RTL freeze has not been declared.
 
