@@ -40,9 +40,9 @@ tile's layout through detailed routing with no router violation and its final ne
 tile's sign-off items for slack, electrical, clocks, placement, macros, grid, routing, power, IR, DRC and LVS, the scan
 shift through all sixteen tile chains, and the top's detailed route with no router violation.
 
-Open: the top's last 4.3 ps of setup, its final stage (fill stops on a missing filler), GDS and whole sign-off run; the tile's mutant bar, gate simulation and record
-check; the power ratios from the three workloads; flat timing across the hierarchy. Each sign-off miss stands in
-`signoff/pending` with its figure and cause. RTL freeze has not been declared.
+Open: the top's last 4.3 ps of setup, its final stage (fill stops on a missing filler), GDS and whole sign-off
+run; the tile's mutant bar and record check; the power ratios from the three workloads; flat timing across the
+hierarchy. Each miss stands in `signoff/pending` with its figure and cause. RTL freeze has not been declared.
 
 ## Use
 
