@@ -5,7 +5,8 @@ tile-03,before 91c17f2,pv_tile,route,10.3,0.0,7.4,0,531,12500.1,register files t
 tile-04,before 91c17f2,pv_tile,route,10.6,0.0,7.2,0,10,12520.1,"register files upright (MY west, R0 east), pins facing the middle; 10 violations at three pins beside the files' VSS stripes"
 tile-05,before 91c17f2,pv_tile,route,8.7,0.0,6.9,0,0,12360.9,"files 0.54 um up, pins centred on M4 tracks with their inner end on a track; route clean; sign-off slack +14.3 ps setup SS, +6.8 ps hold FF"
 tile-06,91c17f2,pv_tile,route,16.8,0.0,6.0,0,0,12437.7,"buffers on every port, growth factor 1.02: placed utilization 68.2%; sign-off slack, electrical, clocks, placement, macros, grid, routing, power and ir pass; 34.9 mW, IR drop 0.33%"
-tile-07,3fcf828,pv_tile,signoff,16.8,0.0,6.0,0,0,12437.7,"layout of tile-06 with fault reports at every stage; flow gate PASS; final netlist proved equal to the RTL in 22 s; first whole sign-off FAIL on mutants (80%), gatesim and record (no row yet); gatesim passed 22 of 22 once the bench's reset flags had start values; the 25 other judged checks pass"
+tile-07,before f1a2898,pv_tile,signoff,16.8,0.0,6.0,0,0,12437.7,"layout of tile-06 with fault reports at every stage; flow gate PASS; final netlist proved equal to the RTL in 22 s; first whole sign-off FAIL on mutants (80%), gatesim and record (no row yet); gatesim passed 22 of 22 once the bench's reset flags had start values; the 25 other judged checks pass"
+tile-08,3fcf828,pv_tile,signoff,13.6,0.0,5.1,0,0,12221.7,"scan swap joins every inferred clock gate's test enable to scan_en; flow gate PASS (+10.6 ps, +5.2 ps); proved equal to the RTL in 23 s; logic, timing, layout, decks and gatesim pass on sign-off (routing rerun alone after its first run was killed for memory)"
 top-01,0753668,pv_engine,place,-169.9,-17800.0,-3.3,,,10463.0,"first top placement: die 991.7 x 186.3 um, 5.4 um north band; rst_n pin into the link counters, feeder operands and cross-die band enables; clock-gating share 81.7%; global route failed with M6 at 109% from 3,214 nets between ring, cfg and feeder"
 top-02,8f9bf1e,pv_engine,place,31.4,0.0,-6.4,,,10384.0,"RTL of f7253c4 (local band enables, registered feeder operands, ring clock gates, narrow read ports) and the revised floorplan: die 996.0 x 237.6 um, memories upright in two groups; utilization 59.9%, channels 4.3 to 8.6 um, SLVT 3.5%, clock-gating share 98.4%; clock tree and routing not judged"
 top-03,before f7253c4,pv_engine,cts,-9.7,-9.7,6.9,40035,,11813.6,"upright memories in two groups, bands full width only in strips beside the tiles with blocked corners, 8.64 um centre channel with a south clock trunk, memories kept on the tree; utilization 62.0%, placed +29.2 ps; global route stopped with M6 21,108 tracks over beside the west memories"

@@ -1,9 +1,11 @@
 Tile: flow gate, equivalence and first whole sign-off
 =====================================================
 
-Run ``tile-07``: the layout of ``tile-06``, rebuilt with the fault reports that every stage now
-writes, passed by the flow gate, proved equal to the RTL and put through every sign-off check for
-the first time. The layout itself is unchanged, with the same slack and cells as ``tile-06``.
+Runs ``tile-07`` and ``tile-08``. In ``tile-07`` the layout of ``tile-06``, rebuilt with the fault
+reports that every stage now writes, passed the flow gate, was proved equal to the RTL and went
+through every sign-off check for the first time. Its slack and cells are those of ``tile-06``. In
+``tile-08`` the scan swap also joins the test enable of every inferred clock gate to ``scan_en``,
+and each check that depends on the layout was run again on the result.
 
 Flow gate
 ---------
@@ -76,34 +78,58 @@ pending rows written for them after the whole run were left to fail, so they wer
 The sign-off record has no row for the tile yet. It is to be written by a whole run once the
 mutants pass. The mutants and the record stand in the pending list with their figures.
 
+Clock gates on scan_en
+----------------------
+
+Synthesis ties the test enable of the 2,704 clock gates that it infers low, which stopped every
+chain from shifting. The scan swap now joins each gate's ``SE`` to ``scan_en`` and removes the tie
+cells left without loads. The flow gate passes on that layout (setup +10.6 ps, hold +5.2 ps by the
+flow's own timing), and the final netlist was again proved equal to the RTL in 23 s.
+
+Sign-off was run on it for the logic, timing, layout and deck groups and for gate-level
+simulation, in a folder of its own. Every check passed but routing, whose rule check was killed by
+the kernel for want of memory while other jobs shared the machine:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 493 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 50 STEP 3042 ;; see .../routing/tile21-1.log
+   PASS  gatesim      22 of 22 items passed, 2219 s
+   SIGNOFF FAIL pv_tile (not signed off): 21 passed; failed: routing
+
+Routing alone was then run again, on a quiet machine, and passed 6 of 6 items. The bench,
+coverage and mutant checks do not depend on the layout and were not run again.
+
 Figures
 -------
 
-=============================  =========  =========
-Figure                         tile-06    tile-07
-=============================  =========  =========
-setup slack, func SS (ps)      +16.8      +16.8
-hold slack, FF (ps)            +6.0       +6.0
-clock skew (ps)                19.6       19.6
-port skew (ps)                 10.2       10.2
-cell area (um2)                12365      12365
-utilization (sign-off)         not run    72.3%
-router violations              0          0
-DRC deck violations            not run    0
-power, workload (mW)           34.9       34.8
-IR drop                        0.33%      0.33%
-equivalence with the RTL       not run    proved
-gate-level simulation          not run    22 of 22
-checks passed                  9 of 9     26 of 28
-=============================  =========  =========
+=============================  =========  =========  =========
+Figure                         tile-06    tile-07    tile-08
+=============================  =========  =========  =========
+setup slack, func SS (ps)      +16.8      +16.8      +13.6
+hold slack, FF (ps)            +6.0       +6.0       +5.1
+clock skew (ps)                19.6       19.6       23.9
+port skew (ps)                 10.2       10.2       12.5
+cell area (um2)                12365      12365      12149
+utilization (sign-off)         not run    72.3%      71.1%
+router violations              0          0          0
+DRC deck violations            not run    0          0
+power, workload (mW)           34.9       34.8       33.9
+IR drop                        0.33%      0.33%      0.35%
+equivalence with the RTL       not run    proved     proved
+gate-level simulation          not run    22 of 22   22 of 22
+=============================  =========  =========  =========
+
+The ``tile-07`` simulation figure is that of the rerun with the bench's start values.
 
 Not checked
 -----------
 
-Some passes rest on less than a full check. The RTL comparison leaves 848 of 48,585 compare points,
-the multipliers' first-stage registers (``s1_low``, ``s1_high``) and ``u_exp2.s3_linear``, to 20,000
-random cycles. The final netlist's own proof against the RTL covers them. The DRC deck ran on 39 of
-the die's 192 windows and left 19,694 markers of ten rules that stock blocks break too. LVS traced
-metal and vias to the cells' pins, since the kit has no LVS deck. Paths through the register files,
-their power and the IR drop remain estimates from the typical view. The shift mode was not searched
-for crossings, and scan shifting itself is not simulated by sign-off.
+Some passes rest on less than a full check. The RTL comparison leaves 848 of 48,585 compare points
+(847 in ``tile-08``), the multipliers' first-stage registers (``s1_low``, ``s1_high``) and
+``u_exp2.s3_linear``, to 20,000 random cycles. The final netlist's own proof against the RTL covers
+them. The DRC deck ran on 39 of the die's 192 windows and left 19,694 markers (16,520 in
+``tile-08``) of ten rules that stock blocks break too. LVS traced metal and vias to the cells' pins,
+since the kit has no LVS deck. Paths through the register files, their power and the IR drop remain
+estimates from the typical view. The shift mode was not searched for crossings, and scan shifting
+itself is not simulated by sign-off.
