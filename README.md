@@ -17,7 +17,7 @@ layouts, f7253c4 for the bench and mutants). The SS corner is 0.63 V and 100 C w
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.2 GHz | tile: setup +16.8 ps at SS, hold +6.0 ps at FF, routed and extracted; top: routed, setup -4.3 ps at SS, hold +6.6 ps (open) | tile-07; top-06 |
+| Core clock | 1.2 GHz | tile: setup +13.6 ps at SS, hold +5.1 ps at FF, routed and extracted; top: routed, setup -4.3 ps at SS, hold +6.6 ps (open) | tile-08; top-06 |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`), a commit under load included | bench `full_load` |
 | Request to result latency | 590 cycles | 578 (`bench_latency_cycles`) | bench `full_load` |
 | Results bit-exact to the model | every result | 11 of 11 bench runs pass | `signoff --only bench` |
