@@ -28,9 +28,10 @@ Clocks and resets
 
 ``clk`` (1.2 GHz) enters at the centre of the north edge and ``rg_clk`` (100 MHz) at the south edge. The two are
 asynchronous, and the block contains every synchronizer it needs. ``rst_n`` and ``rg_rst_n`` are synchronous to their own
-clocks and must be held low for at least 32 ``clk`` and 4 ``rg_clk`` cycles. ``rst_n`` also masks ``lk_in_ready``,
-``lk_out_valid`` and ``fs_tready`` combinationally, so that no port shows a handshake in the first cycle of a reset. Its
-input budget is therefore tighter than the link's (200 ps).
+clocks and must be held low for at least 32 ``clk`` and 4 ``rg_clk`` cycles. ``rst_n`` also masks ``lk_in_ready`` and
+``lk_out_valid`` combinationally, so that the link shows no handshake in the first cycle of a reset. Its input budget is
+therefore tighter than the link's (200 ps). ``fs_tready`` on the south edge is masked from a register of the pin and
+falls one cycle later.
 
 Modes
 -----

@@ -185,8 +185,10 @@ both                Everything resets, and the core loads the held set of zeros,
 =================== ==================================================================================================
 
 ``rst_n`` must be held low for at least 32 ``clk`` cycles and ``rg_rst_n`` for at least 4 ``rg_clk`` cycles. While a
-reset is low, the ports behind it accept nothing: ``lk_in_ready``, ``lk_out_valid`` and ``fs_tready`` are low during
-``rst_n``, and ``rg_out_valid`` is low during ``rg_rst_n``.
+reset acts, the ports behind it accept nothing: ``lk_in_ready`` and ``lk_out_valid`` are low while ``rst_n`` is low,
+``fs_tready`` is low from the first rising edge of ``clk`` at which ``rst_n`` is low until initialization ends, and
+``rg_out_valid`` is low while ``rg_rst_n`` is low. A frame beat taken at that first edge is dropped with its frame,
+because the frame store's own reset acts one cycle later.
 
 Where requests meet
 -------------------

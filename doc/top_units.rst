@@ -11,9 +11,11 @@ Reset
 -----
 
 ``rst_n`` is registered once at the north centre, and the registered copy resets every top unit on ``clk`` and is the
-``rst_n`` of each tile. The link and frame stream handshakes are also masked by the ``rst_n`` pin itself, so
-``lk_in_ready``, ``lk_out_valid`` and ``fs_tready`` are low from the first cycle of a reset. In the link the pin reaches
-only these masks. Its accept and take are formed from the unmasked ready and valid registers, and whatever they start
+``rst_n`` of each tile. The link handshakes are also masked by the ``rst_n`` pin itself, so ``lk_in_ready`` and
+``lk_out_valid`` are low from the first cycle of a reset. In the link the pin reaches only these masks. The frame
+store masks ``fs_tready`` from a register of the pin placed beside the south edge, since the pin's path to the south
+edge and both port budgets do not fit in one cycle. ``fs_tready`` is therefore low from the second cycle of a reset, and a
+beat taken in its first cycle is dropped with the frame when the registered reset acts. Its accept and take are formed from the unmasked ready and valid registers, and whatever they start
 in the first cycle of a reset is cleared by the registered reset one cycle later.
 
 Step timing

@@ -68,7 +68,16 @@ module pv_frame_store (
     assign hold_blocked = hold_valid && read_valid && read_input == hold_memory;
     assign hold_drain = hold_valid && !hold_blocked;
 
-    assign fs_tready = init_done && !frame_full && !hold_blocked && port_rst_n;
+    // The rst_n pin reaches the stream port through a register of its own, because a path from the
+    // north pin to the south port in one cycle does not fit beside both port budgets. A beat taken in
+    // the first cycle of a reset is dropped with the frame when the core's reset acts a cycle later.
+    logic port_open;
+
+    always_ff @(posedge clk) begin
+        port_open <= port_rst_n;
+    end
+
+    assign fs_tready = init_done && !frame_full && !hold_blocked && port_open;
     assign beat_accept = fs_tvalid && fs_tready;
     assign beat_store = beat_accept && !dropping;
     assign last_beat = beat_memory == 3'd7 && beat_word == 6'd39;

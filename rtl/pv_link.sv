@@ -83,8 +83,11 @@ module pv_link (
     assign link_idle = since_accept == 11'(IDLE_CYCLES);
 
     // request register
+    // it loads in every cycle that the registered ready is high, so its clock gates are enabled from
+    // a register and not from lk_in_valid, which arrives late in the cycle; ready falls after the
+    // accepting edge, and the broadcast reads the register only in the cycle after it
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (ready_q) begin
             step_vin <= lk_in_data;
         end
     end
