@@ -49,7 +49,9 @@ read_rtl -top $top {*}$boxes {*}$sources
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $reports.stages
+# effort by level: the top's feeder and Norton paths need the longer search to leave the layout some slack
+set effort [expr {[env_list SYNTH_EFFORT] eq "" ? "medium" : $::env(SYNTH_EFFORT)}]
+synthesize -effort $effort -stages $reports.stages
 write_hints $reports.stages
 write_netlist $netlist
 

@@ -2,6 +2,7 @@ THREADS ?= 8
 
 SYNTH ?= gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_SETTINGS = tools/tools.mk
 LAYOUT_HOOK = tools/layout_hook.tcl
 PNR ?= LAYOUT_HOOK=$(LAYOUT_HOOK) laypnr -threads $(THREADS) -no_splash -exit
 SIM ?= poppy sim
@@ -9,7 +10,8 @@ SIM_VERILATE ?= poppy verilate
 EQCHECK ?= eqcheck
 
 # synthesis: $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,BLACK_BOXES)
-synthesize = SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) SYNTH_BLACKBOX="$(5)" \
+SYNTH_EFFORT_pv_engine = high
+synthesize = SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) SYNTH_BLACKBOX="$(5)" \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(basename $(4)).log 2>&1 || { tail -30 $(basename $(4)).log; false; }
 
 # one layout stage: $(call layout,SCRIPT,LOG)
