@@ -35,12 +35,14 @@ for {set chain 0} {$chain < 138} {incr chain} {
 set ring_scan_inputs [get_ports {scan_in[138] scan_in[139] scan_in[140] scan_in[141] scan_in[142] scan_in[143]}]
 set ring_scan_outputs [get_ports {scan_out[138] scan_out[139] scan_out[140] scan_out[141] scan_out[142] scan_out[143]}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $link_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $frame_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports rg_clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ring_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in[*]}]
+if {![info exists ::sdc_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $link_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $frame_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports rg_clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ring_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in[*]}]
+}
 set_load 10 [all_outputs]
 set_max_transition 200 [current_design]
 

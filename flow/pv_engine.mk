@@ -26,7 +26,7 @@ $(TOP)/1_synth.hash: FORCE
 	@printf '%s\n' $(TOP_RTL) > $(TOP)/1_synth.f.partial
 	@cmp -s $(TOP)/1_synth.f.partial $(TOP)/1_synth.f || mv $(TOP)/1_synth.f.partial $(TOP)/1_synth.f
 	@rm -f $(TOP)/1_synth.f.partial
-	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LIB_SS) \
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(SYNTH_SETTINGS) $(TOP_TILE_LIB_SS) \
 		--value "libs=$(LIBS_SS) $(TOP_MEMORY_LIB) $(TOP_TILE_LIB_SS)"
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
@@ -105,3 +105,36 @@ signoff-top: $(TOP)/6_final.def $(TOP)/6_final.gds
 # supply feed points for sign-off, from the mesh of the floorplan (the file is committed)
 top-bumps: $(TOP)/2_floorplan.def
 	python3 scripts/bump_sources.py $< signoff/pv_engine.bumps.toml
+
+# hand-off views of the top: the abstract and one Liberty file a corner, each from a session of its own,
+# then the folder that goes to chip integration
+TOP_VIEW_SDC := constraints/pv_engine.views.sdc
+TOP_OWN_VIEWS := $(TOP)/views/pv_engine.lef $(foreach corner,SS TT FF,$(TOP)/views/pv_engine_$(corner).lib)
+TOP_HANDOFF := $(TOP)/handoff
+
+.PHONY: top-views top-handoff
+
+top-views: $(TOP_OWN_VIEWS)
+
+$(TOP)/views.hash: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.odb flow/lib/views.tcl flow/lib/design.tcl $(TOP_VIEW_SDC) $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_HOOK)
+
+$(TOP)/views/pv_engine.lef: $(TOP)/views.hash
+	@mkdir -p $(TOP)/views
+	VIEW_CORNER=lef $(top_env) $(call layout,flow/lib/views.tcl,$(TOP)/views/pv_engine_lef.log)
+
+$(TOP)/views/pv_engine_%.lib: $(TOP)/views.hash
+	@mkdir -p $(TOP)/views
+	VIEW_CORNER=$(view_corner_$*) VIEW_SDC=$(TOP_VIEW_SDC) $(top_env) $(call layout,flow/lib/views.tcl,$(TOP)/views/pv_engine_$*.log)
+
+top-handoff: $(TOP_OWN_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef scripts/pin_order.py
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(TOP)/6_final.gds $(TOP_HANDOFF)/pv_engine.gds
+	cp $(TOP)/6_final.v $(TOP_HANDOFF)/pv_engine.v
+	cp $(TOP)/6_final.spef $(TOP_HANDOFF)/pv_engine.spef
+	cp $(TOP_OWN_VIEWS) $(TOP_HANDOFF)/
+	cp constraints/pv_engine.func.sdc constraints/pv_engine.shift.sdc $(TOP_HANDOFF)/
+	python3 scripts/pin_order.py $(TOP)/6_final.def --out $(TOP_HANDOFF)/pv_engine.pins.csv
+	@ls $(TOP_HANDOFF)
+
+$(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb

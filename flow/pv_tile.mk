@@ -20,7 +20,7 @@ $(TILE)/1_synth.hash: FORCE
 	@printf '%s\n' $(TILE_RTL) > $(TILE)/1_synth.f.partial
 	@cmp -s $(TILE)/1_synth.f.partial $(TILE)/1_synth.f || mv $(TILE)/1_synth.f.partial $(TILE)/1_synth.f
 	@rm -f $(TILE)/1_synth.f.partial
-	@$(STAMP) $@ $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) --value "libs=$(LIBS_SS) $(TILE_LIBS)"
+	@$(STAMP) $@ $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(SYNTH_SETTINGS) --value "libs=$(LIBS_SS) $(TILE_LIBS)"
 
 $(TILE)/1_synth.v: $(TILE)/1_synth.hash
 	$(tile_env) $(call synthesize,pv_tile,$(TILE)/1_synth.f,$(TILE_SDC),$@,)

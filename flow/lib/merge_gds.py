@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with KLayout, taking every cell's drawing from the kit's GDS files."""
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as kdb
@@ -21,10 +22,10 @@ def main():
     technology = kdb.Technology()
     technology.load(args.layers)
     options = technology.load_layout_options
-    # the technology file names its LEF relative to the DEF, which loses the vias elsewhere
-    options.lefdef_config.lef_files = args.lef
+    # relative paths count from the DEF's folder, so every LEF and GDS goes in as an absolute path
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
-    options.lefdef_config.macro_layout_files = args.gds
+    options.lefdef_config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     options.lefdef_config.macro_resolution_mode = 2
 
     layout = kdb.Layout()

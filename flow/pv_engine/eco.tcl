@@ -1,8 +1,10 @@
 read_routed_parasitics 5_route
 
-# Hold on the extracted wires. The ring's copies from the written set to the held set lose about
-# 15 ps of hold between the global routes and extraction, more than the margin of the earlier repairs.
+# Setup and hold on the extracted wires. The ring's copies from the written set to the held set lose
+# about 15 ps of hold between the global routes and extraction, more than the margin of the earlier
+# repairs, and setup can lose as much on the long band nets.
 global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

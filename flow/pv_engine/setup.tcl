@@ -69,7 +69,7 @@ set memory_power_mw 3.0
 
 # placement and scan: chains 0 to 127 run through the tiles, 128 to 137 hold the top's clk flops, 138 to 143 its rg_clk flops
 set place_density 0.72
-set place_setup_margin 0
+set place_setup_margin 20
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_plan {clk {128 129 130 131 132 133 134 135 136 137} rg_clk {138 139 140 141 142 143}}
@@ -81,11 +81,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_repeater_distance 130
 set memory_clock_levels 1
-set cts_setup_margin 0
+set cts_setup_margin 15
 
 # routing
 set route_adjustment 0.25
-set route_setup_margin 0
+set route_setup_margin 10
 
 # final
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
