@@ -8,6 +8,7 @@ netlist=$3
 job=$4
 libs=$5
 removed=$6
+boxes=${7:-}
 
 run=$(readlink -f "$folder")/eqcheck
 rm -rf "$run"
@@ -18,6 +19,9 @@ ref_options=()
 copy_options=()
 for lib in $libs; do
     ref_options+=(--lib "$lib")
+done
+for box in $boxes; do
+    ref_options+=(--blackbox "$box")
 done
 for port in $removed; do
     ref_options+=(--remove-port "$port")
@@ -30,7 +34,8 @@ ${SYNTH:-gatesyn} ref --top "$top" "${ref_options[@]}" --findings "$run/in/ref.f
 python3 scripts/netlist_copy.py "$netlist" "$run/in/net.v" "${copy_options[@]}"
 cp -r "$folder/1_synth.stages" "$run/in/stages"
 
-list=$(printf "'%s', " $libs)
+# the job runs in its own folder, so every library goes in by its real path
+list=$(for lib in $libs; do printf "'%s', " "$(readlink -f "$lib")"; done)
 sed "s|LIBERTY_FILES|[${list%, }]|" "$job" > "$run/job.yaml"
 
 start=$SECONDS

@@ -17,8 +17,8 @@ synthesize = SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) SYNTH_TOP=$(1) SYNTH_FILES=$(2) S
 # one layout stage: $(call layout,SCRIPT,LOG)
 layout = $(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); false; }
 
-# equivalence of a final netlist with the RTL: $(call equivalence,TOP,FOLDER,NETLIST,JOB,LIBS,REMOVED_OUTPUTS)
-equivalence = SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
+# equivalence of a final netlist with the RTL: $(call equivalence,TOP,FOLDER,NETLIST,JOB,LIBS,REMOVED_OUTPUTS,BLACK_BOXES)
+equivalence = SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)"
 
 # the tile's scan-stitched final netlist, with scan_en held low and scan_out left out; the tile's
 # make file reaches it through TILE_EQUIVALENCE
@@ -27,3 +27,12 @@ TILE_EQUIVALENCE = tile-eqcheck
 .PHONY: tile-eqcheck
 tile-eqcheck: tile-final
 	$(call equivalence,pv_tile,$(TILE),$(TILE)/6_final.v,tools/pv_tile.eqcheck.yaml,$(LIBS_SS) $(TILE_LIBS),scan_out)
+
+# the top's final netlist, with the tiles and memories compared at their pins, scan_en held low and
+# scan_out left out; with two clocks the check of clock-gate control is off, so glitches and the
+# crossings are left to sign-off
+TOP_EQUIVALENCE = top-eqcheck
+
+.PHONY: top-eqcheck
+top-eqcheck: top-final
+	$(call equivalence,pv_engine,$(TOP),$(TOP)/6_final.v,tools/pv_engine.eqcheck.yaml,$(LIBS_SS) $(TOP_MEMORY_LIB) $(TOP_TILE_LIB_SS),scan_out,pv_tile)
