@@ -28,9 +28,9 @@ ci-tile: tile-final tile-views tile-check tile-gate tile-equivalence
 	python3 scripts/scan_shift.py --level pv_tile
 	signoff run signoff/pv_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/pv_tile.early
 
-# the top through detailed routing, its gate and early sign-off; its final stage does not run yet
-ci-top: top-route top-check
-	python3 scripts/flow_gate.py pv_engine --dir $(TOP) --stage 5_route
+# the top at full size to GDS, its gate, equivalence, scan shift and early sign-off
+ci-top: top-final top-check top-gate top-equivalence
+	python3 scripts/scan_shift.py --level pv_engine
 	signoff run signoff/pv_engine.toml --early $(TOP)/3_place.def --out $(CI_OUT)/pv_engine.early
 
 # floorplan, SLVT and clock-gating checks of the placed tile

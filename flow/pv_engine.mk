@@ -12,7 +12,7 @@ TOP_TILE_LIB_FF ?= $(wildcard $(TILE)/views/pv_tile_FF.lib)
 TOP_MEMORY_LIB := $(KIT_LIB_DIR)/fakeram_256x64.lib
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-check top-ir top-early top-bumps signoff-top
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-check top-ir top-early top-bumps signoff-top top-gate top-equivalence
 
 top_env = DESIGN=pv_engine DESIGN_DIR=$(TOP) DESIGN_FLOW=$(TOP_FLOW) DESIGN_SDC=$(TOP_SDC) \
 	MACRO_LIBS_SS="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_SS)" MACRO_LIBS_TT="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_TT)" \
@@ -71,6 +71,13 @@ top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_1_groute.odb
 top-route: $(TOP)/5_route.odb $(TOP)/5_route.png
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+# the flow gate of the last stage, and equivalence of the final netlist with the RTL (the recipe is
+# kept with the tools)
+top-gate: $(TOP)/6_final.odb
+	python3 scripts/flow_gate.py pv_engine --dir $(TOP) --stage 6_final
+
+top-equivalence: $(TOP_EQUIVALENCE)
 
 # GDS, with the kit's drawings of the cells and the tile's own; the frame memories have an abstract only
 $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/lib/merge_gds.py $(TILE)/6_final.gds
