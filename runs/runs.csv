@@ -13,3 +13,4 @@ top-03,before f7253c4,pv_engine,cts,-9.7,-9.7,6.9,40035,,11813.6,"upright memori
 top-04,before f7253c4,pv_engine,groute,-169.3,-2685.4,5.0,4373,,12001.8,"4-row strips, 4.32 um channel under each memory group, north centre at least 10.8 um; overflow 4,373 tracks at the west memories; repair after global route went from -82.1 to -169.3 ps through detours"
 top-05,after f7253c4,pv_engine,groute,-3.8,-3.8,6.9,120,,12084.4,"15 floorplan variants on the netlist of f7253c4 (row for a south centre of 64 um): the taller centre took the overflow from thousands of tracks to hundreds; a ring block failed on its one-cycle read path; row windows in the centre channel; growth 1.10 (62.0%) overflowed 2,056"
 top-06,400573e,pv_engine,route,-4.3,-8.6,6.6,10,0,12157.3,"variant m of top-05 with M8 and M9 straps 1.0 um apart: die 996.0 x 239.8 um, utilization 59.8%, channels 4.31 to 8.63 um; placed +0.6 ps, clock tree -21.8/+6.0 ps, global route +10.6/+4.7 ps, 10 tracks over the reserve and no edge short; hold repaired on extracted wires; router violations 0; IR drop 1.39%"
+top-07,41001b5,pv_engine,final,5.8,0.0,7.6,1104,0,12589.0,"fill with every Vt, setup repair with margins and on extracted wires, request register enabled from ready, fs_tready masked by a register of rst_n, top synthesized at high effort; GDS written; flow gate PASS; equivalence 15 s; 144 chains shift; utilization 60.7%; overflow 1104 tracks at the north centre before a clean detailed route"
