@@ -224,11 +224,36 @@ would need three substrings in one state word. Two lanes therefore come nearest 
 Outline
 ~~~~~~~
 
-The tile's core is sized so that its standard cells, with scan flops, taps and the growth that placement repair adds,
-fill 68% of the core left beside the register files and their halos. From the first synthesis this gives a die of
-119.8 x 155.0 um (core 117.6 x 152.8 um), and a placed utilization of 68.2%. Eight tiles in a row with channels of at
-most 10 um set the top's width, and its north and south bands are sized so that the top's own cells fill 62% of the
-area left for standard cells. The top's placed cells take 10,384 um2, and the bands that hold them with the memories,
-their route space and the link pins give a die of 996.0 x 237.6 um (about 4.2:1), with a placed utilization of 59.9% by
-this definition. The block is less elongated than the first estimate of 5:1 because each tile came out taller (155 um)
-than the 115 um first estimated.
+The outline of each level follows from its synthesized cells and its utilization target. Every flop is counted at the
+size of its scan twin (``SDFHx1``, 0.365 um2), since the scan swap follows the floorplan, and the cells are grown by the
+factor that the clock tree, buffering and timing repair were seen to add at that level. The core left for standard
+cells is then the grown area over the target, and macros, their keep-outs and the fixed bands are added to it.
+
+================================ ===================================================== ===============
+Item                             Derivation                                            Result
+================================ ===================================================== ===============
+tile cells                       synthesized cells with scan flops, grown by 1.02      11,345 um2
+tile core for cells              11,345 / 0.68                                         16,684 um2
+tile macros                      two register files with 2.16 um keep-outs             962 um2
+tile core                        17,646 um2 at a height of 1.30 times the width,       117.6 x 152.8 um
+                                 in whole rows and sites
+tile die                         core and 1.08 um on each side                         119.8 x 155.0 um
+tile die area                                                                          18,562 um2
+top cells                        own cells with scan flops, grown by 1.14              10,692 um2
+top core for cells               10,692 / 0.62                                         17,245 um2
+top width                        8 tiles of 119.772 um, six channels of 4.32 um, the   993.8 um
+                                 centre channel of 8.64 um, 0.54 um at each end
+top north band                   keep-out 2.16 um, centre of 12.96 um (242.7 um wide   15.1 um
+                                 for the 580 link pins)
+top south band                   centre of 64 um, keep-out 2.16 um, strip of 1.08 um,  67.5 um
+                                 in whole rows
+top core                         south band, tile row of 154.98 um, north band         993.8 x 237.6 um
+top die                          core and 1.08 um on each side                         996.0 x 239.8 um
+top die area                                                                           238,796 um2
+================================ ===================================================== ===============
+
+The south centre is as wide as the core for cells requires once the north band, the strips beside the tiles and the
+windows of the centre channel are counted (about 329 um). The tile places at 68.2% by the project's measure (run
+``tile-06``) and the top at 60.7% (run ``top-07``). The block is about 4.2:1 rather than the first estimate of 5:1,
+because each tile came out 155 um tall instead of the 115 um first estimated. These two die areas, 18,562 um2 for
+``pv_tile`` and 238,796 um2 for ``pv_engine``, are the outline to be held as a goal on the die area.
