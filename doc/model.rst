@@ -160,8 +160,10 @@ link_stall  27    four inputs with a transfer in progress, for runs with result 
 reset_core  25    ``rst_n`` alone in the middle of a step, held set reloaded, frames resent                    2.9 s
 reset_ring  21    ``rg_rst_n`` alone during a step and during a pending transfer, ring access right after it   3.5 s
 reset_both  20    both resets in the middle of a step, zero configuration, then a new configuration            2.0 s
-limits      25    Vin = 0, -1 mV, -600 V and 760 V, dark inputs at 0 V and at their voltage, all bypassed      6.1 s
-                  then back up, an input enabled at 600 V
+limits      37    Vin = 0, -1 mV, -600 V and 760 V, dark inputs at 0 V and at their voltage, all bypassed      10 s
+                  then back up, an input enabled at 600 V, then register values at the edges of their
+                  ranges: Rs of 2.5 ohm and below zero, a dimax of 0.9 A and below zero, slopes that cancel
+                  in a partial sum, and a conductance sum that flushes to zero at a cold start
 sweep       33    the sweep strings on every input at 6 to 750 V with photocurrent steps of +1, -1 and -0.5 A  9.6 s
 =========== ===== ============================================================================================ ========
 

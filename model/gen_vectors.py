@@ -1,4 +1,5 @@
 import argparse
+import copy
 import math
 import sys
 import time
@@ -235,6 +236,25 @@ def check_settled(scenario, u, vin, what):
     if any(abs(error) > limit for error, (_, limit) in zip(errors, references)):
         raise AssertionError("%s: input %d %s, string errors %s A" % (
             scenario.name, u, what, " ".join("%+.4f" % error for error in errors)))
+
+
+def lane_output(tile, k, s, V0, r0, I, dI):
+    """What a lane returns for substring s of string k from this start."""
+    base = 8 * k
+    iph, b, c_mag = tile.operating_point(20 * k + s // 3)
+    return en.Lane().evaluate(V0, r0, I, dI, tile.cfg[base + en.CFG_RS], tile.cfg[base + en.CFG_GSH],
+                              tile.cfg[base + en.CFG_VMAX], tile.cfg[base + en.CFG_SCALE0 + s % 3], iph, b, c_mag)
+
+
+def slope_residual(scenario, u, k, substrings):
+    """The slopes ro of two substrings of string k of input u at their next evaluation, and their sum."""
+    tile = scenario.engine.tiles[u]
+    unit = tile.string_unit
+    slopes = []
+    for s in substrings:
+        V0, r0 = tile.start_state(en.SUBSTRINGS * k + s, unit.cold[k])
+        slopes.append(lane_output(tile, k, s, V0, r0, unit.I[k], unit.dI[k]).ro)
+    return slopes, pf.fadd(*slopes)
 
 
 def check_all_bypassed(scenario, u):
@@ -618,7 +638,8 @@ def limits_sky(index, dark_inputs=()):
 
 
 def limits():
-    s = Scenario("limits", "Vin at and below zero, zero irradiance, short circuit, all bypassed, cold start at 600 V")
+    s = Scenario("limits", "Vin at and below zero, zero irradiance, short circuit, all bypassed, cold start at 600 V, "
+                           "registers at the edges of their ranges")
     s.comment("input 0 short circuit, 1 at -1 mV, 2 dark at its voltage, 3 dark at 0 V, 4 normal,")
     s.comment("5 short circuit in sun until a cloud leaves every substring bypassed, then above open circuit,")
     s.comment("6 enabled later at 600 V with uneven shading, 7 far beyond both ends")
@@ -645,7 +666,122 @@ def limits():
     check_settled(s, 5, ABOVE_OPEN_CIRCUIT, "has not followed Vin above open circuit")
     run(s, 25 - OPEN_CIRCUIT_END, OPEN_CIRCUIT_END, voltages=limit_voltages, weather=limits_sky, first_frame=frame)
     check_settled(s, 6, 600.0, "has not settled from its cold start")
+    register_edges(s, 25)
     return s
+
+
+# registers at the edges of their ranges, written after the limits of Vin
+HIGH_RS = 2.5
+NEGATIVE_RS = -0.25
+EDGE_DIMAX = 0.9
+NEGATIVE_DIMAX = -0.5
+EDGE_STEPS = 5
+
+# String 3 of input 7 keeps one bright, one dim and one faint module above open circuit. With this rs
+# the slopes of substrings 9 and 25, which lane 1 adds into the same partial sum, cancel to within a
+# few ulps, so the adder's normalization shifts by more than ten places.
+CANCELLING_RS = -0.2814
+CANCEL_STRING = 3
+CANCEL_SUBSTRINGS = (9, 25)
+CANCEL_IRRADIANCE = {1: 100.0, 3: 1000.0, 8: 160.0}
+CANCEL_TEMPERATURE = 310.0
+
+# String 1 of input 0 is lit on module 0 alone, which is the hottest, so its b is the lowest of the
+# string. At Vj = 0 its diode term 2**c0 * b * ln 2 is exact, and a gsh of the opposite sign, smaller
+# by UNDERFLOW_ULPS ulps, leaves a sum g between 2**-128 and 2**-127 that must flush to +0. The type
+# takes no photocurrent on substring 1, so lane 1 adds nothing that would saturate the string sums.
+UNDERFLOW_STRING = 1
+UNDERFLOW_TYPE = 4
+UNDERFLOW_C0 = -120.0
+UNDERFLOW_ULPS = 192
+UNDERFLOW_IRRADIANCE = 1000.0
+UNDERFLOW_TEMPERATURES = (330.0, 300.0)
+
+
+def edge_sky(index):
+    irradiance, temperature = sky(index)
+    for m in range(20):
+        module = 7 * en.MODULES + 20 * CANCEL_STRING + m
+        irradiance[module] = CANCEL_IRRADIANCE.get(m, 0.0)
+        temperature[module] = CANCEL_TEMPERATURE
+
+        module = 20 * UNDERFLOW_STRING + m
+        irradiance[module] = UNDERFLOW_IRRADIANCE if m == 0 else 0.0
+        temperature[module] = UNDERFLOW_TEMPERATURES[m != 0]
+    return irradiance, temperature
+
+
+def edge_voltages(n):
+    vin = operating_voltages(n)
+    vin[0] = 0.0 if n % 2 else 700.0
+    vin[7] = ABOVE_OPEN_CIRCUIT
+    return vin
+
+
+def underflow_gsh(s):
+    # the commit's refresh writes b, so it is read from a copy that commits first
+    trial = copy.deepcopy(s.engine)
+    trial.commit()
+    _, b, c_mag = trial.tiles[0].operating_point(20 * UNDERFLOW_STRING)
+    diode = pf.fmul(pf.exp2(pf.f24_neg(c_mag)), pf.fmul(b, pf.F24_LN2))
+    return pf.SIGN_BIT | (diode - UNDERFLOW_ULPS)
+
+
+def register_edges(s, n):
+    s.comment("register edges: the next two frames leave string 3 of input 7 with three lit modules and string 1")
+    s.comment("of input 0 with one, and input 7 goes above open circuit before its rs turns negative")
+    for n in range(n, n + 2):
+        s.req(edge_voltages(n))
+        s.frame(*edge_sky(n))
+        s.res()
+    n += 1
+    s.step(edge_voltages(n))
+
+    s.comment("rs of %g ohm on type 2, %g ohm on type 0 and %g ohm on type 6, dimax %g A, applied at once;" % (
+        HIGH_RS, NEGATIVE_RS, CANCELLING_RS, EDGE_DIMAX))
+    s.comment("input 0 swings between 0 and 700 V, so its steps meet the lower bound")
+    s.idle(1100)
+    s.write(en.type_address(2, "rs"), F(HIGH_RS))
+    s.write(en.type_address(0, "rs"), F(NEGATIVE_RS))
+    s.write(en.type_address(6, "rs"), F(CANCELLING_RS))
+    s.write(en.global_address("dimax"), F(EDGE_DIMAX))
+    s.commit(1)
+    s.wait_ready()
+    for n in range(n + 1, n + 1 + EDGE_STEPS):
+        s.step(edge_voltages(n))
+
+    slopes, residual = slope_residual(s, 7, CANCEL_STRING, CANCEL_SUBSTRINGS)
+    if (pf.sign(slopes[0]) == pf.sign(slopes[1]) or pf.f24_is_zero(residual)
+            or pf.exponent(slopes[0]) - pf.exponent(residual) < 10):
+        raise AssertionError("limits: the slopes %s of input 7 do not cancel to within a few ulps" % " ".join(
+            "%06x" % slope for slope in slopes))
+
+    s.comment("dimax written negative, so every string current falls by %g A in each iteration" % -NEGATIVE_DIMAX)
+    s.idle(1100)
+    s.write(en.global_address("dimax"), F(NEGATIVE_DIMAX))
+    s.commit(1)
+    s.wait_ready()
+    for n in range(n + 1, n + 3):
+        s.step(edge_voltages(n))
+
+    s.comment("string 1 of input 0 cold-starts as type %d with c0 = %g, and its g at Vj = 0 falls below the" % (
+        UNDERFLOW_TYPE, UNDERFLOW_C0))
+    s.comment("smallest normal")
+    s.idle(1100)
+    s.write(en.STRING_BASE + UNDERFLOW_STRING, en.string_word(1, UNDERFLOW_TYPE))
+    s.write(en.type_address(UNDERFLOW_TYPE, "scale1"), 0)
+    s.write(en.type_address(UNDERFLOW_TYPE, "c0"), F(UNDERFLOW_C0))
+    s.write(en.type_address(UNDERFLOW_TYPE, "c1"), 0)
+    s.write(en.global_address("dimax"), F(EDGE_DIMAX))
+    s.write(en.type_address(UNDERFLOW_TYPE, "gsh"), underflow_gsh(s))
+    s.commit(1)
+    s.wait_ready()
+    tile = s.engine.tiles[0]
+    if not tile.cold_request or lane_output(tile, UNDERFLOW_STRING, 0, 0, 0, 0, 0).r != pf.F24_MAX:
+        raise AssertionError("limits: g of substring 0 of string %d of input 0 does not flush to +0 at its cold "
+                             "start" % UNDERFLOW_STRING)
+    for n in range(n + 1, n + 3):
+        s.step(edge_voltages(n))
 
 
 def sweep_voltages(n):
