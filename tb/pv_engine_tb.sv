@@ -322,11 +322,17 @@ module pv_engine_tb;
       @(posedge clk);
     end
     if (sustain_left > 0) begin
+      if (sustain_last < 0) begin
+        $display("FIGURE sustain_start_ns %0.3f", $realtime);
+      end
       if (sustain_last >= 0 && cycle - sustain_last > max_step) begin
         max_step = cycle - sustain_last;
       end
       sustain_last = cycle;
       sustain_left--;
+      if (sustain_left == 0) begin
+        $display("FIGURE sustain_end_ns %0.3f", $realtime);
+      end
     end
     last_accept = cycle;
     requests++;
