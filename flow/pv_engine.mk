@@ -145,3 +145,24 @@ top-handoff: $(TOP_OWN_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final
 	@ls $(TOP_HANDOFF)
 
 $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# flat timing across the hierarchy: each level's final netlist and SPEF, the tiles by their path, in
+# both modes at SS and FF, each session on 4 threads, two at a time
+FLAT := build/flat
+FLAT_INPUTS := $(TOP)/6_final.v $(TOP)/6_final.spef $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE_VIEWS)
+.PHONY: flat-timing
+
+$(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
+
+flat-timing: THREADS = 4
+flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl scripts/flat_timing.py
+	python3 scripts/flat_timing.py --out $(FLAT) --command "$(PNR)"
+
+# power of the bench's full-load, two-input and idle workloads on both levels' final netlists, with
+# activity from a simulation of the routed netlists over each workload's sustained block
+.PHONY: power-workloads
+
+power-workloads: THREADS = 4
+power-workloads: $(TOP)/6_final.v $(TOP)/6_final.spef $(TILE)/6_final.v $(TILE)/6_final.spef \
+		flow/lib/power_workload.tcl scripts/power_workloads.py
+	PNR="$(PNR)" python3 scripts/power_workloads.py --top $(TOP) --tile $(TILE)
