@@ -62,7 +62,7 @@ $(eval $(call top_stage,2_floorplan,1_synth.v,flow/lib/floorplan.tcl flow/lib/pd
 $(eval $(call top_stage,3_place,2_floorplan.odb,flow/lib/floorplan.tcl flow/lib/scan.tcl,$(TOP_PLACE_SETTINGS)))
 $(eval $(call top_stage,4_cts,3_place.odb,flow/lib/clock_gates.tcl flow/lib/floorplan.tcl $(TOP_FLOW)/clock.tcl,$(TOP_CTS_SETTINGS)))
 $(eval $(call top_stage,5_1_groute,4_cts.odb,,$(TOP_GROUTE_SETTINGS)))
-$(eval $(call top_stage,5_route,5_1_groute.odb,$(TOP_FLOW)/eco.tcl,))
+$(eval $(call top_stage,5_route,5_1_groute.odb,$(TOP_FLOW)/eco.tcl,eco_setup_margin))
 $(eval $(call top_stage,6_final,5_route.odb,,$(TOP_FINAL_SETTINGS)))
 
 top-floorplan: $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.png

@@ -38,6 +38,42 @@ proc tree_wire {name from_x from_y to_x to_y input} {
     return $input
 }
 
+# A gate whose registers lie in both bands would drive a gated branch across the tile row from the
+# centre channel. It gets a twin for its registers in the south band, on the same enables.
+set row_tile [$block findInst [format $tile_pattern 0]]
+set row_middle [expr {([[$row_tile getBBox] yMin] + [[$row_tile getBBox] yMax]) / 2}]
+set split_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set north {}
+    set south {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[lindex [iterm_centre $iterm] 1] < $row_middle} {
+            lappend south $iterm
+        } else {
+            lappend north $iterm
+        }
+    }
+    if {![llength $north] || ![llength $south]} continue
+    set twin [odb::dbInst_create $block $master [$inst getName]_south]
+    foreach pin {CLK ENA SE} {
+        [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set twin_net [odb::dbNet_create $block [$gated getName]_south]
+    $twin_net setSigType [$gated getSigType]
+    [$twin findITerm GCLK] connect $twin_net
+    foreach iterm $south {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    incr split_gates
+}
+puts "clock gates split between the bands: $split_gates"
+
 # clock gates beside their registers
 place_clock_gates_with_sinks
 detailed_placement
