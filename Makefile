@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all unit FORCE
 
-all: unit
+all: unit tile-final tile-views top-final top-handoff
 
 include tools/tools.mk
 export SIM SIM_VERILATE
@@ -44,5 +44,18 @@ unit:
 include flow/pv_tile.mk
 include flow/pv_engine.mk
 include ci.mk
+
+# every level from RTL to GDS, the sign-off command on each, then the project's own scripts
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-views tile-check tile-gate tile-equivalence
+	signoff run signoff/pv_tile.toml
+	$(MAKE) top-final top-check top-gate top-equivalence top-handoff
+	signoff run signoff/pv_engine.toml
+	python3 scripts/scan_shift.py --level pv_tile
+	python3 scripts/scan_shift.py --level pv_engine
+	python3 scripts/reset_x.py --netlist $(TOP)/6_final.v
+	$(MAKE) flat-timing
+	$(MAKE) power-workloads
 
 FORCE:

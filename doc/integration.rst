@@ -12,16 +12,25 @@ Hand-off views
 =================== ================================================ ===========================================
 View                File                                             Make target
 =================== ================================================ ===========================================
+GDS                 ``build/pv_engine/handoff/pv_engine.gds``        ``top-handoff``
+abstract            ``build/pv_engine/handoff/pv_engine.lef``        ``top-handoff``
+Liberty             ``build/pv_engine/handoff/pv_engine_{SS,TT,FF}`` ``top-handoff``
+                    ``.lib``
+netlist             ``build/pv_engine/handoff/pv_engine.v``          ``top-handoff``
+parasitics          ``build/pv_engine/handoff/pv_engine.spef``       ``top-handoff``
+constraints         ``build/pv_engine/handoff/pv_engine.{func,       ``top-handoff``
+                    shift}.sdc``
+pin order           ``build/pv_engine/handoff/pv_engine.pins.csv``   ``top-handoff``
 tile GDS            ``build/pv_tile/6_final.gds``                    ``tile-final``
 tile abstract       ``build/pv_tile/views/pv_tile.lef``              ``tile-views``
 tile Liberty        ``build/pv_tile/views/pv_tile_{SS,TT,FF}.lib``   ``tile-views``
-top GDS, netlist    ``build/pv_engine/6_final.{gds,v}``              ``top-final``
-top SPEF            ``build/pv_engine/6_final.spef``                 ``top-final``
-constraints         ``constraints/pv_engine.{func,shift}.sdc``       committed
 =================== ================================================ ===========================================
 
-The top's own abstract and Liberty views are not built yet. The tile's Liberty views are written in a session with one
-corner loaded each, from an SDC without driving cells, so a view's clock-to-output is that corner's own.
+Each Liberty view, at both levels, is written in a session with one corner loaded, from an SDC without driving cells,
+so its clock-to-output is that corner's own. The pin order lists every signal pin with its edge, its offset along the
+edge (clockwise from the north-west corner), its place and layer. The constraints source the sign-off command's SDC
+helper for the mean clock arrival that the port budgets count from. The frame memories' and register files' power
+rests on their typical-only models, so every power figure that includes them is an estimate.
 
 Clocks and resets
 -----------------
