@@ -257,3 +257,12 @@ windows of the centre channel are counted (about 329 um). The tile places at 68.
 ``tile-06``) and the top at 60.7% (run ``top-07``). The block is about 4.2:1 rather than the first estimate of 5:1,
 because each tile came out 155 um tall instead of the 115 um first estimated. These two die areas, 18,562 um2 for
 ``pv_tile`` and 238,796 um2 for ``pv_engine``, are the outline to be held as a goal on the die area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``41001b5``. Its last two changes were asked for by the routed top's timing (run
+``top-07``): the request register's clock gates were enabled by ``lk_in_valid`` behind its 330 ps budget (-4.3 ps), and
+the ``rst_n`` pin reached ``fs_tready`` on the far edge within one cycle (-114 ps). Every later change to the design is
+made as an ECO on the frozen design's database, with its own sign-off configuration, so that ``make`` still rebuilds the
+frozen design.
