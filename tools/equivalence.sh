@@ -12,6 +12,7 @@ boxes=${7:-}
 
 run=$(readlink -f "$folder")/eqcheck
 rm -rf "$run"
+rm -f "$folder/reports/equivalence.rpt"
 mkdir -p "$run/in"
 
 # reference from the synthesized sources, without the outputs that scan adds
@@ -43,4 +44,8 @@ status=0
 (cd "$run" && ${EQCHECK:-eqcheck} --config job.yaml > eqcheck.out 2>&1) || status=$?
 grep -h "Verdict" "$run/eqcheck.out" || tail -5 "$run/eqcheck.out"
 echo "equivalence of $netlist: exit $status after $((SECONDS - start)) s, logs in $run"
+
+# the verdict for the flow gate: unproved 0 only for a proof
+mkdir -p "$folder/reports"
+printf 'unproved %d\nseconds %d\n' "$(( status == 0 ? 0 : 1 ))" "$((SECONDS - start))" > "$folder/reports/equivalence.rpt"
 exit $status
