@@ -23,13 +23,18 @@ ci-function:
 	signoff run signoff/pv_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pv_engine
 	signoff run signoff/pv_tile.toml --only lock,design --out $(CI_OUT)/pv_tile
 
-# the tile at full size through detailed routing, its gate, equivalence and early sign-off
-ci-tile: tile-final tile-views tile-check tile-gate tile-equivalence
+# the tile at full size to GDS, its equivalence, its gate (which judges the equivalence verdict as
+# well), scan shift and early sign-off
+ci-tile: tile-final tile-views tile-check
+	-$(MAKE) tile-equivalence
+	$(MAKE) tile-gate
 	python3 scripts/scan_shift.py --level pv_tile
 	signoff run signoff/pv_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/pv_tile.early
 
-# the top at full size to GDS, its gate, equivalence, scan shift and early sign-off
-ci-top: top-final top-check top-gate top-equivalence
+# the top at full size to GDS, its equivalence, its gate, scan shift and early sign-off
+ci-top: top-final top-check
+	-$(MAKE) top-equivalence
+	$(MAKE) top-gate
 	python3 scripts/scan_shift.py --level pv_engine
 	signoff run signoff/pv_engine.toml --early $(TOP)/3_place.def --out $(CI_OUT)/pv_engine.early
 

@@ -75,7 +75,7 @@ top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 # the flow gate of the last stage, and equivalence of the final netlist with the RTL (the recipe is
 # kept with the tools)
 top-gate: $(TOP)/6_final.odb
-	python3 scripts/flow_gate.py pv_engine --dir $(TOP) --stage 6_final
+	python3 scripts/flow_gate.py pv_engine --dir $(TOP) --stage 6_final --equivalence
 
 top-equivalence: $(TOP_EQUIVALENCE)
 

@@ -65,7 +65,7 @@ tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
 
 # the flow gate: constraints, placement, macros, supplies, router DRC and slack of the last stage
 tile-gate: $(TILE)/6_final.odb
-	python3 scripts/flow_gate.py pv_tile --dir $(TILE) --stage 6_final
+	python3 scripts/flow_gate.py pv_tile --dir $(TILE) --stage 6_final --equivalence
 
 # equivalence of the final netlist with the RTL; the recipe is kept with the tools
 tile-equivalence: $(TILE_EQUIVALENCE)

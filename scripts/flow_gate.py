@@ -16,6 +16,7 @@ CHECKS = [
     ("setup", "summary", "wns_ps", "worst setup slack (ps)", None),
     ("hold", "summary", "hold_ps", "worst hold slack (ps)", None),
 ]
+EQUIVALENCE = ("equivalence", "equivalence", "unproved", "final netlist not proved equal to the RTL", None)
 SLACKS = {"setup", "hold"}
 SHOWN = 5
 
@@ -51,7 +52,7 @@ def read_pending(path, level):
         if not key.startswith(prefix):
             continue
         check = key[len(prefix):]
-        if check not in {entry[0] for entry in CHECKS}:
+        if check not in {entry[0] for entry in CHECKS + [EQUIVALENCE]}:
             problems.append(f"{path}: {key} names no check of the gate")
         elif len(reason.split()) < 3:
             problems.append(f"{path}: {key} needs its reason, in three words or more")
@@ -74,14 +75,17 @@ def main():
     parser.add_argument("--dir", type=Path, help="the level's build folder (default build/LEVEL)")
     parser.add_argument("--stage", default="6_final", help="last stage (default 6_final)")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--equivalence", action="store_true",
+                        help="also gate on the equivalence verdict of the final netlist (reports/equivalence.rpt)")
     args = parser.parse_args()
+    checks = CHECKS + ([EQUIVALENCE] if args.equivalence else [])
     folder = args.dir or Path("build") / args.level
     reports = folder / "reports"
 
     rows, problems = read_pending(args.pending, args.level)
     figures, states = {}, {}
-    for kind in ("summary", "checks"):
-        path = reports / f"{args.stage}.{kind}.rpt"
+    for kind in ("summary", "checks") + (("equivalence",) if args.equivalence else ()):
+        path = reports / (f"{kind}.rpt" if kind == "equivalence" else f"{args.stage}.{kind}.rpt")
         try:
             figures[kind] = read_figures(path)
         except Unreadable as error:
@@ -92,13 +96,13 @@ def main():
             problems.append(f"{path} is older than {database}: rerun the stage")
 
     print(f"flow gate: {args.level}, stage {args.stage}, reports in {reports}")
-    for check, kind, name, what, detail in CHECKS:
+    for check, kind, name, what, detail in checks:
         key = f"{args.level}.flow.{check}"
         value = figures.get(kind, {}).get(name)
         if value is None:
             states[check] = "fail"
             if kind in figures:
-                problems.append(f"{reports / f'{args.stage}.{kind}.rpt'} has no {name}")
+                problems.append(f"{kind} report of {reports} has no {name}")
             print(f"FAIL  {key:<28} {what}: not reported")
             continue
         passed = value >= 0 if check in SLACKS else value == 0
