@@ -213,9 +213,13 @@ module pv_top_path_tb;
     end
 
     // port rules during reset
+    // fs_tready is masked by a register of rst_n, so it may still be high up to the first edge of a reset
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
+        reset_seen <= rst_n === 1'b0;
         if (rst_n === 1'b0) begin
-            check(!lk_in_ready && !lk_out_valid && !fs_tready, "a handshake is open during reset");
+            check(!lk_in_ready && !lk_out_valid && (!fs_tready || !reset_seen), "a handshake is open during reset");
         end
     end
 
