@@ -14,3 +14,5 @@ top-04,before f7253c4,pv_engine,groute,-169.3,-2685.4,5.0,4373,,12001.8,"4-row s
 top-05,after f7253c4,pv_engine,groute,-3.8,-3.8,6.9,120,,12084.4,"15 floorplan variants on the netlist of f7253c4 (row for a south centre of 64 um): the taller centre took the overflow from thousands of tracks to hundreds; a ring block failed on its one-cycle read path; row windows in the centre channel; growth 1.10 (62.0%) overflowed 2,056"
 top-06,400573e,pv_engine,route,-4.3,-8.6,6.6,10,0,12157.3,"variant m of top-05 with M8 and M9 straps 1.0 um apart: die 996.0 x 239.8 um, utilization 59.8%, channels 4.31 to 8.63 um; placed +0.6 ps, clock tree -21.8/+6.0 ps, global route +10.6/+4.7 ps, 10 tracks over the reserve and no edge short; hold repaired on extracted wires; router violations 0; IR drop 1.39%"
 top-07,41001b5,pv_engine,final,5.8,0.0,7.6,1104,0,12589.0,"fill with every Vt, setup repair with margins and on extracted wires, request register enabled from ready, fs_tready masked by a register of rst_n, top synthesized at high effort; GDS written; flow gate PASS; equivalence 15 s; 144 chains shift; utilization 60.7%; overflow 1104 tracks at the north centre before a clean detailed route"
+tile-09,62dd9a2,pv_tile,signoff,13.6,0.0,5.1,0,0,12149.1,"layout of tile-08 with the edge-of-range bench cases: whole sign-off SIGNOFF PASS (27 passed), mutants 27 of 30 and 18 of 20, power 33.9 mW, figures recorded in runs/signoff.csv"
+top-08,f3abd9a,pv_engine,signoff,13.0,0.0,2.2,75,0,12161.0,"clock gates split between the bands, scan enable tree and port buffers repaired on extracted wires and held, last setup repair with wires 12% slower; flow +22.9/+6.0 ps; whole sign-off at 423cd34 fails only clocks (port skew 55.0 ps at 3 registers, clock slew 84.8 ps at 9 pins) and electrical (slew 249.6 ps at 10 pins); IR 1.29%; power 427.3 mW full load, two inputs 28.8%, idle standard cells 4.5%; flat timing +10.6/+5.2 ps"

@@ -88,3 +88,21 @@ Flat timing across the hierarchy on this layout passes in both modes at SS and F
 Not fixed: the slews of about ten long nets that cross the tile row through the centre channel, whose
 rows lie only in its three windows, at up to 250 ps where 200 ps is allowed (a general repair with a
 larger margin lost 100 ps of setup).
+
+Whole sign-off of top-08
+------------------------
+
+``signoff run signoff/pv_engine.toml --record`` at ``423cd34`` passed 27 checks, levels among them
+(the tile's own whole run passed), and failed these, now in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 10 pins over; worst load_slew28083/A 0.2496 ns (at most 0.2)
+   FAIL  clocks       port_skew/func/SS/clk: 0.055039 ns (at most 0.041665), u_cfg.init_done$_DFFE_PP_/CLK at 0.5771, mean 0.5221; 3 of 695 port registers over
+                      slew/func/TT: 84.842 ps (at most 60), u_feeder.word[57]$_DFFE_PP_/CLK; 9 of 15043 pins over
+   figures: setup_slack_ns=0.013023 hold_slack_ns=0.002178 power_mw=308.33
+
+Hold at FF reads +2.2 ps there against +6.0 ps in the flow and +5.2 ps flat. The IR drop is 1.29%
+on the top's grid, 1.62% with the tile's 0.33%. The project's equivalence job gives no answer on this
+netlist within its budget, where the sign-off command's equivalence check passes.
+
