@@ -24,7 +24,7 @@ with 5% OCV.
 | Core clock, tile | 1.2 GHz | setup +13.6 ps at SS, hold +5.1 ps at FF | tile sign-off |
 | Core clock, top | 1.2 GHz | setup +13.0 ps at SS, hold +2.2 ps at FF (flow: +22.9 and +6.0) | top sign-off |
 | Core clock, flat across the hierarchy | 1.2 GHz | setup +10.6 ps, hold +5.2 ps, both modes | `make flat-timing` |
-| Clock tree, top | port skew 41.7 ps (5%) | mean insertion 508 ps at SS (top's registers 513 ps, tile registers 260 ps behind their pins, the eight tile pins within 0.7 ps); skew 99.6 ps; port skew 55.0 ps at 3 registers (open) | `make flat-timing`, top sign-off |
+| Clock tree, top | port skew 41.7 ps (5%) | mean insertion 508 ps at SS (top's registers 513 ps, tile registers 260 ps behind their pins); skew 99.6 ps; port skew 55.0 ps at 3 registers (open) | `make flat-timing`, top sign-off |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`), a commit under load included | bench `full_load` |
 | Request to result latency | 590 cycles | 578 (`bench_latency_cycles`) | bench `full_load` |
 | Results bit-exact to the model | every result | 11 of 11 bench runs, RTL and both netlists | sign-off bench, gatesim |
