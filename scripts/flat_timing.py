@@ -2,7 +2,6 @@
 """Flat timing of pv_engine across the hierarchy, against each level's own timing."""
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -16,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from flow_gate import Unreadable, read_figures  # noqa: E402
-from stamp import tcl_settings  # noqa: E402
+from stamp import digest, tcl_settings  # noqa: E402
 
 SCRIPT = "flow/lib/flat_timing.tcl"
 MODES = ("func", "shift")
@@ -31,14 +30,6 @@ FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "endpoi
            "hold_violations", "clock_mean_top_ps", "unconstrained_endpoints", "unannotated_loaded_drivers", "unannotated_unloaded_drivers",
            "load_s", "analysis_s")
 NUMBER = r"-?\d+(?:\.\d+)?"
-
-
-def digest(path):
-    sha = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            sha.update(block)
-    return sha.hexdigest()
 
 
 def shown(value, signed=True):
