@@ -89,3 +89,9 @@ max = 600
 [[goal]]
 figure = "bench_latency_cycles"
 max = 590
+
+# outline at RTL freeze: the top's cells at 62% of the core left for standard cells (the core less the
+# tiles, the frame memories and their keep-outs) give a core of 993.8 x 184.7 um and a die of 996.0 x 186.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 186100

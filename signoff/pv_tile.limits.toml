@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0   # per 128x64 register file, for IR analysis
+
+# outline at RTL freeze: the tile's cells at 68% of the core left for standard cells give 119.8 x 155.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 18600
