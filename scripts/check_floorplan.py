@@ -90,10 +90,36 @@ def master_pin_side(master):
     return min(distances, key=distances.get)
 
 
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def keep_out_strips(box, width=0.1):
+    x0, y0, x1, y1 = box
+    return [(x0 - width, y0, x0, y1), (x0, y0 - width, x1, y0), (x1, y0, x1 + width, y1), (x0, y1, x1, y1 + width)]
+
+
+def keep_out_box(design, component, box, blockages, core):
+    """The macro grown on each side by the DEF's halo, or where it gives none by the depth of the
+    placement blockage that covers the strip beside the macro."""
+    depths = [design.um(v) for v in (component.halo or (0, 0, 0, 0))]
+    for side, strip in enumerate(keep_out_strips(box)):
+        if depths[side] > 0:
+            continue
+        # a macro a few nm inside the core edge has its strip partly outside, where no blockage reaches
+        strip = df.clip(strip, core)
+        reach = [(box[0] - b[0], box[1] - b[1], b[2] - box[2], b[3] - box[3])[side]
+                 for b in blockages if covers(b, strip)]
+        depths[side] = max(reach, default=0.0)
+    return (box[0] - depths[0], box[1] - depths[1], box[2] + depths[2], box[3] + depths[3])
+
+
 def check_utilization(report, design, masters, target):
     core = design.core_um()
+    blockages = [tuple(design.um(v) for v in b) for b in design.placement_blockages]
     standard = 0.0
-    blocked = []
+    macros = []
+    keep_outs = []
     for component in design.components.values():
         master = masters.get(component.master)
         if master is None:
@@ -102,22 +128,29 @@ def check_utilization(report, design, masters, target):
             report.check(False, "%s is not placed" % component.name)
             continue
         if master.is_block:
-            box = df.placed_box(component, master, design.units)
-            halo = component.halo or (0, 0, 0, 0)
-            box = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
-            blocked.append(df.clip(tuple(design.um(v) for v in box), core))
+            box = tuple(design.um(v) for v in df.placed_box(component, master, design.units))
+            macros.append(df.clip(box, core))
+            keep_outs.append(df.clip(keep_out_box(design, component, box, blockages, core), core))
         elif master.is_standard and master.kind != "CORE SPACER":
             standard += master.width * master.height
-    blocked += [df.clip(tuple(design.um(v) for v in box), core) for box in design.placement_blockages]
+
+    # Placement blockages other than keep-outs stay in the free area. Taking them off would let a
+    # blocked band pass an empty floorplan.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    free = core_area - df.rect_union_area(blocked)
+    macro_area = df.rect_union_area(macros)
+    keep_out_area = df.rect_union_area(keep_outs)
+    free = core_area - keep_out_area
+    other_blocked = df.rect_union_area(keep_outs + [df.clip(b, core) for b in blockages]) - keep_out_area
+    print("area  core %.0f um2, macros %.0f um2, keep-outs %.0f um2, free %.0f um2 (other placement blockages "
+          "%.0f um2 included), cells %.0f um2 (taps included, fill and decaps not)"
+          % (core_area, macro_area, keep_out_area - macro_area, free, other_blocked, standard))
     if free <= 0:
         report.check(False, "no core area is left for standard cells")
         return
     percent = 100.0 * standard / free
     report.check(abs(percent - target) <= UTILIZATION_TOLERANCE,
-                 "utilization %.1f%% (%.0f um2 of cells over %.0f um2 outside macros and keep-outs), target %.0f%% +- %.0f"
-                 % (percent, standard, free, target, UTILIZATION_TOLERANCE))
+                 "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of core outside macros and keep-outs), "
+                 "target %.0f%% +- %.0f" % (percent, standard, free, target, UTILIZATION_TOLERANCE))
 
 
 def check_tiles(report, design, masters, rule):
@@ -139,11 +172,6 @@ def check_tiles(report, design, masters, rule):
                      "channel %s to %s is %.2f um (0 to %.0f)" % (pattern % t, pattern % (t + 1), gap, channel))
 
 
-def keep_out_strips(box, width=0.1):
-    x0, y0, x1, y1 = box
-    return [(x0 - width, y0, x0, y1), (x0, y0 - width, x1, y0), (x1, y0, x1 + width, y1), (x0, y1, x1, y1 + width)]
-
-
 def check_macros(report, design, masters, sides, orients):
     core = design.core_um()
     blockages = [tuple(design.um(v) for v in b) for b in design.placement_blockages]
@@ -161,8 +189,7 @@ def check_macros(report, design, masters, sides, orients):
         for side, strip in enumerate(keep_out_strips(box)):
             if on_edge[side] or halo[side] > 0:
                 continue
-            if not any(b[0] <= strip[0] and b[1] <= strip[1] and b[2] >= strip[2] and b[3] >= strip[3]
-                       for b in blockages):
+            if not any(covers(b, strip) for b in blockages):
                 covered = False
         report.check(covered, "%s has a keep-out on every side away from the core edge" % component.name)
         if component.master in orients:

@@ -42,6 +42,54 @@ def moved_pin(def_path, pin, out_path):
         handle.write(text[:match.start()] + replacement + text[match.end():])
 
 
+def blocked_band(folder):
+    """A placed tile whose empty upper rows are blocked, with a macro and its keep-out in one corner.
+    Over the unblocked rows the cells stand at 68%, over the core outside the keep-out at 19.5%."""
+    site, row_height, rows, sites = 54, 270, 80, 400
+    open_rows = 32
+    margin = 1080
+    top = margin + rows * row_height
+    right = margin + sites * site
+    macro_size = 4320
+    halo = 2160
+    keep_out = (margin, margin, margin + 2 * halo + macro_size, margin + 2 * halo + macro_size)
+    lef_path = os.path.join(folder, "test_block.lef")
+    with open(lef_path, "w") as handle:
+        handle.write("VERSION 5.8 ;\nMACRO test_block\n  CLASS BLOCK ;\n  SIZE %.3f BY %.3f ;\nEND test_block\n"
+                     "END LIBRARY\n" % (macro_size / 1000, macro_size / 1000))
+
+    # taps and flops in the open rows, a decap in most of them
+    components = ["- u_block test_block + FIXED ( %d %d ) N ;" % (margin + halo, margin + halo)]
+    for row in range(open_rows):
+        y = margin + row * row_height
+        orient = "FS" if row % 2 == 0 else "N"
+        x = keep_out[2]
+        cells = [("TAPCELL_ASAP7_75t_R", 2)] + [("DFFHQNx1_ASAP7_75t_R", 20)] * 8 + [("TAPCELL_ASAP7_75t_R", 2)]
+        if row < 20:
+            cells.append(("DECAPx10_ASAP7_75t_R", 22))
+        for index, (master, width) in enumerate(cells):
+            components.append("- r%d_c%d %s + PLACED ( %d %d ) %s ;" % (row, index, master, x, y, orient))
+            x += width * site
+
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN pv_tile ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( %d %d ) ;" % (right + margin, top + margin)]
+    for row in range(rows):
+        lines.append("ROW ROW_%d asap7sc7p5t %d %d %s DO %d BY 1 STEP %d 0 ;"
+                     % (row, margin, margin + row * row_height, "FS" if row % 2 == 0 else "N", sites, site))
+    lines.append("COMPONENTS %d ;" % len(components))
+    lines += components
+    lines.append("END COMPONENTS")
+    lines.append("BLOCKAGES 2 ;")
+    lines.append("- PLACEMENT RECT ( %d %d ) ( %d %d ) ;" % keep_out)
+    lines.append("- PLACEMENT RECT ( %d %d ) ( %d %d ) ;" % (margin, margin + open_rows * row_height, right, top))
+    lines.append("END BLOCKAGES")
+    lines.append("END DESIGN")
+    def_path = os.path.join(folder, "blocked_band.def")
+    with open(def_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return def_path, lef_path
+
+
 def kit_lefs():
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     names = ["asap7_tech_1x_201209.lef"] + ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
@@ -66,6 +114,14 @@ def main():
         expect("slvt_share cannot read a missing file",
                ["scripts/slvt_share.py", "tests/cases/missing.v"], 2, "error"),
     ]
+    with tempfile.TemporaryDirectory() as folder:
+        blocked, block_lef = blocked_band(folder)
+        pending = os.path.join(folder, "pending")
+        open(pending, "w").close()
+        arguments = ["scripts/check_floorplan.py", "pv_tile", blocked, "--pending", pending,
+                     "--lef"] + lefs + [block_lef]
+        results.append(expect("check_floorplan fails a low utilization behind placement blockages", arguments,
+                              1, "MISS  utilization 19.5% (77 um2 of cells over 392 um2"))
     if args.def_file:
         with tempfile.TemporaryDirectory() as folder:
             bad = os.path.join(folder, "moved_pin.def")
