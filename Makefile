@@ -2,7 +2,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all unit FORCE
 
-all: unit tile-final tile-views top-final top-handoff
+# the top in a make of its own, which reads the tile's views once they exist
+all: unit tile-final tile-views
+	$(MAKE) top-final top-handoff
 
 include tools/tools.mk
 export SIM SIM_VERILATE
@@ -37,6 +39,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 STAMP = python3 scripts/stamp.py
 comma := ,
 OPENROAD ?= openroad
+export OPENROAD
 
 unit:
 	python3 tests/unit/run_unit.py

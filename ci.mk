@@ -2,7 +2,10 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-tests ci-function ci-tile ci-top
 
-ci: ci-tests ci-function ci-tile ci-top
+# The top's part runs in a make of its own, which reads the tile's views once they exist: in one make
+# the top's synthesis was first built without them and then again by the equivalence step.
+ci: ci-tests ci-function ci-tile
+	$(MAKE) ci-top
 
 # unit, model and arithmetic tests
 ci-tests:
