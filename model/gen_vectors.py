@@ -264,6 +264,61 @@ def check_all_bypassed(scenario, u):
             scenario.name, u))
 
 
+def slope_gaps(slopes):
+    """Exponent gaps of the adds of one lane's slopes into its four partial sums, where neither operand is zero."""
+    sums = [pf.F24_ZERO] * 4
+    gaps = []
+    for q, ro in enumerate(slopes):
+        partial = sums[q % 4]
+        if not pf.f24_is_zero(partial) and not pf.f24_is_zero(ro):
+            gaps.append(abs(pf.exponent(partial) - pf.exponent(ro)))
+        sums[q % 4] = pf.fadd(partial, ro)
+    return gaps
+
+
+def string_updates(tile, vin):
+    """The string updates of the tile's next step, run on a copy: string, SR, the lane of the largest Id,
+    whether the Newton step lies within dimax, and the exponent gaps of lane 0's slope adds."""
+    trial = copy.deepcopy(tile)
+    unit = trial.string_unit
+    slopes = []
+    updates = []
+
+    class RecordingLane(en.Lane):
+        def __init__(self, lane):
+            self.lane = lane
+
+        def evaluate(self, *operands):
+            out = en.Lane.evaluate(self, *operands)
+            if self.lane == 0:
+                slopes.append(out.ro)
+            return out
+
+    def combine(accumulators):
+        SV, SR, Vu, ru = en.StringUnit.combine(unit, accumulators)
+        holder = en.largest_id([accumulator.holder for accumulator in accumulators])
+        updates.append({"iteration": len(updates) // en.STRINGS, "SR": SR,
+                        "lead_lane": holder[1] % len(accumulators), "gaps": slope_gaps(slopes)})
+        slopes.clear()
+        return SV, SR, Vu, ru
+
+    def update(k, SV, SR, Vu, ru, step_vin, imax, dimax):
+        Vin = pf.f24_max0(step_vin)
+        if pf.f24_is_zero(SR):
+            d = pf.fmul(pf.fsub(Vu, Vin), pf.recip(ru))
+        else:
+            d = pf.fmul(pf.fsub(SV, Vin), pf.recip(SR))
+        updates[-1]["string"] = k
+        updates[-1]["within_dimax"] = not pf.f24_gt(d, dimax) and not pf.f24_gt(pf.f24_neg(dimax), d)
+        en.StringUnit.update(unit, k, SV, SR, Vu, ru, step_vin, imax, dimax)
+
+    trial.lanes = [RecordingLane(lane) for lane in range(len(trial.lanes))]
+    unit.combine = combine
+    unit.update = update
+    trial.step(vin, True)
+    return updates
+
+
 # scenarios
 
 def full_load():
@@ -639,7 +694,8 @@ def limits_sky(index, dark_inputs=()):
 
 def limits():
     s = Scenario("limits", "Vin at and below zero, zero irradiance, short circuit, all bypassed, cold start at 600 V, "
-                           "registers at the edges of their ranges")
+                           "registers at the edges of their ranges, a bypassed string led by lane 1, slopes 18 and 19 "
+                           "binades apart")
     s.comment("input 0 short circuit, 1 at -1 mV, 2 dark at its voltage, 3 dark at 0 V, 4 normal,")
     s.comment("5 short circuit in sun until a cloud leaves every substring bypassed, then above open circuit,")
     s.comment("6 enabled later at 600 V with uneven shading, 7 far beyond both ends")
@@ -666,7 +722,8 @@ def limits():
     check_settled(s, 5, ABOVE_OPEN_CIRCUIT, "has not followed Vin above open circuit")
     run(s, 25 - OPEN_CIRCUIT_END, OPEN_CIRCUIT_END, voltages=limit_voltages, weather=limits_sky, first_frame=frame)
     check_settled(s, 6, 600.0, "has not settled from its cold start")
-    register_edges(s, 25)
+    n = register_edges(s, 25)
+    slope_edges(s, n)
     return s
 
 
@@ -782,6 +839,94 @@ def register_edges(s, n):
                              "start" % UNDERFLOW_STRING)
     for n in range(n + 1, n + 3):
         s.step(edge_voltages(n))
+    return n + 1
+
+
+# String 2 of input 0 carries 4.6 A at 0 V when its modules drop to 130 W/m2, so every substring is
+# bypassed. Module 1 is a little brighter, which puts the largest Id on substring 3 in lane 1. The
+# current falls by dimax in the first three iterations and comes within dimax of that Id in the last,
+# so ru decides the current that the step reports.
+BYPASS_STRING = 2
+BYPASS_IRRADIANCE = 130.0
+BYPASS_LEAD_MODULE = 1
+BYPASS_LEAD_IRRADIANCE = 153.0
+
+# String 3 of input 0 has four modules lit at 1000 to 1300 W/m2 and three at twilight, and is
+# cold-started above open circuit as type 7 with an rs far below every slope and a shunt conductance so
+# small that a twilight substring's slope is about 2**18 times a lit one's. Lane 0 then adds slopes
+# 18 and 19 binades apart. The biased exponent of this rs is 87, so like that of 2.5 ohm it has bit 5
+# clear.
+ALIGN_STRING = 3
+ALIGN_TYPE = 7
+ALIGN_RS = 2.0 ** -40
+ALIGN_GSH = 4.5e-5
+ALIGN_LIT = {2: 1000.0, 3: 1300.0, 5: 1000.0, 9: 1100.0}
+ALIGN_TWILIGHT = {0: 0.02, 4: 0.02, 7: 0.03}
+ALIGN_VOLTAGE = 950.0
+ALIGN_GAPS = (18, 19)
+SLOPE_TEMPERATURE = 310.0
+
+
+def slope_sky(index):
+    irradiance, temperature = edge_sky(index)
+    for m in range(20):
+        module = 20 * BYPASS_STRING + m
+        irradiance[module] = BYPASS_LEAD_IRRADIANCE if m == BYPASS_LEAD_MODULE else BYPASS_IRRADIANCE
+        temperature[module] = SLOPE_TEMPERATURE
+
+        module = 20 * ALIGN_STRING + m
+        irradiance[module] = ALIGN_LIT.get(m, ALIGN_TWILIGHT.get(m, 0.0))
+        temperature[module] = SLOPE_TEMPERATURE
+    return irradiance, temperature
+
+
+def slope_voltages(n, vin0):
+    vin = edge_voltages(n)
+    vin[0] = vin0
+    return vin
+
+
+def slope_edges(s, n):
+    tile = s.engine.tiles[0]
+    s.comment("input 0 at 0 V: the next two frames dim string %d and leave string %d with lit, twilight and dark" % (
+        BYPASS_STRING, ALIGN_STRING))
+    s.comment("modules; input 0 takes them at its refresh in the gap of a step n with n mod 8 = 0")
+    for step in range(10):
+        reported = any(update["string"] == BYPASS_STRING and update["iteration"] == en.ITERATIONS - 1
+                       and pf.f24_is_zero(update["SR"]) and update["lead_lane"] == 1 and update["within_dimax"]
+                       for update in string_updates(tile, F(0.0)))
+        s.req(slope_voltages(n, 0.0))
+        if step < 2:
+            s.frame(*slope_sky(n))
+        s.res()
+        n += 1
+        if reported:
+            break
+    else:
+        raise AssertionError("limits: the current of string %d of input 0 never comes from ru in the last iteration "
+                             "with every substring bypassed and its largest Id on lane 1" % BYPASS_STRING)
+
+    s.comment("string %d becomes type %d with rs = 2**-40 ohm and gsh = %g S, applied at once, and input 0" % (
+        ALIGN_STRING, ALIGN_TYPE, ALIGN_GSH))
+    s.comment("cold-starts at %g V" % ALIGN_VOLTAGE)
+    s.idle(1100)
+    s.write(en.type_address(ALIGN_TYPE, "rs"), F(ALIGN_RS))
+    s.write(en.type_address(ALIGN_TYPE, "gsh"), F(ALIGN_GSH))
+    s.write(en.STRING_BASE + ALIGN_STRING, en.string_word(1, ALIGN_TYPE))
+    s.commit(1)
+    s.wait_ready()
+    gaps = set()
+    for _ in range(4):
+        for update in string_updates(tile, F(ALIGN_VOLTAGE)):
+            if update["string"] == ALIGN_STRING:
+                gaps.update(update["gaps"])
+        s.step(slope_voltages(n, ALIGN_VOLTAGE))
+        n += 1
+        if gaps.issuperset(ALIGN_GAPS):
+            break
+    else:
+        raise AssertionError("limits: lane 0 adds no slopes of string %d of input 0 %s binades apart" % (
+            ALIGN_STRING, " and ".join(str(gap) for gap in ALIGN_GAPS)))
 
 
 def sweep_voltages(n):
