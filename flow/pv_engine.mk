@@ -22,6 +22,7 @@ top_env = DESIGN=pv_engine DESIGN_DIR=$(TOP) DESIGN_FLOW=$(TOP_FLOW) DESIGN_SDC=
 top-synth: $(TOP)/1_synth.v
 
 $(TOP)/1_synth.hash: FORCE
+	@test -n "$(TOP_TILE_LIB_SS)" || { echo "the tile's timing views are missing: build them in an earlier make (tile-views)"; false; }
 	@mkdir -p $(TOP)
 	@printf '%s\n' $(TOP_RTL) > $(TOP)/1_synth.f.partial
 	@cmp -s $(TOP)/1_synth.f.partial $(TOP)/1_synth.f || mv $(TOP)/1_synth.f.partial $(TOP)/1_synth.f
@@ -42,7 +43,8 @@ TOP_FLOORPLAN_SETTINGS := site,utilization,layout_growth,core_margin,macro_halo,
 TOP_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,port_buffer
 TOP_CTS_SETTINGS := clock_trunk_buffer,clock_root_buffer,clock_buffers,clock_repeater_distance,memory_clock_levels,band_strip_rows,cts_setup_margin,tile_pattern,tile_count,memory_master,macro_halo
 TOP_GROUTE_SETTINGS := route_adjustment,route_setup_margin
-TOP_FINAL_SETTINGS := fill_cells
+TOP_ROUTE_SETTINGS := eco_setup_margin,parasitics_extractor
+TOP_FINAL_SETTINGS := fill_cells,parasitics_extractor
 TOP_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
 
 # stage, database before it, further scripts, settings
@@ -62,8 +64,8 @@ $(eval $(call top_stage,2_floorplan,1_synth.v,flow/lib/floorplan.tcl flow/lib/pd
 $(eval $(call top_stage,3_place,2_floorplan.odb,flow/lib/floorplan.tcl flow/lib/scan.tcl,$(TOP_PLACE_SETTINGS)))
 $(eval $(call top_stage,4_cts,3_place.odb,flow/lib/clock_gates.tcl flow/lib/floorplan.tcl $(TOP_FLOW)/clock.tcl,$(TOP_CTS_SETTINGS)))
 $(eval $(call top_stage,5_1_groute,4_cts.odb,,$(TOP_GROUTE_SETTINGS)))
-$(eval $(call top_stage,5_route,5_1_groute.odb,$(TOP_FLOW)/eco.tcl,eco_setup_margin))
-$(eval $(call top_stage,6_final,5_route.odb,,$(TOP_FINAL_SETTINGS)))
+$(eval $(call top_stage,5_route,5_1_groute.odb,$(TOP_FLOW)/eco.tcl flow/lib/rcx.tcl,$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,6_final,5_route.odb,flow/lib/rcx.tcl,$(TOP_FINAL_SETTINGS)))
 
 top-floorplan: $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.png
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.png top-check
@@ -124,7 +126,8 @@ TOP_HANDOFF := $(TOP)/handoff
 top-views: $(TOP_OWN_VIEWS)
 
 $(TOP)/views.hash: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb flow/lib/views.tcl flow/lib/design.tcl $(TOP_VIEW_SDC) $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_HOOK)
+	@$(STAMP) $@ $(TOP)/6_final.odb flow/lib/views.tcl flow/lib/design.tcl flow/lib/rcx.tcl $(TOP_VIEW_SDC) $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_HOOK) \
+		--settings $(TOP_SETUP):parasitics_extractor
 
 $(TOP)/views/pv_engine.lef: $(TOP)/views.hash
 	@mkdir -p $(TOP)/views

@@ -319,9 +319,22 @@ proc cell_area {} {
 }
 
 # parasitics of the routed wires; save the stage first, since extraction drops the router's patches
-proc read_routed_parasitics {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-    write_spef $::design_dir/$name.spef
+# Parasitics of the routed wires of a saved stage. With parasitics_extractor set to open, they come
+# from the open extractor run on the stage's DEF with the kit's via resistances, as sign-off extracts
+# them: the router's own extractor spreads a long wire's coupling along it, where sign-off lumps it at
+# the far end, and read the long band nets of the top up to 18 ps faster.
+proc read_routed_parasitics {name {stage ""}} {
+    if {[info exists ::parasitics_extractor] && $::parasitics_extractor eq "open"} {
+        if {$stage eq ""} {
+            set stage $name
+        }
+        set ::env(RCX_DEF) $::design_dir/$stage.def
+        set ::env(RCX_SPEF) $::design_dir/$name.spef
+        exec $::env(OPENROAD) -no_splash -no_init -threads 1 -exit flow/lib/rcx.tcl >& $::design_dir/$name.rcx.log
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+        write_spef $::design_dir/$name.spef
+    }
     read_spef $::design_dir/$name.spef
 }

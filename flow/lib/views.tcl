@@ -14,7 +14,7 @@ if {$corner eq "lef"} {
     set ::clock_tree_built 1
     read_constraints $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    read_routed_parasitics views_$corner
+    read_routed_parasitics views_$corner 6_final
     set kit [dict get $kit_corners $corner]
     write_timing_model -library_name ${design}_$kit -corner $corner $design_dir/views/${design}_$kit.lib
 }

@@ -8,8 +8,7 @@ global_route -start_incremental
 # Case analysis holds scan_en in the functional constraints, which hides its slew from repair, and
 # timing repair would strip the buffers of a net it takes as constant. The enable's tree to every
 # scan flop and clock gate is repaired alone on the extracted wires, with the enable released and
-# every other net held, and then held as it stands. Its margin covers sign-off's reading of the long
-# nets across the tile row, about 20% slower than the flow's.
+# every other net held, and then held as it stands.
 proc enable_tree_nets {port} {
     set nets {}
     set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -70,11 +69,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set_dont_touch [get_cells $port_buffers]
 
-# Sign-off reads the long band nets up to 18 ps slower than the flow's extraction does, so setup is
-# repaired with their wires 12% slower than the constraints' derate, which is then set back.
-set_timing_derate -late -net_delay [expr {1.05 * 1.12}]
+# The last paths to close are port paths into the tiles, where the repair weighs a few more cells
+# against a few picoseconds and stops; here the area counts for little.
+if {[llength [tool_options set_opt_config]]} {
+    set_opt_config {*}[tool_options set_opt_config]
+}
 repair_timing -setup -setup_margin $eco_setup_margin
-set_timing_derate -late -net_delay 1.05
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -246,6 +246,15 @@ foreach box $blocked {
 }
 cut_rows $boxes
 
+# The windows are for repeaters alone: soft blockages keep the placer out of them, since the feeder
+# registers it put there left the nets that cross the tile row without a place for a repeater
+# (top-08: 12 pins at up to 263 ps).
+for {set window 1} {$window <= $channel_windows} {incr window} {
+    set window_y [expr {$tile_y + $tile_height * $window / ($channel_windows + 1) - $channel_window_height / 2}]
+    set window_y [expr {$core_y + round(($window_y - $core_y) / $row_height) * $row_height}]
+    [odb::dbBlockage_create $block [dbu $channel_left] [dbu $window_y] [dbu $channel_right] [dbu [expr {$window_y + $channel_window_height}]]] setSoft
+}
+
 # Pins. The link sits in the middle of the north edge with clk and rst_n at its centre, requests west of
 # them and results east. The frame stream is at the middle of the south edge with the top's own scan
 # chains west of it, the ring east of it, and each tile's chains lie under the tile.

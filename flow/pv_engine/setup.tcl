@@ -85,10 +85,11 @@ set cts_setup_margin 15
 
 # routing
 set route_adjustment 0.25
-set route_setup_margin 10
-# Sign-off's own extraction reads the long band nets up to 18 ps slower than the flow's, so the last
-# repair on extracted wires keeps 20 ps in hand.
+# Sign-off's extraction reads the long band nets up to 18 ps slower than the estimate on global
+# routes, so the repair there keeps 25 ps in hand.
+set route_setup_margin 25
 set eco_setup_margin 20
+set parasitics_extractor open
 
 # final
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
