@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it. A second set of cases (S1 to S5) came
-later from a reading of the plan and the requirements.
+later from a reading of the plan and the requirements. A third set (F1 to F6) came from a review of the top's floorplan,
+given only the requirements and the specification, when the outline was redrawn for the die area goal.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,8 @@ later from a reading of the plan and the requirements.
      - high
      - Bumps modelled as the M9 strap segments under a 16 um pad, VDD and VSS bumps each on a 50 um pitch, wide M8 and M9
        straps.
-     - first IR run on the placed top (open)
+     - first IR run on the placed top (``make top-ir``, run ``top-06``: 1.39%), and the top's whole sign-off of
+       ``top-08`` (1.29% in the top's grid, 0.33% in the tile's, 1.62% together)
    * - B3
      - The planned datapath counts above the cell estimates.
      - medium
@@ -79,7 +81,7 @@ later from a reading of the plan and the requirements.
      - Ungated register-file clocks draw 3.2 mW each.
      - medium
      - The memory wrappers gate the clock pins from the registered access enables.
-     - idle power run (open)
+     - idle workload of ``make power-workloads`` on ``top-08`` (idle standard cells 4.5% of full load)
    * - S1
      - A string bypassed at Vin = 0 was set to the largest photocurrent without reading Vin, and stayed there when Vin rose
        above open circuit.
@@ -108,3 +110,45 @@ later from a reading of the plan and the requirements.
      - high
      - Partial sums are assigned by the lane's issue count mod 4.
      - model test of two lanes at adder depths 3 and 4, string unit test
+   * - F1
+     - The port registers hang on leaves balanced to the tiles' insertion delay, about 505 ps from the root, which
+       leaves the link outputs 50 to 155 ps and ``fs_tready`` 95 to 200 ps short of their budgets if the budgets count
+       from the clock's source.
+     - high
+     - The port budgets count from the mean clock arrival at each interface's port registers, as the sign-off command's
+       port check does, so only the spread of the port registers around that mean (41.7 ps) counts. The specification
+       says so under Floorplan.
+     - the top's sign-off ``clocks`` and ``slack`` checks (port skew and port budgets)
+   * - F2
+     - With the south tree's leaves only under the tile pairs, the frame stream's registers at the south centre sit
+       126 um from the nearest leaf, and their arrival comes 50 to 120 ps after the north's.
+     - high
+     - The south trunk ends in one leaf at the centre, beside the frame stream's registers, with the whole south band
+       below it. A south H-tree with a leaf under every tile was also tried and lost 54 ps of setup (run ``top-11``).
+     - port skew in the top's sign-off of ``top-16`` (within 41.7 ps at every port register)
+   * - F3
+     - The tiles' origins lie 0 to 36 nm off the top's M5 tracks, so their M5 pins could be entered only through vias
+       from M6.
+     - medium
+     - No change: the tiles stand at the same places as in every routed top, whose detailed routes reached every tile
+       pin with no router violation.
+     - router violations of runs ``top-08`` and ``top-16`` (0)
+   * - F4
+     - A memory lifted 0.54 um puts its M4 pins 12 nm off the M4 tracks, half inside its obstruction.
+     - medium
+     - No change: each memory is moved by less than a track pitch after placement so that its pins lie on the tracks.
+     - router violations of runs ``top-08`` and ``top-16`` (0)
+   * - F5
+     - The synthesis figures give at most 10,263 um2 for the top's cells with scan flops, against the 10,692 um2 of the
+       outline table.
+     - low
+     - No change: the outline's figure is the floorplan script's count on the netlist it reads (flops at their scan
+       twin's size, grown by 1.14). Its difference from the synthesis figures was not traced; the placed top measures
+       10,491 um2, 2% below it.
+     - floorplan check on ``top-08`` and ``top-16``
+   * - F6
+     - The tiles' supply straps on M6 break "tiles M1 to M5".
+     - low
+     - No change: M1 to M5 is the tile's signal routing, and the plan puts the tile's supply pins on M6 straps for the
+       top's M7 to reach; the tile's limits give M5 as its top routing layer.
+     - the tile's sign-off ``routing`` check

@@ -226,8 +226,12 @@ Outline
 
 The outline of each level follows from its synthesized cells and its utilization target. Every flop is counted at the
 size of its scan twin (``SDFHx1``, 0.365 um2), since the scan swap follows the floorplan, and the cells are grown by the
-factor that the clock tree, buffering and timing repair were seen to add at that level. The core left for standard
-cells is then the grown area over the target, and macros, their keep-outs and the fixed bands are added to it.
+factor that the clock tree, buffering and timing repair were seen to add at that level.
+
+Utilization is the area of a level's standard cells, well taps included and fill and decap cells excluded, over the
+core area left for standard cells: the core less the tiles, the memories and the keep-out around each of them. Other
+placement blockages are not taken off, so a blocked part of a band counts as free. The floorplan check measures it on
+the placed layout and passes it within 3 points of the target.
 
 ================================ ===================================================== ===============
 Item                             Derivation                                            Result
@@ -245,18 +249,88 @@ top width                        8 tiles of 119.772 um, six channels of 4.32 um,
                                  centre channel of 8.64 um, 0.54 um at each end
 top north band                   keep-out 2.16 um, centre of 12.96 um (242.7 um wide   15.1 um
                                  for the 580 link pins)
-top south band                   centre of 64 um, keep-out 2.16 um, strip of 1.08 um,  67.5 um
-                                 in whole rows
+top south band                   centre of 64 um (for a free area of 17,245 um2 with   67.5 um
+                                 the blocked corners taken off), keep-out 2.16 um,
+                                 strip of 1.08 um, in whole rows
 top core                         south band, tile row of 154.98 um, north band         993.8 x 237.6 um
 top die                          core and 1.08 um on each side                         996.0 x 239.8 um
 top die area                                                                           238,796 um2
 ================================ ===================================================== ===============
 
-The south centre is as wide as the core for cells requires once the north band, the strips beside the tiles and the
-windows of the centre channel are counted (about 329 um). The tile places at 68.2% by the project's measure (run
-``tile-06``) and the top at 60.7% (run ``top-07``). The block is about 4.2:1 rather than the first estimate of 5:1,
-because each tile came out 155 um tall instead of the 115 um first estimated. These two die areas, 18,562 um2 for
-``pv_tile`` and 238,796 um2 for ``pv_engine``, are the outline to be held as a goal on the die area.
+The tile is 1.30 times as tall as it is wide, the plan's first proportions (86 x 115 um). Eight tiles side by side set
+the block's width and one tile most of its height, so the tile's aspect sets the block's: with bands of about 25 um
+together, as the top's target would have them, the block is 996 x 184 um and 5.4:1, and with this outline's bands it is
+4.2:1. A square tile would make the block 1,125 um wide.
+
+The tile places at 67.5% by the measure above. The top does not reach its target: it places at 14.8% (10,491 um2 of
+cells over 70,990 um2), because its bands are full width while its own logic fills only their centres. The locked goal
+of 186,100 um2 for its die is the area at which the top's cells would fill both bands at 62%, which leaves the two bands
+about 25 um together. Three outlines were tried for it, each judged at placement and global route:
+
+- Thin full-width bands with the memories quarter-turned along the south edge (run ``top-09``, 996.0 x 186.0 um): the
+  router finds no access point on any pin of a quarter-turned memory, whose M4 pins lie inside its M4 obstruction and
+  24 nm from its supply stripes, and the top overflowed global routing by 7,157 tracks with twice the wire length of
+  ``top-08``, because the south band's 8,600 um2 of cells spread along a band 21 um tall.
+- The memories at the two ends of the tile row: the block would be 1,078 um wide and 6.3:1, and at the goal its bands
+  would be about 5 um each, thinner than those of ``top-09``. It was not built.
+- The memories upright in a full-width south band of their own height (run ``top-10``, 996.0 x 216.0 um, 215,132 um2),
+  the smallest outline whose memory pins the router can reach. With the band open along its length, the configuration
+  unit spread over 275 um and its paths to the ring's held set missed setup by 146 ps after routing; held to a centre by
+  soft blockages, its global route overflowed by 3,017 tracks.
+
+The upright memories need a south band at least 48 um tall, so eight frame memories of this shape in one band leave the
+top far below 62%. The outline of ``top-08`` stands, as the best that routes and meets timing, and the goal stands open in
+the sign-off pending list with its figure.
+
+Floorplan
+~~~~~~~~~
+
+The tile row runs west to east, tile t at position t, with channels of 4.32 um (the two keep-outs) and a centre channel
+of 8.64 um between tiles 3 and 4. The centre channel has rows only in three windows 5.4 um tall, for the repeaters of the
+clock trunk and of the wires between the bands, and soft blockages keep the placer's own cells out of them. Tiles are placed unturned, so every tile's ``step_*`` and ``res_*`` pins
+face the north band and its ``op_*``, ``cfg_*`` and scan pins the south band. Each band is full width only in a strip of
+rows beside the tile row, which holds the band registers and the clock trees, and the rest of it is a centre block. The
+band corners outside the strips and the centres are blocked.
+
+================== ======================================================================================================
+Band               Content
+================== ======================================================================================================
+north, 15.1 um     a centre 242.7 um wide under the link pins with ``pv_link``, ``pv_norton`` and the broadcast's centre
+                   stage; the band registers of the broadcast and of the results above each tile pair in the strip
+south, 67.5 um     a centre 328.7 um wide with the eight frame memories upright at its two ends, four each, and
+                   ``pv_frame_store``, ``pv_feeder``, ``pv_ring`` and ``pv_cfg`` between them; the band registers of the
+                   operating-point and configuration buses under each tile pair in the strip
+================== ======================================================================================================
+
+The frame memories stand upright, mirrored at the west end, so that every pin edge faces the logic between the groups.
+Each is moved by less than a track pitch so that its pins lie on the M4 tracks. Their M4 supply stripes run along the
+rows and are joined by M5 straps of their own every 2.7 um.
+
+Pins. ``clk`` is at the centre of the north edge with ``rst_n`` beside it, the link's requests west of it and its results
+east of it, in bit order. The frame stream's pins lie at the middle of the south edge, the ring's east of them and the
+top's own scan chains west of them, and each tile's 16 chains lie on the south edge under the tile. Every pin is on M5,
+0.384 um from its neighbour.
+
+Routing layers. The tiles route signals on M1 to M5 and hold their supply straps on M6, and their abstract obstructs M1
+to M6. The top routes east-west on M2, M4 and M6 in the bands and north-south on M7 across the tiles and on M3, M5 and
+M7 in the centre channel. The broadcast's 48 bits a pair, the results' 100 bits a pair, the link's 576 register bits
+and the operating-point and configuration buses (about 110 bits) are the largest groups, and each crosses at most half
+the block between two registers. Repeaters stand only in the bands and the channel windows.
+
+Clock. The root buffer stands under the ``clk`` pin, and a one-dimensional H-tree in the north strip halves the row at
+each level down to a leaf over each tile's clock pin, so every tile clock pin sees the same wire from the root. The
+north band's registers hang on the leaf nearest to them. A trunk from the root down the centre channel ends in one leaf
+in the south strip at the centre, beside the frame stream's registers, and the whole south band hangs on it. The tree
+builder balances the branches below the leaves against the tiles' insertion delay from their timing views. The port budgets count from the mean clock arrival at
+each interface's port registers, so the insertion delay itself does not reduce them, and the port registers must lie
+within 5% of the period (41.7 ps) of that mean.
+
+Power. Each band has M1 and M2 rails under its rows and M5 and M6 straps (0.216 and 0.288 um wide, a pair every 5.4 um).
+An M7, M8 and M9 mesh covers the block (M7 0.544 um every 10.08 um, M8 and M9 two 1.6 um straps a net every 5.4 um), and
+the tiles join it from their M6 supply pins through M7 vias. The drop limit of 2.5% a rail is shared as 2.0% for the
+top's grid and 0.5% inside a tile. The top is fed at bumps, VDD and VSS each on its own 50 um pitch, each bump modelled
+as the M9 strap segments under a 16 um pad. This is an assumption for integration, to be replaced by the chip's bump
+map.
 
 RTL freeze
 ----------

@@ -16,3 +16,11 @@ top-06,400573e,pv_engine,route,-4.3,-8.6,6.6,10,0,12157.3,"variant m of top-05 w
 top-07,41001b5,pv_engine,final,5.8,0.0,7.6,1104,0,12589.0,"fill with every Vt, setup repair with margins and on extracted wires, request register enabled from ready, fs_tready masked by a register of rst_n, top synthesized at high effort; GDS written; flow gate PASS; equivalence 15 s; 144 chains shift; utilization 60.7%; overflow 1104 tracks at the north centre before a clean detailed route"
 tile-09,62dd9a2,pv_tile,signoff,13.6,0.0,5.1,0,0,12149.1,"layout of tile-08 with the edge-of-range bench cases: whole sign-off SIGNOFF PASS (27 passed), mutants 27 of 30 and 18 of 20, power 33.9 mW, figures recorded in runs/signoff.csv"
 top-08,f3abd9a,pv_engine,signoff,13.0,0.0,2.2,75,0,12161.0,"clock gates split between the bands, scan enable tree and port buffers repaired on extracted wires and held, last setup repair with wires 12% slower; flow +22.9/+6.0 ps; whole sign-off at 423cd34 fails only clocks (port skew 55.0 ps at 3 registers, clock slew 84.8 ps at 9 pins) and electrical (slew 249.6 ps at 10 pins); IR 1.29%; power 427.3 mW full load, two inputs 28.8%, idle standard cells 4.5%; flat timing +10.6/+5.2 ps"
+top-09,6441be7,pv_engine,groute,-9.8,-26.9,6.1,7157,,11971.0,"the goal's outline (996.0 x 186.0 um) with the frame memories quarter-turned along the south edge: a routing trial found no access point on any memory pin; the top overflowed global routing by 7,157 tracks with 1.96 million um of wire against 1.06 million in top-08 (clock-tree figures); a second variant with a 200 um centre and link pins 0.768 um apart was stopped in global routing"
+top-10,6441be7,pv_engine,route,-146.3,,9.0,560,,12431.5,"upright memories in a full-width south band of their own height (996.0 x 216.0 um, 215,132 um2): one south leaf -4.5 ps at global route; a south H-tree of four leaves met the clock tree at +30.8 ps but missed -146.3 ps after routing (configuration unit spread over 275 um); soft blockages holding the south logic together overflowed by 3,017 tracks and were stopped"
+top-11,6441be7,pv_engine,route,-54.0,,4.7,60,,,"top-08's outline with a south H-tree of eight leaves and sign-off's extraction in the post-route repair: clock tree +20.8 ps, global route -99.0 ps (reset to tile 7, Norton adders), route -54.0 ps"
+top-12,6441be7,pv_engine,final,-18.2,-18.2,6.2,75,,,"top-08's layout to the global route, then the post-route repair on sign-off's extraction without the blanket wire slow-down (with and without a repair that trades more area): one path left, pair 1's operating-point band register to tile 2 (-18.2 ps), through 15 buffers from the north band where the placer had put the register"
+top-13,6441be7,pv_engine,groute,-607.2,,-134.7,,,,"band registers held in the strip beside their tile pair by placement regions: the placer did not keep them there and spread the result band's pair 3 over 400 um (placed -607.2 ps to tile 7); stopped at global route"
+top-14,6441be7,pv_engine,groute,-447.5,,,,,,"band registers moved into the strip beside their tile pair after the timed global placement: the op band's pair 0 then reached tile 0 through 30 buffers (-447.5 ps at global route); stopped"
+top-15,4a4602c,pv_engine,final,25.3,0.0,5.5,,0,,"top-12 with the repair on global routes keeping 25 ps instead of 10: global route +28.0 ps, route +25.3/+5.5 ps on sign-off's extraction; the flow still finds slew misses on the nets across the tile row"
+top-16,4a4602c,pv_engine,final,7.0,0.0,7.9,,0,12343.1,"top-15 with soft blockages over the centre channel's windows, kept for repeaters: route +7.0/+7.9 ps with no slew miss; sign-off slack, clocks and electrical pass (setup +6.8 ps, hold +7.9 ps)"
