@@ -126,9 +126,12 @@ def main():
         with tempfile.TemporaryDirectory() as folder:
             bad = os.path.join(folder, "moved_pin.def")
             moved_pin(args.def_file, "lk_in_valid", bad)
+            # an empty pending list, so that an open row of the level cannot pass the moved pin
+            pending = os.path.join(folder, "pending")
+            open(pending, "w").close()
             results.append(expect("check_floorplan fails a link pin on the south edge",
-                                  ["scripts/check_floorplan.py", "pv_engine", bad, "--lef"] + lefs,
-                                  1, "pin lk_in_valid lies on the south edge, wanted north"))
+                                  ["scripts/check_floorplan.py", "pv_engine", bad, "--pending", pending, "--lef"]
+                                  + lefs, 1, "pin lk_in_valid lies on the south edge, wanted north"))
     passed = sum(results)
     print("%d passed, %d failed" % (passed, len(results) - passed))
     return 0 if passed == len(results) else 1
