@@ -7,6 +7,8 @@ LAYOUT_HOOK = tools/layout_hook.tcl
 PNR ?= LAYOUT_HOOK=$(LAYOUT_HOOK) laypnr -threads $(THREADS) -no_splash -exit
 SIM ?= poppy sim
 SIM_VERILATE ?= poppy verilate
+# options that start one module from drawn values: {start} is random:SEED or 1 (all ones)
+SIM_START ?= --two-state={start} --two-state-module {module}
 EQCHECK ?= eqcheck
 
 # synthesis: $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,BLACK_BOXES)
