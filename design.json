@@ -86,6 +86,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
+      "+test=reset_cross",
       "+test=limits",
       "+test=sweep"
     ]

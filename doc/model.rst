@@ -157,15 +157,40 @@ ring        34    every register kind with read-back and width masking, foreign 
                   without traffic, a refused commit, input 3 enabled and a string type changed mid-run, a
                   transfer whose requests stop
 link_stall  27    four inputs with a transfer in progress, for runs with result backpressure                   4.0 s
-reset_core  25    ``rst_n`` alone in the middle of a step, held set reloaded, frames resent                    2.9 s
-reset_ring  21    ``rg_rst_n`` alone during a step and during a pending transfer, ring access right after it   3.5 s
-reset_both  20    both resets in the middle of a step, zero configuration, then a new configuration            2.0 s
+reset_core  52    ``rst_n`` alone in the middle of a step, held set reloaded, frames resent; then at 32 cycles 6.2 s
+                  with a step in flight, a frame waiting for its boundary, the next frame and request offered
+                  through the reset and from the first cycle after it, and a packet for another node passing
+                  through the ring
+reset_ring  32    ``rg_rst_n`` alone during a step and during a pending transfer, ring access right after it;  5.7 s
+                  then at 4 cycles with a step in flight, a write packet cut by the reset and words during it
+                  (dropped), and a write whose header arrives in the first cycle after it
+reset_both  28    both resets in the middle of a step, zero configuration, then a new configuration; then both 2.3 s
+                  at their minimum lengths (``reset both 32 4``, ``rg_rst_n`` first and ``rst_n`` within a clk
+                  cycle) with traffic on every port and a ring write in the first cycle after them, and once
+                  more between steps
+reset_cross 8     a commit applied at once and a reset at each offset of its transfer between the clocks:      1.6 s
+                  ``rst_n`` at every clk cycle of the windows around each handshake level change (0-7, 32-47,
+                  64-79, 818-829, 848-859 and 884-895 cycles from the header's rg_clk edge) and every 50th,
+                  ``rg_rst_n`` and both at every rg_clk cycle 0-7 and 67-75 and every 6th; the next commit
+                  must be accepted, the held set is read back, and a step follows every 30 core offsets
 limits      37    Vin = 0, -1 mV, -600 V and 760 V, dark inputs at 0 V and at their voltage, all bypassed      10 s
                   then back up, an input enabled at 600 V, then register values at the edges of their
                   ranges: Rs of 2.5 ohm and below zero, a dimax of 0.9 A and below zero, slopes that cancel
                   in a partial sum, and a conductance sum that flushes to zero at a cold start
 sweep       33    the sweep strings on every input at 6 to 750 V with photocurrent steps of +1, -1 and -0.5 A  9.6 s
 =========== ===== ============================================================================================ ========
+
+``reset_cross_full`` is ``reset_cross`` with every offset (0 to 899 clk cycles for ``rst_n``, 0 to 75 rg_clk cycles for
+``rg_rst_n`` and both). It takes about 95 s in Verilator, too long for the bench's budget, so it is not a bench run:
+``scripts/reset_random.py`` runs it, and the bench's reset runs, from random starts of the design.
+
+The reset commands of the vector files: ``reset both|core|ring N`` holds the resets for N cycles of each clock,
+``reset both C R`` holds ``rst_n`` for C ``clk`` cycles and ``rg_rst_n`` for R ``rg_clk`` cycles with ``rst_n`` falling
+within a ``clk`` cycle after ``rg_rst_n``, ``reset_busy WHICH C R`` does the same in mid-traffic (a request given by ``offer`` and queued
+frames stay offered, words sent into a ring in reset write ``gceil`` and must be dropped, and the
+next ring packet starts in the first cycle after the ring reset), ``offer`` and ``accept`` hold a request through a
+reset until it is taken, and ``commit_reset WHICH OFFSET C R ACCEPTED`` sends a commit and starts the reset OFFSET
+cycles after the ``rg_clk`` edge that takes its header (``clk`` cycles for ``rst_n``, ``rg_clk`` cycles otherwise).
 
 Convergence sweep
 -----------------

@@ -187,6 +187,51 @@ clock gate, so every gate enable is forced on while its domain's reset is low, a
 enable register run on the ungated clock. The minimum reset lengths (32 ``clk`` cycles for ``rst_n``, 4 ``rg_clk`` cycles
 for ``rg_rst_n``) cover the reset pipeline to the farthest tile and the clearing of every pipeline valid chain.
 
+Reset test plan
+~~~~~~~~~~~~~~~
+
+The bench runs of :doc:`model` and two scripts cover the resets as follows. Every run resets at the minimum
+lengths, and in every run the bench checks that ``lk_in_ready``, ``lk_out_valid`` and ``fs_tready`` are low while
+``rst_n`` is low, ``lk_in_ready`` and ``fs_tready`` for 640 cycles after it rises, and ``rg_out_valid`` while
+``rg_rst_n`` is low.
+
+================================================== ==========================================================
+Case                                               Covered by
+================================================== ==========================================================
+``rst_n`` alone in mid-traffic                     ``reset_core``: a step in flight, a frame waiting, a frame
+                                                   and a request offered, a packet passing through the ring
+``rg_rst_n`` alone in mid-traffic                  ``reset_ring``: a step in flight, a pending transfer, a
+                                                   write packet cut by the reset
+both in mid-traffic                                ``reset_both``
+request offered in the first cycle after           ``reset_core``, ``reset_both``: offered through the reset,
+``rst_n`` ends                                     accepted only after the initialization
+frame beat offered in the first cycle after        ``reset_core``, ``reset_both``: the queued frame stays
+``rst_n`` ends                                     offered, taken only after the initialization
+ring write in the first cycle after ``rg_rst_n``   ``reset_ring``, ``reset_both``
+ends
+no transfer accepted during a reset                every run (port checks); ``reset_core``, ``reset_ring``
+                                                   and ``reset_both`` offer requests, beats and ring words
+                                                   during the reset, and read back the register that the
+                                                   dropped ring words address
+each reset alone at its minimum length             ``reset_core`` (32), ``reset_ring`` (4), ``reset_cross``
+both together at their minimum lengths             ``reset_both`` (``reset both 32 4``), ``reset_cross``
+from a random start state                          ``scripts/reset_random.py``: ``reset_core``,
+                                                   ``reset_ring``, ``reset_both`` and ``reset_cross`` with
+                                                   ``pv_engine`` drawn at random (three seeds) and all ones,
+                                                   and ``reset_cross_full`` once; ``scripts/reset_x.py``
+                                                   from an unknown state, for the control outputs
+each reset in each cycle of a commit's transfer    ``reset_cross``: every cycle around each handshake level
+between the clocks                                 change and a stride between; ``reset_cross_full`` (run by
+                                                   ``scripts/reset_random.py``): every cycle; the transfer
+                                                   bench of ``tests/unit/run_config_units.py`` at unit level
+================================================== ==========================================================
+
+The plan leaves these gaps. A reset shorter than its minimum but longer than 16 ``clk`` or 3 ``rg_clk`` cycles still
+passes every run, so the minimum lengths carry margin that no test measures. ``reset_cross`` sweeps only transfers that
+are applied at once, and between the handshake windows only every 50th ``clk`` or 6th ``rg_clk`` cycle. The ring sweep
+cannot read the held set back, because whether it survives a ring reset depends on the cycle. The random start is drawn
+at power-up only, and no run resets the core while a frame is half sent.
+
 Scan is full scan: mux-scan flops are swapped in after the floorplan and stitched by location, with ``clk`` and ``rg_clk``
 chains kept apart and no chain ending on a synchronizer's first stage. Clock gates use the kit's ICG with its test enable
 tied to ``scan_en``. Datapath registers load only when their stage is valid, which gates their clocks and isolates the

@@ -6,6 +6,11 @@ module pv_engine_tb;
   localparam int READY_TIMEOUT = 5000;
   localparam int RESULT_TIMEOUT = 2000;
   localparam int NODE = 3;
+  // after rst_n rises the core loads the held set and refreshes all eight inputs (640 cycles) before it
+  // initializes, so neither core port may accept in that time
+  localparam int INIT_MIN = 640;
+  // register that the words sent into the ring during rg_rst_n try to write (gceil)
+  localparam int DROPPED_ADDRESS = 'h0A3;
 
   // clocks
   real period_ns;
@@ -151,6 +156,44 @@ module pv_engine_tb;
     end
   end
 
+  // and none while the core initializes after rst_n
+  int init_cycles = INIT_MIN;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      init_cycles <= 0;
+    end else if (init_cycles < INIT_MIN) begin
+      init_cycles <= init_cycles + 1;
+      if (lk_in_ready !== 1'b0) begin
+        fail($sformatf("lk_in_ready high %0d cycles after rst_n rose", init_cycles + 1));
+      end
+      if (fs_tready !== 1'b0) begin
+        fail($sformatf("fs_tready high %0d cycles after rst_n rose", init_cycles + 1));
+      end
+    end
+  end
+
+  // a transfer offered on a port while the logic behind it is in reset is not taken
+  int offered_in_reset = 0;
+
+  always @(posedge clk) begin
+    if (rst_seen && !rst_n) begin
+      offered_in_reset += int'(lk_in_valid === 1'b1) + int'(fs_tvalid === 1'b1);
+      if (lk_in_valid === 1'b1 && lk_in_ready !== 1'b0) begin
+        fail("request accepted during rst_n");
+      end
+      if (fs_tvalid === 1'b1 && fs_tready !== 1'b0) begin
+        fail("frame beat accepted during rst_n");
+      end
+    end
+  end
+
+  always @(posedge rg_clk) begin
+    if (!rg_rst_n && rg_in_valid === 1'b1) begin
+      offered_in_reset++;
+    end
+  end
+
   // no unknown control output once reset has acted
   always @(posedge clk) begin
     if (rst_seen === 1'b0 && rst_n) begin
@@ -211,9 +254,17 @@ module pv_engine_tb;
     end
   end
 
+  // set at the falling edge of rg_clk where rg_rst_n rises: the next packet's header is sampled by the first
+  // rising edge after the reset
+  bit ring_now = 1'b0;
+
   task automatic ring_word(input logic [15:0] data, input logic [15:0] expect_data, input logic [15:0] expect_mask);
     ring_word_t word;
-    @(negedge rg_clk);
+    if (ring_now) begin
+      ring_now = 1'b0;
+    end else begin
+      @(negedge rg_clk);
+    end
     rg_in_valid = 1'b1;
     rg_in_data = data;
     word.due = rg_cycle + 1;
@@ -413,6 +464,201 @@ module pv_engine_tb;
     rg_rst_n = 1'b1;
   endtask
 
+  // Both resets together: rg_rst_n falls first and rst_n at the next falling edge of clk, within one clk cycle
+  // of it, and each is held for its own count of its clock's rising edges.
+  task automatic reset_together(input int core_length, input int ring_length);
+    @(negedge rg_clk);
+    rg_rst_n = 1'b0;
+    ring_expect.delete();
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        drop_frames();
+        fs_tvalid = 1'b0;
+        repeat (core_length) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (ring_length) begin
+          @(posedge rg_clk);
+        end
+        @(negedge rg_clk);
+        rg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // a request offered before a reset and held until it is accepted
+  logic [191:0] offer_data;
+  bit offer_set = 1'b0;
+
+  task automatic offer_request(input logic [191:0] data);
+    @(negedge clk);
+    offer_data = data;
+    offer_set = 1'b1;
+    lk_in_valid = 1'b1;
+    lk_in_data = data;
+  endtask
+
+  task automatic accept_request();
+    int waited;
+    if (!offer_set) begin
+      fail("accept without an offered request");
+      finish_run();
+    end
+    waited = 0;
+    @(posedge clk);
+    while (!(lk_in_ready === 1'b1)) begin
+      waited++;
+      if (waited > READY_TIMEOUT) begin
+        fail("offered request not accepted");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    last_accept = cycle;
+    requests++;
+    offer_set = 1'b0;
+    @(negedge clk);
+    lk_in_valid = 1'b0;
+    lk_in_data = {6{32'hdead_beef}};
+  endtask
+
+  // Words that a ring reset must drop: a write packet to DROPPED_ADDRESS, whose header enters in the cycle
+  // before the reset and whose data words, and further packets, arrive while the reset acts.
+  task automatic ring_dropped_words(input int length);
+    logic [15:0] header;
+    header = {4'(NODE), 2'd1, 10'(DROPPED_ADDRESS)};
+    @(negedge rg_clk);
+    rg_in_valid = 1'b1;
+    rg_in_data = header;
+    @(negedge rg_clk);
+    rg_rst_n = 1'b0;
+    ring_expect.delete();
+    for (int index = 0; index < length; index++) begin
+      rg_in_valid = 1'b1;
+      rg_in_data = (index % 3 == 2) ? header : 16'($urandom);
+      @(posedge rg_clk);
+      @(negedge rg_clk);
+    end
+    rg_in_valid = 1'b0;
+    rg_in_data = 16'h0;
+    rg_rst_n = 1'b1;
+    ring_now = 1'b1;
+  endtask
+
+  // A reset in mid-traffic with transfers offered on the ports behind it: the held request (offer), the
+  // queued frame, which is not dropped, and words into the ring; packets for other nodes pass through the
+  // ring during a core reset. The packet after a ring reset starts in the first cycle after it.
+  task automatic reset_busy(input string which, input int core_length, input int ring_length);
+    if (which == "core") begin
+      fork
+        begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (core_length) begin
+            @(posedge clk);
+          end
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          logic [31:0] payload;
+          payload = $urandom;
+          ring_packet(NODE + 1, 1, $urandom % 1024, payload, payload, 32'hffff_ffff);
+        end
+      join
+    end else if (which == "ring") begin
+      ring_dropped_words(ring_length);
+    end else begin
+      fork
+        ring_dropped_words(ring_length);
+        begin
+          // rg_rst_n falls at the second falling edge of rg_clk, rst_n at the next falling edge of clk
+          @(negedge rg_clk);
+          @(negedge rg_clk);
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (core_length) begin
+            @(posedge clk);
+          end
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      if (!ring_now) begin
+        @(negedge rg_clk);
+        ring_now = 1'b1;
+      end
+    end
+  endtask
+
+  // A commit whose reset starts offset cycles after the rising edge of rg_clk that takes the commit's header:
+  // clk cycles for a core reset, rg_clk cycles for a ring reset or both. The reply words are expected up to
+  // the reset; those that a ring reset catches are dropped with the reset's expectations.
+  event header_taken;
+
+  task automatic commit_reset(input string which, input int offset, input int core_length, input int ring_length,
+                              input int accepted);
+    logic [31:0] data;
+    logic [15:0] header;
+    logic [15:0] words [3];
+    logic [15:0] expect_words [3];
+    data = $urandom;
+    header = {4'(NODE), 2'd3, 10'd0};
+    words = '{header, data[31:16], data[15:0]};
+    expect_words = '{header, data[31:16], 16'(accepted)};
+    fork
+      begin
+        @(negedge rg_clk);
+        for (int index = 0; index < 3; index++) begin
+          ring_word_t word;
+          word.due = rg_cycle + 1 + index;
+          word.data = expect_words[index];
+          word.mask = 16'hffff;
+          ring_expect.push_back(word);
+        end
+        rg_in_valid = 1'b1;
+        rg_in_data = words[0];
+        @(posedge rg_clk);
+        -> header_taken;
+        @(negedge rg_clk);
+        rg_in_data = words[1];
+        @(negedge rg_clk);
+        rg_in_data = words[2];
+        @(negedge rg_clk);
+        rg_in_valid = 1'b0;
+        rg_in_data = 16'h0;
+      end
+      begin
+        @(header_taken);
+        if (which == "core") begin
+          repeat (offset) begin
+            @(posedge clk);
+          end
+          reset_core(core_length);
+        end else begin
+          repeat (offset) begin
+            @(posedge rg_clk);
+          end
+          if (which == "ring") begin
+            reset_ring(ring_length);
+          end else begin
+            reset_together(core_length, ring_length);
+          end
+        end
+      end
+    join
+    while (ring_expect.size() != 0) begin
+      @(posedge rg_clk);
+    end
+    @(negedge rg_clk);
+  endtask
+
   task automatic finish_run();
     if (ring_expect.size() != 0) begin
       fail("ring words still expected at the end");
@@ -422,6 +668,9 @@ module pv_engine_tb;
     end
     if (max_latency > 0) begin
       $display("FIGURE latency_cycles %0d", max_latency);
+    end
+    if (offered_in_reset > 0) begin
+      $display("transfers offered during a reset: %0d", offered_in_reset);
     end
     $display("checks %0d, errors %0d, requests %0d", checks, errors, requests);
     if (checks == 0) begin
@@ -499,12 +748,16 @@ module pv_engine_tb;
 
       if (command == "reset") begin
         string which;
+        int ring_length;
         count = $sscanf(line, "reset %s %d", which, number);
         if (count != 2) begin
           fail({"bad line: ", line});
           finish_run();
         end
-        if (which == "both") begin
+        // "reset both CORE RING" holds each reset for its own length
+        if (which == "both" && $sscanf(line, "reset %s %d %d", which, number, ring_length) == 3) begin
+          reset_together(number, ring_length);
+        end else if (which == "both") begin
           fork
             reset_core(number);
             reset_ring(number);
@@ -518,6 +771,41 @@ module pv_engine_tb;
           finish_run();
         end
         hold_valid = 1'b0;
+      end else if (command == "reset_busy") begin
+        string which;
+        int ring_length;
+        count = $sscanf(line, "reset_busy %s %d %d", which, number, ring_length);
+        if (count != 3 || !(which == "both" || which == "core" || which == "ring")) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        reset_busy(which, number, ring_length);
+        hold_valid = 1'b0;
+      end else if (command == "commit_reset") begin
+        string which;
+        int offset;
+        int core_length;
+        int ring_length;
+        count = $sscanf(line, "commit_reset %s %d %d %d %d", which, offset, core_length, ring_length, number);
+        if (count != 5 || !(which == "both" || which == "core" || which == "ring")) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        commit_reset(which, offset, core_length, ring_length, number);
+        hold_valid = 1'b0;
+      end else if (command == "offer") begin
+        count = $sscanf(line, "offer %h %h %h %h %h %h %h %h", voltage[0], voltage[1], voltage[2], voltage[3],
+                        voltage[4], voltage[5], voltage[6], voltage[7]);
+        if (count != 8) begin
+          fail({"bad line: ", line});
+          finish_run();
+        end
+        for (int index = 0; index < 8; index++) begin
+          request[24 * index +: 24] = voltage[index];
+        end
+        offer_request(request);
+      end else if (command == "accept") begin
+        accept_request();
       end else if (command == "wait_ready") begin
         // an at-once transfer lowers lk_in_ready a few cycles after its request crosses to the core
         repeat (64) begin
@@ -626,6 +914,10 @@ module pv_engine_tb;
       end else begin
         fail({"unknown command: ", line});
         finish_run();
+      end
+      // the first cycle after a ring reset belongs to the command that follows it
+      if (command != "reset_busy") begin
+        ring_now = 1'b0;
       end
     end
     $fclose(fd);
