@@ -17,6 +17,7 @@ ci-tests:
 	python3 tests/unit/run_engine_smoke.py
 	python3 tests/model/test_model.py
 	python3 tests/scripts/test_analysis.py
+	python3 tests/scripts/test_handoff.py
 	python3 scripts/reset_x.py
 	python3 model/gen_tables.py --check
 	python3 model/sweep.py

@@ -147,6 +147,16 @@ top-handoff: $(TOP_OWN_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final
 	python3 scripts/pin_order.py $(TOP)/6_final.def --out $(TOP_HANDOFF)/pv_engine.pins.csv
 	@ls $(TOP_HANDOFF)
 
+# the hand-off folder read back as chip integration reads it: the abstract with the GDS, and one
+# port-to-register path of each Liberty view against the top's own timing at that corner
+.PHONY: handoff-check
+
+handoff-check: top-handoff scripts/handoff_check.py
+	python3 scripts/handoff_check.py --handoff $(TOP_HANDOFF) --out $(TOP)/handoff_check --command "$(PNR)" \
+		--abstract-only 'fakeram_*' --abstract-only 'fakeregfile_*' --port 'lk_in_data[0]' \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(TOP_TILE_LEF) \
+		--macro-lib $(TOP_MEMORY_LIB) --macro-lib '$(TILE)/views/pv_tile_{corner}.lib'
+
 $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
 # flat timing across the hierarchy: each level's final netlist and SPEF, the tiles by their path, in
