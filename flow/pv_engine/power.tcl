@@ -6,8 +6,9 @@ proc add_straps {grid straps} {
 }
 
 # M1 and M2 rails under the rows of the bands, M5 and M6 straps that carry them up, and the M7, M8 and
-# M9 mesh over the whole block. The tiles join the mesh from their M6 supply pins through M7. The
-# memories stand upright, so their M4 stripes run along the rows and get M5 straps of their own.
+# M9 mesh over the whole block, with supply pins on M8 and M9 for the chip's grid. The tiles join the
+# mesh from their M6 supply pins through M7. The memories stand upright, so their M4 stripes run along
+# the rows and get M5 straps of their own.
 proc build_top_power_grid {} {
     global rail_straps rail_connects mesh_straps tile_master memory_master tile_power_layer memory_straps memory_connects macro_halo
 
@@ -16,7 +17,7 @@ proc build_top_power_grid {} {
     global_connect
     set_voltage_domain -name CORE -power VDD -ground VSS
 
-    define_pdn_grid -name core -voltage_domains CORE -pins M9
+    define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_straps core $rail_straps
