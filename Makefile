@@ -7,7 +7,7 @@ all: unit tile-final tile-views
 	$(MAKE) top-final top-handoff
 
 include tools/tools.mk
-export SIM SIM_VERILATE
+export SIM SIM_VERILATE SIM_START
 
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -48,16 +48,22 @@ include flow/pv_tile.mk
 include flow/pv_engine.mk
 include ci.mk
 
-# every level from RTL to GDS, the sign-off command on each, then the project's own scripts
+# every level from RTL to GDS, the sign-off command on each, then the project's own scripts; a whole
+# run of the top takes about 36 GB at six cores, so the two levels run one after the other
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-final tile-views tile-check tile-gate tile-equivalence
-	signoff run signoff/pv_tile.toml
-	$(MAKE) top-final top-check top-gate top-equivalence top-handoff
-	signoff run signoff/pv_engine.toml
+	$(MAKE) tile-final tile-views tile-check tile-equivalence tile-gate
+	signoff run signoff/pv_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) top-final top-check top-equivalence top-gate top-handoff
+	signoff run signoff/pv_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/scan_shift.py --level pv_tile
 	python3 scripts/scan_shift.py --level pv_engine
 	python3 scripts/reset_x.py --netlist $(TOP)/6_final.v
+	python3 scripts/reset_random.py
+	$(MAKE) handoff-check
 	$(MAKE) flat-timing
 	$(MAKE) power-workloads
 
