@@ -27,7 +27,7 @@ ACROSS = ("top_to_tile", "tile_to_top", "tile_to_tile")
 PORTS = ("from_ports", "to_ports")
 TOP_CLASSES = ("top_to_top",) + ACROSS + PORTS
 FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "endpoints", "setup_violations",
-           "hold_violations", "clock_mean_top_ps", "unconstrained_endpoints", "unannotated_loaded_drivers", "unannotated_unloaded_drivers",
+           "hold_violations", "clock_mean_top_ps", "clock_mean_rg_clk_ps", "unconstrained_endpoints", "unannotated_loaded_drivers", "unannotated_unloaded_drivers",
            "load_s", "analysis_s")
 NUMBER = r"-?\d+(?:\.\d+)?"
 
@@ -493,17 +493,18 @@ def main():
                              reference[0] if reference else "none",
                              "/".join(shown(value, False) for value in reference[1:]) if reference else "n/a",
                              shown(summary["figures"]["clock_mean_top_ps"], False),
+                             shown(summary["figures"]["clock_mean_rg_clk_ps"], False),
                              f"{min(pins):+.1f} to {max(pins):+.1f}" if model == "flat" and pins else "",
                              f"{min(inside):.1f} to {max(inside):.1f}" if model == "flat" and inside else ""])
-    lines.append("Clock arrival of clk (ps)")
+    lines.append("Clock arrival (ps)")
     lines.append("")
     lines += table(rows, ["mode", "corner", "tiles", "port budgets count from", "mean/late/early", "top mean",
-                          "tile clk pins, flat - views", "tile tree"])
+                          "rg_clk mean", "tile clk pins, flat - views", "tile tree"])
     lines.append("")
     lines += ["The port budgets count from the register nearest the mean arrival of all registers that the "
               "session sees:",
               "flat, those of the tiles too. tile tree: the tiles' mean register arrival less the arrival at "
-              "their clk pin.", ""]
+              "their clk pin. rg_clk mean: every rg_clk register.", ""]
 
     # flat against views, class by class
     rows = []

@@ -235,6 +235,7 @@ foreach pin $clock_pins {
     }
 }
 lappend summary "clock_mean_top_ps [mean_arrival $top_clock_pins]"
+lappend summary "clock_mean_rg_clk_ps [mean_arrival [all_registers -clock_pins -rise_clock rg_clk -edge_triggered]]"
 foreach tile $tiles {
     lappend summary "clock_pin_${tile}_ps [arrivals [get_pins $tile/clk]]"
     lappend summary "clock_mean_${tile}_ps [mean_arrival $tile_clock_pins($tile)]"
