@@ -2,66 +2,227 @@ Integration notes
 =================
 
 ``pv_engine`` is delivered as one hard block placed between the converter-solver cluster to the north and the host DMA
-to the south. This page lists what chip integration needs beyond :doc:`interface`.
+to the south. Its ports, protocols and registers are given in :doc:`interface`, and this page adds what the chip's
+floorplan, clock tree, supply and test need. The block is not signed off while the two `Open items`_ stand.
+
+Outline and pins
+----------------
+
+The die is 996.0 x 239.8 um (238,796 um2) and the core 993.8 x 237.6 um, 1.08 um inside it on each side. The block is
+placed unturned (R0), with the link edge to the north. The eight tiles stand in one row, tile t at position t from west
+to east, between a north band of 15.1 um and a south band of 67.5 um that holds the eight frame memories, four at each
+end of its centre. :doc:`spec`, section Outline, derives these sizes.
+
+Every signal pin is on M5, the kit's north-south layer, 0.384 um from its neighbours. Pins therefore lie on the north
+and south edges only, and the block cannot be given a quarter turn.
+
+====== ================================================= ================================================ ======
+Edge   Pins                                              Place                                            Layer
+====== ================================================= ================================================ ======
+north  ``clk``                                           centre of the edge                               M5
+north  ``rst_n``                                         0.768 um west of ``clk``                         M5
+north  ``lk_in_*`` (requests)                            west of ``clk``, in bit order                    M5
+north  ``lk_out_*`` (results)                            east of ``clk``, in bit order                    M5
+south  ``fs_*`` (frame stream)                           middle of the edge                               M5
+south  ``rg_*`` (ring, ``rg_clk`` included)              east of the frame stream                         M5
+south  ``scan_en``, chains 128 to 143                    west of the frame stream                         M5
+south  chains 16t to 16t+15                              under tile t, at its west end for tiles 0 to 3   M5
+                                                         and at its east end for tiles 4 to 7
+face   ``VDD``, ``VSS``                                  straps over the whole block                      M8, M9
+====== ================================================= ================================================ ======
+
+The hand-off's pin order (``pv_engine.pins.csv``, written by ``scripts/pin_order.py`` from the final DEF) gives each
+signal pin with its direction, edge, offset along the edge, position and layer, clockwise from the north-west corner.
+The north edge thus reads from west to east and the south edge from east to west.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps (1.6 um wide), which lie over an M7 mesh (0.544 um
+straps every 10.08 um). The tiles join the mesh from their M6 supply pins through M7, and signals use M1 to M7 only. The
+drop limit of 2.5% a rail is shared as 2.0% for the top's grid and 0.5% inside a tile.
+
+The chip's bump map is not yet known, so the drop is computed on a bump model. VDD and VSS bumps each stand on a 50 um
+pitch, the VSS grid shifted by half a pitch along the rows, and each bump is taken as the M9 strap segments of its net
+under a 16 um pad, fed every 2 um along them. ``scripts/bump_sources.py`` writes these feed points from the floorplan
+into ``signoff/pv_engine.bumps.toml`` (``make top-bumps``), which sign-off reads. The model is an assumption, to be
+replaced by the chip's bump map before the drop figures are taken as final.
+
+Power is taken at the typical corner over each workload's sustained block, from a simulation of the routed netlists
+with both levels' extracted parasitics. Estimates rest on the memories' typical-only models (power) or on the limits'
+memory power of 3 mW a frame memory and 2 mW a register file (drop).
+
+===================================== ================= ============================= ==========
+Figure                                Limit             Result                        Run
+===================================== ================= ============================= ==========
+static drop, top's grid               2.0%              1.29% (estimate)              ``top-08``
+static drop, inside a tile            0.5%              0.33% (estimate)              ``top-08``
+static drop, both levels together     2.5%              1.62% (estimate)              ``top-08``
+power, full load                                        427.3 mW (estimate)           ``top-08``
+power, two inputs                     40% of full load  123.1 mW, 28.8% (estimate)    ``top-08``
+power, idle, standard cells           15% of full load  16.5 of 367.6 mW, 4.5%        ``top-08``
+===================================== ================= ============================= ==========
+
+Clocks
+------
+
+``clk`` and ``rg_clk`` are asynchronous. The block contains every synchronizer between them, so the chip needs no phase
+relation.
+
+======== ======== ======== ===================== ================= =========================
+Clock    func     shift    Pin                   Driver assumed    Uncertainty, setup/hold
+======== ======== ======== ===================== ================= =========================
+clk      1.2 GHz  100 MHz  north edge, centre    BUFx4_ASAP7_75t_R 25 ps / 8 ps
+rg_clk   100 MHz  100 MHz  south edge, ring pins BUFx2_ASAP7_75t_R 25 ps / 8 ps
+======== ======== ======== ===================== ================= =========================
+
+The root buffer of ``clk`` stands under its pin, with an H-tree in the north band down to each tile's clock pin and a
+trunk down the centre channel to the south band. ``make flat-timing`` gives these arrivals on the layout of ``top-16``:
+
+========================================== ==================================== ========
+Arrival after the ``clk`` pin              SS                                   FF
+========================================== ==================================== ========
+top's registers, mean                      490.8 ps
+all registers, the one nearest the mean    514.7 ps (late 555.2, early 474.2)   322.9 ps
+tile registers, behind the tile clock pin  259.5 to 260.1 ps
+========================================== ==================================== ========
+
+The hand-off constraints count the port budgets from the first of these, since the tiles are views there, and flat
+timing from the second. The chip's tree should treat the ``clk`` pin as a sink with the top's mean arrival as its
+insertion delay, so that the registers outside that talk to the block are clocked with its port registers, which lie
+within 41.7 ps (5% of the period) of that mean on ``top-16``. No insertion delay of ``rg_clk`` is reported yet.
+
+Port budgets
+------------
+
+A budget is the time left to the chip outside the block, from the clock at the register outside to an input pin, or
+from an output pin to the register outside. It counts from the block's mean clock arrival, not from the clock pin, and
+hold is checked with no delay outside. The link, frame stream and ring budgets are limits of sign-off
+(``signoff/pv_engine.limits.toml``), and those of ``rst_n``, scan and the shift mode are ``[[timing.port]]`` entries of
+``signoff/pv_engine.toml``. The hand-off constraints apply them and find the reference register with the sign-off
+command's SDC helper.
+
+======================== ======================================= ====== ======= ======== ========
+Interface                Ports                                   Edge   Clock   func     shift
+======================== ======================================= ====== ======= ======== ========
+link                     ``lk_*``, in and out                    north  clk     330 ps   330 ps
+core reset               ``rst_n``                               north  clk     200 ps   200 ps
+frame stream             ``fs_*``, in and out                    south  clk     375 ps   375 ps
+register ring            ``rg_rst_n``, ``rg_in_*``, ``rg_out_*`` south  rg_clk  4.5 ns   4.5 ns
+scan, chains 0 to 137    ``scan_in``, ``scan_out``               south  clk     200 ps   4.0 ns
+scan, chains 138 to 143  ``scan_in``, ``scan_out``               south  rg_clk  200 ps   4.0 ns
+======================== ======================================= ====== ======= ======== ========
+
+``rst_n`` has less than the link because the pin masks ``lk_in_ready`` and ``lk_out_valid`` through gates in the cycle
+in which it falls, and also reaches a register beside the south edge that masks ``fs_tready``. The register that drives
+``rst_n`` outside must therefore sit within 200 ps of the pin. Inputs are timed with a BUFx4 driver (link, frame stream,
+``rst_n``) or a BUFx2 driver (ring, scan), outputs with a load of 10 fF, and every transition within 200 ps.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held for its minimum length with its clock running. At
+power-up both are held low together and released in either order, since the core waits for the ring before it loads
+the held set. With the ring out of reset, ``lk_in_ready`` first rises within 830 ``clk`` cycles after ``rst_n`` rises.
+
+============= ============ ======================================================= ==================================
+Reset alone   Minimum      Effect                                                  Ports while it acts
+============= ============ ======================================================= ==================================
+``rst_n``     32 ``clk``   core reset (link, Norton sum, frame store, feeder,      ``lk_in_ready``, ``lk_out_valid``
+              cycles       tiles) with the ring untouched, then the held set       low from the first cycle,
+                           reloaded and every input cold-started                   ``fs_tready`` from the second
+                                                                                   until initialization ends
+``rg_rst_n``  4 ``rg_clk`` ring node, write set and ``refused`` reset, held set    ``rg_out_valid`` low, words on
+              cycles       kept only if a transfer is pending, core unchanged      ``rg_in_*`` dropped
+============= ============ ======================================================= ==================================
+
+With both low, everything resets and the core loads a held set of zeros, which disables every input. No port accepts
+a transfer while its reset acts, and a frame beat taken in the first cycle of ``rst_n`` is dropped with its frame. A
+reset during a transfer is covered in :doc:`interface`, section Where requests meet.
+
+Configuration
+-------------
+
+The host configures the block over the register ring (node 3). The write set and the held set live on ``rg_clk``, and
+the core on ``clk`` only reads the held set, which stands still while it does. The sequence is:
+
+==== ==================== ==========================================================================================
+Step Ring                 Block
+==== ==================== ==========================================================================================
+1    write packets        each register of the write set takes its value, which a read returns
+2    commit packet        if accepted, the write set is copied into the held set in one ``rg_clk`` cycle, the low data
+                          word comes back as 1 and ``pending`` (status bit 0) is set
+3                         the core reads the held set. If idle (no request in the last 1,024 ``clk`` cycles), it
+                          applies every input at once while ``lk_in_ready`` is low, at most 760 cycles. Otherwise
+                          input u switches in the gap of step n+u+1 and uses its new configuration from step n+u+2
+4    read status (0x200)  the core acknowledges after the last input, and ``pending`` clears
+==== ==================== ==========================================================================================
+
+A commit that arrives while ``pending`` is set, or before the core is ready (status bit 4), is refused. Its low data
+word comes back as 0, ``refused`` (status bit 1) is set and the held set is unchanged, so the host must wait for
+``ready`` after a reset and for ``pending`` to clear before the next commit. An input whose enable or string types
+change is cold-started. The registers and packets are in :doc:`interface`, section Register ring, and the handshake
+between the clocks in :doc:`config_units`.
+
+Modes and scan
+--------------
+
+Two modes are constrained. In ``func``, ``scan_en`` is held low and the functional constraints take it as constant. In
+``shift`` both clocks run at 100 MHz and ``scan_en`` is high, so every flop takes its scan input and every clock gate
+is open.
+
+Scan uses the kit's mux-scan flops in 144 chains of at most about 1,000 flops. Chains 16t to 16t+15 run through tile t,
+chains 128 to 137 through the top's ``clk`` registers and 138 to 143 through its ``rg_clk`` registers, so no chain mixes
+the clocks, and none ends on the first stage of a synchronizer. ``scan_en`` is also the test enable of the clock gates.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the committed sources and the installed tools. None of them is committed.
+``make`` builds every view from the committed sources into ``build/pv_engine/handoff``, and none of them is committed.
 
-=================== ================================================ ===========================================
-View                File                                             Make target
-=================== ================================================ ===========================================
-GDS                 ``build/pv_engine/handoff/pv_engine.gds``        ``top-handoff``
-abstract            ``build/pv_engine/handoff/pv_engine.lef``        ``top-handoff``
-Liberty             ``build/pv_engine/handoff/pv_engine_{SS,TT,FF}`` ``top-handoff``
-                    ``.lib``
-netlist             ``build/pv_engine/handoff/pv_engine.v``          ``top-handoff``
-parasitics          ``build/pv_engine/handoff/pv_engine.spef``       ``top-handoff``
-constraints         ``build/pv_engine/handoff/pv_engine.{func,       ``top-handoff``
-                    shift}.sdc``
-pin order           ``build/pv_engine/handoff/pv_engine.pins.csv``   ``top-handoff``
-tile GDS            ``build/pv_tile/6_final.gds``                    ``tile-final``
-tile abstract       ``build/pv_tile/views/pv_tile.lef``              ``tile-views``
-tile Liberty        ``build/pv_tile/views/pv_tile_{SS,TT,FF}.lib``   ``tile-views``
-=================== ================================================ ===========================================
+=============== =============================================== ================
+View            File                                            Make target
+=============== =============================================== ================
+GDS             ``pv_engine.gds``                               ``top-handoff``
+abstract        ``pv_engine.lef``                               ``top-handoff``
+Liberty         ``pv_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``  ``top-handoff``
+netlist         ``pv_engine.v``                                 ``top-handoff``
+parasitics      ``pv_engine.spef``                              ``top-handoff``
+constraints     ``pv_engine.func.sdc``, ``pv_engine.shift.sdc`` ``top-handoff``
+pin order       ``pv_engine.pins.csv``                          ``top-handoff``
+tile GDS        ``build/pv_tile/6_final.gds``                   ``tile-final``
+tile views      ``build/pv_tile/views/pv_tile.lef``, and        ``tile-views``
+                ``pv_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+=============== =============================================== ================
 
-Each Liberty view, at both levels, is written in a session with one corner loaded, from an SDC without driving cells,
-so its clock-to-output is that corner's own. The pin order lists every signal pin with its edge, its offset along the
-edge (clockwise from the north-west corner), its place and layer. The constraints source the sign-off command's SDC
-helper for the mean clock arrival that the port budgets count from. The frame memories' and register files' power
-rests on their typical-only models, so every power figure that includes them is an estimate.
+The GDS holds the tiles' layout and the kit's cells. The frame memories and the tiles' register files have an abstract
+only, so their cells are empty and the chip must merge the memories' layout into them. Each Liberty view is written in a
+session with one corner loaded, from constraints without driving cells, so its clock-to-output is that corner's own.
+``make handoff-check`` reads the LEF and the GDS back together and compares one path from a port to a register in each
+Liberty view with the block's own timing at that corner.
 
-Clocks and resets
------------------
+The Liberty arcs count from the ``clk`` pin, with the block's clock tree folded in, while the hand-off constraints count
+the port budgets from the mean register arrival. Chip timing must therefore use the arcs of the view and apply its own
+budgets at the pins, and must not apply the block's constraints to the view unchanged. On ``lk_in_data[0]`` at SS the
+view gives a setup constraint of -198.8 ps against the pin's clock, which leaves 680.6 ps of the cycle outside the
+block, against 153.8 ps of slack over the 330 ps budget of the block's own constraints.
 
-``clk`` (1.2 GHz) enters at the centre of the north edge and ``rg_clk`` (100 MHz) at the south edge. The two are
-asynchronous, and the block contains every synchronizer it needs. ``rst_n`` and ``rg_rst_n`` are synchronous to their own
-clocks and must be held low for at least 32 ``clk`` and 4 ``rg_clk`` cycles. ``rst_n`` also masks ``lk_in_ready`` and
-``lk_out_valid`` combinationally, so that the link shows no handshake in the first cycle of a reset. Its input budget is
-therefore tighter than the link's (200 ps). ``fs_tready`` on the south edge is masked from a register of the pin and
-falls one cycle later.
+Open items
+----------
 
-Modes
------
+Two goals are open in the sign-off pending list, and the block is not signed off while they are.
 
-Two modes are constrained: ``func`` (both clocks at speed, ``scan_en`` held low) and ``shift`` (both clocks at 100 MHz,
-``scan_en`` high). Scan uses the kit's mux-scan flops, with 144 chains of at most about 1,000 flops each, and the kit's
-clock gates take ``scan_en`` as their test enable. Chains of the two clocks are kept apart.
+================== ================ ============ =====================================================================
+Item               Result           Goal         Cause
+================== ================ ============ =====================================================================
+die area           238,796 um2      186,100 um2  Upright frame memories need a south band of at least 48 um, and
+                                                 quarter-turned ones leave the router no pin access (``top-09``). The
+                                                 smallest upright outline, 215,132 um2, missed setup by 146 ps or
+                                                 overflowed global routing (``top-10``).
+top's utilization  14.8% (10,491    62%          Measured as the specification defines it. The bands are full width
+                   over 70,990 um2)              while the top's own logic fills only their centres, the cause of the
+                                                 die area as well.
+================== ================ ============ =====================================================================
 
-Power
------
-
-The supply is fed from bumps over the top's M9 straps. The block assumes VDD and VSS bumps each on a 50 um pitch, the VSS
-array offset by half a pitch, and models each bump as the M9 strap segments under a 16 um pad
-(``signoff/pv_engine.bumps.toml``, written by ``scripts/bump_sources.py``). This is an assumption to be replaced by the
-chip's bump map. Static IR drop is shared out as 2.0% in the top's grid and 0.5% inside a tile. The power and drop
-figures of memories rest on the limits' assumption of 3 mW per frame memory and 2 mW per register file, and on the
-register file's typical-only Liberty, so they are estimates.
-
-Placement
----------
-
-The block is about 5:1. The eight tiles stand in a row, tile t at position t from west to east, with the link pins in
-the middle of the north edge and the frame-stream, ring and scan pins on the south edge. Routing uses M1 to M7 for
-signals, M8 and M9 for the supply mesh; the tiles use M1 to M5 and offer their supply on M6.
+On the layout of ``top-16``, sign-off's slack, clock and electrical checks pass, with setup at +6.8 ps at SS and hold
+at +7.9 ps at FF. The whole sign-off run of that layout comes with the release build.
