@@ -24,3 +24,5 @@ top-13,6441be7,pv_engine,groute,-607.2,,-134.7,,,,"band registers held in the st
 top-14,6441be7,pv_engine,groute,-447.5,,,,,,"band registers moved into the strip beside their tile pair after the timed global placement: the op band's pair 0 then reached tile 0 through 30 buffers (-447.5 ps at global route); stopped"
 top-15,4a4602c,pv_engine,final,25.3,0.0,5.5,,0,,"top-12 with the repair on global routes keeping 25 ps instead of 10: global route +28.0 ps, route +25.3/+5.5 ps on sign-off's extraction; the flow still finds slew misses on the nets across the tile row"
 top-16,4a4602c,pv_engine,final,7.0,0.0,7.9,,0,12343.1,"top-15 with soft blockages over the centre channel's windows, kept for repeaters: route +7.0/+7.9 ps with no slew miss; sign-off slack, clocks and electrical pass (setup +6.8 ps, hold +7.9 ps)"
+tile-10,a885e6a,pv_tile,signoff,13.6,0.0,5.1,,0,12149.1,"release build from a clean checkout, layout of tile-08 rebuilt byte for byte: whole sign-off SIGNOFF PASS (28 passed), IR 0.35%, power 33.9 mW, mutants 27 of 30 and 19 of 20; equivalence 17 s, 16 chains shift"
+top-17,a885e6a,pv_engine,signoff,6.8,0.0,7.9,,0,12272.3,"release build from a clean checkout, layout of top-16 with supply pins on M8 and M9: whole sign-off SIGNOFF OPEN, only the die area goal open (238,796 um2); clocks, electrical, IR 1.29%, DRC, LVS, gatesim and mutants (27 of 30, 14 of 20) pass; flat timing +7.0/+2.8 ps; 144 chains shift; hand-off check 15 of 15"

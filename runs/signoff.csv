@@ -3,19 +3,19 @@ pv_engine,bench_latency_cycles,578
 pv_engine,bench_step_cycles,600
 pv_engine,bench_sustain_end_ns,28333.9
 pv_engine,bench_sustain_start_ns,16824.7
-pv_engine,cell_area_um2,12160.9
+pv_engine,cell_area_um2,12272.3
 pv_engine,core_area_um2,236131
 pv_engine,die_area_um2,238795
 pv_engine,excepted_endpoints,128
 pv_engine,exceptions,14
-pv_engine,hold_slack_ns,0.002178
+pv_engine,hold_slack_ns,0.007851
 pv_engine,max_delays_ns,0.8333
 pv_engine,period_ns,0.8333
-pv_engine,power_mw,308.335
-pv_engine,setup_slack_ns,0.013023
+pv_engine,power_mw,308.166
+pv_engine,setup_slack_ns,0.006837
 pv_engine,synth_cells,51295
-pv_engine,timed_endpoints,69338
-pv_engine,wire_length_um,928431
+pv_engine,timed_endpoints,69316
+pv_engine,wire_length_um,897880
 pv_tile,bench_latency_cycles,578
 pv_tile,bench_step_cycles,600
 pv_tile,bench_sustain_end_ns,28333.9
