@@ -55,12 +55,12 @@ memory power of 3 mW a frame memory and 2 mW a register file (drop).
 ===================================== ================= ============================= ==========
 Figure                                Limit             Result                        Run
 ===================================== ================= ============================= ==========
-static drop, top's grid               2.0%              1.29% (estimate)              ``top-08``
-static drop, inside a tile            0.5%              0.33% (estimate)              ``top-08``
-static drop, both levels together     2.5%              1.62% (estimate)              ``top-08``
-power, full load                                        427.3 mW (estimate)           ``top-08``
-power, two inputs                     40% of full load  123.1 mW, 28.8% (estimate)    ``top-08``
-power, idle, standard cells           15% of full load  16.5 of 367.6 mW, 4.5%        ``top-08``
+static drop, top's grid               2.0%              1.29% (estimate)              ``top-17``
+static drop, inside a tile            0.5%              0.35% (estimate)              ``tile-10``
+static drop, both levels together     2.5%              1.63% (estimate)              both
+power, full load                                        427.0 mW (estimate)           ``top-17``
+power, two inputs                     40% of full load  122.9 mW, 28.8% (estimate)    ``top-17``
+power, idle, standard cells           15% of full load  16.3 of 367.3 mW, 4.4%        ``top-17``
 ===================================== ================= ============================= ==========
 
 Clocks
@@ -77,20 +77,24 @@ rg_clk   100 MHz  100 MHz  south edge, ring pins BUFx2_ASAP7_75t_R 25 ps / 8 ps
 ======== ======== ======== ===================== ================= =========================
 
 The root buffer of ``clk`` stands under its pin, with an H-tree in the north band down to each tile's clock pin and a
-trunk down the centre channel to the south band. ``make flat-timing`` gives these arrivals on the layout of ``top-16``:
+trunk down the centre channel to the south band. ``make flat-timing`` gives these arrivals on the release layout
+(``top-17``):
 
-========================================== ==================================== ========
-Arrival after the ``clk`` pin              SS                                   FF
-========================================== ==================================== ========
-top's registers, mean                      490.8 ps
-all registers, the one nearest the mean    514.7 ps (late 555.2, early 474.2)   322.9 ps
-tile registers, behind the tile clock pin  259.5 to 260.1 ps
-========================================== ==================================== ========
+========================================== ==================================== ==================================
+Arrival after the clock pin                SS                                   FF
+========================================== ==================================== ==================================
+``clk``, top's registers, mean             490.8 ps                             301.4 ps
+``clk``, all registers, nearest the mean   514.7 ps (late 555.2, early 474.2)   322.9 ps (late 346.3, early 299.4)
+``clk``, tile registers, behind the tile   259.5 to 260.1 ps                    157.6 to 158.3 ps
+clock pin
+``rg_clk``, every register, mean           354.7 ps                             208.5 ps
+========================================== ==================================== ==================================
 
 The hand-off constraints count the port budgets from the first of these, since the tiles are views there, and flat
 timing from the second. The chip's tree should treat the ``clk`` pin as a sink with the top's mean arrival as its
 insertion delay, so that the registers outside that talk to the block are clocked with its port registers, which lie
-within 41.7 ps (5% of the period) of that mean on ``top-16``. No insertion delay of ``rg_clk`` is reported yet.
+within 15.3 ps of that mean at SS on ``top-17`` (the limit is 41.7 ps, 5% of the period). The ``rg_clk`` port
+registers lie within 64.5 ps of their mean, against 500 ps.
 
 Port budgets
 ------------
@@ -219,10 +223,10 @@ die area           238,796 um2      186,100 um2  Upright frame memories need a s
                                                  quarter-turned ones leave the router no pin access (``top-09``). The
                                                  smallest upright outline, 215,132 um2, missed setup by 146 ps or
                                                  overflowed global routing (``top-10``).
-top's utilization  14.8% (10,491    62%          Measured as the specification defines it. The bands are full width
+top's utilization  14.8% (10,487    62%          Measured as the specification defines it. The bands are full width
                    over 70,990 um2)              while the top's own logic fills only their centres, the cause of the
                                                  die area as well.
 ================== ================ ============ =====================================================================
 
-On the layout of ``top-16``, sign-off's slack, clock and electrical checks pass, with setup at +6.8 ps at SS and hold
-at +7.9 ps at FF. The whole sign-off run of that layout comes with the release build.
+The whole sign-off run of the release layout (``top-17``) passed every other check, with setup at +6.8 ps at SS and
+hold at +7.9 ps at FF, and ended SIGNOFF OPEN on the die area goal alone.
