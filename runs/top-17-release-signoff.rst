@@ -92,6 +92,19 @@ idle        19.8 mW   10.5 mW    9.3 mW    16.3 mW
 Disabled tiles draw 1.16 mW each. Totals that hold the memories (59.7 mW at full load) rest on their typical-only
 models and are estimates. The whole make run took 140 minutes.
 
+Release bars
+------------
+
+``signoff run --release`` on the same build, each level in a run of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS pv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL pv_engine (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run fails only on the die area goal, which the release bars do not admit as an open item.
+
 Not run or not judged
 ---------------------
 

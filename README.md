@@ -11,7 +11,9 @@ and a top level with the link, the Norton sum, a frame store of eight SRAMs, the
 The design is **not signed off**. Release 1.0 is commit `a885e6a`. On that commit `make signoff` from a clean checkout
 gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the top, whose only open item is the locked die area goal; every
 other check of the top passed, and so did the project's own scripts except the top's utilization. Both open items stand
-in `signoff/pending` with their figures and causes. The RTL is frozen at `41001b5`.
+in `signoff/pending` with their figures and causes. `signoff run --release` on the same build gave SIGNOFF PASS for
+the tile and SIGNOFF FAIL for the top, on the die area goal alone, since a release admits no open item. The RTL is frozen
+at `41001b5`.
 
 ## Targets and results
 
