@@ -152,6 +152,44 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
+def cell_content(layout, cell):
+    """Shapes by GDS layer and instances by child name. Rectangles count as polygons, as a box and a
+    rectangular polygon stream out alike."""
+    shapes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            drawing = shape.polygon if shape.is_box() or shape.is_polygon() or shape.is_simple_polygon() else shape
+            shapes.setdefault((info.layer, info.datatype), []).append(str(drawing))
+    instances = sorted(f"{layout.cell(instance.cell_index).name} {instance.cplx_trans} "
+                       f"{(instance.a, instance.b, instance.na, instance.nb) if instance.is_regular_array() else ''}"
+                       for instance in cell.each_inst())
+    return sorted((layer, sorted(texts)) for layer, texts in shapes.items()), instances
+
+
+def drawn_twice(layout):
+    """Groups of names of drawn cells with the same content. Cells are first sorted by their bounding box,
+    shape counts and instance count, and only those that agree there are compared shape by shape."""
+    candidates = {}
+    for cell in layout.each_cell():
+        if cell.is_empty():
+            continue
+        counts = []
+        for index in layout.layer_indexes():
+            if not cell.shapes(index).is_empty():
+                info = layout.get_info(index)
+                counts.append((info.layer, info.datatype, cell.shapes(index).size()))
+        key = (str(cell.bbox()), tuple(sorted(counts)), cell.child_instances())
+        candidates.setdefault(key, []).append(cell)
+    groups = []
+    for group in candidates.values():
+        by_content = {}
+        for cell in group if len(group) > 1 else []:
+            by_content.setdefault(repr(cell_content(layout, cell)), []).append(cell.name)
+        groups += [sorted(names) for names in by_content.values() if len(names) > 1]
+    return sorted(groups)
+
+
 def check_layout(lef_path, gds_path, layer_path, report, supplies=("VDD", "VSS"), supply_layers=("M8", "M9"),
                  obstruction_top="M7", abstract_only=()):
     import klayout.db as kdb
@@ -276,6 +314,16 @@ def check_layout(lef_path, gds_path, layer_path, report, supplies=("VDD", "VSS")
     report.add(not unexpected, "cells without drawing",
                f"{len(empty)} of {layout.cells()} cells ({', '.join(empty) or 'none'})"
                + (f"; not abstract-only: {', '.join(unexpected)}" if unexpected else ""))
+
+    # every cell defined once: no copy renamed with a "$N" suffix, no drawing under two names
+    cells = {cell.name for cell in layout.each_cell()}
+    renamed = sorted(name for name in cells if (base := re.sub(r"\$\d+$", "", name)) != name and base in cells)
+    twins = drawn_twice(layout)
+    report.add(not renamed and not twins, "cells defined once",
+               f"{layout.cells()} cells, {len(renamed)} renamed copies"
+               + (f" ({', '.join(renamed[:5])}{' and more' if len(renamed) > 5 else ''})" if renamed else "")
+               + f", {len(twins)} drawings under more than one name"
+               + (f" ({'; '.join(' = '.join(group) for group in twins[:5])})" if twins else ""))
 
 
 # Liberty ports, for the wrapper

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The hand-off check must pass a matching LEF, GDS and view, and fail each broken one."""
+"""The hand-off check must pass a matching LEF, GDS and view and fail each broken one, and the GDS merge
+must define every cell once."""
 
 import os
 import subprocess
@@ -10,8 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests/cases"
 sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(ROOT / "flow/lib"))
 
 import handoff_check as check  # noqa: E402
+import merge_gds  # noqa: E402
 
 LAYERS = os.environ.get("KIT_LAYERS") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/KLayout/asap7.lyt")
@@ -28,7 +31,8 @@ PINS = [
 ]
 
 
-def write_gds(path, pins=PINS, outline=(0.0, 0.0, 20.0, 10.0), labels=(), empty_cell="fakeram_stub"):
+def write_gds(path, pins=PINS, outline=(0.0, 0.0, 20.0, 10.0), labels=(), empty_cell="fakeram_stub",
+              leaves=("INVx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R")):
     import klayout.db as kdb
 
     layers = check.read_layer_map(LAYERS)
@@ -52,6 +56,11 @@ def write_gds(path, pins=PINS, outline=(0.0, 0.0, 20.0, 10.0), labels=(), empty_
         top.shapes(layer(f"{metal}.LABEL")).insert(kdb.DText(name, kdb.DTrans(*point)))
     memory = layout.create_cell(empty_cell)
     top.insert(kdb.DCellInstArray(memory.cell_index(), kdb.DTrans(5.0, 5.0)))
+    for number, name in enumerate(leaves):
+        leaf = layout.cell(name) or layout.create_cell(name)
+        if leaf.is_empty():
+            leaf.shapes(layer("M1")).insert(box((0.0, 0.0, 0.216, 0.27)))
+        top.insert(kdb.DCellInstArray(leaf.cell_index(), kdb.DTrans(2.0 + number, 2.0)))
     layout.write(str(path))
 
 
@@ -97,11 +106,19 @@ def layout_cases(folder):
         ("ground missing on M9", dict(pins=[pin for pin in PINS if pin[:2] != ("VSS", "M9")]), "supply VSS"),
         ("label without a LEF pin", dict(labels=[("spare", "M5", (15.0, 9.95))]), "gds labels"),
         ("undrawn cell not abstract-only", dict(empty_cell="pv_stub"), "cells without drawing"),
+        ("kit cell copied as $1", dict(leaves=("INVx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R$1")), "cells defined once"),
+        ("one drawing under two names", dict(leaves=("INVx1_ASAP7_75t_R", "INVx1_spare")), "cells defined once"),
     ]
     for name, options, failing in cases:
         gds = folder / (name.replace(" ", "_") + ".gds")
         write_gds(gds, **options)
         results.append(expect(name, layout_lines(lef, gds), failing))
+
+    # Two structures of one name. The names are patched in the stream, as KLayout writes no such file.
+    twice = folder / "defined_twice.gds"
+    write_gds(twice, leaves=("INVx1_ASAP7_75t_R", "INVx1_ASAP7_75t_Q"))
+    twice.write_bytes(twice.read_bytes().replace(b"INVx1_ASAP7_75t_Q", b"INVx1_ASAP7_75t_R"))
+    results.append(expect("cell defined twice in the stream", layout_lines(lef, twice), "layout"))
 
     low = folder / "low_obstruction.lef"
     low.write_text(lef.read_text().replace("    LAYER M7 ;\n     RECT  0 0 20 10 ;\n", ""))
@@ -117,6 +134,68 @@ def layout_cases(folder):
         print("%s  %s (exit %d)" % ("pass" if ok else "FAIL", name, result.returncode))
         if not ok:
             print(result.stdout + result.stderr)
+        results.append(ok)
+    return results
+
+
+def merge_cases(folder):
+    """A block's copy of a kit cell must resolve to the kit's cell, and a differing copy must stop the merge.
+    A via of the block that differs from the top's via of that name is kept under the block's name."""
+    import klayout.db as kdb
+
+    def library(path, cells):
+        layout = kdb.Layout()
+        layout.dbu = 0.00025
+        for name, corners, children in cells:
+            cell = layout.cell(name) or layout.create_cell(name)
+            cell.shapes(layout.layer(19, 0)).insert(kdb.DBox(*corners))
+            for child in children:
+                cell.insert(kdb.DCellInstArray(layout.cell(child).cell_index(), kdb.DTrans(1.0, 1.0)))
+        layout.write(str(path))
+
+    def merged(block, block_first=False):
+        layout = kdb.Layout()
+        layout.dbu = 0.00025
+        top = layout.create_cell("handoff_block")
+        for name in ("INVx1_ASAP7_75t_R", "pv_stub"):
+            top.insert(kdb.DCellInstArray(layout.create_cell(name).cell_index(), kdb.DTrans()))
+        via = layout.create_cell("VIA_VIA12")
+        via.shapes(layout.layer(19, 0)).insert(kdb.DBox(0.0, 0.0, 0.2, 0.2))
+        top.insert(kdb.DCellInstArray(via.cell_index(), kdb.DTrans()))
+        origins = {"VIA_VIA12": "handoff_block.def"}
+        for path in (block, kit) if block_first else (kit, block):
+            merge_gds.merge_library(layout, str(path), origins, "handoff_block.def")
+        return sorted(cell.name for cell in layout.each_cell())
+
+    results = []
+    inverter = ("INVx1_ASAP7_75t_R", (0.0, 0.0, 0.216, 0.27), ())
+    kit = folder / "kit.gds"
+    library(kit, [inverter])
+
+    block = folder / "block.gds"
+    library(block, [inverter, ("VIA_VIA12", (0.0, 0.0, 0.1, 0.2), ()),
+                    ("pv_stub", (0.0, 0.0, 4.0, 4.0), ("INVx1_ASAP7_75t_R", "VIA_VIA12"))])
+    try:
+        names = merged(block)
+    except merge_gds.Conflict as error:
+        names = [str(error)]
+    ok = names == ["INVx1_ASAP7_75t_R", "VIA_VIA12", "handoff_block", "pv_stub", "pv_stub_VIA_VIA12"]
+    print("%s  merge: the block's copy of a kit cell resolves to the kit's, its own via keeps its own name (%s)"
+          % ("pass" if ok else "FAIL", ", ".join(names)))
+    results.append(ok)
+
+    altered = folder / "block_altered.gds"
+    library(altered, [("INVx1_ASAP7_75t_R", (0.0, 0.0, 0.216, 0.3), ()),
+                      ("pv_stub", (0.0, 0.0, 4.0, 4.0), ("INVx1_ASAP7_75t_R",))])
+    for block_first in (False, True):
+        try:
+            names = merged(altered, block_first)
+            ok = False
+        except merge_gds.Conflict as error:
+            names = [str(error)]
+            ok = True
+        print("%s  merge: a differing copy of a kit cell stops the merge, %s first (%s)"
+              % ("pass" if ok else "FAIL", "block" if block_first else "kit", ", ".join(names)))
         results.append(ok)
     return results
 
@@ -186,7 +265,7 @@ def main():
         print(f"FAIL  no layer map at {LAYERS}")
         return 1
     with tempfile.TemporaryDirectory() as folder:
-        results = layout_cases(Path(folder)) + timing_cases(Path(folder))
+        results = layout_cases(Path(folder)) + merge_cases(Path(folder)) + timing_cases(Path(folder))
     failed = results.count(False)
     print(f"test_handoff: {failed} of {len(results)} failed" if failed else f"test_handoff: all {len(results)} passed")
     return 1 if failed else 0
