@@ -30,7 +30,7 @@ $(TILE)/1_synth.v: $(TILE)/1_synth.hash
 # that database, its scripts, its settings or the constraints change
 TILE_SETUP := $(TILE_FLOW)/setup.tcl
 TILE_COMMON_SETTINGS := dont_use,signal_layers,clock_layers,clock_wire_layer,hold_margin
-TILE_FLOORPLAN_SETTINGS := site,utilization,aspect,layout_growth,core_margin,macro_halo,macro_lift,least_channel,pin_layer,pin_spacing,tap_master,tap_distance,scan_master,scan_enable,power_straps,power_connects,power_pin_layer,macro_power_straps,macro_power_connects
+TILE_FLOORPLAN_SETTINGS := site,utilization,aspect,layout_growth,core_margin,macro_halo,macro_lift,least_channel,strap_clearance,pin_layer,pin_spacing,tap_master,tap_distance,scan_master,scan_enable,power_straps,power_connects,power_pin_layer,macro_power_straps,macro_power_connects
 TILE_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,port_buffer
 TILE_CTS_SETTINGS := clock_root_buffer,clock_buffers,cts_setup_margin
 TILE_GROUTE_SETTINGS := route_adjustment,route_setup_margin
@@ -85,7 +85,8 @@ view_corner_FF := fast
 tile-views: $(TILE_VIEWS)
 
 $(TILE)/views.hash: $(TILE)/6_final.odb FORCE
-	@$(STAMP) $@ $(TILE)/6_final.odb flow/lib/views.tcl flow/lib/design.tcl $(TILE_VIEW_SDC) $(TILE_SDC) $(LAYOUT_HOOK)
+	@$(STAMP) $@ $(TILE)/6_final.odb flow/lib/views.tcl flow/lib/design.tcl $(TILE_VIEW_SDC) $(TILE_SDC) $(LAYOUT_HOOK) \
+		--settings $(TILE_SETUP):signal_layers,abstract_open_layers
 
 $(TILE)/views/pv_tile.lef: $(TILE)/views.hash
 	@mkdir -p $(TILE)/views

@@ -102,6 +102,34 @@ proc macro_keepout {inst halo} {
         [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
 }
 
+# The x at which a macro's pin edge keeps clear of the core's straps on the layer above its pins, moved
+# from x in the given direction a track at a time. A strap pair over the macro just inside the pin
+# edge left the router no way up from the pins.
+proc clear_of_straps {x pin_offset direction straps layer core_left clearance} {
+    set step 0.048
+    while 1 {
+        set pin [expr {$x + $pin_offset}]
+        set hit 0
+        foreach strap $straps {
+            lassign $strap strap_layer width spacing pitch offset
+            if {$strap_layer ne $layer} continue
+            set pair [expr {2 * $width + $spacing}]
+            set first [expr {$core_left + $offset}]
+            set k [expr {floor(($pin - $clearance - $pair - $first) / $pitch)}]
+            for {} {$first + $k * $pitch < $pin + $clearance} {set k [expr {$k + 1}]} {
+                set start [expr {$first + $k * $pitch}]
+                if {$start + $pair > $pin - $clearance} {
+                    set hit 1
+                }
+            }
+        }
+        if {!$hit} {
+            return $x
+        }
+        set x [expr {$x + $direction * $step}]
+    }
+}
+
 proc next_track {tracks position direction} {
     set best ""
     foreach track $tracks {

@@ -9,7 +9,42 @@ read_libraries [expr {$corner eq "lef" ? "slow" : $corner}]
 read_db $design_dir/6_final.odb
 
 if {$corner eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $design_dir/views/$design.lef
+    set lef $design_dir/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # A layer that carries only the supply straps is left open between them, since the straps stand in
+    # the abstract as the supply pins' shapes and the parent can route across the block there.
+    if {[info exists abstract_open_layers] && [llength $abstract_open_layers]} {
+        set top_signal [string range [lindex [split $signal_layers -] end] 1 end]
+        foreach layer $abstract_open_layers {
+            if {[string range $layer 1 end] <= $top_signal} {
+                error "$layer carries signal wires ($signal_layers) and cannot be left open"
+            }
+        }
+        set file [open $lef]
+        set lines [split [read $file] \n]
+        close $file
+        set kept {}
+        set in_obstruction 0
+        set skipping 0
+        foreach line $lines {
+            set words [string trim $line]
+            if {$words eq "OBS"} {
+                set in_obstruction 1
+            } elseif {$in_obstruction && $words eq "END"} {
+                set in_obstruction 0
+                set skipping 0
+            } elseif {$in_obstruction && [regexp {^LAYER\s+(\S+)} $words -> layer]} {
+                set skipping [expr {$layer in $abstract_open_layers}]
+            }
+            if {!$skipping} {
+                lappend kept $line
+            }
+        }
+        set file [open $lef w]
+        puts -nonewline $file [join $kept \n]
+        close $file
+    }
 } else {
     set ::clock_tree_built 1
     read_constraints $::env(VIEW_SDC)

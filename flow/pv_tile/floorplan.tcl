@@ -23,8 +23,11 @@ set die [$block getDieArea]
 # the state file mirrored. Turned a quarter so that the pins face north, their M4 pins must be
 # entered across the layer's direction, which the router could not do cleanly.
 set file_bottom [expr {[microns [$core yMin]] + $macro_lift}]
-place_macro_on_tracks $state_file [microns [$core xMin]] $file_bottom MY 1
-place_macro_on_tracks $op_file [expr {[microns [$core xMax]] - $file_width}] $file_bottom R0 -1
+set core_left [microns [$core xMin]]
+set state_x [clear_of_straps $core_left $file_width 1 $power_straps M5 $core_left $strap_clearance]
+set op_x [clear_of_straps [expr {[microns [$core xMax]] - $file_width}] 0 -1 $power_straps M5 $core_left $strap_clearance]
+place_macro_on_tracks $state_file $state_x $file_bottom MY 1
+place_macro_on_tracks $op_file $op_x $file_bottom R0 -1
 foreach file [list $state_file $op_file] {
     macro_keepout $file $macro_halo
 }

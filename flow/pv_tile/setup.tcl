@@ -8,12 +8,13 @@ set hold_margin 6
 # floorplan
 set site asap7sc7p5t
 set utilization 0.68
-set aspect 1.30
+set aspect 1.80
 set layout_growth 1.02
 set core_margin 1.08
 set macro_halo 2.16
 set macro_lift 0.54
 set least_channel 14.0
+set strap_clearance 1.0
 set pin_layer M5
 set pin_spacing 0.384
 set tap_master TAPCELL_ASAP7_75t_R
@@ -28,6 +29,7 @@ set power_straps {
 }
 set power_connects {{M1 M2} {M2 M5} {M5 M6}}
 set power_pin_layer M6
+set abstract_open_layers {M6}
 set macro_power_straps {
     {M5 0.12 0.072 2.7 1.0}
 }
