@@ -39,7 +39,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 # or the tile's views change
 TOP_SETUP := $(TOP_FLOW)/setup.tcl
 TOP_COMMON_SETTINGS := dont_use,signal_layers,clock_layers,clock_wire_layer,hold_margin
-TOP_FLOORPLAN_SETTINGS := site,utilization,layout_growth,core_margin,macro_halo,tile_master,tile_pattern,tile_count,tile_channel,centre_channel,channel_windows,channel_window_height,tile_row_margin,memory_master,memory_gap,memory_lift,memory_route_height,band_strip_rows,south_centre_least,north_centre_units,link_margin,north_centre_least,least_logic_width,pin_layer,pin_spacing,tap_master,tap_distance,scan_master,scan_enable,port_buffer,tile_chains,rail_straps,rail_connects,mesh_straps,tile_power_layer,memory_straps,memory_connects
+TOP_FLOORPLAN_SETTINGS := site,utilization,layout_growth,core_margin,macro_halo,tile_master,tile_pattern,tile_count,tile_channel,memory_master,memory_gap,strap_clearance,band_strip_rows,least_logic_width,pin_layer,pin_spacing,tap_master,tap_distance,scan_master,scan_enable,port_buffer,tile_chains,rail_straps,rail_connects,mesh_straps,tile_power_layer,memory_straps,memory_connects,band_registers
 TOP_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,port_buffer
 TOP_CTS_SETTINGS := clock_trunk_buffer,clock_root_buffer,clock_buffers,clock_repeater_distance,memory_clock_levels,band_strip_rows,cts_setup_margin,tile_pattern,tile_count,memory_master,macro_halo
 TOP_GROUTE_SETTINGS := route_adjustment,route_setup_margin
@@ -60,7 +60,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).hash
 $(TOP)/$(1).def: $(TOP)/$(1).odb
 endef
 
-$(eval $(call top_stage,2_floorplan,1_synth.v,flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_FLOW)/chains.tcl,$(TOP_FLOORPLAN_SETTINGS)))
+$(eval $(call top_stage,2_floorplan,1_synth.v,flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/power.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/bands.tcl,$(TOP_FLOORPLAN_SETTINGS)))
 $(eval $(call top_stage,3_place,2_floorplan.odb,flow/lib/floorplan.tcl flow/lib/scan.tcl,$(TOP_PLACE_SETTINGS)))
 $(eval $(call top_stage,4_cts,3_place.odb,flow/lib/clock_gates.tcl flow/lib/floorplan.tcl $(TOP_FLOW)/clock.tcl,$(TOP_CTS_SETTINGS)))
 $(eval $(call top_stage,5_1_groute,4_cts.odb,,$(TOP_GROUTE_SETTINGS)))

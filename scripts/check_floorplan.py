@@ -18,7 +18,7 @@ LEVELS = {
     "pv_engine": {
         "utilization": 62.0,
         "top_layer": "M7",
-        "tiles": ("pv_tile", "u_tile%d", 8, 10.0),
+        "tiles": ("pv_tile", "u_tile%d", 8, 10.0, 3, "fakeram_256x64"),
         "macro_sides": {"fakeram_256x64": "inward", "pv_tile": None},
         "macro_orients": {"pv_tile": {"N"}, "fakeram_256x64": {"N", "FN"}},
         "pins": [("lk_*", "north"), ("fs_*", "south"), ("rg_*", "south"), ("scan_*", "south"),
@@ -154,9 +154,11 @@ def check_utilization(report, design, masters, target):
 
 
 def check_tiles(report, design, masters, rule):
+    """Tiles in one row with plain channels between them, except the hub after tile `hub`, which is
+    no plain channel: it must hold every macro of the hub's master."""
     if rule is None:
         return
-    master_name, pattern, count, channel = rule
+    master_name, pattern, count, channel, hub, hub_master = rule
     boxes = []
     for t in range(count):
         component = design.components.get(pattern % t)
@@ -168,6 +170,16 @@ def check_tiles(report, design, masters, rule):
     report.check(same_row, "tiles stand in one row")
     for t in range(count - 1):
         gap = boxes[t + 1][0] - boxes[t][2]
+        if t == hub:
+            left, right = boxes[t][2], boxes[t + 1][0]
+            inside = [c.name for c in design.components.values() if c.master == hub_master
+                      and left <= design.um(df.placed_box(c, masters[hub_master], design.units)[0])
+                      and design.um(df.placed_box(c, masters[hub_master], design.units)[2]) <= right]
+            wanted = sum(1 for c in design.components.values() if c.master == hub_master)
+            report.check(wanted > 0 and len(inside) == wanted,
+                         "hub %s to %s is %.2f um wide and holds %d of %d %s"
+                         % (pattern % t, pattern % (t + 1), gap, len(inside), wanted, hub_master))
+            continue
         report.check(0.0 <= gap <= channel,
                      "channel %s to %s is %.2f um (0 to %.0f)" % (pattern % t, pattern % (t + 1), gap, channel))
 

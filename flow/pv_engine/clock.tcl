@@ -38,41 +38,78 @@ proc tree_wire {name from_x from_y to_x to_y input} {
     return $input
 }
 
-# A gate whose registers lie in both bands would drive a gated branch across the tile row from the
-# centre channel. It gets a twin for its registers in the south band, on the same enables.
+# A gate is placed with its registers, so a gate whose registers lie in several clock regions drives a
+# gated branch across them: a band stage's gate served all four pairs and clocked the far pair's band
+# registers 380 ps after the tiles' clock pins. Each region is the hub, or a strip's half beside one
+# tile. A gate that synthesis inferred gets a twin on the same enables for each further region. A gate
+# that the RTL instantiates gets at most one twin, for its registers south of the row's middle, so that
+# equivalence can pair it with its original.
 set row_tile [$block findInst [format $tile_pattern 0]]
 set row_middle [expr {([[$row_tile getBBox] yMin] + [[$row_tile getBBox] yMax]) / 2}]
+set region_hub_west [[[$block findInst [format $tile_pattern [expr {$tile_count / 2 - 1}]]] getBBox] xMax]
+set region_hub_east [[[$block findInst [format $tile_pattern [expr {$tile_count / 2}]]] getBBox] xMin]
+set region_x {}
+for {set t 0} {$t < $tile_count} {incr t} {
+    set box [[$block findInst [format $tile_pattern $t]] getBBox]
+    lappend region_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc clock_region {x y inferred} {
+    global row_middle region_hub_west region_hub_east region_x
+    set side [expr {$y < $row_middle ? "south" : "north"}]
+    if {!$inferred} {
+        return $side
+    }
+    if {$x > $region_hub_west && $x < $region_hub_east} {
+        return hub
+    }
+    set nearest 0
+    for {set t 1} {$t < [llength $region_x]} {incr t} {
+        if {abs([lindex $region_x $t] - $x) < abs([lindex $region_x $nearest] - $x)} {
+            set nearest $t
+        }
+    }
+    return $side$nearest
+}
+
 set split_gates 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match ICG* [$master getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    set north {}
-    set south {}
+    set inferred [string match clockgate* [$inst getName]]
+    set groups [dict create]
     foreach iterm [$gated getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[lindex [iterm_centre $iterm] 1] < $row_middle} {
-            lappend south $iterm
-        } else {
-            lappend north $iterm
+        lassign [iterm_centre $iterm] x y
+        dict lappend groups [clock_region $x $y $inferred] $iterm
+    }
+    if {[dict size $groups] < 2} continue
+    if {!$inferred && [dict exists $groups north]} {
+        set groups [dict create north [dict get $groups north] south [dict get $groups south]]
+    }
+    set first 1
+    dict for {region iterms} $groups {
+        if {$first} {
+            set first 0
+            continue
         }
+        set twin [odb::dbInst_create $block $master [$inst getName]_$region]
+        foreach pin {CLK ENA SE} {
+            [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set twin_net [odb::dbNet_create $block [$gated getName]_$region]
+        $twin_net setSigType [$gated getSigType]
+        [$twin findITerm GCLK] connect $twin_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        incr split_gates
     }
-    if {![llength $north] || ![llength $south]} continue
-    set twin [odb::dbInst_create $block $master [$inst getName]_south]
-    foreach pin {CLK ENA SE} {
-        [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set twin_net [odb::dbNet_create $block [$gated getName]_south]
-    $twin_net setSigType [$gated getSigType]
-    [$twin findITerm GCLK] connect $twin_net
-    foreach iterm $south {
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    incr split_gates
 }
-puts "clock gates split between the bands: $split_gates"
+puts "clock gate twins for further regions: $split_gates"
 
 # clock gates beside their registers
 place_clock_gates_with_sinks
@@ -114,16 +151,48 @@ set sinks [clock_sinks $clock_net]
 foreach sink $sinks {
     $sink disconnect
 }
-set leaves [tree_level clock_tree $leaf_x $tree_y $clock_net]
 
-# The south band hangs on a trunk of its own from the root down the centre channel, so that its
-# registers and memories share one branch rather than the ends of four tile leaves.
+# The root under the clk pin drives a trunk down the hub, between the memory columns, to a split at
+# the hub's middle. From there equal trunks feed a one-dimensional H-tree in each strip, so that both
+# trees see the same wire from the root, and a chain of as many buffers as an H-tree path holds feeds
+# one leaf for the whole hub, so that the hub's registers and memories share their clock down to it.
 set root_x [expr {([lindex $leaf_x 0] + [lindex $leaf_x end]) / 2}]
-set root_net [[[$block findInst clock_tree] findITerm Y] getNet]
-set south_leaf [tree_buffer clock_south $clock_trunk_buffer $root_x $south_y \
-    [tree_wire clock_south $root_x $tree_y $root_x $south_y $root_net]]
+set hub_y [expr {($tile_bottom + $tile_top) / 2}]
+set root_net [tree_buffer clock_root $clock_trunk_buffer $root_x $tree_y $clock_net]
+set split_net [tree_buffer clock_split $clock_trunk_buffer $root_x $hub_y \
+    [tree_wire clock_split $root_x $tree_y $root_x $hub_y $root_net]]
+set leaves [tree_level clock_tree $leaf_x $tree_y [tree_wire clock_tree $root_x $hub_y $root_x $tree_y $split_net]]
+set south_leaves [tree_level clock_south $leaf_x $south_y [tree_wire clock_south $root_x $hub_y $root_x $south_y $split_net]]
 
-# each tile on its own leaf, the south band on its trunk, every other sink on the leaf nearest to it
+set path_buffers 0
+set net [lindex $leaves 0]
+while {$net ne $split_net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    incr path_buffers
+}
+set hub_leaf $split_net
+set step [dbu 5.0]
+for {set level 0} {$level < $path_buffers} {incr level} {
+    set hub_leaf [tree_buffer clock_hub_$level $clock_trunk_buffer [expr {$root_x + ($level - $path_buffers / 2) * $step}] \
+        [expr {$hub_y - [dbu 10.0]}] $hub_leaf]
+}
+puts "clock: the hub's leaf is $path_buffers buffers below the split"
+
+# each tile on its own leaf, every sink in the hub on the hub's leaf, every other sink on the nearest
+# leaf of either tree
+set hub_west [expr {[[[lindex $tiles [expr {$tile_count / 2 - 1}]] getBBox] xMax]}]
+set hub_east [expr {[[[lindex $tiles [expr {$tile_count / 2}]] getBBox] xMin]}]
+set leaf_points {}
+foreach x $leaf_x net $leaves {
+    lappend leaf_points [list $x $tree_y $net]
+}
+foreach x $leaf_x net $south_leaves {
+    lappend leaf_points [list $x $south_y $net]
+}
 foreach sink $sinks {
     lassign [iterm_centre $sink] x y
     set inst [$sink getInst]
@@ -132,17 +201,20 @@ foreach sink $sinks {
         $sink connect [lindex $leaves $index]
         continue
     }
-    if {$y < $tile_bottom} {
-        $sink connect $south_leaf
+    if {$x > $hub_west && $x < $hub_east} {
+        $sink connect $hub_leaf
         continue
     }
-    set nearest 0
-    foreach candidate [lsearch -all $leaf_x *] {
-        if {abs([lindex $leaf_x $candidate] - $x) < abs([lindex $leaf_x $nearest] - $x)} {
-            set nearest $candidate
+    set best ""
+    foreach point $leaf_points {
+        lassign $point leaf_x_at leaf_y net
+        set distance [expr {abs($leaf_x_at - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $net
         }
     }
-    $sink connect [lindex $leaves $nearest]
+    $sink connect $nearest
 }
 detailed_placement
 

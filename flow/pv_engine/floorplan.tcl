@@ -20,51 +20,6 @@ proc ceil_rows {height} {
     expr {ceil($height / $::row_height - 1e-6) * $::row_height}
 }
 
-# the rows under blocked boxes, so that no tap lands there
-proc cut_rows {boxes} {
-    set block [ord::get_db_block]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set pieces [list [list [$box xMin] [$box xMax]]]
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
-            set kept {}
-            foreach piece $pieces {
-                lassign $piece left right
-                if {$right <= $x0 || $left >= $x1} {
-                    lappend kept $piece
-                    continue
-                }
-                if {$left < $x0} {
-                    lappend kept [list $left $x0]
-                }
-                if {$right > $x1} {
-                    lappend kept [list $x1 $right]
-                }
-            }
-            set pieces $kept
-        }
-        if {$pieces eq [list [list [$box xMin] [$box xMax]]]} continue
-        set site [$row getSite]
-        set step [$site getWidth]
-        lassign [$row getOrigin] origin_x origin_y
-        set name [$row getName]
-        set orient [$row getOrient]
-        odb::dbRow_destroy $row
-        set index 0
-        foreach piece $pieces {
-            lassign $piece left right
-            set start [expr {$origin_x + (($left - $origin_x + $step - 1) / $step) * $step}]
-            set count [expr {($right - $start) / $step}]
-            if {$count > 0} {
-                odb::dbRow_create $block ${name}_$index $site $start $origin_y $orient HORIZONTAL $count $step
-                incr index
-            }
-        }
-    }
-}
-
 # Synthesis leaves the logic between registers unnamed. Such a cell counts with the unit whose cells
 # its outputs reach, and a named cell with the unit at the start of its name.
 proc cell_unit {inst} {
@@ -114,12 +69,8 @@ foreach inst [$block getInsts] {
     dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area * $layout_growth}]
 }
 set cell_area 0.0
-set north_centre_area 0.0
 dict for {unit area} $unit_area {
     set cell_area [expr {$cell_area + $area}]
-    if {$unit in $north_centre_units} {
-        set north_centre_area [expr {$north_centre_area + $area}]
-    }
 }
 dict for {unit area} [lsort -stride 2 -index 1 -real -decreasing $unit_area] {
     if {$area > 1.0} {
@@ -127,34 +78,41 @@ dict for {unit area} [lsort -stride 2 -index 1 -real -decreasing $unit_area] {
     }
 }
 
-# Outline. The tile row sets the width and the upright memories the height of the south band. Each
-# band is full width only in a strip of rows beside the tiles, which holds the band registers and the
-# clock tree; the rest of it is a centre block, in the north as wide as the link's pins and as tall as
-# the link and the Norton sum need, in the south at least as tall as the memories with the free
-# channel above them, and as wide as the utilization target leaves. The band's corners outside the
-# strip and the centre are blocked.
-set width [expr {$tile_count * $tile_width + ($tile_count - 2) * $tile_channel + $centre_channel + 2 * $tile_row_margin}]
+# Outline. The tile row sets the width and one tile the height: the core is the tile with its keep-out
+# and a strip of rows along the north and south edges, full width, for the band registers, their
+# repeaters and the clock tree. The top's own logic and the frame memories stand in a hub between
+# tiles 3 and 4 that spans the core's height, as wide as the utilization target needs once the
+# strips count as free area.
 set strip [expr {$band_strip_rows * $row_height}]
-set free_needed [expr {$cell_area / $utilization}]
+set height [ceil_rows [expr {$tile_height + 2 * ($macro_halo + $strip)}]]
+set row_width [expr {$tile_count * $tile_width + ($tile_count - 2) * $tile_channel + 4 * $macro_halo}]
 
-set link_ports [ordered_ports {lk_in_valid lk_in_ready lk_in_data lk_out_valid lk_out_ready lk_out_data}]
-set north_centre_width [expr {[llength $link_ports] * $pin_spacing + 2 * $link_margin}]
-set north_centre_rows [ceil_rows [expr {max($strip, $north_centre_least, $north_centre_area / $utilization / $north_centre_width)}]]
-set north_height [expr {$macro_halo + $north_centre_rows}]
-set north_free [expr {$width * $strip + $north_centre_width * ($north_centre_rows - $strip)}]
-set channel_free [expr {max(0.0, $centre_channel - 2 * $macro_halo) * $channel_windows * $channel_window_height}]
-
-set memory_stack [expr {$memory_lift + $memory_height + $macro_halo + $memory_route_height}]
-set south_height [ceil_rows [expr {max($memory_stack, $south_centre_least) + $macro_halo + $strip}]]
-set south_centre_height [expr {$south_height - $macro_halo - $strip}]
+# Memories stand upright in a column at each side of the hub, with their pin edges facing the logic
+# between the columns. Memories that do not fit the two columns start a third at the hub's centre.
 set memory_count [llength $memories]
-set memory_keepout [expr {$memory_count * ($memory_width + 2 * $macro_halo) * $memory_stack}]
-set memory_row [expr {$memory_count * $memory_width + ($memory_count - 2) * $memory_gap + 2 * $macro_halo}]
-set south_centre_width [expr {($free_needed - $north_free - $channel_free - $width * $strip + $memory_keepout) / $south_centre_height}]
-set south_centre_width [expr {max($south_centre_width, $memory_row + $least_logic_width)}]
-set height [expr {$south_height + $tile_height + $north_height}]
-puts [format "outline: core %.2f x %.2f um, south band %.2f um with a centre of %.1f um, north band %.2f um with a centre of %.1f um, cells %.0f um2" \
-    $width $height $south_height $south_centre_width $north_height $north_centre_width $cell_area]
+set stack_pitch [expr {$memory_height + $memory_gap}]
+set stack [expr {int(($height - 2 * $macro_halo + $memory_gap) / $stack_pitch)}]
+set columns [expr {min(2, ($memory_count + $stack - 1) / $stack)}]
+set column_counts [lrepeat $columns $stack]
+set leftover [expr {$memory_count - $columns * $stack}]
+if {$leftover > 0} {
+    lappend column_counts $leftover
+} elseif {$leftover < 0} {
+    set column_counts [list [expr {($memory_count + 1) / 2}] [expr {$memory_count / 2}]]
+}
+set column_width [expr {$memory_width + 2 * $macro_halo}]
+set memory_keepout 0.0
+foreach count $column_counts {
+    set memory_keepout [expr {$memory_keepout + $column_width * ($count * $memory_height + ($count - 1) * $memory_gap + 2 * $macro_halo)}]
+}
+
+set free_needed [expr {$cell_area / $utilization}]
+set hub_width [expr {($free_needed + $memory_keepout - $row_width * 2 * $strip) / $height}]
+set hub_width [expr {max($hub_width, [llength $column_counts] * $column_width + $least_logic_width)}]
+set hub_width [expr {ceil($hub_width / $site_width / 2) * 2 * $site_width}]
+set width [expr {$row_width + $hub_width}]
+puts [format "outline: core %.2f x %.2f um, hub %.2f um wide, memory columns %s, strips %.2f um, cells %.0f um2" \
+    $width $height $hub_width $column_counts $strip $cell_area]
 
 initialize_floorplan -site $site -rows [expr {round($height / $row_height)}] \
     -sites [expr {round($width / $site_width)}] -core_space $core_margin
@@ -168,106 +126,61 @@ set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 set middle_x [expr {($core_x + $core_right) / 2}]
 
-# Tiles in one row, west to east by index. The centre channel is wide enough for rows between the
-# keep-outs, where the south band's clock trunk and the buffers of the reset and link wires stand.
-set tile_y [expr {$core_y + $south_height}]
-set tile_x [expr {$core_x + $tile_row_margin}]
+# tiles in one row, west to east by index, the hub between tiles 3 and 4
+set tile_y [expr {$core_y + $strip + $macro_halo}]
+set tile_x [expr {$core_x + $macro_halo}]
 for {set t 0} {$t < $tile_count} {incr t} {
     set name [format $tile_pattern $t]
     place_macro -macro_name $name -orientation R0 -location [list $tile_x $tile_y]
-    set tile_x [expr {$tile_x + $tile_width + ($t == $tile_count / 2 - 1 ? $centre_channel : $tile_channel)}]
+    set tile_x [expr {$tile_x + $tile_width + ($t == $tile_count / 2 - 1 ? $hub_width + 2 * $macro_halo : $tile_channel)}]
     set tile [$block findInst $name]
     $tile setPlacementStatus FIRM
     macro_keepout $tile $macro_halo
 }
+set hub_left [expr {$middle_x - $hub_width / 2}]
+set hub_right [expr {$middle_x + $hub_width / 2}]
 
-# Frame memories upright at the two ends of the south centre, half of them mirrored, so that every
-# pin edge faces the frame store and feeder between the halves. Quarter-turned, their M4 pins would
-# have to be entered across the layer's direction.
-set south_left [expr {$middle_x - $south_centre_width / 2}]
-set south_right [expr {$middle_x + $south_centre_width / 2}]
+# The west column is mirrored, so that its pins face east. Each column is centred in the core's height,
+# and the third, if any, stands at the hub's centre facing west.
 set ordered [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories]
-set half [expr {[llength $ordered] / 2}]
-for {set m 0} {$m < $half} {incr m} {
-    set x [expr {$south_left + $macro_halo + $m * ($memory_width + $memory_gap)}]
-    place_macro_on_tracks [lindex $ordered $m] $x [expr {$core_y + $memory_lift}] MY 1
-}
-for {set m $half} {$m < [llength $ordered]} {incr m} {
-    set x [expr {$south_right - $macro_halo - $memory_width - ([llength $ordered] - 1 - $m) * ($memory_width + $memory_gap)}]
-    place_macro_on_tracks [lindex $ordered $m] $x [expr {$core_y + $memory_lift}] R0 -1
+set column_x [list [expr {$hub_left + $macro_halo}] [expr {$hub_right - $macro_halo - $memory_width}] \
+    [expr {$middle_x - $memory_width / 2}]]
+set column_orient {MY R0 R0}
+set column_direction {1 -1 -1}
+set next 0
+foreach count $column_counts x $column_x orient $column_orient direction $column_direction {
+    if {$count eq ""} break
+    set column_height [expr {$count * $memory_height + ($count - 1) * $memory_gap}]
+    set y [expr {$core_y + round(($height - $column_height) / 2 / $row_height) * $row_height}]
+    for {set m 0} {$m < $count} {incr m} {
+        set pin_offset [expr {$orient eq "MY" ? $memory_width : 0}]
+        set clear_x [clear_of_straps $x $pin_offset $direction $rail_straps M5 $core_x $strap_clearance]
+        place_macro_on_tracks [lindex $ordered $next] $clear_x $y $orient $direction
+        set y [expr {$y + $stack_pitch}]
+        incr next
+    }
 }
 foreach memory $memories {
     macro_keepout $memory $macro_halo
 }
 
-# Above each memory group a channel is kept free of cells for the wires that pass the group, since
-# the memories leave them M6 alone.
-set route_bottom [expr {$core_y + $memory_lift + $memory_height + $macro_halo}]
-set group_width [expr {$half * $memory_width + ($half - 1) * $memory_gap + 2 * $macro_halo}]
-set blocked {}
-foreach left [list $south_left [expr {$south_right - $group_width}]] {
-    lappend blocked [list $left $route_bottom [expr {$left + $group_width}] [expr {$route_bottom + $memory_route_height}]]
-}
-
-# The centre channel keeps rows only in short windows, evenly along it, for the repeaters of the
-# clock trunk and of the reset and link wires that run between the bands. With rows all the way, the
-# placer filled it with the south band's logic, and the router could not get 700 nets in and out
-# between the tiles.
-set channel_left [expr {$middle_x - $centre_channel / 2 + $macro_halo}]
-set channel_right [expr {$middle_x + $centre_channel / 2 - $macro_halo}]
-set channel_bottom $tile_y
-for {set window 1} {$window <= $channel_windows} {incr window} {
-    set window_y [expr {$tile_y + $tile_height * $window / ($channel_windows + 1) - $channel_window_height / 2}]
-    set window_y [expr {$core_y + round(($window_y - $core_y) / $row_height) * $row_height}]
-    lappend blocked [list $channel_left $channel_bottom $channel_right $window_y]
-    set channel_bottom [expr {$window_y + $channel_window_height}]
-}
-lappend blocked [list $channel_left $channel_bottom $channel_right [expr {$tile_y + $tile_height}]]
-
-# band corners
-set south_strip_y [expr {$tile_y - $macro_halo - $strip}]
-set north_strip_y [expr {$tile_y + $tile_height + $macro_halo + $strip}]
-set north_left [expr {$middle_x - $north_centre_width / 2}]
-set north_right [expr {$middle_x + $north_centre_width / 2}]
-lappend blocked \
-    [list $core_x $core_y $south_left $south_strip_y] \
-    [list $south_right $core_y $core_right $south_strip_y] \
-    [list $core_x $north_strip_y $north_left $core_top] \
-    [list $north_right $north_strip_y $core_right $core_top]
-
-# blockages, and the rows under them
-set boxes {}
-foreach box $blocked {
-    lassign [lmap value $box { dbu $value }] x0 y0 x1 y1
-    if {$x1 > $x0 && $y1 > $y0} {
-        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-        lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-}
-cut_rows $boxes
-
-# The windows are for repeaters alone: soft blockages keep the placer out of them, since the feeder
-# registers it put there left the nets that cross the tile row without a place for a repeater
-# (top-08: 12 pins at up to 263 ps).
-for {set window 1} {$window <= $channel_windows} {incr window} {
-    set window_y [expr {$tile_y + $tile_height * $window / ($channel_windows + 1) - $channel_window_height / 2}]
-    set window_y [expr {$core_y + round(($window_y - $core_y) / $row_height) * $row_height}]
-    [odb::dbBlockage_create $block [dbu $channel_left] [dbu $window_y] [dbu $channel_right] [dbu [expr {$window_y + $channel_window_height}]]] setSoft
-}
-
-# Pins. The link sits in the middle of the north edge with clk and rst_n at its centre, requests west of
-# them and results east. The frame stream is at the middle of the south edge with the top's own scan
-# chains west of it, the ring east of it, and each tile's chains lie under the tile.
+# Pins. The link sits in the middle of the north edge with clk and rst_n at its centre, in two halves of
+# 290 pins, so that every link pin lies over the hub: the requests and the results of inputs 0 and 1
+# west of the centre, the results' handshake and the results of inputs 2 to 7 east of it. The frame
+# stream is at the middle of the south edge with the top's own scan chains west of it, the ring east
+# of it, and each tile's chains lie under the tile.
 set die_width [microns [$die xMax]]
 set middle [expr {$die_width / 2}]
 set top [microns [$die yMax]]
 place_pin -pin_name clk -layer $pin_layer -location [list $middle $top] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer -location [list [expr {$middle - 2 * $pin_spacing}] $top] -force_to_die_boundary
-set link_span [expr {[llength [ordered_ports {lk_out_valid lk_out_ready lk_out_data}]] * $pin_spacing}]
-set_io_pin_constraint -pin_names [ordered_ports {lk_in_valid lk_in_ready lk_in_data}] \
-    -region top:[expr {$middle - $link_span - 4}]-[expr {$middle - 4}] -group -order
-set_io_pin_constraint -pin_names [ordered_ports {lk_out_valid lk_out_ready lk_out_data}] \
-    -region top:[expr {$middle + 2}]-[expr {$middle + $link_span + 4}] -group -order
+set results [port_bits lk_out_data]
+set west_link [concat [ordered_ports {lk_in_valid lk_in_ready lk_in_data}] [lrange $results 0 95]]
+set east_link [concat [ordered_ports {lk_out_valid lk_out_ready}] [lrange $results 96 end]]
+set_io_pin_constraint -pin_names $west_link \
+    -region top:[expr {$middle - [llength $west_link] * $pin_spacing - 4}]-[expr {$middle - 4 * $pin_spacing}] -group -order
+set_io_pin_constraint -pin_names $east_link \
+    -region top:[expr {$middle + 2 * $pin_spacing}]-[expr {$middle + [llength $east_link] * $pin_spacing + 4}] -group -order
 
 set frame_ports [ordered_ports {fs_tvalid fs_tready fs_tlast fs_tdata}]
 set frame_span [expr {[llength $frame_ports] * $pin_spacing}]
@@ -307,3 +220,4 @@ place_taps $tap_master $tap_distance $macro_halo
 build_top_power_grid
 
 join_tile_chains
+source $design_flow/bands.tcl

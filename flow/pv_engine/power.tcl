@@ -5,8 +5,8 @@ proc add_straps {grid straps} {
     }
 }
 
-# M1 and M2 rails under the rows of the bands, M5 and M6 straps that carry them up, and the M7, M8 and
-# M9 mesh over the whole block, with supply pins on M8 and M9 for the chip's grid. The tiles join the
+# M1 and M2 rails under the rows of the strips and the hub, M5 and M6 straps that carry them up, and
+# the M7, M8 and M9 mesh over the whole block, with supply pins on M8 and M9 for the chip's grid. The tiles join the
 # mesh from their M6 supply pins through M7. The memories stand upright, so their M4 stripes run along
 # the rows and get M5 straps of their own.
 proc build_top_power_grid {} {

@@ -10,29 +10,25 @@ set site asap7sc7p5t
 set utilization 0.62
 set layout_growth 1.14
 set core_margin 1.08
-set macro_halo 2.16
+set macro_halo 1.08
 set tile_master pv_tile
 set tile_pattern u_tile%d
 set tile_count 8
-set tile_channel 4.32
-set centre_channel 8.64
-set channel_windows 3
-set channel_window_height 5.4
-set tile_row_margin 0.54
+set tile_channel 2.16
 set memory_master fakeram_256x64
-set memory_gap 4.32
-set memory_lift 0.54
-set memory_route_height 8.64
+set memory_gap 2.16
+set strap_clearance 1.0
 set band_strip_rows 4
-# The south centre is taller than the memories need, so that its logic stands less wide: at the
-# memories' own height it reached 78% after the clock tree and overflowed M6 beside the memories.
-set south_centre_least 64.0
-set north_centre_units {u_link u_norton}
-set link_margin 10.0
-set north_centre_least 12.96
+# name prefixes of the band registers of pair %d, as the database spells them, and their strip
+set band_registers {
+    {u_bcast.g_pair\[%d\].band_} north
+    {u_result_band.g_pair\[%d\].} north
+    {u_feeder.u_op_band.g_pair\[%d\].band_} south
+    {u_cfg.u_cfg_band.g_pair\[%d\].band_} south
+}
 set least_logic_width 40.0
 set pin_layer M5
-set pin_spacing 0.384
+set pin_spacing 0.192
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
 set scan_master SDFHx1_ASAP7_75t_R

@@ -42,6 +42,18 @@ def moved_pin(def_path, pin, out_path):
         handle.write(text[:match.start()] + replacement + text[match.end():])
 
 
+def moved_component(def_path, name, x, out_path):
+    """A copy of the DEF with one component moved to another x, its y kept."""
+    with open(def_path) as handle:
+        text = handle.read()
+    pattern = re.compile(r"(- %s \S+ \+ (?:FIXED|PLACED|FIRM) \( )(-?\d+)( -?\d+ \))" % re.escape(name))
+    match = pattern.search(text)
+    if match is None:
+        raise SystemExit("no placed component %s in %s" % (name, def_path))
+    with open(out_path, "w") as handle:
+        handle.write(text[:match.start()] + match.group(1) + str(x) + match.group(3) + text[match.end():])
+
+
 def blocked_band(folder):
     """A placed tile whose empty upper rows are blocked, with a macro and its keep-out in one corner.
     Over the unblocked rows the cells stand at 68%, over the core outside the keep-out at 19.5%."""
@@ -132,6 +144,11 @@ def main():
             results.append(expect("check_floorplan fails a link pin on the south edge",
                                   ["scripts/check_floorplan.py", "pv_engine", bad, "--pending", pending, "--lef"]
                                   + lefs, 1, "pin lk_in_valid lies on the south edge, wanted north"))
+            outside = os.path.join(folder, "memory_outside.def")
+            moved_component(args.def_file, "u_frame_store.g_memory\\[0\\].u_sram.u_macro", 2000, outside)
+            results.append(expect("check_floorplan fails a frame memory outside the hub",
+                                  ["scripts/check_floorplan.py", "pv_engine", outside, "--pending", pending, "--lef"]
+                                  + lefs, 1, "holds 7 of 8 fakeram_256x64"))
     passed = sum(results)
     print("%d passed, %d failed" % (passed, len(results) - passed))
     return 0 if passed == len(results) else 1
