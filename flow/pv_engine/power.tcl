@@ -34,11 +34,27 @@ proc build_top_power_grid {} {
     define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo [lrepeat 4 $macro_halo]
     add_pdn_connect -grid tiles -layers [list $tile_power_layer M7] -cut_pitch {0.34 0.08}
 
+
     define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_master -halo [lrepeat 4 $macro_halo]
     add_straps memories $memory_straps
     foreach layers $memory_connects {
         add_pdn_connect -grid memories -layers $layers
     }
 
+    # The tiles' abstract leaves their supply layer open for the top's signals, so the core's straps on
+    # it would cross the tiles beside the tiles' own straps, and the tiles' grid would join those with
+    # a second via at every crossing (21,976 cut spacing faults). The layer is obstructed over each tile
+    # while the grid is built.
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $tile_power_layer]
+    set covers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tile_master} continue
+        set box [$inst getBBox]
+        lappend covers [odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     pdngen
+    foreach cover $covers {
+        odb::dbObstruction_destroy $cover
+    }
 }

@@ -50,10 +50,10 @@ set mesh_straps {
     {M8 1.6 1.0 5.4 2.0}
     {M9 1.6 1.0 5.4 2.0}
 }
-set tile_power_layer M6
 set memory_straps {
     {M5 0.12 0.072 2.7 1.0}
 }
+set tile_power_layer M6
 set memory_connects {{M4 M5} {M5 M6}}
 
 # drop estimate on the placed top: bumps of each net on a square pitch, the tile's power from its own
