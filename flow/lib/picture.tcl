@@ -18,4 +18,9 @@ foreach {control value} {
 if {![info exists ::env(PICTURE_WIRES)]} {
     lappend options -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}
 }
-save_image {*}$options -width 1600 $::env(PICTURE_PNG)
+# a part of the die, as x0 y0 x1 y1 in microns
+if {[info exists ::env(PICTURE_AREA)]} {
+    lappend options -area $::env(PICTURE_AREA)
+}
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image {*}$options -width $width $::env(PICTURE_PNG)
