@@ -41,9 +41,9 @@ proc tree_wire {name from_x from_y to_x to_y input} {
 # A gate is placed with its registers, so a gate whose registers lie in several clock regions drives a
 # gated branch across them: a band stage's gate served all four pairs and clocked the far pair's band
 # registers 380 ps after the tiles' clock pins. Each region is the hub, or a strip's half beside one
-# tile. A gate that synthesis inferred gets a twin on the same enables for each further region. A gate
-# that the RTL instantiates gets at most one twin, for its registers south of the row's middle, so that
-# equivalence can pair it with its original.
+# tile, and a gate that synthesis inferred gets a twin on the same enables for each further region.
+# The gates that the RTL instantiates each serve registers of one region, and equivalence pairs each
+# of them with exactly one gate, so they get no twin.
 set row_tile [$block findInst [format $tile_pattern 0]]
 set row_middle [expr {([[$row_tile getBBox] yMin] + [[$row_tile getBBox] yMax]) / 2}]
 set region_hub_west [[[$block findInst [format $tile_pattern [expr {$tile_count / 2 - 1}]]] getBBox] xMax]
@@ -54,12 +54,9 @@ for {set t 0} {$t < $tile_count} {incr t} {
     lappend region_x [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-proc clock_region {x y inferred} {
+proc clock_region {x y} {
     global row_middle region_hub_west region_hub_east region_x
     set side [expr {$y < $row_middle ? "south" : "north"}]
-    if {!$inferred} {
-        return $side
-    }
     if {$x > $region_hub_west && $x < $region_hub_east} {
         return hub
     }
@@ -78,17 +75,14 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [$master getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    set inferred [string match clockgate* [$inst getName]]
+    if {![string match clockgate* [$inst getName]]} continue
     set groups [dict create]
     foreach iterm [$gated getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [iterm_centre $iterm] x y
-        dict lappend groups [clock_region $x $y $inferred] $iterm
+        dict lappend groups [clock_region $x $y] $iterm
     }
     if {[dict size $groups] < 2} continue
-    if {!$inferred && [dict exists $groups north]} {
-        set groups [dict create north [dict get $groups north] south [dict get $groups south]]
-    }
     set first 1
     dict for {region iterms} $groups {
         if {$first} {
@@ -111,7 +105,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock gate twins for further regions: $split_gates"
 
-# clock gates beside their registers
+# clock gates beside their registers; a second pass moves the gates that drive gates to where those
+# now stand
+place_clock_gates_with_sinks
 place_clock_gates_with_sinks
 detailed_placement
 
@@ -154,8 +150,9 @@ foreach sink $sinks {
 
 # The root under the clk pin drives a trunk down the hub, between the memory columns, to a split at
 # the hub's middle. From there equal trunks feed a one-dimensional H-tree in each strip, so that both
-# trees see the same wire from the root, and a chain of as many buffers as an H-tree path holds feeds
-# one leaf for the whole hub, so that the hub's registers and memories share their clock down to it.
+# trees see the same wire from the root. A leaf of its own for the hub, below a chain of as many buffers
+# as an H-tree path, left 300 ps between its gated branches (run top-19c), so the hub's registers hang
+# on the nearest leaves like the strips'.
 set root_x [expr {([lindex $leaf_x 0] + [lindex $leaf_x end]) / 2}]
 set hub_y [expr {($tile_bottom + $tile_top) / 2}]
 set root_net [tree_buffer clock_root $clock_trunk_buffer $root_x $tree_y $clock_net]
@@ -164,28 +161,7 @@ set split_net [tree_buffer clock_split $clock_trunk_buffer $root_x $hub_y \
 set leaves [tree_level clock_tree $leaf_x $tree_y [tree_wire clock_tree $root_x $hub_y $root_x $tree_y $split_net]]
 set south_leaves [tree_level clock_south $leaf_x $south_y [tree_wire clock_south $root_x $hub_y $root_x $south_y $split_net]]
 
-set path_buffers 0
-set net [lindex $leaves 0]
-while {$net ne $split_net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [[[$iterm getInst] findITerm A] getNet]
-        }
-    }
-    incr path_buffers
-}
-set hub_leaf $split_net
-set step [dbu 5.0]
-for {set level 0} {$level < $path_buffers} {incr level} {
-    set hub_leaf [tree_buffer clock_hub_$level $clock_trunk_buffer [expr {$root_x + ($level - $path_buffers / 2) * $step}] \
-        [expr {$hub_y - [dbu 10.0]}] $hub_leaf]
-}
-puts "clock: the hub's leaf is $path_buffers buffers below the split"
-
-# each tile on its own leaf, every sink in the hub on the hub's leaf, every other sink on the nearest
-# leaf of either tree
-set hub_west [expr {[[[lindex $tiles [expr {$tile_count / 2 - 1}]] getBBox] xMax]}]
-set hub_east [expr {[[[lindex $tiles [expr {$tile_count / 2}]] getBBox] xMin]}]
+# each tile on its own leaf, every other sink on the nearest leaf of either tree
 set leaf_points {}
 foreach x $leaf_x net $leaves {
     lappend leaf_points [list $x $tree_y $net]
@@ -199,10 +175,6 @@ foreach sink $sinks {
     set index [lsearch $tiles $inst]
     if {$index >= 0} {
         $sink connect [lindex $leaves $index]
-        continue
-    }
-    if {$x > $hub_west && $x < $hub_east} {
-        $sink connect $hub_leaf
         continue
     }
     set best ""
