@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that covers it. A second set of cases (S1 to S5) came
 later from a reading of the plan and the requirements. A third set (F1 to F6) came from a review of the top's floorplan,
-given only the requirements and the specification, when the outline was redrawn for the die area goal.
+given only the requirements and the specification, when the outline was redrawn for the die area goal. A fourth set (H1
+to H8) came from the same kind of review of the hub floorplan, which replaced the banded outline.
 
 .. list-table::
    :header-rows: 1
@@ -151,4 +152,62 @@ given only the requirements and the specification, when the outline was redrawn 
      - low
      - No change: M1 to M5 is the tile's signal routing, and the plan puts the tile's supply pins on M6 straps for the
        top's M7 to reach; the tile's limits give M5 as its top routing layer.
+     - the tile's sign-off ``routing`` check
+   * - H1
+     - The hub had no clock leaf of its own. A hub register at mid-height hung on the leaf of tile 3 or 4, 628 um of
+       clock wire from the root for a sink 93 um from it, and two neighbouring hub registers on different leaves shared
+       only the root buffer, so 5% OCV cost 50 to 75 ps on paths inside the hub and 25 to 40 ps of hold at memory inputs.
+     - high
+     - Built and withdrawn. A chain of six buffers from the split at the hub's middle to one leaf for the hub
+       (run ``top-19`` c) left 300 ps between the gated branches below that leaf, whose 13,000 sinks the tree builder
+       did not balance (-61.8 ps after routing). The hub's registers hang on the nearest leaves of either tree, and
+       the paths inside the hub meet timing with that pessimism included.
+     - slack of runs ``top-19`` c and f
+   * - H2
+     - The south tree hung on a trunk from the north root, so its leaves saw 186 um more clock wire than the north
+       leaves (149 to 224 ps), and its leaves were said to stand under the tiles' clock pins, which are on the north
+       edge.
+     - medium
+     - The root drives a trunk to the split at the hub's middle, and equal trunks from there feed both H-trees, whose
+       leaves stand at the tiles' centres.
+     - clock tree and slack of run ``top-19`` (c and later)
+   * - H3
+     - The specification computed no drop for the hub, where the memories draw 38 mA, and named only the memories and
+       the hub's logic, not the tiles that the same mesh feeds.
+     - medium
+     - No change to the grid: the flow's drop estimate on the placed top loads every tile at 103 mW and every memory at
+       3 mW at their pins, and sign-off's IR check judges the routed top; the specification now names the hub's current.
+     - drop estimate of the placed top, sign-off ``ir`` of the release run
+   * - H4
+     - The operating-point and configuration buses start in the hub's middle, so their first hop is up to 464 um, not
+       the 372 um stated, and the second hop up to 126 um.
+     - low
+     - The specification gives both figures. No centre stage was added at the hub's south end, since the hop meets
+       the cycle by the review's own figures.
+     - slack of run ``top-19``
+   * - H5
+     - With requests west and results east of ``clk``, 386 result pins spread 74 um east, about 77 past the hub's edge
+       over tile 4, where their registers cannot stand.
+     - low
+     - The link's pins form two halves of 290 (55.7 um each): requests and the results of inputs 0 and 1 west, the
+       results' handshake and the results of inputs 2 to 7 east.
+     - floorplan check of run ``top-19`` (c and later), port budgets in sign-off
+   * - H6
+     - An M6 strap pair lands in a 1.08 um strip only by the grid's offset.
+     - low
+     - No change: the strips' M1 and M2 rails reach the mesh through the M5 straps, which cross every strip every
+       5.4 um.
+     - sign-off ``grid`` and ``ir`` of the release run
+   * - H7
+     - The tile core of 17,646 um2 at 1.80 gives 99.0 x 178.2 um, not the 99.9 x 179.9 um stated, and the rows at a
+       memory column's ends are 4.9 um, not 5.8 um.
+     - low
+     - The derivation now grows the tile's cells before dividing by the target (17,979 um2 of core), which gives the
+       floorplan script's 99.9 x 179.9 um, and the column figure is corrected.
+     - floorplan of run ``tile-11``
+   * - H8
+     - The tile's supply straps on M6 break "tiles M1 to M5", and the mesh's M8 and M9 straps read as 6.4 um of metal
+       every 5.4 um.
+     - low
+     - The straps are as F6 gives. The mesh's figures now read as a VDD and a VSS strap every pitch.
      - the tile's sign-off ``routing`` check

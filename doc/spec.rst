@@ -281,101 +281,122 @@ the placed layout and passes it within 3 points of the target.
 ================================ ===================================================== ===============
 Item                             Derivation                                            Result
 ================================ ===================================================== ===============
-tile cells                       synthesized cells with scan flops, grown by 1.02      11,345 um2
-tile core for cells              11,345 / 0.68                                         16,684 um2
+tile cells                       synthesized cells with scan flops (11,345 um2),       11,572 um2
+                                 grown by 1.02
+tile core for cells              11,572 / 0.68                                         17,017 um2
 tile macros                      two register files with 2.16 um keep-outs             962 um2
-tile core                        17,646 um2 at a height of 1.30 times the width,       117.6 x 152.8 um
+tile core                        17,979 um2 at a height of 1.80 times the width,       99.9 x 179.9 um
                                  in whole rows and sites
-tile die                         core and 1.08 um on each side                         119.8 x 155.0 um
-tile die area                                                                          18,562 um2
+tile die                         core and 1.08 um on each side                         102.1 x 182.0 um
+tile die area                                                                          18,583 um2
 top cells                        own cells with scan flops, grown by 1.14              10,692 um2
 top core for cells               10,692 / 0.62                                         17,245 um2
-top width                        8 tiles of 119.772 um, six channels of 4.32 um, the   993.8 um
-                                 centre channel of 8.64 um, 0.54 um at each end
-top north band                   keep-out 2.16 um, centre of 12.96 um (242.7 um wide   15.1 um
-                                 for the 580 link pins)
-top south band                   centre of 64 um (for a free area of 17,245 um2 with   67.5 um
-                                 the blocked corners taken off), keep-out 2.16 um,
-                                 strip of 1.08 um, in whole rows
-top core                         south band, tile row of 154.98 um, north band         993.8 x 237.6 um
-top die                          core and 1.08 um on each side                         996.0 x 239.8 um
-top die area                                                                           238,796 um2
+top core height                  tile of 181.98 um, and on each side a keep-out of     186.30 um
+                                 1.08 um and a strip of four rows (1.08 um)
+tile row                         8 tiles of 102.114 um, six channels of 2.16 um, the   834.19 um
+                                 keep-outs at the row's ends and at the hub
+memory columns                   two columns of four upright memories (42.0 um,        6,670 um2
+                                 2.16 um apart), each with a 1.08 um keep-out:
+                                 18.88 x 176.64 um
+hub width                        (17,245 + 6,670 - 834.19 x 2 x 1.08) / 186.30, in     118.80 um
+                                 pairs of sites
+top core                         tile row and hub                                      952.99 x 186.30 um
+top die                          core and 1.08 um on each side                         955.15 x 188.46 um
+top die area                                                                           180,008 um2
 ================================ ===================================================== ===============
 
-The tile is 1.30 times as tall as it is wide, the plan's first proportions (86 x 115 um). Eight tiles side by side set
-the block's width and one tile most of its height, so the tile's aspect sets the block's: with bands of about 25 um
-together, as the top's target would have them, the block is 996 x 184 um and 5.4:1, and with this outline's bands it is
-4.2:1. A square tile would make the block 1,125 um wide.
+The block's aspect is 5.07:1. Eight tiles side by side set the block's width and one tile most of its height, so the
+tile's aspect sets the block's, and the tile is 1.80 times as tall as it is wide for that reason. At the plan's first
+proportions (1.30, a tile of 119.8 x 155.0 um) the same hub gives a block of 1,114.6 x 161.5 um, 6.9:1, and memory
+columns only three high.
 
-The tile places at 67.5% by the measure above. The top does not reach its target: it places at 14.8% (10,491 um2 of
-cells over 70,990 um2), because its bands are full width while its own logic fills only their centres. The locked goal
-of 186,100 um2 for its die is the area at which the top's cells would fill both bands at 62%, which leaves the two bands
-about 25 um together. Three outlines were tried for it, each judged at placement and global route:
+The top's own logic and the frame memories stand in a hub between tiles 3 and 4 that spans the core's height. Along the
+north and south edges a strip of four rows runs the full width. The floorplan check counts the strips as free area, so
+the hub's logic places at about 65% for the block to read 62%. The hub is no plain channel, since it holds macros and
+logic. The channels between the tiles are 2.16 um, the two keep-outs.
 
-- Thin full-width bands with the memories quarter-turned along the south edge (run ``top-09``, 996.0 x 186.0 um): the
-  router finds no access point on any pin of a quarter-turned memory, whose M4 pins lie inside its M4 obstruction and
-  24 nm from its supply stripes, and the top overflowed global routing by 7,157 tracks with twice the wire length of
-  ``top-08``, because the south band's 8,600 um2 of cells spread along a band 21 um tall.
-- The memories at the two ends of the tile row: the block would be 1,078 um wide and 6.3:1, and at the goal its bands
-  would be about 5 um each, thinner than those of ``top-09``. It was not built.
-- The memories upright in a full-width south band of their own height (run ``top-10``, 996.0 x 216.0 um, 215,132 um2),
-  the smallest outline whose memory pins the router can reach. With the band open along its length, the configuration
-  unit spread over 275 um and its paths to the ring's held set missed setup by 146 ps after routing; held to a centre by
-  soft blockages, its global route overflowed by 3,017 tracks.
-
-The upright memories need a south band at least 48 um tall, so eight frame memories of this shape in one band leave the
-top far below 62%. The outline of ``top-08`` stands, as the best that routes and meets timing, and the goal stands open in
-the sign-off pending list with its figure.
+Earlier outlines put the memories and the top's logic in full-width bands north and south of the tile row. Upright
+memories need a south band at least 48 um tall, and quarter-turned ones have no pin access (run ``top-09``), so no
+banded outline reached the die area goal. The best of them (run ``top-08``, 996.0 x 239.8 um, 238,796 um2) placed the
+top at 14.8% by the measure above, and the smallest that the router could reach (run ``top-10``, 215,132 um2) missed
+setup by 146 ps or overflowed. Two hub outlines were then built, attempt A with the tile at its first proportions and
+attempt B with the taller tile (runs ``top-18`` and ``top-19``).
 
 Floorplan
 ~~~~~~~~~
 
-The tile row runs west to east, tile t at position t, with channels of 4.32 um (the two keep-outs) and a centre channel
-of 8.64 um between tiles 3 and 4. The centre channel has rows only in three windows 5.4 um tall, for the repeaters of the
-clock trunk and of the wires between the bands, and soft blockages keep the placer's own cells out of them. Tiles are placed unturned, so every tile's ``step_*`` and ``res_*`` pins
-face the north band and its ``op_*``, ``cfg_*`` and scan pins the south band. Each band is full width only in a strip of
-rows beside the tile row, which holds the band registers and the clock trees, and the rest of it is a centre block. The
-band corners outside the strips and the centres are blocked.
+The tile row runs west to east, tile t at position t, tiles unturned. Every tile's ``step_*`` and ``res_*`` pins face
+the north strip and its ``op_*``, ``cfg_*`` and scan pins the south strip.
 
-================== ======================================================================================================
-Band               Content
-================== ======================================================================================================
-north, 15.1 um     a centre 242.7 um wide under the link pins with ``pv_link``, ``pv_norton`` and the broadcast's centre
-                   stage; the band registers of the broadcast and of the results above each tile pair in the strip
-south, 67.5 um     a centre 328.7 um wide with the eight frame memories upright at its two ends, four each, and
-                   ``pv_frame_store``, ``pv_feeder``, ``pv_ring`` and ``pv_cfg`` between them; the band registers of the
-                   operating-point and configuration buses under each tile pair in the strip
-================== ======================================================================================================
+============== ==========================================================================================================
+Region         Content
+============== ==========================================================================================================
+hub            ``pv_link``, ``pv_norton`` and the broadcast's centre stage at its north end under the link pins, the
+               frame stream's registers at its south end over their pins, and ``pv_frame_store``, ``pv_feeder``,
+               ``pv_ring`` and ``pv_cfg`` between them; the eight frame memories in two columns of four at its west and
+               east sides
+north strip    the broadcast's and the results' band registers of each tile pair, beside the pair, the clock tree's
+               north H-tree, and the repeaters of the band wires
+south strip    the operating-point and configuration buses' band registers of each pair, beside the pair, the south
+               H-tree, and the repeaters of those wires
+============== ==========================================================================================================
 
-The frame memories stand upright, mirrored at the west end, so that every pin edge faces the logic between the groups.
-Each is moved by less than a track pitch so that its pins lie on the M4 tracks. Their M4 supply stripes run along the
+The frame memories stand upright, the west column mirrored, so that every pin edge faces the logic between the columns.
+Each column is centred in the core's height, 81.0 um of logic lies between them, and 4.9 um of rows stay free at each end
+of a column. Each memory is moved by whole tracks until its pin edge is at least 1.0 um from the nearest pair of M5
+straps, and then by less than a track pitch so that its pins lie on the M4 tracks. Their M4 supply stripes run along the
 rows and are joined by M5 straps of their own every 2.7 um.
 
-Pins. ``clk`` is at the centre of the north edge with ``rst_n`` beside it, the link's requests west of it and its results
-east of it, in bit order. The frame stream's pins lie at the middle of the south edge, the ring's east of them and the
-top's own scan chains west of them, and each tile's 16 chains lie on the south edge under the tile. Every pin is on M5,
-0.384 um from its neighbour.
+Inside a tile the two register files stand upright in the south corners, the state file mirrored, with their pins
+facing the lanes between them. Each file is moved by whole tracks until its pin edge is at least 1.0 um from the
+nearest pair of the tile's M5 straps: in the first layout of the taller tile a strap pair ran 0.53 um inside the
+operating-point file's pin edge, and the router left 583 violations at its pins. The tile's pins lie on M5, the step and
+result pins in the west and east halves of the north edge with ``clk`` between them, and the configuration, scan and
+reset pins in the west half and the operating-point pins in the east half of the south edge.
 
-Routing layers. The tiles route signals on M1 to M5 and hold their supply straps on M6, and their abstract obstructs M1
-to M6. The top routes east-west on M2, M4 and M6 in the bands and north-south on M7 across the tiles and on M3, M5 and
-M7 in the centre channel. The broadcast's 48 bits a pair, the results' 100 bits a pair, the link's 576 register bits
-and the operating-point and configuration buses (about 110 bits) are the largest groups, and each crosses at most half
-the block between two registers. Repeaters stand only in the bands and the channel windows.
+The band registers of pair p (tiles 2p and 2p+1) are placed by the floorplan script in the strip at the pair's channel,
+in name order over the strip's four rows, and held there. The first band hop, from the centre stage in the hub to the
+pair's registers, is the longest wire of each bus: 372 um for pair 0 and pair 3 at the outline above, and up to 464 um
+for the operating-point and configuration buses, whose centre stages stand in the hub's middle. The second hop ends
+within 126 um at the tiles' port registers. Left to the placer, the far pair's registers stayed beside the hub and the
+second hop crossed 450 um.
 
-Clock. The root buffer stands under the ``clk`` pin, and a one-dimensional H-tree in the north strip halves the row at
-each level down to a leaf over each tile's clock pin, so every tile clock pin sees the same wire from the root. The
-north band's registers hang on the leaf nearest to them. A trunk from the root down the centre channel ends in one leaf
-in the south strip at the centre, beside the frame stream's registers, and the whole south band hangs on it. The tree
-builder balances the branches below the leaves against the tiles' insertion delay from their timing views. The port budgets count from the mean clock arrival at
-each interface's port registers, so the insertion delay itself does not reduce them, and the port registers must lie
-within 5% of the period (41.7 ps) of that mean.
+Pins. ``clk`` is at the centre of the north edge with ``rst_n`` beside it. The link's pins are 0.192 um apart in two
+halves of 290 pins (55.7 um each), so that every link pin lies over the hub: west of ``clk`` the requests and the results
+of inputs 0 and 1 (``lk_out_data[95:0]``), east of it ``lk_out_valid``, ``lk_out_ready`` and the results of inputs 2 to
+7, each half in bit order. The frame
+stream's pins lie at the middle of the south edge, the ring's east of them and the top's own scan chains west of them,
+and each tile's 16 chains lie on the south edge under the tile. Every pin is on M5.
 
-Power. Each band has M1 and M2 rails under its rows and M5 and M6 straps (0.216 and 0.288 um wide, a pair every 5.4 um).
-An M7, M8 and M9 mesh covers the block (M7 0.544 um every 10.08 um, M8 and M9 two 1.6 um straps a net every 5.4 um), and
-the tiles join it from their M6 supply pins through M7 vias. The drop limit of 2.5% a rail is shared as 2.0% for the
-top's grid and 0.5% inside a tile. The top is fed at bumps, VDD and VSS each on its own 50 um pitch, each bump modelled
-as the M9 strap segments under a 16 um pad. This is an assumption for integration, to be replaced by the chip's bump
-map.
+Routing layers. The tiles route signals on M1 to M5 and hold their supply straps on M6. Their abstract obstructs M1 to M5
+and leaves M6 open between the straps, which stand in it as the supply pins' shapes, so the top can route east-west over
+a tile on M6. The top routes east-west on M2, M4 and M6 in the strips and the hub and on M6 over the tiles, and
+north-south on M7 over the tiles and on M3, M5 and M7 in the hub. The largest groups across the row are the
+broadcast's 51 bits a pair, the results' 100 bits a pair and the operating-point and configuration buses' 104 bits a
+pair, about 510 wires at each side of the hub against about 2,400 M6 tracks over a tile between its supply
+straps. Repeaters
+stand only in the strips and the hub.
+
+Clock. The root buffer stands under the ``clk`` pin and drives a trunk down the hub, between the memory columns, to a
+split at the hub's middle. From the split, trunks of equal length feed a one-dimensional H-tree in each strip, which
+halves the row at each level down to a leaf at each tile's centre, so both trees see the same wire from the root and
+every tile clock pin the same wire as every other. A chain of as many buffers as an H-tree path holds (six) runs from
+the split to one leaf for the whole hub, so the hub's registers and its eight memories share their clock down to that
+leaf. Every register of the strips hangs on the leaf of either tree nearest to it. A clock gate is placed with its
+registers, so a gate inferred by synthesis whose registers lie in several regions (the hub, or a strip beside one tile)
+gets a twin on the same enables for each further region. A gate that the RTL instantiates gets at most one twin, for its
+registers south of the row's middle. The tree
+builder balances the branches below the leaves against the tiles' insertion delay from their timing views. The port
+budgets count from the mean clock arrival at each interface's port registers, so the insertion delay itself does not
+reduce them, and the port registers must lie within 5% of the period (41.7 ps) of that mean.
+
+Power. The strips and the hub have M1 and M2 rails under their rows and M5 and M6 straps (0.216 and 0.288 um wide, a
+pair every 5.4 um). An M7, M8 and M9 mesh covers the block (M7 straps 0.544 um wide, a VDD and a VSS strap
+every 10.08 um, and M8 and M9 straps 1.6 um wide, a VDD and a VSS strap every 5.4 um), and the tiles join it from their M6 supply pins through M7 vias. The eight frame memories (24 mW for
+IR analysis) and the top's logic draw their current in the hub, 118.8 um wide, which the mesh crosses with about 12 M7 straps
+a net and feeds from the bumps above it. The drop limit of 2.5% a rail is shared as 2.0% for the top's grid and 0.5%
+inside a tile. The top is fed at bumps, VDD and VSS each on its own 50 um pitch, each bump modelled as the M9 strap
+segments under a 16 um pad. This is an assumption for integration, to be replaced by the chip's bump map.
 
 RTL freeze
 ----------
