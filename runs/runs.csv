@@ -26,3 +26,14 @@ top-15,4a4602c,pv_engine,final,25.3,0.0,5.5,,0,,"top-12 with the repair on globa
 top-16,4a4602c,pv_engine,final,7.0,0.0,7.9,,0,12343.1,"top-15 with soft blockages over the centre channel's windows, kept for repeaters: route +7.0/+7.9 ps with no slew miss; sign-off slack, clocks and electrical pass (setup +6.8 ps, hold +7.9 ps)"
 tile-10,a885e6a,pv_tile,signoff,13.6,0.0,5.1,,0,12149.1,"release build from a clean checkout, layout of tile-08 rebuilt byte for byte: whole sign-off SIGNOFF PASS (28 passed), IR 0.35%, power 33.9 mW, mutants 27 of 30 and 19 of 20; equivalence 17 s, 16 chains shift"
 top-17,a885e6a,pv_engine,signoff,6.8,0.0,7.9,,0,12272.3,"release build from a clean checkout, layout of top-16 with supply pins on M8 and M9: whole sign-off SIGNOFF OPEN, only the die area goal open (238,796 um2); clocks, electrical, IR 1.29%, DRC, LVS, gatesim and mutants (27 of 30, 14 of 20) pass; flat timing +7.0/+2.8 ps; 144 chains shift; hand-off check 15 of 15"
+tile-11,37a54bd,pv_tile,final,13.3,0.0,5.5,,0,12347.8,"tile at 1.80 times as tall as wide, 102.1 x 182.0 um (18,583 um2); register files 1.0 um clear of the M5 straps after a first route left 583 violations at the operating-point file's pins; abstract with M6 open"
+top-18a,b1c507c,pv_engine,groute,-126.4,,-48.3,1921,,12084.1,"attempt A: hub with the tile of release 1.0, 1,114.6 x 161.5 um (179,957 um2, 6.9:1); link pins past the hub overflowed the north strip, far band registers left beside the hub"
+top-18b,b1c507c,pv_engine,groute,-500.3,,-30.6,210,,12227.7,"attempt A with band registers placed beside their pairs and link pins 0.192 um apart: band stage gates serving all pairs clocked the far registers 473 ps late"
+top-18c,f0f2a37,pv_engine,groute,-17.1,,6.9,344,,12811.9,"attempt A with the clock of top-19f; not routed in detail, 6.9:1 against about 5:1"
+top-19a,b1c507c,pv_engine,groute,-209.8,,-195.4,3138,,11624.8,"attempt B: hub with the taller tile, 955.2 x 188.5 um (180,008 um2, 5.07:1), placer's own layout"
+top-19b,b1c507c,pv_engine,groute,-21.6,,-20.4,80,,11981.5,"attempt B with band registers beside their pairs and link pins 0.192 um apart"
+top-19c,b1c507c,pv_engine,final,-61.8,-824.4,-4.5,13,21976,12181.6,"clock split at the hub's middle, a leaf for the hub (300 ps between its gated branches), gate twins by region, link pins in two halves; V6 cut spacing faults over the tiles"
+top-19d,b1c507c,pv_engine,final,-6.3,-13.4,5.0,,21976,12522.8,"hub registers on the nearest leaves, no twins of RTL gates: global route +1.3 ps; the core's M6 straps crossed the tiles and got a second via at each crossing"
+top-19e,b1c507c,pv_engine,route,-384.6,-6301.8,-16.6,,258,12541.3,"d without the tiles' power grid: core M6 straps over the tiles uncut, stopped"
+top-19f,f0f2a37,pv_engine,final,23.4,0.0,8.8,104,0,12128.2,"d with M6 obstructed over the tiles while the grid is built: the release layout; floorplan check 60.5%, 0 of 208 misses"
+top-19g,f0f2a37,pv_engine,final,-138.6,-879.5,-80.2,,56,,"f with a 35 ps port margin in the last repair for flat timing: dropped"
