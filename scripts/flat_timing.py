@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 
 from flow_gate import Unreadable, read_figures  # noqa: E402
 from stamp import digest, tcl_settings  # noqa: E402
+import design_files as df  # noqa: E402
 
 SCRIPT = "flow/lib/flat_timing.tcl"
 MODES = ("func", "shift")
@@ -315,6 +316,7 @@ def main():
     parser.add_argument("--command", default=os.environ.get("PNR") or "openroad -exit -no_splash",
                         help="the layout tool's command, to which -log LOG SCRIPT is added")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once (default 2)")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     parser.add_argument("--threads", type=int, default=4, help="CPUs pinned to each session (default 4)")
     parser.add_argument("--free-gb", type=float, default=8.0, help="free memory a flat session waits for")
     parser.add_argument("--memory-wait", type=float, default=1800, help="seconds to wait for that memory")
@@ -565,7 +567,10 @@ def main():
     for line in lines[lines.index("Findings") + 2:]:
         print(line)
     print(f"report: {relative(report)}")
-    return 1 if verdict == "FAIL" else 0
+    # a session that could not run fails whatever the list of open items says
+    if problems:
+        return 1
+    return df.verdict("pv_engine.flat_timing", not findings, args.pending)
 
 
 if __name__ == "__main__":
