@@ -8,21 +8,22 @@ floorplan, clock tree, supply and test need. The block is not signed off while t
 Outline and pins
 ----------------
 
-The die is 996.0 x 239.8 um (238,796 um2) and the core 993.8 x 237.6 um, 1.08 um inside it on each side. The block is
-placed unturned (R0), with the link edge to the north. The eight tiles stand in one row, tile t at position t from west
-to east, between a north band of 15.1 um and a south band of 67.5 um that holds the eight frame memories, four at each
-end of its centre. :doc:`spec`, section Outline, derives these sizes.
+The die is 955.15 x 188.46 um (180,008 um2) and the core 952.99 x 186.30 um, 1.08 um inside it on each side. The block
+is placed unturned (R0), with the link edge to the north. The eight tiles stand in one row, tile t at position t from
+west to east, with a hub 118.8 um wide between tiles 3 and 4 that holds the top's logic and the eight frame memories,
+and a strip of four rows along the north and south edges. :doc:`spec`, section Outline, derives these sizes.
 
-Every signal pin is on M5, the kit's north-south layer, 0.384 um from its neighbours. Pins therefore lie on the north
+Every signal pin is on M5, the kit's north-south layer, 0.192 um from its neighbours. Pins therefore lie on the north
 and south edges only, and the block cannot be given a quarter turn.
 
 ====== ================================================= ================================================ ======
 Edge   Pins                                              Place                                            Layer
 ====== ================================================= ================================================ ======
 north  ``clk``                                           centre of the edge                               M5
-north  ``rst_n``                                         0.768 um west of ``clk``                         M5
-north  ``lk_in_*`` (requests)                            west of ``clk``, in bit order                    M5
-north  ``lk_out_*`` (results)                            east of ``clk``, in bit order                    M5
+north  ``rst_n``                                         0.384 um west of ``clk``                         M5
+north  ``lk_in_*``, ``lk_out_data[95:0]``                west of ``clk``, in bit order, requests first    M5
+north  ``lk_out_valid``, ``lk_out_ready``,               east of ``clk``, in bit order                    M5
+       ``lk_out_data[383:96]``
 south  ``fs_*`` (frame stream)                           middle of the edge                               M5
 south  ``rg_*`` (ring, ``rg_clk`` included)              east of the frame stream                         M5
 south  ``scan_en``, chains 128 to 143                    west of the frame stream                         M5
@@ -55,12 +56,12 @@ memory power of 3 mW a frame memory and 2 mW a register file (drop).
 ===================================== ================= ============================= ==========
 Figure                                Limit             Result                        Run
 ===================================== ================= ============================= ==========
-static drop, top's grid               2.0%              1.29% (estimate)              ``top-17``
-static drop, inside a tile            0.5%              0.35% (estimate)              ``tile-10``
-static drop, both levels together     2.5%              1.63% (estimate)              both
-power, full load                                        427.0 mW (estimate)           ``top-17``
-power, two inputs                     40% of full load  122.9 mW, 28.8% (estimate)    ``top-17``
-power, idle, standard cells           15% of full load  16.3 of 367.3 mW, 4.4%        ``top-17``
+static drop, top's grid               2.0%              1.10% (estimate)              ``top-19f``
+static drop, inside a tile            0.5%              0.25% (estimate)              ``tile-11``
+static drop, both levels together     2.5%              1.35% (estimate)              both
+power, full load                                        435.0 mW (estimate)           ``top-19f``
+power, two inputs                     40% of full load  126.4 mW, 29.0% (estimate)    ``top-19f``
+power, idle, standard cells           15% of full load  18.2 of 375.3 mW, 4.9%        ``top-19f``
 ===================================== ================= ============================= ==========
 
 Clocks
@@ -76,25 +77,25 @@ clk      1.2 GHz  100 MHz  north edge, centre    BUFx4_ASAP7_75t_R 25 ps / 8 ps
 rg_clk   100 MHz  100 MHz  south edge, ring pins BUFx2_ASAP7_75t_R 25 ps / 8 ps
 ======== ======== ======== ===================== ================= =========================
 
-The root buffer of ``clk`` stands under its pin, with an H-tree in the north band down to each tile's clock pin and a
-trunk down the centre channel to the south band. ``make flat-timing`` gives these arrivals on the release layout
-(``top-17``):
+The root buffer of ``clk`` stands under its pin and drives a trunk down the hub to a split at its middle, from which
+equal trunks feed an H-tree in each strip with a leaf at each tile's centre. ``make flat-timing`` gives these arrivals on
+the release layout (``top-19f``):
 
 ========================================== ==================================== ==================================
 Arrival after the clock pin                SS                                   FF
 ========================================== ==================================== ==================================
-``clk``, top's registers, mean             490.8 ps                             301.4 ps
-``clk``, all registers, nearest the mean   514.7 ps (late 555.2, early 474.2)   322.9 ps (late 346.3, early 299.4)
-``clk``, tile registers, behind the tile   259.5 to 260.1 ps                    157.6 to 158.3 ps
+``clk``, top's registers, mean             587.7 ps                             373.2 ps
+``clk``, all registers, nearest the mean   617.1 ps (late 663.0, early 571.1)   393.5 ps (late 421.3, early 365.7)
+``clk``, tile registers, behind the tile   273.9 to 274.4 ps                    168.0 to 168.6 ps
 clock pin
-``rg_clk``, every register, mean           354.7 ps                             208.5 ps
+``rg_clk``, every register, mean           213.2 ps                             120.2 ps
 ========================================== ==================================== ==================================
 
 The hand-off constraints count the port budgets from the first of these, since the tiles are views there, and flat
 timing from the second. The chip's tree should treat the ``clk`` pin as a sink with the top's mean arrival as its
 insertion delay, so that the registers outside that talk to the block are clocked with its port registers, which lie
-within 15.3 ps of that mean at SS on ``top-17`` (the limit is 41.7 ps, 5% of the period). The ``rg_clk`` port
-registers lie within 64.5 ps of their mean, against 500 ps.
+within 41.7 ps of that mean at SS on ``top-19f`` (5% of the period), but for one scan chain end (see `Open items`_). The ``rg_clk`` port
+registers lie within their limit of 500 ps of their mean.
 
 Port budgets
 ------------
@@ -208,25 +209,25 @@ Liberty view with the block's own timing at that corner.
 The Liberty arcs count from the ``clk`` pin, with the block's clock tree folded in, while the hand-off constraints count
 the port budgets from the mean register arrival. Chip timing must therefore use the arcs of the view and apply its own
 budgets at the pins, and must not apply the block's constraints to the view unchanged. On ``lk_in_data[0]`` at SS the
-view gives a setup constraint of -198.8 ps against the pin's clock, which leaves 680.6 ps of the cycle outside the
-block, against 153.8 ps of slack over the 330 ps budget of the block's own constraints.
+view gives a setup constraint of -307.4 ps against the pin's clock, which leaves 787.8 ps of the cycle outside the
+block, against 158.5 ps of slack over the 330 ps budget of the block's own constraints.
 
 Open items
 ----------
 
-Two goals are open in the sign-off pending list, and the block is not signed off while they are.
+Two items are open in the sign-off pending list, and the block is not signed off while they are.
 
-================== ================ ============ =====================================================================
-Item               Result           Goal         Cause
-================== ================ ============ =====================================================================
-die area           238,796 um2      186,100 um2  Upright frame memories need a south band of at least 48 um, and
-                                                 quarter-turned ones leave the router no pin access (``top-09``). The
-                                                 smallest upright outline, 215,132 um2, missed setup by 146 ps or
-                                                 overflowed global routing (``top-10``).
-top's utilization  14.8% (10,487    62%          Measured as the specification defines it. The bands are full width
-                   over 70,990 um2)              while the top's own logic fills only their centres, the cause of the
-                                                 die area as well.
-================== ================ ============ =====================================================================
+================== ====================== ============ ===============================================================
+Item               Result                 Limit        Cause
+================== ====================== ============ ===============================================================
+port skew, clk     150.5 ps at SS at one  41.7 ps      Scan chain 137 ends on a band register in the south strip at
+                   of 695 port registers               the east end, on a shallow clock branch 150 ps before the port
+                                                       registers' mean, which the hub's deep subtrees set.
+flat timing at     setup -1.0 ps at SS,   0 ps         Flat timing counts the ``clk`` port budgets from the mean of
+the clk ports      hold -4.0 ps at FF                  every register, the tiles' own included, 14.5 to 33 ps after
+                                                       the top's own mean, from which the block meets them.
+================== ====================== ============ ===============================================================
 
-The whole sign-off run of the release layout (``top-17``) passed every other check, with setup at +6.8 ps at SS and
-hold at +7.9 ps at FF, and ended SIGNOFF OPEN on the die area goal alone.
+Both concern the budgets at the ``clk`` ports. The first is a scan output, idle in ``func`` and timed against 4.0 ns in
+``shift``, where it passes. For the second, chip integration that clocks the block's pin with the top's own mean
+arrival, as `Clocks`_ asks, sees the margins of the block's own timing (+32.3 ps setup, +10.5 ps hold at those ports).

@@ -37,3 +37,5 @@ top-19d,b1c507c,pv_engine,final,-6.3,-13.4,5.0,,21976,12522.8,"hub registers on 
 top-19e,b1c507c,pv_engine,route,-384.6,-6301.8,-16.6,,258,12541.3,"d without the tiles' power grid: core M6 straps over the tiles uncut, stopped"
 top-19f,f0f2a37,pv_engine,final,23.4,0.0,8.8,104,0,12128.2,"d with M6 obstructed over the tiles while the grid is built: the release layout; floorplan check 60.5%, 0 of 208 misses"
 top-19g,f0f2a37,pv_engine,final,-138.6,-879.5,-80.2,,56,,"f with a 35 ps port margin in the last repair for flat timing: dropped"
+tile-11s,28819ba,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"release 1.1 tile sign-off with --record: SIGNOFF PASS (28 passed), IR 0.25%, power 34.6 mW, mutants 27 of 30 and 19 of 20; an earlier run failed only its record comparison"
+top-20,28819ba,pv_engine,signoff,29.9,0.0,8.8,,0,12001,"release 1.1 top sign-off of top-19f with --record: SIGNOFF FAIL, clocks open on one scan chain end's port skew (150.5 ps), levels failed on the tile's earlier report; IR 1.10%, DRC, LVS, gatesim and mutants (27 of 30, 14 of 20) pass; flat timing -1.0/-4.0 ps at clk ports"

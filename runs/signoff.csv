@@ -3,32 +3,32 @@ pv_engine,bench_latency_cycles,578
 pv_engine,bench_step_cycles,600
 pv_engine,bench_sustain_end_ns,28333.9
 pv_engine,bench_sustain_start_ns,16824.7
-pv_engine,cell_area_um2,12272.3
-pv_engine,core_area_um2,236131
-pv_engine,die_area_um2,238795
+pv_engine,cell_area_um2,12001.2
+pv_engine,core_area_um2,177542
+pv_engine,die_area_um2,180008
 pv_engine,excepted_endpoints,128
 pv_engine,exceptions,14
-pv_engine,hold_slack_ns,0.007851
+pv_engine,hold_slack_ns,0.008801
 pv_engine,max_delays_ns,0.8333
 pv_engine,period_ns,0.8333
-pv_engine,power_mw,308.166
-pv_engine,setup_slack_ns,0.006837
-pv_engine,synth_cells,51295
-pv_engine,timed_endpoints,69316
-pv_engine,wire_length_um,897880
+pv_engine,power_mw,313.957
+pv_engine,setup_slack_ns,0.029948
+pv_engine,synth_cells,51424
+pv_engine,timed_endpoints,69570
+pv_engine,wire_length_um,841111
 pv_tile,bench_latency_cycles,578
 pv_tile,bench_step_cycles,600
 pv_tile,bench_sustain_end_ns,28333.9
 pv_tile,bench_sustain_start_ns,16824.7
-pv_tile,cell_area_um2,12149.1
-pv_tile,core_area_um2,17973.5
-pv_tile,die_area_um2,18562.3
+pv_tile,cell_area_um2,12271.9
+pv_tile,core_area_um2,17973.7
+pv_tile,die_area_um2,18582.7
 pv_tile,excepted_endpoints,0
 pv_tile,exceptions,2
-pv_tile,hold_slack_ns,0.005104
+pv_tile,hold_slack_ns,0.005322
 pv_tile,period_ns,0.8333
-pv_tile,power_mw,33.9355
-pv_tile,setup_slack_ns,0.013617
+pv_tile,power_mw,34.6487
+pv_tile,setup_slack_ns,0.0165
 pv_tile,synth_cells,67111
 pv_tile,timed_endpoints,69940
-pv_tile,wire_length_um,280600
+pv_tile,wire_length_um,288292
