@@ -40,7 +40,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 TOP_SETUP := $(TOP_FLOW)/setup.tcl
 TOP_COMMON_SETTINGS := dont_use,signal_layers,clock_layers,clock_wire_layer,hold_margin
 TOP_FLOORPLAN_SETTINGS := site,utilization,layout_growth,core_margin,macro_halo,tile_master,tile_pattern,tile_count,tile_channel,memory_master,memory_gap,strap_clearance,band_strip_rows,least_logic_width,pin_layer,pin_spacing,tap_master,tap_distance,scan_master,scan_enable,port_buffer,tile_chains,rail_straps,rail_connects,mesh_straps,tile_power_layer,memory_straps,memory_connects,band_registers
-TOP_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,port_buffer
+TOP_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,scan_end_chains,scan_end_exclude,port_buffer
 TOP_CTS_SETTINGS := clock_trunk_buffer,clock_root_buffer,clock_buffers,clock_repeater_distance,memory_clock_levels,band_strip_rows,cts_setup_margin,tile_pattern,tile_count,memory_master,macro_halo
 TOP_GROUTE_SETTINGS := route_adjustment,route_setup_margin
 TOP_ROUTE_SETTINGS := eco_setup_margin,parasitics_extractor

@@ -14,7 +14,7 @@ dict for {clock indices} $scan_plan {
     }
     dict set chains $clock $indices
 }
-stitch_scan_chains $chains $scan_in_port $scan_out_port $port_buffer $scan_avoid_last
+set stitched [stitch_scan_chains $chains $scan_in_port $scan_out_port $port_buffer $scan_avoid_last]
 
 # timed placement of the stitched netlist, with a buffer at every port
 global_placement -density $place_density -timing_driven -routability_driven
@@ -25,6 +25,13 @@ detailed_placement
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
+
+# chains that start and end beside their pins, on the flops placed there
+if {[info exists scan_end_chains] && [llength $scan_end_chains]} {
+    set moving [dict filter $stitched script {index entry} { expr {$index in $scan_end_chains} }]
+    set moved [move_chain_ends $moving $scan_in_port $scan_out_port [concat $scan_end_exclude $scan_avoid_last]]
+    write_chain_report [dict merge $stitched $moved]
+}
 
 report_stage 3_place
 save_stage 3_place

@@ -182,19 +182,20 @@ proc remove_unloaded_ties {net} {
 
 # Stitch the scan flops into the chains of plan, a dict from clock port to the indices of its
 # chains. No chain may end on a flop that matches a pattern of avoid_last (a synchronizer's first
-# stage), and each scan output gets a buffer of its own.
+# stage), and each scan output gets a buffer of its own. Returns the chains, a dict from index to
+# clock and flops.
 proc stitch_scan_chains {plan scan_in scan_out buffer_master {avoid_last {}}} {
     set block [ord::get_db_block]
     set domains {}
     foreach flop [scan_flops] {
         dict lappend domains [clock_source [[$flop findITerm CLK] getNet]] $flop
     }
-    set report [open $::design_dir/reports/scan_chains.rpt w]
     dict for {clock flops} $domains {
         if {![dict exists $plan $clock]} {
             error "scan: [llength $flops] flops on clock '$clock', which has no chains"
         }
     }
+    set stitched {}
     dict for {clock indices} $plan {
         set chains [order_chains [dict get $domains $clock] [llength $indices]]
         foreach index $indices chain $chains {
@@ -213,9 +214,108 @@ proc stitch_scan_chains {plan scan_in scan_out buffer_master {avoid_last {}}} {
             set out_net [port_net "$scan_out\[$index\]"]
             set buffer [scan_out_buffer $out_net $buffer_master "scan_out_buffer_$index"]
             [$buffer findITerm A] connect $previous
-            puts $report [format "chain %2d clock %s flops %5d first %s last %s" \
-                $index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+            dict set stitched $index [list $clock $chain]
         }
     }
+    write_chain_report $stitched
+    return $stitched
+}
+
+proc write_chain_report {chains} {
+    set report [open $::design_dir/reports/scan_chains.rpt w]
+    foreach index [lsort -integer [dict keys $chains]] {
+        lassign [dict get $chains $index] clock chain
+        puts $report [format "chain %2d clock %s flops %5d first %s last %s" \
+            $index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    }
     close $report
+}
+
+proc connect_input {iterm net} {
+    set current [$iterm getNet]
+    if {$current eq $net} return
+    if {$current ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+proc pin_center {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_flop {flops point exclude} {
+    lassign $point px py
+    set best ""
+    foreach flop $flops {
+        set skip 0
+        foreach pattern $exclude {
+            if {[string match $pattern [$flop getName]]} {
+                set skip 1
+                break
+            }
+        }
+        if {$skip} continue
+        lassign [inst_center $flop] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Once the stitched netlist is placed, each chain of the given ones takes the flop nearest its scan
+# output as its last and the flop nearest its scan input as its first, out of any chain of its clock,
+# and the chains are stitched again. Neither end matches a pattern of exclude. The stripes of
+# order_chains spread over the whole block, while the pins stand together, so the stripes' own ends
+# can lie far from the pins and on registers that the port's clock reference does not describe.
+proc move_chain_ends {chains scan_in scan_out exclude} {
+    set block [ord::get_db_block]
+    set clocks [lsort -unique [lmap {index entry} $chains { lindex $entry 0 }]]
+    foreach clock $clocks {
+        set indices [lsort -integer [lmap {index entry} $chains {
+            expr {[lindex $entry 0] eq $clock ? $index : [continue]}
+        }]]
+        set free [concat {*}[lmap index $indices { lindex [dict get $chains $index] 1 }]]
+        set ends {}
+        foreach index $indices {
+            set last [nearest_flop $free [pin_center "$scan_out\[$index\]"] $exclude]
+            set free [lsearch -all -inline -exact -not $free $last]
+            set first [nearest_flop $free [pin_center "$scan_in\[$index\]"] $exclude]
+            set free [lsearch -all -inline -exact -not $free $first]
+            if {$last eq "" || $first eq ""} {
+                error "scan: chain $index has too few flops to move its ends"
+            }
+            dict set ends $index [list $first $last]
+        }
+        set moved [concat {*}[dict values $ends]]
+        foreach index $indices {
+            lassign [dict get $ends $index] first last
+            set body [lmap flop [lindex [dict get $chains $index] 1] {
+                expr {$flop in $moved ? [continue] : $flop}
+            }]
+            set chain [list $first {*}$body $last]
+            set previous [port_net "$scan_in\[$index\]"]
+            foreach flop $chain {
+                connect_input [$flop findITerm SI] $previous
+                set previous [output_net $flop QN]
+            }
+            set out_net [port_net "$scan_out\[$index\]"]
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    connect_input [[$iterm getInst] findITerm A] $previous
+                }
+            }
+            dict set chains $index [list $clock $chain]
+        }
+    }
+    write_chain_report $chains
+    return $chains
 }

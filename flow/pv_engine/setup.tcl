@@ -70,6 +70,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_plan {clk {128 129 130 131 132 133 134 135 136 137} rg_clk {138 139 140 141 142 143}}
 set scan_avoid_last {*_sync.stage1*}
+# the top's own chains start and end beside their pins, on the hub's registers, never on a band register
+set scan_end_chains {128 129 130 131 132 133 134 135 136 137 138 139 140 141 142 143}
+set scan_end_exclude {u_bcast.g_pair* u_result_band.g_pair* u_feeder.u_op_band.g_pair* u_cfg.u_cfg_band.g_pair*}
 
 # clock tree
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
