@@ -233,7 +233,10 @@ cannot read the held set back, because whether it survives a ring reset depends 
 at power-up only, and no run resets the core while a frame is half sent.
 
 Scan is full scan: mux-scan flops are swapped in after the floorplan and stitched by location, with ``clk`` and ``rg_clk``
-chains kept apart and no chain ending on a synchronizer's first stage. Clock gates use the kit's ICG with its test enable
+chains kept apart and no chain ending on a synchronizer's first stage. The top's own chains stripe the whole row, while
+their pins stand together at the south edge of the hub, so once the stitched netlist is placed each of them takes the
+hub registers nearest its pins as its first and last flop. A scan port's register then shares the clock of the other
+port registers, and no chain ends on a band register in a strip. Clock gates use the kit's ICG with its test enable
 tied to ``scan_en``. Datapath registers load only when their stage is valid, which gates their clocks and isolates the
 multiplier operands.
 
@@ -380,15 +383,22 @@ stand only in the strips and the hub.
 Clock. The root buffer stands under the ``clk`` pin and drives a trunk down the hub, between the memory columns, to a
 split at the hub's middle. From the split, trunks of equal length feed a one-dimensional H-tree in each strip, which
 halves the row at each level down to a leaf at each tile's centre, so both trees see the same wire from the root and
-every tile clock pin the same wire as every other. A chain of as many buffers as an H-tree path holds (six) runs from
-the split to one leaf for the whole hub, so the hub's registers and its eight memories share their clock down to that
-leaf. Every register of the strips hangs on the leaf of either tree nearest to it. A clock gate is placed with its
-registers, so a gate inferred by synthesis whose registers lie in several regions (the hub, or a strip beside one tile)
-gets a twin on the same enables for each further region. A gate that the RTL instantiates gets at most one twin, for its
-registers south of the row's middle. The tree
-builder balances the branches below the leaves against the tiles' insertion delay from their timing views. The port
-budgets count from the mean clock arrival at each interface's port registers, so the insertion delay itself does not
-reduce them, and the port registers must lie within 5% of the period (41.7 ps) of that mean.
+every tile clock pin the same wire as every other. Each tile's clock pin hangs on its own leaf of the north tree, and
+every other register, the hub's included, on the leaf of either tree nearest to it, so the hub's registers and
+memories share the four leaves at tiles 3 and 4. A clock gate is placed with its registers, so a gate inferred by
+synthesis whose registers lie in several regions (the hub, or a strip beside one tile) gets a twin on the same enables
+for each further region. A gate that the RTL instantiates gets no twin.
+
+The tree builder balances the branches below the leaves against the tiles' insertion delay from their timing views,
+within its skew bound of 30 ps. It leaves the top's registers about 30 ps ahead of the tiles' registers, which lie
+about 271 ps behind the tile's clock pin at the slow corner. The tiles hold 93% of all registers, so flat timing
+counts the port budgets from a mean some 30 ps later than the top alone does. The tile's views therefore come with
+the mean late arrival of its registers behind the clock pin at each corner. After the tree is built, each leaf that
+serves mostly the hub gets a buffer ahead of everything on it but the tile's pin, and further buffers follow while the
+tiles' registers are later than the top's by more than half a buffer's delay, with the mean late arrivals at the slow
+corner compared. The strips' band registers keep their clock, so the paths between them and the tiles keep their
+margins. The port budgets count from the mean clock arrival of the top's registers, and the port registers must lie
+within 5% of the period (41.7 ps) of that mean.
 
 Power. The strips and the hub have M1 and M2 rails under their rows and M5 and M6 straps (0.216 and 0.288 um wide, a
 pair every 5.4 um). An M7, M8 and M9 mesh covers the block (M7 straps 0.544 um wide, a VDD and a VSS strap

@@ -9,6 +9,7 @@ TOP_TILE_LEF ?= $(TILE)/views/pv_tile.lef
 TOP_TILE_LIB_SS ?= $(wildcard $(TILE)/views/pv_tile_SS.lib)
 TOP_TILE_LIB_TT ?= $(wildcard $(TILE)/views/pv_tile_TT.lib)
 TOP_TILE_LIB_FF ?= $(wildcard $(TILE)/views/pv_tile_FF.lib)
+TOP_TILE_CLOCK ?= $(wildcard $(TILE)/views/pv_tile_SS.clock)
 TOP_MEMORY_LIB := $(KIT_LIB_DIR)/fakeram_256x64.lib
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 
@@ -16,7 +17,7 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 
 top_env = DESIGN=pv_engine DESIGN_DIR=$(TOP) DESIGN_FLOW=$(TOP_FLOW) DESIGN_SDC=$(TOP_SDC) \
 	MACRO_LIBS_SS="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_SS)" MACRO_LIBS_TT="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_TT)" \
-	MACRO_LIBS_FF="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_FF)" MACRO_LEFS="$(TOP_LEFS)"
+	MACRO_LIBS_FF="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_FF)" MACRO_LEFS="$(TOP_LEFS)" TILE_CLOCK="$(TOP_TILE_CLOCK)"
 
 # synthesis, with the tile as a black box given by its slow view when there is one
 top-synth: $(TOP)/1_synth.v
@@ -41,11 +42,11 @@ TOP_SETUP := $(TOP_FLOW)/setup.tcl
 TOP_COMMON_SETTINGS := dont_use,signal_layers,clock_layers,clock_wire_layer,hold_margin
 TOP_FLOORPLAN_SETTINGS := site,utilization,layout_growth,core_margin,macro_halo,tile_master,tile_pattern,tile_count,tile_channel,memory_master,memory_gap,strap_clearance,band_strip_rows,least_logic_width,pin_layer,pin_spacing,tap_master,tap_distance,scan_master,scan_enable,port_buffer,tile_chains,rail_straps,rail_connects,mesh_straps,tile_power_layer,memory_straps,memory_connects,band_registers
 TOP_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,scan_end_chains,scan_end_exclude,port_buffer
-TOP_CTS_SETTINGS := clock_trunk_buffer,clock_root_buffer,clock_buffers,clock_repeater_distance,memory_clock_levels,band_strip_rows,cts_setup_margin,tile_pattern,tile_count,memory_master,macro_halo
+TOP_CTS_SETTINGS := clock_trunk_buffer,clock_root_buffer,clock_buffers,clock_repeater_distance,memory_clock_levels,clock_balance_buffer,clock_balance_stages,band_strip_rows,cts_setup_margin,tile_pattern,tile_count,memory_master,macro_halo
 TOP_GROUTE_SETTINGS := route_adjustment,route_setup_margin
 TOP_ROUTE_SETTINGS := eco_setup_margin,parasitics_extractor
 TOP_FINAL_SETTINGS := fill_cells,parasitics_extractor
-TOP_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
+TOP_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF) $(TOP_TILE_CLOCK)
 
 # stage, database before it, further scripts, settings
 define top_stage

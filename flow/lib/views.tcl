@@ -52,4 +52,26 @@ if {$corner eq "lef"} {
     read_routed_parasitics views_$corner 6_final
     set kit [dict get $kit_corners $corner]
     write_timing_model -library_name ${design}_$kit -corner $corner $design_dir/views/${design}_$kit.lib
+
+    # The registers' mean clock arrival behind each clock pin, early and late, which the Liberty's
+    # clock tree paths give only as the earliest and the latest register. The parent's tree is
+    # balanced against it.
+    set lines {}
+    foreach clock [all_clocks] {
+        set pins [all_registers -clock_pins -rise_clock $clock -edge_triggered]
+        set late 0.0
+        set early 0.0
+        foreach pin $pins {
+            set late [expr {$late + [get_property $pin arrival_max_rise]}]
+            set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        }
+        set count [llength $pins]
+        if {$count} {
+            lappend lines [format "%s registers %d late_ps %.1f early_ps %.1f" [get_name $clock] $count \
+                [expr {$late / $count}] [expr {$early / $count}]]
+        }
+    }
+    set file [open $design_dir/views/${design}_$kit.clock w]
+    puts $file [join $lines \n]
+    close $file
 }

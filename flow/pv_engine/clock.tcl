@@ -235,3 +235,106 @@ foreach memory [macro_insts $memory_master] {
         $input connect [[[$driver getInst] findITerm A] getNet]
     }
 }
+
+# The tiles' registers lie about 275 ps behind their clock pins, and the builder leaves the top's own
+# registers some 30 ps ahead of them, which is within its skew bound. Flat timing then counts the port
+# budgets from a later mean than the top does, since the tiles hold most registers. The hub holds
+# nearly all of the top's registers, so buffers at each leaf that serves mostly the hub, ahead of
+# everything on it but the tile's pin, delay them until the top's mean late arrival at the slow
+# corner meets the tiles' registers', given by the tile's view. The strips' band registers keep
+# their clock, and with it the margins of the paths between them and the tiles.
+proc late_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc tile_register_lag {} {
+    global tile_pattern tile_count tile_clock_late
+    estimate_parasitics -placement
+    set tiles_late 0.0
+    for {set t 0} {$t < $tile_count} {incr t} {
+        set pin [get_pins [format $tile_pattern $t]/clk]
+        set tiles_late [expr {$tiles_late + [get_property $pin arrival_max_rise] + $tile_clock_late}]
+    }
+    set own [late_mean [all_registers -clock_pins -rise_clock clk -edge_triggered]]
+    expr {$tiles_late / $tile_count - $own}
+}
+
+# registers below a clock net, in the hub and elsewhere, through the tree's buffers and gates
+proc hub_sinks {net} {
+    global region_hub_west region_hub_east
+    set hub 0
+    set other 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                lappend nets [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            } elseif {![[$inst getMaster] isBlock]} {
+                set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+                if {$x > $region_hub_west && $x < $region_hub_east} {
+                    incr hub
+                } else {
+                    incr other
+                }
+            }
+        }
+    }
+    list $hub $other
+}
+
+set tile_clock_late ""
+set file [open $::env(TILE_CLOCK)]
+foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "clk"} {
+        set tile_clock_late [lindex $line [expr {[lsearch $line late_ps] + 1}]]
+    }
+}
+close $file
+if {![string is double -strict $tile_clock_late]} {
+    error "no late mean arrival of clk in $::env(TILE_CLOCK)"
+}
+
+set hub_leaves {}
+foreach leaf [concat $leaves $south_leaves] {
+    lassign [hub_sinks $leaf] hub other
+    if {$hub > $other} {
+        lappend hub_leaves $leaf
+    }
+    puts "tile balance: [$leaf getName] serves $hub registers in the hub and $other elsewhere"
+}
+
+set_propagated_clock [all_clocks]
+set lag [tile_register_lag]
+set step 0.0
+set stages 0
+puts [format "tile balance: tiles' registers %.1f ps after the top's" $lag]
+while {$lag > $step / 2 && $stages < $clock_balance_stages} {
+    incr stages
+    foreach leaf $hub_leaves {
+        set loads {}
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal] && [lsearch $tiles [$iterm getInst]] < 0} {
+                lappend loads $iterm
+            }
+        }
+        lassign [iterm_centre [net_driver $leaf]] x y
+        set delayed [tree_buffer [string map {_net {}} [$leaf getName]]_delay$stages $clock_balance_buffer $x $y $leaf]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+    }
+    set before $lag
+    set lag [tile_register_lag]
+    set step [expr {$before - $lag}]
+    puts [format "tile balance: stage %d of %s, %.1f ps each, lag %.1f ps" $stages $clock_balance_buffer $step $lag]
+}
+detailed_placement

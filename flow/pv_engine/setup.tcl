@@ -80,6 +80,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_repeater_distance 130
 set memory_clock_levels 1
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_stages 4
 set cts_setup_margin 15
 
 # routing
