@@ -13,7 +13,9 @@ TOP_TILE_CLOCK ?= $(wildcard $(TILE)/views/pv_tile_SS.clock)
 TOP_MEMORY_LIB := $(KIT_LIB_DIR)/fakeram_256x64.lib
 TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-check top-ir top-early top-bumps signoff-top top-gate top-equivalence
+TOP_TILE_PATTERN := $(shell sed -n 's/^set tile_pattern //p' $(TOP_FLOW)/setup.tcl)
+
+.PHONY: top-pictures top-synth top-floorplan top-place top-cts top-groute top-route top-final top-check top-ir top-early top-bumps signoff-top top-gate top-equivalence
 
 top_env = DESIGN=pv_engine DESIGN_DIR=$(TOP) DESIGN_FLOW=$(TOP_FLOW) DESIGN_SDC=$(TOP_SDC) \
 	MACRO_LIBS_SS="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_SS)" MACRO_LIBS_TT="$(TOP_MEMORY_LIB) $(TOP_TILE_LIB_TT)" \
@@ -91,6 +93,15 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/lib/merge_gds.py $(TILE)/6_final.gds
 $(TOP)/%.png: $(TOP)/%.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ MACRO_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(TOP)/$*.png.log 2>&1 || { tail -5 $(TOP)/$*.png.log; false; }
+
+# the README's pictures of the routed top and of the hub between tiles 3 and 4, cells and wires shown
+top-pictures: $(TOP)/6_final.def flow/lib/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/images/pv_engine.png PICTURE_WIRES=1 MACRO_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(TOP)/top_picture.log 2>&1 || { tail -5 $(TOP)/top_picture.log; false; }
+	PICTURE_DEF=$< PICTURE_PNG=doc/images/pv_engine_hub.png PICTURE_WIRES=1 PICTURE_WIDTH=1000 \
+		PICTURE_BETWEEN="$(subst %d,3,$(TOP_TILE_PATTERN)) $(subst %d,4,$(TOP_TILE_PATTERN))" MACRO_LEFS="$(TOP_LEFS)" \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(TOP)/hub_picture.log 2>&1 \
+		|| { tail -5 $(TOP)/hub_picture.log; false; }
 
 # the placed top against the floorplan, scan, threshold-voltage and clock-gating targets
 top-check: $(TOP)/3_place.def

@@ -46,6 +46,7 @@ die (um)                     991.7 x    996.0 x
                              186.3      237.6
 ============================ ========== ==========
 
-The placed top is pictured in ``doc/images/pv_engine_place.png`` (tiles blue, frame memories green).
+The placed top of this run was pictured with the tiles blue and the frame memories green; that picture of the banded
+outline is no longer kept.
 Hold at placement is repaired after the clock tree. The clock tree, global route and detailed route of ``top-02`` are
 not judged here.

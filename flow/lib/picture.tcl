@@ -18,9 +18,17 @@ foreach {control value} {
 if {![info exists ::env(PICTURE_WIRES)]} {
     lappend options -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}
 }
-# a part of the die, as x0 y0 x1 y1 in microns
+# a part of the die, as x0 y0 x1 y1 in microns, or the die's height between two instances
 if {[info exists ::env(PICTURE_AREA)]} {
     lappend options -area $::env(PICTURE_AREA)
+} elseif {[info exists ::env(PICTURE_BETWEEN)]} {
+    set block [ord::get_db_block]
+    lassign $::env(PICTURE_BETWEEN) west east
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lappend options -area [list [expr {double([[[$block findInst $west] getBBox] xMax]) / $units}] \
+        [expr {double([$die yMin]) / $units}] [expr {double([[[$block findInst $east] getBBox] xMin]) / $units}] \
+        [expr {double([$die yMax]) / $units}]]
 }
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 save_image {*}$options -width $width $::env(PICTURE_PNG)
