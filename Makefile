@@ -48,10 +48,12 @@ include flow/pv_tile.mk
 include flow/pv_engine.mk
 include ci.mk
 
-# every level from RTL to GDS, the sign-off command on each, then the project's own scripts; a whole
-# run of the top takes about 36 GB at six cores, so the two levels run one after the other
+# Every level from RTL to GDS, the sign-off command on each, then the project's own scripts. A whole
+# run of the top takes about 36 GB at six cores, so the levels run one after the other. The release
+# bars fail an open item, so the top is judged only after the tile's PASS, in the folder that the
+# top's levels check reads. SIGNOFF_FLAGS=--record renews runs/signoff.csv in a run without them.
 SIGNOFF_CORES ?= 6
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff
 signoff:
