@@ -47,6 +47,7 @@ unit:
 include flow/pv_tile.mk
 include flow/pv_engine.mk
 include ci.mk
+include tests/cases/mutants/proofs.mk
 
 # Every level from RTL to GDS, the sign-off command on each, then the project's own scripts. A whole
 # run of the top takes about 36 GB at six cores, so the levels run one after the other. The release
@@ -68,5 +69,6 @@ signoff:
 	$(MAKE) handoff-check
 	$(MAKE) flat-timing
 	$(MAKE) power-workloads
+	$(MAKE) mutant-proofs
 
 FORCE:

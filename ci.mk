@@ -21,6 +21,7 @@ ci-tests:
 	python3 scripts/reset_x.py
 	python3 model/gen_tables.py --check
 	python3 model/sweep.py
+	$(MAKE) mutant-proofs
 
 # bench, mutants and coverage on the RTL
 ci-function:
