@@ -9,6 +9,15 @@ global_route -start_incremental
 # timing repair would strip the buffers of a net it takes as constant. The enable's tree to every
 # scan flop and clock gate is repaired alone on the extracted wires, with the enable released and
 # every other net held, and then held as it stands.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 proc enable_tree_nets {port} {
     set nets {}
     set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -68,6 +77,92 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 set_dont_touch [get_cells $port_buffers]
+
+# Port registers whose clock comes late. Sign-off holds each register at a clk port within 5% of the
+# period of the port registers' mean arrival, and the builder's skew bound leaves a few of the
+# link's registers past it once the wires are extracted. Each register beyond port_skew_target of
+# the mean, on the slow corner's late arrival, moves to the net ahead of the buffer that drives it,
+# and timing repair then sees the new clock.
+proc clock_port_registers {clock} {
+    set sources {}
+    foreach source [all_clocks] {
+        lappend sources {*}[get_full_name [get_property $source sources]]
+    }
+    set flops {}
+    foreach cell [all_registers -cells -rise_clock $clock -edge_triggered] {
+        dict set flops [get_full_name $cell] 1
+    }
+    set registers {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        if {[get_full_name $port] in $sources} continue
+        if {[get_property $port direction] eq "input"} {
+            set cells [get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            set cells [get_fanin -to $port -startpoints_only -only_cells]
+        }
+        foreach cell $cells {
+            set name [get_full_name $cell]
+            if {![dict exists $flops $name] || [dict exists $registers $name]} continue
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq "CLK"} {
+                    dict set registers $name $pin
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc late_port_registers {registers target} {
+    set sum 0.0
+    dict for {name pin} $registers {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [dict size $registers]}]
+    set late {}
+    set worst 0.0
+    dict for {name pin} $registers {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set worst [expr {max($worst, abs($offset))}]
+        if {$offset > $target} {
+            lappend late $name
+        }
+    }
+    list $mean $worst $late
+}
+
+set port_registers [clock_port_registers clk]
+lassign [late_port_registers $port_registers $port_skew_target] mean worst late
+puts [format "port registers of clk: %d, mean %.1f ps, farthest %.1f ps, %d late" \
+    [dict size $port_registers] $mean $worst [llength $late]]
+# A register behind a clock gate moves the gate instead, with every register on it.
+proc advance_clock {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        if {[info exists ::advanced([$inst getName])]} {
+            return 1
+        }
+        set ::advanced([$inst getName]) 1
+        return [advance_clock [$inst findITerm CLK]]
+    }
+    if {![string match BUF* $master]} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect [[$inst findITerm A] getNet]
+    return 1
+}
+
+set block [ord::get_db_block]
+foreach name $late {
+    if {![advance_clock [[$block findInst $name] findITerm CLK]]} {
+        puts "port register $name: no buffer ahead of its clock, left as it is"
+    }
+}
+lassign [late_port_registers $port_registers $port_skew_target] mean worst late
+puts [format "port registers of clk after the move: mean %.1f ps, farthest %.1f ps, %d late" $mean $worst [llength $late]]
 
 # The last paths to close are port paths into the tiles, where the repair weighs a few more cells
 # against a few picoseconds and stops; here the area counts for little.

@@ -90,6 +90,7 @@ set route_adjustment 0.25
 # routes, so the repair there keeps 25 ps in hand.
 set route_setup_margin 25
 set eco_setup_margin 20
+set port_skew_target 30
 set parasitics_extractor open
 
 # final
