@@ -398,7 +398,9 @@ serves mostly the hub gets a buffer ahead of everything on it but the tile's pin
 tiles' registers are later than the top's by more than half a buffer's delay, with the mean late arrivals at the slow
 corner compared. The strips' band registers keep their clock, so the paths between them and the tiles keep their
 margins. The port budgets count from the mean clock arrival of the top's registers, and the port registers must lie
-within 5% of the period (41.7 ps) of that mean.
+within 5% of the period (41.7 ps) of that mean. The builder's own bound of 30 ps holds on placement estimates only, so
+the ECO after detailed routing takes each port register of ``clk`` that lies more than 30 ps late on the extracted
+wires one buffer up the tree, and a register behind a clock gate takes its gate up instead.
 
 Power. The strips and the hub have M1 and M2 rails under their rows and M5 and M6 straps (0.216 and 0.288 um wide, a
 pair every 5.4 um). An M7, M8 and M9 mesh covers the block (M7 straps 0.544 um wide, a VDD and a VSS strap

@@ -39,3 +39,8 @@ top-19f,f0f2a37,pv_engine,final,23.4,0.0,8.8,104,0,12128.2,"d with M6 obstructed
 top-19g,f0f2a37,pv_engine,final,-138.6,-879.5,-80.2,,56,,"f with a 35 ps port margin in the last repair for flat timing: dropped"
 tile-11s,28819ba,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"release 1.1 tile sign-off with --record: SIGNOFF PASS (28 passed), IR 0.25%, power 34.6 mW, mutants 27 of 30 and 19 of 20; an earlier run failed only its record comparison"
 top-20,28819ba,pv_engine,signoff,29.9,0.0,8.8,,0,12001,"release 1.1 top sign-off of top-19f with --record: SIGNOFF FAIL, clocks open on one scan chain end's port skew (150.5 ps), levels failed on the tile's earlier report; IR 1.10%, DRC, LVS, gatesim and mutants (27 of 30, 14 of 20) pass; flat timing -1.0/-4.0 ps at clk ports"
+top-21a,a81870d,pv_engine,groute,-52.1,-259.1,-31.2,150,,11776.6,"chain ends chosen at the first stitch (variant, not committed): timed placement moved, Norton sum's hold registers spilled into the north strip; detailed route stopped after nine passes"
+top-21b,a81870d,pv_engine,groute,-138.1,-474.2,-66.9,,,11522.4,"a with a delay buffer at every leaf (variant, not committed): result bands' hold from the tiles -136 ps, hold repair took setup; stopped"
+top-21c,a81870d,pv_engine,groute,-238.0,-13545.9,4.0,,,11936.9,"chain ends moved after the timed placement, delay at every leaf (variant, not committed): setup repair taken back for hold; stopped"
+top-21d,e52cf10,pv_engine,final,16.8,0.0,5.9,60,0,12233.1,"chain ends moved after the timed placement, delay only at the four leaves that serve the hub: flat timing passes (ports +15.0 setup, +8.6 hold); sign-off clocks found 3 of 684 port registers late, 54.8 ps"
+top-21e,58f1615,pv_engine,final,16.8,0.0,5.8,60,0,12232.9,"d with the port register ECO in the route stage: four link registers' gates moved up one buffer, farthest port register 31.6 ps from the mean at SS; the release 1.2 layout"
