@@ -98,7 +98,7 @@ $(TOP)/%.png: $(TOP)/%.def flow/lib/picture.tcl
 top-pictures: $(TOP)/6_final.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=doc/images/pv_engine.png PICTURE_WIRES=1 MACRO_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(TOP)/top_picture.log 2>&1 || { tail -5 $(TOP)/top_picture.log; false; }
-	PICTURE_DEF=$< PICTURE_PNG=doc/images/pv_engine_hub.png PICTURE_WIRES=1 PICTURE_WIDTH=1000 \
+	PICTURE_DEF=$< PICTURE_PNG=doc/images/pv_engine_hub.png PICTURE_WIRES=1 PICTURE_WIDTH=600 \
 		PICTURE_BETWEEN="$(subst %d,3,$(TOP_TILE_PATTERN)) $(subst %d,4,$(TOP_TILE_PATTERN))" MACRO_LEFS="$(TOP_LEFS)" \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(TOP)/hub_picture.log 2>&1 \
 		|| { tail -5 $(TOP)/hub_picture.log; false; }
