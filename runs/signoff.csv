@@ -3,19 +3,19 @@ pv_engine,bench_latency_cycles,578
 pv_engine,bench_step_cycles,600
 pv_engine,bench_sustain_end_ns,28333.9
 pv_engine,bench_sustain_start_ns,16824.7
-pv_engine,cell_area_um2,12001.2
+pv_engine,cell_area_um2,12105.9
 pv_engine,core_area_um2,177542
 pv_engine,die_area_um2,180008
 pv_engine,excepted_endpoints,128
 pv_engine,exceptions,14
-pv_engine,hold_slack_ns,0.008801
+pv_engine,hold_slack_ns,0.005791
 pv_engine,max_delays_ns,0.8333
 pv_engine,period_ns,0.8333
-pv_engine,power_mw,313.957
-pv_engine,setup_slack_ns,0.029948
+pv_engine,power_mw,314.711
+pv_engine,setup_slack_ns,0.021518
 pv_engine,synth_cells,51424
 pv_engine,timed_endpoints,69570
-pv_engine,wire_length_um,841111
+pv_engine,wire_length_um,868116
 pv_tile,bench_latency_cycles,578
 pv_tile,bench_step_cycles,600
 pv_tile,bench_sustain_end_ns,28333.9

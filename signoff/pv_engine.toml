@@ -1,5 +1,8 @@
 include = ["signoff/pv_engine.limits.toml", "signoff/pv_engine.bumps.toml"]
 design = "design.json"
+# the bench runs on gate-level netlists of the whole engine; on a loaded machine one of them passed
+# the default 20 minutes
+patience = 2
 
 [vars]
 top = "build/pv_engine"

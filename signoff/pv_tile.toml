@@ -1,5 +1,8 @@
 include = "signoff/pv_tile.limits.toml"
 design = "designs/pv_tile.json"
+# the bench runs on gate-level netlists of the whole engine; on a loaded machine one of them passed
+# the default 20 minutes
+patience = 2
 
 [files]
 synth = "build/pv_tile/1_synth.v"
