@@ -3,7 +3,7 @@ Integration notes
 
 ``pv_engine`` is delivered as one hard block placed between the converter-solver cluster to the north and the host DMA
 to the south. Its ports, protocols and registers are given in :doc:`interface`, and this page adds what the chip's
-floorplan, clock tree, supply and test need. The block is not signed off while the two `Open items`_ stand.
+floorplan, clock tree, supply and test need. The tile is signed off and the top is not yet: see `Open items`_.
 
 Outline and pins
 ----------------
@@ -56,12 +56,12 @@ memory power of 3 mW a frame memory and 2 mW a register file (drop).
 ===================================== ================= ============================= ==========
 Figure                                Limit             Result                        Run
 ===================================== ================= ============================= ==========
-static drop, top's grid               2.0%              1.10% (estimate)              ``top-19f``
+static drop, top's grid               2.0%              1.10% (estimate)              ``top-19f``, passed again on ``top-21e``
 static drop, inside a tile            0.5%              0.25% (estimate)              ``tile-11``
 static drop, both levels together     2.5%              1.35% (estimate)              both
-power, full load                                        435.0 mW (estimate)           ``top-19f``
-power, two inputs                     40% of full load  126.4 mW, 29.0% (estimate)    ``top-19f``
-power, idle, standard cells           15% of full load  18.2 of 375.3 mW, 4.9%        ``top-19f``
+power, full load                                        435.8 mW (estimate)           ``top-21e``
+power, two inputs                     40% of full load  127.1 mW, 29.2% (estimate)    ``top-21e``
+power, idle, standard cells           15% of full load  18.9 of 376.1 mW, 5.0%        ``top-21e``
 ===================================== ================= ============================= ==========
 
 Clocks
@@ -78,24 +78,25 @@ rg_clk   100 MHz  100 MHz  south edge, ring pins BUFx2_ASAP7_75t_R 25 ps / 8 ps
 ======== ======== ======== ===================== ================= =========================
 
 The root buffer of ``clk`` stands under its pin and drives a trunk down the hub to a split at its middle, from which
-equal trunks feed an H-tree in each strip with a leaf at each tile's centre. ``make flat-timing`` gives these arrivals on
-the release layout (``top-19f``):
+equal trunks feed an H-tree in each strip with a leaf at each tile's centre. The four leaves that serve the hub carry
+a buffer more, so that the top's registers meet the tiles' registers on average. ``make flat-timing`` gives these
+arrivals on the release layout (``top-21e``):
 
 ========================================== ==================================== ==================================
 Arrival after the clock pin                SS                                   FF
 ========================================== ==================================== ==================================
-``clk``, top's registers, mean             587.7 ps                             373.2 ps
-``clk``, all registers, nearest the mean   617.1 ps (late 663.0, early 571.1)   393.5 ps (late 421.3, early 365.7)
-``clk``, tile registers, behind the tile   273.9 to 274.4 ps                    168.0 to 168.6 ps
+``clk``, top's registers, mean             618.8 ps                             390.0 ps
+``clk``, all registers, nearest the mean   616.9 ps (late 663.1, early 570.7)   393.2 ps (late 421.0, early 365.4)
+``clk``, tile registers, behind the tile   273.9 to 274.3 ps                    168.0 to 168.6 ps
 clock pin
-``rg_clk``, every register, mean           213.2 ps                             120.2 ps
+``rg_clk``, every register, mean           217.4 ps                             128.2 ps
 ========================================== ==================================== ==================================
 
 The hand-off constraints count the port budgets from the first of these, since the tiles are views there, and flat
-timing from the second. The chip's tree should treat the ``clk`` pin as a sink with the top's mean arrival as its
-insertion delay, so that the registers outside that talk to the block are clocked with its port registers, which lie
-within 41.7 ps of that mean at SS on ``top-19f`` (5% of the period), but for one scan chain end (see `Open items`_). The ``rg_clk`` port
-registers lie within their limit of 500 ps of their mean.
+timing from the second, which lies within 3.2 ps of it. The chip's tree should treat the ``clk`` pin as a sink with
+the top's mean arrival as its insertion delay, so that the registers outside that talk to the block are clocked with
+its port registers, which lie within 31.6 ps of that mean at SS on ``top-21e`` (against 5% of the period, 41.7 ps).
+The ``rg_clk`` port registers lie within their limit of 500 ps of their mean.
 
 Port budgets
 ------------
@@ -209,25 +210,13 @@ Liberty view with the block's own timing at that corner.
 The Liberty arcs count from the ``clk`` pin, with the block's clock tree folded in, while the hand-off constraints count
 the port budgets from the mean register arrival. Chip timing must therefore use the arcs of the view and apply its own
 budgets at the pins, and must not apply the block's constraints to the view unchanged. On ``lk_in_data[0]`` at SS the
-view gives a setup constraint of -307.4 ps against the pin's clock, which leaves 787.8 ps of the cycle outside the
-block, against 158.5 ps of slack over the 330 ps budget of the block's own constraints.
+view gives a setup constraint of -262.6 ps against the pin's clock, which leaves 743.1 ps of the cycle outside the
+block, against 81.6 ps of slack over the 330 ps budget of the block's own constraints (``top-21e``).
 
 Open items
 ----------
 
-Two items are open in the sign-off pending list, and the block is not signed off while they are.
-
-================== ====================== ============ ===============================================================
-Item               Result                 Limit        Cause
-================== ====================== ============ ===============================================================
-port skew, clk     150.5 ps at SS at one  41.7 ps      Scan chain 137 ends on a band register in the south strip at
-                   of 695 port registers               the east end, on a shallow clock branch 150 ps before the port
-                                                       registers' mean, which the hub's deep subtrees set.
-flat timing at     setup -1.0 ps at SS,   0 ps         Flat timing counts the ``clk`` port budgets from the mean of
-the clk ports      hold -4.0 ps at FF                  every register, the tiles' own included, 14.5 to 33 ps after
-                                                       the top's own mean, from which the block meets them.
-================== ====================== ============ ===============================================================
-
-Both concern the budgets at the ``clk`` ports. The first is a scan output, idle in ``func`` and timed against 4.0 ns in
-``shift``, where it passes. For the second, chip integration that clocks the block's pin with the top's own mean
-arrival, as `Clocks`_ asks, sees the margins of the block's own timing (+32.3 ps setup, +10.5 ps hold at those ports).
+The sign-off pending list holds no item. The tile's sign-off at the release bars passed. The top's run at the release
+bars passed every check that ended, but it ran while the tile's report was being written, so its power counted the
+tiles at nothing, and it was stopped before its drc and mutants checks ended. Its whole run, after the tile's, is
+still to be done before the block is taken as signed off.

@@ -44,3 +44,5 @@ top-21b,a81870d,pv_engine,groute,-138.1,-474.2,-66.9,,,11522.4,"a with a delay b
 top-21c,a81870d,pv_engine,groute,-238.0,-13545.9,4.0,,,11936.9,"chain ends moved after the timed placement, delay at every leaf (variant, not committed): setup repair taken back for hold; stopped"
 top-21d,e52cf10,pv_engine,final,16.8,0.0,5.9,60,0,12233.1,"chain ends moved after the timed placement, delay only at the four leaves that serve the hub: flat timing passes (ports +15.0 setup, +8.6 hold); sign-off clocks found 3 of 684 port registers late, 54.8 ps"
 top-21e,58f1615,pv_engine,final,16.8,0.0,5.8,60,0,12232.9,"d with the port register ECO in the route stage: four link registers' gates moved up one buffer, farthest port register 31.6 ps from the mean at SS; the release 1.2 layout"
+tile-11r,f8e594c,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"release 1.2 tile sign-off with --release: SIGNOFF PASS (29 passed), gatesim 22 of 22 with patience 2; a first --release run had failed gatesim on a 20-minute time-out under load"
+top-22,f8e594c,pv_engine,signoff,21.5,0.0,5.8,,0,12106,"release 1.2 top sign-off of top-21e with --release: every check that ended passed, clocks included; started while the tile's report was written, so power counted no tiles; stopped before drc, mutants, levels and record ended, no verdict"

@@ -77,15 +77,15 @@ all of the top's (10,106)       587.6      618.6
 tile clock pins                 336 to 350 340 to 345
 =============================== ========== ==========
 
-Flat timing of ``top-21d`` counts the port budgets from 616.9 ps at the slow corner and 393.2 ps at the fast one,
-against the top's own 618.8 ps and 390.0 ps, and passes: setup +13.3 ps (inside a tile), +15.0 ps on the top's paths,
-hold +5.5 ps (inside a tile) and +8.6 ps at the ports.
+Flat timing of ``top-21e`` counts the port budgets from 616.9 ps at the slow corner and 393.2 ps at the fast one,
+against the top's own 618.8 ps and 390.0 ps, and passes: setup +13.3 ps (inside a tile) and +15.5 ps on the top's
+paths, hold +5.5 ps (inside a tile) and +7.5 ps at the ports (``top-21d``: +15.0 ps and +8.6 ps at the ports).
 
 .. code-block:: text
 
-   func   slow    setup  from ports   +15.0    +15.0    +0.0          reference late +0.1, early -3.8
-   func   fast    hold   to ports     +8.6     +10.3    -1.7          reference late +4.0, early +2.4
-   flat timing: PASS (175 s)
+   func   slow    setup  from ports    +15.5    +17.2    fs_tvalid -> u_frame_store.frame_error$_DFFE_PP_/D
+   func   fast    hold   to ports      +7.5     +10.3    rst_n -> lk_out_valid
+   flat timing: PASS (190 s)
 
 The strips' band registers still lead the hub. The south bands, on shallow branches of a few dozen registers each,
 are clocked about 100 ps before the hub's registers on average and up to 190 ps before at their earliest. This lead
