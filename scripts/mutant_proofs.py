@@ -802,7 +802,8 @@ def proof_case(case, folder, deadline):
 
 
 def drives_cut_only(case):
-    """True when every edit only rewrites the right-hand side of an assignment to a cut signal.
+    """True when every edit only rewrites the right-hand side of an assignment to a cut signal:
+    a continuous assignment, or a one-line nonblocking assignment to a cut register.
 
     The mutant that reads the original's cut is then the original itself, so the ports need no
     second miter.
@@ -811,9 +812,12 @@ def drives_cut_only(case):
         if len(old) != len(new):
             return False
         for before, after in zip(old, new):
-            left = re.match(r"^\s*assign\s+(\w+)\s*=", before)
-            if not left or left.group(1) not in case["cut"] or \
-                    not re.match(r"^\s*assign\s+%s\s*=.*;\s*$" % left.group(1), after):
+            for pattern, rest in ((r"^\s*assign\s+(\w+)\s*=(?!=)", r"^\s*assign\s+%s\s*=(?!=).*;\s*$"),
+                                  (r"^\s*(\w+)\s*<=", r"^\s*%s\s*<=.*;\s*$")):
+                left = re.match(pattern, before)
+                if left:
+                    break
+            if not left or left.group(1) not in case["cut"] or not re.match(rest % left.group(1), after):
                 return False
     return True
 
