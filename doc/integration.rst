@@ -3,7 +3,8 @@ Integration notes
 
 ``pv_engine`` is delivered as one hard block placed between the converter-solver cluster to the north and the host DMA
 to the south. Its ports, protocols and registers are given in :doc:`interface`, and this page adds what the chip's
-floorplan, clock tree, supply and test need. The tile is signed off and the top is not yet: see `Open items`_.
+floorplan, clock tree, supply and test need. Both levels are signed off at the release bars; see `Open items`_ for
+what remains.
 
 Outline and pins
 ----------------
@@ -216,7 +217,7 @@ block, against 81.6 ps of slack over the 330 ps budget of the block's own constr
 Open items
 ----------
 
-The sign-off pending list holds no item. The tile's sign-off at the release bars passed. The top's run at the release
-bars passed every check that ended, but it ran while the tile's report was being written, so its power counted the
-tiles at nothing, and it was stopped before its drc and mutants checks ended. Its whole run, after the tile's, is
-still to be done before the block is taken as signed off.
+The sign-off pending list holds no item. In one ``make signoff`` from a clean checkout, the tile's sign-off and then
+the top's, each at the release bars, gave SIGNOFF PASS (``tile-12``, ``top-23``). Two survivors of the top's mutant
+check have no kept proof or test yet: ``step_active_q`` held at 1 in a tile's run condition, and a held bit of the
+link's request register.

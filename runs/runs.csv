@@ -46,3 +46,5 @@ top-21d,e52cf10,pv_engine,final,16.8,0.0,5.9,60,0,12233.1,"chain ends moved afte
 top-21e,58f1615,pv_engine,final,16.8,0.0,5.8,60,0,12232.9,"d with the port register ECO in the route stage: four link registers' gates moved up one buffer, farthest port register 31.6 ps from the mean at SS; the release 1.2 layout"
 tile-11r,f8e594c,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"release 1.2 tile sign-off with --release: SIGNOFF PASS (29 passed), gatesim 22 of 22 with patience 2; a first --release run had failed gatesim on a 20-minute time-out under load"
 top-22,f8e594c,pv_engine,signoff,21.5,0.0,5.8,,0,12106,"release 1.2 top sign-off of top-21e with --release: every check that ended passed, clocks included; started while the tile's report was written, so power counted no tiles; stopped before drc, mutants, levels and record ended, no verdict"
+tile-12,c8bd0db,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"make signoff from a clean checkout with an empty build: tile-11 built again byte for byte; SIGNOFF PASS with --release (29 passed), gatesim 11206 s"
+top-23,c8bd0db,pv_engine,signoff,21.5,0.0,5.8,,0,12106,"make signoff from a clean checkout after tile-12's PASS: top-21e built again byte for byte; SIGNOFF PASS with --release (30 passed), drc 7781 s, levels and record passed; the top's mutant survivors printed by site, two without a kept proof or test"

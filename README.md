@@ -8,27 +8,26 @@ and a top level with the link, the Norton sum, a frame store of eight SRAMs, the
 
 ![The routed top: eight tiles in a row, the hub between tiles 3 and 4 with the two frame memory columns, and the wires of the strips and the hub](doc/images/pv_engine.png)
 
-The design is **not signed off**. Release 1.2 is commit `f8e594c`; release 1.1 was `28819ba` and release 1.0 was
-`a885e6a`. Release 1.2 keeps the hub outline of release 1.1 and closes its two misses at the `clk` ports: each of the
-top's scan chains now starts and ends on the hub registers beside its pins, and buffers at the leaves that serve the
-hub bring the top's registers to the tiles' mean clock arrival, so flat timing and the top's port budgets count from
-one reference and flat timing passes. The tile gives SIGNOFF PASS at the release bars (`--release`). The top's run at the release bars passed every check
-that had ended when it was stopped for the release, setup +21.5 ps, hold +5.8 ps and port skew among them, but it gave
-no verdict: it was started while the tile's run was still writing its report, so its power check counted the tiles at
-nothing (37.5 mW against the recorded 314.7 mW) and its record comparison would fail, and its drc and mutants checks had
-not ended. `make signoff` was not run as one command from a clean checkout. The
-RTL is frozen at `41001b5`.
+The design is **signed off at both levels** at the release bars: in one `make signoff` from a clean checkout of
+commit `c8bd0db`, with an empty `build/`, the tile's run and then the top's run of the `signoff` command each gave
+SIGNOFF PASS with `--release` (runs `tile-12` and `top-23`, recorded in `runs/top-23-clean-signoff.rst`). Release 1.3
+is the commit that records it; release 1.2 was `f8e594c`, release 1.1 `28819ba` and release 1.0 `a885e6a`. Release 1.2
+kept the hub outline of release 1.1 and closed its two misses at the `clk` ports: each of the top's scan chains starts
+and ends on the hub registers beside its pins, and buffers at the leaves that serve the hub bring the top's registers to
+the tiles' mean clock arrival, so flat timing and the top's port budgets count from one reference. The layout of
+release 1.3 is byte for byte that of release 1.2, so the own scripts' figures below, which that build gave, stand for
+it; in this run only scan shift, the reset check and part of the random-start runs ended. The RTL is frozen at `41001b5`.
 
 ## Targets and results
 
-Figures come from the release build of both levels (tile run `tile-11`, top run `top-21e`), recorded in
-`runs/top-22-release-signoff.rst`; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the recorded figures.
+Figures come from the release build of both levels (tile run `tile-11`, top run `top-21e`, built again unchanged as
+`tile-12` and `top-23` and signed off in `runs/top-23-clean-signoff.rst`), recorded in `runs/top-22-release-signoff.rst`; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the recorded figures.
 The SS corner is 0.63 V and 100 C with 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Core clock, tile | 1.2 GHz | setup +16.5 ps at SS, hold +5.3 ps at FF | tile sign-off, SIGNOFF PASS with `--release` |
-| Core clock, top | 1.2 GHz | setup +21.5 ps at SS, hold +5.8 ps at FF | top sign-off, `slack` check |
+| Core clock, top | 1.2 GHz | setup +21.5 ps at SS, hold +5.8 ps at FF | top sign-off, SIGNOFF PASS with `--release` |
 | Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports | `make flat-timing` |
 | Port skew at port registers | 41.7 ps (5%) | clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); sign-off's `clocks` check passed; tile 15.4 ps | both sign-offs |
 | One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF) | `make flat-timing` |
@@ -48,7 +47,7 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW) | `make power-workloads` |
 | Partial load, two inputs | 40% of full load | 29.2% (127.1 of 435.8 mW, estimate) | `make power-workloads` |
 | Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again); tile 99.6%, 99.7% | top sign-off |
-| Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 in release 1.1 (same RTL and bench, not ended in this run); every survivor of the top's check kept as a proof or a test | both sign-offs, `make mutant-proofs` |
+| Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 (`top-23`); the tile's four survivors and eight of the top's ten kept as a proof or a test, two of the top's not | both sign-offs, `make mutant-proofs` |
 | Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
 | Scan chains shift | every chain | tile 16 of 16, top 144 of 144 | `scripts/scan_shift.py` |
 | No unknown control output after reset | | RTL and routed netlist, 6 runs | `scripts/reset_x.py` |
@@ -63,7 +62,8 @@ estimates, as are the IR figures, which use the limits' 3 mW a frame memory and 
 
 ## Closed and open
 
-Closed: the specification with the hub outline and its review, the bit-exact model, the frozen RTL of both levels, the
+Closed: sign-off of both levels at the release bars in one `make signoff` from a clean checkout, the specification
+with the hub outline and its review, the bit-exact model, the frozen RTL of both levels, the
 bench with its twelve runs, both levels from RTL to GDS on the hub outline, the die area goals of both levels and both
 utilization targets, one clock mean for the top's and the tiles' registers, so that flat timing and the top's port
 budgets agree, the scan chains' ends beside their pins, equivalence of both final netlists, scan shift, the four-state
@@ -73,8 +73,9 @@ outlines were built for the die area goal (`runs/top-18-hub-attempt-a.rst`, 6.9:
 5.07:1), and the second is the release's. `runs/top-21-scan-ends-and-clock-balance.rst` records the clock and scan
 changes of release 1.2.
 
-Open: the top's whole sign-off at the release bars, run after the tile's run has ended, so that its power counts the
-tiles, with its drc and mutants checks to the end. `signoff/pending` holds no item of either level.
+Open: two survivors of the top's mutant check have no kept proof or test: `step_active_q` held at 1 in a tile's run
+condition, which the locked bench seems to miss (a step with an inactive input to an enabled tile), and a held bit of the
+link's request register (`runs/top-23-clean-signoff.rst`). `signoff/pending` holds no item of either level.
 
 Weaknesses that are known and not closed: the engine's control mutants meet their bar with little margin, and two of
 the survivors' proofs hold only under an input protocol written as assumptions; the reset tests do not catch a reset
