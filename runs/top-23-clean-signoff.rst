@@ -46,7 +46,7 @@ gate-level bench (11,206 s), and the top's 2 hours 10 minutes, most of it in drc
 Survivors of the top's mutant check
 -----------------------------------
 
-This run printed the top's survivors by site for the first time. Seven of the ten are those that the kept proofs and
+This run printed the top's survivors by site for the first time. Six of the nine are those that the kept proofs and
 the unit test of release 1.2 cover (95, 96, 100, 102, 103 and 109 of the control class). The three of the whole
 class are not the ones that release 1.2 rebuilt from the records' wording; those four cases match the tile's own
 survivors, which the tile's run prints again (27, 31, 8 and 105).

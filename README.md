@@ -47,7 +47,7 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW) | `make power-workloads` |
 | Partial load, two inputs | 40% of full load | 29.2% (127.1 of 435.8 mW, estimate) | `make power-workloads` |
 | Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again); tile 99.6%, 99.7% | top sign-off |
-| Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 (`top-23`); the tile's four survivors and eight of the top's ten kept as a proof or a test, two of the top's not | both sign-offs, `make mutant-proofs` |
+| Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 (`top-23`); the tile's four survivors and seven of the top's nine kept as a proof or a test, two of the top's not | both sign-offs, `make mutant-proofs` |
 | Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
 | Scan chains shift | every chain | tile 16 of 16, top 144 of 144 | `scripts/scan_shift.py` |
 | No unknown control output after reset | | RTL and routed netlist, 6 runs | `scripts/reset_x.py` |
