@@ -148,7 +148,43 @@ Bit   Name           Meaning
 3     frame_error    a short or long frame was discarded; cleared when a transfer ends
 4     ready          the core has finished its initialization
 5     two_frames     the previous and the current frame are both valid
+6     step_late      a request was accepted more than 600 and fewer than 1,024 cycles after the previous
+                     accepted request; cleared when a transfer ends (from release 1.4)
 ===== ============== ==================================================================================
+
+Late step flag
+~~~~~~~~~~~~~~
+
+From release 1.4, ``step_late`` reports that a running engine's step boundary came late. Let N be the number of ``clk``
+cycles between two accepting edges of ``lk_in_*``. The flag is set at the second edge when 600 < N < 1,024, whatever held
+the request back (the host, ``lk_out_ready`` or a configuration transfer). Below 600 no request is accepted, and from 1,024
+on the engine counts as idle, so such a request is not late. The flag is a core register, like ``frame_late``, and reaches
+the ring through the same two-flop synchronizer, so a status read shows a change at most three ``rg_clk`` cycles after it.
+
+A transfer ends when the last input has been switched or when a transfer applied at once has finished, before the core
+acknowledges it. A transfer switched input by input ends 583 cycles after the request of the step in which input 7 is
+switched, and a transfer applied at once ends in the cycle before ``lk_in_ready`` rises again. The ring sees the end no
+later than the acknowledgement, so a status read that shows ``pending`` low after a transfer also shows ``step_late`` clear,
+unless a late request was accepted after the transfer ended.
+
+================================================================ =========================================================
+Case                                                             ``step_late``
+================================================================ =========================================================
+request accepted 600 cycles after the previous one               not set
+601 cycles                                                       set
+1,023 cycles                                                     set
+1,024 cycles or more                                             not set, the engine was idle
+first request after ``rst_n``                                    not set
+first request after a transfer applied at once                   not set, since a transfer is applied at once only after
+                                                                 1,024 idle cycles
+request held off by ``lk_out_ready`` low, accepted 601 to 1,023  set
+cycles after the previous one
+late request accepted in the cycle in which a transfer ends      set: the late request wins over the end of the transfer.
+                                                                 Neither kind of transfer can end in a cycle that accepts a
+                                                                 request, so the ports never show this case
+``rst_n`` alone                                                  cleared, and the next request is the first after reset
+``rg_rst_n`` alone                                               kept, as every core flag is
+================================================================ =========================================================
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
