@@ -46,29 +46,81 @@ unit:
 
 include flow/pv_tile.mk
 include flow/pv_engine.mk
+include flow/pv_engine_eco1.mk
 include ci.mk
 include tests/cases/mutants/proofs.mk
 
-# Every level from RTL to GDS, the sign-off command on each, then the project's own scripts. A whole
-# run of the top takes about 36 GB at six cores, so the levels run one after the other. The release
-# bars fail an open item, so the top is judged only after the tile's PASS, in the folder that the
-# top's levels check reads. SIGNOFF_FLAGS=--record renews runs/signoff.csv in a run without them.
+# Every level from RTL to GDS, the ECO included, the sign-off command on each, and the project's own
+# scripts. The own scripts need no sign-off report, so they run beside the tile's sign-off, whose
+# gate-level bench leaves cores free; a whole run of the top takes about 36 GB at six cores, so the top
+# and then the ECO are judged alone. The release bars fail an open item, so the top is judged only
+# after the tile's PASS, in the folder that the levels check reads. Each verdict and each script is
+# stamped with the content of its inputs, so a make that was stopped resumes where it ended.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv in a run without them.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?= --release
+SIGNED := build/signed
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff own-scripts layouts
+
+signoff: layouts
+	$(MAKE) -j 2 $(SIGNED)/pv_tile.pass own-scripts
+	$(MAKE) $(SIGNED)/pv_engine.pass
+	$(MAKE) $(SIGNED)/pv_engine_eco1.pass
+
+layouts:
 	$(MAKE) tile-final tile-views tile-check tile-equivalence tile-gate
-	signoff run signoff/pv_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) top-final top-check top-equivalence top-gate top-handoff
-	signoff run signoff/pv_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	python3 scripts/scan_shift.py --level pv_tile
-	python3 scripts/scan_shift.py --level pv_engine
-	python3 scripts/reset_x.py --netlist $(TOP)/6_final.v
-	python3 scripts/reset_random.py
-	$(MAKE) handoff-check
-	$(MAKE) flat-timing
-	$(MAKE) power-workloads
-	$(MAKE) mutant-proofs
+	$(MAKE) eco1-final eco1-gate eco1-synth
+
+# what a verdict rests on: the sources, tests and settings, and each level's built results
+SIGNED_SOURCES = $(shell git ls-files rtl tb models model tests designs design.json signoff constraints eco 2>/dev/null)
+SIGNED_TILE = $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.v $(TILE_VIEWS)
+SIGNED_TOP = $(TOP)/1_synth.v $(TOP)/6_final.def $(TOP)/6_final.v
+SIGNED_ECO1 = $(ECO1)/1_synth.v $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1_SRC)/design.json
+signed_pv_tile = $(SIGNED_SOURCES) $(SIGNED_TILE)
+signed_pv_engine = $(SIGNED_SOURCES) $(SIGNED_TILE) $(SIGNED_TOP) $(SIGNED)/pv_tile.pass
+signed_pv_engine_eco1 = $(SIGNED_SOURCES) $(SIGNED_TILE) $(SIGNED_ECO1) $(SIGNED)/pv_tile.pass
+
+$(SIGNED)/%.hash: FORCE
+	@mkdir -p $(SIGNED)
+	@$(STAMP) $@ $(signed_$*) --value "flags=$(SIGNOFF_FLAGS)"
+
+$(SIGNED)/%.pass: $(SIGNED)/%.hash
+	set -o pipefail; signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNED)/$*.log
+	grep '^SIGNOFF PASS' $(SIGNED)/$*.log > $@
+
+# the own scripts, one after the other, each stamped like a verdict
+OWN_SOURCES = $(shell git ls-files scripts tests rtl models flow constraints 2>/dev/null) $(SIGNED_TILE) $(SIGNED_TOP)
+
+define own_script
+$(SIGNED)/$(1).hash: FORCE
+	@mkdir -p $(SIGNED)
+	@$$(STAMP) $$@ $$(OWN_SOURCES) $(2)
+
+$(SIGNED)/$(1).pass: $(SIGNED)/$(1).hash
+	$(3) > $(SIGNED)/$(1).log 2>&1 || { tail -20 $(SIGNED)/$(1).log; false; }
+	@tail -2 $(SIGNED)/$(1).log
+	@date -u +%FT%TZ > $$@
+endef
+
+$(eval $(call own_script,scan-tile,,python3 scripts/scan_shift.py --level pv_tile))
+$(eval $(call own_script,scan-top,,python3 scripts/scan_shift.py --level pv_engine))
+$(eval $(call own_script,scan-eco1,$(SIGNED_ECO1),python3 scripts/scan_shift.py --level pv_engine \
+	--netlist $(ECO1)/6_final.v --chains $(ECO1)/reports/scan_chains.rpt --build build/scan/pv_engine_eco1))
+$(eval $(call own_script,reset-x,,python3 scripts/reset_x.py --netlist $(TOP)/6_final.v))
+$(eval $(call own_script,reset-x-eco1,$(SIGNED_ECO1),python3 scripts/reset_x.py --no-rtl --netlist $(ECO1)/6_final.v \
+	--build build/scan/reset_x_eco1))
+$(eval $(call own_script,reset-random,,python3 scripts/reset_random.py))
+$(eval $(call own_script,handoff-check,,$(MAKE) handoff-check))
+$(eval $(call own_script,flat-timing,,$(MAKE) flat-timing))
+$(eval $(call own_script,power-workloads,,$(MAKE) power-workloads))
+$(eval $(call own_script,mutant-proofs,,$(MAKE) mutant-proofs))
+
+OWN_SCRIPTS := scan-tile scan-top scan-eco1 reset-x reset-x-eco1 reset-random handoff-check flat-timing power-workloads \
+	mutant-proofs
+
+own-scripts:
+	$(MAKE) -j 1 $(foreach script,$(OWN_SCRIPTS),$(SIGNED)/$(script).pass)
 
 FORCE:
