@@ -196,20 +196,22 @@ set late_hold [add_cell AND2x2_ASAP7_75t_R eco1_late_hold $link_flop [dict creat
 set late_next_n [add_cell NOR2x1_ASAP7_75t_R eco1_late_set_n $link_flop [dict create A $late_accept B $late_hold]]
 add_cell NOR2x1_ASAP7_75t_R eco1_late_reset $link_flop [dict create A $late_next_n B $not_core_reset] $late_next
 
-# the core's status register, fifth level
+# The core's status register, fifth level. Its name and the synchronizer's are written as the
+# released database keeps its flops, with the brackets escaped, so that every reader takes them as
+# single registers.
 set status_flop u_cfg.core_status\[3\]\$_DFF_P_
 set status_place [inst_centre [inst $status_flop]]
 set status_next [add_cell NOR2x1_ASAP7_75t_R eco1_status_late $status_flop \
     [dict create A [nearest_copy [pin_net core_rst_n\$_DFF_P_ QN] $status_place] B $step_late_qn]]
-set status_qn [add_flop u_cfg.core_status\[4\]\$_DFF_P_ $status_flop $status_next]
+set status_qn [add_flop {u_cfg.core_status\[4\]$_DFF_P_} $status_flop $status_next]
 
 # the ring's synchronizer, fifth level: each stage takes the true value, as the other four do
 set first_flop u_ring.u_status_sync.stage1\[3\]\$_DFF_P_
 set first_next [add_cell INVx1_ASAP7_75t_R eco1_sync_first $first_flop [dict create A $status_qn]]
-set first_qn [add_flop u_ring.u_status_sync.stage1\[4\]\$_DFF_P_ $first_flop $first_next]
+set first_qn [add_flop {u_ring.u_status_sync.stage1\[4\]$_DFF_P_} $first_flop $first_next]
 set second_flop u_ring.u_status_sync.stage2\[3\]\$_DFF_P_
 set second_next [add_cell INVx1_ASAP7_75t_R eco1_sync_second $second_flop [dict create A $first_qn]]
-set second_qn [add_flop u_ring.u_status_sync.stage2\[4\]\$_DFF_P_ $second_flop $second_next]
+set second_qn [add_flop {u_ring.u_status_sync.stage2\[4\]$_DFF_P_} $second_flop $second_next]
 
 # Status bit 6 of a read. The released read multiplexer gives 0 in bit 6 at 0x200, so the new term is
 # ORed into its output: the synchronized flag, where the header address is exactly 0x200.
