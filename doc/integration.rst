@@ -218,6 +218,10 @@ Open items
 ----------
 
 The sign-off pending list holds no item. In one ``make signoff`` from a clean checkout, the tile's sign-off and then
-the top's, each at the release bars, gave SIGNOFF PASS (``tile-12``, ``top-23``). Two survivors of the top's mutant
-check have no kept proof or test yet: ``step_active_q`` held at 1 in a tile's run condition, and a held bit of the
-link's request register.
+the top's, each at the release bars, gave SIGNOFF PASS (``tile-12``, ``top-23``). Every survivor of both mutant
+checks has a kept proof or test (``make mutant-proofs``). Two of the top's are proved equivalent on a slice of the engine
+that keeps its own wiring: ``step_active_q`` held at 1 in tile 2's run condition (the configuration writes a tile's
+enable and its input's active flag from one bit in the same switch, so no step reaches an enabled tile with its input
+inactive), and bit 70 of the link's request register held at 1 on its hold input (the broadcast reads the register only
+in the cycle after it loads). The slices repeat the engine's wiring of those units, so a change of that wiring must be
+carried into them by hand.

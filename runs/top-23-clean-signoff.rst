@@ -55,15 +55,16 @@ survivors, which the tile's run prints again (27, 31, 8 and 105).
   ``u_tile4.u_string_unit.low_above``: now proved equivalent (``string_low_above``, ``make mutant-proofs``). The
   magnitudes are compared only where both operands have one sign, and ``-x`` and ``x`` share a sign only when ``x``
   is zero. A deliberate mutation of the same register is refuted.
-- Survivor 8, ``step_active_q`` held at 1 in tile 2's run condition: no proof or test is kept. The release 1.2 case
-  ``bad_tile1_active`` refutes the same mutation in the tile under the configuration protocol, so the mutant is
-  a real difference, which the sign-off bench misses: it never sends a step with an inactive input to an enabled tile,
-  or never shows the result of one. The bench is locked; a unit test of that case is still to be written.
+- Survivor 8, ``step_active_q`` held at 1 in tile 2's run condition: no proof or test was kept in this run. The case
+  ``bad_tile1_active`` refutes the same mutation in the tile alone, under the tile's configuration protocol, and this
+  record took that for a real difference of the engine. It is not one: a later proof on a slice of the engine
+  (``tile2_active``, ``make mutant-proofs``) shows that the configuration writes a tile's enable and its input's active
+  flag from one bit in the same switch, more than 60 cycles before a request can be accepted, so no step reaches an
+  enabled tile with its input inactive.
 - Survivor 27, bit 70 of ``u_link.step_vin`` held at 1 on the hold input of the register's load multiplexer: no
-  proof or test is kept. Bit 70 is bit 22 of input 2's voltage word, the exponent's top bit. The register holds its
-  value between loads, and the broadcast reads it only in the cycle after it loads, so the held bit may never be
-  read; whether the mutant can show at a port was not decided. A proof on ``pv_link``, or a test that reads the
-  register after a hold with that bit at 0, is still to be written.
+  proof or test was kept in this run. Bit 70 is bit 22 of input 2's voltage word, the exponent's top bit. The register
+  holds its value between loads, and the broadcast reads it only in the cycle after it loads. A later proof on the link
+  and the broadcast (``link_vin_hold``, ``make mutant-proofs``) shows that the held bit is never read.
 
 Not run or not checked
 ----------------------

@@ -17,8 +17,11 @@ A case file holds one key a line and its edits:
     cut                  signals shown equal first; the ports then follow with the mutant reading them
     differ               registers of the mutant that may part from the original; every other one must
                          take the original's next value while the mutant reads the original's state
+                         (with cut, the cut signals are compared in place of the ports)
     free                 signals the two copies share, left to take any value
     lemma                A B [unless C]: A equals B unless C, proved along, to help the induction
+    invariant            a condition in Verilog on signals of gold and protocol (gold.NAME), proved
+                         along in every cycle, to help the induction
     edit FILE LINE       followed by the lines removed (-) and put in their place (+)
 """
 
@@ -41,8 +44,9 @@ YOSYS = os.environ.get("YOSYS", "yosys")
 CORES = 2
 
 KEYS = {"survivor", "unit", "sources", "blackbox", "expect", "reset", "start", "protocol", "cut", "free",
-        "lemma", "differ", "steps", "timeout", "test"}
+        "lemma", "invariant", "differ", "steps", "timeout", "test"}
 EXPECT = {"equivalent", "different", "caught"}
+SIGNAL = re.compile(r"\b(gold|gate|protocol)\.([A-Za-z_][\w$]*(?:\.[A-Za-z_][\w$]*)*)")
 
 
 class CaseError(Exception):
@@ -53,7 +57,7 @@ class CaseError(Exception):
 
 def read_case(path):
     case = {"name": path.stem, "path": path, "sources": [], "blackbox": [], "cut": [], "free": [], "start": [],
-            "lemma": [], "differ": None, "edits": [],
+            "lemma": [], "invariant": [], "differ": None, "edits": [],
             "reset": 0, "steps": 20, "timeout": 120, "protocol": None, "test": None, "survivor": ""}
     lines = path.read_text().splitlines()
     index = 0
@@ -87,6 +91,10 @@ def read_case(path):
                                     for name in found.groups() if name):
                 raise CaseError("%s: lemma needs two signals of gold, gate or protocol, and maybe unless" % path.name)
             case["lemma"].append(found.groups())
+        elif key == "invariant":
+            if not SIGNAL.search(value):
+                raise CaseError("%s: invariant names no signal of gold, gate or protocol" % path.name)
+            case["invariant"].append(value)
         elif key == "start":
             for item in value.split():
                 name, _, start = item.partition("=")
@@ -177,7 +185,8 @@ def yosys(script, folder, name, timeout):
 # proof
 
 def build_unit(case, folder, side, remaining):
-    """Reads one copy of the unit, flattened, as module gold or gate; returns its ports."""
+    """Reads one copy of the unit, flattened, as module gold or gate; returns its ports, nets and
+    register bits."""
     # a blackboxed module is read as its header alone, so that the macros and kit cells inside it
     # need no model
     options = "".join(" --blackboxed-module %s" % name for name in case["blackbox"])
@@ -199,6 +208,8 @@ def build_unit(case, folder, side, remaining):
     sources = " ".join(files)
     lemmas = [name.partition(".")[2] for lemma in case["lemma"] for name in lemma
               if name and name.split(".")[0] in ("gold", "gate")]
+    lemmas += [found.group(2) for text in case["invariant"] for found in SIGNAL.finditer(text)
+               if found.group(1) != "protocol"]
     kept = sorted({re.sub(r"\[.*", "", name) for name in case["cut"] + case["free"] + lemmas}
                   | {name for name, _ in case["start"] if not name.startswith("protocol.")})
     script = "\n".join([
@@ -207,7 +218,7 @@ def build_unit(case, folder, side, remaining):
         "proc",
         "flatten",
         "hierarchy -top %s" % case["unit"],
-    ] + ["setattr -set keep 1 w:%s" % name for name in kept] + [
+    ] + ["setattr -set keep 1 w:%s" % re.sub(r"_(\d+)_(?=\.)", r"?\1?", name) for name in kept] + [
         "cutpoint -blackbox",
         "delete =A:blackbox",
         "memory -nomap",
@@ -226,8 +237,8 @@ def build_unit(case, folder, side, remaining):
     netlist.write_text(sanitize(netlist.read_text()))
     module = json.loads((folder / (side + ".json")).read_text())["modules"][side]
     ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
-    widths = {plain(name): len(net["bits"]) for name, net in module["netnames"].items()}
-    return ports, widths, register_bits(module)
+    nets = {plain(name): net["bits"] for name, net in module["netnames"].items()}
+    return ports, nets, register_bits(module)
 
 
 def is_register(kind):
@@ -277,7 +288,7 @@ def protocol_ports(case, folder, remaining):
         {name: len(net["bits"]) for name, net in module["netnames"].items()}
 
 
-def miter_top(ports, protocol, cuts, lemmas=(), shadows=False):
+def miter_top(ports, protocol, cuts, lemmas=(), shadows=False, invariants=()):
     """The top: both copies on the same inputs, trigger high on a difference at the ports or cuts."""
     inputs = [name for name, (direction, _) in ports.items() if direction == "input"]
     outputs = [name for name, (direction, _) in ports.items() if direction == "output"]
@@ -318,6 +329,10 @@ def miter_top(ports, protocol, cuts, lemmas=(), shadows=False):
             terms.append("lemma%d_a != lemma%d_b && !(|lemma%d_unless)" % (number, number, number))
         else:
             terms.append("lemma%d_a != lemma%d_b" % (number, number))
+    for number, (text, signals) in enumerate(invariants):
+        for index, (_, width) in enumerate(signals):
+            lines.append("    wire %sinvariant%d_%d;" % (vector(width), number, index))
+        terms.append("!(%s)" % text)
     lines.append("    assign trigger = %s;" % " ||\n        ".join(terms))
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -621,10 +636,10 @@ def sanitize(text):
 
 
 def prove(case, folder, ports, registers, protocol, cuts, substitute, free, lemmas, stage, remaining,
-          differ=None):
+          differ=None, invariants=()):
     """One miter and its induction; returns (verdict, length, detail)."""
     top = miter_top(ports, protocol, cuts, [(width, unless) for _, _, _, width, unless in lemmas],
-                    differ is not None)
+                    differ is not None, invariants)
     (folder / (stage + "_top.sv")).write_text(top)
     commands = ["read_rtlil gold.il", "read_rtlil gate.il"]
     if case["protocol"]:
@@ -639,6 +654,9 @@ def prove(case, folder, ports, registers, protocol, cuts, substitute, free, lemm
         commands.append("connect -set lemma%d_b %s" % (number, escaped(second)))
         if unless:
             commands.append("connect -set lemma%d_unless %s" % (number, escaped(unless)))
+    for number, (_, signals) in enumerate(invariants):
+        for index, (name, _) in enumerate(signals):
+            commands.append("connect -set invariant%d_%d %s" % (number, index, escaped(name)))
     for name in substitute:
         commands.append("connect -unset %s" % escaped("gate." + name))
         commands.append("connect -set %s %s" % (escaped("gate." + name), escaped("gold." + name)))
@@ -748,8 +766,9 @@ def proof_case(case, folder, deadline):
 
     copy_rtl(case, folder / "gold", mutate=False)
     copy_rtl(case, folder / "gate", mutate=True)
-    ports, widths, gold_registers = build_unit(case, folder, "gold", remaining)
+    ports, nets, gold_registers = build_unit(case, folder, "gold", remaining)
     gate_ports, _, gate_registers = build_unit(case, folder, "gate", remaining)
+    widths = {name: len(bits) for name, bits in nets.items()}
     if gate_ports != ports:
         raise CaseError("the mutant's ports differ from the unit's")
     registers = {"gold": gold_registers, "gate": gate_registers}
@@ -781,33 +800,50 @@ def proof_case(case, folder, deadline):
         if width(first) != width(second):
             raise CaseError("lemma %s and %s differ in width" % (first, second))
         lemmas.append((first, second, unless, width(first), width(unless) if unless else 0))
+    invariants = []
+    for text in case["invariant"]:
+        signals = []
+        for found in SIGNAL.finditer(text):
+            if found.group(0) not in [name for name, _ in signals]:
+                signals.append((found.group(0), width(found.group(0))))
+        number = len(invariants)
+        wires = {name: "invariant%d_%d" % (number, index) for index, (name, _) in enumerate(signals)}
+        invariants.append((SIGNAL.sub(lambda found: wires[found.group(0)], text), signals))
 
-    if case["differ"] is not None:
-        return prove(case, folder, ports, registers, protocol, [], [], case["free"], lemmas, "ports", remaining,
-                     case["differ"])
     if not cuts:
-        return prove(case, folder, ports, registers, protocol, [], [], case["free"], lemmas, "ports", remaining)
+        return prove(case, folder, ports, registers, protocol, [], [], case["free"], lemmas, "ports", remaining,
+                     case["differ"], invariants)
 
     # The cut signals are shown equal first; the ports are then compared with the mutant reading
     # the original's cut signals, which is sound because the two agree in every cycle.
     verdict, length, detail = prove(case, folder, ports, registers, protocol, cuts, [], case["free"], lemmas,
-                                    "cut", remaining)
+                                    "cut", remaining, case["differ"], invariants)
     if verdict != "proved":
         return verdict, length, "cut: " + detail
-    if drives_cut_only(case):
+    if drives_cut_only(case, nets):
         return verdict, length, "cut: %s; ports: the edit only drives the cut" % detail
     verdict, second, more = prove(case, folder, ports, registers, protocol, [], case["cut"], [], [], "ports",
                                   remaining)
     return verdict, max(length, second), "cut: %s; ports: %s" % (detail, more)
 
 
-def drives_cut_only(case):
+def drives_cut_only(case, nets):
     """True when every edit only rewrites the right-hand side of an assignment to a cut signal:
     a continuous assignment, or a one-line nonblocking assignment to a cut register.
 
     The mutant that reads the original's cut is then the original itself, so the ports need no
-    second miter.
+    second miter. A cut inside an instance (u_tile2.run_start) counts only when every signal of that
+    name in the unit is the cut itself, since every instance of the edited module takes the edit.
     """
+    def is_cut(name):
+        if name in case["cut"]:
+            return True
+        for cut in case["cut"]:
+            if cut.endswith("." + name) and cut in nets:
+                if all(bits == nets[cut] for net, bits in nets.items() if net.rpartition(".")[2] == name):
+                    return True
+        return False
+
     for _, _, old, new in case["edits"]:
         if len(old) != len(new):
             return False
@@ -817,7 +853,7 @@ def drives_cut_only(case):
                 left = re.match(pattern, before)
                 if left:
                     break
-            if not left or left.group(1) not in case["cut"] or not re.match(rest % left.group(1), after):
+            if not left or not is_cut(left.group(1)) or not re.match(rest % left.group(1), after):
                 return False
     return True
 
