@@ -71,7 +71,7 @@ signoff: layouts
 layouts:
 	$(MAKE) tile-final tile-views tile-check tile-equivalence tile-gate
 	$(MAKE) top-final top-check top-equivalence top-gate top-handoff
-	$(MAKE) eco1-final eco1-gate eco1-synth
+	$(MAKE) eco1-final eco1-gate eco1-synth eco1-handoff
 
 # what a verdict rests on: the sources, tests and settings, and each level's built results
 SIGNED_SOURCES = $(shell git ls-files rtl tb models model tests designs design.json signoff constraints eco 2>/dev/null)

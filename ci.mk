@@ -1,10 +1,10 @@
 CI_OUT := build/ci
 
-.PHONY: ci ci-tests ci-function ci-tile ci-top
+.PHONY: ci ci-tests ci-function ci-eco1 ci-tile ci-top
 
 # The top's part runs in a make of its own, which reads the tile's views once they exist: in one make
 # the top's synthesis was first built without them and then again by the equivalence step.
-ci: ci-tests ci-function ci-tile
+ci: ci-tests ci-function ci-eco1 ci-tile
 	$(MAKE) ci-top
 
 # unit, model and arithmetic tests
@@ -27,6 +27,12 @@ ci-tests:
 ci-function:
 	signoff run signoff/pv_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pv_engine
 	signoff run signoff/pv_tile.toml --only lock,design --out $(CI_OUT)/pv_tile
+
+# release 1.4's patched copy: its model tests, the unit tests of the changed units and its bench; the
+# ECO's layout and sign-off run in make signoff
+ci-eco1: eco1-source
+	cd $(ECO1_SRC) && python3 tests/model/test_model.py && python3 tests/unit/run_config_units.py
+	signoff run signoff/pv_engine_eco1.toml --only lock,design,bench --out $(CI_OUT)/pv_engine_eco1
 
 # the tile at full size to GDS, its equivalence, its gate (which judges the equivalence verdict as
 # well), scan shift and early sign-off

@@ -67,6 +67,24 @@ link idle during a transfer input by input      less than 1,000 or at least 1,10
 Frames that arrive in a ``sustain`` block are placed right after a ``req``, so that the stream finishes well inside the
 600-cycle step.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the ``step_late`` status flag, and its model change is a patch applied to a copy, as the RTL's is. To
+predict the flag the patched model keeps the ``clk`` cycles since the last accepted request as a range, lowest and
+highest, which each vector command widens by the time it takes in the testbench at the clock periods of the design
+description: 45 to 75 cycles a ring packet, 560 to 590 for a result (1 to 16 when no input is active), the exact count for
+``idle``, and wider ranges for the random stream pauses and result stalls of ``+fs_gaps`` and ``+link_stall``. A request
+sets the flag when the whole range lies between 601 and 1,023 cycles and leaves it when the range is certainly 600 or at
+least 1,024. Otherwise the flag is undecided, and a status read that checks bit 6 then raises ``TimingError``, as does one
+that starts less than 48 cycles after a request. Every transfer end clears the flag. The patched testbench adds two
+commands that fix the spacing exactly: ``req_at K`` must be accepted K cycles after the previous request, and ``res_at K``
+raises ``lk_out_ready`` only at the edge K cycles after it. The patched ``ring``, ``link_stall``, ``reset_core``,
+``reset_ring`` and ``reset_both`` scenarios use them for the edge cases of the interface notes (600, 601, 1,023 and 1,024
+cycles, a request held off by ``lk_out_ready``, the first request after ``rst_n`` and after a transfer applied at once,
+and ``rg_rst_n`` alone). The rule that a late request wins over the end of a transfer can't be reached from the ports,
+and a unit testbench of the link checks it.
+
 Settled points
 --------------
 

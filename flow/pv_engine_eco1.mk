@@ -4,7 +4,7 @@ ECO1_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO1_COPIED := design.json $(sort $(shell git ls-files rtl models model tb tests 2>/dev/null))
 ECO1_FLOW := flow/pv_engine/step_late_eco.tcl
 
-.PHONY: eco1-source eco1-synth eco1-final eco1-gate eco1-equivalence eco1-handoff eco1-picture
+.PHONY: eco1-source eco1-synth eco1-final eco1-gate eco1-handoff eco1-picture
 
 # the frozen sources with the release 1.4 patches applied, in a copy; the copy's design description
 # names its own files, and its bench reads the copy's vectors
@@ -65,3 +65,29 @@ eco1-picture: $(ECO1)/6_final.def flow/lib/picture.tcl
 		PICTURE_BETWEEN="$(subst %d,0,$(TOP_TILE_PATTERN)) $(subst %d,1,$(TOP_TILE_PATTERN))" MACRO_LEFS="$(TOP_LEFS)" \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(ECO1)/picture.log 2>&1 \
 		|| { tail -5 $(ECO1)/picture.log; false; }
+
+# hand-off views of the ECO's top, each from a session of its own, and its hand-off folder
+ECO1_VIEWS := $(ECO1)/views/pv_engine.lef $(foreach corner,SS TT FF,$(ECO1)/views/pv_engine_$(corner).lib)
+
+$(ECO1)/views.hash: $(ECO1)/6_final.odb FORCE
+	@$(STAMP) $@ $(ECO1)/6_final.odb flow/lib/views.tcl flow/lib/design.tcl flow/lib/rcx.tcl $(TOP_VIEW_SDC) $(TOP_SDC) \
+		$(TOP_VIEWS) $(LAYOUT_HOOK) --settings $(TOP_SETUP):parasitics_extractor
+
+$(ECO1)/views/pv_engine.lef: $(ECO1)/views.hash
+	@mkdir -p $(ECO1)/views
+	VIEW_CORNER=lef $(eco1_env) $(call layout,flow/lib/views.tcl,$(ECO1)/views/pv_engine_lef.log)
+
+$(ECO1)/views/pv_engine_%.lib: $(ECO1)/views.hash
+	@mkdir -p $(ECO1)/views
+	VIEW_CORNER=$(view_corner_$*) VIEW_SDC=$(TOP_VIEW_SDC) $(eco1_env) $(call layout,flow/lib/views.tcl,$(ECO1)/views/pv_engine_$*.log)
+
+eco1-handoff: $(ECO1_VIEWS) $(ECO1)/6_final.gds $(ECO1)/6_final.v $(ECO1)/6_final.spef scripts/pin_order.py
+	@mkdir -p $(ECO1)/handoff
+	cp $(ECO1)/6_final.gds $(ECO1)/handoff/pv_engine.gds
+	cp $(ECO1)/6_final.v $(ECO1)/handoff/pv_engine.v
+	cp $(ECO1)/6_final.spef $(ECO1)/handoff/pv_engine.spef
+	cp $(ECO1_VIEWS) $(ECO1)/handoff/
+	cp constraints/pv_engine.func.sdc constraints/pv_engine.shift.sdc $(ECO1)/handoff/
+	python3 scripts/pin_order.py $(ECO1)/6_final.def --out $(ECO1)/handoff/pv_engine.pins.csv
+	cmp -s $(TOP_HANDOFF)/pv_engine.pins.csv $(ECO1)/handoff/pv_engine.pins.csv
+	@ls $(ECO1)/handoff

@@ -135,7 +135,7 @@ proc add_flop {name near data} {
     leave_net [$neighbour findITerm SI]
     join_net [$flop findITerm SI] $scan_net
     touch $scan_net
-    set output [odb::dbNet_create $::block "eco1_[string map {. _ [ _ ] _ $ _} $name]qn"]
+    set output [odb::dbNet_create $::block "eco1_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]_qn"]
     [$flop findITerm QN] connect $output
     [$neighbour findITerm SI] connect $output
     lappend ::eco_cells $flop
