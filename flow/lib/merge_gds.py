@@ -136,7 +136,10 @@ def main():
         print(f"merge_gds: no drawing for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # no dates in the header, so that the same layout always gives the same file
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with top cell {top.name} and {layout.cells()} cells")
     return 0
 
