@@ -16,6 +16,23 @@ pv_engine,setup_slack_ns,0.021518
 pv_engine,synth_cells,51424
 pv_engine,timed_endpoints,69570
 pv_engine,wire_length_um,868116
+pv_engine_eco1,bench_latency_cycles,578
+pv_engine_eco1,bench_step_cycles,600
+pv_engine_eco1,bench_sustain_end_ns,28333.9
+pv_engine_eco1,bench_sustain_start_ns,16824.7
+pv_engine_eco1,cell_area_um2,12109.4
+pv_engine_eco1,core_area_um2,177542
+pv_engine_eco1,die_area_um2,180008
+pv_engine_eco1,excepted_endpoints,132
+pv_engine_eco1,exceptions,14
+pv_engine_eco1,hold_slack_ns,0.005791
+pv_engine_eco1,max_delays_ns,0.8333
+pv_engine_eco1,period_ns,0.8333
+pv_engine_eco1,power_mw,314.716
+pv_engine_eco1,setup_slack_ns,0.02183
+pv_engine_eco1,synth_cells,50009
+pv_engine_eco1,timed_endpoints,69586
+pv_engine_eco1,wire_length_um,868508
 pv_tile,bench_latency_cycles,578
 pv_tile,bench_step_cycles,600
 pv_tile,bench_sustain_end_ns,28333.9
