@@ -52,6 +52,10 @@ Level                 From          Meaning
 ``core_status[3:0]``  core          ``two_frames``, ready, ``frame_error``, ``frame_late`` (status bits 5 to 2)
 ===================== ============= =====================================================================
 
+From release 1.4 ``core_status`` has a fifth level, ``core_status[4]``, the registered ``step_late`` flag of
+``pv_link``, which the ring's synchronizer carries to status bit 6. ``pv_link`` sets the flag and clears it on the
+core's ``frame_flags_clear``, as the frame store clears ``frame_late``.
+
 The core reads the held set only while it holds ``core_load_request``, also for a commit. A commit runs as follows:
 
 #. The ring raises ``transfer_request``.
@@ -269,7 +273,7 @@ transfer_request      out   1            level to the core
 load_grant            out   1            level to the core
 core_ack              in    1            level from the core
 core_load_request     in    1            level from the core
-core_status           in    4            levels from the core, status bits 5 to 2
+core_status           in    4            levels from the core, status bits 5 to 2 (5 bits, 6 to 2, from release 1.4)
 held_address          in    8            held set read address, in the register map
 held_data             out   24           held set word at held_address
 ===================== ===== ============ ==================================================================
@@ -283,7 +287,7 @@ transfer_request      in    1            level from the ring
 load_grant            in    1            level from the ring
 core_ack              out   1            level to the ring
 core_load_request     out   1            level to the ring
-core_status           out   4            registered two_frames, init_done, frame_error, frame_late
+core_status           out   4            registered two_frames, init_done, frame_error, frame_late (and step_late from release 1.4)
 step_valid            in    1            step cycle 0, from ``pv_link``
 step_number           in    3            step index n mod 8
 step_cycle            in    10           cycle within the step

@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through it. E
 severity, the fix taken into the specification, and the test or run that covers it. A second set of cases (S1 to S5) came
 later from a reading of the plan and the requirements. A third set (F1 to F6) came from a review of the top's floorplan,
 given only the requirements and the specification, when the outline was redrawn for the die area goal. A fourth set (H1
-to H8) came from the same kind of review of the hub floorplan, which replaced the banded outline.
+to H8) came from the same kind of review of the hub floorplan, which replaced the banded outline. A fifth set (E1 to
+E6) came from a review of release 1.4's ``step_late`` change, given the interface notes, the patches and the ECO script,
+which found no fault in the logic: the ECO's gates matched the patched RTL on every counter value and header address,
+and the edge cases of the interface notes passed on the RTL and on the ECO's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +214,38 @@ to H8) came from the same kind of review of the hub floorplan, which replaced th
      - low
      - The straps are as F6 gives. The mesh's figures now read as a VDD and a VSS strap every pitch.
      - the tile's sign-off ``routing`` check
+   * - E1
+     - A commit while the last result is held applies at once, and lk_in_ready rises only when the result is taken, 721
+       cycles after the transfer ended, while the notes put the end in the cycle before lk_in_ready rises.
+     - low
+     - The notes now give both cases. No other change, since the at-once rule follows the link's idle count.
+     - not covered: the model refuses such a commit, so the engine bench does not reach it, and no unit test holds it yet
+   * - E2
+     - The notes counted a configuration transfer among what can make a request late, but a transfer applied at once
+       starts only after 1,024 idle cycles, and the 1,024-cycle row gave the engine's idle state as the reason.
+     - low
+     - Wording: a transfer applied at once never makes a request late, and the window ends at 1,023 cycles.
+     - bench runs ``ring`` (1,024 cycles and the first request after an at-once transfer)
+   * - E3
+     - A flag change whose first synchronizer stage misses the first ``rg_clk`` edge reaches a status read on the fourth
+       edge, not the third that the notes gave.
+     - low
+     - The notes now give four ``rg_clk`` cycles. The model already waited 48 ``clk`` cycles, four ring cycles.
+     - bench runs ``ring``, ``link_stall`` and ``reset_ring`` (status reads after late requests)
+   * - E4
+     - The unit notes gave ``core_status`` as four bits, status bits 5 to 2.
+     - low
+     - The unit notes give the fifth level from release 1.4.
+     - the link's and the ring's unit testbenches of the patched copy
+   * - E5
+     - The ECO's run record counted 64 released nets as routed again, where 39 released nets changed connections and
+       45 were rerouted.
+     - low
+     - The record gives the frozen check's counts.
+     - sign-off ``frozen`` of the ECO (nets_rerouted 76)
+   * - E6
+     - A late request accepted in the cycle in which a transfer ends can't be reached from the ports, so no bench run
+       catches a clear that wins over the set.
+     - low
+     - No change to the design: the set wins, and the notes say the ports never show the case.
+     - the link's unit testbench of the patched copy (``run_config_units.py``), which fails on the swapped priority

@@ -208,6 +208,11 @@ session with one corner loaded, from constraints without driving cells, so its c
 ``make handoff-check`` reads the LEF and the GDS back together and compares one path from a port to a register in each
 Liberty view with the block's own timing at that corner.
 
+Release 1.4 is the same block with the ``step_late`` status flag added by ECO. Its views, in the same files, are built
+into ``build/pv_engine_eco1/handoff`` by ``make eco1-handoff``. Its outline, pins and pin order are those of release
+1.3, checked by the ECO's sign-off and by a comparison of the two pin-order files, and so is every placed cell; 31 cells
+were added in free sites (``runs/eco1-01-step-late.rst``).
+
 The Liberty arcs count from the ``clk`` pin, with the block's clock tree folded in, while the hand-off constraints count
 the port budgets from the mean register arrival. Chip timing must therefore use the arcs of the view and apply its own
 budgets at the pins, and must not apply the block's constraints to the view unchanged. On ``lk_in_data[0]`` at SS the

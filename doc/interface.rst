@@ -157,13 +157,16 @@ Late step flag
 
 From release 1.4, ``step_late`` reports that a running engine's step boundary came late. Let N be the number of ``clk``
 cycles between two accepting edges of ``lk_in_*``. The flag is set at the second edge when 600 < N < 1,024, whatever held
-the request back (the host, ``lk_out_ready`` or a configuration transfer). Below 600 no request is accepted, and from 1,024
-on the engine counts as idle, so such a request is not late. The flag is a core register, like ``frame_late``, and reaches
-the ring through the same two-flop synchronizer, so a status read shows a change at most three ``rg_clk`` cycles after it.
+the request back (the host or ``lk_out_ready``). Below 600 no request is accepted, and the window ends at 1,023 cycles,
+so a request after a longer pause is not late. A transfer applied at once never makes a request late, since it starts
+only when the link has been idle for 1,024 cycles. The flag is a core register, like ``frame_late``, and reaches
+the ring through the same two-flop synchronizer, so a status read shows a change at most four ``rg_clk`` cycles after it,
+one of them for a first stage that misses the change.
 
 A transfer ends when the last input has been switched or when a transfer applied at once has finished, before the core
 acknowledges it. A transfer switched input by input ends 583 cycles after the request of the step in which input 7 is
-switched, and a transfer applied at once ends in the cycle before ``lk_in_ready`` rises again. The ring sees the end no
+switched. A transfer applied at once ends in the cycle before ``lk_in_ready`` rises again, or, while the last result is
+still held, before it rises once the result is taken. The ring sees the end no
 later than the acknowledgement, so a status read that shows ``pending`` low after a transfer also shows ``step_late`` clear,
 unless a late request was accepted after the transfer ended.
 
@@ -173,7 +176,7 @@ Case                                                             ``step_late``
 request accepted 600 cycles after the previous one               not set
 601 cycles                                                       set
 1,023 cycles                                                     set
-1,024 cycles or more                                             not set, the engine was idle
+1,024 cycles or more                                             not set, the window ends at 1,023
 first request after ``rst_n``                                    not set
 first request after a transfer applied at once                   not set, since a transfer is applied at once only after
                                                                  1,024 idle cycles
