@@ -4,7 +4,7 @@ ECO1_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO1_COPIED := design.json $(sort $(shell git ls-files rtl models model tb tests 2>/dev/null))
 ECO1_FLOW := flow/pv_engine/step_late_eco.tcl
 
-.PHONY: eco1-source eco1-synth eco1-final eco1-gate eco1-handoff eco1-picture
+.PHONY: eco1-source eco1-synth eco1-final eco1-gate eco1-handoff
 
 # the frozen sources with the release 1.4 patches applied, in a copy; the copy's design description
 # names its own files, and its bench reads the copy's vectors
@@ -59,12 +59,6 @@ eco1-final: $(ECO1)/6_final.odb $(ECO1)/6_final.gds
 
 eco1-gate: $(ECO1)/6_final.odb
 	python3 scripts/flow_gate.py pv_engine --dir $(ECO1) --stage 6_final
-
-eco1-picture: $(ECO1)/6_final.def flow/lib/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=doc/images/pv_engine_eco1.png PICTURE_WIRES=1 PICTURE_WIDTH=600 \
-		PICTURE_BETWEEN="$(subst %d,0,$(TOP_TILE_PATTERN)) $(subst %d,1,$(TOP_TILE_PATTERN))" MACRO_LEFS="$(TOP_LEFS)" \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $(ECO1)/picture.log 2>&1 \
-		|| { tail -5 $(ECO1)/picture.log; false; }
 
 # hand-off views of the ECO's top, each from a session of its own, and its hand-off folder
 ECO1_VIEWS := $(ECO1)/views/pv_engine.lef $(foreach corner,SS TT FF,$(ECO1)/views/pv_engine_$(corner).lib)
