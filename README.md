@@ -8,19 +8,23 @@ and a top level with the link, the Norton sum, a frame store of eight SRAMs, the
 
 ![The routed top: eight tiles in a row, the hub between tiles 3 and 4 with the two frame memory columns, and the wires of the strips and the hub](doc/images/pv_engine.png)
 
-The design is **signed off at both levels** at the release bars: in one `make signoff` from a clean checkout of
-commit `c8bd0db`, with an empty `build/`, the tile's run and then the top's run of the `signoff` command each gave
-SIGNOFF PASS with `--release` (runs `tile-12` and `top-23`, recorded in `runs/top-23-clean-signoff.rst`). Release 1.3
-is the commit that records it; release 1.2 was `f8e594c`, release 1.1 `28819ba` and release 1.0 `a885e6a`. Release 1.2
-kept the hub outline of release 1.1 and closed its two misses at the `clk` ports: each of the top's scan chains starts
-and ends on the hub registers beside its pins, and buffers at the leaves that serve the hub bring the top's registers to
-the tiles' mean clock arrival, so flat timing and the top's port budgets count from one reference. The layout of
-release 1.3 is byte for byte that of release 1.2, so the own scripts' figures below, which that build gave, stand for
-it; in this run only scan shift, the reset check and part of the random-start runs ended. The RTL is frozen at `41001b5`.
+Release 1.4 adds one status flag, `step_late` (bit 6 of the ring's status register), to the signed-off top as an ECO on
+the routed database of release 1.3, with the tile unchanged. The frozen RTL, bench and model stay as released; the
+change is a set of patches in `eco/` that make applies to a copy, and `flow/pv_engine/step_late_eco.tcl` adds 31 cells
+in free sites of the routed top, moving and removing none (`runs/eco1-01-step-late.rst`).
+Its own sign-off configuration (`signoff/pv_engine_eco1.toml`, the top's limits unchanged, a `[frozen]` table and its
+own goals) gave **SIGNOFF PASS at the release bars** (run `eco1-02`, on the layout of commit `3cea5f0` with the GDS
+merge of `47d4f90`, records committed at `dc8d55e`); its levels check read the tile's release run `tile-12`. The
+rows of release 1.4 below come from that run.
+
+Release 1.3 (`c313e85`) is **signed off at both levels** at the release bars: in one `make signoff` from a clean
+checkout of commit `c8bd0db`, with an empty `build/`, the tile's run and then the top's run of the `signoff` command
+each gave SIGNOFF PASS with `--release` (runs `tile-12` and `top-23`, recorded in `runs/top-23-clean-signoff.rst`).
+Release 1.2 was `f8e594c`, release 1.1 `28819ba` and release 1.0 `a885e6a`. The RTL is frozen at `41001b5`.
 
 ## Targets and results
 
-Figures come from the release build of both levels (tile run `tile-11`, top run `top-21e`, built again unchanged as
+Figures of release 1.3 come from the release build of both levels (tile run `tile-11`, top run `top-21e`, built again unchanged as
 `tile-12` and `top-23` and signed off in `runs/top-23-clean-signoff.rst`), recorded in `runs/top-22-release-signoff.rst`; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the recorded figures.
 The SS corner is 0.63 V and 100 C with 5% OCV.
 
@@ -28,6 +32,8 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 |---|---|---|---|
 | Core clock, tile | 1.2 GHz | setup +16.5 ps at SS, hold +5.3 ps at FF | tile sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top | 1.2 GHz | setup +21.5 ps at SS, hold +5.8 ps at FF | top sign-off, SIGNOFF PASS with `--release` |
+| Core clock, top after the ECO (release 1.4) | 1.2 GHz | setup +21.8 ps at SS, hold +5.8 ps at FF | ECO sign-off, SIGNOFF PASS with `--release` |
+| ECO: cells added, moved, removed; nets rerouted | goals 40, 0, 0; 120 | 31, 0, 0; 76 | ECO sign-off `frozen` |
 | Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports | `make flat-timing` |
 | Port skew at port registers | 41.7 ps (5%) | clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); sign-off's `clocks` check passed; tile 15.4 ps | both sign-offs |
 | One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF) | `make flat-timing` |
@@ -47,10 +53,10 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW) | `make power-workloads` |
 | Partial load, two inputs | 40% of full load | 29.2% (127.1 of 435.8 mW, estimate) | `make power-workloads` |
 | Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again); tile 99.6%, 99.7% | top sign-off |
-| Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 (`top-23`); the tile's four survivors and seven of the top's nine kept as a proof or a test, two of the top's not | both sign-offs, `make mutant-proofs` |
+| Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 (`top-23`); every survivor of both levels kept as a proof or a test | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
 | Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
-| Scan chains shift | every chain | tile 16 of 16, top 144 of 144 | `scripts/scan_shift.py` |
-| No unknown control output after reset | | RTL and routed netlist, 6 runs | `scripts/reset_x.py` |
+| Scan chains shift | every chain | tile 16 of 16, top 144 of 144, top after the ECO 144 of 144 | `scripts/scan_shift.py` |
+| No unknown control output after reset | | RTL and routed netlist, 6 runs; the ECO's netlist, 3 runs | `scripts/reset_x.py` |
 | Reset runs from random starts | | 17 of 17 runs | `scripts/reset_random.py` |
 | Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block | `make handoff-check` |
 
@@ -73,9 +79,18 @@ outlines were built for the die area goal (`runs/top-18-hub-attempt-a.rst`, 6.9:
 5.07:1), and the second is the release's. `runs/top-21-scan-ends-and-clock-balance.rst` records the clock and scan
 changes of release 1.2.
 
-Open: two survivors of the top's mutant check have no kept proof or test: `step_active_q` held at 1 in a tile's run
-condition, which the locked bench seems to miss (a step with an inactive input to an enabled tile), and a held bit of the
-link's request register (`runs/top-23-clean-signoff.rst`). `signoff/pending` holds no item of either level.
+Closed in release 1.4: the `step_late` flag in the interface notes, the model and the bench's copy, the ECO on the
+routed top with its own sign-off configuration (`signoff/pv_engine_eco1.toml`, frozen ports, pins, pin order, outline
+and placement), its hand-off folder (`make eco1-handoff`), and kept proofs of the top's last two mutant survivors, both
+of which are equivalent on the engine: a tile's enable and its input's active flag are written together, and the
+link's request register is read only after a load.
+
+Open: no `make signoff` from a clean checkout has run with the ECO in it. `make signoff` now builds every level, the ECO included, runs the own scripts beside the tile's sign-off
+and resumes from content stamps, and the ECO's sign-off ran on a build folder in which the tile and the top were those of
+release 1.3, byte for byte in their DEFs. On the ECO's netlist the scan shift (144 of 144 chains) and the four-state
+reset check ran, and flat timing, the workloads' power, the random-start resets and the hand-off read-back did not. The
+mutant check's draw fell on none of the new lines, so the new logic's mutations were tried by hand on the patched copy.
+`signoff/pending` holds no item.
 
 Weaknesses that are known and not closed: the engine's control mutants meet their bar with little margin, and two of
 the survivors' proofs hold only under an input protocol written as assumptions; the reset tests do not catch a reset
@@ -90,6 +105,8 @@ the chip's bump map must replace.
     make               # both levels from RTL to GDS, and the top's hand-off folder
     make signoff       # every level rebuilt, the sign-off command on each at the release bars, then the own scripts
     make mutant-proofs # the kept proofs and the test behind the mutant check's survivors
+    make eco1-final    # release 1.4: the patched copy, its synthesis and the ECO on the routed top
+    make eco1-handoff  # release 1.4's hand-off folder
     make top-pictures  # the pictures of the routed top and its hub in doc/images
     make flat-timing   # flat timing across the hierarchy
     make power-workloads  # power of the full-load, two-input and idle workloads
@@ -110,6 +127,7 @@ besides Verilator, KLayout, OpenROAD and Python 3 with NumPy. `build/` holds eve
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, clock and ECO scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | the patches of release 1.4 to the RTL, the model and the tests, applied to a copy by make |
 | `scripts/` | analysis scripts: floorplan check, SLVT and clock-gating shares, scan shift, reset checks, flat timing, workload power, pin order, hand-off check, stamps |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
