@@ -13,6 +13,7 @@ ci-tests:
 	python3 tests/unit/run_solver.py
 	python3 tests/unit/run_tile_smoke.py
 	python3 tests/unit/run_config_units.py
+	$(MAKE) link-mutations
 	python3 tests/unit/run_top_path.py
 	python3 tests/unit/run_engine_smoke.py
 	python3 tests/model/test_model.py
@@ -22,6 +23,20 @@ ci-tests:
 	python3 model/gen_tables.py --check
 	python3 model/sweep.py
 	$(MAKE) mutant-proofs
+
+# the link's held-result cases against two deliberate mutations of its ready logic, each of which must
+# fail the lk_in_ready check
+.PHONY: link-mutations
+
+link-mutations:
+	@mkdir -p $(CI_OUT)
+	@for patch in tests/cases/link/*.patch; do \
+		log=$(CI_OUT)/$$(basename $$patch .patch).log; \
+		if python3 tests/unit/run_config_units.py transfer --held-only --patch $$patch > $$log 2>&1; then \
+			echo "$$patch: the mutated link passed"; exit 1; fi; \
+		grep -q "FAIL lk_in_ready rises" $$log || { tail -5 $$log; echo "$$patch: no lk_in_ready failure"; exit 1; }; \
+		echo "$$patch: caught,$$(grep -h ' checks, ' $$log)"; \
+	done
 
 # bench, mutants and coverage on the RTL
 ci-function:

@@ -219,7 +219,9 @@ and the edge cases of the interface notes passed on the RTL and on the ECO's net
        cycles after the transfer ended, while the notes put the end in the cycle before lk_in_ready rises.
      - low
      - The notes now give both cases. No other change, since the at-once rule follows the link's idle count.
-     - not covered: the model refuses such a commit, so the engine bench does not reach it, and no unit test holds it yet
+     - the transfer unit testbench's held-result cases (a commit with the result held, taken during the transfer, at its
+       end, and 721 and 2 to 40 cycles after it); two mutations of the link's ready logic fail them (make
+       link-mutations). The engine bench does not reach the case, since the model refuses such a commit
    * - E2
      - The notes counted a configuration transfer among what can make a request late, but a transfer applied at once
        starts only after 1,024 idle cycles, and the 1,024-cycle row gave the engine's idle state as the reason.

@@ -75,6 +75,7 @@ module pv_transfer_tb;
     logic         lk_in_valid;
     logic         lk_in_ready;
     logic         lk_out_valid;
+    logic         lk_out_ready;
     logic [383:0] lk_out_data;
     logic         init_done;
     logic         apply_busy;
@@ -93,7 +94,7 @@ module pv_transfer_tb;
         .lk_in_ready(lk_in_ready),
         .lk_in_data(192'd0),
         .lk_out_valid(lk_out_valid),
-        .lk_out_ready(1'b1),
+        .lk_out_ready(lk_out_ready),
         .lk_out_data(lk_out_data),
         .init_done(init_done),
         .apply_busy(apply_busy),
@@ -576,6 +577,148 @@ module pv_transfer_tb;
         lk_in_valid = 1'b0;
     endtask
 
+    // edges of the link around a held result, each sampled half a cycle after the edge
+    int cycle;
+    int end_edge;
+    int take_edge;
+    int rise_edge;
+    int accept_edge;
+    int ack_edge;
+    bit watch;
+    bit busy_before;
+    bit ready_before;
+    bit ack_before;
+    bit end_with_clear;
+
+    always @(posedge clk) begin
+        cycle++;
+    end
+
+    always @(negedge clk) begin
+        if (watch) begin
+            if (busy_before && !apply_busy && end_edge < 0) begin
+                end_edge = cycle;
+                end_with_clear = frame_flags_clear;
+            end
+            if (core_ack && !ack_before && ack_edge < 0) begin
+                ack_edge = cycle;
+            end
+            if (lk_in_ready && !ready_before && rise_edge < 0) begin
+                rise_edge = cycle;
+            end
+            if (step_valid && accept_edge < 0) begin
+                accept_edge = cycle;
+            end
+        end
+        busy_before = apply_busy;
+        ready_before = lk_in_ready;
+        ack_before = core_ack;
+    end
+
+    // a commit while the last result is held: the link is idle, so the transfer applies at once,
+    // and lk_in_ready comes back only when both the transfer has ended and the result is taken;
+    // take: 0 during the transfer, 1 at the edge where it ends, 2 at least two edges after it
+    task automatic held_result_case(input int take, input int after);
+        bit    accepted;
+        string name;
+        int    expected;
+        int    waited;
+
+        name = $sformatf("result held, taken %s", take == 0 ? "during the transfer" :
+            take == 1 ? "as the transfer ends" : $sformatf("%0d cycles after the transfer", after));
+        previous = version;
+        settle(name);
+
+        // one step whose result stays held
+        lk_out_ready = 1'b0;
+        lone_request(0);
+        waited = 0;
+        while (!(lk_out_valid && link_idle) && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+        end
+        #100;
+        check(lk_out_valid && link_idle, $sformatf("result held with the link idle, %s", name));
+
+        ring_random_writes($urandom_range(4, 10));
+        end_edge = -1;
+        take_edge = -1;
+        rise_edge = -1;
+        accept_edge = -1;
+        ack_edge = -1;
+        watch = 1'b1;
+        ring_commit(accepted);
+        check(accepted, $sformatf("commit accepted with %s", name));
+        version = write_model;
+
+        // a request is offered all along and waits
+        lk_in_valid = 1'b1;
+        waited = 0;
+        while (!apply_busy && waited < 4000) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(apply_busy === 1'b1, $sformatf("transfer applied at once with %s", name));
+
+        case (take)
+            0: begin
+                repeat ($urandom_range(1, 300)) @(posedge clk);
+                #100;
+            end
+            1: begin
+                waited = 0;
+                do begin
+                    @(negedge clk);
+                    waited++;
+                end while (!u_cfg.finish && waited < 4000);
+                #100;
+            end
+            default: begin
+                waited = 0;
+                while (end_edge < 0 && waited < 4000) begin
+                    @(posedge clk);
+                    #100;
+                    waited++;
+                end
+                repeat (after - 2) @(posedge clk);
+                #100;
+            end
+        endcase
+        check(lk_out_valid === 1'b1, $sformatf("result still offered before it is taken, %s", name));
+        lk_out_ready = 1'b1;
+        take_edge = cycle + 1;
+
+        waited = 0;
+        while (accept_edge < 0 && waited < 3000) begin
+            @(negedge clk);
+            waited++;
+        end
+        lk_in_valid = 1'b0;
+        watch = 1'b0;
+
+        expected = take_edge > end_edge + 1 ? take_edge : end_edge + 1;
+        check(end_edge >= 0 && end_with_clear, $sformatf("transfer ends with the flags cleared, %s", name));
+        check(ack_edge == end_edge, $sformatf("acknowledged as the transfer ends, %s (end %0d, ack %0d)", name,
+            end_edge, ack_edge));
+        if (take == 0) begin
+            check(take_edge < end_edge, $sformatf("result taken during the transfer, %s", name));
+        end else if (take == 1) begin
+            check(take_edge == end_edge, $sformatf("result taken at the transfer's end, %s", name));
+        end else begin
+            check(take_edge == end_edge + after, $sformatf("result taken after the transfer, %s", name));
+        end
+        check(rise_edge == expected, $sformatf("lk_in_ready rises at edge %0d, expected %0d, %s", rise_edge,
+            expected, name));
+        check(accept_edge == rise_edge + 1, $sformatf("waiting request accepted at the first ready edge, %s", name));
+        $display("%s: transfer ends at edge %0d, result taken at %0d, lk_in_ready rises at %0d", name,
+            end_edge - end_edge, take_edge - end_edge, rise_edge - end_edge);
+
+        settle(name);
+        check_snapshot(version, name);
+        check_applied(version, name);
+        check_cold(previous, version, name);
+    endtask
+
     // one commit with a reset at an offset from its reply
     task automatic run_case(input int kind, input int offset, input bit traffic, input bit long_reset,
                            input int request_at);
@@ -684,6 +827,7 @@ module pv_transfer_tb;
         rg_in_valid = 1'b0;
         rg_in_data = 16'd0;
         lk_in_valid = 1'b0;
+        lk_out_ready = 1'b1;
 
         // both resets at their minimum lengths, from whatever state the flops hold
         #3000;
@@ -699,6 +843,21 @@ module pv_transfer_tb;
         // commits without resets, at once and input by input
         for (int i = 0; i < 4; i++) begin
             run_case(0, 0, i[0], 1'b0, -1);
+        end
+
+        // commits while the last result is held
+        held_result_case(0, 0);
+        held_result_case(1, 0);
+        held_result_case(2, 721);
+        held_result_case(2, $urandom_range(2, 40));
+        if ($test$plusargs("held_only")) begin
+            $display("%0d checks, %0d errors", checks, errors);
+            if (errors == 0) begin
+                $display("PASS");
+            end else begin
+                $display("FAIL");
+            end
+            $finish;
         end
 
         // a step request at every offset from a commit made while the link was idle

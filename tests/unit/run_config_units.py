@@ -10,6 +10,7 @@ import argparse
 import os
 import random
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -222,15 +223,41 @@ def lint(name, files):
     return ok
 
 
-def run_bench(key, plusargs, random_state):
+def patched_sources(sources, patch, folder):
+    """Copies the sources under folder and applies a patch to the copy, for a deliberate mutation."""
+    shutil.rmtree(folder, ignore_errors=True)
+    copies = []
+    for source in sources:
+        source = Path(source)
+        if ROOT in source.parents:
+            copy = folder / source.relative_to(ROOT)
+            copy.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copyfile(source, copy)
+            source = copy
+        copies.append(source)
+    with open(patch) as stream:
+        result = subprocess.run(["patch", "-p1", "-d", str(folder), "--no-backup-if-mismatch"], stdin=stream,
+                                capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        return None
+    return copies
+
+
+def run_bench(key, plusargs, random_state, patch=None):
     top, files = BENCHES[key]
-    build = BUILD / key
+    build = BUILD / (key + ("_patched" if patch else ""))
     build.mkdir(parents=True, exist_ok=True)
     sources = [ROOT / f for f in files] + [ROOT / "tests" / "unit" / (top + ".sv")]
     missing = [str(s) for s in sources if not s.exists()]
     if missing:
         print("%s: missing sources: %s" % (key, " ".join(missing)))
         return False
+    if patch:
+        sources = patched_sources(sources, patch, build / "src")
+        if sources is None:
+            print("%s: patch %s does not apply" % (key, patch))
+            return False
     command = verilate_command() + [
         "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--x-assign", "unique", "--x-initial", "unique",
@@ -257,6 +284,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--quick", action="store_true", help="reset offsets in coarse steps")
     parser.add_argument("--corrupt", action="store_true", help="corrupt one expected value in every bench")
+    parser.add_argument("--held-only", action="store_true", help="transfer: only the cases with a held result")
+    parser.add_argument("--patch", help="build from a copy of the sources with this patch applied")
     parser.add_argument("benches", nargs="*", default=list(BENCHES))
     args = parser.parse_args()
 
@@ -279,7 +308,9 @@ def main():
             plusargs.append("+verilator+seed+%d" % args.seed)
             if args.quick:
                 plusargs.append("+quick")
-        ok &= run_bench(key, plusargs, key == "transfer")
+            if args.held_only:
+                plusargs.append("+held_only")
+        ok &= run_bench(key, plusargs, key == "transfer", args.patch)
 
     print("configuration units: %s" % ("passed" if ok else "FAILED"))
     return 0 if ok else 1
