@@ -52,20 +52,21 @@ include tests/cases/mutants/proofs.mk
 
 # Every level from RTL to GDS, the ECO included, the sign-off command on each, and the project's own
 # scripts. The own scripts need no sign-off report, so they run beside the tile's sign-off, whose
-# gate-level bench leaves cores free; a whole run of the top takes about 36 GB at six cores, so the top
-# and then the ECO are judged alone. The release bars fail an open item, so the top is judged only
-# after the tile's PASS, in the folder that the levels check reads. Each verdict and each script is
-# stamped with the content of its inputs, so a make that was stopped resumes where it ended.
+# gate-level bench leaves cores free. The release bars fail an open item, so the ECO's top is judged
+# only after the tile's PASS, in the folder that the levels check reads, and alone, since a whole run of
+# the top takes about 36 GB at six cores. Release 1.3's top, the ECO's start, is judged again only if
+# its results changed. Each verdict and each script is stamped with the content of its inputs, so a make
+# that was stopped resumes where it ended.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv in a run without them.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?= --release
 SIGNED := build/signed
 
-.PHONY: signoff own-scripts layouts
+.PHONY: signoff layouts
 
 signoff: layouts
 	$(MAKE) -j 2 $(SIGNED)/pv_tile.pass own-scripts
-	$(MAKE) $(SIGNED)/pv_engine.pass
+	$(MAKE) $(SIGNED)/pv_engine.kept
 	$(MAKE) $(SIGNED)/pv_engine_eco1.pass
 
 layouts:
@@ -90,8 +91,18 @@ $(SIGNED)/%.pass: $(SIGNED)/%.hash
 	set -o pipefail; signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNED)/$*.log
 	grep '^SIGNOFF PASS' $(SIGNED)/$*.log > $@
 
-# the own scripts, one after the other, each stamped like a verdict
-OWN_SOURCES = $(shell git ls-files scripts tests rtl models flow constraints 2>/dev/null) $(SIGNED_TILE) $(SIGNED_TOP)
+# Release 1.3's top is the ECO's start. It is judged again only when its rebuilt results differ in content
+# from those that run top-23 signed off (GDS files compared without their header dates).
+$(SIGNED)/pv_engine.kept: $(SIGNED)/pv_engine.hash runs/top-23.layout.sha256 scripts/layout_hash.py
+	if python3 scripts/layout_hash.py check runs/top-23.layout.sha256 > $(SIGNED)/pv_engine.kept.log; then \
+		cat $(SIGNED)/pv_engine.kept.log; echo "release 1.3's top is that of run top-23" >> $(SIGNED)/pv_engine.kept.log; \
+	else cat $(SIGNED)/pv_engine.kept.log; $(MAKE) $(SIGNED)/pv_engine.pass own-scripts-top || exit 1; \
+		cat $(SIGNED)/pv_engine.pass >> $(SIGNED)/pv_engine.kept.log; fi
+	cp $(SIGNED)/pv_engine.kept.log $@
+
+# the own scripts, each stamped like a verdict with the scripts it runs and what they read
+SCRIPT_LIBS = scripts/design_files.py scripts/scan_shift.py scripts/stamp.py scripts/flow_gate.py
+OWN_SOURCES = $(shell git ls-files tests rtl models flow constraints 2>/dev/null) $(SCRIPT_LIBS) $(SIGNED_TILE) $(SIGNED_TOP)
 
 define own_script
 $(SIGNED)/$(1).hash: FORCE
@@ -105,22 +116,38 @@ $(SIGNED)/$(1).pass: $(SIGNED)/$(1).hash
 endef
 
 $(eval $(call own_script,scan-tile,,python3 scripts/scan_shift.py --level pv_tile))
-$(eval $(call own_script,scan-top,,python3 scripts/scan_shift.py --level pv_engine))
+$(eval $(call own_script,mutant-proofs,scripts/mutant_proofs.py,$(MAKE) mutant-proofs))
+$(eval $(call own_script,eco1-check,$(SIGNED_ECO1) $(TOP)/3_place.def scripts/check_floorplan.py scripts/slvt_share.py \
+	scripts/cg_share.py,$(MAKE) eco1-check))
 $(eval $(call own_script,scan-eco1,$(SIGNED_ECO1),python3 scripts/scan_shift.py --level pv_engine \
 	--netlist $(ECO1)/6_final.v --chains $(ECO1)/reports/scan_chains.rpt --build build/scan/pv_engine_eco1))
-$(eval $(call own_script,reset-x,,python3 scripts/reset_x.py --netlist $(TOP)/6_final.v))
-$(eval $(call own_script,reset-x-eco1,$(SIGNED_ECO1),python3 scripts/reset_x.py --no-rtl --netlist $(ECO1)/6_final.v \
-	--build build/scan/reset_x_eco1))
-$(eval $(call own_script,reset-random,,python3 scripts/reset_random.py))
-$(eval $(call own_script,handoff-check,,$(MAKE) handoff-check))
-$(eval $(call own_script,flat-timing,,$(MAKE) flat-timing))
-$(eval $(call own_script,power-workloads,,$(MAKE) power-workloads))
-$(eval $(call own_script,mutant-proofs,,$(MAKE) mutant-proofs))
+$(eval $(call own_script,reset-x-eco1,$(SIGNED_ECO1) scripts/reset_x.py,python3 scripts/reset_x.py --no-rtl \
+	--netlist $(ECO1)/6_final.v --build build/scan/reset_x_eco1))
+$(eval $(call own_script,eco1-handoff-check,$(SIGNED_ECO1) $(ECO1_VIEWS) scripts/handoff_check.py scripts/pin_order.py,\
+	$(MAKE) eco1-handoff-check))
+$(eval $(call own_script,eco1-flat-timing,$(SIGNED_ECO1) scripts/flat_timing.py,$(MAKE) eco1-flat-timing))
+$(eval $(call own_script,eco1-power-workloads,$(SIGNED_ECO1) scripts/power_workloads.py,$(MAKE) eco1-power-workloads))
+$(eval $(call own_script,eco1-reset-random,$(SIGNED_ECO1) scripts/reset_random.py,$(MAKE) eco1-reset-random))
 
-OWN_SCRIPTS := scan-tile scan-top scan-eco1 reset-x reset-x-eco1 reset-random handoff-check flat-timing power-workloads \
-	mutant-proofs
+# release 1.3's top, run only when it is judged again
+$(eval $(call own_script,scan-top,,python3 scripts/scan_shift.py --level pv_engine))
+$(eval $(call own_script,reset-x,scripts/reset_x.py,python3 scripts/reset_x.py --netlist $(TOP)/6_final.v))
+$(eval $(call own_script,reset-random,scripts/reset_random.py,python3 scripts/reset_random.py))
+$(eval $(call own_script,handoff-check,scripts/handoff_check.py scripts/pin_order.py,$(MAKE) handoff-check))
+$(eval $(call own_script,flat-timing,scripts/flat_timing.py,$(MAKE) flat-timing))
+$(eval $(call own_script,power-workloads,scripts/power_workloads.py,$(MAKE) power-workloads))
+
+OWN_SCRIPTS := scan-tile mutant-proofs eco1-check scan-eco1 reset-x-eco1 eco1-handoff-check eco1-flat-timing \
+	eco1-power-workloads eco1-reset-random
+OWN_SCRIPTS_TOP := scan-top reset-x reset-random handoff-check flat-timing power-workloads
+OWN_JOBS ?= 1
+
+.PHONY: own-scripts own-scripts-top
 
 own-scripts:
-	$(MAKE) -j 1 $(foreach script,$(OWN_SCRIPTS),$(SIGNED)/$(script).pass)
+	$(MAKE) -j $(OWN_JOBS) $(foreach script,$(OWN_SCRIPTS),$(SIGNED)/$(script).pass)
+
+own-scripts-top:
+	$(MAKE) -j $(OWN_JOBS) $(foreach script,$(OWN_SCRIPTS_TOP),$(SIGNED)/$(script).pass)
 
 FORCE:

@@ -85,3 +85,44 @@ eco1-handoff: $(ECO1_VIEWS) $(ECO1)/6_final.gds $(ECO1)/6_final.v $(ECO1)/6_fina
 	python3 scripts/pin_order.py $(ECO1)/6_final.def --out $(ECO1)/handoff/pv_engine.pins.csv
 	cmp -s $(TOP_HANDOFF)/pv_engine.pins.csv $(ECO1)/handoff/pv_engine.pins.csv
 	@ls $(ECO1)/handoff
+
+# the project's own checks on the ECO's layout and its hand-off folder
+.PHONY: eco1-check eco1-handoff-check eco1-flat-timing eco1-power-workloads eco1-reset-random eco1-pictures
+
+# floorplan, SLVT and clock-gating targets; the utilization target is judged on release 1.3's placement
+# with the cells that the ECO added
+eco1-check: $(ECO1)/6_final.def $(ECO1)/6_final.v $(TOP)/3_place.def $(TOP)/6_final.def
+	python3 scripts/check_floorplan.py pv_engine $(ECO1)/6_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS) \
+		--layers $$(sed -n 's/^set signal_layers //p' $(TOP_FLOW)/setup.tcl) --eco $(TOP)/3_place.def $(TOP)/6_final.def
+	python3 scripts/slvt_share.py $(ECO1)/6_final.def --lef $(TOP_LEFS)
+	python3 scripts/cg_share.py $(ECO1)/6_final.v --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)
+
+eco1-handoff-check: eco1-handoff scripts/handoff_check.py
+	python3 scripts/handoff_check.py --handoff $(ECO1)/handoff --out $(ECO1)/handoff_check --command "$(PNR)" \
+		--abstract-only 'fakeram_*' --abstract-only 'fakeregfile_*' --port 'lk_in_data[0]' \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(TOP_TILE_LEF) \
+		--macro-lib $(TOP_MEMORY_LIB) --macro-lib '$(TILE)/views/pv_tile_{corner}.lib'
+
+eco1-flat-timing: THREADS = 4
+eco1-flat-timing: $(ECO1)/6_final.v $(ECO1)/6_final.spef $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE_VIEWS) \
+		flow/lib/flat_timing.tcl scripts/flat_timing.py
+	python3 scripts/flat_timing.py --top $(ECO1) --out build/flat_eco1 --command "$(PNR)"
+
+# the patched bench's workloads on the ECO's netlist
+eco1-power-workloads: THREADS = 4
+eco1-power-workloads: $(ECO1)/6_final.v $(ECO1)/6_final.spef $(TILE)/6_final.v $(TILE)/6_final.spef $(ECO1_SRC)/design.json \
+		flow/lib/power_workload.tcl scripts/power_workloads.py
+	PNR="$(PNR)" python3 scripts/power_workloads.py --top $(ECO1) --tile $(TILE) --design $(ECO1_SRC)/design.json \
+		--build build/power_eco1
+
+# random starts on the ECO's netlist, from seed 1 and from all ones
+eco1-reset-random: $(ECO1)/6_final.v $(TILE)/6_final.v $(ECO1_SRC)/design.json scripts/reset_random.py
+	python3 scripts/reset_random.py --design $(ECO1_SRC)/design.json --netlist $(ECO1)/6_final.v \
+		--tile-netlist $(TILE)/6_final.v --seed 1 --build build/scan/reset_random_eco1
+
+# the ECO's hub with the added cells marked, and those cells close up
+eco1-pictures: $(ECO1)/6_final.def $(ECO1)/6_final.gds $(TOP)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO1)/6_final.def --start-def $(TOP)/6_final.def --gds $(ECO1)/6_final.gds \
+		--between $(subst %d,3,$(TOP_TILE_PATTERN)) $(subst %d,4,$(TOP_TILE_PATTERN)) \
+		--lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(TOP_LEFS) --width 1200 \
+		--out doc/images/pv_engine_eco1_hub.png --cells-out doc/images/pv_engine_eco1_cells.png

@@ -114,7 +114,18 @@ def keep_out_box(design, component, box, blockages, core):
     return (box[0] - depths[0], box[1] - depths[1], box[2] + depths[2], box[3] + depths[3])
 
 
-def check_utilization(report, design, masters, target):
+def standard_area(design, masters):
+    area = 0.0
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None:
+            raise df.FormatError("no LEF for %s (%s)" % (component.name, component.master))
+        if master.is_standard and master.kind != "CORE SPACER":
+            area += master.width * master.height
+    return area
+
+
+def check_utilization(report, design, masters, target, eco=None):
     core = design.core_um()
     blockages = [tuple(design.um(v) for v in b) for b in design.placement_blockages]
     standard = 0.0
@@ -147,10 +158,20 @@ def check_utilization(report, design, masters, target):
     if free <= 0:
         report.check(False, "no core area is left for standard cells")
         return
-    percent = 100.0 * standard / free
+    # The target is a placement figure. An ECO on a routed layout is judged by the placement it started
+    # from, with the cells that the ECO added on top of it.
+    judged = standard
+    if eco:
+        placed, start = eco
+        added = standard - standard_area(start, masters)
+        judged = standard_area(placed, masters) + added
+        print("eco   cells %.0f um2 at placement, %.1f um2 added by the ECO" % (judged - added, added))
+        if added < 0:
+            report.check(False, "the ECO takes %.1f um2 of cells off its start" % -added)
+    percent = 100.0 * judged / free
     report.check(abs(percent - target) <= UTILIZATION_TOLERANCE,
                  "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of core outside macros and keep-outs), "
-                 "target %.0f%% +- %.0f" % (percent, standard, free, target, UTILIZATION_TOLERANCE))
+                 "target %.0f%% +- %.0f" % (percent, judged, free, target, UTILIZATION_TOLERANCE))
 
 
 def check_tiles(report, design, masters, rule):
@@ -422,6 +443,8 @@ def main():
     parser.add_argument("--layers", help="signal layers given to the router, such as M2-M7")
     parser.add_argument("-v", "--verbose", action="store_true", help="print the checks that pass too")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--eco", nargs=2, metavar=("PLACED", "START"),
+                        help="the DEF is an ECO on the routed START, whose placement was PLACED")
     args = parser.parse_args()
     rule = LEVELS[args.level]
     report = Report(args.verbose)
@@ -432,7 +455,10 @@ def main():
             raise df.FormatError("the DEF holds %s, not %s" % (design.design, args.level))
         if not design.components or not design.rows:
             raise df.FormatError("the DEF has no placed components or no rows")
-        check_utilization(report, design, masters, rule["utilization"])
+        eco = None
+        if args.eco:
+            eco = [df.read_def(path, sites=df.read_sites(args.lef)) for path in args.eco]
+        check_utilization(report, design, masters, rule["utilization"], eco)
         check_tiles(report, design, masters, rule["tiles"])
         check_macros(report, design, masters, rule["macro_sides"], rule["macro_orients"])
         check_pins(report, design, rule["pins"], rule["centre"])

@@ -19,6 +19,7 @@ from design_files import FormatError  # noqa: E402
 from scan_shift import platform_dir, write_cell_library  # noqa: E402
 
 WORKLOADS = ("full_load", "two_input", "idle")
+DESIGN = ROOT / "design.json"
 TESTBENCH = ROOT / "tb" / "pv_engine_tb.sv"
 MEMORY_MODELS = sorted((ROOT / "models").glob("*.sv"))
 POWER_SCRIPT = ROOT / "flow" / "lib" / "power_workload.tcl"
@@ -173,12 +174,24 @@ def build_model(netlists, build, jobs):
 # simulation of a workload
 
 def bench_plusargs(workload):
-    description = json.loads((ROOT / "design.json").read_text())
+    description = json.loads(DESIGN.read_text())
     for entry in description["bench"]["plusargs"]:
         words = entry.split()
         if "+test=%s" % workload in words:
             return words
-    raise PowerError("design.json runs no +test=%s" % workload)
+    raise PowerError("%s runs no +test=%s" % (DESIGN.name, workload))
+
+
+def use_design(path):
+    """Take the bench and its runs from another design description, such as a patched copy's."""
+    global DESIGN, TESTBENCH, MEMORY_MODELS
+    DESIGN = ROOT / path
+    files = [ROOT / name for name in json.loads(DESIGN.read_text())["bench"]["files"]]
+    benches = [name for name in files if name.name == TESTBENCH.name]
+    if len(benches) != 1:
+        raise PowerError("%s names %d copies of %s" % (DESIGN, len(benches), TESTBENCH.name))
+    TESTBENCH = benches[0]
+    MEMORY_MODELS = sorted(name for name in files if name != TESTBENCH)
 
 
 def start_simulation(binary, workload, folder):
@@ -398,11 +411,14 @@ def main():
     parser.add_argument("--top-netlist", help="the top's netlist, in place of TOP/6_final.v")
     parser.add_argument("--top-spef", help="the top's parasitics, in place of TOP/6_final.spef")
     parser.add_argument("--build", default="build/power", help="work folder")
+    parser.add_argument("--design", help="design description of the bench and its runs (default design.json)")
     parser.add_argument("--jobs", type=int, default=2, help="simulations and power runs at once")
     parser.add_argument("--power-only", action="store_true", help="reuse the window activity of an earlier run")
     args = parser.parse_args()
 
     started = time.monotonic()
+    if args.design:
+        use_design(args.design)
     top, tile = ROOT / args.top, ROOT / args.tile
     netlists = [tile / "6_final.v", ROOT / args.top_netlist if args.top_netlist else top / "6_final.v"]
     spefs = [tile / "6_final.spef", ROOT / args.top_spef if args.top_spef else top / "6_final.spef"]
@@ -452,8 +468,8 @@ def main():
     run_pool(lambda name: start_power(name, build / name, netlists, spefs, memory_libraries), powered, args.jobs)
 
     report = build / "power.rpt"
-    labels = ["tile netlist", "top netlist", "tile SPEF", "top SPEF"]
-    lines, failed = write_report(report, list(zip(labels, netlists + spefs)), results)
+    labels = ["tile netlist", "top netlist", "tile SPEF", "top SPEF", "bench"]
+    lines, failed = write_report(report, list(zip(labels, netlists + spefs + [TESTBENCH])), results)
     print("\n".join(lines))
     print("%s, report %s" % (elapsed(started), report.relative_to(ROOT)))
     if failed:
