@@ -15,7 +15,10 @@ in free sites of the routed top, moving and removing none (`runs/eco1-01-step-la
 Its own sign-off configuration (`signoff/pv_engine_eco1.toml`, the top's limits unchanged, a `[frozen]` table and its
 own goals) gave **SIGNOFF PASS at the release bars** (run `eco1-02`, on the layout of commit `3cea5f0` with the GDS
 merge of `47d4f90`, records committed at `dc8d55e`); its levels check read the tile's release run `tile-12`. The
-rows of release 1.4 below come from that run.
+rows of release 1.4 below come from that run, and those marked `eco1-03` from the `make signoff` from a clean checkout
+that is under way (`runs/eco1-03-clean-signoff.rst`): its layouts are those of `eco1-02` byte for byte, and every own
+script on the ECO's layout and hand-off folder passed. The tile's sign-off and the ECO's sign-off of that run are
+listed under Open below.
 
 Release 1.3 (`c313e85`) is **signed off at both levels** at the release bars: in one `make signoff` from a clean
 checkout of commit `c8bd0db`, with an empty `build/`, the tile's run and then the top's run of the `signoff` command
@@ -34,9 +37,9 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Core clock, top | 1.2 GHz | setup +21.5 ps at SS, hold +5.8 ps at FF | top sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top after the ECO (release 1.4) | 1.2 GHz | setup +21.8 ps at SS, hold +5.8 ps at FF | ECO sign-off, SIGNOFF PASS with `--release` |
 | ECO: cells added, moved, removed; nets rerouted | goals 40, 0, 0; 120 | 31, 0, 0; 76 | ECO sign-off `frozen` |
-| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports | `make flat-timing` |
+| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`) | `make flat-timing eco1-flat-timing` |
 | Port skew at port registers | 41.7 ps (5%) | clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); sign-off's `clocks` check passed; tile 15.4 ps | both sign-offs |
-| One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF) | `make flat-timing` |
+| One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF), the same after the ECO (`eco1-03`) | `make flat-timing eco1-flat-timing` |
 | Clock-pin slew at TT | 60 ps | tile 32.0 ps; top within the limit (`clocks` and `electrical` passed) | both sign-offs |
 | Clock insertion delay at SS | | top registers 618.8 ps mean, tile registers 273.9 to 274.3 ps behind the tile pins, rg_clk 217.4 ps | `make flat-timing` |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`) | bench `full_load` |
@@ -45,26 +48,34 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Die area, tile | 18,600 um2 (goal) | 18,583 um2 (102.1 x 182.0 um) | tile sign-off |
 | Die area, top | 186,100 um2 (goal) | 180,008 um2 (955.2 x 188.5 um, 5.07:1) | top sign-off |
 | Tile utilization | 68% | 67.7% (11,634 um2 over 17,190 um2) | `scripts/check_floorplan.py` |
-| Top utilization | 62% | 60.5% (10,461 um2 over 17,282 um2) | `scripts/check_floorplan.py` |
+| Top utilization | 62% | 60.5% (10,461 um2 over 17,282 um2); the ECO adds 3.6 um2 (`eco1-03`) | `scripts/check_floorplan.py` |
 | Channels between tiles | 10 um | 2.16 um; the hub, which holds macros and logic, is no plain channel | `scripts/check_floorplan.py` |
 | Static IR drop | 2.5% per rail | tile 0.25% (share 0.5%); top within its share of 2.0% (`ir` passed), estimates | both sign-offs |
-| SLVT share | 28% | tile 9.5%, top 3.2% | `scripts/slvt_share.py` |
-| Clock-gating share | 90% | tile 99.9%, top 98.4% | `scripts/cg_share.py` |
-| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW) | `make power-workloads` |
-| Partial load, two inputs | 40% of full load | 29.2% (127.1 of 435.8 mW, estimate) | `make power-workloads` |
+| SLVT share | 28% | tile 9.5%, top 3.2% placed; 11.9% of the routed top's cells, before and after the ECO (`eco1-03`) | `scripts/slvt_share.py` |
+| Clock-gating share | 90% | tile 99.9%, top 98.4%; after the ECO 98.4% of 15,047 flops, the four new ones counted (`eco1-03`) | `scripts/cg_share.py` |
+| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW); after the ECO the same (`eco1-03`) | `make power-workloads eco1-power-workloads` |
+| Partial load, two inputs | 40% of full load | 29.2% (127.1 of 435.8 mW, estimate); after the ECO the same (`eco1-03`) | `make power-workloads eco1-power-workloads` |
 | Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again); tile 99.6%, 99.7% | top sign-off |
 | Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 (`top-23`); every survivor of both levels kept as a proof or a test | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
 | Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
-| Scan chains shift | every chain | tile 16 of 16, top 144 of 144, top after the ECO 144 of 144 | `scripts/scan_shift.py` |
-| No unknown control output after reset | | RTL and routed netlist, 6 runs; the ECO's netlist, 3 runs | `scripts/reset_x.py` |
+| Scan chains shift | every chain | tile 16 of 16, top 144 of 144, top after the ECO 144 of 144 (`eco1-03`) | `scripts/scan_shift.py` |
+| No unknown control output after reset | | RTL and routed netlist, 6 runs; the ECO's netlist, 3 runs (`eco1-03`) | `scripts/reset_x.py` |
 | Reset runs from random starts | | 17 of 17 runs | `scripts/reset_random.py` |
-| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block | `make handoff-check` |
+| DRC beyond the sample | every window | 0 judged markers in 3 runs of the ECO's GDS (default seed, 11, 12), 603 of 1,824 windows seen | `drc` alone (`eco1-02`, `eco1-drc11`, `eco1-drc12`) |
+| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block; the ECO's folder 16 of 16 (`eco1-03`) | `make handoff-check eco1-handoff-check` |
 
 Power figures are at the typical corner over each workload's sustained block, from a simulation of the routed netlists
 with both levels' extracted parasitics. Figures that include the memories rest on their typical-only models and are
 estimates, as are the IR figures, which use the limits' 3 mW a frame memory and 2 mW a register file.
 
 ![The hub between tiles 3 and 4: the two frame memory columns and the top's logic with its wires](doc/images/pv_engine_hub.png)
+
+The ECO's 31 cells landed in six clusters in the hub's logic, boxed below on a drawing layer of the ECO's GDS, with
+the clusters close up (`make eco1-pictures`).
+
+![The hub of release 1.4 with the ECO's cells boxed in six framed clusters](doc/images/pv_engine_eco1_hub.png)
+
+![The six clusters of the ECO's cells close up](doc/images/pv_engine_eco1_cells.png)
 
 ## Closed and open
 
@@ -83,14 +94,22 @@ Closed in release 1.4: the `step_late` flag in the interface notes, the model an
 routed top with its own sign-off configuration (`signoff/pv_engine_eco1.toml`, frozen ports, pins, pin order, outline
 and placement), its hand-off folder (`make eco1-handoff`), and kept proofs of the top's last two mutant survivors, both
 of which are equivalent on the engine: a tile's enable and its input's active flag are written together, and the
-link's request register is read only after a load.
+link's request register is read only after a load. In the clean run `eco1-03`, the layouts were rebuilt byte for byte
+(release 1.3's top, the ECO's start, matches `top-23` by content, so it is not judged again), and every own script on
+the ECO's layout passed: floorplan, SLVT and clock-gating shares, scan shift, the four-state reset check, flat timing,
+the workloads' power with the patched bench, and the read-back of the ECO's hand-off folder. The `drc` check ran twice
+more on the ECO's GDS with seeds 11 and 12: no judged marker in either, and the three runs together saw 603 of the
+1,824 windows, each run those of the ECO's cells. The design review's E1 (a commit while the last result is
+held) is tested in the transfer unit testbench, and two mutations of the link's ready logic fail it (`make
+link-mutations`, in CI).
 
-Open: no `make signoff` from a clean checkout has run with the ECO in it. `make signoff` now builds every level, the ECO included, runs the own scripts beside the tile's sign-off
-and resumes from content stamps, and the ECO's sign-off ran on a build folder in which the tile and the top were those of
-release 1.3, byte for byte in their DEFs. On the ECO's netlist the scan shift (144 of 144 chains) and the four-state
-reset check ran, and flat timing, the workloads' power, the random-start resets and the hand-off read-back did not. The
-mutant check's draw fell on none of the new lines, so the new logic's mutations were tried by hand on the patched copy.
-`signoff/pending` holds no item.
+Open: the clean run `eco1-03` is not finished. Its tile sign-off (`tile-13`, with `--release`), the random-start
+resets on the ECO's netlist and the ECO's sign-off with `--release` had not ended at this commit; `make signoff` at
+the release commit resumes them from their content stamps in the same build folder. Until then the ECO's verdict is
+that of `eco1-02`, whose levels check read `tile-12`. The flat timing script gives the clock means but no port skew of
+its own; the port registers' skew of the ECO's top rests on its sign-off `clocks` check. The mutant check's draw fell on
+none of the new lines, so the new logic's mutations were tried by hand on the patched copy. `signoff/pending` holds no
+item.
 
 Weaknesses that are known and not closed: the engine's control mutants meet their bar with little margin, and two of
 the survivors' proofs hold only under an input protocol written as assumptions; the reset tests do not catch a reset
@@ -111,6 +130,9 @@ the chip's bump map must replace.
     make flat-timing   # flat timing across the hierarchy
     make power-workloads  # power of the full-load, two-input and idle workloads
     make handoff-check # the hand-off views read back as chip integration reads them
+    make eco1-check eco1-flat-timing eco1-power-workloads eco1-reset-random eco1-handoff-check
+                       # release 1.4: the own scripts on the ECO's layout and hand-off folder
+    make eco1-pictures # the ECO's hub with its cells marked
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools listed in
 `tools/README.rst` (synthesis, layout, simulation and equivalence, with their versions and the step each one runs),
