@@ -59,6 +59,8 @@ include tests/cases/mutants/proofs.mk
 # that was stopped resumes where it ended.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv in a run without them.
 SIGNOFF_CORES ?= 6
+# the tile's run is bounded by its gate-level bench and mutant runs, one core and little memory each
+SIGNOFF_CORES_pv_tile ?= 12
 SIGNOFF_FLAGS ?= --release
 SIGNED := build/signed
 
@@ -83,13 +85,18 @@ signed_pv_tile = $(SIGNED_SOURCES) $(SIGNED_TILE)
 signed_pv_engine = $(SIGNED_SOURCES) $(SIGNED_TILE) $(SIGNED_TOP) $(SIGNED)/pv_tile.pass
 signed_pv_engine_eco1 = $(SIGNED_SOURCES) $(SIGNED_TILE) $(SIGNED_ECO1) $(SIGNED)/pv_tile.pass
 
+# A pattern rule's stamp is an intermediate file, which make deletes at its end; kept, it lets a verdict stand
+# while its inputs' content is unchanged. The verdict also keeps a copy of the stamp it was given.
+.PRECIOUS: $(SIGNED)/%.hash
+
 $(SIGNED)/%.hash: FORCE
 	@mkdir -p $(SIGNED)
 	@$(STAMP) $@ $(signed_$*) --value "flags=$(SIGNOFF_FLAGS)"
 
 $(SIGNED)/%.pass: $(SIGNED)/%.hash
-	set -o pipefail; signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNED)/$*.log
-	grep '^SIGNOFF PASS' $(SIGNED)/$*.log > $@
+	@if [ -f $@ ] && cmp -s $< $@.inputs; then echo "$@: inputs unchanged"; touch $@; \
+	else set -o pipefail; signoff run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) 2>&1 \
+		| tee $(SIGNED)/$*.log && grep '^SIGNOFF PASS' $(SIGNED)/$*.log > $@ && cp $< $@.inputs; fi
 
 # Release 1.3's top is the ECO's start. It is judged again only when its rebuilt results differ in content
 # from those that run top-23 signed off (GDS files compared without their header dates).
