@@ -11,19 +11,40 @@ Where each part ran
 The run went in steps, each in the same clone and build folder, and each later step found the earlier ones up to date
 by their content stamps:
 
-================================  ===========  ===============================================================
-Step                              Commit       What ran
-================================  ===========  ===============================================================
-``make layouts``                  ``c991c1d``  both levels from RTL to GDS, the ECO, its synthesis, views and
-                                               hand-off folder; flow gates and both equivalence checks passed
-``make build/signed/pv_tile.pass``  ``04da75e``  the tile's sign-off with ``--release`` (run ``tile-13``)
-``make own-scripts``              ``3e60ecb``  the own scripts of the tile and of the ECO's layout
-================================  ===========  ===============================================================
+====================================  ===========  ===============================================================
+Step                                  Commit       What ran
+====================================  ===========  ===============================================================
+``make layouts``                      ``c991c1d``  both levels from RTL to GDS, the ECO, its synthesis, views and
+                                                   hand-off folder; flow gates and both equivalence checks passed
+``make build/signed/pv_tile.pass``    ``04da75e``  the tile's sign-off with ``--release`` (run ``tile-13``)
+``make own-scripts``                  ``3e60ecb``  the own scripts of the tile and of the ECO's layout
+====================================  ===========  ===============================================================
 
 The commits after ``c991c1d`` change no input of the layouts, and those after ``04da75e`` none of the tile's sign-off
 (its stamp holds the RTL, bench, tests, models, design descriptions, sign-off settings, constraints, ECO patches and
 the tile's results). The ECO's sign-off runs last, alone, once the tile's PASS is in the folder that its ``levels``
 check reads, and ``make signoff`` at the release commit resumes there.
+
+Tile (``tile-13``)
+------------------
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 11885 s
+   PASS  mutants      2 of 2 items passed, 12011 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ran from 01:03 to 04:20 at six cores, beside the own scripts and the two drc runs. Its figures equal the recorded
+ones of ``tile-12``: setup +16.5 ps, hold +5.3 ps, 34.649 mW, wire length 288,290 um, cell area 12,272 um2. Its report
+read the tile's GDS of this build (``c652cfe0``), the one that the ECO's top holds.
+
+The verdict's stamp was lost. The stamps of the sign-off runs come from a pattern rule, so make took each for an
+intermediate file and deleted it when the make ended: ``build/signed/pv_tile.pass`` stands without the
+``pv_tile.hash`` it was made from, and the next make would write the stamp anew and judge the tile again. The make file
+now keeps these stamps (``.PRECIOUS``), and each verdict keeps a copy of the stamp it was given, so that a verdict
+stands while that copy matches the stamp's content, whatever the files' dates. ``tile-13``'s PASS has no such copy, and
+none was written by hand, so the resumed ``make signoff`` judges the tile again before the ECO, at twelve cores.
 
 The layouts
 -----------
@@ -51,26 +72,27 @@ refused as unreadable.
 Own scripts on the ECO's layout
 -------------------------------
 
-All nine passed (``make own-scripts``, one after the other beside the tile's sign-off):
+Eight of the nine passed, and the ninth was still running (``make own-scripts``, one after the other beside the
+tile's sign-off):
 
-=======================  ===========================================================================================
-Script                   Result
-=======================  ===========================================================================================
-``scan-tile``            16 of 16 chains shifted, 4,085 cycles
-``mutant-proofs``        20 of 20 cases as expected, 112.7 s
-``eco1-check``           floorplan 0 of 208 checks missed; utilization 60.5% (10,461 um2 at release 1.3's placement,
-                         3.6 um2 added by the ECO); SLVT 11.9% of the routed cells (release 1.3's routed top 11.9%,
-                         its placement 3.2%); clock gating 98.4% of 15,047 flops, the four new flops counted
-``scan-eco1``            144 of 144 chains shifted on the ECO's netlist, 4,117 cycles
-``reset-x-eco1``         no unknown control output after reset on the ECO's netlist, 3 runs
-``eco1-handoff-check``   16 of 16 checks on the ECO's hand-off folder; Liberty within 0.0 ps of the block at each
-                         corner on ``lk_in_data[0]``
-``eco1-flat-timing``     no negative slack: setup +13.3 ps at SS (in a tile), +15.7 ps on the top's paths; hold
-                         +5.5 ps at FF (in a tile), +5.8 ps on the top's paths; both modes, SS and FF
-``eco1-power-workloads`` the patched bench's workloads on the ECO's netlist: full load 435.82 mW, two inputs 29.2%,
-                         idle standard cells 5.0% (18.94 of 376.07 mW)
-``eco1-reset-random``    see below
-=======================  ===========================================================================================
+=========================  ===========================================================================================
+Script                     Result
+=========================  ===========================================================================================
+``scan-tile``              16 of 16 chains shifted, 4,085 cycles
+``mutant-proofs``          20 of 20 cases as expected, 112.7 s
+``eco1-check``             floorplan 0 of 208 checks missed; utilization 60.5% (10,461 um2 at release 1.3's placement,
+                           3.6 um2 added by the ECO); SLVT 11.9% of the routed cells (release 1.3's routed top 11.9%,
+                           its placement 3.2%); clock gating 98.4% of 15,047 flops, the four new flops counted
+``scan-eco1``              144 of 144 chains shifted on the ECO's netlist, 4,117 cycles
+``reset-x-eco1``           no unknown control output after reset on the ECO's netlist, 3 runs
+``eco1-handoff-check``     16 of 16 checks on the ECO's hand-off folder; Liberty within 0.0 ps of the block at each
+                           corner on ``lk_in_data[0]``
+``eco1-flat-timing``       no negative slack: setup +13.3 ps at SS (in a tile), +15.7 ps on the top's paths; hold
+                           +5.5 ps at FF (in a tile), +5.8 ps on the top's paths; both modes, SS and FF
+``eco1-power-workloads``   the patched bench's workloads on the ECO's netlist: full load 435.82 mW, two inputs 29.2%,
+                           idle standard cells 5.0% (18.94 of 376.07 mW)
+``eco1-reset-random``      6 of 8 runs passed, ``reset_cross`` still running (see below)
+=========================  ===========================================================================================
 
 Flat timing read the ECO's netlist and SPEF with the tile's, and found the top built on the tile's current views.
 The clock mean of all registers is 616.9 ps at SS (tiles' registers included) and 618.8 ps for the top's own, and
@@ -119,7 +141,11 @@ die is still unchecked by any run.
 Not run or not checked
 ----------------------
 
-- The ECO's sign-off with ``--release`` had not run when this record was written.
+- The ECO's sign-off with ``--release`` had not run when this record was written, and the tile is to be judged again
+  (see above).
+- The random-start resets on the ECO's netlist had passed 6 of their 8 runs (from seed 1 the four scenarios but
+  ``reset_cross``, from all ones ``reset_core``, ``reset_ring`` and ``reset_both``), each in 25 to 40 minutes, when
+  this record was written; both ``reset_cross`` runs were still going, the one from seed 1 after two hours.
 - The release 1.3 top's own scripts (scan shift, reset checks, hand-off, flat timing and power of the unchanged top)
   are not part of this run, since that top is the one ``top-23`` judged.
 - The floorplan check's new ``--eco`` option and the layout hash have no case in the project's script tests yet; each

@@ -52,3 +52,4 @@ eco1-01,3cea5f0,pv_engine,eco,17.4,0.0,5.8,,0,12236.4,"release 1.4 ECO on top-21
 eco1-02,dc8d55e,pv_engine_eco1,signoff,21.8,0.0,5.8,,0,12109,"release 1.4 ECO sign-off of eco1-01 with --release: SIGNOFF PASS (31 passed), frozen 0 changes, cells_added 31, nets_rerouted 76, drc 9592 s, levels read tile-12, record from a --record run of the same layout"
 eco1-drc11,c991c1d,pv_engine_eco1,drc,,,,,0,,"drc alone with --seed 11 on the ECO's GDS of eco1-02 (byte for byte that of eco1-03): 0 judged markers, 370043 stock markers in 16 rules not judged, 365 windows, 143 not seen by eco1-02, 10871 s at 3 cores"
 eco1-drc12,c991c1d,pv_engine_eco1,drc,,,,,0,,"drc alone with --seed 12 on the same GDS: 0 judged markers, 370337 stock markers in 15 rules not judged, 365 windows, 95 seen by neither earlier run; union of the three runs 603 of 1824 windows"
+tile-13,04da75e,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"release 1.4 clean run eco1-03: the tile built again byte for byte (GDS without header dates); SIGNOFF PASS with --release (29 passed), gatesim 11885 s, mutants 12011 s; its make stamp was deleted as an intermediate file, so the resumed make signoff judges it again"

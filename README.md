@@ -17,8 +17,8 @@ own goals) gave **SIGNOFF PASS at the release bars** (run `eco1-02`, on the layo
 merge of `47d4f90`, records committed at `dc8d55e`); its levels check read the tile's release run `tile-12`. The
 rows of release 1.4 below come from that run, and those marked `eco1-03` from the `make signoff` from a clean checkout
 that is under way (`runs/eco1-03-clean-signoff.rst`): its layouts are those of `eco1-02` byte for byte, and every own
-script on the ECO's layout and hand-off folder passed. The tile's sign-off and the ECO's sign-off of that run are
-listed under Open below.
+script on the ECO's layout and hand-off folder that has ended passed. The tile's sign-off, the random-start resets on
+the ECO's netlist and the ECO's sign-off of that run are listed under Open below.
 
 Release 1.3 (`c313e85`) is **signed off at both levels** at the release bars: in one `make signoff` from a clean
 checkout of commit `c8bd0db`, with an empty `build/`, the tile's run and then the top's run of the `signoff` command
@@ -95,7 +95,7 @@ routed top with its own sign-off configuration (`signoff/pv_engine_eco1.toml`, f
 and placement), its hand-off folder (`make eco1-handoff`), and kept proofs of the top's last two mutant survivors, both
 of which are equivalent on the engine: a tile's enable and its input's active flag are written together, and the
 link's request register is read only after a load. In the clean run `eco1-03`, the layouts were rebuilt byte for byte
-(release 1.3's top, the ECO's start, matches `top-23` by content, so it is not judged again), and every own script on
+(release 1.3's top, the ECO's start, matches `top-23` by content, so it is not judged again), and the own scripts on
 the ECO's layout passed: floorplan, SLVT and clock-gating shares, scan shift, the four-state reset check, flat timing,
 the workloads' power with the patched bench, and the read-back of the ECO's hand-off folder. The `drc` check ran twice
 more on the ECO's GDS with seeds 11 and 12: no judged marker in either, and the three runs together saw 603 of the
@@ -103,13 +103,16 @@ more on the ECO's GDS with seeds 11 and 12: no judged marker in either, and the 
 held) is tested in the transfer unit testbench, and two mutations of the link's ready logic fail it (`make
 link-mutations`, in CI).
 
-Open: the clean run `eco1-03` is not finished. Its tile sign-off (`tile-13`, with `--release`), the random-start
-resets on the ECO's netlist and the ECO's sign-off with `--release` had not ended at this commit; `make signoff` at
-the release commit resumes them from their content stamps in the same build folder. Until then the ECO's verdict is
-that of `eco1-02`, whose levels check read `tile-12`. The flat timing script gives the clock means but no port skew of
-its own; the port registers' skew of the ECO's top rests on its sign-off `clocks` check. The mutant check's draw fell on
-none of the new lines, so the new logic's mutations were tried by hand on the patched copy. `signoff/pending` holds no
-item.
+Open: the clean run `eco1-03` is not finished. Its tile sign-off (`tile-13`) gave SIGNOFF PASS with `--release`, but
+make deleted the verdict's stamp as an intermediate file, so the resumed `make signoff` judges the tile again; the
+make file now keeps the stamps and compares their content. The random-start resets on the ECO's netlist had passed 6
+of 8 runs, with `reset_cross` still running, and the ECO's sign-off with `--release` has not run. `make signoff` at the
+release commit, in the same build folder, resumes from the content stamps: the tile, then the ECO. Until then the ECO's
+verdict is that of `eco1-02`, whose levels check read `tile-12`. The flat timing script gives the clock means but no
+port skew of its own; the port registers' skew of the ECO's top rests on its sign-off `clocks` check. The floorplan
+check's `--eco` option and the layout hash were each seen to fail on a bad input by hand, and have no case in the
+script tests. The mutant check's draw fell on none of the new lines, so the new logic's mutations were tried by hand on
+the patched copy. `signoff/pending` holds no item.
 
 Weaknesses that are known and not closed: the engine's control mutants meet their bar with little margin, and two of
 the survivors' proofs hold only under an input protocol written as assumptions; the reset tests do not catch a reset
