@@ -16,8 +16,8 @@ Its own sign-off configuration (`signoff/pv_engine_eco1.toml`, the top's limits 
 own goals) gave **SIGNOFF PASS at the release bars** (run `eco1-02`, on the layout of commit `3cea5f0` with the GDS
 merge of `47d4f90`, records committed at `dc8d55e`); its levels check read the tile's release run `tile-12`. The
 rows of release 1.4 below come from that run, and those marked `eco1-03` from the `make signoff` from a clean checkout
-that is under way (`runs/eco1-03-clean-signoff.rst`): its layouts are those of `eco1-02` byte for byte, and every own
-script on the ECO's layout and hand-off folder that has ended passed. The tile's sign-off, the random-start resets on
+that is under way (`runs/eco1-03-clean-signoff.rst`): its layouts, built at `c991c1d`, are those of `eco1-02` byte for
+byte, and every own script on the ECO's layout and hand-off folder that has ended, run at `3e60ecb`, passed. The tile's sign-off, the random-start resets on
 the ECO's netlist and the ECO's sign-off of that run are listed under Open below.
 
 Release 1.3 (`c313e85`) is **signed off at both levels** at the release bars: in one `make signoff` from a clean
