@@ -91,7 +91,7 @@ Script                     Result
                            +5.5 ps at FF (in a tile), +5.8 ps on the top's paths; both modes, SS and FF
 ``eco1-power-workloads``   the patched bench's workloads on the ECO's netlist: full load 435.82 mW, two inputs 29.2%,
                            idle standard cells 5.0% (18.94 of 376.07 mW)
-``eco1-reset-random``      6 of 8 runs passed, ``reset_cross`` still running (see below)
+``eco1-reset-random``      7 of 8 runs passed, ``reset_cross`` from all ones still running (see below)
 =========================  ===========================================================================================
 
 Flat timing read the ECO's netlist and SPEF with the tile's, and found the top built on the tile's current views.
@@ -143,9 +143,10 @@ Not run or not checked
 
 - The ECO's sign-off with ``--release`` had not run when this record was written, and the tile is to be judged again
   (see above).
-- The random-start resets on the ECO's netlist had passed 6 of their 8 runs (from seed 1 the four scenarios but
-  ``reset_cross``, from all ones ``reset_core``, ``reset_ring`` and ``reset_both``), each in 25 to 40 minutes, when
-  this record was written; both ``reset_cross`` runs were still going, the one from seed 1 after two hours.
+- The random-start resets on the ECO's netlist had passed 7 of their 8 runs when this record was written: from seed 1
+  all four scenarios, ``reset_cross`` in 8,867 s and the others in 25 to 40 minutes, and from all ones ``reset_core``,
+  ``reset_ring`` and ``reset_both``. The run of ``reset_cross`` from all ones was still going after 90 minutes. The
+  make target judges the eight runs together, so the resumed ``make signoff`` runs them again.
 - The release 1.3 top's own scripts (scan shift, reset checks, hand-off, flat timing and power of the unchanged top)
   are not part of this run, since that top is the one ``top-23`` judged.
 - The floorplan check's new ``--eco`` option and the layout hash have no case in the project's script tests yet; each

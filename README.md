@@ -105,8 +105,8 @@ link-mutations`, in CI).
 
 Open: the clean run `eco1-03` is not finished. Its tile sign-off (`tile-13`) gave SIGNOFF PASS with `--release`, but
 make deleted the verdict's stamp as an intermediate file, so the resumed `make signoff` judges the tile again; the
-make file now keeps the stamps and compares their content. The random-start resets on the ECO's netlist had passed 6
-of 8 runs, with `reset_cross` still running, and the ECO's sign-off with `--release` has not run. `make signoff` at the
+make file now keeps the stamps and compares their content. The random-start resets on the ECO's netlist had passed 7
+of 8 runs, with `reset_cross` from all ones still running, and the ECO's sign-off with `--release` has not run. `make signoff` at the
 release commit, in the same build folder, resumes from the content stamps: the tile, then the ECO. Until then the ECO's
 verdict is that of `eco1-02`, whose levels check read `tile-12`. The flat timing script gives the clock means but no
 port skew of its own; the port registers' skew of the ECO's top rests on its sign-off `clocks` check. The floorplan
