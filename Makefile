@@ -46,17 +46,15 @@ unit:
 
 include flow/pv_tile.mk
 include flow/pv_engine.mk
-include flow/pv_engine_eco1.mk
 include ci.mk
 include tests/cases/mutants/proofs.mk
 
-# Every level from RTL to GDS, the ECO included, the sign-off command on each, and the project's own
-# scripts. The own scripts need no sign-off report, so they run beside the tile's sign-off, whose
-# gate-level bench leaves cores free. The release bars fail an open item, so the ECO's top is judged
-# only after the tile's PASS, in the folder that the levels check reads, and alone, since a whole run of
-# the top takes about 36 GB at six cores. Release 1.3's top, the ECO's start, is judged again only if
-# its results changed. Each verdict and each script is stamped with the content of its inputs, so a make
-# that was stopped resumes where it ended.
+# Every level from RTL to GDS, the sign-off command on each, and the project's own scripts. The own
+# scripts need no sign-off report, so they run beside the tile's sign-off, whose gate-level bench leaves
+# cores free. The release bars fail an open item, so the top is judged only after the tile's PASS, in the
+# folder that the levels check reads, and alone, since a whole run of the top takes about 36 GB at six
+# cores. Each verdict and each script is stamped with the content of its inputs, so a make that was
+# stopped resumes where it ended.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv in a run without them.
 SIGNOFF_CORES ?= 6
 # the tile's run is bounded by its gate-level bench and mutant runs, one core and little memory each
@@ -68,22 +66,18 @@ SIGNED := build/signed
 
 signoff: layouts
 	$(MAKE) -j 2 $(SIGNED)/pv_tile.pass own-scripts
-	$(MAKE) $(SIGNED)/pv_engine.kept
-	$(MAKE) $(SIGNED)/pv_engine_eco1.pass
+	$(MAKE) $(SIGNED)/pv_engine.pass
 
 layouts:
 	$(MAKE) tile-final tile-views tile-check tile-equivalence tile-gate
 	$(MAKE) top-final top-check top-equivalence top-gate top-handoff
-	$(MAKE) eco1-final eco1-gate eco1-synth eco1-handoff
 
 # what a verdict rests on: the sources, tests and settings, and each level's built results
-SIGNED_SOURCES = $(shell git ls-files rtl tb models model tests designs design.json signoff constraints eco 2>/dev/null)
+SIGNED_SOURCES = $(shell git ls-files rtl tb models model tests designs design.json signoff constraints 2>/dev/null)
 SIGNED_TILE = $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.v $(TILE_VIEWS)
 SIGNED_TOP = $(TOP)/1_synth.v $(TOP)/6_final.def $(TOP)/6_final.v
-SIGNED_ECO1 = $(ECO1)/1_synth.v $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1_SRC)/design.json
 signed_pv_tile = $(SIGNED_SOURCES) $(SIGNED_TILE)
 signed_pv_engine = $(SIGNED_SOURCES) $(SIGNED_TILE) $(SIGNED_TOP) $(SIGNED)/pv_tile.pass
-signed_pv_engine_eco1 = $(SIGNED_SOURCES) $(SIGNED_TILE) $(SIGNED_ECO1) $(SIGNED)/pv_tile.pass
 
 # A pattern rule's stamp is an intermediate file, which make deletes at its end; kept, it lets a verdict stand
 # while its inputs' content is unchanged. The verdict also keeps a copy of the stamp it was given.
@@ -97,15 +91,6 @@ $(SIGNED)/%.pass: $(SIGNED)/%.hash
 	@if [ -f $@ ] && cmp -s $< $@.inputs; then echo "$@: inputs unchanged"; touch $@; \
 	else set -o pipefail; signoff run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) 2>&1 \
 		| tee $(SIGNED)/$*.log && grep '^SIGNOFF PASS' $(SIGNED)/$*.log > $@ && cp $< $@.inputs; fi
-
-# Release 1.3's top is the ECO's start. It is judged again only when its rebuilt results differ in content
-# from those that run top-23 signed off (GDS files compared without their header dates).
-$(SIGNED)/pv_engine.kept: $(SIGNED)/pv_engine.hash runs/top-23.layout.sha256 scripts/layout_hash.py
-	if python3 scripts/layout_hash.py check runs/top-23.layout.sha256 > $(SIGNED)/pv_engine.kept.log; then \
-		cat $(SIGNED)/pv_engine.kept.log; echo "release 1.3's top is that of run top-23" >> $(SIGNED)/pv_engine.kept.log; \
-	else cat $(SIGNED)/pv_engine.kept.log; $(MAKE) $(SIGNED)/pv_engine.pass own-scripts-top || exit 1; \
-		cat $(SIGNED)/pv_engine.pass >> $(SIGNED)/pv_engine.kept.log; fi
-	cp $(SIGNED)/pv_engine.kept.log $@
 
 # the own scripts, each stamped like a verdict with the scripts it runs and what they read
 SCRIPT_LIBS = scripts/design_files.py scripts/scan_shift.py scripts/stamp.py scripts/flow_gate.py
@@ -124,37 +109,23 @@ endef
 
 $(eval $(call own_script,scan-tile,,python3 scripts/scan_shift.py --level pv_tile))
 $(eval $(call own_script,mutant-proofs,scripts/mutant_proofs.py,$(MAKE) mutant-proofs))
-$(eval $(call own_script,eco1-check,$(SIGNED_ECO1) $(TOP)/3_place.def scripts/check_floorplan.py scripts/slvt_share.py \
-	scripts/cg_share.py,$(MAKE) eco1-check))
-$(eval $(call own_script,scan-eco1,$(SIGNED_ECO1),python3 scripts/scan_shift.py --level pv_engine \
-	--netlist $(ECO1)/6_final.v --chains $(ECO1)/reports/scan_chains.rpt --build build/scan/pv_engine_eco1))
-$(eval $(call own_script,reset-x-eco1,$(SIGNED_ECO1) scripts/reset_x.py,python3 scripts/reset_x.py --no-rtl \
-	--netlist $(ECO1)/6_final.v --build build/scan/reset_x_eco1))
-$(eval $(call own_script,eco1-handoff-check,$(SIGNED_ECO1) $(ECO1_VIEWS) scripts/handoff_check.py scripts/pin_order.py,\
-	$(MAKE) eco1-handoff-check))
-$(eval $(call own_script,eco1-flat-timing,$(SIGNED_ECO1) scripts/flat_timing.py,$(MAKE) eco1-flat-timing))
-$(eval $(call own_script,eco1-power-workloads,$(SIGNED_ECO1) scripts/power_workloads.py,$(MAKE) eco1-power-workloads))
-$(eval $(call own_script,eco1-reset-random,$(SIGNED_ECO1) scripts/reset_random.py,$(MAKE) eco1-reset-random))
-
-# release 1.3's top, run only when it is judged again
+$(eval $(call own_script,tile-final-check,scripts/slvt_share.py,$(MAKE) tile-final-check))
+# the top
 $(eval $(call own_script,scan-top,,python3 scripts/scan_shift.py --level pv_engine))
+$(eval $(call own_script,top-final-check,scripts/slvt_share.py scripts/cg_share.py,$(MAKE) top-final-check))
 $(eval $(call own_script,reset-x,scripts/reset_x.py,python3 scripts/reset_x.py --netlist $(TOP)/6_final.v))
-$(eval $(call own_script,reset-random,scripts/reset_random.py,python3 scripts/reset_random.py))
+$(eval $(call own_script,reset-random,scripts/reset_random.py,python3 scripts/reset_random.py --netlist $(TOP)/6_final.v \
+	--tile-netlist $(TILE)/6_final.v --seed 1 --build build/scan/reset_random_final))
 $(eval $(call own_script,handoff-check,scripts/handoff_check.py scripts/pin_order.py,$(MAKE) handoff-check))
 $(eval $(call own_script,flat-timing,scripts/flat_timing.py,$(MAKE) flat-timing))
 $(eval $(call own_script,power-workloads,scripts/power_workloads.py,$(MAKE) power-workloads))
 
-OWN_SCRIPTS := scan-tile mutant-proofs eco1-check scan-eco1 reset-x-eco1 eco1-handoff-check eco1-flat-timing \
-	eco1-power-workloads eco1-reset-random
-OWN_SCRIPTS_TOP := scan-top reset-x reset-random handoff-check flat-timing power-workloads
+OWN_SCRIPTS := scan-tile mutant-proofs tile-final-check scan-top top-final-check reset-x reset-random handoff-check flat-timing power-workloads
 OWN_JOBS ?= 1
 
-.PHONY: own-scripts own-scripts-top
+.PHONY: own-scripts
 
 own-scripts:
 	$(MAKE) -j $(OWN_JOBS) $(foreach script,$(OWN_SCRIPTS),$(SIGNED)/$(script).pass)
-
-own-scripts-top:
-	$(MAKE) -j $(OWN_JOBS) $(foreach script,$(OWN_SCRIPTS_TOP),$(SIGNED)/$(script).pass)
 
 FORCE:

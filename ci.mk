@@ -1,10 +1,10 @@
 CI_OUT := build/ci
 
-.PHONY: ci ci-tests ci-function ci-eco1 ci-tile ci-top
+.PHONY: ci ci-tests ci-function ci-tile ci-top
 
 # The top's part runs in a make of its own, which reads the tile's views once they exist: in one make
 # the top's synthesis was first built without them and then again by the equivalence step.
-ci: ci-tests ci-function ci-eco1 ci-tile
+ci: ci-tests ci-function ci-tile
 	$(MAKE) ci-top
 
 # unit, model and arithmetic tests
@@ -43,26 +43,30 @@ ci-function:
 	signoff run signoff/pv_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pv_engine
 	signoff run signoff/pv_tile.toml --only lock,design --out $(CI_OUT)/pv_tile
 
-# release 1.4's patched copy: its model tests, the unit tests of the changed units and its bench; the
-# ECO's layout and sign-off run in make signoff
-ci-eco1: eco1-source
-	cd $(ECO1_SRC) && python3 tests/model/test_model.py && python3 tests/unit/run_config_units.py
-	signoff run signoff/pv_engine_eco1.toml --only lock,design,bench --out $(CI_OUT)/pv_engine_eco1
-
 # the tile at full size to GDS, its equivalence, its gate (which judges the equivalence verdict as
 # well), scan shift and early sign-off
-ci-tile: tile-final tile-views tile-check
+ci-tile: tile-final tile-views tile-check tile-final-check
 	-$(MAKE) tile-equivalence
 	$(MAKE) tile-gate
 	python3 scripts/scan_shift.py --level pv_tile
 	signoff run signoff/pv_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/pv_tile.early
 
 # the top at full size to GDS, its equivalence, its gate, scan shift and early sign-off
-ci-top: top-final top-check
+ci-top: top-final top-check top-final-check
 	-$(MAKE) top-equivalence
 	$(MAKE) top-gate
 	python3 scripts/scan_shift.py --level pv_engine
 	signoff run signoff/pv_engine.toml --early $(TOP)/3_place.def --out $(CI_OUT)/pv_engine.early
+
+# the SLVT share of each level's final layout, after the clock tree and the repairs that add fast cells,
+# and the clock-gating share of the top's final netlist
+.PHONY: tile-final-check top-final-check
+tile-final-check: $(TILE)/6_final.def
+	python3 scripts/slvt_share.py $< --lef $(TILE_LEFS)
+
+top-final-check: $(TOP)/6_final.def $(TOP)/6_final.v
+	python3 scripts/slvt_share.py $< --lef $(TOP_LEFS)
+	python3 scripts/cg_share.py $(TOP)/6_final.v --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)
 
 # floorplan, SLVT and clock-gating checks of the placed tile
 .PHONY: tile-check

@@ -1,3 +1,4 @@
+import math
 from collections import namedtuple
 
 from model import pvfloat as pf
@@ -29,6 +30,11 @@ STATUS_FRAME_LATE = 1 << 2
 STATUS_FRAME_ERROR = 1 << 3
 STATUS_READY = 1 << 4
 STATUS_TWO_FRAMES = 1 << 5
+STATUS_STEP_LATE = 1 << 6
+
+# request spacing of the link
+STEP_SPACING = 600
+IDLE_CYCLES = 1024
 
 # tile configuration addresses
 CFG_ENABLE, CFG_RS, CFG_GSH, CFG_SCALE0, CFG_SCALE1, CFG_SCALE2, CFG_VMAX = range(7)
@@ -522,15 +528,50 @@ class Link:
     def reset(self):
         self.step = 0
         self.result = None
+        # clk cycles since the last accepted request, lowest and highest, or None from 1,024 on
+        self.since = None
+        # None where the vectors leave open whether a request came late
+        self.step_late = False
 
-    def accept(self):
+    def elapse(self, lowest, highest):
+        if self.since is not None:
+            lowest += self.since[0]
+            highest += self.since[1]
+            self.since = None if lowest >= IDLE_CYCLES else (lowest, highest)
+
+    def accept(self, arrival):
+        """Step number of a request that can be accepted from arrival cycles after the previous one on."""
+        if self.since is not None:
+            lowest = max(STEP_SPACING, arrival[0])
+            highest = max(STEP_SPACING, arrival[1])
+            if STEP_SPACING < lowest and highest < IDLE_CYCLES:
+                self.step_late = True
+            elif STEP_SPACING < highest and lowest < IDLE_CYCLES and not self.step_late:
+                self.step_late = None
+        self.since = (0, 0)
         n = self.step
         self.step += 1
         return n
 
 
+# Time that the bench's commands take, in clk cycles (lowest, highest) at the clock periods of design.json:
+# 0.8333 ns for clk and 10 ns for rg_clk. It decides only whether a request came late (from release 1.4).
+RING_CYCLE = 12
+PACKET_CYCLES = (45, 75)
+RESULT_CYCLES = (560, 590)
+EMPTY_RESULT_CYCLES = (1, 16)
+TAKE_CYCLES = (1, 3)
+OFFER_CYCLES = (1, 2)
+READY_WAIT_CYCLES = 65
+STREAM_STALL_CYCLES = 64
+RESULT_STALL_CYCLES = 199
+
+# a status read starts this long after a request to see the step_late that the request set
+STATUS_SYNC_CYCLES = 48
+
+
 class Engine:
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, stream_gaps=False, result_stall=False):
         self.ring = RingNode()
         self.cfg = ConfigUnit()
         self.frames = FrameStore()
@@ -538,18 +579,27 @@ class Engine:
         self.tiles = [Tile(lanes) for _ in range(INPUTS)]
         self.norton = Norton()
         self.link = Link()
+        # bench runs whose stream pauses at random (+fs_gaps) or whose results wait at random (+link_stall)
+        self.stream_gaps = stream_gaps
+        self.result_stall = result_stall
         self.reset(core=True, ring=True)
 
     # resets and init
 
-    def reset(self, core, ring):
+    def reset(self, core, ring, ring_cycles=0):
+        """ring_cycles: rg_clk cycles that a ring reset alone takes in the bench."""
         self.ring_packets = None
         if ring:
             if core:
                 self.ring.pending = False
             self.ring.reset()
+        if ring and not core:
+            self.elapse(ring_cycles * RING_CYCLE, (ring_cycles + 1) * RING_CYCLE + 1)
         if core:
             self.link.reset()
+            self.stream_left = (0, 0)
+            self.offered_at = None
+            self.result_cycles = EMPTY_RESULT_CYCLES
             self.frames.reset()
             for tile in self.tiles:
                 tile.reset()
@@ -577,8 +627,10 @@ class Engine:
         if not self.ready:
             self.init()
         self.ack_ready_seen = True
+        self.elapse(READY_WAIT_CYCLES, math.inf)
 
     def idle(self, cycles):
+        self.elapse(cycles, cycles + 1)
         self.idle_cycles += cycles
         self.ring_packets = None
         if self.cfg.transfer is not None and self.idle_cycles >= 1000:
@@ -598,6 +650,7 @@ class Engine:
     # register ring
 
     def ring_packet(self):
+        self.elapse(*PACKET_CYCLES)
         if self.ring_packets is not None:
             self.ring_packets += 1
 
@@ -607,6 +660,8 @@ class Engine:
             self.ack_settled = self.ack_packets > 3
 
     def acknowledged(self, at_once):
+        # every acknowledgement follows the end of a transfer, which clears step_late with the frame flags
+        self.link.step_late = False
         self.ring.acknowledge()
         self.ack_settled = False
         self.ack_at_once = at_once
@@ -624,19 +679,27 @@ class Engine:
         status |= STATUS_FRAME_ERROR if self.frames.frame_error else 0
         status |= STATUS_READY if self.ready else 0
         status |= STATUS_TWO_FRAMES if self.frames.two_frames else 0
+        status |= STATUS_STEP_LATE if self.link.step_late else 0
         return status
 
     def read(self, address, mask=0xFFFFFFFF):
+        since = self.link.since
         self.ring_packet()
         if address == STATUS:
-            self.check_status_read(mask)
+            self.check_status_read(mask, since)
         return self.ring.read(address, self.core_status()) & mask
 
-    def check_status_read(self, mask):
+    def check_status_read(self, mask, since):
         if not self.ready and mask & STATUS_READY:
             raise TimingError("status read during init")
-        if not self.ack_settled and mask & (STATUS_PENDING | STATUS_FRAME_LATE | STATUS_FRAME_ERROR | STATUS_READY):
+        if not self.ack_settled and mask & (STATUS_PENDING | STATUS_FRAME_LATE | STATUS_FRAME_ERROR | STATUS_READY
+                                            | STATUS_STEP_LATE):
             raise TimingError("status read while an acknowledgement may be crossing")
+        if mask & STATUS_STEP_LATE:
+            if self.link.step_late is None:
+                raise TimingError("status read of step_late after a request that may or may not have come late")
+            if since is not None and since[0] < STATUS_SYNC_CYCLES:
+                raise TimingError("status read of step_late right after a request")
         if not self.result_taken and mask & (STATUS_FRAME_LATE | STATUS_TWO_FRAMES):
             raise TimingError("status read right after a step boundary")
         if not self.stream_settled and mask & STATUS_FRAME_ERROR:
@@ -673,6 +736,8 @@ class Engine:
             raise TimingError("frame during reset or init")
         for index, data in enumerate(beats):
             self.frames.beat(data, index == len(beats) - 1)
+        longest = (2 if self.stream_gaps else 1) * len(beats) + STREAM_STALL_CYCLES
+        self.stream_left = (self.stream_left[0] + len(beats), self.stream_left[1] + longest)
 
     def frame(self, beats):
         if len(beats) != FRAME_BEATS:
@@ -685,9 +750,32 @@ class Engine:
         self.stream_settled = False
         self.good_frame_sent = False
 
+    # bench time
+
+    def elapse(self, lowest, highest):
+        """The bench spends lowest to highest clk cycles, while the frame stream runs on."""
+        left = self.stream_left
+        self.stream_left = (max(0, left[0] - highest), max(0, left[1] - lowest))
+        self.link.elapse(lowest, highest)
+
+    def advance_to(self, lowest, highest):
+        """The bench waits until lowest to highest cycles after the last accepted request."""
+        since = self.link.since
+        self.elapse(max(0, lowest - since[1]), max(0, highest - since[0]))
+        self.link.since = None if lowest >= IDLE_CYCLES else (lowest, highest)
+
+    def after(self, cycles):
+        since = self.link.since
+        return None if since is None else (since[0] + cycles[0], since[1] + cycles[1])
+
     # link
 
-    def request(self, voltages):
+    def offer(self):
+        self.offered_at = self.after(OFFER_CYCLES)
+
+    def request(self, voltages, at=None, offered=False):
+        """A request that the bench offers after the frames sent before it, or exactly at cycles after the
+        previous one, or that it has offered already and accepts once lk_in_ready rises."""
         if not self.ready:
             self.init()
         if not self.result_taken:
@@ -695,8 +783,23 @@ class Engine:
         if not self.stream_settled and self.good_frame_sent:
             self.stream_settled = True
 
-        n = self.link.accept()
+        since = self.link.since
+        if offered:
+            arrival = self.offered_at
+            if since is not None:
+                arrival = (max(arrival[0], since[0] + 1), max(arrival[1], since[1] + 1))
+        else:
+            wait = self.stream_left
+            self.stream_left = (0, 0)
+            arrival = self.after((wait[0] + OFFER_CYCLES[0], wait[1] + OFFER_CYCLES[1]))
+            if at is not None:
+                if arrival is None or arrival[1] > at or at < STEP_SPACING:
+                    raise TimingError("request %d cycles after the previous one, which the bench may pass" % at)
+                arrival = (at, at)
+        n = self.link.accept(arrival)
         self.frames.boundary()
+        self.result_cycles = RESULT_CYCLES if any(self.cfg.step_active(u) for u in range(INPUTS)) \
+            else EMPTY_RESULT_CYCLES
 
         outputs = []
         for u in range(INPUTS):
@@ -713,9 +816,22 @@ class Engine:
         self.ring_packets = 0
         return outputs
 
-    def take_result(self):
+    def take_result(self, at=None):
+        """The bench takes the result once it is valid, or exactly at cycles after its request."""
         if self.result_taken:
             raise TimingError("no result outstanding")
+        since = self.link.since
+        latency = self.result_cycles
+        stall = RESULT_STALL_CYCLES if self.result_stall else 0
+        if at is not None:
+            if since is None or since[1] + TAKE_CYCLES[1] > at or latency[1] + TAKE_CYCLES[0] > at:
+                raise TimingError("result taken %d cycles after its request, which the bench may pass" % at)
+            self.advance_to(at, at)
+        elif since is None:
+            self.elapse(TAKE_CYCLES[0], TAKE_CYCLES[1] + stall)
+        else:
+            self.advance_to(max(since[0], latency[0]) + TAKE_CYCLES[0],
+                            max(since[1], latency[1]) + TAKE_CYCLES[1] + stall)
         self.result_taken = True
         self.ring_packets = None
         if not self.ack_settled and self.link.step - 1 > self.ack_step:

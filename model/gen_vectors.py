@@ -1,5 +1,6 @@
 import argparse
 import copy
+import json
 import math
 import sys
 import time
@@ -29,9 +30,9 @@ ALL_TYPES = range(len(ph.MODULE_TYPES))
 
 
 class Scenario:
-    def __init__(self, name, description):
+    def __init__(self, name, description, stream_gaps=False, result_stall=False):
         self.name = name
-        self.engine = en.Engine()
+        self.engine = en.Engine(stream_gaps=stream_gaps, result_stall=result_stall)
         self.lines = [HEADER, "# " + description]
         self.steps = 0
         self.sustain_left = 0
@@ -53,7 +54,7 @@ class Scenario:
     # resets
 
     def reset(self, which, cycles):
-        self.engine.reset(core=which in ("both", "core"), ring=which in ("both", "ring"))
+        self.engine.reset(core=which in ("both", "core"), ring=which in ("both", "ring"), ring_cycles=cycles)
         self.emit("reset %s %d" % (which, cycles))
 
     def reset_together(self, core_cycles, ring_cycles):
@@ -65,7 +66,7 @@ class Scenario:
         # The bench keeps offering what it holds (an offered request, queued frames) through the reset, sends
         # words into the ring during a ring reset, which must be dropped, and passes a packet for another node
         # through the ring during a core reset. The ring packet after a ring reset starts in its first cycle.
-        self.engine.reset(core=which in ("both", "core"), ring=which in ("both", "ring"))
+        self.engine.reset(core=which in ("both", "core"), ring=which in ("both", "ring"), ring_cycles=ring_cycles + 1)
         self.emit("reset_busy %s %d %d" % (which, core_cycles, ring_cycles))
 
     def commit_reset(self, which, offset, core_cycles=CORE_RESET, ring_cycles=RING_RESET):
@@ -149,12 +150,13 @@ class Scenario:
             self.sustain_left -= 1
 
     def offer(self, voltages):
-        # a request offered while lk_in_ready is low, held through a reset until accept
+        # a request offered while lk_in_ready is low, held through a reset or a result until accept
         self.offered = [F(v) for v in voltages]
+        self.engine.offer()
         self.emit("offer " + " ".join("%06x" % w for w in self.offered))
 
     def accept(self):
-        self.engine.request(self.offered)
+        self.engine.request(self.offered, offered=True)
         self.emit("accept")
         self.steps += 1
         for beats in self.held_frames:
@@ -417,11 +419,11 @@ def idle():
 
 
 def frames():
-    s = Scenario("frames", "short, long and late frames, interpolation weight and frame status")
+    s = Scenario("frames", "short, long and late frames, interpolation weight and frame status", stream_gaps=True)
     start(s, (1 << 0) | (1 << 3) | (1 << 7))
     s.frame(*sky(0))
     s.step(operating_voltages(0))
-    s.read(en.STATUS, en.STATUS_TWO_FRAMES | en.STATUS_FRAME_ERROR | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_TWO_FRAMES | en.STATUS_FRAME_ERROR | en.STATUS_READY | en.STATUS_STEP_LATE)
 
     s.comment("short frame, discarded, then a good frame into the same slot")
     s.frame_short(100)
@@ -514,26 +516,26 @@ def ring():
     s.commit(1)
     s.res()
     s.step(operating_voltages(7))
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_STEP_LATE)
 
     s.comment("a commit while the transfer is pending is refused")
     s.write(en.global_address("dimax"), F(4.0))
     s.req(operating_voltages(8))
     s.commit(0)
     s.res()
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_STEP_LATE)
     for n in range(9, 17):
         s.step(operating_voltages(n))
         if n in (10, 14):
             s.frame(*sky(3 + (n - 10) // 4))
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
 
     s.comment("the next commit is accepted and clears the refusal")
     s.req(operating_voltages(17))
     s.foreign()
     s.commit(1)
     s.res()
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_STEP_LATE)
     for n in range(18, 28):
         s.step(operating_voltages(n))
         if n == 20:
@@ -553,14 +555,14 @@ def ring():
     s.step(operating_voltages(30))
     s.idle(2400)
     s.wait_ready()
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
     for n in range(31, 34):
         s.step(operating_voltages(n))
     return s
 
 
 def link_stall():
-    s = Scenario("link_stall", "ordinary traffic on four inputs for runs with result backpressure")
+    s = Scenario("link_stall", "ordinary traffic on four inputs for runs with result backpressure", result_stall=True)
     start(s, 0x5A)
     two_frames(s)
     frame = run(s, 10, 2)
@@ -569,15 +571,24 @@ def link_stall():
     s.req(operating_voltages(12))
     s.commit(1)
     s.res()
-    run(s, 14, 13, first_frame=frame)
+    frame = run(s, 8, 13, first_frame=frame)
+    s.comment("input 7 switched in the gap of step 20, which cleared step_late")
+    s.idle(400)
+    s.read(en.STATUS)
+    run(s, 6, 21, first_frame=frame)
     return s
 
 
-def core_reset_in_step(scenario, n):
+def core_reset_in_step(scenario, n, read_in_init=False):
     scenario.comment("the result of this request is lost in the reset")
     scenario.req(operating_voltages(n))
     scenario.idle(300)
     scenario.reset("core", CORE_RESET)
+    if read_in_init:
+        # the end of the initialization clears step_late as well, so only a read before it shows what rst_n did
+        scenario.comment("rst_n cleared step_late, seen while the core initializes")
+        scenario.idle(100)
+        scenario.read(en.STATUS, en.STATUS_STEP_LATE)
     scenario.wait_ready()
     scenario.idle(400)
 
@@ -589,7 +600,7 @@ def reset_core():
     frame = run(s, 6, 2)
 
     s.comment("core reset after one commit")
-    core_reset_in_step(s, 8)
+    core_reset_in_step(s, 8, read_in_init=True)
     s.read(en.STATUS)
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
 
@@ -644,9 +655,13 @@ def core_reset_busy(s, n, frame, which="core"):
         s.comment("during the reset wrote nothing")
         s.write(en.global_address("tdef"), F(301.0))
         s.read(DROPPED_ADDRESS)
-    s.comment("the offered request and frame are taken once the core has initialized")
+    s.comment("the offered request and frame are taken once the core has initialized, the request not late")
     s.accept()
     s.res()
+    if which == "both":
+        s.comment("every input is disabled, so the result comes at once and the read waits for step_late to cross")
+        s.idle(50)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_STEP_LATE)
     return run(s, 5, n + 2, first_frame=frame + 2)
 
 
@@ -662,8 +677,10 @@ def reset_ring():
     s.commit(1)
     s.res()
     frame = run(s, 10, 5, first_frame=frame)
+    s.comment("the transfer cleared step_late, and the request after this read is late")
+    s.read(en.STATUS)
 
-    s.comment("ring reset after two commits, while a step is in flight, ring access right after it")
+    s.comment("ring reset after two commits, while a step is in flight, ring access right after it; step_late stays")
     s.req(operating_voltages(15))
     s.reset("ring", RING_RESET)
     s.write(en.global_address("gceil"), F(32.0))
@@ -672,7 +689,7 @@ def reset_ring():
     s.read(en.INPUT_ENABLES)
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
     s.read(en.HELD_BASE + en.type_address(2, "kb"))
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_STEP_LATE)
     frame = run(s, 3, 16, first_frame=frame)
 
     s.comment("third commit with traffic, then a ring reset while its transfer is pending")
@@ -690,13 +707,14 @@ def reset_ring():
     s.read(en.INPUT_ENABLES)
     run(s, 8, 22, first_frame=frame)
     s.idle(300)
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
     s.read(en.HELD_BASE + en.STRING_BASE + 9)
     s.read(en.HELD_BASE + en.global_address("gceil"))
 
     s.comment("rg_rst_n alone at its minimum length in mid-traffic: a step in flight, a write packet cut by the")
     s.comment("reset and more words during it, all dropped, and a write whose header arrives in the first cycle")
     s.comment("after it")
+    s.idle(100)
     s.req(operating_voltages(30))
     s.reset_busy("ring")
     s.write(en.global_address("tdef"), F(300.5))
@@ -705,7 +723,7 @@ def reset_ring():
     s.res()
     s.step(operating_voltages(31))
     s.idle(300)
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
     return s
 
 
@@ -745,7 +763,7 @@ def reset_both():
     s.reset_together(CORE_RESET, RING_RESET)
     s.wait_ready()
     s.idle(400)
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
     s.step(operating_voltages(26))
     return s
@@ -815,7 +833,7 @@ def reset_cross(full=False):
             s.idle(1100)
         else:
             settle_packets(s)
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
     s.step(operating_voltages(0))
     s.idle(1100)
@@ -827,7 +845,7 @@ def reset_cross(full=False):
         s.commit_reset("ring", offset)
         s.read(en.INPUT_ENABLES)
         s.idle(1100)
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
     s.write(en.INPUT_ENABLES, 0x81)
     s.read(en.INPUT_ENABLES)
 
@@ -837,7 +855,7 @@ def reset_cross(full=False):
         s.commit_reset("both", offset)
         s.wait_ready()
         settle_packets(s)
-    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY)
+    s.read(en.STATUS, en.STATUS_PENDING | en.STATUS_REFUSED | en.STATUS_READY | en.STATUS_STEP_LATE)
     s.read(en.HELD_BASE + en.INPUT_ENABLES)
 
     s.comment("the engine runs normally after the sweeps")
@@ -1177,6 +1195,16 @@ SCENARIOS = (full_load, two_input, idle, frames, ring, link_stall, reset_core, r
              reset_cross_full, limits, sweep)
 
 
+def check_run(scenario):
+    """The timing of the vectors holds for the plusargs of the scenario's run in design.json."""
+    runs = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+    words = next((run.split() for run in runs if run.split()[0] == "+test=" + scenario.name), [])
+    engine = scenario.engine
+    if engine.stream_gaps != ("+fs_gaps" in words) or engine.result_stall != ("+link_stall" in words):
+        raise ValueError("%s: the bench run has %s, the scenario was timed for stream gaps %s and result stalls %s" % (
+            scenario.name, " ".join(words[1:]) or "no options", engine.stream_gaps, engine.result_stall))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="scenarios to write, all by default")
@@ -1190,6 +1218,7 @@ def main():
     for build in chosen:
         started = time.time()
         scenario = build()
+        check_run(scenario)
         path = scenario.save(arguments.out)
         print("%-11s %3d steps %6d lines %6.1f s  %s" % (scenario.name, scenario.steps, len(scenario.lines),
                                                          time.time() - started, path))

@@ -6,7 +6,7 @@ module pv_cfg (
     input  logic                   load_grant,
     output logic                   core_ack,
     output logic                   core_load_request,
-    output logic [3:0]             core_status,
+    output logic [4:0]             core_status,
     output logic [7:0]             held_address,
     input  logic [23:0]            held_data,
 
@@ -21,6 +21,7 @@ module pv_cfg (
     input  logic                   two_frames,
     input  logic                   frame_late,
     input  logic                   frame_error,
+    input  logic                   step_late,
     output logic                   frame_flags_clear,
     output logic [23:0]            weight_step,
 
@@ -112,9 +113,9 @@ module pv_cfg (
     // status levels to the ring
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            core_status <= 4'd0;
+            core_status <= 5'd0;
         end else begin
-            core_status <= {two_frames, init_done, frame_error, frame_late};
+            core_status <= {step_late, two_frames, init_done, frame_error, frame_late};
         end
     end
 

@@ -47,7 +47,7 @@ module pv_engine #(
     logic                   load_grant;
     logic                   core_ack;
     logic                   core_load_request;
-    logic [3:0]             core_status;
+    logic [4:0]             core_status;
     logic [7:0]             held_address;
     logic [23:0]            held_data;
 
@@ -82,6 +82,7 @@ module pv_engine #(
     logic                  frame_late;
     logic                  frame_error;
     logic                  frame_flags_clear;
+    logic                  step_late;
     logic [23:0]           weight_step;
     logic [23:0]           frame_weight;
     logic                  refresh_start;
@@ -119,6 +120,7 @@ module pv_engine #(
         .two_frames(two_frames),
         .frame_late(frame_late),
         .frame_error(frame_error),
+        .step_late(step_late),
         .frame_flags_clear(frame_flags_clear),
         .weight_step(weight_step),
         .refresh_start(refresh_start),
@@ -222,6 +224,8 @@ module pv_engine #(
         .step_cycle(step_cycle),
         .link_idle(link_idle),
         .step_vin(step_vin),
+        .flags_clear(frame_flags_clear),
+        .step_late(step_late),
         .result_valid(result_valid),
         .result_data(result_data)
     );

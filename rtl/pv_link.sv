@@ -18,6 +18,8 @@ module pv_link (
     output logic [9:0]   step_cycle,
     output logic         link_idle,
     output logic [191:0] step_vin,
+    input  logic         flags_clear,
+    output logic         step_late,
 
     input  logic         result_valid,
     input  logic [383:0] result_data
@@ -81,6 +83,24 @@ module pv_link (
 
     assign step_cycle = since_accept[10] ? 10'h3FF : since_accept[9:0];
     assign link_idle = since_accept == 11'(IDLE_CYCLES);
+
+    // late step boundary
+    // since_accept holds N - 1 at a request accepted N cycles after the last one, so a late
+    // request has 600 < N < 1024; the counter stops at 1024, which also covers reset
+    logic late_accept;
+
+    assign late_accept = accept && since_accept >= 11'(STEP_SPACING) && since_accept < 11'(IDLE_CYCLES - 1);
+
+    // a late request in the cycle that a transfer ends is kept
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            step_late <= 1'b0;
+        end else if (late_accept) begin
+            step_late <= 1'b1;
+        end else if (flags_clear) begin
+            step_late <= 1'b0;
+        end
+    end
 
     // request register
     // it loads in every cycle that the registered ready is high, so its clock gates are enabled from

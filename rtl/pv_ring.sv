@@ -14,7 +14,7 @@ module pv_ring #(
     output logic                   load_grant,
     input  logic                   core_ack,
     input  logic                   core_load_request,
-    input  logic [3:0]             core_status,
+    input  logic [4:0]             core_status,
 
     input  logic [7:0]             held_address,
     output logic [23:0]            held_data
@@ -59,6 +59,7 @@ module pv_ring #(
     logic frame_error_sync;
     logic ready_sync;
     logic two_frames_sync;
+    logic step_late_sync;
 
     pv_sync #(.WIDTH(2)) u_handshake_sync (
         .clk(rg_clk),
@@ -66,10 +67,10 @@ module pv_ring #(
         .out_level({load_request_sync, ack_sync})
     );
 
-    pv_sync #(.WIDTH(4)) u_status_sync (
+    pv_sync #(.WIDTH(5)) u_status_sync (
         .clk(rg_clk),
         .in_level(core_status),
-        .out_level({two_frames_sync, ready_sync, frame_error_sync, frame_late_sync})
+        .out_level({step_late_sync, two_frames_sync, ready_sync, frame_error_sync, frame_late_sync})
     );
 
     // handshake state
@@ -316,7 +317,7 @@ module pv_ring #(
     logic [23:0] status_word;
     logic [23:0] read_value;
 
-    assign status_word = {18'd0, two_frames_sync, ready_sync, frame_error_sync, frame_late_sync, refused,
+    assign status_word = {17'd0, step_late_sync, two_frames_sync, ready_sync, frame_error_sync, frame_late_sync, refused,
         transfer_request};
 
     always_comb begin

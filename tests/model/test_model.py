@@ -428,6 +428,119 @@ def test_both_resets():
     assert engine.read(en.HELD_BASE + en.type_address(0, "rs")) == 0
 
 
+def late_bit(engine):
+    return engine.read(en.STATUS, en.STATUS_STEP_LATE) >> 6
+
+
+def test_step_late_window():
+    engine = configured_engine(0x01)
+    voltages = [F(600.0)] * 8
+    step(engine)
+    assert late_bit(engine) == 0
+    for spacing, late in ((600, 0), (1024, 0), (1023, 1)):
+        engine.request(voltages, at=1100)
+        engine.take_result()
+        engine.request(voltages, at=spacing)
+        engine.take_result()
+        assert late_bit(engine) == late, spacing
+
+    # a ring packet between a result and the next request makes it late
+    engine.reset(core=True, ring=False)
+    engine.wait_ready()
+    step(engine, 2)
+    assert late_bit(engine) == 0
+    step(engine)
+    assert late_bit(engine) == 1
+
+
+def test_step_late_held_request():
+    engine = configured_engine(0x01)
+    voltages = [F(600.0)] * 8
+    step(engine)
+    for taken, late in ((599, 0), (1023, 0), (600, 1)):
+        engine.request(voltages)
+        engine.offer()
+        engine.take_result(at=taken)
+        engine.request(voltages, offered=True)
+        engine.take_result()
+        assert engine.link.step_late == bool(late), taken
+
+
+def test_step_late_cleared_by_transfers_and_rst_n():
+    engine = configured_engine(0x01)
+    voltages = [F(600.0)] * 8
+    step(engine)
+    engine.request(voltages, at=700)
+    engine.take_result()
+    assert engine.link.step_late
+
+    # rg_rst_n alone keeps it, rst_n clears it and the first request after it is not late
+    engine.reset(core=False, ring=True, ring_cycles=4)
+    assert late_bit(engine) == 1
+    engine.reset(core=True, ring=False)
+    assert engine.read(en.STATUS, en.STATUS_STEP_LATE) == 0
+    step(engine)
+    assert not engine.link.step_late
+
+    # the end of a transfer input by input clears it after the late request of its last switch
+    engine.write(en.INPUT_ENABLES, 0x03)
+    engine.request(voltages)
+    assert engine.commit() == 1
+    engine.take_result()
+    for _ in range(7):
+        engine.request(voltages, at=650)
+        engine.take_result()
+        assert engine.link.step_late
+    engine.request(voltages, at=650)
+    engine.take_result()
+    assert not engine.ring.pending and not engine.link.step_late
+
+    # so does a commit applied at once
+    engine.request(voltages, at=650)
+    engine.take_result()
+    engine.idle(1100)
+    assert engine.link.since is None and engine.commit() == 1
+    assert not engine.link.step_late
+
+
+def test_step_late_left_open_is_refused():
+    engine = en.Engine(stream_gaps=True)
+    engine.wait_ready()
+    voltages = [F(600.0)] * 8
+    step(engine)
+    engine.frame(frame(800.0))
+    step(engine)
+    assert engine.link.step_late is None
+    for mask in (en.STATUS_STEP_LATE, 0xFFFFFFFF):
+        try:
+            engine.read(en.STATUS, mask)
+        except en.TimingError:
+            pass
+        else:
+            raise AssertionError("a status read of step_late that the stream's gaps leave open")
+
+    # a request that the bench can no longer offer at its cycle, and a read right after an empty step
+    engine.reset(core=True, ring=False)
+    engine.wait_ready()
+    step(engine)
+    engine.idle(600)
+    for action in (lambda: engine.request(voltages, at=601), lambda: engine.take_result(at=1000)):
+        try:
+            action()
+        except en.TimingError:
+            pass
+        else:
+            raise AssertionError("a request or result at a cycle that the bench has passed")
+    engine.request(voltages)
+    engine.take_result()
+    try:
+        engine.read(en.STATUS, en.STATUS_STEP_LATE)
+    except en.TimingError:
+        pass
+    else:
+        raise AssertionError("a status read of step_late in the cycles after a request without active inputs")
+
+
 TESTS = [(name, function) for name, function in sorted(globals().items())
          if name.startswith("test_") and callable(function)]
 

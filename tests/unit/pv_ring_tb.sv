@@ -22,7 +22,7 @@ module pv_ring_tb;
     logic        load_grant;
     logic        core_ack;
     logic        core_load_request;
-    logic [3:0]  core_status;
+    logic [4:0]  core_status;
 
     logic        rg_scan_en;
     logic [7:0]  held_address;
@@ -203,14 +203,14 @@ module pv_ring_tb;
     endtask
 
     // the core side moves a level and the ring sees it within three cycles
-    task automatic core_levels(input logic ack, input logic load, input logic [3:0] status);
+    task automatic core_levels(input logic ack, input logic load, input logic [4:0] status);
         core_ack = ack;
         core_load_request = load;
         core_status = status;
         idle(4);
     endtask
 
-    localparam logic [3:0] READY = 4'b0100;
+    localparam logic [4:0] READY = 5'b00100;
 
     initial begin
         corrupt = $test$plusargs("corrupt");
@@ -224,7 +224,7 @@ module pv_ring_tb;
         held_address = 8'h00;
         core_ack = 1'b0;
         core_load_request = 1'b0;
-        core_status = 4'b0000;
+        core_status = 5'b00000;
         rg_rst_n = 1'b0;
         in_reset = 1'b1;
 
@@ -292,13 +292,18 @@ module pv_ring_tb;
         core_levels(1'b0, 1'b0, READY);
 
         // commits are refused while the core is not ready
-        core_levels(1'b0, 1'b0, 4'b0000);
+        core_levels(1'b0, 1'b0, 5'b00000);
         write_random(10);
         commit(1'b0);
-        core_levels(1'b0, 1'b0, 4'b1111);
-        read_status(32'h0000_003E, 32'hFFFF_FFFF);
+        core_levels(1'b0, 1'b0, 5'b11111);
+        read_status(32'h0000_007E, 32'hFFFF_FFFF);
         commit(1'b1);
-        core_levels(1'b1, 1'b1, 4'b1111);
+        core_levels(1'b1, 1'b1, 5'b11111);
+        core_levels(1'b0, 1'b0, READY);
+
+        // step_late alone
+        core_levels(1'b0, 1'b0, 5'b10100);
+        read_status(32'h0000_0050, 32'hFFFF_FFFF);
         core_levels(1'b0, 1'b0, READY);
 
         // ring reset with no transfer pending clears the write set and the held set
@@ -337,7 +342,7 @@ module pv_ring_tb;
         // both resets: the core in reset drives every level low
         write_random(40);
         commit(1'b1);
-        core_levels(1'b0, 1'b0, 4'b0000);
+        core_levels(1'b0, 1'b0, 5'b00000);
         ring_reset(4);
         check(transfer_request === 1'b0, "both resets drop the request");
         for (int a = 0; a < 1024; a++) begin

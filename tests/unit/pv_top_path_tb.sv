@@ -95,6 +95,8 @@ module pv_top_path_tb;
         .step_cycle(step_cycle),
         .link_idle(link_idle),
         .step_vin(step_vin),
+        .flags_clear(1'b0),
+        .step_late(),
         .result_valid(result_valid),
         .result_data(result_data)
     );

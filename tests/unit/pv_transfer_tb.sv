@@ -39,7 +39,7 @@ module pv_transfer_tb;
     logic load_grant;
     logic core_ack;
     logic core_load_request;
-    logic [3:0] core_status;
+    logic [4:0] core_status;
 
     logic [7:0]  held_address;
     logic [23:0] held_data;
@@ -84,6 +84,8 @@ module pv_transfer_tb;
     logic [9:0]   step_cycle;
     logic         link_idle;
     logic [191:0] step_vin;
+    logic         frame_flags_clear;
+    logic         step_late;
     logic         result_valid;
 
     pv_link u_link (
@@ -103,6 +105,8 @@ module pv_transfer_tb;
         .step_cycle(step_cycle),
         .link_idle(link_idle),
         .step_vin(step_vin),
+        .flags_clear(frame_flags_clear),
+        .step_late(step_late),
         .result_valid(result_valid),
         .result_data(384'd0)
     );
@@ -110,7 +114,6 @@ module pv_transfer_tb;
     assign result_valid = step_cycle == 10'd570;
 
     logic [7:0]            input_active;
-    logic                  frame_flags_clear;
     logic [23:0]           weight_step;
     logic                  refresh_start;
     logic [2:0]            refresh_input;
@@ -147,6 +150,7 @@ module pv_transfer_tb;
         .two_frames(1'b0),
         .frame_late(1'b0),
         .frame_error(1'b0),
+        .step_late(step_late),
         .frame_flags_clear(frame_flags_clear),
         .weight_step(weight_step),
         .refresh_start(refresh_start),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Unit tests of the configuration side: the ring node, the transfer between the clocks, and the feeder.
+"""Unit tests of the configuration side: the ring node, the link, the transfer between the clocks, and the feeder.
 
 The feeder bench checks every operating-point word against the model's feeder (model/engine.py on
 model/pvfloat.py). Each bench is built with $SIM_VERILATE (Verilator when unset) under build/cfg/
@@ -43,6 +43,7 @@ GATE = ["rtl/pv_clock_gate.sv", KIT_CELLS]
 BENCHES = {
     "ring": ("pv_ring_tb", ["rtl/pv_sync.sv", "rtl/pv_ring.sv"] + GATE),
     "feeder": ("pv_feeder_tb", ARITH + ["rtl/pv_feeder_pkg.sv", "rtl/pv_band_bus.sv", "rtl/pv_feeder.sv"]),
+    "link": ("pv_link_tb", ["rtl/pv_link.sv"]),
     "transfer": ("pv_transfer_tb", ARITH + [
         "rtl/pv_feeder_pkg.sv", "rtl/pv_sync.sv", "rtl/pv_ring.sv", "rtl/pv_band_bus.sv",
         "rtl/pv_cfg.sv", "rtl/pv_feeder.sv", "rtl/pv_link.sv",
@@ -55,6 +56,7 @@ LINT = {
     "pv_sync": ["rtl/pv_sync.sv"],
     "pv_band_bus": ["rtl/pv_band_bus.sv"],
     "pv_ring": ["rtl/pv_sync.sv", "rtl/pv_ring.sv"] + GATE,
+    "pv_link": ["rtl/pv_link.sv"],
     "pv_cfg": [LINT_WAIVER] + ARITH + ["rtl/pv_feeder_pkg.sv", "rtl/pv_sync.sv", "rtl/pv_band_bus.sv",
                                        "rtl/pv_cfg.sv"],
     "pv_feeder": [LINT_WAIVER] + ARITH + ["rtl/pv_feeder_pkg.sv", "rtl/pv_band_bus.sv", "rtl/pv_feeder.sv"],

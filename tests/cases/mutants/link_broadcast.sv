@@ -13,6 +13,7 @@ module link_broadcast (
 
     input  logic         init_done,
     input  logic         apply_busy,
+    input  logic         flags_clear,
     input  logic [7:0]   input_active,
     input  logic         result_valid,
     input  logic [383:0] result_data,
@@ -53,6 +54,8 @@ module link_broadcast (
         .step_cycle(step_cycle),
         .link_idle(link_idle),
         .step_vin(step_vin),
+        .flags_clear(flags_clear),
+        .step_late(),
         .result_valid(result_valid),
         .result_data(result_data)
     );

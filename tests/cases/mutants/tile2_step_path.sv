@@ -39,7 +39,7 @@ module tile2_step_path (
     // configuration
     logic             core_ack;
     logic             core_load_request;
-    logic [3:0]       core_status;
+    logic [4:0]       core_status;
     logic [7:0]       held_address;
     logic             step_valid;
     logic [2:0]       step_number;
@@ -50,6 +50,7 @@ module tile2_step_path (
     logic             apply_busy;
     logic [7:0]       input_active;
     logic             frame_flags_clear;
+    logic             step_late;
     logic [23:0]      weight_step;
     logic             refresh_start;
     logic [2:0]       refresh_input;
@@ -82,6 +83,7 @@ module tile2_step_path (
         .two_frames(two_frames),
         .frame_late(frame_late),
         .frame_error(frame_error),
+        .step_late(step_late),
         .frame_flags_clear(frame_flags_clear),
         .weight_step(weight_step),
         .refresh_start(refresh_start),
@@ -118,6 +120,8 @@ module tile2_step_path (
         .step_cycle(step_cycle),
         .link_idle(link_idle),
         .step_vin(step_vin),
+        .flags_clear(frame_flags_clear),
+        .step_late(step_late),
         .result_valid(result_valid),
         .result_data(result_data)
     );
