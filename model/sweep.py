@@ -1,6 +1,8 @@
 import argparse
 import copy
 import math
+import multiprocessing
+import random
 import sys
 import time
 from pathlib import Path
@@ -294,6 +296,72 @@ def run_grid(lanes=2):
     return rows
 
 
+# partial shading: the strings settle from a warm start at a new Vin within LIMIT_STEPS and stay there
+SHADED_STEPS = 16
+SHADED_SETTLE_VIN = 300.0
+SHADED_TEMPERATURE = 298.15
+SHADED_LOW_VIN = 111.0
+
+
+def mono_aged_case():
+    """Four strings of type 6 with modules 0 and 1 at 100 W/m2 and the rest at 1000 W/m2, settled at 750 V."""
+    bench = StringBench(types=(6, 6, 6, 6))
+    irradiance = []
+    for _ in range(en.STRINGS):
+        irradiance += [100.0, 100.0] + [1000.0] * 18
+    bench.set_irradiance(irradiance, SHADED_TEMPERATURE)
+    for _ in range(12):
+        bench.step(750.0)
+    return bench, 100.0
+
+
+def shaded_array(seed):
+    """Random types, 600 to 1100 W/m2, 15% of the modules shaded to 10 to 50%, settled at 300 V; then a Vin
+    below 111 V for even seeds and up to the lowest string open-circuit voltage for odd ones."""
+    rng = random.Random(seed)
+    types = tuple(rng.randrange(len(ph.MODULE_TYPES)) for _ in range(en.STRINGS))
+    bench = StringBench(types=types)
+    irradiance = []
+    for _ in range(en.MODULES):
+        g = rng.uniform(600.0, 1100.0)
+        if rng.random() < 0.15:
+            g *= rng.uniform(0.1, 0.5)
+        irradiance.append(g)
+    bench.set_irradiance(irradiance, SHADED_TEMPERATURE)
+    for _ in range(12):
+        bench.step(SHADED_SETTLE_VIN)
+    open_circuit = min(solver.voltage(0.0) for solver in bench.solvers())
+    vin = rng.uniform(0.0, SHADED_LOW_VIN if seed % 2 == 0 else open_circuit)
+    return bench, vin
+
+
+def shaded_run(case):
+    """Steps to settle for good (None if not within SHADED_STEPS), the worst error at the end, and Vin."""
+    name, build, argument = case
+    bench, vin = build(*argument)
+    settled = None
+    for n in range(1, SHADED_STEPS + 1):
+        results, iterations = bench.step(vin)
+        outcome = evaluate(bench, vin, results, iterations)
+        if within(outcome):
+            settled = settled or n
+        else:
+            settled = None
+    worst = max(outcome, key=lambda item: abs(item["error"]) / item["limit"])
+    return {"name": name, "vin": vin, "types": bench.types, "steps": settled, "worst": worst,
+            "currents": [item["current"] for item in outcome],
+            "passed": settled is not None and settled <= LIMIT_STEPS}
+
+
+def run_shaded(arrays, jobs):
+    cases = [("type 6, modules 0 and 1 at 100 W/m2", mono_aged_case, ())]
+    cases += [("random array %d" % seed, shaded_array, (seed,)) for seed in range(arrays)]
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            return pool.map(shaded_run, cases)
+    return [shaded_run(case) for case in cases]
+
+
 def table(header, lines):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
     rule = "  ".join("=" * width for width in widths)
@@ -315,6 +383,8 @@ def main():
     parser.add_argument("--detail", action="store_true", help="print every string of every case")
     parser.add_argument("--tolerance-ma", type=float, default=1000 * TOLERANCE_A)
     parser.add_argument("--grid", action="store_true", help="also settle from three start states over a grid")
+    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays")
+    parser.add_argument("-j", type=int, default=4, help="processes for the shaded arrays")
     arguments = parser.parse_args()
     TOLERANCE_A = arguments.tolerance_ma / 1000.0
 
@@ -349,6 +419,20 @@ def main():
     print(table(("case", "Vin (V)", "G (W/m2)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)",
                  "steps at Imax", "result"), lines))
 
+    shaded = run_shaded(arguments.arrays, arguments.j)
+    print()
+    print("Partial shading: steps from a warm start at a new Vin until every string stays within tolerance "
+          "(of %d, limit %d)" % (SHADED_STEPS, LIMIT_STEPS))
+    print()
+    lines = []
+    for row in shaded:
+        lines.append((row["name"], " ".join(str(t) for t in row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
+                      " ".join("%.3f" % current for current in row["currents"]),
+                      "%s / %.2f" % (milliamperes(row["worst"]["error"]), 1000 * row["worst"]["limit"]),
+                      "pass" if row["passed"] else "FAIL"))
+    print(table(("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result"),
+                lines))
+
     grid = run_grid(arguments.lanes) if arguments.grid else []
     if grid:
         print()
@@ -366,9 +450,9 @@ def main():
                     row["vin"], row["step"], k, item["current"], item["target"],
                     100 * item["conductance_error"], item["iterations"]))
 
-    failures = sum(not row["passed"] for row in sweep + limits)
+    failures = sum(not row["passed"] for row in sweep + limits + shaded)
     failures += sum(steps is None for _, _, results in grid for steps in results)
-    cases = len(sweep) + len(limits) + sum(len(results) for _, _, results in grid)
+    cases = len(sweep) + len(limits) + len(shaded) + sum(len(results) for _, _, results in grid)
     print()
     print("tolerance: %.1f mA plus two ulp of Vin times the conductance on the current, %.0f%% on the "
           "conductance; %d of %d cases failed; %.1f s" % (1000 * TOLERANCE_A, 100 * CONDUCTANCE_TOLERANCE, failures,
