@@ -246,9 +246,9 @@ module pv_ring #(
     end
 
     // held set
-    // a reset of the ring clears it unless a transfer was under way when the reset
-    // began or the core has started to read since; a core in reset too will load it
-    // again, so then it is cleared in any case
+    // a reset of the ring clears it unless busy, which status bit 0 shows, was high
+    // when the reset began; a core in reset too will load it again, so then it is
+    // cleared in any case
     logic                   held_keep;
     logic                   held_clear;
     logic                   held_clk;
@@ -314,11 +314,12 @@ module pv_ring #(
     end
 
     // read data
+    // pending shows busy, every level that refuses a commit
     logic [23:0] status_word;
     logic [23:0] read_value;
 
     assign status_word = {17'd0, step_late_sync, two_frames_sync, ready_sync, frame_error_sync, frame_late_sync, refused,
-        transfer_request};
+        busy};
 
     always_comb begin
         case (header_address[9:8])

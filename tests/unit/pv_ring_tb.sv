@@ -212,6 +212,39 @@ module pv_ring_tb;
 
     localparam logic [4:0] READY = 5'b00100;
 
+    // A status read and, with no idle cycle, a commit right behind it, as a host polls. A commit must be
+    // accepted whenever the read showed pending clear and ready, and an accepted one copies the write set.
+    int pair_refusals;
+
+    task automatic status_commit_pair(output bit accepted);
+        logic [15:0] status;
+        packet(NODE, 2'd2, 10'(STATUS), 32'h0, 32'h0, 32'h0);
+        status = rg_out_data;
+        packet(NODE, 2'd3, 10'h0, 32'h0, 32'h0, 32'h0);
+        accepted = rg_out_data == 16'd1;
+        if (!status[0] && status[4] && !accepted) begin
+            pair_refusals++;
+        end
+        check(status[0] || !status[4] || accepted,
+            $sformatf("commit refused right after a status read %h that shows pending clear", status));
+        if (accepted) begin
+            for (int a = 0; a < 1024; a++) begin
+                held_set[a] = write_set[a];
+            end
+        end
+    endtask
+
+    // pairs back to back, a given number of them or until one is accepted
+    task automatic poll(input int pairs, input bit until_accepted);
+        bit accepted;
+        accepted = 1'b0;
+        for (int i = 0; i < pairs && !(until_accepted && accepted); i++) begin
+            status_commit_pair(accepted);
+            check(until_accepted || !accepted, "commit accepted while a level of the handshake is high");
+        end
+        check(!until_accepted || accepted, $sformatf("a commit accepted within %0d pairs", pairs));
+    endtask
+
     initial begin
         corrupt = $test$plusargs("corrupt");
         for (int a = 0; a < 1024; a++) begin
@@ -280,7 +313,7 @@ module pv_ring_tb;
         commit(1'b0);
         core_levels(1'b1, 1'b1, READY);
         check(transfer_request === 1'b0, "request dropped on the acknowledgement");
-        read_status(32'h0000_0002, 32'h0000_0003);
+        read_status(32'h0000_0003, 32'h0000_0003);
         commit(1'b0);
         core_levels(1'b0, 1'b0, READY);
         check(load_grant === 1'b0, "grant follows the load request down");
@@ -305,6 +338,40 @@ module pv_ring_tb;
         core_levels(1'b0, 1'b0, 5'b10100);
         read_status(32'h0000_0050, 32'hFFFF_FFFF);
         core_levels(1'b0, 1'b0, READY);
+
+
+        // status bit 0 shows every level that refuses a commit: a host that polls with a status read and a
+        // commit right behind it across each change of the levels, as a transfer and an initialization make
+        // them, has its first commit after a read showing pending clear accepted
+        write_random(20);
+        commit(1'b1);
+        core_load_request = 1'b1;
+        poll(3, 1'b0);
+        core_ack = 1'b1;
+        poll(3, 1'b0);
+        check(transfer_request === 1'b0, "request dropped on the acknowledgement while polled");
+        write_random(20);
+        core_ack = 1'b0;
+        core_load_request = 1'b0;
+        poll(10, 1'b1);
+        check(transfer_request === 1'b1, "polled commit raises the request");
+        check_held("polled commit after a transfer");
+        core_levels(1'b0, 1'b1, READY);
+        core_levels(1'b1, 1'b1, READY);
+        core_levels(1'b0, 1'b0, READY);
+        core_levels(1'b0, 1'b0, 5'b00000);
+        write_random(20);
+        core_load_request = 1'b1;
+        poll(3, 1'b0);
+        core_status = READY;
+        poll(3, 1'b0);
+        core_load_request = 1'b0;
+        poll(10, 1'b1);
+        check_held("polled commit after an initialization");
+        core_levels(1'b0, 1'b1, READY);
+        core_levels(1'b1, 1'b1, READY);
+        core_levels(1'b0, 1'b0, READY);
+        $display("status poll: %0d commits refused after a read that showed pending clear", pair_refusals);
 
         // ring reset with no transfer pending clears the write set and the held set
         write_random(30);

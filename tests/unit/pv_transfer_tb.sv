@@ -8,10 +8,14 @@ module pv_transfer_tb;
     localparam int CORE_RESET = 32;
     localparam int RING_RESET = 4;
 
+    // ring clock periods of the phase sweeps, 103, 100 and 97 MHz
+    localparam int SWEEP_PERIODS [3] = '{9709, 10007, 10309};
+
     logic clk = 1'b0;
     logic rg_clk = 1'b0;
     always #(CLK_PERIOD / 2) clk = ~clk;
-    always #(RG_PERIOD / 2) rg_clk = ~rg_clk;
+    int rg_period = RG_PERIOD;
+    always #(rg_period / 2) rg_clk = ~rg_clk;
 
     int errors = 0;
     int checks = 0;
@@ -818,6 +822,105 @@ module pv_transfer_tb;
         check(captures == captures_before && !core_load_request, $sformatf("no transfer after %s", name));
     endtask
 
+    // a status read and, with no idle cycle, a commit right behind it; the status word is the read's low word
+    task automatic ring_status_commit(output logic [15:0] status, output bit accepted);
+        wait (!ring_in_reset && !ring_hold);
+        ring_busy = 1'b1;
+        ring_word(1'b1, {NODE, 2'd2, 10'h200});
+        ring_word(1'b1, 16'd0);
+        ring_word(1'b1, 16'd0);
+        status = rg_out_data;
+        ring_word(1'b1, {NODE, 2'd3, 10'd0});
+        ring_word(1'b1, 16'd0);
+        ring_word(1'b1, 16'd0);
+        accepted = rg_out_valid && rg_out_data == 16'd1;
+        ring_busy = 1'b0;
+    endtask
+
+    task automatic ring_read(input int address, output logic [23:0] value);
+        wait (!ring_in_reset && !ring_hold);
+        ring_busy = 1'b1;
+        ring_word(1'b1, {NODE, 2'd2, 10'(address)});
+        ring_word(1'b1, 16'd0);
+        value[23:16] = rg_out_data[7:0];
+        ring_word(1'b1, 16'd0);
+        value[15:0] = rg_out_data;
+        ring_busy = 1'b0;
+        ring_word(1'b0, 16'd0);
+    endtask
+
+    // the held set in the ring against a register set
+    function automatic bit held_is(input logic [23:0] set [1024]);
+        bit ok;
+        ok = held_inputs == set['h0A0][7:0];
+        for (int a = 0; a < 'h0A9; a++) begin
+            if (width_of(a) > 0 && a < 'h080) begin
+                ok &= held_type[a / 16][a % 16] == set[a];
+            end else if (width_of(a) > 0 && a < 'h0A0) begin
+                ok &= held_string[a - 'h080] == set[a][3:0];
+            end else if (width_of(a) > 0 && a > 'h0A0) begin
+                ok &= held_global[a - 'h0A1] == set[a];
+            end
+        end
+        return ok;
+    endfunction
+
+    // A commit is accepted and applied, at once or input by input. The host then polls with a status read and
+    // a commit right behind it, from delay ring cycles after the commit, until a read shows pending clear and
+    // ready: that commit must be accepted, copy the write set into the held set and set pending.
+    int poll_refusals;
+
+    task automatic status_poll_case(input bit by_input, input int delay);
+        bit          accepted;
+        bit          clear;
+        logic [15:0] status;
+        logic [23:0] value;
+        int          pairs;
+        string       name;
+
+        if (by_input) begin
+            name = $sformatf("status poll after a transfer input by input, delay %0d", delay);
+        end else begin
+            name = $sformatf("status poll after a transfer at once, delay %0d", delay);
+        end
+        lk_in_valid = by_input;
+        if (by_input) begin
+            repeat (700) @(posedge clk);
+        end else begin
+            wait (link_idle);
+        end
+        ring_random_writes($urandom_range(4, 10));
+        ring_commit(accepted);
+        check(accepted, $sformatf("first commit accepted, %s", name));
+        version = write_model;
+        repeat (delay) ring_word(1'b0, 16'd0);
+        ring_random_writes($urandom_range(1, 3));
+
+        pairs = 0;
+        do begin
+            ring_status_commit(status, accepted);
+            pairs++;
+            clear = !status[0] && status[4];
+            if (clear && !accepted) begin
+                poll_refusals++;
+                check(1'b0, $sformatf("commit refused right after a status read %h that shows pending clear, %s",
+                    status, name));
+            end
+        end while (!accepted && !clear && pairs < 3000);
+        check(accepted, $sformatf("a polled commit accepted within %0d pairs, %s", pairs, name));
+        if (accepted) begin
+            check(held_is(write_model), $sformatf("held set copied by the polled commit, %s", name));
+            version = write_model;
+        end
+        ring_read('h200, value);
+        check(value[0] == accepted, $sformatf("status %h after the polled commit, %s", value, name));
+
+        lk_in_valid = 1'b0;
+        settle(name);
+        check_snapshot(version, name);
+        check_applied(version, name);
+    endtask
+
     initial begin
         int step;
         corrupt = $test$plusargs("corrupt");
@@ -863,6 +966,17 @@ module pv_transfer_tb;
             end
             $finish;
         end
+
+        // a status read with a commit right behind it across the clear of pending, for both kinds of
+        // transfer and from each ring cycle of the read and commit pair, at three ring clock periods
+        for (int p = 0; p < 3; p++) begin
+            rg_period = SWEEP_PERIODS[p];
+            for (int i = 0; i < 12; i++) begin
+                status_poll_case(i[0], i / 2);
+            end
+        end
+        rg_period = RG_PERIOD;
+        $display("status poll: %0d commits refused after a read that showed pending clear", poll_refusals);
 
         // a step request at every offset from a commit made while the link was idle
         for (int offset = 0; offset < 400; offset++) begin
