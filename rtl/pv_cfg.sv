@@ -369,17 +369,15 @@ module pv_cfg (
                     init_pending <= 1'b0;
                     init_done <= 1'b1;
                     frame_flags_clear <= 1'b1;
-                    if (owe_ack) begin
-                        core_ack <= 1'b1;
-                        state <= S_ACK;
-                    end else begin
-                        core_load_request <= 1'b0;
-                        state <= S_IDLE;
-                    end
+                    core_ack <= owe_ack;
+                    state <= S_ACK;
                 end
 
+                // the load request falls only a cycle after the ready level has risen, so the
+                // ring never sees ready, the load request and the acknowledgement all low
+                // outside a reset
                 S_ACK: begin
-                    if (!request_sync) begin
+                    if (!request_sync && core_status[2]) begin
                         core_ack <= 1'b0;
                         core_load_request <= 1'b0;
                         state <= S_IDLE;

@@ -80,8 +80,9 @@ module pv_ring #(
 
     assign busy = transfer_request || ack_sync || load_request_sync || load_grant;
 
-    // a core in reset drives all three levels low, which it never does otherwise,
-    // since it raises its load request as soon as its reset ends
+    // a core in reset drives all three levels low, which it never does otherwise, since
+    // it raises its load request as soon as its reset ends and drops it only a cycle
+    // after its ready level has risen
     assign core_in_reset = !ready_sync && !load_request_sync && !ack_sync;
 
     // packet position

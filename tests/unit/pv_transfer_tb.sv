@@ -296,6 +296,24 @@ module pv_transfer_tb;
         ack_sync_q = u_ring.ack_sync;
     end
 
+    // the ring sees the core in reset (ready, load request and acknowledgement all low) only while rst_n is
+    // low and in the three ring cycles that its synchronizers take to see the load request after it
+    time core_reset_end;
+    int  pattern_alarms;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            core_reset_end = $time;
+        end
+    end
+
+    always @(posedge rg_clk) begin
+        if (started && rst_n && u_ring.core_in_reset && $time - core_reset_end > 4 * rg_period) begin
+            pattern_alarms++;
+            check(1'b0, "the ring sees the core in reset while rst_n has been high for four ring cycles");
+        end
+    end
+
     // operating-point and configuration words reach a tile only outside its lane work
     always @(posedge clk) begin
         if (started && rst_n && step_cycle < 10'(500) && ((|tile_op_valid) || (|tile_cfg_valid))) begin
@@ -921,6 +939,54 @@ module pv_transfer_tb;
         check_applied(version, name);
     endtask
 
+    // Every input enabled and committed, then rst_n alone from offset clk cycles after a ring edge, and
+    // rg_rst_n alone from 200 cycles after rst_n rises, while the initialization runs after its read of the held
+    // set, until three ring cycles after lk_in_ready rises. The held set must be kept at every offset.
+    int init_reset_kept;
+    int init_reset_runs;
+
+    task automatic init_ring_reset_case(input int offset);
+        bit          accepted;
+        logic [23:0] value;
+        string       name;
+
+        name = $sformatf("ring reset across the end of an initialization, rst_n %0d clk cycles after a ring edge, %s",
+            offset, $sformatf("ring period %0d ps", rg_period));
+        lk_in_valid = 1'b0;
+        ring_random_writes($urandom_range(4, 10));
+        ring_write('h0A0, 24'hFF);
+        ring_commit(accepted);
+        check(accepted, $sformatf("commit accepted before %s", name));
+        version = write_model;
+        settle(name);
+
+        @(posedge rg_clk);
+        repeat (offset) @(posedge clk);
+        core_reset(CORE_RESET);
+        repeat (200) @(posedge clk);
+        check(core_load_request && !lk_in_ready, $sformatf("initialization running at the ring reset, %s", name));
+        rg_rst_n = 1'b0;
+        ring_in_reset = 1'b1;
+        wait (lk_in_ready);
+        repeat (3) @(posedge rg_clk);
+        #100;
+        rg_rst_n = 1'b1;
+        ring_in_reset = 1'b0;
+        for (int a = 0; a < 1024; a++) begin
+            write_model[a] = 24'd0;
+        end
+
+        ring_read('h1A0, value);
+        init_reset_runs++;
+        if (value == 24'hFF && held_is(version)) begin
+            init_reset_kept++;
+        end
+        check(value == 24'hFF, $sformatf("held input enables %h, expected ff, after %s", value, name));
+        check(held_is(version), $sformatf("held set kept through %s", name));
+        settle(name);
+        check_applied(version, name);
+    endtask
+
     initial begin
         int step;
         corrupt = $test$plusargs("corrupt");
@@ -975,8 +1041,19 @@ module pv_transfer_tb;
                 status_poll_case(i[0], i / 2);
             end
         end
-        rg_period = RG_PERIOD;
         $display("status poll: %0d commits refused after a read that showed pending clear", poll_refusals);
+
+        // a ring reset across the end of an initialization, rst_n moved by one clk cycle against the ring's
+        // edges over two ring periods, at three ring clock periods
+        for (int p = 0; p < 3; p++) begin
+            rg_period = SWEEP_PERIODS[p];
+            for (int offset = 0; offset < 26; offset++) begin
+                init_ring_reset_case(offset);
+            end
+        end
+        rg_period = RG_PERIOD;
+        $display("ring reset across the end of an initialization: held set kept in %0d of %0d runs",
+            init_reset_kept, init_reset_runs);
 
         // a step request at every offset from a commit made while the link was idle
         for (int offset = 0; offset < 400; offset++) begin
@@ -994,6 +1071,7 @@ module pv_transfer_tb;
             end
         end
 
+        $display("ring saw the core in reset outside a core reset %0d times", pattern_alarms);
         $display("longest at-once hold of the link: %0d cycles", busy_longest);
         $display("longest initialization with the ring out of reset: %0d cycles", init_longest);
         $display("%0d checks, %0d errors", checks, errors);
