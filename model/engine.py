@@ -99,12 +99,17 @@ class Configuration:
 
 
 class RingNode:
+    """pending is status bit 0 once the handshake has come to rest: set from an accepted commit until the core's
+    acknowledgement. In the design it also covers the tail of the handshake after the acknowledgement and every load
+    of the held set by the core (so every initialization), which the Engine's timing checks keep reads away from."""
+
     def __init__(self):
         self.pending = False
         self.held_set = {}
         self.reset()
 
     def reset(self):
+        # a ring reset keeps the held set only if pending is set when it begins
         self.write_set = {}
         self.refused = False
         if not self.pending:
@@ -589,6 +594,9 @@ class Engine:
     def reset(self, core, ring, ring_cycles=0):
         """ring_cycles: rg_clk cycles that a ring reset alone takes in the bench."""
         self.ring_packets = None
+        if ring and not core and not self.ready:
+            # pending shows while the core loads the held set, so the ring keeps it until the initialization ends
+            raise TimingError("ring reset while the core may still initialize")
         if ring:
             if core:
                 self.ring.pending = False
@@ -690,7 +698,8 @@ class Engine:
         return self.ring.read(address, self.core_status()) & mask
 
     def check_status_read(self, mask, since):
-        if not self.ready and mask & STATUS_READY:
+        if not self.ready and mask & (STATUS_READY | STATUS_PENDING):
+            # pending shows the core's load request, which an initialization holds until ready has risen
             raise TimingError("status read during init")
         if not self.ack_settled and mask & (STATUS_PENDING | STATUS_FRAME_LATE | STATUS_FRAME_ERROR | STATUS_READY
                                             | STATUS_STEP_LATE):

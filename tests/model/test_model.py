@@ -400,6 +400,31 @@ def test_ring_reset_alone():
     assert engine.cfg.step_active(1) and not engine.ring.pending
 
 
+def refused(action, what):
+    try:
+        action()
+    except en.TimingError:
+        pass
+    else:
+        raise AssertionError(what)
+
+
+def test_pending_shows_the_initialization():
+    # pending covers the core's load request, so during an initialization it is set, and a read of it is refused
+    # while the model cannot tell whether the initialization has ended; so is a ring reset alone, which keeps the
+    # held set only while pending is set
+    engine = configured_engine(0x01)
+    step(engine, 1)
+    engine.reset(core=True, ring=False)
+    refused(lambda: engine.read(en.STATUS, en.STATUS_PENDING), "a read of pending during an initialization")
+    refused(lambda: engine.reset(core=False, ring=True), "a ring reset alone during an initialization")
+    engine.wait_ready()
+    engine.idle(400)
+    assert engine.read(en.STATUS, en.STATUS_PENDING | en.STATUS_READY) == en.STATUS_READY
+    engine.reset(core=False, ring=True)
+    assert engine.read(en.HELD_BASE + en.INPUT_ENABLES) == 0 and engine.cfg.step_active(0)
+
+
 def test_core_reset_alone():
     engine = configured_engine(0x01)
     beat = frame(800.0)
