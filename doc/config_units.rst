@@ -29,8 +29,11 @@ word with ``rg_in_valid`` low ends a packet, so the next valid word is taken as 
 
 A commit is accepted when no transfer is in progress and the core reports itself ready (status bit 4). It then copies
 the write set into the held set in the same cycle, raises ``transfer_request`` and clears ``refused``. Otherwise it is
-refused and sets ``refused``. A transfer is in progress while any of the four handshake levels below is high. Status
-bit 0 shows ``transfer_request`` only, so it is set from the accepted commit until the ring sees the acknowledgement.
+refused and sets ``refused``. A transfer is in progress (``busy``) while any of the four handshake levels below is
+high, and status bit 0 shows ``busy``, so a commit is refused exactly when a status read in the cycle of its header
+would show bit 0 set or bit 4 clear. Bit 0 is set from the accepted commit until ``load_grant`` has fallen after the
+acknowledgement, and while the core holds ``core_load_request``, so during every initialization. Once a read shows bit
+0 clear and bit 4 set, only a commit or a reset can change either.
 
 Every register of the write set sits behind its own clock gate, opened by its write, and the held set behind one gate,
 opened by an accepted commit. Each gate is also open while ``rg_rst_n`` is low, so that the reset reaches its
@@ -66,7 +69,7 @@ The core reads the held set only while it holds ``core_load_request``, also for 
 #. The core applies the configuration at once or input by input (next section). The tile parameters are read from
    the held set while they are written to the tiles.
 #. The core raises ``core_ack``, the ring drops ``transfer_request``, and the core drops ``core_ack`` and
-   ``core_load_request`` together.
+   ``core_load_request`` together, once its ready level (``core_status[2]``) is out.
 
 The held set changes only on an accepted commit and in a reset of the ring, and the ring allows neither while any of
 the four levels is high, except in a reset of both sides. Since ``core_load_request`` is high for the whole time the
@@ -140,7 +143,8 @@ parameters, temperature settings and ``wstep`` when the transfer ends. At the en
 Initialization after ``rst_n`` is a transfer of the same kind, applied at once with every input cold-started. The core
 raises ``core_load_request`` one cycle after the reset. If a commit was pending on the ring side when the transfer
 was seen, the core acknowledges it at the end. ``init_done`` rises within 830 cycles after ``rst_n`` rises, with a ring
-that is not in reset.
+that is not in reset, ``core_status[2]`` a cycle later, and ``core_load_request`` falls a cycle after that at the
+earliest.
 
 Refresh schedule
 ----------------
@@ -208,15 +212,18 @@ Reset               Configuration units
 ``rst_n`` alone     ``pv_cfg`` and ``pv_feeder`` reset, the core loads the held set and initializes. A pending commit
                     stays pending on the ring side until the core has loaded it and acknowledged it.
 ``rg_rst_n`` alone  Packet state, write set and ``refused`` reset, ``load_grant`` is held low. ``transfer_request``
-                    stays up, and the held set is cleared only if no transfer was in progress when the reset began
-                    and the core has not started to read it since. The core's applied configuration is unchanged.
+                    stays up until the acknowledgement, and the held set is kept if ``busy`` (status bit 0) is
+                    high at the first ring edge of the reset, and cleared there otherwise. The core's applied
+                    configuration is unchanged.
 both                The ring clears ``transfer_request`` and the held set, and the core loads the zero held set.
 =================== ===============================================================================================
 
 The ring takes its reset as a reset of both sides when it sees the core in reset, that is ready, ``core_load_request``
 and ``core_ack`` all low. A core that is not in reset never shows this, because it raises ``core_load_request`` one
-cycle after its reset and keeps it until it is ready. A ring reset that starts within three ring cycles after
-``rst_n`` rises may therefore still count as a reset of both.
+cycle after its reset and drops it only a cycle after its ready level has risen. The levels pass separate
+synchronizer stages, but a ring edge that finds the load request low comes at least a ``clk`` cycle after ready rose,
+so it finds ready high at every phase of the clocks. A ring reset that starts within three ring cycles after
+``rst_n`` rises may still count as a reset of both.
 
 Minimum lengths, as these units need them:
 
@@ -352,4 +359,11 @@ configuration unit, the feeder and the link, starts from a random state, and pla
 commits arrive on the ring. It checks that the held set never changes while the core may read it, that each accepted
 commit is acknowledged exactly once (or dropped by a reset of both), that the applied configuration and every tile
 register match the last set read, that no transfer starts by itself, and that no tile is written during lane work.
-``--corrupt`` changes one expected value in each bench, which must then fail.
+Both benches also poll as a host does, with a status read and a commit right behind it, across the clear of
+``pending``: the ring bench across each change of the levels of a transfer and of an initialization, the transfer
+bench after transfers at once and input by input, from each ring cycle of the pair. The first commit after a read
+that shows ``pending`` clear and ready must be accepted. The transfer bench then moves ``rst_n`` alone by one ``clk``
+cycle against a ring edge over two ring periods and holds ``rg_rst_n`` from within the initialization until after
+``lk_in_ready`` rises, and the held set must be kept at every phase. These two sweeps run at ring clocks of 97, 100
+and 103 MHz, and throughout the bench the ring must never see the core in reset more than four ring cycles after
+``rst_n`` rose. ``--corrupt`` changes one expected value in each bench, which must then fail.

@@ -8,7 +8,8 @@ given only the requirements and the specification, when the outline was redrawn 
 to H8) came from the same kind of review of the hub floorplan, which replaced the banded outline. A fifth set (E1 to
 E6) came from a review of release 1.4's ``step_late`` change, given the interface notes, the patches and the ECO script,
 which found no fault in the logic: the ECO's gates matched the patched RTL on every counter value and header address,
-and the edge cases of the interface notes passed on the RTL and on the ECO's netlist.
+and the edge cases of the interface notes passed on the RTL and on the ECO's netlist. A sixth set (C1 and C2) came from
+host runs against the configuration handshake at varied clock phases.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,21 @@ and the edge cases of the interface notes passed on the RTL and on the ECO's net
      - low
      - No change to the design: the set wins, and the notes say the ports never show the case.
      - the link's unit testbench of the patched copy (``run_config_units.py``), which fails on the swapped priority
+   * - C1
+     - A host polls with a status read and a commit right behind it. The commit of the first pair whose read shows
+       ``pending`` clear is refused in the acknowledgement's tail, because ``pending`` showed the request alone while the
+       ring refused commits until the core's levels and ``load_grant`` had fallen too.
+     - medium
+     - Status bit 0 shows every handshake level that refuses a commit, so it also covers the acknowledgement's tail and
+       every load of the held set, initialization included.
+     - the ring bench's read and commit pairs and the transfer bench's ``status_poll_case`` (both fail on the old
+       node); model test ``test_pending_shows_the_initialization``
+   * - C2
+     - ``rg_rst_n`` alone across the end of an initialization cleared the held set at one ``clk`` phase in twelve: the
+       core dropped its load request a cycle before its ready level rose, and a ring edge between took the core to be
+       in reset. A later ``rst_n`` then brought the engine up with every input disabled.
+     - high
+     - The core drops its load request only a cycle after its ready level has risen, so the ring never sees a running
+       core in reset. One reset rule for the host: the held set is kept if ``pending`` is set when the ring reset begins.
+     - the transfer bench's ``init_ring_reset_case`` at every ``clk`` phase at 97, 100 and 103 MHz and its monitor of
+       the pattern (both fail on the old unit)

@@ -140,7 +140,8 @@ Reset alone   Minimum      Effect                                               
                            reloaded and every input cold-started                   ``fs_tready`` from the second
                                                                                    until initialization ends
 ``rg_rst_n``  4 ``rg_clk`` ring node, write set and ``refused`` reset, held set    ``rg_out_valid`` low, words on
-              cycles       kept only if a transfer is pending, core unchanged      ``rg_in_*`` dropped
+              cycles       kept only if ``pending`` (status bit 0) is set when     ``rg_in_*`` dropped
+                           the reset begins, core unchanged
 ============= ============ ======================================================= ==================================
 
 With both low, everything resets and the core loads a held set of zeros, which disables every input. No port accepts
@@ -162,14 +163,16 @@ Step Ring                 Block
 3                         the core reads the held set. If idle (no request in the last 1,024 ``clk`` cycles), it
                           applies every input at once while ``lk_in_ready`` is low, at most 760 cycles. Otherwise
                           input u switches in the gap of step n+u+1 and uses its new configuration from step n+u+2
-4    read status (0x200)  the core acknowledges after the last input, and ``pending`` clears
+4    read status (0x200)  the core acknowledges after the last input, and ``pending`` clears once the handshake has
+                          come to rest, a few ``rg_clk`` cycles later
 ==== ==================== ==========================================================================================
 
 A commit that arrives while ``pending`` is set, or before the core is ready (status bit 4), is refused. Its low data
 word comes back as 0, ``refused`` (status bit 1) is set and the held set is unchanged, so the host must wait for
-``ready`` after a reset and for ``pending`` to clear before the next commit. An input whose enable or string types
-change is cold-started. The registers and packets are in :doc:`interface`, section Register ring, and the handshake
-between the clocks in :doc:`config_units`.
+``ready`` after a reset and for ``pending`` to clear before the next commit. ``pending`` is also set while the core
+initializes. A commit sent right behind a status read that shows ``pending`` clear and ``ready`` set is accepted. An
+input whose enable or string types change is cold-started. The registers and packets are in :doc:`interface`, section
+Register ring, and the handshake between the clocks in :doc:`config_units`.
 
 Modes and scan
 --------------

@@ -142,7 +142,9 @@ Address        Name         Content
 ===== ============== ==================================================================================
 Bit   Name           Meaning
 ===== ============== ==================================================================================
-0     pending        a configuration transfer has been requested and not yet acknowledged
+0     pending        a configuration transfer is in progress: set from an accepted commit until the core has
+                     acknowledged it and its handshake has come to rest, and while the core loads the held
+                     set, so also during every initialization; a commit is refused while it is set
 1     refused        a commit was refused; cleared by the next accepted commit
 2     frame_late     the weight reached one before the next frame was ready; cleared when a transfer ends
 3     frame_error    a short or long frame was discarded; cleared when a transfer ends
@@ -192,9 +194,11 @@ late request accepted in the cycle in which a transfer ends      set: the late r
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A commit copies the write set into the held set in one ``rg_clk`` cycle and requests a transfer to the core. A commit that
-arrives while a transfer is pending, or before the core has finished its initialization, is refused and sets
-``refused``. The held set never changes while the core may read it.
+A commit copies the write set into the held set in one ``rg_clk`` cycle and requests a transfer to the core. A commit is
+refused, and sets ``refused``, exactly when a status read would show ``pending`` set or ``ready`` clear in the cycle that
+takes its header. Once a read shows ``pending`` clear and ``ready`` set, only a commit or a reset can change either, so
+a commit right behind that read is accepted. ``pending`` stays set for a few ``rg_clk`` cycles after the
+acknowledgement, and is set while the core initializes. The held set never changes while the core may read it.
 
 The core takes a transfer in one of two ways:
 
@@ -218,8 +222,9 @@ Reset               Effect
 ``rst_n`` alone     The core resets: link, Norton sum, frame slots and flags, feeder, tiles. The ring is untouched.
                     After ``rst_n`` rises the core loads the held set from the ring (commits are refused meanwhile),
                     refreshes and cold-starts all eight inputs, and raises ``lk_in_ready``.
-``rg_rst_n`` alone  The ring node, the write set and ``refused`` reset. The held set resets too unless a transfer is
-                    pending, in which case it is kept and the transfer completes. The core keeps its configuration.
+``rg_rst_n`` alone  The ring node, the write set and ``refused`` reset. The held set is kept if ``pending`` is set in
+                    the ``rg_clk`` cycle in which the reset begins, and the transfer in progress completes;
+                    otherwise the held set resets too. The core keeps its configuration.
 both                Everything resets, and the core loads the held set of zeros, so every input is disabled.
 =================== ==================================================================================================
 

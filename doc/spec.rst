@@ -224,6 +224,13 @@ each reset in each cycle of a commit's transfer    ``reset_cross``: every cycle 
 between the clocks                                 change and a stride between; ``reset_cross_full`` (run by
                                                    ``scripts/reset_random.py``): every cycle; the transfer
                                                    bench of ``tests/unit/run_config_units.py`` at unit level
+``rg_rst_n`` alone across the end of an            the transfer bench's ``init_ring_reset_case``: ``rst_n``
+initialization, at every ``clk`` phase of a ring   moved by one ``clk`` cycle over two ring periods at 97,
+period                                             100 and 103 MHz, held set kept; its monitor that the ring
+                                                   never sees the core in reset outside ``rst_n``
+a commit right behind a status read, across the    the ring bench's read and commit pairs across each level
+clear of ``pending`` after a transfer or an        change; the transfer bench's ``status_poll_case``, at
+initialization                                     once and input by input, from each ring cycle of the pair
 ================================================== ==========================================================
 
 The plan leaves these gaps. A reset shorter than its minimum but longer than 16 ``clk`` or 3 ``rg_clk`` cycles still
