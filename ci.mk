@@ -14,6 +14,7 @@ ci-tests:
 	python3 tests/unit/run_tile_smoke.py
 	python3 tests/unit/run_config_units.py
 	$(MAKE) link-mutations
+	$(MAKE) cfg-faults
 	python3 tests/unit/run_top_path.py
 	python3 tests/unit/run_engine_smoke.py
 	python3 tests/model/test_model.py
@@ -36,6 +37,22 @@ link-mutations:
 			echo "$$patch: the mutated link passed"; exit 1; fi; \
 		grep -q "FAIL lk_in_ready rises" $$log || { tail -5 $$log; echo "$$patch: no lk_in_ready failure"; exit 1; }; \
 		echo "$$patch: caught,$$(grep -h ' checks, ' $$log)"; \
+	done
+
+# the two faults of the configuration handshake put back, each of which its unit bench must catch: status bit 0
+# showing the request alone (a commit refused right after a read that shows pending clear) and the load request
+# falling before ready rises (a ring reset across the end of an initialization clearing the held set)
+.PHONY: cfg-faults
+
+cfg-faults:
+	@mkdir -p $(CI_OUT)
+	@for case in "status_shows_request_only ring status poll: [1-9]" \
+		"load_request_before_ready transfer held set cleared in [1-9]"; do \
+		set -- $$case; name=$$1; bench=$$2; shift 2; log=$(CI_OUT)/$$name.log; \
+		if python3 tests/unit/run_config_units.py $$bench --patch tests/cases/cfg/$$name.patch > $$log 2>&1; then \
+			echo "$$name: the faulty unit passed"; exit 1; fi; \
+		line=$$(grep -h "$$*" $$log) || { tail -5 $$log; echo "$$name: no '$$*'"; exit 1; }; \
+		echo "$$name: caught:$$line,$$(grep -h ' checks, ' $$log)"; \
 	done
 
 # bench, mutants and coverage on the RTL

@@ -366,4 +366,6 @@ that shows ``pending`` clear and ready must be accepted. The transfer bench then
 cycle against a ring edge over two ring periods and holds ``rg_rst_n`` from within the initialization until after
 ``lk_in_ready`` rises, and the held set must be kept at every phase. These two sweeps run at ring clocks of 97, 100
 and 103 MHz, and throughout the bench the ring must never see the core in reset more than four ring cycles after
-``rst_n`` rose. ``--corrupt`` changes one expected value in each bench, which must then fail.
+``rst_n`` rose. ``make cfg-faults`` puts each of the two faults that these checks were written for back into a copy
+of the RTL (``tests/cases/cfg``), and the ring bench or the transfer bench must then report it. ``--corrupt`` changes
+one expected value in each bench, which must then fail.

@@ -1041,7 +1041,6 @@ module pv_transfer_tb;
                 status_poll_case(i[0], i / 2);
             end
         end
-        $display("status poll: %0d commits refused after a read that showed pending clear", poll_refusals);
 
         // a ring reset across the end of an initialization, rst_n moved by one clk cycle against the ring's
         // edges over two ring periods, at three ring clock periods
@@ -1052,8 +1051,6 @@ module pv_transfer_tb;
             end
         end
         rg_period = RG_PERIOD;
-        $display("ring reset across the end of an initialization: held set kept in %0d of %0d runs",
-            init_reset_kept, init_reset_runs);
 
         // a step request at every offset from a commit made while the link was idle
         for (int offset = 0; offset < 400; offset++) begin
@@ -1071,6 +1068,9 @@ module pv_transfer_tb;
             end
         end
 
+        $display("status poll: %0d commits refused after a read that showed pending clear", poll_refusals);
+        $display("ring reset across the end of an initialization: held set cleared in %0d of %0d runs",
+            init_reset_runs - init_reset_kept, init_reset_runs);
         $display("ring saw the core in reset outside a core reset %0d times", pattern_alarms);
         $display("longest at-once hold of the link: %0d cycles", busy_longest);
         $display("longest initialization with the ring out of reset: %0d cycles", init_longest);
