@@ -111,11 +111,18 @@ module pv_cfg (
     );
 
     // status levels to the ring
+    // ready_shown follows the ready level three cycles later. The load request waits for it, so that ready
+    // reaches the ring's synchronizer before the load request falls even when the crossing constraint lets
+    // the two paths differ by a whole clk cycle.
+    logic [2:0] ready_shown;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             core_status <= 5'd0;
+            ready_shown <= 3'd0;
         end else begin
             core_status <= {step_late, two_frames, init_done, frame_error, frame_late};
+            ready_shown <= {ready_shown[1:0], core_status[2]};
         end
     end
 
@@ -373,11 +380,10 @@ module pv_cfg (
                     state <= S_ACK;
                 end
 
-                // the load request falls only a cycle after the ready level has risen, so the
-                // ring never sees ready, the load request and the acknowledgement all low
-                // outside a reset
+                // the load request falls only after the ready level has risen, so the ring never
+                // sees ready, the load request and the acknowledgement all low outside a reset
                 S_ACK: begin
-                    if (!request_sync && core_status[2]) begin
+                    if (!request_sync && ready_shown[2]) begin
                         core_ack <= 1'b0;
                         core_load_request <= 1'b0;
                         state <= S_IDLE;
