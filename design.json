@@ -25,7 +25,6 @@
     "rtl/pv_norton.sv",
     "rtl/pv_op_to_f24.sv",
     "rtl/pv_recip.sv",
-    "rtl/pv_log2u.sv",
     "rtl/pv_recip_table.sv",
     "rtl/pv_result_band.sv",
     "rtl/pv_rf_tile.sv",

@@ -18,7 +18,6 @@
     "rtl/pv_exp2.sv",
     "rtl/pv_exp2_table.sv",
     "rtl/pv_recip.sv",
-    "rtl/pv_log2u.sv",
     "rtl/pv_recip_table.sv",
     "rtl/pv_f24_narrow.sv",
     "rtl/pv_narrow_to_f24.sv",

@@ -252,26 +252,17 @@ class Lane:
         t1 = fmul(r0, dI)
         v = fsub(V0, t1)
         V = pf.f24_min(pf.f24_max0(v), vmax)
-        t2 = fmul(I, rs)
-        Vj = fadd(V, t2)
-
-        # start ceiling: the junction voltage at which the diode alone carries Ip - I
-        Ip = fmul(iph, scale)
-        D = fsub(Ip, I)
-        if pf.f24_gt(D, ZERO):
-            lc = fadd(pf.log2u(D), c_mag)
-            w = fmul(lc, recip(b))
-            if pf.f24_gt(Vj, w):
-                Vj = pf.f24_max(w, t2)
-                V = fsub(Vj, t2)
         start_zero = pf.f24_is_zero(V)
 
-        # diode
+        # junction and diode
+        t2 = fmul(I, rs)
+        Vj = fadd(V, t2)
         t3 = fmul(b, Vj)
         x = fsub(t3, c_mag)
         E = pf.exp2(x)
 
         # current and conductance
+        Ip = fmul(iph, scale)
         t4 = fmul(gsh, Vj)
         t5 = fsub(Ip, t4)
         Id = fsub(t5, E)
@@ -329,8 +320,6 @@ class StringUnit:
         self.dI = [ZERO] * STRINGS
         self.cold = [True] * STRINGS
         self.SR = [ZERO] * STRINGS
-        self.low = [None] * STRINGS
-        self.high = [None] * STRINGS
 
     def cold_start(self):
         self.reset()
@@ -344,7 +333,7 @@ class StringUnit:
         _, _, Vu, ru = largest_id([a.holder for a in accumulators])
         return SV, SR, Vu, ru
 
-    def update(self, k, SV, SR, Vu, ru, step_vin, imax, dimax, first=False):
+    def update(self, k, SV, SR, Vu, ru, step_vin, imax, dimax):
         Vin = pf.f24_max0(step_vin)
         if pf.f24_is_zero(SR):
             num, den = fsub(Vu, Vin), ru
@@ -352,24 +341,8 @@ class StringUnit:
             num, den = fsub(SV, Vin), SR
         d = fmul(num, recip(den))
         d = pf.f24_clamp(d, pf.f24_neg(dimax), dimax)
-        I = self.I[k]
-        In = pf.f24_min(pf.f24_max0(fadd(I, d)), imax)
-
-        # bounds of the solution seen in this step
-        low, high = (None, None) if first else (self.low[k], self.high[k])
-        if pf.f24_gt(SV, Vin):
-            if low is None or pf.f24_gt(I, low):
-                low = I
-        elif high is None or pf.f24_gt(high, I):
-            high = I
-        if pf.f24_gt(In, I):
-            if high is not None and pf.f24_gt(high, I) and not pf.f24_gt(high, In):
-                In = fmul(fadd(I, high), pf.F24_HALF)
-        elif low is not None and pf.f24_gt(I, low) and not pf.f24_gt(In, low):
-            In = fmul(fadd(I, low), pf.F24_HALF)
-        self.low[k], self.high[k] = low, high
-
-        self.dI[k] = fsub(In, I)
+        In = pf.f24_min(pf.f24_max0(fadd(self.I[k], d)), imax)
+        self.dI[k] = fsub(In, self.I[k])
         self.I[k] = In
         self.cold[k] = False
         self.SR[k] = SR
@@ -419,7 +392,7 @@ class Tile:
             return ZERO, ZERO
         return pf.widen17(self.V0[index]), pf.widen15(self.r0[index])
 
-    def iterate(self, k, step_vin, trace=None, iteration=0):
+    def iterate(self, k, step_vin, trace=None):
         cfg = self.cfg
         base = 8 * k
         rs, gsh, vmax = cfg[base + CFG_RS], cfg[base + CFG_GSH], cfg[base + CFG_VMAX]
@@ -441,7 +414,7 @@ class Tile:
                 accumulators[l].add(q, s, out)
 
         SV, SR, Vu, ru = unit.combine(accumulators)
-        unit.update(k, SV, SR, Vu, ru, step_vin, cfg[CFG_IMAX], cfg[CFG_DIMAX], iteration == 0)
+        unit.update(k, SV, SR, Vu, ru, step_vin, cfg[CFG_IMAX], cfg[CFG_DIMAX])
         if trace is not None:
             trace.append((k, SV, SR, unit.I[k]))
 
@@ -452,9 +425,9 @@ class Tile:
             self.string_unit.cold_start()
             self.cold_request = False
 
-        for iteration in range(ITERATIONS):
+        for _ in range(ITERATIONS):
             for k in range(STRINGS):
-                self.iterate(k, step_vin, trace, iteration)
+                self.iterate(k, step_vin, trace)
 
         return [self.string_unit.result(k, self.cfg[8 * k + CFG_ENABLE] & 1, self.cfg[CFG_GCEIL])
                 for k in range(STRINGS)]

@@ -237,18 +237,6 @@ def exp2(a):
 
 # reciprocal
 
-# log2 with a linear mantissa, biased upwards
-
-# 3/32 in units of 2**-15, above the largest error of the linear mantissa (0.0861)
-LOG2_BIAS = 3 << 10
-
-
-def log2u(a):
-    """An upper bound of log2 of a positive f24 value: (e - 127) + f / 2**15 + 3/32, rounded to f24."""
-    m = ((exponent(a) - EXP_BIAS) << FRAC_BITS) + fraction(a) + LOG2_BIAS
-    return round_pack(1 if m < 0 else 0, abs(m), -FRAC_BITS)
-
-
 def recip_refine(m, seed):
     """One Newton-Raphson step from the seed field; returns Y1 with 20 fraction bits, 1 < Y1 <= 2."""
     y0 = (1 << RECIP_SEED_BITS) | seed
@@ -380,4 +368,3 @@ def from_float(x):
 
 
 F24_LN2 = from_float(math.log(2.0))
-F24_HALF = from_float(0.5)

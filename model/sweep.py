@@ -383,7 +383,9 @@ def main():
     parser.add_argument("--detail", action="store_true", help="print every string of every case")
     parser.add_argument("--tolerance-ma", type=float, default=1000 * TOLERANCE_A)
     parser.add_argument("--grid", action="store_true", help="also settle from three start states over a grid")
-    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays")
+    parser.add_argument("--shaded", action="store_true",
+                        help="also move partially shaded strings from a settled point to a new Vin")
+    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays, with --shaded")
     parser.add_argument("-j", type=int, default=4, help="processes for the shaded arrays")
     arguments = parser.parse_args()
     TOLERANCE_A = arguments.tolerance_ma / 1000.0
@@ -419,19 +421,20 @@ def main():
     print(table(("case", "Vin (V)", "G (W/m2)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)",
                  "steps at Imax", "result"), lines))
 
-    shaded = run_shaded(arguments.arrays, arguments.j)
-    print()
-    print("Partial shading: steps from a warm start at a new Vin until every string stays within tolerance "
-          "(of %d, limit %d)" % (SHADED_STEPS, LIMIT_STEPS))
-    print()
-    lines = []
-    for row in shaded:
-        lines.append((row["name"], " ".join(str(t) for t in row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
-                      " ".join("%.3f" % current for current in row["currents"]),
-                      "%s / %.2f" % (milliamperes(row["worst"]["error"]), 1000 * row["worst"]["limit"]),
-                      "pass" if row["passed"] else "FAIL"))
-    print(table(("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result"),
-                lines))
+    shaded = run_shaded(arguments.arrays, arguments.j) if arguments.shaded else []
+    if shaded:
+        print()
+        print("Partial shading: steps from a warm start at a new Vin until every string stays within tolerance "
+              "(of %d, limit %d)" % (SHADED_STEPS, LIMIT_STEPS))
+        print()
+        lines = []
+        for row in shaded:
+            lines.append((row["name"], " ".join(str(t) for t in row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
+                          " ".join("%.3f" % current for current in row["currents"]),
+                          "%s / %.2f" % (milliamperes(row["worst"]["error"]), 1000 * row["worst"]["limit"]),
+                          "pass" if row["passed"] else "FAIL"))
+        print(table(("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result"),
+                    lines))
 
     grid = run_grid(arguments.lanes) if arguments.grid else []
     if grid:

@@ -8,7 +8,6 @@ package pv_arith_pkg;
     localparam int FMUL_LAT = 3;
     localparam int EXP2_LAT = 6;
     localparam int RECIP_LAT = 6;
-    localparam int LOG2_LAT = 2;
 
     // f24 constants
     localparam logic [23:0] F24_ZERO = 24'h000000;

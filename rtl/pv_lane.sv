@@ -58,7 +58,7 @@ module pv_lane
     end
 
     logic [STAGE_VN-1:0] enable;
-    logic [24:0]         unused_valid;
+    logic [18:0]         unused_valid;
 
     assign enable = valid[STAGE_VN-1:0];
 
@@ -86,16 +86,12 @@ module pv_lane
 
     logic [23:0] vmax_v;
     logic [23:0] vmax_order;
-    logic [23:0] i_d;
     logic [23:0] gsh_vj;
     logic [23:0] gsh_t6;
     logic [23:0] i_ei;
     logic [23:0] rs_rg;
 
     always_ff @(posedge clk) begin
-        if (valid[STAGE_T1-1]) begin
-            i_d <= context_i[tag[STAGE_T1-1].string_index];
-        end
         if (valid[STAGE_V-1]) begin
             vmax_v <= context_vmax[tag[STAGE_V-1].string_index];
             vmax_order <= f24_order(context_vmax[tag[STAGE_V-1].string_index]);
@@ -130,8 +126,6 @@ module pv_lane
     // t2 = I * Rs
     logic [23:0] t2;
     logic [23:0] t2_vc;
-    logic [23:0] t2_w;
-    logic [23:0] t2_vj;
 
     pv_fmul u_mul_t2 (
         .clk(clk),
@@ -148,20 +142,6 @@ module pv_lane
         .enable(enable[STAGE_VC-1:STAGE_T1]),
         .in_data(t2),
         .out_data(t2_vc)
-    );
-
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_W - STAGE_VC)) u_delay_t2_w (
-        .clk(clk),
-        .enable(enable[STAGE_W-1:STAGE_VC]),
-        .in_data(t2_vc),
-        .out_data(t2_w)
-    );
-
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_VJ - STAGE_W)) u_delay_t2_vj (
-        .clk(clk),
-        .enable(enable[STAGE_VJ-1:STAGE_W]),
-        .in_data(t2_w),
-        .out_data(t2_vj)
     );
 
     // Ip = Iph * scale
@@ -188,7 +168,6 @@ module pv_lane
     // operating-point terms
     logic [23:0] b_vj;
     logic [23:0] b_bl;
-    logic [23:0] c_l;
     logic [23:0] c_t3;
 
     pv_delay #(.WIDTH(24), .DEPTH(STAGE_VJ)) u_delay_b (
@@ -205,17 +184,10 @@ module pv_lane
         .out_data(b_bl)
     );
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_L)) u_delay_c (
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_T3)) u_delay_c (
         .clk(clk),
-        .enable(enable[STAGE_L-1:0]),
+        .enable(enable[STAGE_T3-1:0]),
         .in_data(c_mag),
-        .out_data(c_l)
-    );
-
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_T3 - STAGE_L)) u_delay_c_t3 (
-        .clk(clk),
-        .enable(enable[STAGE_T3-1:STAGE_L]),
-        .in_data(c_l),
         .out_data(c_t3)
     );
 
@@ -261,9 +233,8 @@ module pv_lane
         end
     end
 
-    // V + t2
-    logic [23:0] vj_sum;
-    logic [23:0] vj_sum_w;
+    // Vj = V + t2
+    logic [23:0] vj;
 
     pv_fadd u_add_vj (
         .clk(clk),
@@ -272,100 +243,8 @@ module pv_lane
         .a(v_start),
         .b(t2_vc),
         .out_valid(unused_valid[4]),
-        .y(vj_sum)
+        .y(vj)
     );
-
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_W - STAGE_VS)) u_delay_vj_sum (
-        .clk(clk),
-        .enable(enable[STAGE_W-1:STAGE_VS]),
-        .in_data(vj_sum),
-        .out_data(vj_sum_w)
-    );
-
-    // start ceiling w = (log2u(Ip - I) + |c|) * recip(b), where Ip - I > 0
-    logic [23:0] available;
-    logic [23:0] log_available;
-    logic [23:0] log_sum;
-    logic [23:0] b_recip;
-    logic [23:0] b_recip_lc;
-    logic [23:0] ceiling;
-    logic        available_d;
-    logic        available_w;
-
-    pv_fadd u_add_available (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(valid[STAGE_T1]),
-        .a(ip),
-        .b({~i_d[23], i_d[22:0]}),
-        .out_valid(unused_valid[19]),
-        .y(available)
-    );
-
-    assign available_d = !available[23] && !f24_is_zero(available);
-
-    pv_delay #(.WIDTH(1), .DEPTH(STAGE_W - STAGE_D)) u_delay_available (
-        .clk(clk),
-        .enable(enable[STAGE_W-1:STAGE_D]),
-        .in_data(available_d),
-        .out_data(available_w)
-    );
-
-    pv_log2u u_log2u (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(valid[STAGE_D]),
-        .a(available),
-        .out_valid(unused_valid[20]),
-        .y(log_available)
-    );
-
-    pv_fadd u_add_log (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(valid[STAGE_L]),
-        .a(log_available),
-        .b(c_l),
-        .out_valid(unused_valid[21]),
-        .y(log_sum)
-    );
-
-    pv_recip u_recip_b (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(valid[0]),
-        .a(b),
-        .out_valid(unused_valid[22]),
-        .y(b_recip)
-    );
-
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_LC - RECIP_LAT)) u_delay_b_recip (
-        .clk(clk),
-        .enable(enable[STAGE_LC-1:RECIP_LAT]),
-        .in_data(b_recip),
-        .out_data(b_recip_lc)
-    );
-
-    pv_fmul u_mul_ceiling (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(valid[STAGE_LC]),
-        .a(log_sum),
-        .b(b_recip_lc),
-        .out_valid(unused_valid[23]),
-        .y(ceiling)
-    );
-
-    // Vj = max(w, t2) where V + t2 lies above w, and V = Vj - t2 then
-    logic [23:0] vj;
-    logic        capped;
-
-    always_ff @(posedge clk) begin
-        if (valid[STAGE_W]) begin
-            capped <= available_w && f24_gt(vj_sum_w, ceiling);
-            vj <= (available_w && f24_gt(vj_sum_w, ceiling)) ? f24_max(ceiling, t2_w) : vj_sum_w;
-        end
-    end
 
     // t3 = b * Vj, t4 = Gsh * Vj
     logic [23:0] t3;
@@ -559,65 +438,21 @@ module pv_lane
     );
 
     // Vn = V + t7
-    logic [23:0] v_capped;
-    logic [23:0] v_start_vk;
-    logic        start_zero_vk;
-    logic        capped_vk;
-    logic [23:0] v_final;
-    logic        start_zero_final;
     logic [23:0] v_t7;
     logic [23:0] v_next;
     logic        start_zero_vn;
 
-    pv_fadd u_add_v_capped (
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_T7 - STAGE_VC)) u_delay_v (
         .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(valid[STAGE_VJ]),
-        .a(vj),
-        .b({~t2_vj[23], t2_vj[22:0]}),
-        .out_valid(unused_valid[24]),
-        .y(v_capped)
-    );
-
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_VK - STAGE_VC)) u_delay_v (
-        .clk(clk),
-        .enable(enable[STAGE_VK-1:STAGE_VC]),
+        .enable(enable[STAGE_T7-1:STAGE_VC]),
         .in_data(v_start),
-        .out_data(v_start_vk)
-    );
-
-    pv_delay #(.WIDTH(1), .DEPTH(STAGE_VK - STAGE_VC)) u_delay_start_zero (
-        .clk(clk),
-        .enable(enable[STAGE_VK-1:STAGE_VC]),
-        .in_data(start_zero),
-        .out_data(start_zero_vk)
-    );
-
-    pv_delay #(.WIDTH(1), .DEPTH(STAGE_VK - STAGE_VJ)) u_delay_capped (
-        .clk(clk),
-        .enable(enable[STAGE_VK-1:STAGE_VJ]),
-        .in_data(capped),
-        .out_data(capped_vk)
-    );
-
-    always_ff @(posedge clk) begin
-        if (valid[STAGE_VK]) begin
-            v_final <= capped_vk ? v_capped : v_start_vk;
-            start_zero_final <= capped_vk ? f24_is_zero(v_capped) : start_zero_vk;
-        end
-    end
-
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_T7 - STAGE_VK - 1)) u_delay_v_final (
-        .clk(clk),
-        .enable(enable[STAGE_T7-1:STAGE_VK+1]),
-        .in_data(v_final),
         .out_data(v_t7)
     );
 
-    pv_delay #(.WIDTH(1), .DEPTH(STAGE_VN - STAGE_VK - 1)) u_delay_start_zero_final (
+    pv_delay #(.WIDTH(1), .DEPTH(STAGE_VN - STAGE_VC)) u_delay_start_zero (
         .clk(clk),
-        .enable(enable[STAGE_VN-1:STAGE_VK+1]),
-        .in_data(start_zero_final),
+        .enable(enable[STAGE_VN-1:STAGE_VC]),
+        .in_data(start_zero),
         .out_data(start_zero_vn)
     );
 

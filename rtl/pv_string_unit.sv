@@ -51,8 +51,7 @@ module pv_string_unit
     localparam int U_CLAMP = U_DIVIDE + FMUL_LAT;
     localparam int U_SUM = U_CLAMP + 1;
     localparam int U_CURRENT = U_SUM + FADD_LAT;
-    localparam int U_BOUND = U_CURRENT + 1;
-    localparam int U_CHANGE = U_BOUND + 1;
+    localparam int U_CHANGE = U_CURRENT + 1;
     localparam int U_DELTA = U_CHANGE + FADD_LAT;
 
     if (LANES != 2) begin : g_lanes_check
@@ -245,8 +244,6 @@ module pv_string_unit
     logic        zero_above;
     logic [23:0] ceiling;
     logic        enabled;
-    logic        sum_above;
-    logic        update_first;
 
     always_ff @(posedge clk) begin
         if (update_valid[0]) begin
@@ -265,8 +262,6 @@ module pv_string_unit
             zero_above <= f24_gt(F24_ZERO, imax);
             ceiling <= gceil;
             enabled <= string_enable[end_string];
-            sum_above <= f24_gt(sv, vin);
-            update_first <= end_iteration == 2'd0;
         end
     end
 
@@ -274,9 +269,9 @@ module pv_string_unit
     logic [23:0] num;
     logic [23:0] den_recip;
     logic [23:0] step;
-    logic [6:0]  unused_valid;
+    logic [5:0]  unused_valid;
 
-    assign unused_valid[6] = sr_valid;
+    assign unused_valid[5] = sr_valid;
 
     pv_fadd u_add_num (
         .clk(clk),
@@ -325,84 +320,11 @@ module pv_string_unit
         end
     end
 
-    // bounds of the solution seen in this step
-    // The sum above Vin puts the solution above I, and at or below Vin puts it at or below I. A step
-    // that would reach the bound on its side halves the distance to it instead.
-    logic [3:0]       low_valid;
-    logic [3:0]       high_valid;
-    logic [3:0][23:0] low;
-    logic [3:0][23:0] high;
-    logic [23:0]      string_current;
-    logic             low_kept;
-    logic             high_kept;
-    logic [23:0]      low_next;
-    logic [23:0]      high_next;
-    logic             low_valid_next;
-    logic             high_valid_next;
-    logic             step_up;
-    logic [23:0]      bound;
-    logic             bound_valid;
-    logic             bound_up;
-
-    assign string_current = i_cur[update_string];
-    assign low_kept = !update_first && low_valid[update_string];
-    assign high_kept = !update_first && high_valid[update_string];
-    assign low_next = (sum_above && !(low_kept && !f24_gt(string_current, low[update_string]))) ? string_current
-                                                                                                  : low[update_string];
-    assign high_next = (!sum_above && !(high_kept && !f24_gt(high[update_string], string_current))) ? string_current
-                                                                                                    : high[update_string];
-    assign low_valid_next = low_kept || sum_above;
-    assign high_valid_next = high_kept || !sum_above;
-    assign step_up = !step[23] && !f24_is_zero(step);
-
-    always_ff @(posedge clk) begin
-        if (update_valid[U_CLAMP]) begin
-            bound <= step_up ? high_next : low_next;
-            bound_valid <= step_up ? high_valid_next : low_valid_next;
-            bound_up <= step_up;
-        end
-    end
-
-    for (genvar k = 0; k < 4; k++) begin : g_bounds
-        always_ff @(posedge clk) begin
-            if (!rst_n || cold_start) begin
-                low_valid[k] <= 1'b0;
-                high_valid[k] <= 1'b0;
-            end else if (update_valid[U_CLAMP] && update_string == 2'(k)) begin
-                low_valid[k] <= low_valid_next;
-                high_valid[k] <= high_valid_next;
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (update_valid[U_CLAMP] && update_string == 2'(k)) begin
-                low[k] <= low_next;
-                high[k] <= high_next;
-            end
-        end
-    end
-
-    // I + bound, halved where the step would reach the bound
-    logic [23:0] bound_sum;
-
-    pv_fadd u_add_bound (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(update_valid[U_SUM]),
-        .a(current_old),
-        .b(bound),
-        .out_valid(unused_valid[5]),
-        .y(bound_sum)
-    );
-
     // In = min(max0(I + d), imax)
     logic [23:0] current_sum;
     logic        sum_low;
     logic        take_imax;
     logic [23:0] current_new;
-    logic [23:0] current_clamped;
-    logic [23:0] bound_half;
-    logic        bound_reached;
     logic [23:0] current_next;
 
     pv_fadd u_add_current (
@@ -421,17 +343,7 @@ module pv_string_unit
 
     always_ff @(posedge clk) begin
         if (update_valid[U_CURRENT]) begin
-            current_clamped <= current_new;
-            bound_half <= (bound_sum[22:15] <= 8'd1) ? F24_ZERO : {bound_sum[23], bound_sum[22:15] - 8'd1, bound_sum[14:0]};
-        end
-    end
-
-    assign bound_reached = bound_valid && (bound_up ? f24_gt(bound, current_old) && !f24_gt(bound, current_clamped)
-                                                         : f24_gt(current_old, bound) && !f24_gt(current_clamped, bound));
-
-    always_ff @(posedge clk) begin
-        if (update_valid[U_BOUND]) begin
-            current_next <= bound_reached ? bound_half : current_clamped;
+            current_next <= current_new;
         end
     end
 

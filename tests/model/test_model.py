@@ -172,55 +172,26 @@ def test_string_update_hand_cases():
     unit.I[0] = F(5.0)
 
     # (620 - 600) / 2 = 10, bounded to dimax
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), first=True)
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
     assert unit.I[0] == F(6.0) and unit.dI[0] == F(1.0) and not unit.cold[0]
 
     # (598 - 600) / 4 = -0.5
-    unit.update(0, F(598.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), first=True)
+    unit.update(0, F(598.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
     assert unit.I[0] == F(5.5) and unit.dI[0] == F(-0.5)
 
     # the ceiling holds and the change is the clamped one
-    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(6.0), F(8.0), first=True)
+    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(6.0), F(8.0))
     assert unit.I[0] == F(6.0) and unit.dI[0] == F(0.5)
 
     # negative Vin counts as zero, and with every substring bypassed the largest-Id substring steers
-    unit.update(0, ZERO, ZERO, F(-100.0), F(200.0), F(-0.001), F(14.0), F(8.0), first=True)
+    unit.update(0, ZERO, ZERO, F(-100.0), F(200.0), F(-0.001), F(14.0), F(8.0))
     assert unit.I[0] == F(5.5) and unit.SR[0] == ZERO
     assert unit.result(0, 1, F(64.0)) == (F(5.5), F(64.0))
     assert unit.result(0, 0, F(64.0)) == (ZERO, ZERO)
 
     # the current never goes below zero
-    unit.update(0, ZERO, ZERO, F(-100.0), F(1.0), ZERO, F(14.0), F(8.0), first=True)
+    unit.update(0, ZERO, ZERO, F(-100.0), F(1.0), ZERO, F(14.0), F(8.0))
     assert unit.I[0] == ZERO
-
-
-def test_string_update_bounds():
-    unit = en.StringUnit()
-    unit.I[0] = F(5.0)
-
-    # 620 V above Vin at 5 A: the solution lies above 5 A
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), first=True)
-    assert unit.I[0] == F(6.0) and unit.low[0] == F(5.0) and unit.high[0] is None
-
-    # 590 V at 6 A: below 6 A; the step of -1 A reaches the lower bound, so the current halves the interval
-    unit.update(0, F(590.0), F(5.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
-    assert unit.I[0] == F(5.5) and unit.dI[0] == F(-0.5) and unit.high[0] == F(6.0)
-
-    # a step past the upper bound halves the interval too
-    unit.update(0, F(610.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
-    assert unit.I[0] == F(5.75) and unit.low[0] == F(5.5)
-
-    # a step inside the interval is taken as it is
-    unit.update(0, F(601.0), F(8.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
-    assert unit.I[0] == F(5.875)
-
-    # a string with every substring bypassed (SV = +0) lies above the solution at any Vin > 0
-    unit.update(0, ZERO, ZERO, F(-50.0), F(100.0), F(600.0), F(14.0), F(1.0))
-    assert unit.high[0] == F(5.875) and unit.I[0] == F(5.8125)
-
-    # the first iteration of a step starts without bounds
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), first=True)
-    assert unit.I[0] == F(6.8125) and unit.high[0] is None
 
 
 # tile

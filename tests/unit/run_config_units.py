@@ -29,7 +29,6 @@ ARITH = [
     "rtl/pv_fadd.sv",
     "rtl/pv_fmul.sv",
     "rtl/pv_recip.sv",
-    "rtl/pv_log2u.sv",
     "rtl/pv_recip_table.sv",
     "rtl/pv_frame_to_f24.sv",
     "rtl/pv_f24_to_op.sv",

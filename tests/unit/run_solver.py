@@ -28,11 +28,11 @@ LANES = 2
 
 # cycles from a string's last lane output (the cycle it is at the string unit's input) until the
 # updated I and dI can be seen at the outputs
-CURRENT_TAIL = 33
-UPDATE_TAIL = 36
+CURRENT_TAIL = 32
+UPDATE_TAIL = 35
 
 ARITH = ["pv_arith_pkg.sv", "pv_fadd.sv", "pv_fmul.sv", "pv_exp2.sv", "pv_exp2_table.sv",
-         "pv_recip.sv", "pv_recip_table.sv", "pv_log2u.sv"]
+         "pv_recip.sv", "pv_recip_table.sv"]
 SOLVER = ["pv_lane_pkg.sv", "pv_delay.sv", "pv_lane.sv", "pv_string_sum.sv", "pv_string_tree.sv", "pv_string_unit.sv"]
 
 BENCHES = {
@@ -151,13 +151,9 @@ def lane_string(rng, kind, k):
 
 
 def lane_cases(row, out, coverage):
-    V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag = row[:11]
+    V0, r0, I, dI, rs, gsh, vmax = row[:7]
     v = pf.fsub(V0, pf.fmul(r0, dI))
     V = pf.f24_min(pf.f24_max0(v), vmax)
-    Vj = pf.fadd(V, pf.fmul(I, rs))
-    available = pf.fsub(pf.fmul(iph, scale), I)
-    ceiling = pf.fmul(pf.fadd(pf.log2u(available), c_mag), pf.recip(b))
-    capped = pf.f24_gt(available, ZERO) and pf.f24_gt(Vj, ceiling)
     start_zero = pf.f24_is_zero(V)
     cases = {
         "cold start": pf.f24_is_zero(V0) and pf.f24_is_zero(r0) and pf.f24_is_zero(I),
@@ -166,8 +162,6 @@ def lane_cases(row, out, coverage):
         "bypass": start_zero and pf.f24_is_neg(out.vn),
         "start zero, not bypassed": start_zero and not pf.f24_is_neg(out.vn),
         "diode term saturated": out.id == (pf.SIGN_BIT | pf.F24_MAX),
-        "start capped at the ceiling": capped,
-        "start capped at zero": capped and not pf.f24_gt(ceiling, pf.fmul(I, rs)),
     }
     for name, hit in cases.items():
         coverage[name] = coverage.get(name, 0) + int(bool(hit))
@@ -257,9 +251,8 @@ class StringBench:
 
         vin, imax, dimax, gceil, enable = self.config
         SV, SR, Vu, ru = self.model.combine(accumulators)
-        unbounded = self.string_cases(accumulators, SV, SR, Vu, ru, k)
-        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, first=j == 0)
-        self.count("current halved toward a bound", self.model.I[k] != unbounded)
+        self.string_cases(accumulators, SV, SR, Vu, ru, k)
+        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax)
         self.event(last + CURRENT_TAIL, ("current", k, self.model.I[k]))
         self.event(last + UPDATE_TAIL, ("change", k, self.model.dI[k]))
         if j == 3:
@@ -287,7 +280,6 @@ class StringBench:
         self.count("lane 1 leads, greater Id", pf.f24_gt(second[0], first[0]))
         self.count("lane 1 leads, equal Id", equal and second[1] < first[1])
         self.count("lane 0 leads, equal Id", equal and second[1] > first[1])
-        return pf.f24_min(pf.f24_max0(total), imax)
 
     def physical_step(self, strings, gaps=False):
         """Four iterations of four strings in the tile's order, lane outputs from the lane model."""

@@ -34,14 +34,11 @@ def narrow_parameters(form):
     return {"SIGNED": int(signed), "EXP_BITS": exp_bits, "FRAC_BITS": frac_bits}
 
 
-UNARY_SOURCES = ["pv_exp2.sv", "pv_exp2_table.sv", "pv_recip.sv", "pv_recip_table.sv", "pv_log2u.sv"]
-
 BENCHES = {
     "fadd": ("pv_fadd_tb", ["pv_fadd.sv"], {}),
     "fmul": ("pv_fmul_tb", ["pv_fmul.sv"], {}),
-    "exp2": ("pv_unary_tb", UNARY_SOURCES, {"UNIT": 0}),
-    "recip": ("pv_unary_tb", UNARY_SOURCES, {"UNIT": 1}),
-    "log2u": ("pv_unary_tb", UNARY_SOURCES, {"UNIT": 2}),
+    "exp2": ("pv_exp2_tb", ["pv_exp2.sv", "pv_exp2_table.sv"], {}),
+    "recip": ("pv_recip_tb", ["pv_recip.sv", "pv_recip_table.sv"], {}),
     "frame": ("pv_frame_to_f24_tb", ["pv_frame_to_f24.sv"], {}),
     "to_op": ("pv_f24_to_op_tb", ["pv_f24_to_op.sv"], {}),
     "from_op": ("pv_op_to_f24_tb", ["pv_op_to_f24.sv"], {}),
@@ -273,26 +270,6 @@ def recip_vectors(_task):
     return lines, {"significands": 1 << 15, "exponents": len(RECIP_EXPONENTS), "worst": worst}
 
 
-def log2u_vectors(_task):
-    """Every positive f24 of 15 exponents, random positive values, and the one input whose result is zero."""
-    rng = rng_for("log2u")
-    values = []
-    for e in RECIP_EXPONENTS:
-        values += [f24(0, e, f) for f in range(1 << 15)]
-    values += [f24(0, rng.randint(1, 255), rng.getrandbits(15)) for _ in range(200000)]
-    values.append(f24(0, 126, 29696))
-    lines = []
-    worst = 0.0
-    for a in values:
-        y = pf.log2u(a)
-        lines.append("%06x%06x" % (a, y))
-        below = pf.to_float(y) - math.log2(pf.to_float(a))
-        if below < 0.0:
-            raise AssertionError("log2u(%06x) lies below log2" % a)
-        worst = max(worst, below)
-    return lines, {"worst": worst}
-
-
 # conversions
 
 def top_patterns(low_values):
@@ -406,8 +383,6 @@ def main():
                 jobs[name] = [pool.submit(exp2_vectors, None)]
             elif name == "recip":
                 jobs[name] = [pool.submit(recip_vectors, None)]
-            elif name == "log2u":
-                jobs[name] = [pool.submit(log2u_vectors, None)]
             elif name == "pkg":
                 jobs[name] = [pool.submit(pkg_vectors, None)]
             else:
@@ -470,8 +445,6 @@ def main():
     if "recip" in stats:
         error, a = stats["recip"]["worst"]
         print("recip worst error: %.4f ulp at x = %06x (%.9g)" % (error, a, pf.to_float(a)))
-    if "log2u" in stats:
-        print("log2u lies above log2 by at most %.4f" % stats["log2u"]["worst"])
 
     elapsed = time.time() - start
     print("vectors generated in %.1f s, total %.1f s" % (generated, elapsed))

@@ -1,11 +1,8 @@
-module pv_unary_tb;
+module pv_exp2_tb;
 
     import pv_arith_pkg::*;
 
-    // unit under test: 0 exp2, 1 recip, 2 log2u
-    parameter int UNIT = 1;
-
-    localparam int LAT = UNIT == 0 ? EXP2_LAT : (UNIT == 1 ? RECIP_LAT : LOG2_LAT);
+    localparam int LAT = EXP2_LAT;
     localparam int MAX_VECTORS = 1 << 21;
 
     logic        clk = 1'b0;
@@ -15,13 +12,7 @@ module pv_unary_tb;
     logic        out_valid;
     logic [23:0] y;
 
-    if (UNIT == 0) begin : g_exp2
-        pv_exp2 dut (.*);
-    end else if (UNIT == 1) begin : g_recip
-        pv_recip dut (.*);
-    end else begin : g_log2u
-        pv_log2u dut (.*);
-    end
+    pv_exp2 dut (.*);
 
     always #1 clk = ~clk;
 
@@ -104,12 +95,12 @@ module pv_unary_tb;
         end
 
         if (checked != count) begin
-            $fatal(1, "FAIL pv_unary checked %0d of %0d", checked, count);
+            $fatal(1, "FAIL pv_exp2 checked %0d of %0d", checked, count);
         end
         if (errors != 0) begin
-            $fatal(1, "FAIL pv_unary %0d errors in %0d vectors", errors, count);
+            $fatal(1, "FAIL pv_exp2 %0d errors in %0d vectors", errors, count);
         end
-        $display("PASS pv_unary %0d vectors", count);
+        $display("PASS pv_exp2 %0d vectors", count);
         $finish;
     end
 
