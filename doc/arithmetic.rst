@@ -143,7 +143,7 @@ Addition
 ~~~~~~~~
 
 ``pv_fadd`` returns a + b correctly rounded under the f24 rules. A subtraction is made by inverting bit 23 of b, and
-x + (-x) gives +0. A zero operand returns the other operand unchanged.
+x + (-x) gives +0. A zero operand returns the other operand unchanged, and two zero operands give +0.
 
 ===== ===================================================================================================
 Stage Work

@@ -52,12 +52,12 @@ Level                 From          Meaning
 ``load_grant``        ring          the ring has seen ``core_load_request`` (it follows it one cycle later)
 ``core_load_request`` core          the core may read the held set
 ``core_ack``          core          the core has applied the held set of the pending commit
-``core_status[3:0]``  core          ``two_frames``, ready, ``frame_error``, ``frame_late`` (status bits 5 to 2)
+``core_status[4:0]``  core          ``step_late``, ``two_frames``, ready, ``frame_error``, ``frame_late`` (bits 6 to 2)
 ===================== ============= =====================================================================
 
-From release 1.4 ``core_status`` has a fifth level, ``core_status[4]``, the registered ``step_late`` flag of
-``pv_link``, which the ring's synchronizer carries to status bit 6. ``pv_link`` sets the flag and clears it on the
-core's ``frame_flags_clear``, as the frame store clears ``frame_late``.
+``core_status[4]`` is the registered ``step_late`` flag of ``pv_link``, which the ring's synchronizer carries to status
+bit 6. ``pv_link`` sets the flag and clears it on the core's ``frame_flags_clear``, as the frame store clears
+``frame_late``.
 
 The core reads the held set only while it holds ``core_load_request``, also for a commit. A commit runs as follows:
 
@@ -113,7 +113,8 @@ Applying a configuration
 The core applies the held set at once when ``link_idle`` is high in the cycle after the transfer is seen (no request
 accepted in the last 1,024 cycles, or none since reset). It raises ``apply_busy`` and checks ``link_idle`` again in the
 next cycle. A request taken at the edge where ``apply_busy`` rose leaves ``link_idle`` low, and the transfer then goes
-input by input with that request's step as the step in which it was seen. Otherwise the first input is switched once
+input by input: if one or more inputs had already switched, the next input switches in the gap of that request's own
+step, and if none had, input 0 switches in the gap of the step after it. Otherwise the first input is switched once
 the held set has been read, the eight inputs are switched 80 cycles apart, and ``apply_busy`` falls once the last
 operating-point and configuration words have left the band, 753 cycles after it rose.
 
@@ -143,7 +144,7 @@ parameters, temperature settings and ``wstep`` when the transfer ends. At the en
 Initialization after ``rst_n`` is a transfer of the same kind, applied at once with every input cold-started. The core
 raises ``core_load_request`` one cycle after the reset. If a commit was pending on the ring side when the transfer
 was seen, the core acknowledges it at the end. ``init_done`` rises within 830 cycles after ``rst_n`` rises, with a ring
-that is not in reset, ``core_status[2]`` a cycle later, and ``core_load_request`` falls a cycle after that at the
+that is not in reset, ``core_status[2]`` a cycle later, and ``core_load_request`` falls four cycles after that at the
 earliest.
 
 Refresh schedule
@@ -220,10 +221,11 @@ both                The ring clears ``transfer_request`` and the held set, and t
 
 The ring takes its reset as a reset of both sides when it sees the core in reset, that is ready, ``core_load_request``
 and ``core_ack`` all low. A core that is not in reset never shows this, because it raises ``core_load_request`` one
-cycle after its reset and drops it only a cycle after its ready level has risen. The levels pass separate
-synchronizer stages, but a ring edge that finds the load request low comes at least a ``clk`` cycle after ready rose,
-so it finds ready high at every phase of the clocks. A ring reset that starts within three ring cycles after
-``rst_n`` rises may still count as a reset of both.
+cycle after its reset and drops it only four cycles after its ready level has risen. The levels pass separate
+synchronizer stages and crossing paths that the constraints hold to 833 ps each, so a ring edge that finds the load
+request low comes more than a ``clk`` cycle after ready reached its own synchronizer, and finds ready high at every
+phase of the clocks. A ring reset that starts within three ring cycles after ``rst_n`` rises may still count as a
+reset of both.
 
 Minimum lengths, as these units need them:
 
@@ -280,7 +282,7 @@ transfer_request      out   1            level to the core
 load_grant            out   1            level to the core
 core_ack              in    1            level from the core
 core_load_request     in    1            level from the core
-core_status           in    4            levels from the core, status bits 5 to 2 (5 bits, 6 to 2, from release 1.4)
+core_status           in    5            levels from the core, status bits 6 to 2
 held_address          in    8            held set read address, in the register map
 held_data             out   24           held set word at held_address
 ===================== ===== ============ ==================================================================
@@ -294,7 +296,7 @@ transfer_request      in    1            level from the ring
 load_grant            in    1            level from the ring
 core_ack              out   1            level to the ring
 core_load_request     out   1            level to the ring
-core_status           out   4            registered two_frames, init_done, frame_error, frame_late (and step_late from release 1.4)
+core_status           out   5            registered step_late, two_frames, init_done, frame_error, frame_late
 step_valid            in    1            step cycle 0, from ``pv_link``
 step_number           in    3            step index n mod 8
 step_cycle            in    10           cycle within the step

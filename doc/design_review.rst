@@ -8,8 +8,9 @@ given only the requirements and the specification, when the outline was redrawn 
 to H8) came from the same kind of review of the hub floorplan, which replaced the banded outline. A fifth set (E1 to
 E6) came from a review of release 1.4's ``step_late`` change, given the interface notes, the patches and the ECO script,
 which found no fault in the logic: the ECO's gates matched the patched RTL on every counter value and header address,
-and the edge cases of the interface notes passed on the RTL and on the ECO's netlist. A sixth set (C1 and C2) came from
-host runs against the configuration handshake at varied clock phases.
+and the edge cases of the interface notes passed on the RTL and on the ECO's netlist. A sixth set (C1, C2 and P1) came from
+host runs at the block's ports against the requirements and the documents: the configuration handshake at varied clock
+phases, and partially shaded strings at low Vin.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +239,7 @@ host runs against the configuration handshake at varied clock phases.
    * - E4
      - The unit notes gave ``core_status`` as four bits, status bits 5 to 2.
      - low
-     - The unit notes give the fifth level from release 1.4.
+     - The unit notes give the fifth level.
      - the link's and the ring's unit testbenches of the patched copy
    * - E5
      - The ECO's run record counted 64 released nets as routed again, where 39 released nets changed connections and
@@ -266,7 +267,19 @@ host runs against the configuration handshake at varied clock phases.
        core dropped its load request a cycle before its ready level rose, and a ring edge between took the core to be
        in reset. A later ``rst_n`` then brought the engine up with every input disabled.
      - high
-     - The core drops its load request only a cycle after its ready level has risen, so the ring never sees a running
-       core in reset. One reset rule for the host: the held set is kept if ``pending`` is set when the ring reset begins.
+     - The core drops its load request three cycles after its ready level has risen, more than the crossing
+       constraint lets the two paths differ, so the ring never sees a running core in reset. One reset rule for the
+       host: the held set is kept if ``pending`` is set when the ring reset begins.
      - the transfer bench's ``init_ring_reset_case`` at every ``clk`` phase at 97, 100 and 103 MHz and its monitor of
        the pattern (both fail on the old unit)
+   * - P1
+     - Four strings of type 6 with modules 0 and 1 at 100 W/m2, settled at 750 V and moved to 100 V, cycle through 14
+       iterations between 8.0 and 14 A and never reach the float64 solution of 8.633 A. Substrings far above their
+       solution creep down by one thermal voltage an iteration, and those leaving bypass are thrown past the knee on
+       the shunt line, so the string sum stays high with a small slope; the current then also swings across bypass
+       knees with dimax-bounded steps.
+     - high
+     - Open. A start ceiling at the junction voltage at which the diode alone carries Ip - I, with per-step bounds on
+       the string current, settled every case in RTL and model, but added 3,775 flops and 22% of area to a tile, which
+       the die area goals and the 16 scan chains of a tile cannot hold; it was taken out again.
+     - ``model/sweep.py --shaded`` (fails on 3 of 17 cases)

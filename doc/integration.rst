@@ -139,9 +139,11 @@ Reset alone   Minimum      Effect                                               
               cycles       tiles) with the ring untouched, then the held set       low from the first cycle,
                            reloaded and every input cold-started                   ``fs_tready`` from the second
                                                                                    until initialization ends
-``rg_rst_n``  4 ``rg_clk`` ring node, write set and ``refused`` reset, held set    ``rg_out_valid`` low, words on
-              cycles       kept only if ``pending`` (status bit 0) is set when     ``rg_in_*`` dropped
-                           the reset begins, core unchanged
+``rg_rst_n``  4 ``rg_clk`` ring node, write set and ``refused`` reset, held set    ``rg_out_valid`` low from the
+              cycles       kept only if ``pending`` (status bit 0) is set when     first edge at which ``rg_rst_n`` is
+                           the reset begins, core unchanged                        low (a word taken at the edge
+                                                                                   before still leaves), words on
+                                                                                   ``rg_in_*`` dropped
 ============= ============ ======================================================= ==================================
 
 With both low, everything resets and the core loads a held set of zeros, which disables every input. No port accepts
@@ -211,10 +213,6 @@ session with one corner loaded, from constraints without driving cells, so its c
 ``make handoff-check`` reads the LEF and the GDS back together and compares one path from a port to a register in each
 Liberty view with the block's own timing at that corner.
 
-Release 1.4 is the same block with the ``step_late`` status flag added by ECO. Its views, in the same files, are built
-into ``build/pv_engine_eco1/handoff`` by ``make eco1-handoff``. Its outline, pins and pin order are those of release
-1.3, checked by the ECO's sign-off and by a comparison of the two pin-order files, and so is every placed cell; 31 cells
-were added in free sites (``runs/eco1-01-step-late.rst``).
 
 The Liberty arcs count from the ``clk`` pin, with the block's clock tree folded in, while the hand-off constraints count
 the port budgets from the mean register arrival. Chip timing must therefore use the arcs of the view and apply its own

@@ -64,7 +64,7 @@ Frame stream
 
 Frames of irradiance and module temperature arrive as AXI4-Stream transfers (``fs_tvalid`` and ``fs_tready`` high on a
 rising edge). A frame is 320 beats, and ``fs_tlast`` is set on beat 319 only. Beat i carries modules 2i and 2i+1 of the
-array, where module 80t+m is module m of input t:
+array, where module 80t+m is module m mod 20 of string m/20 of input t:
 
 =========== ==========================
 Bits        Field
@@ -80,9 +80,11 @@ Each field is a 16-bit unsigned frame float (see :doc:`arithmetic`): irradiance 
 A complete frame becomes ready. At the next step boundary a ready frame becomes the current frame, the former current frame
 becomes the previous one, and the interpolation weight restarts at zero. ``fs_tready`` is low while a complete frame waits
 for that boundary, while ``rst_n`` is low or the initialization runs, and in a cycle in which the feeder reads the frame memory
-that the waiting beat is written to. A short frame (``fs_tlast`` before beat 319) or a long one (no ``fs_tlast`` on beat 319;
-the beats after it are accepted and dropped up to and including the next ``fs_tlast``) is discarded and sets the
-``frame_error`` status flag.
+that the waiting beat is written to. The feeder reads memory t in step cycles 469 to 548 of a step whose gap refreshes
+input t, while two frames are valid, and during the refreshes of a transfer applied at once and of the initialization.
+A short frame (``fs_tlast`` before beat 319) or a long one (no ``fs_tlast`` on beat 319; the beats after it are accepted
+and dropped up to and including the next ``fs_tlast``) is discarded and sets the ``frame_error`` status flag. A short
+frame sets ``frame_error`` at its ``fs_tlast``, and a long one at its beat 319.
 
 Register ring
 -------------
@@ -151,13 +153,13 @@ Bit   Name           Meaning
 4     ready          the core has finished its initialization
 5     two_frames     the previous and the current frame are both valid
 6     step_late      a request was accepted more than 600 and fewer than 1,024 cycles after the previous
-                     accepted request; cleared when a transfer ends (from release 1.4)
+                     accepted request; cleared when a transfer ends
 ===== ============== ==================================================================================
 
 Late step flag
 ~~~~~~~~~~~~~~
 
-From release 1.4, ``step_late`` reports that a running engine's step boundary came late. Let N be the number of ``clk``
+``step_late`` reports that a running engine's step boundary came late. Let N be the number of ``clk``
 cycles between two accepting edges of ``lk_in_*``. The flag is set at the second edge when 600 < N < 1,024, whatever held
 the request back (the host or ``lk_out_ready``). Below 600 no request is accepted, and the window ends at 1,023 cycles,
 so a request after a longer pause is not late. A transfer applied at once never makes a request late, since it starts
@@ -200,7 +202,9 @@ takes its header. Once a read shows ``pending`` clear and ``ready`` set, only a 
 a commit right behind that read is accepted. ``pending`` stays set for a few ``rg_clk`` cycles after the
 acknowledgement, and is set while the core initializes. The held set never changes while the core may read it.
 
-The core takes a transfer in one of two ways:
+The core decides on a commit 68 to 70 ``clk`` cycles after the ``rg_clk`` edge that takes its header (about 69),
+applying it at once if no request was accepted in the 1,024 cycles before that decision; a ring reset in that time
+delays the decision until the reset ends. The core takes a transfer in one of two ways:
 
 * When the engine is idle, that is when no request has been accepted in the last 1,024 cycles or since reset, the transfer
   is applied at once: ``lk_in_ready`` stays low while all eight inputs are refreshed and reconfigured (at most 760 cycles),
@@ -209,6 +213,9 @@ The core takes a transfer in one of two ways:
   gap of step n+u+1, and input u uses its new configuration from step n+u+2. Each input refreshed in its gap gets its
   operating-point terms from the new type parameters, while inputs not yet switched keep the old ones. The acknowledgement
   follows the switch of input 7, so the real-time step holds during a commit.
+* A request taken at the edge where an apply at once starts turns the transfer into one that goes input by input. If one
+  or more inputs had already switched, the next input switches in the gap of that request's own step; if none had,
+  input 0 switches in the gap of the step after it, and the inputs follow one per step.
 
 An input is cold-started (string currents and substring states cleared) when it changes from disabled to enabled, or when
 the enable or type of any of its strings changes. Other parameter changes keep the warm start.
@@ -231,7 +238,8 @@ both                Everything resets, and the core loads the held set of zeros,
 ``rst_n`` must be held low for at least 32 ``clk`` cycles and ``rg_rst_n`` for at least 4 ``rg_clk`` cycles. While a
 reset acts, the ports behind it accept nothing: ``lk_in_ready`` and ``lk_out_valid`` are low while ``rst_n`` is low,
 ``fs_tready`` is low from the first rising edge of ``clk`` at which ``rst_n`` is low until initialization ends, and
-``rg_out_valid`` is low while ``rg_rst_n`` is low. A frame beat taken at that first edge is dropped with its frame,
+``rg_out_valid`` is low from the first rising edge of ``rg_clk`` at which ``rg_rst_n`` is low, so a word taken at the
+edge before still leaves. A frame beat taken at that first edge is dropped with its frame,
 because the frame store's own reset acts one cycle later.
 
 Where requests meet

@@ -67,23 +67,20 @@ link idle during a transfer input by input      less than 1,000 or at least 1,10
 Frames that arrive in a ``sustain`` block are placed right after a ``req``, so that the stream finishes well inside the
 600-cycle step.
 
-Release 1.4
-~~~~~~~~~~~
+Late step flag
+~~~~~~~~~~~~~~
 
-Release 1.4 adds the ``step_late`` status flag, and its model change is a patch applied to a copy, as the RTL's is. To
-predict the flag the patched model keeps the ``clk`` cycles since the last accepted request as a range, lowest and
+To predict ``step_late`` the model keeps the ``clk`` cycles since the last accepted request as a range, lowest and
 highest, which each vector command widens by the time it takes in the testbench at the clock periods of the design
 description: 45 to 75 cycles a ring packet, 560 to 590 for a result (1 to 16 when no input is active), the exact count for
 ``idle``, and wider ranges for the random stream pauses and result stalls of ``+fs_gaps`` and ``+link_stall``. A request
 sets the flag when the whole range lies between 601 and 1,023 cycles and leaves it when the range is certainly 600 or at
 least 1,024. Otherwise the flag is undecided, and a status read that checks bit 6 then raises ``TimingError``, as does one
-that starts less than 48 cycles after a request. Every transfer end clears the flag. The patched testbench adds two
-commands that fix the spacing exactly: ``req_at K`` must be accepted K cycles after the previous request, and ``res_at K``
-raises ``lk_out_ready`` only at the edge K cycles after it. The patched ``ring``, ``link_stall``, ``reset_core``,
-``reset_ring`` and ``reset_both`` scenarios use them for the edge cases of the interface notes (600, 601, 1,023 and 1,024
-cycles, a request held off by ``lk_out_ready``, the first request after ``rst_n`` and after a transfer applied at once,
-and ``rg_rst_n`` alone). The rule that a late request wins over the end of a transfer can't be reached from the ports,
-and a unit testbench of the link checks it.
+that starts less than 48 cycles after a request. Every transfer end clears the flag. The testbench has no command that
+fixes the spacing of two requests exactly, so the edge cases of the interface notes (600, 601, 1,023 and 1,024 cycles, a
+request held off by ``lk_out_ready``) are checked by the model's tests and by the unit testbench of the link
+(``tests/unit/pv_link_tb.sv``), which also checks that a late request wins over the end of a transfer. The bench's
+status reads check bit 6 wherever the range decides it.
 
 Settled points
 --------------
@@ -94,8 +91,9 @@ These points were left open by the specification and are settled as follows in t
 #. The interpolation weight w resets to +0. It rises from the first step after reset even before any frame has arrived,
    so ``frame_late`` is set after 1/wstep steps without frames.
 #. A transfer switches the tile configuration, the input enable, the string enables and types of input u in its gap. The
-   feeder refreshes a switched input with the new p0, p1, kb, c0, c1, tdef, tmin, tmax and tref, and inputs not yet
-   switched are not refreshed until the transfer ends. The new wstep takes effect at the end of the transfer, and the
+   feeder refreshes a switched input with the new p0, p1, kb, c0, c1, tdef, tmin, tmax and tref. The gap of the step in
+   which the transfer is seen still refreshes input n mod 8, if it is enabled, with the old parameters; from the next
+   gap on, inputs not yet switched are not refreshed until the transfer ends. The new wstep takes effect at the end of the transfer, and the
    end clears ``frame_late`` and ``frame_error``.
 #. A transfer that goes input by input and finds the link idle (no request for 1,024 cycles) switches its remaining
    inputs at once.
@@ -220,6 +218,13 @@ iterations. The reference is the float64 solver of ``model/physics.py``: each su
 by bisection, clamped at zero by an ideal bypass diode, and the string current is found by bisection so that the
 substring voltages sum to Vin. It uses the operating-point terms that the tile holds, so parameter rounding is not
 counted as error.
+
+``--shaded`` adds partially shaded strings moved from a settled point to a new Vin: four strings of type 6 with
+modules 0 and 1 at 100 W/m2, settled at 750 V and moved to 100 V, and random arrays of four strings (random types, 600 to
+1100 W/m2, 15% of the modules shaded to 10 to 50%, 298.15 K), settled at 300 V and moved below 111 V for even seeds and
+up to the lowest open-circuit voltage for odd ones. A case passes when every string settles within eight steps and stays
+within tolerance through step 16. The current solver fails 3 of the 17 default cases (the type 6 case never settles, and
+arrays 10 and 11 end 70 mA and 1.8 A off), which is the design review's open fault P1, so CI does not run them.
 
 A current is within tolerance when it is within 1 mA of the reference plus the reference conductance times two ulp of Vin
 in f24. The second term is the resolution of the string voltage sum (15.6 mV between 512 and 1024 V), which limits every

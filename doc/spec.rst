@@ -154,10 +154,13 @@ modelled by a linear law in log2, which stays within a few percent of the full l
 and b falls as 1/T.
 
 The weight w restarts at zero when a frame becomes current at a step boundary. At every other boundary
-w = min(w + wstep, 1), and the flag ``frame_late`` is set when the sum reaches one. In the gap of step n (from cycle 500 of
-the step on, after the lanes have finished reading) the feeder refreshes one input: the next input of a configuration
-transfer in progress, or else input n mod 8 if it is enabled. Every iteration of a step therefore sees one version of the
-terms, and an enabled input's terms are refreshed every eight steps (4 us). After ``rst_n`` the core loads the held set and
+w = min(w + wstep, 1), and the flag ``frame_late`` is set at every such boundary at which w + wstep is one or more. In
+the gap of step n the feeder refreshes one input: the next input of a configuration transfer in progress, or else
+input n mod 8 if it is enabled. The gap's frame reads start at step cycle 469 and its writes to the tile at cycle 500,
+after the lanes have finished reading. The gap of the step in which a transfer is seen still refreshes input n mod 8, if
+it is enabled, with the old parameters; from the next gap on, inputs not yet switched are not refreshed until the
+transfer ends. Every iteration of a step therefore sees one version of the terms, and an enabled input's terms are
+refreshed every eight steps (4 us). After ``rst_n`` the core loads the held set and
 refreshes all eight inputs (640 cycles) before ``lk_in_ready`` first rises.
 
 Memories
@@ -420,8 +423,9 @@ segments under a 16 um pad. This is an assumption for integration, to be replace
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``41001b5``. Its last two changes were asked for by the routed top's timing (run
+The RTL was frozen at commit ``41001b5``. Its last two changes then were asked for by the routed top's timing (run
 ``top-07``): the request register's clock gates were enabled by ``lk_in_valid`` behind its 330 ps budget (-4.3 ps), and
-the ``rst_n`` pin reached ``fs_tready`` on the far edge within one cycle (-114 ps). Every later change to the design is
-made as an ECO on the frozen design's database, with its own sign-off configuration, so that ``make`` still rebuilds the
-frozen design.
+the ``rst_n`` pin reached ``fs_tready`` on the far edge within one cycle (-114 ps). The ``step_late`` flag was added by
+ECO on the frozen top and is now part of the RTL, and so are the repairs of the configuration handshake (``pending``
+shows every level that refuses a commit, and the load request falls only after ready has risen), so the top is laid
+out again from the RTL.
