@@ -10,7 +10,9 @@ E6) came from a review of release 1.4's ``step_late`` change, given the interfac
 which found no fault in the logic: the ECO's gates matched the patched RTL on every counter value and header address,
 and the edge cases of the interface notes passed on the RTL and on the ECO's netlist. A sixth set (C1, C2 and P1) came from
 host runs at the block's ports against the requirements and the documents: the configuration handshake at varied clock
-phases, and partially shaded strings at low Vin.
+phases, and partially shaded strings at low Vin. A seventh set (P2 to P4) came from a review of a mend of P1, given the
+requirements, the plan and the changed specification, which found these faults in the solver as it stands; its
+findings on the mend itself are in the mend's run record.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +285,24 @@ phases, and partially shaded strings at low Vin.
        the string current, settled every case in RTL and model, but added 3,775 flops and 22% of area to a tile, which
        the die area goals and the 16 scan chains of a tile cannot hold; it was taken out again.
      - ``model/sweep.py --shaded`` (fails on 3 of 17 cases)
+   * - P2
+     - Four strings of type 6 at 1000 W/m2 and 248.15 K, settled at 521.9823 V and moved to 520.9823 V, stay at
+       8.039062 A against 8.042785 A, 3.72 mA off against a tolerance of 1.33 mA. Twenty substrings hold a start of
+       +0.00049 V where the float64 solution has them bypassed; they never start at zero, so they never bypass, and each
+       adds 150 ohm to SR. The step is then below half an ulp of I, so I + d rounds back to I.
+     - high
+     - Open.
+     - no test yet
+   * - P3
+     - A photocurrent step of 1 A on strings whose substrings have different photocurrents (types 3 and 6, and mixed
+       types at 248.15 to 358.15 K) is not within tolerance after four iterations in 19 of 100 uniform cases: types 5,
+       2, 6 and 0 at 1000 W/m2, 312.26 K and 163.08 V end 357 mA off, since the Newton step crosses a knee. Each
+       settles a step later. The sweep's photocurrent steps use types 0, 2, 5 and 7 at 318.15 K only.
+     - medium
+     - Open.
+     - no test yet
+   * - P4
+     - With gsh = 0 a string stays at a fixed error (7.357 A off at 524.2 V).
+     - low
+     - Open. The specification could require gsh > 0.
+     - no test yet

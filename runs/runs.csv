@@ -53,3 +53,7 @@ eco1-02,dc8d55e,pv_engine_eco1,signoff,21.8,0.0,5.8,,0,12109,"release 1.4 ECO si
 eco1-drc11,c991c1d,pv_engine_eco1,drc,,,,,0,,"drc alone with --seed 11 on the ECO's GDS of eco1-02 (byte for byte that of eco1-03): 0 judged markers, 370043 stock markers in 16 rules not judged, 365 windows, 143 not seen by eco1-02, 10871 s at 3 cores"
 eco1-drc12,c991c1d,pv_engine_eco1,drc,,,,,0,,"drc alone with --seed 12 on the same GDS: 0 judged markers, 370337 stock markers in 15 rules not judged, 365 windows, 95 seen by neither earlier run; union of the three runs 603 of 1824 windows"
 tile-13,04da75e,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"release 1.4 clean run eco1-03: the tile built again byte for byte (GDS without header dates); SIGNOFF PASS with --release (29 passed), gatesim 11885 s, mutants 12011 s; its make stamp was deleted as an intermediate file, so the resumed make signoff judges it again"
+tile-14,651f854,pv_tile,route,19.9,0.0,6.6,,0,15274.6,"solver ceiling trial (start ceiling in the lane, bounds in the string unit): synthesis 82897 cells, 19854 flops; die 112.8 x 201.2 um (22680 um2 against the goal of 18600); 16 scan chains of 1241 flops; placed utilization 67.8%; SLVT 16.8% of the routed tile; taken out again in cc2bc4d (runs/tile-14-solver-ceiling-trial.rst)"
+top-24,17369c2,pv_engine,route,12.7,0.0,4.7,,0,11846.3,"top on the tiles of tile-14 with step_late and the handshake repairs: die 1028.2 x 207.6 um (213477 um2 against 186100); mutant check on this RTL 25 of 30 (83.3%); flow figures, not signed off"
+tile-15,cc2bc4d,pv_tile,route,13.3,0.0,5.5,,0,12347.8,"release 1.3's tile built again from the same RTL (solver mend taken out): die 102.1 x 182.0 um, 0 of 35 floorplan misses; SLVT 9.5% placed, 12.8% of the routed tile's 76484 cells; clock-gating share 99.9%"
+top-25,cc2bc4d,pv_engine,route,22.5,0.0,8.1,,0,11963.7,"top laid out again from the RTL with step_late and the handshake repairs on tile-15: die 954.4 x 188.5 um, 0 of 208 floorplan misses; SLVT 4.5% placed, 8.4% of the routed top's 76188 cells; clock-gating share 98.4% of 15050 flops; bench, coverage and mutants (27 of 30, 14 of 20) pass; not signed off"
