@@ -54,8 +54,8 @@ bounds, reset at every step, do not break within one step). The unmended model f
 
 RTL (commit ``651f854``): a new operator ``pv_log2u``, a second reciprocal in each lane, the lane 41 to 46 stages, one
 stage more in the string update (latency 584 cycles, the string loop with 8 of 14 cycles to spare). The arithmetic,
-solver and configuration unit benches pass, and the bench passes 16 of 16 runs on the new vectors, against 5 of 16 for
-the unmended RTL. The top's mutant check on this RTL caught 25 of 30 (83.3% against 85%); survivors 0, 2 and 103 lie
+solver and configuration unit benches pass, and the bench passes all 12 runs on the new vectors, of which the
+unmended RTL fails 11. The top's mutant check on this RTL caught 25 of 30 (83.3% against 85%); survivors 0, 2 and 103 lie
 in the new adders and multiplier.
 
 =================================== ================ ================
