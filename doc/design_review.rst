@@ -242,7 +242,7 @@ findings on the mend itself are in the mend's run record.
      - The unit notes gave ``core_status`` as four bits, status bits 5 to 2.
      - low
      - The unit notes give the fifth level.
-     - the link's and the ring's unit testbenches of the patched copy
+     - the link's and the ring's unit testbenches
    * - E5
      - The ECO's run record counted 64 released nets as routed again, where 39 released nets changed connections and
        45 were rerouted.
@@ -254,7 +254,7 @@ findings on the mend itself are in the mend's run record.
        catches a clear that wins over the set.
      - low
      - No change to the design: the set wins, and the notes say the ports never show the case.
-     - the link's unit testbench of the patched copy (``run_config_units.py``), which fails on the swapped priority
+     - the link's unit testbench (``run_config_units.py``), which fails on the swapped priority
    * - C1
      - A host polls with a status read and a commit right behind it. The commit of the first pair whose read shows
        ``pending`` clear is refused in the acknowledgement's tail, because ``pending`` showed the request alone while the
