@@ -45,9 +45,9 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Core clock, top after the ECO (release 1.4) | 1.2 GHz | setup +21.8 ps at SS, hold +5.8 ps at FF | ECO sign-off, SIGNOFF PASS with `--release` |
 | Core clock, this commit's layout | 1.2 GHz | tile +13.3 ps setup, +5.5 ps hold; top +22.5 ps setup, +8.1 ps hold, 0 router violations (`tile-15`, `top-25`, the flow's figures, not signed off) | `make tile-final top-final` |
 | ECO: cells added, moved, removed; nets rerouted | goals 40, 0, 0; 120 | 31, 0, 0; 76 | ECO sign-off `frozen` |
-| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`) | `make flat-timing` |
+| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`); this commit's layout FAILS: hold -13.7 ps at FF on 9 paths to ports (worst `u_cfg.next_types[130]` to `scan_out[134]`), setup +5.8 ps from ports at SS (`top-25`) | `make flat-timing` |
 | Port skew at port registers | 41.7 ps (5%) | clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); sign-off's `clocks` check passed; tile 15.4 ps | both sign-offs |
-| One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF), the same after the ECO (`eco1-03`) | `make flat-timing` |
+| One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF), the same after the ECO (`eco1-03`); this commit's top 600.4 ps against 622.4 ps for all registers at SS (377.0 and 397.8 ps at FF): one buffer stage of the balance left 12.6 ps (`top-25`) | `make flat-timing` |
 | Clock-pin slew at TT | 60 ps | tile 32.0 ps; top within the limit (`clocks` and `electrical` passed) | both sign-offs |
 | Clock insertion delay at SS | | top registers 618.8 ps mean, tile registers 273.9 to 274.3 ps behind the tile pins, rg_clk 217.4 ps | `make flat-timing` |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`) | bench `full_load` |
@@ -66,11 +66,11 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again); tile 99.6%, 99.7% | top sign-off |
 | Mutants, all and control | 85%, 70% | tile 90%, 95%; top 27 of 30, 14 of 20 (`top-23`, and again on this commit's RTL); every survivor of both levels kept as a proof or a test | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
 | Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
-| Scan chains shift | every chain | tile 16 of 16, top 144 of 144, top after the ECO 144 of 144 (`eco1-03`) | `scripts/scan_shift.py` |
-| No unknown control output after reset | | RTL and routed netlist, 6 runs; the ECO's netlist, 3 runs (`eco1-03`) | `scripts/reset_x.py` |
+| Scan chains shift | every chain | tile 16 of 16, top 144 of 144, top after the ECO 144 of 144 (`eco1-03`), this commit's tile and top 16 and 144 (`tile-15`, `top-25`) | `scripts/scan_shift.py` |
+| No unknown control output after reset | | RTL and routed netlist, 6 runs; the ECO's netlist, 3 runs (`eco1-03`); this commit's RTL and routed top, 6 runs (`top-25`) | `scripts/reset_x.py` |
 | Reset runs from random starts | | 17 of 17 runs | `scripts/reset_random.py` |
 | DRC beyond the sample | every window | 0 judged markers in 3 runs of the ECO's GDS (default seed, 11, 12), 603 of 1,824 windows seen | `drc` alone (`eco1-02`, `eco1-drc11`, `eco1-drc12`) |
-| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block; the ECO's folder 16 of 16 (`eco1-03`) | `make handoff-check` |
+| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block; the ECO's folder 16 of 16 (`eco1-03`); this commit's top 16 of 16 (`top-25`) | `make handoff-check` |
 
 Power figures are at the typical corner over each workload's sustained block, from a simulation of the routed netlists
 with both levels' extracted parasitics. Figures that include the memories rest on their typical-only models and are
@@ -110,6 +110,9 @@ Open:
   next design must fit the present tile (`runs/tile-14-solver-ceiling-trial.rst`).
 - Sign-off of this commit: neither level has been judged, and `make signoff` has not run on it. The top's layout
   (`top-25`) is the flow's, with its figures in the table.
+- Flat timing on this commit's top fails hold at FF by 13.7 ps on nine paths to ports: the top's registers now lead the
+  tiles' by 22 ps at SS, since the balance's one buffer stage (39.5 ps against a lag of 52.1 ps) left 12.6 ps after the
+  clock tree. The balance needs a finer last stage before the top is signed off.
 - The clean run of release 1.4 (`eco1-03`) did not finish; its record says what ran.
 
 Weaknesses that are known and not closed: the engine's control mutants meet their bar with little margin, and two of
