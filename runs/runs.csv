@@ -56,4 +56,4 @@ tile-13,04da75e,pv_tile,signoff,16.5,0.0,5.3,,0,12272,"release 1.4 clean run eco
 tile-14,651f854,pv_tile,route,19.9,0.0,6.6,,0,15274.6,"solver ceiling trial (start ceiling in the lane, bounds in the string unit): synthesis 82897 cells, 19854 flops; die 112.8 x 201.2 um (22680 um2 against the goal of 18600); 16 scan chains of 1241 flops; placed utilization 67.8%; SLVT 16.8% of the routed tile; taken out again in cc2bc4d (runs/tile-14-solver-ceiling-trial.rst)"
 top-24,17369c2,pv_engine,route,12.7,0.0,4.7,,0,11846.3,"top on the tiles of tile-14 with step_late and the handshake repairs: die 1028.2 x 207.6 um (213477 um2 against 186100); mutant check on this RTL 25 of 30 (83.3%); flow figures, not signed off"
 tile-15,cc2bc4d,pv_tile,route,13.3,0.0,5.5,,0,12347.8,"release 1.3's tile built again from the same RTL (solver mend taken out): die 102.1 x 182.0 um, 0 of 35 floorplan misses; SLVT 9.5% placed, 12.8% of the routed tile's 76484 cells; clock-gating share 99.9%"
-top-25,cc2bc4d,pv_engine,route,22.5,0.0,8.1,,0,11963.7,"top laid out again from the RTL with step_late and the handshake repairs on tile-15: die 954.4 x 188.5 um, 0 of 208 floorplan misses; SLVT 4.5% placed, 8.4% of the routed top's 76188 cells; clock-gating share 98.4% of 15050 flops; bench, coverage and mutants (27 of 30, 14 of 20) pass; not signed off"
+top-25,cc2bc4d,pv_engine,route,22.5,0.0,8.1,,0,11963.7,"top laid out again from the RTL with step_late and the handshake repairs on tile-15: die 954.4 x 188.5 um, 0 of 208 floorplan misses; SLVT 4.5% placed, 8.4% of the routed top's 76188 cells; clock-gating share 98.4% of 15050 flops; bench, coverage and mutants (27 of 30, 14 of 20) pass; scan shift 144 chains, reset_x 6 runs and the hand-off read-back 16 of 16 pass; flat timing fails hold at FF by 13.7 ps on 9 paths to ports (top registers 600.4 ps against 622.4 ps for all at SS); not signed off"
