@@ -102,11 +102,25 @@ Next
 ----
 
 A ceiling that fits adds at most about 700 flops and 500 um2 to a tile, with the tile placed at about 70% in its
-present outline. Two changes look able to reach it: the ceiling in short fixed point (D, the linear log and \|c\| in
-units of 2^-12 A and 2^-8, the reciprocal of b from a small table rounded up, the capped start converted to f24 once),
-which costs one stage of the lane instead of five; and bounds taken from the last change of the current, so that a step
-that reaches the previous iterate after a change of side takes half the last change back, which needs no stored bounds
-and no adder. In a first trial in the model, the short fixed-point ceiling with the
-bounds settled 40 of 40 arrays below 111 V and 40 of 40 up to open circuit, within 5 and 6 steps; with the last-change
-halving it settled 39 and 40. Both must be shown on the sweep, the 400 arrays, the review's cases and the photocurrent
-steps before they are built.
+present outline. The ceiling in short fixed point (D, the linear log and \|c\| in units of 2^-12 A and 2^-8, the
+reciprocal of b from a small table rounded up, the capped start converted to f24 once) costs one stage of the lane
+instead of five. Bounds taken from the last change of the current alone (half the last change back when a step after a
+change of side reaches the previous iterate) need no stored bounds and no adder, but failed 1 of 40 arrays in the model.
+A study in the model after the trial, with the short fixed-point ceiling approximated in floating point (D and I
+truncated to 2^-12 A, the linear log plus 1/8, \|c\| truncated to 2^-8, 1/b from 6 mantissa bits rounded up, the capped
+start truncated to 1 mV) and with the review's two rules on the bounds, gave:
+
+============================================================ ================ ================
+Case                                                         trial's mend     study
+============================================================ ================ ================
+sweep with grid and 17 shaded cases                          0 of 166         0 of 166
+the type 6 case                                              step 2           step 2
+200 random arrays below 111 V, and 200 up to open circuit    0 and 0          0 and 0
+the review's 120 random jumps (shading, 248 to 358 K)        1 of 120         0 of 120
+the review's 50 jumps from 0 V to 0.6 to 1.3 times Voc       9 of 50          0 of 50
+the review's 40 sunrises at Vin = 0                          3 of 40          0 of 40
+============================================================ ================ ================
+
+The solver as it stands fails 11 of the 50 jumps and 2 of the 40 sunrises. The study's figures are not bit-exact to any
+RTL: the fixed-point forms and the flop budget of the bounds (about 380 flops a tile with their own adder, against
+about 700 for ceiling and bounds together) are the next design's work, and it must be shown on the same cases.
