@@ -244,7 +244,7 @@ class Feeder:
             tile.write_op(m, self.word(*self.terms(config, parameters, g, t)))
 
 
-LaneOutput = namedtuple("LaneOutput", "vo ro vn r id")
+LaneOutput = namedtuple("LaneOutput", "vo ro vn r id start_zero", defaults=(False,))
 
 
 class Lane:
@@ -252,17 +252,21 @@ class Lane:
         t1 = fmul(r0, dI)
         v = fsub(V0, t1)
         V = pf.f24_min(pf.f24_max0(v), vmax)
+        t2 = fmul(I, rs)
+        Ip = fmul(iph, scale)
+
+        ceiling = pf.start_ceiling(Ip, I, t2, b, c_mag)
+        if ceiling is not None:
+            V = pf.f24_min(V, ceiling)
         start_zero = pf.f24_is_zero(V)
 
         # junction and diode
-        t2 = fmul(I, rs)
         Vj = fadd(V, t2)
         t3 = fmul(b, Vj)
         x = fsub(t3, c_mag)
         E = pf.exp2(x)
 
         # current and conductance
-        Ip = fmul(iph, scale)
         t4 = fmul(gsh, Vj)
         t5 = fsub(Ip, t4)
         Id = fsub(t5, E)
@@ -278,8 +282,8 @@ class Lane:
         r = fadd(rg, rs)
 
         if start_zero and pf.f24_is_neg(Vn):
-            return LaneOutput(ZERO, ZERO, Vn, r, Id)
-        return LaneOutput(Vn, r, Vn, r, Id)
+            return LaneOutput(ZERO, ZERO, Vn, r, Id, True)
+        return LaneOutput(Vn, r, Vn, r, Id, start_zero)
 
 
 class LaneAccumulator:
@@ -287,8 +291,14 @@ class LaneAccumulator:
         self.P = [ZERO] * 4
         self.R = [ZERO] * 4
         self.holder = None
+        self.left = False
+        self.fell = False
 
     def add(self, q, s, out):
+        if out.start_zero and not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn):
+            self.left = True
+        if not out.start_zero and pf.f24_is_neg(out.vn):
+            self.fell = True
         p = q % 4
         self.P[p] = fadd(self.P[p], out.vo)
         self.R[p] = fadd(self.R[p], out.ro)
@@ -320,6 +330,8 @@ class StringUnit:
         self.dI = [ZERO] * STRINGS
         self.cold = [True] * STRINGS
         self.SR = [ZERO] * STRINGS
+        self.low = [None] * STRINGS
+        self.high = [None] * STRINGS
 
     def cold_start(self):
         self.reset()
@@ -333,7 +345,7 @@ class StringUnit:
         _, _, Vu, ru = largest_id([a.holder for a in accumulators])
         return SV, SR, Vu, ru
 
-    def update(self, k, SV, SR, Vu, ru, step_vin, imax, dimax):
+    def update(self, k, SV, SR, Vu, ru, step_vin, imax, dimax, first=False, left=False, fell=False):
         Vin = pf.f24_max0(step_vin)
         if pf.f24_is_zero(SR):
             num, den = fsub(Vu, Vin), ru
@@ -341,8 +353,26 @@ class StringUnit:
             num, den = fsub(SV, Vin), SR
         d = fmul(num, recip(den))
         d = pf.f24_clamp(d, pf.f24_neg(dimax), dimax)
-        In = pf.f24_min(pf.f24_max0(fadd(self.I[k], d)), imax)
-        self.dI[k] = fsub(In, self.I[k])
+        I = self.I[k]
+        In = pf.f24_min(pf.f24_max0(fadd(I, d)), imax)
+
+        # bounds of the solution within the step
+        # A substring that leaves bypass lands on the shunt line and one that falls below zero from a start above
+        # it lands far below, so an iteration with either gives no evidence on that side.
+        low, high = (None, None) if first else (self.low[k], self.high[k])
+        if pf.f24_gt(SV, Vin):
+            if not left and (low is None or pf.f24_gt(I, low)):
+                low = I
+        elif not fell and (high is None or pf.f24_gt(high, I)):
+            high = I
+        if pf.f24_gt(In, I):
+            if high is not None and pf.f24_gt(high, I) and not pf.f24_gt(high, In):
+                In = fmul(fadd(I, high), pf.F24_HALF)
+        elif low is not None and pf.f24_gt(I, low) and not pf.f24_gt(In, low):
+            In = fmul(fadd(I, low), pf.F24_HALF)
+        self.low[k], self.high[k] = low, high
+
+        self.dI[k] = fsub(In, I)
         self.I[k] = In
         self.cold[k] = False
         self.SR[k] = SR
@@ -392,7 +422,7 @@ class Tile:
             return ZERO, ZERO
         return pf.widen17(self.V0[index]), pf.widen15(self.r0[index])
 
-    def iterate(self, k, step_vin, trace=None):
+    def iterate(self, k, step_vin, trace=None, iteration=0):
         cfg = self.cfg
         base = 8 * k
         rs, gsh, vmax = cfg[base + CFG_RS], cfg[base + CFG_GSH], cfg[base + CFG_VMAX]
@@ -414,7 +444,8 @@ class Tile:
                 accumulators[l].add(q, s, out)
 
         SV, SR, Vu, ru = unit.combine(accumulators)
-        unit.update(k, SV, SR, Vu, ru, step_vin, cfg[CFG_IMAX], cfg[CFG_DIMAX])
+        unit.update(k, SV, SR, Vu, ru, step_vin, cfg[CFG_IMAX], cfg[CFG_DIMAX], iteration == 0,
+                    any(a.left for a in accumulators), any(a.fell for a in accumulators))
         if trace is not None:
             trace.append((k, SV, SR, unit.I[k]))
 
@@ -425,9 +456,9 @@ class Tile:
             self.string_unit.cold_start()
             self.cold_request = False
 
-        for _ in range(ITERATIONS):
+        for iteration in range(ITERATIONS):
             for k in range(STRINGS):
-                self.iterate(k, step_vin, trace)
+                self.iterate(k, step_vin, trace, iteration)
 
         return [self.string_unit.result(k, self.cfg[8 * k + CFG_ENABLE] & 1, self.cfg[CFG_GCEIL])
                 for k in range(STRINGS)]

@@ -355,7 +355,7 @@ def string_updates(tile, vin):
         slopes.clear()
         return SV, SR, Vu, ru
 
-    def update(k, SV, SR, Vu, ru, step_vin, imax, dimax):
+    def update(k, SV, SR, Vu, ru, step_vin, imax, dimax, *evidence):
         Vin = pf.f24_max0(step_vin)
         if pf.f24_is_zero(SR):
             d = pf.fmul(pf.fsub(Vu, Vin), pf.recip(ru))
@@ -363,7 +363,7 @@ def string_updates(tile, vin):
             d = pf.fmul(pf.fsub(SV, Vin), pf.recip(SR))
         updates[-1]["string"] = k
         updates[-1]["within_dimax"] = not pf.f24_gt(d, dimax) and not pf.f24_gt(pf.f24_neg(dimax), d)
-        en.StringUnit.update(unit, k, SV, SR, Vu, ru, step_vin, imax, dimax)
+        en.StringUnit.update(unit, k, SV, SR, Vu, ru, step_vin, imax, dimax, *evidence)
 
     trial.lanes = [RecordingLane(lane) for lane in range(len(trial.lanes))]
     unit.combine = combine

@@ -274,6 +274,71 @@ def frame_to_f24(a):
     return round_pack(0, m, e - 8)
 
 
+# start ceiling, in fixed point
+
+# currents in units of 2**-12 A below 32 A, log2 terms in units of 2**-8, voltages in units of 2**-10 V below 64 V
+CEIL_I_FRAC = 12
+CEIL_I_BITS = 17
+CEIL_S_FRAC = 8
+CEIL_V_FRAC = 10
+CEIL_V_BITS = 16
+
+# 1/8 in units of 2**-8: above the largest error of the linear mantissa (0.0861) and the truncations together
+CEIL_BIAS = 32
+
+# |c| below 2**7 and b at least 2**-6
+CEIL_C_LIMIT = 7
+CEIL_B_SHIFT = 6
+
+# recip of the mantissa 1 + i/64, rounded up to units of 2**-12
+CEIL_RECIP_INDEX = 6
+CEIL_RECIP_FRAC = 12
+CEIL_RECIP = [-(-(1 << (CEIL_RECIP_FRAC + CEIL_RECIP_INDEX)) // ((1 << CEIL_RECIP_INDEX) + i))
+              for i in range(1 << CEIL_RECIP_INDEX)]
+
+
+def to_fixed(a, frac, bits):
+    """floor(a * 2**frac) for a > 0, else 0, saturated at 2**bits - 1."""
+    if f24_is_zero(a) or sign(a):
+        return 0
+    shift = exponent(a) - EXP_BIAS - FRAC_BITS + frac
+    value = significand(a) << shift if shift >= 0 else significand(a) >> -shift
+    return min(value, (1 << bits) - 1)
+
+
+def start_ceiling(ip, i, t2, b, c_mag):
+    """Upper bound of the start voltage from the junction voltage at which the diode alone carries Ip - I,
+    or None where Ip - I is not positive or a term lies outside the fixed-point ranges."""
+    if sign(ip) == 0 and exponent(ip) - EXP_BIAS >= CEIL_I_BITS - CEIL_I_FRAC:
+        return None
+    if exponent(c_mag) - EXP_BIAS >= CEIL_C_LIMIT:
+        return None
+    if f24_is_zero(b) or exponent(b) - EXP_BIAS < -CEIL_B_SHIFT:
+        return None
+
+    available = to_fixed(ip, CEIL_I_FRAC, CEIL_I_BITS) - to_fixed(i, CEIL_I_FRAC, CEIL_I_BITS)
+    if available <= 0:
+        return None
+
+    # linear-mantissa log2, plus the bias and |c|
+    lead = available.bit_length() - 1
+    mantissa = ((available - (1 << lead)) << CEIL_S_FRAC) >> lead
+    magnitude_c = to_fixed(c_mag & ~SIGN_BIT, CEIL_S_FRAC, CEIL_C_LIMIT + CEIL_S_FRAC)
+    level = ((lead - CEIL_I_FRAC) << CEIL_S_FRAC) + mantissa + CEIL_BIAS + magnitude_c
+
+    # times recip(b) rounded up, in volts
+    junction = 0
+    if level > 0:
+        recip_b = CEIL_RECIP[fraction(b) >> (FRAC_BITS - CEIL_RECIP_INDEX)]
+        shift = exponent(b) - EXP_BIAS + CEIL_S_FRAC + CEIL_RECIP_FRAC - CEIL_V_FRAC
+        junction = (level * recip_b) >> shift
+    if junction >> CEIL_V_BITS:
+        return None
+
+    start = max(junction - to_fixed(t2, CEIL_V_FRAC, CEIL_V_BITS), 0)
+    return round_pack(0, start, -CEIL_V_FRAC)
+
+
 # operating-point form
 
 def f24_to_op(a):
@@ -368,3 +433,4 @@ def from_float(x):
 
 
 F24_LN2 = from_float(math.log(2.0))
+F24_HALF = from_float(0.5)

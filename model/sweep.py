@@ -383,9 +383,9 @@ def main():
     parser.add_argument("--detail", action="store_true", help="print every string of every case")
     parser.add_argument("--tolerance-ma", type=float, default=1000 * TOLERANCE_A)
     parser.add_argument("--grid", action="store_true", help="also settle from three start states over a grid")
-    parser.add_argument("--shaded", action="store_true",
-                        help="also move partially shaded strings from a settled point to a new Vin")
-    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays, with --shaded")
+    parser.add_argument("--no-shaded", dest="shaded", action="store_false",
+                        help="leave out the partially shaded strings moved from a settled point to a new Vin")
+    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays")
     parser.add_argument("-j", type=int, default=4, help="processes for the shaded arrays")
     arguments = parser.parse_args()
     TOLERANCE_A = arguments.tolerance_ma / 1000.0

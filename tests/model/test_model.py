@@ -172,26 +172,89 @@ def test_string_update_hand_cases():
     unit.I[0] = F(5.0)
 
     # (620 - 600) / 2 = 10, bounded to dimax
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
     assert unit.I[0] == F(6.0) and unit.dI[0] == F(1.0) and not unit.cold[0]
 
     # (598 - 600) / 4 = -0.5
-    unit.update(0, F(598.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
+    unit.update(0, F(598.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
     assert unit.I[0] == F(5.5) and unit.dI[0] == F(-0.5)
 
     # the ceiling holds and the change is the clamped one
-    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(6.0), F(8.0))
+    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(6.0), F(8.0), True)
     assert unit.I[0] == F(6.0) and unit.dI[0] == F(0.5)
 
     # negative Vin counts as zero, and with every substring bypassed the largest-Id substring steers
-    unit.update(0, ZERO, ZERO, F(-100.0), F(200.0), F(-0.001), F(14.0), F(8.0))
+    unit.update(0, ZERO, ZERO, F(-100.0), F(200.0), F(-0.001), F(14.0), F(8.0), True)
     assert unit.I[0] == F(5.5) and unit.SR[0] == ZERO
     assert unit.result(0, 1, F(64.0)) == (F(5.5), F(64.0))
     assert unit.result(0, 0, F(64.0)) == (ZERO, ZERO)
 
     # the current never goes below zero
-    unit.update(0, ZERO, ZERO, F(-100.0), F(1.0), ZERO, F(14.0), F(8.0))
+    unit.update(0, ZERO, ZERO, F(-100.0), F(1.0), ZERO, F(14.0), F(8.0), True)
     assert unit.I[0] == ZERO
+
+
+def test_string_update_bounds():
+    unit = en.StringUnit()
+    unit.I[0] = F(5.0)
+
+    # SV above Vin at 5 A, then below it at 6 A: a step back past 5 A halves the distance instead
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    assert unit.I[0] == F(6.0) and unit.low[0] == F(5.0) and unit.high[0] is None
+    unit.update(0, F(590.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
+    assert unit.I[0] == F(5.5) and unit.high[0] == F(6.0)
+
+    # a step up to the high bound halves too, and one that stays inside the bounds is taken whole
+    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(8.0))
+    assert unit.I[0] == F(5.75) and unit.low[0] == F(5.5)
+    unit.update(0, F(600.4), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(8.0))
+    whole = pf.fadd(F(5.75), pf.fmul(pf.fsub(F(600.4), F(600.0)), pf.recip(F(4.0))))
+    assert unit.I[0] == whole and unit.low[0] == F(5.75)
+
+    # the first iteration of a step forgets the bounds
+    unit.update(0, F(500.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(8.0), True)
+    assert unit.I[0] == ZERO and unit.low[0] is None and unit.high[0] == whole
+
+    # no low bound where a substring left bypass, no high bound where one fell below zero
+    unit.I[0] = F(5.0)
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, left=True)
+    assert unit.low[0] is None
+    unit.update(0, F(590.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), fell=True)
+    assert unit.high[0] is None and unit.I[0] == F(5.0)
+
+
+def test_start_ceiling_hand_case():
+    # Ip - I = 2 A: log2 1 + 1/8 + 30 = 31.125, times recip(2) = 0.5 gives 15.5625 V, less t2 = 0.5 V
+    ceiling = pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(30.0))
+    assert ceiling == F(15.0625)
+
+    # none where Ip - I is not positive or a term is out of range, and zero where t2 lies above
+    assert pf.start_ceiling(F(6.0), F(6.0), F(0.5), F(2.0), F(30.0)) is None
+    assert pf.start_ceiling(F(40.0), F(6.0), F(0.5), F(2.0), F(30.0)) is None
+    assert pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(130.0)) is None
+    assert pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(0.01), F(30.0)) is None
+    assert pf.start_ceiling(F(8.0), F(6.0), F(20.0), F(2.0), F(30.0)) == ZERO
+
+
+def test_start_ceiling_lies_above_the_diode_alone():
+    rng = random.Random(7)
+    for _ in range(20000):
+        ip = F(rng.uniform(0.01, 16.0))
+        i = F(rng.uniform(0.0, 16.0))
+        b = F(rng.uniform(0.3, 8.0))
+        c_mag = F(rng.uniform(5.0, 60.0))
+        t2 = F(rng.uniform(0.0, 3.0))
+        ceiling = pf.start_ceiling(ip, i, t2, b, c_mag)
+        if ceiling is None or pf.f24_is_zero(ceiling):
+            continue
+        available = pf.to_float(ip) - pf.to_float(i)
+        junction = pf.to_float(ceiling) + pf.to_float(t2)
+        assert 2.0 ** (pf.to_float(b) * junction - pf.to_float(c_mag)) >= available, (ip, i, t2, b, c_mag)
+
+
+def test_mono_aged_strings_settle():
+    result = sw.shaded_run(("type 6", sw.mono_aged_case, ()))
+    assert result["passed"] and result["steps"] <= 3, result
 
 
 # tile
