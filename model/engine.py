@@ -244,7 +244,7 @@ class Feeder:
             tile.write_op(m, self.word(*self.terms(config, parameters, g, t)))
 
 
-LaneOutput = namedtuple("LaneOutput", "vo ro vn r id start_zero", defaults=(False,))
+LaneOutput = namedtuple("LaneOutput", "vo ro vn r id start_zero above_ip", defaults=(False, False))
 
 
 class Lane:
@@ -255,7 +255,8 @@ class Lane:
         t2 = fmul(I, rs)
         Ip = fmul(iph, scale)
 
-        ceiling = pf.start_ceiling(Ip, I, t2, b, c_mag)
+        ceiling = pf.start_ceiling(Ip, I, t2, b, c_mag, gsh)
+        above_ip = pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS) <= pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
         if ceiling is not None:
             V = pf.f24_min(V, ceiling)
         start_zero = pf.f24_is_zero(V)
@@ -282,8 +283,8 @@ class Lane:
         r = fadd(rg, rs)
 
         if start_zero and pf.f24_is_neg(Vn):
-            return LaneOutput(ZERO, ZERO, Vn, r, Id, True)
-        return LaneOutput(Vn, r, Vn, r, Id, start_zero)
+            return LaneOutput(ZERO, ZERO, Vn, r, Id, True, above_ip)
+        return LaneOutput(Vn, r, Vn, r, Id, start_zero, above_ip)
 
 
 class LaneAccumulator:
@@ -291,14 +292,15 @@ class LaneAccumulator:
         self.P = [ZERO] * 4
         self.R = [ZERO] * 4
         self.holder = None
-        self.left = False
-        self.fell = False
+        self.low_withheld = False
+        self.high_withheld = False
 
     def add(self, q, s, out):
-        if out.start_zero and not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn):
-            self.left = True
+        positive = not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn)
+        if positive and (out.start_zero or out.above_ip):
+            self.low_withheld = True
         if not out.start_zero and pf.f24_is_neg(out.vn):
-            self.fell = True
+            self.high_withheld = True
         p = q % 4
         self.P[p] = fadd(self.P[p], out.vo)
         self.R[p] = fadd(self.R[p], out.ro)
@@ -345,7 +347,8 @@ class StringUnit:
         _, _, Vu, ru = largest_id([a.holder for a in accumulators])
         return SV, SR, Vu, ru
 
-    def update(self, k, SV, SR, Vu, ru, step_vin, imax, dimax, first=False, left=False, fell=False):
+    def update(self, k, SV, SR, Vu, ru, step_vin, imax, dimax, first=False, low_withheld=False,
+               high_withheld=False):
         Vin = pf.f24_max0(step_vin)
         if pf.f24_is_zero(SR):
             num, den = fsub(Vu, Vin), ru
@@ -357,13 +360,14 @@ class StringUnit:
         In = pf.f24_min(pf.f24_max0(fadd(I, d)), imax)
 
         # bounds of the solution within the step
-        # A substring that leaves bypass lands on the shunt line and one that falls below zero from a start above
-        # it lands far below, so an iteration with either gives no evidence on that side.
+        # A substring that leaves bypass lands on the shunt line, and one that keeps a positive voltage at a current
+        # above its photocurrent has not yet fallen, so either overstates SV. One that falls below zero from a start
+        # above it lands far below. An iteration with such a substring gives no evidence on that side.
         low, high = (None, None) if first else (self.low[k], self.high[k])
         if pf.f24_gt(SV, Vin):
-            if not left and (low is None or pf.f24_gt(I, low)):
+            if not low_withheld and (low is None or pf.f24_gt(I, low)):
                 low = I
-        elif not fell and (high is None or pf.f24_gt(high, I)):
+        elif not high_withheld and (high is None or pf.f24_gt(high, I)):
             high = I
         if pf.f24_gt(In, I):
             if high is not None and pf.f24_gt(high, I) and not pf.f24_gt(high, In):
@@ -445,7 +449,7 @@ class Tile:
 
         SV, SR, Vu, ru = unit.combine(accumulators)
         unit.update(k, SV, SR, Vu, ru, step_vin, cfg[CFG_IMAX], cfg[CFG_DIMAX], iteration == 0,
-                    any(a.left for a in accumulators), any(a.fell for a in accumulators))
+                    any(a.low_withheld for a in accumulators), any(a.high_withheld for a in accumulators))
         if trace is not None:
             trace.append((k, SV, SR, unit.I[k]))
 

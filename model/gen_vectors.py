@@ -2,6 +2,7 @@ import argparse
 import copy
 import json
 import math
+import random
 import sys
 import time
 from pathlib import Path
@@ -1170,12 +1171,69 @@ def sweep_sky(photocurrent_step):
     return irradiance, [sw.TEMPERATURE] * len(irradiance)
 
 
+# partial shading: inputs 0 to 3 hold strings of type 6 with modules 0 and 1 at 100 W/m2, inputs 4 to 7
+# random arrays with 15% of the modules shaded to 10 to 50%
+SHADED_SEEDS = (4, 10, 12, 20)
+SHADED_SETTLE = (750.0, 750.0, 750.0, 750.0, 300.0, 300.0, 300.0, 300.0)
+SHADED_STEPS = 12
+
+
+def shaded_types():
+    types = [6] * (4 * en.STRINGS)
+    for seed in SHADED_SEEDS:
+        rng = random.Random(seed)
+        types += [rng.randrange(len(ph.MODULE_TYPES)) for _ in range(en.STRINGS)]
+    return types
+
+
+def shaded_sky(_index):
+    irradiance = []
+    for u in range(en.INPUTS):
+        if u < 4:
+            irradiance += ([100.0, 100.0] + [1000.0] * 18) * en.STRINGS
+            continue
+        rng = random.Random(SHADED_SEEDS[u - 4])
+        for _ in range(en.STRINGS):
+            rng.randrange(len(ph.MODULE_TYPES))
+        for _ in range(en.MODULES):
+            g = rng.uniform(600.0, 1100.0)
+            if rng.random() < 0.15:
+                g *= rng.uniform(0.1, 0.5)
+            irradiance.append(g)
+    return irradiance, [sw.SHADED_TEMPERATURE] * len(irradiance)
+
+
+def shaded_voltages(n):
+    if n < en.INPUTS + sw.SETTLE_STEPS:
+        return list(SHADED_SETTLE)
+    return [100.0] * 4 + [17.0, 46.0, 83.0, 108.0]
+
+
+def shaded(s):
+    s.comment("partial shading: inputs 0 to 3 hold strings of type 6 with modules 0 and 1 at 100 W/m2, settled at")
+    s.comment("750 V and then at 100 V; inputs 4 to 7 random arrays, settled at 300 V, then at 17, 46, 83 and 108 V")
+    s.idle(1100)
+    for index, string_type in enumerate(shaded_types()):
+        s.write(en.STRING_BASE + index, en.string_word(1, string_type))
+    s.commit(1)
+    s.wait_ready()
+    s.frame(*shaded_sky(0))
+    s.step(shaded_voltages(0))
+    s.frame(*shaded_sky(1))
+    steps = en.INPUTS + sw.SETTLE_STEPS + SHADED_STEPS
+    for n in range(1, steps):
+        s.step(shaded_voltages(n))
+    for u in range(en.INPUTS):
+        check_settled(s, u, shaded_voltages(steps - 1)[u], "has not settled at its low Vin")
+
+
 def sweep():
-    s = Scenario("sweep", "convergence sweep points: Vin from 6 to 750 V, photocurrent steps, a shaded string")
+    s = Scenario("sweep", "convergence sweep points: Vin from 6 to 750 V, photocurrent steps, a shaded string, "
+                          "partially shaded strings at low Vin")
     s.comment("inputs at 6, 100, 300, 500, 600, 650, 700 and 750 V, strings of types 0, 2, 5 and 7,")
     s.comment("string 3 shaded; the weight step is one, so a new frame applies in full one step later")
     types = [sw.SWEEP_TYPES[index % en.STRINGS] for index in range(en.INPUTS * en.STRINGS)]
-    start(s, 0xFF, string_types=types, types=sorted(set(sw.SWEEP_TYPES)), wstep=1.0)
+    start(s, 0xFF, string_types=types, wstep=1.0)
     s.frame(*sweep_sky(0.0))
     s.step(sweep_voltages(0))
     s.frame(*sweep_sky(0.0))
@@ -1188,6 +1246,7 @@ def sweep():
         for n in range(n + 1, n + 8):
             s.step(sweep_voltages(n))
         n += 1
+    shaded(s)
     return s
 
 

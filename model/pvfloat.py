@@ -286,9 +286,10 @@ CEIL_V_BITS = 16
 # 1/8 in units of 2**-8: above the largest error of the linear mantissa (0.0861) and the truncations together
 CEIL_BIAS = 32
 
-# |c| below 2**7 and b at least 2**-6
+# |c| below 2**7, b at least 2**-6 and Gsh at least 2**-14 S
 CEIL_C_LIMIT = 7
 CEIL_B_SHIFT = 6
+CEIL_G_SHIFT = 14
 
 # recip of the mantissa 1 + i/64, rounded up to units of 2**-12
 CEIL_RECIP_INDEX = 6
@@ -306,9 +307,9 @@ def to_fixed(a, frac, bits):
     return min(value, (1 << bits) - 1)
 
 
-def start_ceiling(ip, i, t2, b, c_mag):
-    """Upper bound of the start voltage from the junction voltage at which the diode alone carries Ip - I,
-    or None where Ip - I is not positive or a term lies outside the fixed-point ranges."""
+def start_ceiling(ip, i, t2, b, c_mag, gsh):
+    """Upper bound of the start voltage from the lower of the junction voltages at which the diode alone and the
+    shunt alone carry Ip - I, or None where Ip - I is not positive or a term lies outside the fixed-point ranges."""
     if sign(ip) == 0 and exponent(ip) - EXP_BIAS >= CEIL_I_BITS - CEIL_I_FRAC:
         return None
     if exponent(c_mag) - EXP_BIAS >= CEIL_C_LIMIT:
@@ -332,6 +333,11 @@ def start_ceiling(ip, i, t2, b, c_mag):
         recip_b = CEIL_RECIP[fraction(b) >> (FRAC_BITS - CEIL_RECIP_INDEX)]
         shift = exponent(b) - EXP_BIAS + CEIL_S_FRAC + CEIL_RECIP_FRAC - CEIL_V_FRAC
         junction = (level * recip_b) >> shift
+    # the shunt alone, with Ip - I rounded up
+    if sign(gsh) == 0 and not f24_is_zero(gsh) and exponent(gsh) - EXP_BIAS >= -CEIL_G_SHIFT:
+        recip_g = CEIL_RECIP[fraction(gsh) >> (FRAC_BITS - CEIL_RECIP_INDEX)]
+        shift = exponent(gsh) - EXP_BIAS + CEIL_I_FRAC + CEIL_RECIP_FRAC - CEIL_V_FRAC
+        junction = min(junction, (((available + 1) * recip_g) >> shift) + 1)
     if junction >> CEIL_V_BITS:
         return None
 

@@ -217,26 +217,29 @@ def test_string_update_bounds():
 
     # no low bound where a substring left bypass, no high bound where one fell below zero
     unit.I[0] = F(5.0)
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, left=True)
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, low_withheld=True)
     assert unit.low[0] is None
-    unit.update(0, F(590.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), fell=True)
+    unit.update(0, F(590.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), high_withheld=True)
     assert unit.high[0] is None and unit.I[0] == F(5.0)
 
 
 def test_start_ceiling_hand_case():
     # Ip - I = 2 A: log2 1 + 1/8 + 30 = 31.125, times recip(2) = 0.5 gives 15.5625 V, less t2 = 0.5 V
-    ceiling = pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(30.0))
+    ceiling = pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(30.0), ZERO)
     assert ceiling == F(15.0625)
 
     # none where Ip - I is not positive or a term is out of range, and zero where t2 lies above
-    assert pf.start_ceiling(F(6.0), F(6.0), F(0.5), F(2.0), F(30.0)) is None
-    assert pf.start_ceiling(F(40.0), F(6.0), F(0.5), F(2.0), F(30.0)) is None
-    assert pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(130.0)) is None
-    assert pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(0.01), F(30.0)) is None
-    assert pf.start_ceiling(F(8.0), F(6.0), F(20.0), F(2.0), F(30.0)) == ZERO
+    assert pf.start_ceiling(F(6.0), F(6.0), F(0.5), F(2.0), F(30.0), ZERO) is None
+    assert pf.start_ceiling(F(40.0), F(6.0), F(0.5), F(2.0), F(30.0), ZERO) is None
+    assert pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(130.0), ZERO) is None
+    assert pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(0.01), F(30.0), ZERO) is None
+    assert pf.start_ceiling(F(8.0), F(6.0), F(20.0), F(2.0), F(30.0), ZERO) == ZERO
+
+    # with a shunt of 0.5 S the shunt alone carries the 2 A (rounded up) at 4.0010 V, so the ceiling is 3.5010 V
+    assert pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(30.0), F(0.5)) == pf.round_pack(0, 3585, -10)
 
 
-def test_start_ceiling_lies_above_the_diode_alone():
+def test_start_ceiling_lies_above_the_solution():
     rng = random.Random(7)
     for _ in range(20000):
         ip = F(rng.uniform(0.01, 16.0))
@@ -244,12 +247,14 @@ def test_start_ceiling_lies_above_the_diode_alone():
         b = F(rng.uniform(0.3, 8.0))
         c_mag = F(rng.uniform(5.0, 60.0))
         t2 = F(rng.uniform(0.0, 3.0))
-        ceiling = pf.start_ceiling(ip, i, t2, b, c_mag)
+        gsh = F(rng.uniform(0.0005, 0.05)) if rng.random() < 0.8 else ZERO
+        ceiling = pf.start_ceiling(ip, i, t2, b, c_mag, gsh)
         if ceiling is None or pf.f24_is_zero(ceiling):
             continue
         available = pf.to_float(ip) - pf.to_float(i)
         junction = pf.to_float(ceiling) + pf.to_float(t2)
-        assert 2.0 ** (pf.to_float(b) * junction - pf.to_float(c_mag)) >= available, (ip, i, t2, b, c_mag)
+        carried = 2.0 ** (pf.to_float(b) * junction - pf.to_float(c_mag)) + pf.to_float(gsh) * junction
+        assert carried >= available, (ip, i, t2, b, c_mag, gsh)
 
 
 def test_mono_aged_strings_settle():
