@@ -30,6 +30,8 @@
     "rtl/pv_rf_tile.sv",
     "rtl/pv_ring.sv",
     "rtl/pv_sram_frame.sv",
+    "rtl/pv_start_ceiling.sv",
+    "rtl/pv_start_ceiling_table.sv",
     "rtl/pv_string_sum.sv",
     "rtl/pv_string_tree.sv",
     "rtl/pv_string_unit.sv",

@@ -19,6 +19,8 @@
     "rtl/pv_exp2_table.sv",
     "rtl/pv_recip.sv",
     "rtl/pv_recip_table.sv",
+    "rtl/pv_start_ceiling.sv",
+    "rtl/pv_start_ceiling_table.sv",
     "rtl/pv_f24_narrow.sv",
     "rtl/pv_narrow_to_f24.sv",
     "rtl/pv_op_to_f24.sv"
@@ -93,7 +95,7 @@
   },
   "goal": {
     "figure": "bench_latency_cycles",
-    "claimed": 578
+    "claimed": 579
   },
   "lineage": {
     "kind": "own",

@@ -28,7 +28,8 @@ module pv_lane
     output logic [23:0] ro,
     output logic [23:0] vn,
     output logic [23:0] rn,
-    output logic [23:0] id
+    output logic [23:0] id,
+    output logic        out_start_zero
 );
 
     // stage valids and tags
@@ -71,7 +72,7 @@ module pv_lane
     logic [23:0] context_vmax [4];
     logic [23:0] context_i [4];
 
-    if (STAGE_V < 2) begin : g_context_check
+    if (STAGE_T1 < 1 || STAGE_V < 2) begin : g_context_check
         $error("the string context is read before the first issue of the string has written it");
     end
 
@@ -125,6 +126,7 @@ module pv_lane
 
     // t2 = I * Rs
     logic [23:0] t2;
+    logic [23:0] t2_ceiling;
     logic [23:0] t2_vc;
 
     pv_fmul u_mul_t2 (
@@ -137,10 +139,17 @@ module pv_lane
         .y(t2)
     );
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_VC - STAGE_T1)) u_delay_t2 (
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_CT - STAGE_T1)) u_delay_t2 (
         .clk(clk),
-        .enable(enable[STAGE_VC-1:STAGE_T1]),
+        .enable(enable[STAGE_CT-1:STAGE_T1]),
         .in_data(t2),
+        .out_data(t2_ceiling)
+    );
+
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_VC - STAGE_CT)) u_delay_t2_vc (
+        .clk(clk),
+        .enable(enable[STAGE_VC-1:STAGE_CT]),
+        .in_data(t2_ceiling),
         .out_data(t2_vc)
     );
 
@@ -165,15 +174,24 @@ module pv_lane
         .out_data(ip_t3)
     );
 
-    // operating-point terms
+    // operating-point terms, tapped where the ceiling takes them
+    logic [23:0] b_ceiling;
     logic [23:0] b_vj;
     logic [23:0] b_bl;
+    logic [23:0] c_ceiling;
     logic [23:0] c_t3;
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_VJ)) u_delay_b (
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_CB)) u_delay_b (
         .clk(clk),
-        .enable(enable[STAGE_VJ-1:0]),
+        .enable(enable[STAGE_CB-1:0]),
         .in_data(b),
+        .out_data(b_ceiling)
+    );
+
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_VJ - STAGE_CB)) u_delay_b_vj (
+        .clk(clk),
+        .enable(enable[STAGE_VJ-1:STAGE_CB]),
+        .in_data(b_ceiling),
         .out_data(b_vj)
     );
 
@@ -184,11 +202,36 @@ module pv_lane
         .out_data(b_bl)
     );
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_T3)) u_delay_c (
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_CC)) u_delay_c (
         .clk(clk),
-        .enable(enable[STAGE_T3-1:0]),
+        .enable(enable[STAGE_CC-1:0]),
         .in_data(c_mag),
+        .out_data(c_ceiling)
+    );
+
+    pv_delay #(.WIDTH(24), .DEPTH(STAGE_T3 - STAGE_CC)) u_delay_c_t3 (
+        .clk(clk),
+        .enable(enable[STAGE_T3-1:STAGE_CC]),
+        .in_data(c_ceiling),
         .out_data(c_t3)
+    );
+
+    // start ceiling
+    logic [23:0] ceiling;
+
+    if (STAGE_T1 + CEIL_LAT != STAGE_VM) begin : g_ceiling_check
+        $error("pv_lane: the start ceiling no longer meets the clamped start at STAGE_VM");
+    end
+
+    pv_start_ceiling u_ceiling (
+        .clk(clk),
+        .enable(enable[STAGE_VM-1:STAGE_T1]),
+        .ip(ip),
+        .i_cur(context_i[tag[STAGE_T1].string_index]),
+        .c_mag(c_ceiling),
+        .b(b_ceiling),
+        .t2(t2_ceiling),
+        .ceiling(ceiling)
     );
 
     // v = V0 - t1
@@ -218,8 +261,7 @@ module pv_lane
     logic        v_high;
     logic        zero_high;
     logic        take_vmax;
-    logic [23:0] v_start;
-    logic        start_zero;
+    logic [23:0] v_clamp;
 
     assign v_low = v[23] || f24_is_zero(v);
     assign v_high = f24_order_unit(v) > vmax_order;
@@ -228,8 +270,21 @@ module pv_lane
 
     always_ff @(posedge clk) begin
         if (valid[STAGE_V]) begin
-            v_start <= take_vmax ? vmax_v : (v_low ? F24_ZERO : v);
-            start_zero <= take_vmax ? f24_is_zero(vmax_v) : v_low;
+            v_clamp <= take_vmax ? vmax_v : (v_low ? F24_ZERO : v);
+        end
+    end
+
+    // V = min(V, ceiling)
+    logic        take_ceiling;
+    logic [23:0] v_start;
+    logic        start_zero;
+
+    assign take_ceiling = f24_order(v_clamp) > {1'b1, ceiling[22:0]};
+
+    always_ff @(posedge clk) begin
+        if (valid[STAGE_VM]) begin
+            v_start <= take_ceiling ? ceiling : v_clamp;
+            start_zero <= take_ceiling ? f24_is_zero(ceiling) : f24_is_zero(v_clamp);
         end
     end
 
@@ -478,6 +533,7 @@ module pv_lane
             vn <= v_next;
             rn <= r_vn;
             id <= id_vn;
+            out_start_zero <= start_zero_vn;
         end
     end
 

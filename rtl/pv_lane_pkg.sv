@@ -12,7 +12,8 @@ package pv_lane_pkg;
     // lane stages, counted from the input registers
     localparam int STAGE_T1 = FMUL_LAT;
     localparam int STAGE_V = STAGE_T1 + FADD_LAT;
-    localparam int STAGE_VC = STAGE_V + 1;
+    localparam int STAGE_VM = STAGE_V + 1;
+    localparam int STAGE_VC = STAGE_VM + 1;
     localparam int STAGE_VJ = STAGE_VC + FADD_LAT;
     localparam int STAGE_T3 = STAGE_VJ + FMUL_LAT;
     localparam int STAGE_X = STAGE_T3 + FADD_LAT;
@@ -27,6 +28,32 @@ package pv_lane_pkg;
     localparam int STAGE_T7 = STAGE_RG + FMUL_LAT;
     localparam int STAGE_VN = STAGE_T7 + FADD_LAT;
     localparam int LANE_LAT = STAGE_VN + 1;
+
+    // start ceiling, from Ip and I at STAGE_T1 to the clamped start at STAGE_VM, with |c|, b and t2
+    // taken into its second, third and fourth stages
+    localparam int CEIL_LAT = 4;
+    localparam int STAGE_CC = STAGE_T1 + 1;
+    localparam int STAGE_CB = STAGE_T1 + 2;
+    localparam int STAGE_CT = STAGE_T1 + 3;
+
+    // fixed-point units: currents of 2^-12 A below 2^5 A, log2 terms of 2^-8, voltages of 2^-10 V below 2^6 V
+    localparam int CEIL_I_FRAC = 12;
+    localparam int CEIL_I_BITS = 17;
+    localparam int CEIL_S_FRAC = 8;
+    localparam int CEIL_V_FRAC = 10;
+    localparam int CEIL_V_BITS = 16;
+
+    // 1/8 in units of 2^-8, above the error of the linear mantissa and the truncations together
+    localparam int CEIL_BIAS = 32;
+
+    // |c| below 2^7 and b at least 2^-6
+    localparam int CEIL_C_LIMIT = 7;
+    localparam int CEIL_B_SHIFT = 6;
+
+    // table of 1 / (1 + i/64) rounded up to units of 2^-12
+    localparam int CEIL_RECIP_INDEX = 6;
+    localparam int CEIL_RECIP_BITS = 13;
+    localparam int CEIL_RECIP_FRAC = 12;
 
     // unsigned code in the order of f24_gt, so that a compare is one plain magnitude compare
     function automatic logic [23:0] f24_order(input logic [23:0] a);

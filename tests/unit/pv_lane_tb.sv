@@ -28,6 +28,7 @@ module pv_lane_tb;
     logic [23:0] vn;
     logic [23:0] rn;
     logic [23:0] id;
+    logic        out_start_zero;
 
     pv_lane dut (.*);
 
@@ -35,8 +36,8 @@ module pv_lane_tb;
 
     // {gap, tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b, c_mag}
     logic [295:0] stimulus [MAX_VECTORS];
-    // {tag, vo, ro, vn, rn, id}
-    logic [135:0] expected [MAX_VECTORS];
+    // {start_zero, tag, vo, ro, vn, rn, id}
+    logic [139:0] expected [MAX_VECTORS];
     int           due [$];
 
     int errors = 0;
@@ -99,7 +100,7 @@ module pv_lane_tb;
                     failed++;
                     $display("ERROR cycle %0d: out_valid without an issue %0d cycles before", cycle, LANE_LAT);
                 end else begin
-                    logic [135:0] want;
+                    logic [139:0] want;
                     want = expected[checked];
                     vector_bad = 1'b0;
                     if (out_tag !== lane_tag_t'(want[128:120])) begin
@@ -112,6 +113,14 @@ module pv_lane_tb;
                     compare(checked, "vn", vn, want[71:48]);
                     compare(checked, "rn", rn, want[47:24]);
                     compare(checked, "id", id, want[23:0]);
+                    if (out_start_zero !== want[136]) begin
+                        errors++;
+                        vector_bad = 1'b1;
+                        if (errors <= 10) begin
+                            $display("MISMATCH vector %0d start_zero: got %b, expected %b", checked, out_start_zero,
+                                     want[136]);
+                        end
+                    end
                     failed += int'(vector_bad);
                     void'(due.pop_front());
                     checked++;

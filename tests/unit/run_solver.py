@@ -33,7 +33,8 @@ UPDATE_TAIL = 35
 
 ARITH = ["pv_arith_pkg.sv", "pv_fadd.sv", "pv_fmul.sv", "pv_exp2.sv", "pv_exp2_table.sv",
          "pv_recip.sv", "pv_recip_table.sv"]
-SOLVER = ["pv_lane_pkg.sv", "pv_delay.sv", "pv_lane.sv", "pv_string_sum.sv", "pv_string_tree.sv", "pv_string_unit.sv"]
+SOLVER = ["pv_lane_pkg.sv", "pv_delay.sv", "pv_start_ceiling_table.sv", "pv_start_ceiling.sv", "pv_lane.sv",
+          "pv_string_sum.sv", "pv_string_tree.sv", "pv_string_unit.sv"]
 
 BENCHES = {
     "lane": ("pv_lane_tb", "pv_lane"),
@@ -107,6 +108,8 @@ def tag_value(k, j, q):
 def lane_string(rng, kind, k):
     """Inputs of the 30 issues of one lane for one string, per kind of case."""
     lane = rng.randrange(LANES)
+    if kind == "ceiling":
+        return ceiling_string(rng)
     if kind == "random":
         per_string = [random_f24(rng) for _ in range(5)]
         rows = []
@@ -150,17 +153,54 @@ def lane_string(rng, kind, k):
     return rows
 
 
+# operands of the ceiling strings, with a share outside its ranges and on their edges
+CEILING_IP = (32.0, 31.99, 40.0, 100.0)
+CEILING_C = (128.0, 127.9, 200.0, 400.0)
+CEILING_B = (2.0 ** -6, 0.0155, 0.004, 0.0005)
+
+
+def ceiling_string(rng):
+    """Inputs of one string whose starts the ceiling caps often, at a value or at zero."""
+    I = f24(rng.uniform(0.0, 16.0))
+    t2_top = 3.0 if rng.random() < 0.8 else 80.0
+    rs = f24(rng.uniform(0.0, t2_top) / max(pf.to_float(I), 0.05))
+    gsh, dI = f24(rng.uniform(0.001, 0.1)), f24(rng.uniform(-1.0, 1.0))
+    vmax = f24(rng.uniform(10.0, 60.0))
+    rows = []
+    for _ in range(ISSUES):
+        V0, r0 = voltage_state(rng.uniform(-1.0, pf.to_float(vmax))), slope_state(rng.uniform(0.005, 3.0))
+        scale = f24(rng.uniform(0.8, 1.0))
+        iph, b = op_term(rng.uniform(0.0, 16.0)), op_term(rng.uniform(0.3, 8.0))
+        c_mag = op_term(rng.uniform(5.0, 60.0))
+        pick = rng.random()
+        if pick < 0.05:
+            iph, scale = op_term(rng.choice(CEILING_IP)), pf.F24_ONE
+        elif pick < 0.10:
+            c_mag = op_term(rng.choice(CEILING_C))
+        elif pick < 0.15:
+            b = op_term(rng.choice(CEILING_B))
+        rows.append((V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag))
+    return rows
+
+
 def lane_cases(row, out, coverage):
-    V0, r0, I, dI, rs, gsh, vmax = row[:7]
+    V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag = row
     v = pf.fsub(V0, pf.fmul(r0, dI))
     V = pf.f24_min(pf.f24_max0(v), vmax)
-    start_zero = pf.f24_is_zero(V)
+    Ip = pf.fmul(iph, scale)
+    ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag)
+    capped = ceiling is not None and pf.f24_gt(V, ceiling)
+    available = (pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
+                 - pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS))
     cases = {
         "cold start": pf.f24_is_zero(V0) and pf.f24_is_zero(r0) and pf.f24_is_zero(I),
         "start below zero": pf.f24_is_neg(v),
         "vmax clamp": pf.f24_gt(pf.f24_max0(v), vmax),
-        "bypass": start_zero and pf.f24_is_neg(out.vn),
-        "start zero, not bypassed": start_zero and not pf.f24_is_neg(out.vn),
+        "start capped at the ceiling": capped and not pf.f24_is_zero(ceiling),
+        "start capped at zero by the ceiling": capped and pf.f24_is_zero(ceiling),
+        "ceiling out of range": ceiling is None and available > 0,
+        "bypass": out.start_zero and pf.f24_is_neg(out.vn),
+        "start zero, not bypassed": out.start_zero and not pf.f24_is_neg(out.vn),
         "diode term saturated": out.id == (pf.SIGN_BIT | pf.F24_MAX),
     }
     for name, hit in cases.items():
@@ -168,7 +208,7 @@ def lane_cases(row, out, coverage):
 
 
 def lane_vectors(rng, strings, coverage):
-    kinds = ["warm"] * 6 + ["cold", "vmax", "bypass", "night", "random", "random"]
+    kinds = ["warm"] * 6 + ["cold", "vmax", "bypass", "night", "random", "random"] + ["ceiling"] * 4
     model = Lane()
     stimulus = []
     expected = []
@@ -184,7 +224,7 @@ def lane_vectors(rng, strings, coverage):
             out = model.evaluate(*row)
             lane_cases(row, out, coverage)
             stimulus.append((gap, tag) + row)
-            expected.append((tag, out.vo, out.ro, out.vn, out.r, out.id))
+            expected.append((int(out.start_zero), tag, out.vo, out.ro, out.vn, out.r, out.id))
     return stimulus, expected
 
 
@@ -193,8 +233,8 @@ def write_lane_files(folder, stimulus, expected):
     with open(folder / "stimulus.hex", "w") as f:
         for gap, tag, *values in stimulus:
             f.write("%04x%04x" % (gap, tag) + "".join("%06x" % v for v in values) + "\n")
-    write_rows(folder / "expected.hex", ["%04x" % tag + "".join("%06x" % v for v in values)
-                                         for tag, *values in expected])
+    write_rows(folder / "expected.hex", ["%x%04x" % (start_zero, tag) + "".join("%06x" % v for v in values)
+                                         for start_zero, tag, *values in expected])
 
 
 def write_rows(path, rows):
