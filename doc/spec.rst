@@ -29,31 +29,31 @@ stored start voltage V0 and slope r0 are those written back by the last iteratio
 dI are the string's current and its last change. Rs, Gsh, vmax and the scale come from the string's tile configuration,
 and Iph, b and c = -\|c\| from the module's operating-point word.
 
-==== ============================== =================================================================
-Step Operation                      Note
-==== ============================== =================================================================
+==== ================================== =================================================================
+Step Operation                          Note
+==== ================================== =================================================================
 1    t1 = r0 * dI
-2    v = V0 - t1                    start correction along the string's last change
-3    V = min(max(v, 0), vmax)       start_zero when V is zero
+2    v = V0 - t1                        start correction along the string's last change
+3    V = min(min(max(v, 0), vmax), C)   C is the start ceiling below, start_zero when V is zero
 4    t2 = I * Rs
-5    Vj = V + t2                    junction voltage
+5    Vj = V + t2                        junction voltage
 6    t3 = b * Vj
 7    x = t3 - \|c\|
-8    E = exp2(x)                    diode term
+8    E = exp2(x)                        diode term
 9    Ip = Iph * scale
 10   t4 = Gsh * Vj
 11   t5 = Ip - t4
-12   Id = t5 - E                    substring current at V
-13   bl = b * LN2                   LN2 is ln 2 rounded to f24
+12   Id = t5 - E                        substring current at V
+13   bl = b * LN2                       LN2 is ln 2 rounded to f24
 14   t6 = E * bl
-15   g = t6 + Gsh                   conductance
-16   e = Id - I                     residual
+15   g = t6 + Gsh                       conductance
+16   e = Id - I                         residual
 17   rg = recip(g)
 18   t7 = e * rg
-19   Vn = V + t7                    local Newton step
-20   rn = rg + Rs                   slope, exactly -dVn/dI
-21   bypass = start_zero and Vn < 0 then Vo = 0 and ro = 0, else Vo = Vn and ro = rn
-==== ============================== =================================================================
+19   Vn = V + t7                        local Newton step
+20   rn = rg + Rs                       slope, exactly -dVn/dI
+21   bypass = start_zero and Vn < 0     then Vo = 0 and ro = 0, else Vo = Vn and ro = rn
+==== ================================== =================================================================
 
 The lane writes Vo and ro back in the narrow state forms of :doc:`arithmetic` as the next start value and slope. The
 accumulation below uses the full f24 values.
@@ -62,6 +62,54 @@ The ideal bypass diode is modelled by step 21: a substring that starts at zero a
 Every other substring contributes its unclamped Vn and rn, so the string update sees the full linear model. The ceiling
 vmax keeps a substring from starting far above its open-circuit voltage, where E and g would saturate and recip(g) would
 flush to zero, so a Newton overshoot (for example a cold start at 600 V) cannot stick.
+
+Start ceiling
+~~~~~~~~~~~~~
+
+The ceiling vmax lies above the open-circuit voltage of the coldest and brightest substring, far above the solution of a
+shaded one, which would then creep down by about one thermal voltage an iteration. The start ceiling C caps the start at
+the junction voltage at which the diode alone carries the available current, Vj = (log2(Ip - I) + \|c\|) / b, less t2.
+Above that voltage E exceeds Ip - I, so Id is below I and the substring's solution cannot lie there.
+
+C is computed in fixed point and is exact. Below, fix(a, f, w) is floor(a x 2^f) for a positive a and 0 for a zero or
+negative a, saturated at 2^w - 1.
+
+==== ===================================================== =====================================================
+Step Operation                                             Note
+==== ===================================================== =====================================================
+1    A = fix(Ip, 12, 17) - fix(I, 12, 17)                  available current, in units of 2^-12 A
+2    n is the position of the leading one of A, and m the  the linear-mantissa log2 of A is n - 12 + m / 256
+     8 bits below it, with zeros where A has fewer
+3    L = 256 (n - 12) + m + 32 + fix(\|c\|, 8, 15)         in units of 2^-8
+4    J = floor(L x R / 2^(e - 117)) if L > 0, else 0       in units of 2^-10 V, e is the exponent field of b
+5    C = max(J - fix(t2, 10, 16), 0) x 2^-10               exact in f24, at most 16 significant bits
+==== ===================================================== =====================================================
+
+R is entry i of a table of 64, 2^18 / (64 + i) rounded up (2,065 to 4,096), where i is bits 14:9 of b. The table is
+written by ``model/gen_tables.py`` as ``pv_start_ceiling_table``. The bias of 32 (1/8) covers the largest error of the
+linear mantissa (0.0861) and the truncations together, and the rounding of R is upward, so that C is not below the
+voltage it stands for.
+
+There is no ceiling, and V keeps its clamp, when A is not positive, when Ip is positive and 32 A or more, when the
+exponent field of \|c\| is 134 or more (128 and above), when b is zero or its exponent field is below 121 (2^-6), or when
+J is 2^16 or more (64 V). The signs of b and \|c\| are not read. A ceiling of zero makes the start zero, so the substring
+can be bypassed in step 21.
+
+``pv_lane`` computes C in ``pv_start_ceiling``, beside the start correction. Ip and t2 leave their multipliers at stage
+3, I is read from the lane's string context, and \|c\|, b and t2 are taken from their delay lines at the stage that
+needs them. The min with C takes the stage after the vmax clamp, which makes the lane 42 stages long. Stages are
+numbered by the registers they load, counted from the lane's input registers.
+
+===== ================================================================================================
+Stage Work
+===== ================================================================================================
+4     A, held at zero where Ip is out of range or A is not positive
+5     n, m, fix(\|c\|) and L, and the range of \|c\|
+6     L x R shifted by the exponent of b, and the ranges of b and J
+7     C as f24, or ``F24_MAX`` where there is no ceiling, which the min leaves unchanged. The vmax clamp of v
+      loads in the same stage.
+8     V = min(V, C) and start_zero
+===== ================================================================================================
 
 Accumulation
 ~~~~~~~~~~~~
@@ -122,13 +170,13 @@ request register to tile port       3       centre register, band register, tile
 state and operating-point read      5       register-file input register, macro read, output and
                                             lane operand registers
 lane work                           480     four iterations of four strings of 30 cycles
-lane pipeline                       41
+lane pipeline                       42
 string tail                         32      reduction, recip, multiply, clamps and update
 result path and Norton sum          17      band register, shared adders, result register
-total                               578
+total                               579
 =================================== ======= ==========================================================
 
-The string loop closes with 14 cycles to spare: the updated current of a string is ready 41 + 35 cycles after its
+The string loop closes with 13 cycles to spare: the updated current of a string is ready 42 + 35 cycles after its
 last issue, and its next iteration issues 90 cycles after that issue.
 
 
