@@ -29,7 +29,8 @@ module pv_lane
     output logic [23:0] vn,
     output logic [23:0] rn,
     output logic [23:0] id,
-    output logic        out_start_zero
+    output logic        out_start_zero,
+    output logic        out_above_ip
 );
 
     // stage valids and tags
@@ -218,6 +219,7 @@ module pv_lane
 
     // start ceiling
     logic [23:0] ceiling;
+    logic        ceiling_above_ip;
 
     if (STAGE_T1 + CEIL_LAT != STAGE_VM) begin : g_ceiling_check
         $error("pv_lane: the start ceiling no longer meets the clamped start at STAGE_VM");
@@ -231,7 +233,9 @@ module pv_lane
         .c_mag(c_ceiling),
         .b(b_ceiling),
         .t2(t2_ceiling),
-        .ceiling(ceiling)
+        .gsh(context_gsh[tag[STAGE_T1+1].string_index]),
+        .ceiling(ceiling),
+        .above_ip(ceiling_above_ip)
     );
 
     // v = V0 - t1
@@ -278,6 +282,7 @@ module pv_lane
     logic        take_ceiling;
     logic [23:0] v_start;
     logic        start_zero;
+    logic        above_ip;
 
     assign take_ceiling = f24_order(v_clamp) > {1'b1, ceiling[22:0]};
 
@@ -285,6 +290,7 @@ module pv_lane
         if (valid[STAGE_VM]) begin
             v_start <= take_ceiling ? ceiling : v_clamp;
             start_zero <= take_ceiling ? f24_is_zero(ceiling) : f24_is_zero(v_clamp);
+            above_ip <= ceiling_above_ip;
         end
     end
 
@@ -496,6 +502,7 @@ module pv_lane
     logic [23:0] v_t7;
     logic [23:0] v_next;
     logic        start_zero_vn;
+    logic        above_ip_vn;
 
     pv_delay #(.WIDTH(24), .DEPTH(STAGE_T7 - STAGE_VC)) u_delay_v (
         .clk(clk),
@@ -504,11 +511,11 @@ module pv_lane
         .out_data(v_t7)
     );
 
-    pv_delay #(.WIDTH(1), .DEPTH(STAGE_VN - STAGE_VC)) u_delay_start_zero (
+    pv_delay #(.WIDTH(2), .DEPTH(STAGE_VN - STAGE_VC)) u_delay_start_zero (
         .clk(clk),
         .enable(enable[STAGE_VN-1:STAGE_VC]),
-        .in_data(start_zero),
-        .out_data(start_zero_vn)
+        .in_data({above_ip, start_zero}),
+        .out_data({above_ip_vn, start_zero_vn})
     );
 
     pv_fadd u_add_vn (
@@ -534,6 +541,7 @@ module pv_lane
             rn <= r_vn;
             id <= id_vn;
             out_start_zero <= start_zero_vn;
+            out_above_ip <= above_ip_vn;
         end
     end
 

@@ -49,6 +49,7 @@ package pv_lane_pkg;
     // |c| below 2^7 and b at least 2^-6
     localparam int CEIL_C_LIMIT = 7;
     localparam int CEIL_B_SHIFT = 6;
+    localparam int CEIL_G_SHIFT = 14;
 
     // table of 1 / (1 + i/64) rounded up to units of 2^-12
     localparam int CEIL_RECIP_INDEX = 6;

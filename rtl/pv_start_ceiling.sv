@@ -12,7 +12,12 @@ module pv_start_ceiling
     input  logic [23:0]         b,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [23:0]         t2,
-    output logic [23:0]         ceiling
+    // read one stage after Ip and I, from the string context
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [23:0]         gsh,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [23:0]         ceiling,
+    output logic                above_ip
 );
 
     // exponents that place the leading one of a significand at bit 16
@@ -25,6 +30,10 @@ module pv_start_ceiling
     localparam logic [7:0] VOLTAGE_LIMIT = 8'(127 + CEIL_V_BITS - CEIL_V_FRAC);
     localparam logic [7:0] C_LIMIT = 8'(127 + CEIL_C_LIMIT);
     localparam logic [7:0] B_LOW = 8'(127 - CEIL_B_SHIFT);
+    localparam logic [7:0] G_LOW = 8'(127 - CEIL_G_SHIFT);
+
+    // the shunt's junction is (Ip - I + 1) * recip shifted right by Gsh's exponent less G_LOW
+    localparam int SHUNT_WIDTH = CEIL_I_BITS + 1 + CEIL_RECIP_BITS;
 
     // the junction is level * recip shifted right by b's exponent less B_SCALE
     localparam logic [7:0] B_SCALE = 8'(127 - CEIL_S_FRAC - CEIL_RECIP_FRAC + CEIL_V_FRAC);
@@ -47,16 +56,20 @@ module pv_start_ceiling
     logic [16:0] i_fixed;
     logic [17:0] difference;
     logic        ip_range;
+    logic [16:0] ip_saturated;
     logic [16:0] s1_available;
+    logic        s1_above_ip;
 
     assign ip_fixed = ip[23] ? '0 : aligned(ip, CURRENT_ALIGN);
     assign i_fixed = i_cur[23] ? '0 : (i_cur[22:15] >= CURRENT_LIMIT ? '1 : aligned(i_cur, CURRENT_ALIGN));
     assign ip_range = ip[23] || ip[22:15] < CURRENT_LIMIT;
     assign difference = {1'b0, ip_fixed} - {1'b0, i_fixed};
+    assign ip_saturated = ip_range ? ip_fixed : '1;
 
     always_ff @(posedge clk) begin
         if (enable[0]) begin
             s1_available <= (ip_range && !difference[17]) ? difference[16:0] : '0;
+            s1_above_ip <= ip_saturated <= i_fixed;
         end
     end
 
@@ -69,6 +82,7 @@ module pv_start_ceiling
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] s2_level;
     logic        s2_applies;
+    logic        s2_above_ip;
 
     always_comb begin
         lead = '0;
@@ -87,6 +101,31 @@ module pv_start_ceiling
         if (enable[1]) begin
             s2_level <= level[17] ? '0 : level[15:0];
             s2_applies <= s1_available != '0 && c_mag[22:15] < C_LIMIT;
+            s2_above_ip <= s1_above_ip;
+        end
+    end
+
+    // the shunt alone, with Ip - I rounded up; a wide value stands for no bound
+    logic [CEIL_RECIP_BITS-1:0] recip_g;
+    logic [SHUNT_WIDTH-1:0]     shunt_product;
+    logic [7:0]                 shunt_shift;
+    logic [SHUNT_WIDTH-1:0]     shunt_junction;
+    logic                       shunt_applies;
+    logic [16:0]                s2_shunt;
+
+    pv_start_ceiling_table u_table_g (
+        .index(gsh[14 -: CEIL_RECIP_INDEX]),
+        .recip(recip_g)
+    );
+
+    assign shunt_product = SHUNT_WIDTH'({1'b0, s1_available} + 18'd1) * SHUNT_WIDTH'(recip_g);
+    assign shunt_shift = gsh[22:15] - G_LOW;
+    assign shunt_junction = (shunt_shift >= 8'(SHUNT_WIDTH) ? '0 : shunt_product >> shunt_shift) + 1'b1;
+    assign shunt_applies = !gsh[23] && !f24_is_zero(gsh) && gsh[22:15] >= G_LOW;
+
+    always_ff @(posedge clk) begin
+        if (enable[1]) begin
+            s2_shunt <= (!shunt_applies || shunt_junction[SHUNT_WIDTH-1:16] != '0) ? 17'h10000 : {1'b0, shunt_junction[15:0]};
         end
     end
 
@@ -95,8 +134,10 @@ module pv_start_ceiling
     logic [28:0]                product;
     logic [7:0]                 shift;
     logic [28:0]                junction;
-    logic [15:0]                s3_junction;
+    logic [16:0]                s3_junction;
     logic                       s3_applies;
+    logic [16:0]                s3_shunt;
+    logic                       s3_above_ip;
 
     pv_start_ceiling_table u_table (
         .index(b[14 -: CEIL_RECIP_INDEX]),
@@ -109,25 +150,35 @@ module pv_start_ceiling
 
     always_ff @(posedge clk) begin
         if (enable[2]) begin
-            s3_junction <= junction[15:0];
-            s3_applies <= s2_applies && b[22:15] >= B_LOW && junction[28:16] == '0;
+            s3_junction <= junction[28:16] != '0 ? 17'h10000 : {1'b0, junction[15:0]};
+            s3_applies <= s2_applies && b[22:15] >= B_LOW;
+            s3_shunt <= s2_shunt;
+            s3_above_ip <= s2_above_ip;
         end
     end
 
-    // less t2, at least zero, as f24
+    // the lower junction, less t2, at least zero, as f24
+    // Both differences are formed beside the compare, so the stage holds one subtractor and a mux.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [16:0] t2_aligned;
     logic [15:0] start_normalized;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] t2_fixed;
+    logic        take_shunt;
+    logic [16:0] diode_difference;
+    logic [16:0] shunt_difference;
     logic [16:0] start_difference;
     logic [15:0] start;
     logic [3:0]  start_lead;
     logic [22:0] s4_ceiling;
+    logic        s4_above_ip;
 
     assign t2_aligned = aligned(t2, VOLTAGE_ALIGN);
     assign t2_fixed = t2[23] ? '0 : (t2[22:15] >= VOLTAGE_LIMIT ? '1 : t2_aligned[15:0]);
-    assign start_difference = {1'b0, s3_junction} - {1'b0, t2_fixed};
+    assign take_shunt = s3_shunt < s3_junction;
+    assign diode_difference = {1'b0, s3_junction[15:0]} - {1'b0, t2_fixed};
+    assign shunt_difference = {1'b0, s3_shunt[15:0]} - {1'b0, t2_fixed};
+    assign start_difference = take_shunt ? shunt_difference : diode_difference;
     assign start = start_difference[16] ? '0 : start_difference[15:0];
 
     always_comb begin
@@ -144,7 +195,8 @@ module pv_start_ceiling
     // no ceiling is written as F24_MAX, which the min with the start leaves alone
     always_ff @(posedge clk) begin
         if (enable[3]) begin
-            if (!s3_applies) begin
+            s4_above_ip <= s3_above_ip;
+            if (!s3_applies || (s3_junction[16] && s3_shunt[16])) begin
                 s4_ceiling <= F24_MAX[22:0];
             end else if (start == '0) begin
                 s4_ceiling <= '0;
@@ -155,5 +207,6 @@ module pv_start_ceiling
     end
 
     assign ceiling = {1'b0, s4_ceiling};
+    assign above_ip = s4_above_ip;
 
 endmodule

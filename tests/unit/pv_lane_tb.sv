@@ -29,6 +29,7 @@ module pv_lane_tb;
     logic [23:0] rn;
     logic [23:0] id;
     logic        out_start_zero;
+    logic        out_above_ip;
 
     pv_lane dut (.*);
 
@@ -36,7 +37,7 @@ module pv_lane_tb;
 
     // {gap, tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b, c_mag}
     logic [295:0] stimulus [MAX_VECTORS];
-    // {start_zero, tag, vo, ro, vn, rn, id}
+    // {above_ip, start_zero, tag, vo, ro, vn, rn, id}
     logic [139:0] expected [MAX_VECTORS];
     int           due [$];
 
@@ -119,6 +120,14 @@ module pv_lane_tb;
                         if (errors <= 10) begin
                             $display("MISMATCH vector %0d start_zero: got %b, expected %b", checked, out_start_zero,
                                      want[136]);
+                        end
+                    end
+                    if (out_above_ip !== want[137]) begin
+                        errors++;
+                        vector_bad = 1'b1;
+                        if (errors <= 10) begin
+                            $display("MISMATCH vector %0d above_ip: got %b, expected %b", checked, out_above_ip,
+                                     want[137]);
                         end
                     end
                     failed += int'(vector_bad);

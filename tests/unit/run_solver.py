@@ -165,6 +165,8 @@ def ceiling_string(rng):
     t2_top = 3.0 if rng.random() < 0.8 else 80.0
     rs = f24(rng.uniform(0.0, t2_top) / max(pf.to_float(I), 0.05))
     gsh, dI = f24(rng.uniform(0.001, 0.1)), f24(rng.uniform(-1.0, 1.0))
+    if rng.random() < 0.25:
+        gsh = rng.choice((ZERO, f24(-0.01), f24(2.0 ** -14), f24(0.00006), f24(8.0)))
     vmax = f24(rng.uniform(10.0, 60.0))
     rows = []
     for _ in range(ISSUES):
@@ -188,7 +190,8 @@ def lane_cases(row, out, coverage):
     v = pf.fsub(V0, pf.fmul(r0, dI))
     V = pf.f24_min(pf.f24_max0(v), vmax)
     Ip = pf.fmul(iph, scale)
-    ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag)
+    ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, gsh)
+    diode_only = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, ZERO)
     capped = ceiling is not None and pf.f24_gt(V, ceiling)
     available = (pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
                  - pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS))
@@ -199,6 +202,8 @@ def lane_cases(row, out, coverage):
         "start capped at the ceiling": capped and not pf.f24_is_zero(ceiling),
         "start capped at zero by the ceiling": capped and pf.f24_is_zero(ceiling),
         "ceiling out of range": ceiling is None and available > 0,
+        "start capped by the shunt": capped and ceiling != diode_only,
+        "current above the photocurrent": out.above_ip,
         "bypass": out.start_zero and pf.f24_is_neg(out.vn),
         "start zero, not bypassed": out.start_zero and not pf.f24_is_neg(out.vn),
         "diode term saturated": out.id == (pf.SIGN_BIT | pf.F24_MAX),
@@ -224,7 +229,8 @@ def lane_vectors(rng, strings, coverage):
             out = model.evaluate(*row)
             lane_cases(row, out, coverage)
             stimulus.append((gap, tag) + row)
-            expected.append((int(out.start_zero), tag, out.vo, out.ro, out.vn, out.r, out.id))
+            flags = int(out.start_zero) | int(out.above_ip) << 1
+            expected.append((flags, tag, out.vo, out.ro, out.vn, out.r, out.id))
     return stimulus, expected
 
 
@@ -233,8 +239,8 @@ def write_lane_files(folder, stimulus, expected):
     with open(folder / "stimulus.hex", "w") as f:
         for gap, tag, *values in stimulus:
             f.write("%04x%04x" % (gap, tag) + "".join("%06x" % v for v in values) + "\n")
-    write_rows(folder / "expected.hex", ["%x%04x" % (start_zero, tag) + "".join("%06x" % v for v in values)
-                                         for start_zero, tag, *values in expected])
+    write_rows(folder / "expected.hex", ["%x%04x" % (flags, tag) + "".join("%06x" % v for v in values)
+                                         for flags, tag, *values in expected])
 
 
 def write_rows(path, rows):
