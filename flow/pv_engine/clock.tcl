@@ -337,4 +337,31 @@ while {$lag > $step / 2 && $stages < $clock_balance_stages} {
     set step [expr {$before - $lag}]
     puts [format "tile balance: stage %d of %s, %.1f ps each, lag %.1f ps" $stages $clock_balance_buffer $step $lag]
 }
+
+# One stage of the balance buffer moves the hub by some 40 ps, coarser than the port margins at the
+# fast corner, so the last stage takes whichever buffer size leaves the least lag either way.
+if {$stages > 0} {
+    set last_stage {}
+    foreach leaf $hub_leaves {
+        lappend last_stage [$block findInst [string map {_net {}} [$leaf getName]]_delay$stages]
+    }
+    set best_master $clock_balance_buffer
+    set best_lag $lag
+    foreach master $clock_balance_sizes {
+        foreach inst $last_stage {
+            $inst swapMaster [$db findMaster $master]
+        }
+        set trial [tile_register_lag]
+        puts [format "tile balance: last stage of %s, lag %.1f ps" $master $trial]
+        if {abs($trial) < abs($best_lag)} {
+            set best_master $master
+            set best_lag $trial
+        }
+    }
+    foreach inst $last_stage {
+        $inst swapMaster [$db findMaster $best_master]
+    }
+    set lag [tile_register_lag]
+    puts [format "tile balance: last stage of %s, lag %.1f ps" $best_master $lag]
+}
 detailed_placement

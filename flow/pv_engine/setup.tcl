@@ -82,6 +82,7 @@ set clock_repeater_distance 130
 set memory_clock_levels 1
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_stages 4
+set clock_balance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_setup_margin 15
 
 # routing
