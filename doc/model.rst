@@ -219,12 +219,11 @@ by bisection, clamped at zero by an ideal bypass diode, and the string current i
 substring voltages sum to Vin. It uses the operating-point terms that the tile holds, so parameter rounding is not
 counted as error.
 
-``--shaded`` adds partially shaded strings moved from a settled point to a new Vin: four strings of type 6 with
-modules 0 and 1 at 100 W/m2, settled at 750 V and moved to 100 V, and random arrays of four strings (random types, 600 to
-1100 W/m2, 15% of the modules shaded to 10 to 50%, 298.15 K), settled at 300 V and moved below 111 V for even seeds and
-up to the lowest open-circuit voltage for odd ones. A case passes when every string settles within eight steps and stays
-within tolerance through step 16. The current solver fails 3 of the 17 default cases (the type 6 case never settles, and
-arrays 10 and 11 end 70 mA and 1.8 A off), which is the design review's open fault P1, so CI does not run them.
+The sweep then moves partially shaded strings from a settled point to a new Vin (``--no-shaded`` leaves them out): four
+strings of type 6 with modules 0 and 1 at 100 W/m2, settled at 750 V and moved to 100 V, and 16 random arrays of four
+strings (random types, 600 to 1100 W/m2, 15% of the modules shaded to 10 to 50%, 298.15 K), settled at 300 V and moved
+below 111 V for even seeds and up to the lowest open-circuit voltage for odd ones. A case passes when every string
+settles within eight steps and stays within tolerance through step 16.
 
 A current is within tolerance when it is within 1 mA of the reference plus the reference conductance times two ulp of Vin
 in f24. The second term is the resolution of the string voltage sum (15.6 mV between 512 and 1024 V), which limits every

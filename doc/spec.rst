@@ -68,8 +68,10 @@ Start ceiling
 
 The ceiling vmax lies above the open-circuit voltage of the coldest and brightest substring, far above the solution of a
 shaded one, which would then creep down by about one thermal voltage an iteration. The start ceiling C caps the start at
-the junction voltage at which the diode alone carries the available current, Vj = (log2(Ip - I) + \|c\|) / b, less t2.
-Above that voltage E exceeds Ip - I, so Id is below I and the substring's solution cannot lie there.
+the lower of the junction voltages at which the diode alone carries the available current, Vj = (log2(Ip - I) + \|c\|) /
+b, and at which the shunt alone carries it, Vj = (Ip - I) / Gsh, less t2. Above either voltage E + Gsh Vj exceeds Ip - I,
+so Id is below I and the substring's solution cannot lie there. The shunt's bound matters for a substring just below its
+photocurrent, whose solution lies on the shunt line far below the diode's knee.
 
 C is computed in fixed point and is exact. Below, fix(a, f, w) is floor(a x 2^f) for a positive a and 0 for a zero or
 negative a, saturated at 2^w - 1.
@@ -82,18 +84,26 @@ Step Operation                                             Note
      8 bits below it, with zeros where A has fewer
 3    L = 256 (n - 12) + m + 32 + fix(\|c\|, 8, 15)         in units of 2^-8
 4    J = floor(L x R / 2^(e - 117)) if L > 0, else 0       in units of 2^-10 V, e is the exponent field of b
-5    C = max(J - fix(t2, 10, 16), 0) x 2^-10               exact in f24, at most 16 significant bits
+5    S = floor((A + 1) x G / 2^(g - 113)) + 1              the shunt's junction, where Gsh is positive and its
+                                                           exponent field g is 113 (2^-14 S) or more
+6    J = min(J, S) where S applies
+7    C = max(J - fix(t2, 10, 16), 0) x 2^-10               exact in f24, at most 16 significant bits
 ==== ===================================================== =====================================================
 
-R is entry i of a table of 64, 2^18 / (64 + i) rounded up (2,065 to 4,096), where i is bits 14:9 of b. The table is
+R is entry i of a table of 64, 2^18 / (64 + i) rounded up (2,065 to 4,096), where i is bits 14:9 of b, and G the entry
+of the same table for bits 14:9 of Gsh. A + 1 and the added 1 keep S above the voltage it stands for. The table is
 written by ``model/gen_tables.py`` as ``pv_start_ceiling_table``. The bias of 32 (1/8) covers the largest error of the
 linear mantissa (0.0861) and the truncations together, and the rounding of R is upward, so that C is not below the
 voltage it stands for.
 
 There is no ceiling, and V keeps its clamp, when A is not positive, when Ip is positive and 32 A or more, when the
 exponent field of \|c\| is 134 or more (128 and above), when b is zero or its exponent field is below 121 (2^-6), or when
-J is 2^16 or more (64 V). The signs of b and \|c\| are not read. A ceiling of zero makes the start zero, so the substring
-can be bypassed in step 21.
+J is 2^16 or more (64 V) after step 6. The signs of b and \|c\| are not read. A ceiling of zero makes the start zero, so the
+substring can be bypassed in step 21.
+
+The lane also reports above_ip, set where fix(Ip, 12, 17) is not above fix(I, 12, 17), with Ip of 32 A or more taken as
+2^17 - 1. A substring with above_ip and Vn above zero has yet to fall to its bypass, so the string update takes no low
+bound from that iteration.
 
 ``pv_lane`` computes C in ``pv_start_ceiling``, beside the start correction. Ip and t2 leave their multipliers at stage
 3, I is read from the lane's string context, and \|c\|, b and t2 are taken from their delay lines at the stage that
@@ -104,10 +114,10 @@ numbered by the registers they load, counted from the lane's input registers.
 Stage Work
 ===== ================================================================================================
 4     A, held at zero where Ip is out of range or A is not positive
-5     n, m, fix(\|c\|) and L, and the range of \|c\|
+5     n, m, fix(\|c\|) and L, and the range of \|c\|; S, with Gsh read from the string context
 6     L x R shifted by the exponent of b, and the ranges of b and J
-7     C as f24, or ``F24_MAX`` where there is no ceiling, which the min leaves unchanged. The vmax clamp of v
-      loads in the same stage.
+7     the lower of J and S less fix(t2) as f24, or ``F24_MAX`` where there is no ceiling, which the min leaves
+      unchanged. The vmax clamp of v loads in the same stage.
 8     V = min(V, C) and start_zero
 ===== ================================================================================================
 
