@@ -21,8 +21,10 @@ Class                   Unit                State and work
                                             ``frame_late``, ``frame_error``
 ``Feeder``              ``pv_feeder``       interpolation, photocurrent and saturation terms, operating-point words
 ``Lane``                ``pv_lane``         steps 1 to 21 of the substring evaluation
-``LaneAccumulator``     ``pv_string_unit``  partial sums P and R by q mod 4, reduction tree, largest-Id holder of a lane
-``StringUnit``          ``pv_string_unit``  I, dI, cold and SR of the four strings, string update, string result
+``LaneAccumulator``     ``pv_string_unit``  partial sums P and R by q mod 4, reduction tree, largest-Id holder of a lane,
+                                            substrings that left bypass or fell
+``StringUnit``          ``pv_string_unit``  I, dI, cold, SR and the current bounds of the four strings, string update,
+                                            string result
 ``Tile``                ``pv_tile``         configuration registers, operating-point memory, V0 and r0 in their narrow
                                             forms, iteration order, cold-start request
 ``Norton``              ``pv_norton``       sum of the string results in string order

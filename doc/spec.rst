@@ -76,6 +76,9 @@ Each lane also keeps the substring with the largest Id. A later substring replac
 greater. Lane 1's holder replaces lane 0's if its Id is greater, or equal with a lower substring index. (Vu, ru) are the
 unclamped Vn and rn of the holder.
 
+In an iteration, a substring left bypass when it has start_zero and Vn > 0, and it fell when it has no start_zero and
+Vn < 0.
+
 String update
 ~~~~~~~~~~~~~
 
@@ -87,8 +90,13 @@ Step Operation
 3    d = num * recip(den)
 4    d = min(max(d, -dimax), dimax)
 5    In = min(max(I + d, 0), imax)
-6    dI = In - I, then I = In, and the string is no longer cold
-7    after iteration 3 the string reports I and the conductance recip(SR), or gceil when SR is zero
+6    in iteration 0 the bounds low and high are cleared
+7    if SV > Vin: low = I, where no substring of the iteration left bypass and low is clear or I > low
+8    if SV <= Vin: high = I, where no substring of the iteration fell and high is clear or high > I
+9    if In > I: In = (I + high) * 0.5, where high is set, high > I and high <= In,
+     otherwise In = (I + low) * 0.5, where low is set, I > low and In <= low
+10   dI = In - I, then I = In, and the string is no longer cold
+11   after iteration 3 the string reports I and the conductance recip(SR), or gceil when SR is zero
 ==== ==================================================================================================
 
 SR is zero only when every substring is bypassed. The plan's first rule for that case, setting I to the largest
@@ -96,6 +104,12 @@ photocurrent, never read Vin, so a string bypassed at Vin = 0 stayed at that cur
 voltage. Step 2 instead takes the Newton step of the substring that will leave bypass first, so the string follows Vin. A
 disabled string still runs and reports +0 and +0. A cold start sets I and dI to +0 and marks the string cold, so its first
 iteration starts every substring from zero without reading the state memory. Reset leaves every string cold.
+
+Within a step, low is the highest current at which SV lay above Vin and high the lowest at which it did not, so the
+solution lies between them. A Newton step that would reach or pass the bound on its side goes halfway to it instead,
+which keeps a partially shaded string from cycling around its solution. A substring that leaves bypass lands on the
+shunt line, and one that falls below zero from a start above it lands far below, so an iteration with either gives no
+evidence on that side and sets no bound there. A bound is an earlier value of I, so it is negative when imax was.
 
 Norton sum
 ~~~~~~~~~~

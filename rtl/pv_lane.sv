@@ -28,7 +28,8 @@ module pv_lane
     output logic [23:0] ro,
     output logic [23:0] vn,
     output logic [23:0] rn,
-    output logic [23:0] id
+    output logic [23:0] id,
+    output logic        out_start_zero
 );
 
     // stage valids and tags
@@ -478,6 +479,7 @@ module pv_lane
             vn <= v_next;
             rn <= r_vn;
             id <= id_vn;
+            out_start_zero <= start_zero_vn;
         end
     end
 

@@ -4,6 +4,7 @@ module pv_string_unit
     import pv_arith_pkg::RECIP_LAT;
     import pv_arith_pkg::F24_ZERO;
     import pv_arith_pkg::f24_is_zero;
+    import pv_arith_pkg::f24_is_neg;
     import pv_arith_pkg::f24_gt;
     import pv_arith_pkg::f24_neg;
     import pv_arith_pkg::f24_max0;
@@ -25,6 +26,7 @@ module pv_string_unit
     input  logic [LANES-1:0][23:0] lane_vn,
     input  logic [LANES-1:0][23:0] lane_rn,
     input  logic [LANES-1:0][23:0] lane_id,
+    input  logic [LANES-1:0]       lane_start_zero,
 
     input  logic [23:0]            step_vin,
     input  logic [23:0]            imax,
@@ -50,8 +52,12 @@ module pv_string_unit
     localparam int U_DIVIDE = 1 + DIVIDE_LAT;
     localparam int U_CLAMP = U_DIVIDE + FMUL_LAT;
     localparam int U_SUM = U_CLAMP + 1;
+    localparam int U_HIGH_SUM = U_SUM - 1;
+    localparam int U_LOW_SUM = U_SUM + 1;
+    localparam int U_HIGH_HALF = U_HIGH_SUM + FADD_LAT;
     localparam int U_CURRENT = U_SUM + FADD_LAT;
-    localparam int U_CHANGE = U_CURRENT + 1;
+    localparam int U_BOUND = U_LOW_SUM + FADD_LAT;
+    localparam int U_CHANGE = U_BOUND + 1;
     localparam int U_DELTA = U_CHANGE + FADD_LAT;
 
     if (LANES != 2) begin : g_lanes_check
@@ -174,12 +180,37 @@ module pv_string_unit
         end
     end
 
+    // substrings that left bypass or fell below zero in this iteration
+    logic [LANES-1:0] left_now;
+    logic [LANES-1:0] fell_now;
+    logic             left_seen;
+    logic             fell_seen;
+    logic             string_left;
+    logic             string_fell;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_evidence
+        assign left_now[l] = lane_start_zero[l] && !lane_vn[l][23] && !f24_is_zero(lane_vn[l]);
+        assign fell_now[l] = !lane_start_zero[l] && f24_is_neg(lane_vn[l]);
+    end
+
+    assign string_left = |left_now || (lane_tag.issue != 5'd0 && left_seen);
+    assign string_fell = |fell_now || (lane_tag.issue != 5'd0 && fell_seen);
+
+    always_ff @(posedge clk) begin
+        if (lane_valid) begin
+            left_seen <= string_left;
+            fell_seen <= string_fell;
+        end
+    end
+
     // string end
     // These registers are loaded once per string and read within the next 30 cycles, before the
     // following string's last issue can reload them.
     logic        end_valid;
     logic [1:0]  end_string;
     logic [1:0]  end_iteration;
+    logic        end_left;
+    logic        end_fell;
     logic        lane1_leads;
     logic [23:0] bypass_v;
     logic [23:0] bypass_r;
@@ -197,6 +228,8 @@ module pv_string_unit
         if (lane_valid && lane_tag.issue == 5'(LAST_ISSUE)) begin
             end_string <= lane_tag.string_index;
             end_iteration <= lane_tag.iteration;
+            end_left <= string_left;
+            end_fell <= string_fell;
         end
     end
 
@@ -227,6 +260,47 @@ module pv_string_unit
 
     assign update_valid = {update_pipe, sv_valid};
 
+    // bounds of the current within the step
+    // A bound is an earlier I, which is negative after a step with a negative imax, so whole words are kept.
+    logic [3:0]       low_set;
+    logic [3:0]       high_set;
+    logic [3:0][23:0] low_bound;
+    logic [3:0][23:0] high_bound;
+    logic [23:0]      current_start;
+    logic             sum_above;
+    logic             low_kept;
+    logic             high_kept;
+    logic             new_low;
+    logic             new_high;
+
+    assign current_start = i_cur[end_string];
+    assign sum_above = f24_gt(sv, vin);
+    assign low_kept = end_iteration != 2'd0 && low_set[end_string];
+    assign high_kept = end_iteration != 2'd0 && high_set[end_string];
+    assign new_low = sum_above && !end_left && (!low_kept || f24_gt(current_start, low_bound[end_string]));
+    assign new_high = !sum_above && !end_fell && (!high_kept || f24_gt(high_bound[end_string], current_start));
+
+    for (genvar k = 0; k < 4; k++) begin : g_bounds
+        always_ff @(posedge clk) begin
+            if (!rst_n || cold_start) begin
+                low_set[k] <= 1'b0;
+                high_set[k] <= 1'b0;
+            end else if (update_valid[0] && end_string == 2'(k)) begin
+                low_set[k] <= low_kept || new_low;
+                high_set[k] <= high_kept || new_high;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (update_valid[0] && end_string == 2'(k) && new_low) begin
+                low_bound[k] <= current_start;
+            end
+            if (update_valid[0] && end_string == 2'(k) && new_high) begin
+                high_bound[k] <= current_start;
+            end
+        end
+    end
+
     // numerator and denominator, limits of this update
     // The limits are registered here so that the clamp stages compare against flops alone.
     logic        sr_zero;
@@ -244,9 +318,11 @@ module pv_string_unit
     logic        zero_above;
     logic [23:0] ceiling;
     logic        enabled;
+    logic [23:0] current_old;
 
     always_ff @(posedge clk) begin
         if (update_valid[0]) begin
+            current_old <= current_start;
             sr_zero <= f24_is_zero(sr);
             num_source <= f24_is_zero(sr) ? bypass_v : sv;
             den <= f24_is_zero(sr) ? bypass_r : sr;
@@ -302,12 +378,11 @@ module pv_string_unit
         .y(step)
     );
 
-    // clamp to dimax, read the current
+    // clamp to dimax, adder operands
     logic        step_below;
     logic        step_above;
     logic        take_high;
-    logic [23:0] step_clamped;
-    logic [23:0] current_old;
+    logic [23:0] addend;
 
     assign step_below = step_low_order > f24_order_unit(step);
     assign step_above = f24_order_unit(step) > step_high_order;
@@ -315,35 +390,69 @@ module pv_string_unit
 
     always_ff @(posedge clk) begin
         if (update_valid[U_CLAMP]) begin
-            step_clamped <= take_high ? step_high : (step_below ? step_low : step);
-            current_old <= i_cur[update_string];
+            addend <= take_high ? step_high : (step_below ? step_low : step);
+        end else if (update_valid[U_HIGH_SUM-1]) begin
+            addend <= high_bound[update_string];
+        end else if (update_valid[U_LOW_SUM-1]) begin
+            addend <= low_bound[update_string];
         end
     end
 
-    // In = min(max0(I + d), imax)
+    // I + high, I + d and I + low
+    // The adder is idle between strings, so it forms the bound sums in the cycles either side of I + d, and only
+    // the first of them has to wait in a register.
     logic [23:0] current_sum;
-    logic        sum_low;
-    logic        take_imax;
-    logic [23:0] current_new;
-    logic [23:0] current_next;
 
     pv_fadd u_add_current (
         .clk(clk),
         .rst_n(rst_n),
-        .in_valid(update_valid[U_SUM]),
+        .in_valid(update_valid[U_HIGH_SUM] || update_valid[U_SUM] || update_valid[U_LOW_SUM]),
         .a(current_old),
-        .b(step_clamped),
+        .b(addend),
         .out_valid(unused_valid[3]),
         .y(current_sum)
     );
+
+    // sum halved by its exponent
+    logic [23:0] sum_half;
+    logic [23:0] high_half;
+
+    assign sum_half = (current_sum[22:15] <= 8'd1) ? F24_ZERO
+                                                   : {current_sum[23], current_sum[22:15] - 8'd1, current_sum[14:0]};
+
+    always_ff @(posedge clk) begin
+        if (update_valid[U_HIGH_HALF]) begin
+            high_half <= sum_half;
+        end
+    end
+
+    // In = min(max0(I + d), imax), or halfway to the bound that it would reach
+    // current_next holds In for one cycle and then takes the halved sum where the step reaches its bound.
+    logic        sum_low;
+    logic        take_imax;
+    logic [23:0] current_new;
+    logic [23:0] current_next;
+    logic        rising;
+    logic        high_reached;
+    logic        low_reached;
 
     assign sum_low = current_sum[23] || f24_is_zero(current_sum);
     assign take_imax = sum_low ? zero_above : f24_order_unit(current_sum) > current_high_order;
     assign current_new = take_imax ? current_high : (sum_low ? F24_ZERO : current_sum);
 
+    assign rising = f24_gt(current_next, current_old);
+    assign high_reached = high_set[update_string] && f24_gt(high_bound[update_string], current_old)
+                          && !f24_gt(high_bound[update_string], current_next);
+    assign low_reached = low_set[update_string] && f24_gt(current_old, low_bound[update_string])
+                         && !f24_gt(current_next, low_bound[update_string]);
+
     always_ff @(posedge clk) begin
         if (update_valid[U_CURRENT]) begin
             current_next <= current_new;
+        end else if (update_valid[U_BOUND] && rising && high_reached) begin
+            current_next <= high_half;
+        end else if (update_valid[U_BOUND] && !rising && low_reached) begin
+            current_next <= sum_half;
         end
     end
 

@@ -227,6 +227,7 @@ module pv_tile #(
     logic [LANES-1:0][23:0] lane_vn;
     logic [LANES-1:0][23:0] lane_rn;
     logic [LANES-1:0][23:0] lane_id;
+    logic [LANES-1:0]       lane_start_zero;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         // operand registers
@@ -335,7 +336,8 @@ module pv_tile #(
             .ro(lane_ro[l]),
             .vn(lane_vn[l]),
             .rn(lane_rn[l]),
-            .id(lane_id[l])
+            .id(lane_id[l]),
+            .out_start_zero(lane_start_zero[l])
         );
 
         // state write-back in the narrow forms
@@ -380,6 +382,7 @@ module pv_tile #(
         .lane_vn(lane_vn),
         .lane_rn(lane_rn),
         .lane_id(lane_id),
+        .lane_start_zero(lane_start_zero),
         .step_vin(step_vin_q),
         .imax(imax),
         .dimax(dimax),

@@ -28,6 +28,7 @@ module pv_lane_tb;
     logic [23:0] vn;
     logic [23:0] rn;
     logic [23:0] id;
+    logic        out_start_zero;
 
     pv_lane dut (.*);
 

@@ -28,8 +28,8 @@ LANES = 2
 
 # cycles from a string's last lane output (the cycle it is at the string unit's input) until the
 # updated I and dI can be seen at the outputs
-CURRENT_TAIL = 32
-UPDATE_TAIL = 35
+CURRENT_TAIL = 33
+UPDATE_TAIL = 36
 
 ARITH = ["pv_arith_pkg.sv", "pv_fadd.sv", "pv_fmul.sv", "pv_exp2.sv", "pv_exp2_table.sv",
          "pv_recip.sv", "pv_recip_table.sv"]
@@ -251,8 +251,15 @@ class StringBench:
 
         vin, imax, dimax, gceil, enable = self.config
         SV, SR, Vu, ru = self.model.combine(accumulators)
-        self.string_cases(accumulators, SV, SR, Vu, ru, k)
-        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax)
+        unbounded = self.string_cases(accumulators, SV, SR, Vu, ru, k, j)
+        I = self.model.I[k]
+        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, j == 0,
+                          any(a.left for a in accumulators), any(a.fell for a in accumulators))
+        halved = self.model.I[k] != unbounded
+        self.count("halved toward the high bound", halved and pf.f24_gt(unbounded, I))
+        self.count("halved toward the low bound", halved and not pf.f24_gt(unbounded, I))
+        self.count("bound below zero", any(bound is not None and pf.f24_is_neg(bound)
+                                           for bound in (self.model.low[k], self.model.high[k])))
         self.event(last + CURRENT_TAIL, ("current", k, self.model.I[k]))
         self.event(last + UPDATE_TAIL, ("change", k, self.model.dI[k]))
         if j == 3:
@@ -260,7 +267,7 @@ class StringBench:
             self.event(last + CURRENT_TAIL, ("result", k, current, conductance))
             self.results += 1
 
-    def string_cases(self, accumulators, SV, SR, Vu, ru, k):
+    def string_cases(self, accumulators, SV, SR, Vu, ru, k, j):
         vin, imax, dimax, _, _ = self.config
         first, second = accumulators[0].holder, accumulators[1].holder
         equal = not pf.f24_gt(first[0], second[0]) and not pf.f24_gt(second[0], first[0])
@@ -280,6 +287,17 @@ class StringBench:
         self.count("lane 1 leads, greater Id", pf.f24_gt(second[0], first[0]))
         self.count("lane 1 leads, equal Id", equal and second[1] < first[1])
         self.count("lane 0 leads, equal Id", equal and second[1] > first[1])
+
+        # bounds that the iteration's evidence keeps out
+        I = self.model.I[k]
+        low, high = (None, None) if j == 0 else (self.model.low[k], self.model.high[k])
+        left = any(a.left for a in accumulators)
+        fell = any(a.fell for a in accumulators)
+        if pf.f24_gt(SV, Vin):
+            self.count("low bound withheld on left", left and (low is None or pf.f24_gt(I, low)))
+        else:
+            self.count("high bound withheld on fell", fell and (high is None or pf.f24_gt(high, I)))
+        return pf.f24_min(pf.f24_max0(total), imax)
 
     def physical_step(self, strings, gaps=False):
         """Four iterations of four strings in the tile's order, lane outputs from the lane model."""
@@ -306,14 +324,19 @@ class StringBench:
 
     def synthetic_step(self, kind, gaps=False):
         rng = self.rng
+        vin = pf.to_float(pf.f24_max0(self.config[0]))
+        phases = [rng.randrange(2) for _ in range(4)]
         for j in range(4):
             for k in range(4):
                 tie = f24(rng.uniform(-2.0, 9.0))
+                left_share = rng.choice((0.0, 0.0, 0.02, 0.3))
+                fell_allowed = rng.random() < 0.5
+                level = max(vin / 60.0, 4.0) + (3.0 if (j + phases[k]) % 2 else -3.0)
                 outputs = []
                 for q in range(ISSUES):
                     pair = []
                     for _ in range(LANES):
-                        pair.append(synthetic_output(rng, kind, tie))
+                        pair.append(synthetic_output(rng, kind, tie, left_share, fell_allowed, level))
                     outputs.append(pair)
                 self.string(k, j, outputs)
                 if gaps:
@@ -357,6 +380,10 @@ class StringBench:
             word = (word << 5) | early_issue
             word = (word << 1) | int(record["valid"])
             word = (word << 9) | (record["tag"] if record["valid"] else rng.getrandbits(9))
+            if record["valid"]:
+                word = (word << 2) | (int(record["lanes"][1].start_zero) << 1) | int(record["lanes"][0].start_zero)
+            else:
+                word = (word << 2) | rng.getrandbits(2)
             for lane in (1, 0):
                 if record["valid"]:
                     out = record["lanes"][lane]
@@ -373,22 +400,37 @@ class StringBench:
         return len(stimulus)
 
 
-def synthetic_output(rng, kind, tie):
+def synthetic_output(rng, kind, tie, left_share, fell_allowed, level):
+    """A substring that starts from zero and ends above it left bypass, and one that starts above zero and
+    ends below it fell. Where the string allows no fall, such a substring is bypassed instead. The overshoot
+    kind puts the substrings near level, 3 V above or below their share of Vin by turns, so each update steps
+    by the full dimax and the current swings across the solution."""
     if kind == "extreme":
         vo, ro = random_f24(rng), random_f24(rng)
-        return LaneOutput(vo, ro, vo if rng.random() < 0.5 else random_f24(rng), ro, random_f24(rng))
+        return LaneOutput(vo, ro, vo if rng.random() < 0.5 else random_f24(rng), ro, random_f24(rng),
+                          rng.random() < 0.5)
     if kind == "bypassed":
         vn = f24(-rng.uniform(0.001, 3.0))
         return LaneOutput(ZERO, ZERO, vn, f24(rng.uniform(0.01, 4.0)), tie if rng.random() < 0.3
-                          else f24(rng.uniform(-8.0, 9.0)))
+                          else f24(rng.uniform(-8.0, 9.0)), True)
     if kind == "ties":
         vn, r = f24(rng.uniform(-1.0, 14.0)), f24(rng.uniform(0.01, 4.0))
-        return LaneOutput(vn, r, vn, r, tie if rng.random() < 0.5 else f24(rng.uniform(-8.0, 1.0)))
-    vn, r = f24(rng.uniform(-2.0, 14.0)), f24(rng.uniform(0.005, 5.0))
-    if rng.random() < 0.2:
-        vn = f24(-rng.uniform(0.001, 2.0))
-        return LaneOutput(ZERO, ZERO, vn, r, f24(rng.uniform(-8.0, 9.0)))
-    return LaneOutput(vn, r, vn, r, f24(rng.uniform(-8.0, 9.0)))
+        id_value = tie if rng.random() < 0.5 else f24(rng.uniform(-8.0, 1.0))
+    elif kind == "overshoot":
+        vn, r = f24(rng.uniform(level - 1.0, level + 1.0)), f24(rng.uniform(0.5, 4.0))
+        id_value = f24(rng.uniform(-8.0, 9.0))
+        if fell_allowed and rng.random() < 0.05:
+            vn = f24(-rng.uniform(0.1, 1.0))
+    else:
+        vn, r = f24(rng.uniform(-2.0, 14.0)), f24(rng.uniform(0.005, 5.0))
+        id_value = f24(rng.uniform(-8.0, 9.0))
+        if rng.random() < 0.2:
+            vn = f24(-rng.uniform(0.001, 2.0))
+            return LaneOutput(ZERO, ZERO, vn, r, id_value, True)
+    if pf.f24_is_neg(vn) and not fell_allowed:
+        return LaneOutput(ZERO, ZERO, vn, r, id_value, True)
+    start_zero = not pf.f24_is_neg(vn) and rng.random() < left_share
+    return LaneOutput(vn, r, vn, r, id_value, start_zero)
 
 
 def string_vectors(rng, random_steps):
@@ -399,6 +441,8 @@ def string_vectors(rng, random_steps):
     night = [PhysicalString(rng, type_index=k, irradiance=0.0, temperature=physics.TREF) for k in range(4)]
     shaded = [PhysicalString(rng, type_index=k, temperature=300.0,
                              irradiance=[1000.0] * 12 + [200.0] * 4 + [50.0] * 4) for k in range(4)]
+    aged = [PhysicalString(rng, type_index=6, irradiance=[100.0] * (2 + k) + [1000.0] * (18 - k), temperature=298.15)
+            for k in range(4)]
     bench.idle(3)
 
     def step(strings, vin, cold=False, imax_value=imax, dimax_value=dimax, enable=0xF, gaps=False):
@@ -426,18 +470,27 @@ def string_vectors(rng, random_steps):
     step(shaded, 400.0, cold=True, enable=0b1010)
     step(uniform, 600.0, cold=True)
 
+    # partially shaded strings settled at 750 V and moved to 100 V
+    for n in range(10):
+        step(aged, 750.0 if n < 6 else 100.0, cold=n == 0)
+
     # directed synthetic steps
     step("random", 350.0, gaps=True)
     step("bypassed", 0.0)
     step("bypassed", 20.0, dimax_value=0.25)
     step("ties", 200.0, enable=0b0110)
+    step("overshoot", 350.0)
+    step("overshoot", 500.0, dimax_value=0.5)
+    step("overshoot", 250.0, gaps=True)
+    step("overshoot", 300.0, imax_value=-2.0)
+    step("overshoot", 300.0)
     step("random", -5.0, imax_value=3.0, dimax_value=ZERO)
     step("extreme", random_f24(rng), imax_value=random_f24(rng), dimax_value=random_f24(rng))
 
     # random steps
     for n in range(random_steps):
         if n % 3 == 2:
-            step(rng.choice(("random", "extreme", "bypassed", "ties")), random_f24(rng) if n % 2 else
+            step(rng.choice(("random", "extreme", "bypassed", "ties", "overshoot")), random_f24(rng) if n % 2 else
                  f24(rng.uniform(-10.0, 800.0)), cold=rng.random() < 0.2, enable=rng.randrange(16), gaps=True)
             continue
         strings = [PhysicalString(rng, irradiance=[rng.choice((1000.0, 800.0, 300.0, 0.0))] * 20)
