@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "bench_latency_cycles",
-    "claimed": 578
+    "claimed": 579
   },
   "lineage": {
     "kind": "own",

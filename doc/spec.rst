@@ -137,12 +137,12 @@ state and operating-point read      5       register-file input register, macro 
                                             lane operand registers
 lane work                           480     four iterations of four strings of 30 cycles
 lane pipeline                       41
-string tail                         32      reduction, recip, multiply, clamps and update
+string tail                         33      reduction, recip, multiply, clamps, bounds and update
 result path and Norton sum          17      band register, shared adders, result register
-total                               578
+total                               579
 =================================== ======= ==========================================================
 
-The string loop closes with 14 cycles to spare: the updated current of a string is ready 41 + 35 cycles after its
+The string loop closes with 13 cycles to spare: the updated current of a string is ready 41 + 36 cycles after its
 last issue, and its next iteration issues 90 cycles after that issue.
 
 

@@ -63,9 +63,9 @@ one measured with the full design.
 Item                                           Edges
 ============================================== ======
 request register to tile port register         3
-tile port register to the last string result   558
+tile port register to the last string result   559
 result band, Norton sum, result register       17
-total                                          578
+total                                          579
 specification's limit                          590
 ============================================== ======
 

@@ -4,7 +4,7 @@ module pv_link_tb;
 
     localparam int CLK_PERIOD = 833;
     localparam int CORE_RESET = 32;
-    localparam int RESULT_CYCLE = 578;
+    localparam int RESULT_CYCLE = 579;
     localparam int SOAK_REQUESTS = 600;
 
     logic clk = 1'b0;
