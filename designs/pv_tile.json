@@ -95,7 +95,7 @@
   },
   "goal": {
     "figure": "bench_latency_cycles",
-    "claimed": 579
+    "claimed": 580
   },
   "lineage": {
     "kind": "own",

@@ -63,9 +63,9 @@ one measured with the full design.
 Item                                           Edges
 ============================================== ======
 request register to tile port register         3
-tile port register to the last string result   559
+tile port register to the last string result   560
 result band, Norton sum, result register       17
-total                                          579
+total                                          580
 specification's limit                          590
 ============================================== ======
 
