@@ -357,7 +357,8 @@ class StringUnit:
         d = fmul(num, recip(den))
         d = pf.f24_clamp(d, pf.f24_neg(dimax), dimax)
         I = self.I[k]
-        In = pf.f24_min(pf.f24_max0(fadd(I, d)), imax)
+        total = fadd(I, d)
+        In = pf.f24_min(pf.f24_max0(total), imax)
 
         # bounds of the solution within the step
         # A substring that leaves bypass lands on the shunt line, and one that keeps a positive voltage at a current
@@ -374,6 +375,14 @@ class StringUnit:
                 In = fmul(fadd(I, high), pf.F24_HALF)
         elif low is not None and pf.f24_gt(I, low) and not pf.f24_gt(In, low):
             In = fmul(fadd(I, low), pf.F24_HALF)
+
+        # A step below half an ulp of I would leave I where it is, at a knee where SR is large far from the
+        # solution, so the current moves to the next value in the step's direction instead.
+        elif total == I and In == I and pf.f24_gt(I, ZERO) and not pf.f24_is_zero(d):
+            if not pf.f24_is_neg(d) and pf.f24_gt(imax, I):
+                In = I + 1
+            elif pf.f24_is_neg(d):
+                In = I - 1 if pf.exponent(I - 1) else ZERO
         self.low[k], self.high[k] = low, high
 
         self.dI[k] = fsub(In, I)

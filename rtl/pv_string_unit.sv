@@ -389,9 +389,23 @@ module pv_string_unit
     assign step_above = f24_order_unit(step) > step_high_order;
     assign take_high = step_below ? low_above : step_above;
 
+    // direction of the step, for the nudge
+    logic [23:0] step_taken;
+    logic        step_zero;
+    logic        step_negative;
+
+    assign step_taken = take_high ? step_high : (step_below ? step_low : step);
+
     always_ff @(posedge clk) begin
         if (update_valid[U_CLAMP]) begin
-            addend <= take_high ? step_high : (step_below ? step_low : step);
+            step_zero <= f24_is_zero(step_taken);
+            step_negative <= step_taken[23];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (update_valid[U_CLAMP]) begin
+            addend <= step_taken;
         end else if (update_valid[U_HIGH_SUM-1]) begin
             addend <= high_bound[update_string];
         end else if (update_valid[U_LOW_SUM-1]) begin
@@ -441,6 +455,23 @@ module pv_string_unit
     assign take_imax = sum_low ? zero_above : f24_order_unit(current_sum) > current_high_order;
     assign current_new = take_imax ? current_high : (sum_low ? F24_ZERO : current_sum);
 
+    // a nonzero step that leaves I + d at I moves I to the next value in its direction
+    logic        sum_stuck;
+    logic        nudge;
+    logic        nudge_up;
+    logic [23:0] current_below;
+
+    always_ff @(posedge clk) begin
+        if (update_valid[U_CURRENT]) begin
+            sum_stuck <= current_sum == current_old;
+        end
+    end
+
+    assign nudge = sum_stuck && !step_zero && current_next == current_old && !current_old[23]
+                   && !f24_is_zero(current_old);
+    assign nudge_up = !step_negative && f24_gt(current_high, current_old);
+    assign current_below = current_old - 24'd1;
+
     assign rising = f24_gt(current_next, current_old);
     assign high_reached = high_set[update_string] && f24_gt(high_bound[update_string], current_old)
                           && !f24_gt(high_bound[update_string], current_next);
@@ -454,6 +485,10 @@ module pv_string_unit
             current_next <= high_half;
         end else if (update_valid[U_BOUND] && !rising && low_reached) begin
             current_next <= sum_half;
+        end else if (update_valid[U_BOUND] && nudge && nudge_up) begin
+            current_next <= current_old + 24'd1;
+        end else if (update_valid[U_BOUND] && nudge && step_negative) begin
+            current_next <= f24_is_zero(current_below) ? F24_ZERO : current_below;
         end
     end
 

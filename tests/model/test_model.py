@@ -223,6 +223,41 @@ def test_string_update_bounds():
     assert unit.high[0] is None and unit.I[0] == F(5.0)
 
 
+def test_string_update_nudge():
+    unit = en.StringUnit()
+    unit.I[0] = F(8.0)
+
+    # one ulp of 600 V (15.6 mV) over 4,000 ohm is far below half an ulp of 8 A, so I moves one ulp each way instead
+    unit.update(0, F(600.0) + 1, F(4000.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    assert unit.I[0] == F(8.0) + 1
+    unit.update(0, F(600.0) - 1, F(4000.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    assert unit.I[0] == F(8.0)
+    unit.update(0, F(600.0) - 1, F(4000.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    assert unit.I[0] == F(8.0) - 1 and pf.exponent(unit.I[0]) == pf.exponent(F(8.0)) - 1
+
+    # no move with a zero step, at imax, or from zero
+    unit.I[0] = F(8.0)
+    unit.update(0, F(600.0), F(4000.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    assert unit.I[0] == F(8.0)
+    unit.update(0, F(600.0) + 1, F(4000.0), ZERO, ZERO, F(600.0), F(8.0), F(1.0), True)
+    assert unit.I[0] == F(8.0)
+    unit.I[0] = ZERO
+    unit.update(0, F(599.0), F(4000.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    assert unit.I[0] == ZERO
+
+
+def test_knee_false_fixed_point():
+    # type 6 at 1000 W/m2 and 248.15 K, settled at 521.9823 V and moved to 520.9823 V, where twenty substrings
+    # sit just above zero and SR holds 150 ohm each
+    bench = sw.StringBench(types=(6, 6, 6, 6))
+    bench.set_irradiance([1000.0] * en.MODULES, 248.15)
+    for _ in range(10):
+        bench.step(521.9823)
+    for _ in range(8):
+        results, iterations = bench.step(520.9823)
+    assert sw.within(sw.evaluate(bench, 520.9823, results, iterations))
+
+
 def test_start_ceiling_hand_case():
     # Ip - I = 2 A: log2 1 + 1/8 + 30 = 31.125, times recip(2) = 0.5 gives 15.5625 V, less t2 = 0.5 V
     ceiling = pf.start_ceiling(F(8.0), F(6.0), F(0.5), F(2.0), F(30.0), ZERO)

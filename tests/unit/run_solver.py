@@ -302,7 +302,10 @@ class StringBench:
         I = self.model.I[k]
         self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, j == 0,
                           any(a.low_withheld for a in accumulators), any(a.high_withheld for a in accumulators))
-        halved = self.model.I[k] != unbounded
+        nudged = unbounded == I and abs(self.model.I[k] - I) == 1
+        halved = self.model.I[k] != unbounded and not nudged
+        self.count("nudged to the next value up", nudged and self.model.I[k] > I)
+        self.count("nudged to the next value down", nudged and self.model.I[k] < I)
         self.count("halved toward the high bound", halved and pf.f24_gt(unbounded, I))
         self.count("halved toward the low bound", halved and not pf.f24_gt(unbounded, I))
         self.count("bound below zero", any(bound is not None and pf.f24_is_neg(bound)
@@ -382,6 +385,8 @@ class StringBench:
                 left_share = rng.choice((0.0, 0.0, 0.02, 0.3))
                 fell_allowed = rng.random() < 0.5
                 level = max(vin / 60.0, 4.0) + (3.0 if (j + phases[k]) % 2 else -3.0)
+                if kind == "flat":
+                    level = vin / 60.0
                 outputs = []
                 for q in range(ISSUES):
                     pair = []
@@ -465,6 +470,10 @@ def synthetic_output(rng, kind, tie, left_share, fell_allowed, level):
         vn = f24(-rng.uniform(0.001, 3.0))
         return LaneOutput(ZERO, ZERO, vn, f24(rng.uniform(0.01, 4.0)), tie if rng.random() < 0.3
                           else f24(rng.uniform(-8.0, 9.0)), True, rng.random() < 0.5)
+    if kind == "flat":
+        vn = f24(level + rng.uniform(-0.002, 0.002))
+        return LaneOutput(vn, f24(rng.uniform(100.0, 600.0)), vn, f24(rng.uniform(100.0, 600.0)),
+                          f24(rng.uniform(-8.0, 9.0)), False, False)
     if kind == "ties":
         vn, r = f24(rng.uniform(-1.0, 14.0)), f24(rng.uniform(0.01, 4.0))
         id_value = tie if rng.random() < 0.5 else f24(rng.uniform(-8.0, 1.0))
@@ -539,6 +548,11 @@ def string_vectors(rng, random_steps):
     step("overshoot", 300.0)
     step("random", -5.0, imax_value=3.0, dimax_value=ZERO)
     step("extreme", random_f24(rng), imax_value=random_f24(rng), dimax_value=random_f24(rng))
+
+    # steps far below an ulp of I, which move I to the next value
+    step(uniform, 500.0, cold=True)
+    step("flat", 300.0)
+    step("flat", 300.0, imax_value=9.0)
 
     # random steps
     for n in range(random_steps):
