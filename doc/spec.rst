@@ -107,8 +107,11 @@ bound from that iteration.
 
 ``pv_lane`` computes C in ``pv_start_ceiling``, beside the start correction. Ip and t2 leave their multipliers at stage
 3, I is read from the lane's string context, and \|c\|, b and t2 are taken from their delay lines at the stage that
-needs them. The min with C takes the stage after the vmax clamp, which makes the lane 42 stages long. Stages are
-numbered by the registers they load, counted from the lane's input registers.
+needs them. The tile's operand registers and the lane's delay lines hold b and \|c\| in the operating-point form, and
+each tap widens them to f24 as ``pv_op_to_f24`` does. The term \|c\| of step 7 is widened a stage early and registered
+as f24, to keep the conversion out of the adder's first stage. The min with C takes the stage after the vmax clamp,
+which makes the lane 42 stages long. Stages are numbered by the registers they load, counted from the lane's input
+registers.
 
 ===== ================================================================================================
 Stage Work

@@ -16,8 +16,8 @@ module pv_lane
     input  logic [23:0] vmax,
     input  logic [23:0] scale,
     input  logic [23:0] iph,
-    input  logic [23:0] b,
-    input  logic [23:0] c_mag,
+    input  logic [20:0] b_op,
+    input  logic [20:0] c_op,
 
     output logic        early_valid,
     output lane_tag_t   early_tag,
@@ -176,46 +176,78 @@ module pv_lane
     );
 
     // operating-point terms, tapped where the ceiling takes them
+    // b and |c| run down their delay lines in the 21-bit form and are widened to f24 where they are
+    // used, which is exact.
+    logic [20:0] b_op_ceiling;
+    logic [20:0] b_op_vj;
+    logic [20:0] b_op_bl;
+    logic [20:0] c_op_ceiling;
+    logic [20:0] c_op_late;
+    logic [23:0] c_late;
     logic [23:0] b_ceiling;
     logic [23:0] b_vj;
     logic [23:0] b_bl;
     logic [23:0] c_ceiling;
     logic [23:0] c_t3;
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_CB)) u_delay_b (
+    pv_delay #(.WIDTH(21), .DEPTH(STAGE_CB)) u_delay_b (
         .clk(clk),
         .enable(enable[STAGE_CB-1:0]),
-        .in_data(b),
-        .out_data(b_ceiling)
+        .in_data(b_op),
+        .out_data(b_op_ceiling)
     );
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_VJ - STAGE_CB)) u_delay_b_vj (
+    pv_delay #(.WIDTH(21), .DEPTH(STAGE_VJ - STAGE_CB)) u_delay_b_vj (
         .clk(clk),
         .enable(enable[STAGE_VJ-1:STAGE_CB]),
-        .in_data(b_ceiling),
-        .out_data(b_vj)
+        .in_data(b_op_ceiling),
+        .out_data(b_op_vj)
     );
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_BL - STAGE_VJ)) u_delay_b_bl (
+    pv_delay #(.WIDTH(21), .DEPTH(STAGE_BL - STAGE_VJ)) u_delay_b_bl (
         .clk(clk),
         .enable(enable[STAGE_BL-1:STAGE_VJ]),
-        .in_data(b_vj),
-        .out_data(b_bl)
+        .in_data(b_op_vj),
+        .out_data(b_op_bl)
     );
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_CC)) u_delay_c (
+    pv_delay #(.WIDTH(21), .DEPTH(STAGE_CC)) u_delay_c (
         .clk(clk),
         .enable(enable[STAGE_CC-1:0]),
-        .in_data(c_mag),
-        .out_data(c_ceiling)
+        .in_data(c_op),
+        .out_data(c_op_ceiling)
     );
 
-    pv_delay #(.WIDTH(24), .DEPTH(STAGE_T3 - STAGE_CC)) u_delay_c_t3 (
+    pv_delay #(.WIDTH(21), .DEPTH(STAGE_T3 - 1 - STAGE_CC)) u_delay_c_t3 (
         .clk(clk),
-        .enable(enable[STAGE_T3-1:STAGE_CC]),
-        .in_data(c_ceiling),
-        .out_data(c_t3)
+        .enable(enable[STAGE_T3-2:STAGE_CC]),
+        .in_data(c_op_ceiling),
+        .out_data(c_op_late)
     );
+
+    // b goes to multiplier inputs, so its fraction bypasses the zero mask of the widening. A zero
+    // exponent still zeroes the product in pv_fmul and withholds the ceiling, so results are unchanged.
+    assign b_ceiling = {1'b0, op_exponent(b_op_ceiling[20:15]), b_op_ceiling[14:0]};
+    assign b_vj = {1'b0, op_exponent(b_op_vj[20:15]), b_op_vj[14:0]};
+    assign b_bl = {1'b0, op_exponent(b_op_bl[20:15]), b_op_bl[14:0]};
+
+    pv_op_to_f24 u_widen_c_ceiling (
+        .a(c_op_ceiling),
+        .y(c_ceiling)
+    );
+
+    // |c| is widened a stage ahead of x and registered as f24, three flops more, because the
+    // exponent compare in the adder's first stage is among the lane's longest paths.
+    pv_op_to_f24 u_widen_c_t3 (
+        .a(c_op_late),
+        .y(c_late)
+    );
+
+    always_ff @(posedge clk) begin
+        if (valid[STAGE_T3-1]) begin
+            c_t3 <= c_late;
+        end
+    end
 
     // start ceiling
     logic [23:0] ceiling;

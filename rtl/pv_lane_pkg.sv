@@ -56,6 +56,11 @@ package pv_lane_pkg;
     localparam int CEIL_RECIP_BITS = 13;
     localparam int CEIL_RECIP_FRAC = 12;
 
+    // f24 exponent of an operating-point exponent, as pv_op_to_f24 forms it
+    function automatic logic [7:0] op_exponent(input logic [5:0] e);
+        return (e == 6'd0) ? 8'd0 : {2'b00, e} + 8'd96;
+    endfunction
+
     // unsigned code in the order of f24_gt, so that a compare is one plain magnitude compare
     function automatic logic [23:0] f24_order(input logic [23:0] a);
         if (a[22:15] == 8'd0) begin

@@ -243,13 +243,11 @@ module pv_tile #(
         logic [23:0]            vmax;
         logic [23:0]            scale;
         logic [23:0]            iph;
-        logic [23:0]            b;
-        logic [23:0]            c_mag;
+        logic [20:0]            b_op;
+        logic [20:0]            c_op;
         logic [23:0]            v0_read;
         logic [23:0]            r0_read;
         logic [23:0]            iph_read;
-        logic [23:0]            b_read;
-        logic [23:0]            c_mag_read;
         logic [23:0]            scale_read;
         pv_lane_pkg::lane_tag_t out_tag;
         pv_lane_pkg::lane_tag_t early_tag;
@@ -267,16 +265,6 @@ module pv_tile #(
         pv_op_to_f24 u_widen_iph (
             .a(operand_op_word[l][20:0]),
             .y(iph_read)
-        );
-
-        pv_op_to_f24 u_widen_b (
-            .a(operand_op_word[l][41:21]),
-            .y(b_read)
-        );
-
-        pv_op_to_f24 u_widen_c (
-            .a(operand_op_word[l][62:42]),
-            .y(c_mag_read)
         );
 
         always_comb begin
@@ -308,8 +296,8 @@ module pv_tile #(
                 vmax <= cfg_vmax[operand_tag.string_index];
                 scale <= scale_read;
                 iph <= iph_read;
-                b <= b_read;
-                c_mag <= c_mag_read;
+                b_op <= operand_op_word[l][41:21];
+                c_op <= operand_op_word[l][62:42];
             end
         end
 
@@ -327,8 +315,8 @@ module pv_tile #(
             .vmax(vmax),
             .scale(scale),
             .iph(iph),
-            .b(b),
-            .c_mag(c_mag),
+            .b_op(b_op),
+            .c_op(c_op),
             .early_valid(lane_early_valid[l]),
             .early_tag(early_tag),
             .out_valid(lane_valid[l]),

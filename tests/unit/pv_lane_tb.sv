@@ -17,8 +17,8 @@ module pv_lane_tb;
     logic [23:0] vmax;
     logic [23:0] scale;
     logic [23:0] iph;
-    logic [23:0] b;
-    logic [23:0] c_mag;
+    logic [20:0] b_op;
+    logic [20:0] c_op;
     logic        early_valid;
     lane_tag_t   early_tag;
     logic        out_valid;
@@ -35,7 +35,7 @@ module pv_lane_tb;
 
     always #1 clk = ~clk;
 
-    // {gap, tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b, c_mag}
+    // {gap, tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b_op, c_op}, the op words in 24-bit fields
     logic [295:0] stimulus [MAX_VECTORS];
     // {above_ip, start_zero, tag, vo, ro, vn, rn, id}
     logic [139:0] expected [MAX_VECTORS];
@@ -159,7 +159,9 @@ module pv_lane_tb;
                 if (gap > 0) begin
                     gap--;
                 end else begin
-                    {in_tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b, c_mag} = stimulus[issued][272:0];
+                    {in_tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph} = stimulus[issued][272:48];
+                    b_op = stimulus[issued][44:24];
+                    c_op = stimulus[issued][20:0];
                     in_valid = 1'b1;
                     due.push_back(cycle + LANE_LAT);
                     issued++;
@@ -178,8 +180,8 @@ module pv_lane_tb;
                 vmax = 24'($urandom());
                 scale = 24'($urandom());
                 iph = 24'($urandom());
-                b = 24'($urandom());
-                c_mag = 24'($urandom());
+                b_op = 21'($urandom());
+                c_op = 21'($urandom());
             end
         end
 

@@ -33,7 +33,8 @@ UPDATE_TAIL = 36
 
 ARITH = ["pv_arith_pkg.sv", "pv_fadd.sv", "pv_fmul.sv", "pv_exp2.sv", "pv_exp2_table.sv",
          "pv_recip.sv", "pv_recip_table.sv"]
-SOLVER = ["pv_lane_pkg.sv", "pv_delay.sv", "pv_start_ceiling_table.sv", "pv_start_ceiling.sv", "pv_lane.sv",
+SOLVER = ["pv_lane_pkg.sv", "pv_delay.sv", "pv_op_to_f24.sv", "pv_start_ceiling_table.sv", "pv_start_ceiling.sv",
+          "pv_lane.sv",
           "pv_string_sum.sv", "pv_string_tree.sv", "pv_string_unit.sv"]
 
 BENCHES = {
@@ -50,8 +51,18 @@ def f24(x):
     return pf.from_float(x)
 
 
+def op_word(x):
+    return pf.f24_to_op(pf.from_float(abs(x)))
+
+
 def op_term(x):
-    return pf.op_to_f24(pf.f24_to_op(pf.from_float(abs(x))))
+    return pf.op_to_f24(op_word(x))
+
+
+def model_inputs(row):
+    """The lane takes b and |c| as operating-point words, the model as f24."""
+    *head, b, c_mag = row
+    return tuple(head) + (pf.op_to_f24(b), pf.op_to_f24(c_mag))
 
 
 def voltage_state(x):
@@ -92,7 +103,7 @@ class PhysicalString:
         self.terms = []
         for g in irradiance:
             iph, b, c = physics.module_terms(self.parameters, g, temperature)
-            self.terms.append((op_term(iph), op_term(b), op_term(c)))
+            self.terms.append((op_term(iph), op_word(b), op_word(c)))
 
     def lane_inputs(self, s, V0, r0, I, dI):
         iph, b, c_mag = self.terms[s // 3]
@@ -114,7 +125,8 @@ def lane_string(rng, kind, k):
         per_string = [random_f24(rng) for _ in range(5)]
         rows = []
         for _ in range(ISSUES):
-            V0, r0, scale, iph, b, c_mag = (random_f24(rng) for _ in range(6))
+            V0, r0, scale, iph = (random_f24(rng) for _ in range(4))
+            b, c_mag = rng.getrandbits(21), rng.getrandbits(21)
             I, dI, rs, gsh, vmax = per_string
             rows.append((V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag))
         return rows
@@ -172,21 +184,22 @@ def ceiling_string(rng):
     for _ in range(ISSUES):
         V0, r0 = voltage_state(rng.uniform(-1.0, pf.to_float(vmax))), slope_state(rng.uniform(0.005, 3.0))
         scale = f24(rng.uniform(0.8, 1.0))
-        iph, b = op_term(rng.uniform(0.0, 16.0)), op_term(rng.uniform(0.3, 8.0))
-        c_mag = op_term(rng.uniform(5.0, 60.0))
+        iph, b = op_term(rng.uniform(0.0, 16.0)), op_word(rng.uniform(0.3, 8.0))
+        c_mag = op_word(rng.uniform(5.0, 60.0))
         pick = rng.random()
         if pick < 0.05:
             iph, scale = op_term(rng.choice(CEILING_IP)), pf.F24_ONE
         elif pick < 0.10:
-            c_mag = op_term(rng.choice(CEILING_C))
+            c_mag = op_word(rng.choice(CEILING_C))
         elif pick < 0.15:
-            b = op_term(rng.choice(CEILING_B))
+            b = op_word(rng.choice(CEILING_B))
         rows.append((V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag))
     return rows
 
 
 def lane_cases(row, out, coverage):
-    V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag = row
+    zero_with_fraction = any(word >> pf.FRAC_BITS == 0 and word != 0 for word in row[-2:])
+    V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag = model_inputs(row)
     v = pf.fsub(V0, pf.fmul(r0, dI))
     V = pf.f24_min(pf.f24_max0(v), vmax)
     Ip = pf.fmul(iph, scale)
@@ -207,6 +220,7 @@ def lane_cases(row, out, coverage):
         "bypass": out.start_zero and pf.f24_is_neg(out.vn),
         "start zero, not bypassed": out.start_zero and not pf.f24_is_neg(out.vn),
         "diode term saturated": out.id == (pf.SIGN_BIT | pf.F24_MAX),
+        "zero op word with a fraction": zero_with_fraction,
     }
     for name, hit in cases.items():
         coverage[name] = coverage.get(name, 0) + int(bool(hit))
@@ -226,7 +240,7 @@ def lane_vectors(rng, strings, coverage):
             if q == 0 and rng.random() < 0.3:
                 gap = rng.randrange(10, 60)
             tag = tag_value(k, j, q)
-            out = model.evaluate(*row)
+            out = model.evaluate(*model_inputs(row))
             lane_cases(row, out, coverage)
             stimulus.append((gap, tag) + row)
             flags = int(out.start_zero) | int(out.above_ip) << 1
@@ -364,7 +378,7 @@ class StringBench:
                             V0 = r0 = ZERO
                         else:
                             V0, r0 = self.state[k][s]
-                        out = lane.evaluate(*strings[k].lane_inputs(s, V0, r0, I, dI))
+                        out = lane.evaluate(*model_inputs(strings[k].lane_inputs(s, V0, r0, I, dI)))
                         self.state[k][s] = (pf.widen17(pf.narrow17(out.vo)), pf.widen15(pf.narrow15(out.ro)))
                         pair.append(out)
                     outputs.append(pair)
