@@ -265,7 +265,7 @@ module pv_lane
         .c_mag(c_ceiling),
         .b(b_ceiling),
         .t2(t2_ceiling),
-        .gsh(context_gsh[tag[STAGE_T1+1].string_index]),
+        .gsh(context_gsh[tag[STAGE_T1].string_index]),
         .ceiling(ceiling),
         .above_ip(ceiling_above_ip)
     );

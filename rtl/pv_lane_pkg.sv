@@ -33,7 +33,7 @@ package pv_lane_pkg;
     // taken into its second, third and fourth stages
     localparam int CEIL_LAT = 4;
     localparam int STAGE_CC = STAGE_T1 + 1;
-    localparam int STAGE_CB = STAGE_T1 + 2;
+    localparam int STAGE_CB = STAGE_T1 + 1;
     localparam int STAGE_CT = STAGE_T1 + 3;
 
     // fixed-point units: currents of 2^-12 A below 2^5 A, log2 terms of 2^-8, voltages of 2^-10 V below 2^6 V

@@ -12,7 +12,7 @@ module pv_start_ceiling
     input  logic [23:0]         b,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [23:0]         t2,
-    // read one stage after Ip and I, from the string context
+    // read with Ip and I, from the string context
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [23:0]         gsh,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -106,11 +106,14 @@ module pv_start_ceiling
     end
 
     // the shunt alone, with Ip - I rounded up; a wide value stands for no bound
+    // Gsh is read a stage ahead of Ip - I, so the table and the shift are registered beside it.
     logic [CEIL_RECIP_BITS-1:0] recip_g;
-    logic [SHUNT_WIDTH-1:0]     shunt_product;
     logic [7:0]                 shunt_shift;
+    logic [CEIL_RECIP_BITS-1:0] s1_recip_g;
+    logic [5:0]                 s1_shunt_shift;
+    logic                       s1_shunt_applies;
+    logic [SHUNT_WIDTH-1:0]     shunt_product;
     logic [SHUNT_WIDTH-1:0]     shunt_junction;
-    logic                       shunt_applies;
     logic [16:0]                s2_shunt;
 
     pv_start_ceiling_table u_table_g (
@@ -118,40 +121,63 @@ module pv_start_ceiling
         .recip(recip_g)
     );
 
-    assign shunt_product = SHUNT_WIDTH'({1'b0, s1_available} + 18'd1) * SHUNT_WIDTH'(recip_g);
     assign shunt_shift = gsh[22:15] - G_LOW;
-    assign shunt_junction = (shunt_shift >= 8'(SHUNT_WIDTH) ? '0 : shunt_product >> shunt_shift) + 1'b1;
-    assign shunt_applies = !gsh[23] && !f24_is_zero(gsh) && gsh[22:15] >= G_LOW;
 
     always_ff @(posedge clk) begin
-        if (enable[1]) begin
-            s2_shunt <= (!shunt_applies || shunt_junction[SHUNT_WIDTH-1:16] != '0) ? 17'h10000 : {1'b0, shunt_junction[15:0]};
+        if (enable[0]) begin
+            s1_recip_g <= recip_g;
+            s1_shunt_shift <= shunt_shift >= 8'(SHUNT_WIDTH) ? 6'(SHUNT_WIDTH) : shunt_shift[5:0];
+            s1_shunt_applies <= !gsh[23] && !f24_is_zero(gsh) && gsh[22:15] >= G_LOW;
         end
     end
 
-    // times recip(b), in units of 2^-10 V
+    assign shunt_product = SHUNT_WIDTH'({1'b0, s1_available} + 18'd1) * SHUNT_WIDTH'(s1_recip_g);
+    assign shunt_junction = (s1_shunt_shift >= 6'(SHUNT_WIDTH) ? '0 : shunt_product >> s1_shunt_shift) + 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (enable[1]) begin
+            s2_shunt <= (!s1_shunt_applies || shunt_junction[SHUNT_WIDTH-1:16] != '0) ? 17'h10000
+                                                                                        : {1'b0, shunt_junction[15:0]};
+        end
+    end
+
+    // b's table and shift, registered beside the level
     logic [CEIL_RECIP_BITS-1:0] recip;
-    logic [28:0]                product;
     logic [7:0]                 shift;
-    logic [28:0]                junction;
-    logic [16:0]                s3_junction;
-    logic                       s3_applies;
-    logic [16:0]                s3_shunt;
-    logic                       s3_above_ip;
+    logic [CEIL_RECIP_BITS-1:0] s2_recip;
+    logic [5:0]                 s2_shift;
+    logic                       s2_b_range;
 
     pv_start_ceiling_table u_table (
         .index(b[14 -: CEIL_RECIP_INDEX]),
         .recip(recip)
     );
 
-    assign product = 29'(s2_level) * 29'(recip);
     assign shift = b[22:15] - B_SCALE;
-    assign junction = shift > 8'd28 ? '0 : product >> shift[4:0];
+
+    always_ff @(posedge clk) begin
+        if (enable[1]) begin
+            s2_recip <= recip;
+            s2_shift <= shift > 8'd28 ? 6'd29 : shift[5:0];
+            s2_b_range <= b[22:15] >= B_LOW;
+        end
+    end
+
+    // times recip(b), in units of 2^-10 V
+    logic [28:0]                product;
+    logic [28:0]                junction;
+    logic [16:0]                s3_junction;
+    logic                       s3_applies;
+    logic [16:0]                s3_shunt;
+    logic                       s3_above_ip;
+
+    assign product = 29'(s2_level) * 29'(s2_recip);
+    assign junction = s2_shift > 6'd28 ? '0 : product >> s2_shift[4:0];
 
     always_ff @(posedge clk) begin
         if (enable[2]) begin
             s3_junction <= junction[28:16] != '0 ? 17'h10000 : {1'b0, junction[15:0]};
-            s3_applies <= s2_applies && b[22:15] >= B_LOW;
+            s3_applies <= s2_applies && s2_b_range;
             s3_shunt <= s2_shunt;
             s3_above_ip <= s2_above_ip;
         end
