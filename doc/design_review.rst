@@ -12,7 +12,9 @@ and the edge cases of the interface notes passed on the RTL and on the ECO's net
 host runs at the block's ports against the requirements and the documents: the configuration handshake at varied clock
 phases, and partially shaded strings at low Vin. A seventh set (P2 to P4) came from a review of a mend of P1, given the
 requirements, the plan and the changed specification, which found these faults in the solver as it stands; its
-findings on the mend itself are in the mend's run record.
+findings on the mend itself are in the mend's run record. An eighth set (P5 and P6) came from the same kind of review of
+the mend that was kept (the start ceiling with the shunt's bound, and the bounds with their filters), worked through the
+model on about 1,900 cases.
 
 .. list-table::
    :header-rows: 1
@@ -281,28 +283,50 @@ findings on the mend itself are in the mend's run record.
        the shunt line, so the string sum stays high with a small slope; the current then also swings across bypass
        knees with dimax-bounded steps.
      - high
-     - Open. A start ceiling at the junction voltage at which the diode alone carries Ip - I, with per-step bounds on
-       the string current, settled every case in RTL and model, but added 3,775 flops and 22% of area to a tile, which
-       the die area goals and the 16 scan chains of a tile cannot hold; it was taken out again.
-     - ``model/sweep.py --shaded`` (fails on 3 of 17 cases)
+     - Each start is capped at the start ceiling, the lower of the junction voltages at which the diode alone and the
+       shunt alone carry Ip - I, in fixed point. Within each step the string update keeps bounds on the current and
+       halves a step that would reach one, with no low bound from an iteration in which a substring left bypass or kept
+       a positive voltage above its photocurrent, and no high bound from one in which a substring fell below zero. The
+       case settles in the second step. Still open: 3 of 640 random shaded arrays moved to 5% of their open-circuit
+       voltage (arrays 24, 43 and 45 at 37 to 41 V, strings with several knees near the solution) cycle over two
+       steps.
+     - ``model/sweep.py`` (17 shaded cases), the model test of the case, the ``sweep`` bench run's shaded part
    * - P2
      - Four strings of type 6 at 1000 W/m2 and 248.15 K, settled at 521.9823 V and moved to 520.9823 V, stay at
        8.039062 A against 8.042785 A, 3.72 mA off against a tolerance of 1.33 mA. Twenty substrings hold a start of
        +0.00049 V where the float64 solution has them bypassed; they never start at zero, so they never bypass, and each
        adds 150 ohm to SR. The step is then below half an ulp of I, so I + d rounds back to I.
      - high
-     - Open.
-     - no test yet
+     - A nonzero step that leaves I + d at I moves I to the next f24 value in its direction.
+     - the model test of the case, the solver bench's steps far below an ulp of I
    * - P3
      - A photocurrent step of 1 A on strings whose substrings have different photocurrents (types 3 and 6, and mixed
        types at 248.15 to 358.15 K) is not within tolerance after four iterations in 19 of 100 uniform cases: types 5,
        2, 6 and 0 at 1000 W/m2, 312.26 K and 163.08 V end 357 mA off, since the Newton step crosses a knee. Each
        settles a step later. The sweep's photocurrent steps use types 0, 2, 5 and 7 at 318.15 K only.
      - medium
-     - Open.
+     - Open. The start ceiling makes falls on shaded strings slower (P5).
      - no test yet
    * - P4
      - With gsh = 0 a string stays at a fixed error (7.357 A off at 524.2 V).
      - low
      - Open. The specification could require gsh > 0.
+     - no test yet
+   * - P5
+     - A photocurrent fall on a partially shaded string often needs two to five steps where the unmended solver took
+       one: types 4, 0, 3 and 4 at 276.35 K, settled at 446.08 V, every photocurrent 0.166 A lower, string 3 reads
+       7.2974, 7.5201, 7.3377, 7.4578 and 7.4458 A against 7.4458 A. Substrings on their knee start on the shunt line
+       at the old current, under the shunt's bound, so SR doubles and the first step falls short, and the next
+       overshoots. Of 77 random falls, 40 miss the four-iteration rule against 8 unmended; rises improve (59 of 73
+       against 65).
+     - medium
+     - Open. The sweep's photocurrent steps pass, with less margin (400 V and -1 A now needs four iterations).
+     - no test yet
+   * - P6
+     - The start ceiling can lie below the solution where Ip - I is under about 38 units of 2^-12 A and Gsh is below
+       2^-13 S: type 7 at 358.15 K and 50 W/m2 with Gsh = 0 gives C = 3.486 V against 3.887 V, since A is truncated
+       by up to one unit and the bias does not cover it there. No string current was seen to move (r is 2,000 to
+       2,800 ohm there).
+     - low
+     - Open. The specification states the exception.
      - no test yet

@@ -73,7 +73,7 @@ b, and at which the shunt alone carries it, Vj = (Ip - I) / Gsh, less t2. Above 
 so Id is below I and the substring's solution cannot lie there. The shunt's bound matters for a substring just below its
 photocurrent, whose solution lies on the shunt line far below the diode's knee.
 
-C is computed in fixed point and is exact. Below, fix(a, f, w) is floor(a x 2^f) for a positive a and 0 for a zero or
+C is computed in fixed point, and the steps below define it bit for bit. Below, fix(a, f, w) is floor(a x 2^f) for a positive a and 0 for a zero or
 negative a, saturated at 2^w - 1.
 
 ==== ===================================================== =====================================================
@@ -93,8 +93,10 @@ Step Operation                                             Note
 R is entry i of a table of 64, 2^18 / (64 + i) rounded up (2,065 to 4,096), where i is bits 14:9 of b, and G the entry
 of the same table for bits 14:9 of Gsh. A + 1 and the added 1 keep S above the voltage it stands for. The table is
 written by ``model/gen_tables.py`` as ``pv_start_ceiling_table``. The bias of 32 (1/8) covers the largest error of the
-linear mantissa (0.0861) and the truncations together, and the rounding of R is upward, so that C is not below the
-voltage it stands for.
+linear mantissa (0.0861) and the truncations of \|c\| and the product, and the rounding of R is upward, so that C is
+not below the voltage it stands for. The truncation of Ip and I to A is not covered where A is small: with A under
+about 38 and Gsh below 2^-13 S, where the shunt's bound is weak or absent, C can lie up to 0.4 V below the substring's
+solution (design review P6).
 
 There is no ceiling, and V keeps its clamp, when A is not positive, when Ip is positive and 32 A or more, when the
 exponent field of \|c\| is 134 or more (128 and above), when b is zero or its exponent field is below 121 (2^-6), or when
@@ -150,12 +152,14 @@ Step Operation
 2    if SR is zero: num = Vu - Vin and den = ru, else num = SV - Vin and den = SR
 3    d = num * recip(den)
 4    d = min(max(d, -dimax), dimax)
-5    In = min(max(I + d, 0), imax)
+5    S = I + d, In = min(max(S, 0), imax)
 6    in iteration 0 the bounds low and high are cleared
-7    if SV > Vin: low = I, where no substring of the iteration left bypass and low is clear or I > low
+7    if SV > Vin: low = I, where no substring withholds the low bound and low is clear or I > low
 8    if SV <= Vin: high = I, where no substring of the iteration fell and high is clear or high > I
 9    if In > I: In = (I + high) * 0.5, where high is set, high > I and high <= In,
-     otherwise In = (I + low) * 0.5, where low is set, I > low and In <= low
+     otherwise In = (I + low) * 0.5, where low is set, I > low and In <= low,
+     otherwise, where S = I, In = I, I > 0 and d is not zero, In is the next f24 value above I if d > 0 and
+     imax > I, or the next below I (+0 below the smallest normal) if d < 0
 10   dI = In - I, then I = In, and the string is no longer cold
 11   after iteration 3 the string reports I and the conductance recip(SR), or gceil when SR is zero
 ==== ==================================================================================================
@@ -168,9 +172,15 @@ iteration starts every substring from zero without reading the state memory. Res
 
 Within a step, low is the highest current at which SV lay above Vin and high the lowest at which it did not, so the
 solution lies between them. A Newton step that would reach or pass the bound on its side goes halfway to it instead,
-which keeps a partially shaded string from cycling around its solution. A substring that leaves bypass lands on the
-shunt line, and one that falls below zero from a start above it lands far below, so an iteration with either gives no
-evidence on that side and sets no bound there. A bound is an earlier value of I, so it is negative when imax was.
+which keeps a partially shaded string from cycling around its solution. A substring withholds the low bound when its Vn
+is above zero and it started at zero (it left bypass and lands on the shunt line) or has above_ip (it has yet to fall to
+its bypass), since either overstates SV. A substring fell when it did not start at zero and its Vn is below zero, which
+lands it far below. A bound is an earlier value of I, so it is negative when imax was.
+
+Near a bypass knee SR can hold the shunt slope of several substrings, and d can then fall below half an ulp of I, so
+that I + d rounds back to I short of the solution. The last rule of step 9 moves I by one ulp in the direction of d
+instead, so the string walks past the knee. At a settled solution it can leave I alternating between two neighbouring
+values, which are within tolerance.
 
 Norton sum
 ~~~~~~~~~~

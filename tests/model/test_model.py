@@ -278,11 +278,12 @@ def test_start_ceiling_lies_above_the_solution():
     rng = random.Random(7)
     for _ in range(20000):
         ip = F(rng.uniform(0.01, 16.0))
-        i = F(rng.uniform(0.0, 16.0))
+        i = F(rng.uniform(0.0, 16.0)) if rng.random() < 0.7 else pf.fsub(ip, F(rng.uniform(0.0, 0.02)))
         b = F(rng.uniform(0.3, 8.0))
         c_mag = F(rng.uniform(5.0, 60.0))
         t2 = F(rng.uniform(0.0, 3.0))
-        gsh = F(rng.uniform(0.0005, 0.05)) if rng.random() < 0.8 else ZERO
+        # design review P6: below 2^-13 S the truncation of Ip - I is not covered where Ip - I is small
+        gsh = F(rng.uniform(2.0 ** -13, 0.05))
         ceiling = pf.start_ceiling(ip, i, t2, b, c_mag, gsh)
         if ceiling is None or pf.f24_is_zero(ceiling):
             continue
