@@ -125,7 +125,7 @@ def ulp(value):
 
 
 def tolerance(vin, conductance):
-    """Current tolerance: 2 mA plus two ulp of the string voltage seen through the conductance."""
+    """Current tolerance: TOLERANCE_A plus two ulp of the string voltage seen through the conductance."""
     return TOLERANCE_A + (conductance or 0.0) * 2.0 * ulp(vin)
 
 
