@@ -82,7 +82,8 @@ set_dont_touch [get_cells $port_buffers]
 # period of the port registers' mean arrival, and the builder's skew bound leaves a few of the
 # link's registers past it once the wires are extracted. Each register beyond port_skew_target of
 # the mean, on the slow corner's late arrival, moves to the net ahead of the buffer that drives it,
-# and timing repair then sees the new clock.
+# up to port_skew_passes times, and timing repair then sees the new clock. One move left
+# u_link.step_vin[28] 49.3 ps from the mean at sign-off on top-26.
 proc clock_port_registers {clock} {
     set sources {}
     foreach source [all_clocks] {
@@ -156,13 +157,17 @@ proc advance_clock {iterm} {
 }
 
 set block [ord::get_db_block]
-foreach name $late {
-    if {![advance_clock [[$block findInst $name] findITerm CLK]]} {
-        puts "port register $name: no buffer ahead of its clock, left as it is"
+for {set pass 1} {$pass <= $port_skew_passes && [llength $late]} {incr pass} {
+    array unset ::advanced
+    foreach name $late {
+        if {![advance_clock [[$block findInst $name] findITerm CLK]]} {
+            puts "port register $name: no buffer ahead of its clock, left as it is"
+        }
     }
+    lassign [late_port_registers $port_registers $port_skew_target] mean worst late
+    puts [format "port registers of clk after move %d: mean %.1f ps, farthest %.1f ps, %d late" \
+        $pass $mean $worst [llength $late]]
 }
-lassign [late_port_registers $port_registers $port_skew_target] mean worst late
-puts [format "port registers of clk after the move: mean %.1f ps, farthest %.1f ps, %d late" $mean $worst [llength $late]]
 
 # The last paths to close are port paths into the tiles, where the repair weighs a few more cells
 # against a few picoseconds and stops; here the area counts for little.
@@ -170,7 +175,16 @@ if {[llength [tool_options set_opt_config]]} {
     set_opt_config {*}[tool_options set_opt_config]
 }
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Sign-off counts the port budgets from the register nearest the mean clock arrival on its own
+# extraction. On top-26 that register sat some 18 ps ahead of the flow's reference, and 28 of the
+# link's port registers missed hold by up to 11.5 ps at FF. The hold repair takes the data of the core
+# clock's inputs port_hold_margin early, and their minimum input delay is set back after it.
+set core_inputs [get_ports -filter "direction == input" {lk_* fs_* rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $core_inputs
 repair_timing -hold -hold_margin $hold_margin
+read_constraints
+set_propagated_clock [all_clocks]
 
 detailed_placement
 global_route -end_incremental

@@ -92,6 +92,8 @@ set route_adjustment 0.25
 set route_setup_margin 25
 set eco_setup_margin 20
 set port_skew_target 30
+set port_skew_passes 2
+set port_hold_margin 20
 set parasitics_extractor open
 
 # final
