@@ -57,3 +57,7 @@ tile-14,651f854,pv_tile,route,19.9,0.0,6.6,,0,15274.6,"solver ceiling trial (sta
 top-24,17369c2,pv_engine,route,12.7,0.0,4.7,,0,11846.3,"top on the tiles of tile-14 with step_late and the handshake repairs: die 1028.2 x 207.6 um (213477 um2 against 186100); mutant check on this RTL 25 of 30 (83.3%); flow figures, not signed off"
 tile-15,cc2bc4d,pv_tile,route,13.3,0.0,5.5,,0,12347.8,"release 1.3's tile built again from the same RTL (solver mend taken out): die 102.1 x 182.0 um, 0 of 35 floorplan misses; SLVT 9.5% placed, 12.8% of the routed tile's 76484 cells; clock-gating share 99.9%"
 top-25,cc2bc4d,pv_engine,route,22.5,0.0,8.1,,0,11963.7,"top laid out again from the RTL with step_late and the handshake repairs on tile-15: die 954.4 x 188.5 um, 0 of 208 floorplan misses; SLVT 4.5% placed, 8.4% of the routed top's 76188 cells; clock-gating share 98.4% of 15050 flops; bench, coverage and mutants (27 of 30, 14 of 20) pass; scan shift 144 chains, reset_x 6 runs and the hand-off read-back 16 of 16 pass; flat timing fails hold at FF by 13.7 ps on 9 paths to ports (top registers 600.4 ps against 622.4 ps for all at SS); not signed off"
+tile-16a,626f5ae,pv_tile,route,-169.2,-53230.9,1.6,,0,,"first layout of the mended tile (start ceiling with the shunt's bound, bounds, nudge), placed at 71%: die 103.7 x 185.0 um; the ceiling's s2_shunt stage (Gsh read by tag, table, 18 x 13 multiply, shift) 169 ps short, and the repair stalled there with 1013 ends short"
+tile-16,f6896f5,pv_tile,route,13.6,0.0,6.6,,0,13563.8,"mended tile with Gsh's and b's tables registered a stage earlier: 75921 cells and 16732 flops in synthesis, die 104.8 x 186.8 um (19573 um2 against 18600), utilization 70.4%, chains of 1045 and 1046 flops, 0 of 35 floorplan misses; SLVT 19.9% placed, 18.1% of 85236 final cells; flow figures"
+top-26,f6896f5,pv_engine,route,21.6,0.0,7.0,,0,12239.0,"top on tile-16 with the balance's last stage sized (BUFx2, lag 5.0 ps estimated, 18.3 ps routed): die 971.7 x 193.3 um (187844 um2 against 186100), utilization 60.1%, 0 of 208 floorplan misses; SLVT 4.5% placed, 12.7% of 74907 final cells; clock-gating 98.4% of 15050 flops; bench 16 of 16 at latency 580; scan shift 144 chains, reset_x 6 runs, hand-off 16 of 16, flat timing passes (hold +5.0 ps at FF); sign-off with --record, stopped before drc ended: slack failed hold at FF by 11.5 ps on 28 ends (lk_in_data to u_link.step_vin), clocks failed port skew at 49.3 ps (u_link.step_vin[28]), and bench, equiv, rtl, lvs, power, ir, routing, coverage, gatesim and mutants passed"
+top-27,cea71bc,pv_engine,route,18.0,0.0,7.0,,0,12298.7,"top-26 with the route ECO keeping 20 ps of hold in hand on the core clock's inputs and moving late port registers up to two buffers: die 971.7 x 193.3 um; sign-off slack 36 of 36 and clocks 16 of 16 (--only, own folder); flat timing passes (setup +13.6 ps at SS, hold +4.7 ps at FF)"
