@@ -60,4 +60,4 @@ top-25,cc2bc4d,pv_engine,route,22.5,0.0,8.1,,0,11963.7,"top laid out again from 
 tile-16a,626f5ae,pv_tile,route,-169.2,-53230.9,1.6,,0,,"first layout of the mended tile (start ceiling with the shunt's bound, bounds, nudge), placed at 71%: die 103.7 x 185.0 um; the ceiling's s2_shunt stage (Gsh read by tag, table, 18 x 13 multiply, shift) 169 ps short, and the repair stalled there with 1013 ends short"
 tile-16,f6896f5,pv_tile,route,13.6,0.0,6.6,,0,13563.8,"mended tile with Gsh's and b's tables registered a stage earlier: 75921 cells and 16732 flops in synthesis, die 104.8 x 186.8 um (19573 um2 against 18600), utilization 70.4%, chains of 1045 and 1046 flops, 0 of 35 floorplan misses; SLVT 19.9% placed, 18.1% of 85236 final cells; flow figures"
 top-26,f6896f5,pv_engine,route,21.6,0.0,7.0,,0,12239.0,"top on tile-16 with the balance's last stage sized (BUFx2, lag 5.0 ps estimated, 18.3 ps routed): die 971.7 x 193.3 um (187844 um2 against 186100), utilization 60.1%, 0 of 208 floorplan misses; SLVT 4.5% placed, 12.7% of 74907 final cells; clock-gating 98.4% of 15050 flops; bench 16 of 16 at latency 580; scan shift 144 chains, reset_x 6 runs, hand-off 16 of 16, flat timing passes (hold +5.0 ps at FF); sign-off with --record, stopped before drc ended: slack failed hold at FF by 11.5 ps on 28 ends (lk_in_data to u_link.step_vin), clocks failed port skew at 49.3 ps (u_link.step_vin[28]), and bench, equiv, rtl, lvs, power, ir, routing, coverage, gatesim and mutants passed"
-top-27,cea71bc,pv_engine,route,18.0,0.0,7.0,,0,12298.7,"top-26 with the route ECO keeping 20 ps of hold in hand on the core clock's inputs and moving late port registers up to two buffers: die 971.7 x 193.3 um; sign-off slack 36 of 36 and clocks 16 of 16 (--only, own folder); flat timing passes (setup +13.6 ps at SS, hold +4.7 ps at FF)"
+top-27,cea71bc,pv_engine,route,18.0,0.0,7.0,,0,12298.7,"top-26 with the route ECO keeping 20 ps of hold in hand on the core clock's inputs and moving late port registers up to two buffers: die 971.7 x 193.3 um; sign-off in parts (a whole --record run killed by the out-of-memory killer after 14 checks had passed, the rest with --only): slack, clocks, lvs, routing, rtl, sdc, constrained, exceptions, power, ir, gatesim and mutants (27 of 30, 14 of 20) passed, levels open on the tile, goals and record not run; flat timing passes (setup +13.6 ps at SS, hold +4.7 ps at FF)"

@@ -33,19 +33,19 @@ pv_engine_eco1,setup_slack_ns,0.02183
 pv_engine_eco1,synth_cells,50009
 pv_engine_eco1,timed_endpoints,69586
 pv_engine_eco1,wire_length_um,868508
-pv_tile,bench_latency_cycles,578
+pv_tile,bench_latency_cycles,580
 pv_tile,bench_step_cycles,600
-pv_tile,bench_sustain_end_ns,28333.9
-pv_tile,bench_sustain_start_ns,16824.7
-pv_tile,cell_area_um2,12271.9
-pv_tile,core_area_um2,17973.7
-pv_tile,die_area_um2,18582.7
+pv_tile,bench_sustain_end_ns,28343.9
+pv_tile,bench_sustain_start_ns,16834.7
+pv_tile,cell_area_um2,13475.8
+pv_tile,core_area_um2,18948.2
+pv_tile,die_area_um2,19573.4
 pv_tile,excepted_endpoints,0
 pv_tile,exceptions,2
-pv_tile,hold_slack_ns,0.005322
+pv_tile,hold_slack_ns,0.005992
 pv_tile,period_ns,0.8333
-pv_tile,power_mw,34.6487
-pv_tile,setup_slack_ns,0.0165
-pv_tile,synth_cells,67111
-pv_tile,timed_endpoints,69940
-pv_tile,wire_length_um,288292
+pv_tile,power_mw,36.3568
+pv_tile,setup_slack_ns,0.015088
+pv_tile,synth_cells,75919
+pv_tile,timed_endpoints,72748
+pv_tile,wire_length_um,312060

@@ -149,4 +149,23 @@ their own folder)::
 
 Flat timing passes on ``top-27``: setup +13.6 ps at SS, hold +4.7 ps at FF (+5.7 ps with the tile's Liberty view).
 
-TOP_FULL_SIGNOFF
+A whole run on ``top-27`` with ``--record`` was killed by the machine's out-of-memory killer after 14 checks had passed
+(lock, size, placement, structure, design, grid, crossings, coverage, equiv, macros, electrical, parasitics, slack and
+corners), since a CI rehearsal ran beside it. The other checks then ran with ``--only``, each set in its own folder::
+
+    PASS  lvs          7 of 7 items passed, 530 s
+    PASS  rtl          7 of 7 items passed, 574 s
+    PASS  gatesim      24 of 24 items passed, 1288 s
+    PASS  mutants      2 of 2 items passed, 1439 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail pv_tile: build/signoff/pv_tile/report.json says OPEN [open: listed at the block's level]
+
+Routing, sdc, constrained, exceptions, power and ir passed as well; mutants caught 27 of 30 and 14 of 20, and the three
+survivors are those of the kept proofs (``string_low_above``, ``tile2_active``, ``link_vin_hold``). ``goals`` and
+``record`` need figures of the whole run and did not run in these parts. ``drc`` alone passed::
+
+    PASS  drc          3 of 3 items passed, 1712 s
+            note: the deck ran on 392 of the die's 1960 windows; --seed draws others
+
+Neither level is signed off: the tile's run is open on its die area, and the top has no whole run on ``top-27``. The
+random-start reset runs were not run on these netlists.

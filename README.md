@@ -15,7 +15,7 @@ move the current moves it by one ulp (which also mends P2). It also carries rele
 and the two repairs of the configuration handshake (C1, C2). Both levels were laid out again from this RTL (runs
 `tile-16` and `top-27`, `runs/tile-16-solver-mend.rst`). The mend grew the tile's cells by about 7%, so both die area
 goals are missed and listed in `signoff/pending`: the tile is 19,573 um2 against 18,600 um2 at 70.4% utilization, and
-the top 187,844 um2 against 186,100 um2. The tile's sign-off ran on `tile-16` with `--record` at commit `4532b01`: 27 checks passed, among them slack (+15.1 ps setup, +6.0 ps hold), gatesim, equiv, rtl, drc, lvs, ir, power and mutants, and `goals` is open on the die area, so the tile is **not signed off** (`SIGNOFF OPEN`). The top's sign-off on `top-26` found hold at FF 11.5 ps short at the link's inputs and one port register 49.3 ps from the mean; the route ECO now keeps hold in hand there, and on the rebuilt top (`top-27`) sign-off's `slack` and `clocks` checks pass. The top's whole run on `top-27` has not given a verdict at this commit.
+the top 187,844 um2 against 186,100 um2. The tile's sign-off ran on `tile-16` with `--record` at commit `4532b01`: 27 checks passed, among them slack (+15.1 ps setup, +6.0 ps hold), gatesim, equiv, rtl, drc, lvs, ir, power and mutants, and `goals` is open on the die area, so the tile is **not signed off** (`SIGNOFF OPEN`). The top's sign-off on `top-26` found hold at FF 11.5 ps short at the link's inputs and one port register 49.3 ps from the mean; the route ECO now keeps hold in hand there, and on the rebuilt top (`top-27`) sign-off's `slack` and `clocks` checks pass. On `top-27` a whole run with `--record` was killed by the machine's out-of-memory killer after 14 checks had passed (a CI rehearsal ran beside it); runs of the other checks with `--only`, each in its own folder, passed slack, clocks, lvs, routing, rtl, sdc, constrained, exceptions, power, ir, gatesim and mutants (27 of 30 and 14 of 20), `levels` is open on the tile's open goal, and `goals` and `record` did not run in those parts. `drc` passed alone (392 of 1,960 windows, no judged marker). Every check of the top that ran on `top-27` passed, but with `levels` open and without one whole run the top is **not signed off**.
 
 Release 1.4 (`c991c1d`) added `step_late` as an ECO on the routed database of release 1.3, with its own sign-off
 configuration, which gave **SIGNOFF PASS at the release bars** (run `eco1-02`, levels reading `tile-12`); the clean
@@ -109,7 +109,7 @@ Open:
 - The die area goals: the tile is 19,573 um2 against 18,600 um2 and the top 187,844 um2 against 186,100 um2, because the
   mend adds about 7% of the tile's cells, and the tile already sits at 70.4% against its 68% target. The goals were set
   from the outline at RTL freeze; both are listed in `signoff/pending`.
-- Sign-off of this commit at the release bars: the tile's run is open on its die area goal, and the top's whole run on `top-27` has not given a verdict at this commit.
+- Sign-off of this commit at the release bars: the tile's run is open on its die area goal, and the top has no whole run on `top-27`: its checks passed in parts, `levels` is open on the tile, and `goals` and `record` still need a whole run.
 - The solver: 3 of 640 random shaded arrays moved to 5% of their open-circuit voltage still cycle over two steps (P1);
   photocurrent falls on shaded strings are slower than before the start ceiling (P5); the ceiling can lie below the
   solution where Ip - I is a few units and Gsh is below 2^-13 S (P6); P3 and P4 stay open.
