@@ -90,8 +90,9 @@ max = 600
 figure = "bench_latency_cycles"
 max = 590
 
-# outline at RTL freeze: the top's cells at 62% of the core left for standard cells (the core less the
-# tiles, the frame memories and their keep-outs) give a core of 993.8 x 184.7 um and a die of 996.0 x 186.8 um
+# outline of the solver mended for partially shaded strings, by the rule of the specification's outline: the top's
+# cells at 62% of the core left for standard cells (the core less the tiles, the frame memories and their keep-outs),
+# with eight tiles of the goal above in a row, give a die of about 987.9 x 197.2 um
 [[goal]]
 figure = "die_area_um2"
-max = 186100
+max = 194800

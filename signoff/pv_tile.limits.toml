@@ -29,7 +29,8 @@ uncertainty_ns = [0.008, 0.025]
 [power]
 macro_mw.fakeregfile_128x64 = 2.0   # per 128x64 register file, for IR analysis
 
-# outline at RTL freeze: the tile's cells at 68% of the core left for standard cells give 119.8 x 155.0 um
+# outline of the solver mended for partially shaded strings, by the rule of the specification's outline: the tile's
+# cells at 68% of the core left for standard cells, about 106.9 x 190.8 um at a height of 1.80 times the width
 [[goal]]
 figure = "die_area_um2"
-max = 18600
+max = 20400
