@@ -248,7 +248,12 @@ LaneOutput = namedtuple("LaneOutput", "vo ro vn r id start_zero above_ip", defau
 
 
 class Lane:
-    def evaluate(self, V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag):
+    """safeguards=False leaves out the start ceiling, as release 1.4's iteration did."""
+
+    def __init__(self, safeguards=True):
+        self.safeguards = safeguards
+
+    def evaluate(self, V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag, fresh=False):
         t1 = fmul(r0, dI)
         v = fsub(V0, t1)
         V = pf.f24_min(pf.f24_max0(v), vmax)
@@ -257,7 +262,7 @@ class Lane:
 
         ceiling = pf.start_ceiling(Ip, I, t2, b, c_mag, gsh)
         above_ip = pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS) <= pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
-        if ceiling is not None:
+        if ceiling is not None and not fresh and self.safeguards:
             V = pf.f24_min(V, ceiling)
         start_zero = pf.f24_is_zero(V)
 
@@ -324,7 +329,10 @@ def largest_id(holders):
 
 
 class StringUnit:
-    def __init__(self):
+    """safeguards=False leaves out the bounds and the one-ulp move, as release 1.4's iteration did."""
+
+    def __init__(self, safeguards=True):
+        self.safeguards = safeguards
         self.reset()
 
     def reset(self):
@@ -334,6 +342,7 @@ class StringUnit:
         self.SR = [ZERO] * STRINGS
         self.low = [None] * STRINGS
         self.high = [None] * STRINGS
+        self.vin = [ZERO] * STRINGS
 
     def cold_start(self):
         self.reset()
@@ -348,7 +357,7 @@ class StringUnit:
         return SV, SR, Vu, ru
 
     def update(self, k, SV, SR, Vu, ru, step_vin, imax, dimax, first=False, low_withheld=False,
-               high_withheld=False):
+               high_withheld=False, fresh=False):
         Vin = pf.f24_max0(step_vin)
         if pf.f24_is_zero(SR):
             num, den = fsub(Vu, Vin), ru
@@ -359,22 +368,43 @@ class StringUnit:
         I = self.I[k]
         total = fadd(I, d)
         In = pf.f24_min(pf.f24_max0(total), imax)
+        if self.safeguards:
+            In = self.safeguard(k, I, In, total, d, SV, Vin, imax, first, low_withheld, high_withheld, fresh)
 
-        # bounds of the solution within the step
+        self.dI[k] = fsub(In, I)
+        self.I[k] = In
+        self.cold[k] = False
+        self.SR[k] = SR
+
+    def safeguard(self, k, I, In, total, d, SV, Vin, imax, first, low_withheld, high_withheld, fresh):
+        # bounds of the solution
         # A substring that leaves bypass lands on the shunt line, and one that keeps a positive voltage at a current
         # above its photocurrent has not yet fallen, so either overstates SV. One that falls below zero from a start
         # above it lands far below. An iteration with such a substring gives no evidence on that side.
-        low, high = (None, None) if first else (self.low[k], self.high[k])
+        low, high = self.low[k], self.high[k]
+        if first:
+            # A rise of Vin lowers the solution and a fall raises it, and new terms move it either way.
+            if fresh or pf.f24_gt(Vin, self.vin[k]):
+                low = None
+            if fresh or pf.f24_gt(self.vin[k], Vin):
+                high = None
+            self.vin[k] = Vin
         if pf.f24_gt(SV, Vin):
             if not low_withheld and (low is None or pf.f24_gt(I, low)):
                 low = I
         elif not high_withheld and (high is None or pf.f24_gt(high, I)):
             high = I
+        # A halfway point that rounds back to I is taken as the bound itself, so that a bound within an ulp of I,
+        # which may be one that a stale SV set, cannot hold I for good.
         if pf.f24_gt(In, I):
             if high is not None and pf.f24_gt(high, I) and not pf.f24_gt(high, In):
                 In = fmul(fadd(I, high), pf.F24_HALF)
+                if In == I:
+                    In = high
         elif low is not None and pf.f24_gt(I, low) and not pf.f24_gt(In, low):
             In = fmul(fadd(I, low), pf.F24_HALF)
+            if In == I:
+                In = low
 
         # A step below half an ulp of I would leave I where it is, at a knee where SR is large far from the
         # solution, so the current moves to the next value in the step's direction instead.
@@ -384,11 +414,7 @@ class StringUnit:
             elif pf.f24_is_neg(d):
                 In = I - 1 if pf.exponent(I - 1) else ZERO
         self.low[k], self.high[k] = low, high
-
-        self.dI[k] = fsub(In, I)
-        self.I[k] = In
-        self.cold[k] = False
-        self.SR[k] = SR
+        return In
 
     def result(self, k, enabled, gceil):
         if not enabled:
@@ -399,16 +425,17 @@ class StringUnit:
 
 
 class Tile:
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, safeguards=True):
         if lanes not in (1, 2):
             raise ValueError("the state word holds two substrings, so a tile has one or two lanes")
-        self.lanes = [Lane() for _ in range(lanes)]
-        self.string_unit = StringUnit()
+        self.lanes = [Lane(safeguards) for _ in range(lanes)]
+        self.string_unit = StringUnit(safeguards)
         self.reset()
 
     def reset(self):
         self.cfg = [0] * 32
         self.cold_request = False
+        self.terms_written = False
         self.op_memory = [None] * MODULES
         self.V0 = [None] * (STRINGS * SUBSTRINGS)
         self.r0 = [None] * (STRINGS * SUBSTRINGS)
@@ -422,6 +449,7 @@ class Tile:
 
     def write_op(self, m, word):
         self.op_memory[m] = word
+        self.terms_written = True
 
     def operating_point(self, m):
         word = self.op_memory[m]
@@ -435,7 +463,7 @@ class Tile:
             return ZERO, ZERO
         return pf.widen17(self.V0[index]), pf.widen15(self.r0[index])
 
-    def iterate(self, k, step_vin, trace=None, iteration=0):
+    def iterate(self, k, step_vin, trace=None, iteration=0, fresh=False):
         cfg = self.cfg
         base = 8 * k
         rs, gsh, vmax = cfg[base + CFG_RS], cfg[base + CFG_GSH], cfg[base + CFG_VMAX]
@@ -451,14 +479,14 @@ class Tile:
                 index = SUBSTRINGS * k + s
                 V0, r0 = self.start_state(index, cold)
                 iph, b, c_mag = self.operating_point(20 * k + s // 3)
-                out = lane.evaluate(V0, r0, I, dI, rs, gsh, vmax, scales[s % 3], iph, b, c_mag)
+                out = lane.evaluate(V0, r0, I, dI, rs, gsh, vmax, scales[s % 3], iph, b, c_mag, fresh)
                 self.V0[index] = pf.narrow17(out.vo)
                 self.r0[index] = pf.narrow15(out.ro)
                 accumulators[l].add(q, s, out)
 
         SV, SR, Vu, ru = unit.combine(accumulators)
         unit.update(k, SV, SR, Vu, ru, step_vin, cfg[CFG_IMAX], cfg[CFG_DIMAX], iteration == 0,
-                    any(a.low_withheld for a in accumulators), any(a.high_withheld for a in accumulators))
+                    any(a.low_withheld for a in accumulators), any(a.high_withheld for a in accumulators), fresh)
         if trace is not None:
             trace.append((k, SV, SR, unit.I[k]))
 
@@ -469,9 +497,13 @@ class Tile:
             self.string_unit.cold_start()
             self.cold_request = False
 
+        # Iteration 0 of a step on terms written since the last step takes no start ceiling and no earlier bound,
+        # since both rest on the string's current, which the new terms have left behind.
+        fresh = self.terms_written
+        self.terms_written = False
         for iteration in range(ITERATIONS):
             for k in range(STRINGS):
-                self.iterate(k, step_vin, trace, iteration)
+                self.iterate(k, step_vin, trace, iteration, fresh and iteration == 0)
 
         return [self.string_unit.result(k, self.cfg[8 * k + CFG_ENABLE] & 1, self.cfg[CFG_GCEIL])
                 for k in range(STRINGS)]

@@ -60,7 +60,7 @@ def string_irradiance(k, irradiance, shading=True):
 class StringBench:
     """One tile of four strings driven straight through its configuration and operating-point ports."""
 
-    def __init__(self, types=SWEEP_TYPES, lanes=2):
+    def __init__(self, types=SWEEP_TYPES, lanes=2, safeguards=True):
         registers = type_registers()
         registers.update(settings_registers())
         for k, t in enumerate(types):
@@ -68,7 +68,7 @@ class StringBench:
         registers[en.INPUT_ENABLES] = 1
         self.config = en.Configuration(registers)
         self.types = types
-        self.tile = en.Tile(lanes)
+        self.tile = en.Tile(lanes, safeguards)
         self.feeder = en.Feeder()
         for address, data in en.ConfigUnit().tile_writes(self.config, 0, cold=True):
             self.tile.write_cfg(address, data)
