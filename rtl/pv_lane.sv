@@ -7,6 +7,7 @@ module pv_lane
 
     input  logic        in_valid,
     input  lane_tag_t   in_tag,
+    input  logic        fresh,
     input  logic [23:0] v0,
     input  logic [23:0] r0,
     input  logic [23:0] i_cur,
@@ -304,9 +305,13 @@ module pv_lane
     assign zero_high = 24'h800000 > vmax_order;
     assign take_vmax = v_low ? zero_high : v_high;
 
+    // iteration 0 of a step on new terms takes no ceiling
+    logic skip_ceiling;
+
     always_ff @(posedge clk) begin
         if (valid[STAGE_V]) begin
             v_clamp <= take_vmax ? vmax_v : (v_low ? F24_ZERO : v);
+            skip_ceiling <= fresh && tag[STAGE_V].iteration == 2'd0;
         end
     end
 
@@ -316,7 +321,7 @@ module pv_lane
     logic        start_zero;
     logic        above_ip;
 
-    assign take_ceiling = f24_order(v_clamp) > {1'b1, ceiling[22:0]};
+    assign take_ceiling = !skip_ceiling && f24_order(v_clamp) > {1'b1, ceiling[22:0]};
 
     always_ff @(posedge clk) begin
         if (valid[STAGE_VM]) begin

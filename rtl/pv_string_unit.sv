@@ -28,6 +28,7 @@ module pv_string_unit
     input  logic [LANES-1:0][23:0] lane_id,
     input  logic [LANES-1:0]       lane_start_zero,
     input  logic [LANES-1:0]       lane_above_ip,
+    input  logic                   fresh,
 
     input  logic [23:0]            step_vin,
     input  logic [23:0]            imax,
@@ -216,6 +217,9 @@ module pv_string_unit
     logic [23:0] bypass_v;
     logic [23:0] bypass_r;
     logic [23:0] vin;
+    logic [3:0][23:0] last_vin;
+    logic        vin_rose;
+    logic        vin_fell;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -241,6 +245,8 @@ module pv_string_unit
             bypass_v <= lane1_leads ? lead_vn[1] : lead_vn[0];
             bypass_r <= lane1_leads ? lead_rn[1] : lead_rn[0];
             vin <= f24_max0(step_vin);
+            vin_rose <= f24_gt(f24_max0(step_vin), last_vin[end_string]);
+            vin_fell <= f24_gt(last_vin[end_string], f24_max0(step_vin));
         end
     end
 
@@ -261,8 +267,10 @@ module pv_string_unit
 
     assign update_valid = {update_pipe, sv_valid};
 
-    // bounds of the current within the step
+    // bounds of the current
     // A bound is an earlier I, which is negative after a step with a negative imax, so whole words are kept.
+    // Iteration 0 keeps low unless Vin rose and high unless Vin fell since the string's last step, and neither
+    // on new terms.
     logic [3:0]       low_set;
     logic [3:0]       high_set;
     logic [3:0][23:0] low_bound;
@@ -276,8 +284,8 @@ module pv_string_unit
 
     assign current_start = i_cur[end_string];
     assign sum_above = f24_gt(sv, vin);
-    assign low_kept = end_iteration != 2'd0 && low_set[end_string];
-    assign high_kept = end_iteration != 2'd0 && high_set[end_string];
+    assign low_kept = low_set[end_string] && (end_iteration != 2'd0 || (!fresh && !vin_rose));
+    assign high_kept = high_set[end_string] && (end_iteration != 2'd0 || (!fresh && !vin_fell));
     assign new_low = sum_above && !end_left && (!low_kept || f24_gt(current_start, low_bound[end_string]));
     assign new_high = !sum_above && !end_fell && (!high_kept || f24_gt(high_bound[end_string], current_start));
 
@@ -293,6 +301,9 @@ module pv_string_unit
         end
 
         always_ff @(posedge clk) begin
+            if (update_valid[0] && end_string == 2'(k) && end_iteration == 2'd0) begin
+                last_vin[k] <= vin;
+            end
             if (update_valid[0] && end_string == 2'(k) && new_low) begin
                 low_bound[k] <= current_start;
             end
@@ -442,7 +453,8 @@ module pv_string_unit
     end
 
     // In = min(max0(I + d), imax), or halfway to the bound that it would reach
-    // current_next holds In for one cycle and then takes the halved sum where the step reaches its bound.
+    // current_next holds In for one cycle and then takes the halved sum where the step reaches its bound. A
+    // halfway point that rounds back to I takes the bound itself, so that a bound an ulp from I cannot hold it.
     logic        sum_low;
     logic        take_imax;
     logic [23:0] current_new;
@@ -482,9 +494,9 @@ module pv_string_unit
         if (update_valid[U_CURRENT]) begin
             current_next <= current_new;
         end else if (update_valid[U_BOUND] && rising && high_reached) begin
-            current_next <= high_half;
+            current_next <= high_half == current_old ? high_bound[update_string] : high_half;
         end else if (update_valid[U_BOUND] && !rising && low_reached) begin
-            current_next <= sum_half;
+            current_next <= sum_half == current_old ? low_bound[update_string] : sum_half;
         end else if (update_valid[U_BOUND] && nudge && nudge_up) begin
             current_next <= current_old + 24'd1;
         end else if (update_valid[U_BOUND] && nudge && step_negative) begin

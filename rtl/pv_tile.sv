@@ -100,6 +100,24 @@ module pv_tile #(
         .gceil(gceil)
     );
 
+    // terms written since the last step
+    // Iteration 0 of a step on new terms takes no start ceiling and no bound of an earlier step. The flag
+    // runs on the free clock, since the feeder writes a tile whose root gate is closed.
+    logic terms_written;
+    logic step_fresh;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            terms_written <= 1'b0;
+            step_fresh <= 1'b0;
+        end else begin
+            terms_written <= op_valid || (terms_written && !run_start);
+            if (run_start) begin
+                step_fresh <= terms_written;
+            end
+        end
+    end
+
     // root clock gate
     // The enable takes a control write a cycle early, so a step that starts right after it finds the
     // gate open. It also stays open while a step is busy, so a disable written in the gap takes
@@ -306,6 +324,7 @@ module pv_tile #(
             .rst_n(reset_n),
             .in_valid(in_valid),
             .in_tag(in_tag),
+            .fresh(step_fresh),
             .v0(v0),
             .r0(r0),
             .i_cur(i_cur),
@@ -374,6 +393,7 @@ module pv_tile #(
         .lane_id(lane_id),
         .lane_start_zero(lane_start_zero),
         .lane_above_ip(lane_above_ip),
+        .fresh(step_fresh),
         .step_vin(step_vin_q),
         .imax(imax),
         .dimax(dimax),
