@@ -34,7 +34,8 @@ Step Operation                          Note
 ==== ================================== =================================================================
 1    t1 = r0 * dI
 2    v = V0 - t1                        start correction along the string's last change
-3    V = min(min(max(v, 0), vmax), C)   C is the start ceiling below, start_zero when V is zero
+3    V = min(min(max(v, 0), vmax), C)   C is the start ceiling below, not applied in iteration 0 of a fresh
+                                        step; start_zero when V is zero
 4    t2 = I * Rs
 5    Vj = V + t2                        junction voltage
 6    t3 = b * Vj
@@ -98,6 +99,10 @@ not below the voltage it stands for. The truncation of Ip and I to A is not cove
 about 38 and Gsh below 2^-13 S, where the shunt's bound is weak or absent, C can lie up to 0.4 V below the substring's
 solution (design review P6).
 
+A fresh step takes no ceiling in its iteration 0. After new terms the string's current can lie far from the new
+solution. After a fall of the photocurrent it lies above the solution, Ip - I is then small, and C would hold the
+substrings near their knee low on the shunt line, which understates SV and overstates SR for several iterations.
+
 There is no ceiling, and V keeps its clamp, when A is not positive, when Ip is positive and 32 A or more, when the
 exponent field of \|c\| is 134 or more (128 and above), when b is zero or its exponent field is below 121 (2^-6), or when
 J is 2^16 or more (64 V) after step 6. The signs of b and \|c\| are not read. A ceiling of zero makes the start zero, so the
@@ -122,7 +127,8 @@ Stage Work
 5     n, m, fix(\|c\|) and L, and the range of \|c\|; S, with Gsh read from the string context
 6     L x R shifted by the exponent of b, and the ranges of b and J
 7     the lower of J and S less fix(t2) as f24, or ``F24_MAX`` where there is no ceiling, which the min leaves
-      unchanged. The vmax clamp of v loads in the same stage.
+      unchanged. The vmax clamp of v loads in the same stage, with the flag that skips the ceiling in iteration 0
+      of a fresh step.
 8     V = min(V, C) and start_zero
 ===== ================================================================================================
 
@@ -153,11 +159,14 @@ Step Operation
 3    d = num * recip(den)
 4    d = min(max(d, -dimax), dimax)
 5    S = I + d, In = min(max(S, 0), imax)
-6    in iteration 0 the bounds low and high are cleared
+6    in iteration 0: low is cleared if the step is fresh or Vin > Vp, high is cleared if the step is fresh or
+     Vin < Vp, then Vp = Vin
 7    if SV > Vin: low = I, where no substring withholds the low bound and low is clear or I > low
 8    if SV <= Vin: high = I, where no substring of the iteration fell and high is clear or high > I
-9    if In > I: In = (I + high) * 0.5, where high is set, high > I and high <= In,
-     otherwise In = (I + low) * 0.5, where low is set, I > low and In <= low,
+9    if In > I: In = (I + high) * 0.5, where high is set, high > I and high <= In, and In = high where that
+     value equals I,
+     otherwise In = (I + low) * 0.5, where low is set, I > low and In <= low, and In = low where that value
+     equals I,
      otherwise, where S = I, In = I, I > 0 and d is not zero, In is the next f24 value above I if d > 0 and
      imax > I, or the next below I (+0 below the smallest normal) if d < 0
 10   dI = In - I, then I = In, and the string is no longer cold
@@ -170,12 +179,23 @@ voltage. Step 2 instead takes the Newton step of the substring that will leave b
 disabled string still runs and reports +0 and +0. A cold start sets I and dI to +0 and marks the string cold, so its first
 iteration starts every substring from zero without reading the state memory. Reset leaves every string cold.
 
-Within a step, low is the highest current at which SV lay above Vin and high the lowest at which it did not, so the
-solution lies between them. A Newton step that would reach or pass the bound on its side goes halfway to it instead,
-which keeps a partially shaded string from cycling around its solution. A substring withholds the low bound when its Vn
-is above zero and it started at zero (it left bypass and lands on the shunt line) or has above_ip (it has yet to fall to
-its bypass), since either overstates SV. A substring fell when it did not start at zero and its Vn is below zero, which
-lands it far below. A bound is an earlier value of I, so it is negative when imax was.
+A step is fresh when the tile's operating-point memory was written since the tile's last step, so that every step
+after a refresh, an initialization or an applied configuration is fresh. Vp is the string's Vin at its last iteration
+0. Reset and a cold start clear both bounds.
+
+Low is the highest current at which SV lay above Vin and high the lowest at which it did not, so the solution lies
+between them. A Newton step that would reach or pass the bound on its side goes halfway to it instead, which keeps a
+partially shaded string from cycling around its solution. The bounds hold across steps, because at a low Vin a shaded
+string can set a bound in only one or two iterations of a step, and the last iteration of the next step must not jump
+by dimax past the bracket. A rise of Vin moves the solution to a lower current, so low no longer holds, and a fall moves
+it to a higher current, so high no longer holds. New terms move it either way. Where a bound lies within an ulp of I,
+the halfway point rounds back to I, and I moves to the bound instead. A bound that rests on an overstated SV can thus
+hold I an ulp from it for one iteration only, after which the step passes it.
+
+A substring withholds the low bound when its Vn is above zero and it started at zero (it left bypass and lands on the
+shunt line) or has above_ip (it has yet to fall to its bypass), since either overstates SV. A substring fell when it did
+not start at zero and its Vn is below zero, which lands it far below. A bound is an earlier value of I, so it is negative
+when imax was.
 
 Near a bypass knee SR can hold the shunt slope of several substrings, and d can then fall below half an ulp of I, so
 that I + d rounds back to I short of the solution. The last rule of step 9 moves I by one ulp in the direction of d
