@@ -8,6 +8,7 @@ module pv_lane_tb;
     logic        rst_n;
     logic        in_valid;
     lane_tag_t   in_tag;
+    logic        fresh;
     logic [23:0] v0;
     logic [23:0] r0;
     logic [23:0] i_cur;
@@ -35,8 +36,9 @@ module pv_lane_tb;
 
     always #1 clk = ~clk;
 
-    // {gap, tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b_op, c_op}, the op words in 24-bit fields
-    logic [295:0] stimulus [MAX_VECTORS];
+    // {gap, fresh, tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b_op, c_op}, fresh in a 4-bit field and
+    // the op words in 24-bit fields
+    logic [299:0] stimulus [MAX_VECTORS];
     // {above_ip, start_zero, tag, vo, ro, vn, rn, id}
     logic [139:0] expected [MAX_VECTORS];
     int           due [$];
@@ -83,13 +85,14 @@ module pv_lane_tb;
         rst_n = 1'b0;
         in_valid = 1'b0;
         in_tag = '0;
+        fresh = 1'b0;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
 
         issued = 0;
         checked = 0;
         cycle = 0;
-        gap = int'(stimulus[0][295:280]);
+        gap = int'(stimulus[0][299:284]);
         while (checked < count && cycle < 4 * count + 100 * LANE_LAT) begin
             @(negedge clk);
             cycle++;
@@ -156,9 +159,12 @@ module pv_lane_tb;
             // next input
             in_valid = 1'b0;
             if (issued < count) begin
+                // fresh changes only with the lane empty, since the tile loads it at a step's start and the lane
+                // reads it a few stages after the input
                 if (gap > 0) begin
                     gap--;
-                end else begin
+                end else if (stimulus[issued][280] === fresh || due.size() == 0) begin
+                    fresh = stimulus[issued][280];
                     {in_tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph} = stimulus[issued][272:48];
                     b_op = stimulus[issued][44:24];
                     c_op = stimulus[issued][20:0];
@@ -166,7 +172,7 @@ module pv_lane_tb;
                     due.push_back(cycle + LANE_LAT);
                     issued++;
                     if (issued < count) begin
-                        gap = int'(stimulus[issued][295:280]);
+                        gap = int'(stimulus[issued][299:284]);
                     end
                 end
             end

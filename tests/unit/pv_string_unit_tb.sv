@@ -18,6 +18,7 @@ module pv_string_unit_tb;
     logic [LANES-1:0][23:0] lane_id;
     logic [LANES-1:0]       lane_start_zero;
     logic [LANES-1:0]       lane_above_ip;
+    logic                   fresh;
     logic [23:0]            step_vin;
     logic [23:0]            imax;
     logic [23:0]            dimax;
@@ -37,7 +38,7 @@ module pv_string_unit_tb;
     always #1 clk = ~clk;
 
     // one record per cycle
-    // stimulus: {cold_start, step_vin, imax, dimax, gceil, string_enable, early_valid, early_issue,
+    // stimulus: {fresh, cold_start, step_vin, imax, dimax, gceil, string_enable, early_valid, early_issue,
     //            lane_valid, lane_tag, lane_above_ip, lane_start_zero, lane 1 {vo, ro, vn, rn, id},
     //            lane 0 {vo, ro, vn, rn, id}}
     // expected: {res_valid, res_string, res_current, res_conductance, cold, i_cur[3:0], di[3:0]}
@@ -84,6 +85,7 @@ module pv_string_unit_tb;
         early_valid = 1'b0;
         lane_valid = 1'b0;
         cold_start = 1'b0;
+        fresh = 1'b0;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
 
@@ -123,9 +125,9 @@ module pv_string_unit_tb;
             failed += int'(bad);
 
             // inputs of this cycle
-            {cold_start, step_vin, imax, dimax, gceil, string_enable, early_valid, early_issue, lane_valid, lane_tag,
-             lane_above_ip, lane_start_zero, lane_vo[1], lane_ro[1], lane_vn[1], lane_rn[1], lane_id[1],
-             lane_vo[0], lane_ro[0], lane_vn[0], lane_rn[0], lane_id[0]} = stimulus[n][360:0];
+            {fresh, cold_start, step_vin, imax, dimax, gceil, string_enable, early_valid, early_issue, lane_valid,
+             lane_tag, lane_above_ip, lane_start_zero, lane_vo[1], lane_ro[1], lane_vn[1], lane_rn[1], lane_id[1],
+             lane_vo[0], lane_ro[0], lane_vn[0], lane_rn[0], lane_id[0]} = stimulus[n][361:0];
         end
 
         $display("string unit: %0d results", results);

@@ -197,7 +197,7 @@ def ceiling_string(rng):
     return rows
 
 
-def lane_cases(row, out, coverage):
+def lane_cases(row, out, fresh, j, coverage):
     zero_with_fraction = any(word >> pf.FRAC_BITS == 0 and word != 0 for word in row[-2:])
     V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag = model_inputs(row)
     v = pf.fsub(V0, pf.fmul(r0, dI))
@@ -206,16 +206,17 @@ def lane_cases(row, out, coverage):
     ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, gsh)
     diode_only = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, ZERO)
     capped = ceiling is not None and pf.f24_gt(V, ceiling)
+    applied = capped and not (fresh and j == 0)
     available = (pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
                  - pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS))
     cases = {
         "cold start": pf.f24_is_zero(V0) and pf.f24_is_zero(r0) and pf.f24_is_zero(I),
         "start below zero": pf.f24_is_neg(v),
         "vmax clamp": pf.f24_gt(pf.f24_max0(v), vmax),
-        "start capped at the ceiling": capped and not pf.f24_is_zero(ceiling),
-        "start capped at zero by the ceiling": capped and pf.f24_is_zero(ceiling),
+        "start capped at the ceiling": applied and not pf.f24_is_zero(ceiling),
+        "start capped at zero by the ceiling": applied and pf.f24_is_zero(ceiling),
         "ceiling out of range": ceiling is None and available > 0,
-        "start capped by the shunt": capped and ceiling != diode_only,
+        "start capped by the shunt": applied and ceiling != diode_only,
         "current above the photocurrent": out.above_ip,
         "bypass": out.start_zero and pf.f24_is_neg(out.vn),
         "start zero, not bypassed": out.start_zero and not pf.f24_is_neg(out.vn),
@@ -231,18 +232,22 @@ def lane_vectors(rng, strings, coverage):
     model = Lane()
     stimulus = []
     expected = []
+    fresh = False
     for n in range(strings):
         kind = kinds[n % len(kinds)]
         k = n % 4
+        # four strings make a step, on new terms or not
+        if k == 0:
+            fresh = rng.random() < 0.5
         j = rng.randrange(4)
         for q, row in enumerate(lane_string(rng, kind, k)):
             gap = 0 if rng.random() < 0.8 else rng.randrange(1, 6)
             if q == 0 and rng.random() < 0.3:
                 gap = rng.randrange(10, 60)
             tag = tag_value(k, j, q)
-            out = model.evaluate(*model_inputs(row))
-            lane_cases(row, out, coverage)
-            stimulus.append((gap, tag) + row)
+            out = model.evaluate(*model_inputs(row), fresh=fresh and j == 0)
+            lane_cases(row, out, fresh, j, coverage)
+            stimulus.append((gap, int(fresh), tag) + row)
             flags = int(out.start_zero) | int(out.above_ip) << 1
             expected.append((flags, tag, out.vo, out.ro, out.vn, out.r, out.id))
     return stimulus, expected
@@ -251,8 +256,8 @@ def lane_vectors(rng, strings, coverage):
 def write_lane_files(folder, stimulus, expected):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stimulus.hex", "w") as f:
-        for gap, tag, *values in stimulus:
-            f.write("%04x%04x" % (gap, tag) + "".join("%06x" % v for v in values) + "\n")
+        for gap, fresh, tag, *values in stimulus:
+            f.write("%04x%x%04x" % (gap, fresh, tag) + "".join("%06x" % v for v in values) + "\n")
     write_rows(folder / "expected.hex", ["%x%04x" % (flags, tag) + "".join("%06x" % v for v in values)
                                          for flags, tag, *values in expected])
 
@@ -272,7 +277,7 @@ class StringBench:
         self.inputs = []
         self.events = {}
         self.model = StringUnit()
-        self.config = (ZERO, ZERO, ZERO, ZERO, 0)
+        self.config = (ZERO, ZERO, ZERO, ZERO, 0, False)
         self.results = 0
         self.coverage = {}
 
@@ -294,11 +299,11 @@ class StringBench:
         self.model.cold_start()
         self.event(len(self.inputs), ("cold",))
 
-    def step_config(self, vin, imax, dimax, gceil, enable):
+    def step_config(self, vin, imax, dimax, gceil, enable, fresh):
         self.config = (f24(vin) if isinstance(vin, float) else vin,
                        f24(imax) if isinstance(imax, float) else imax,
                        f24(dimax) if isinstance(dimax, float) else dimax,
-                       f24(gceil) if isinstance(gceil, float) else gceil, enable)
+                       f24(gceil) if isinstance(gceil, float) else gceil, enable, fresh)
 
     def string(self, k, j, outputs):
         """outputs[q][l] is the LaneOutput of issue q of lane l."""
@@ -310,12 +315,12 @@ class StringBench:
             self.record(True, tag_value(k, j, q), outputs[q])
         last = len(self.inputs) - 1
 
-        vin, imax, dimax, gceil, enable = self.config
+        vin, imax, dimax, gceil, enable, fresh = self.config
         SV, SR, Vu, ru = self.model.combine(accumulators)
         unbounded = self.string_cases(accumulators, SV, SR, Vu, ru, k, j)
         I = self.model.I[k]
-        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, j == 0,
-                          any(a.low_withheld for a in accumulators), any(a.high_withheld for a in accumulators))
+        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, j == 0, any(a.low_withheld for a in accumulators),
+                          any(a.high_withheld for a in accumulators), fresh and j == 0)
         nudged = unbounded == I and abs(self.model.I[k] - I) == 1
         halved = self.model.I[k] != unbounded and not nudged
         self.count("nudged to the next value up", nudged and self.model.I[k] > I)
@@ -332,7 +337,7 @@ class StringBench:
             self.results += 1
 
     def string_cases(self, accumulators, SV, SR, Vu, ru, k, j):
-        vin, imax, dimax, _, _ = self.config
+        vin, imax, dimax, _, _, fresh = self.config
         first, second = accumulators[0].holder, accumulators[1].holder
         equal = not pf.f24_gt(first[0], second[0]) and not pf.f24_gt(second[0], first[0])
         Vin = pf.f24_max0(vin)
@@ -352,9 +357,16 @@ class StringBench:
         self.count("lane 1 leads, equal Id", equal and second[1] < first[1])
         self.count("lane 0 leads, equal Id", equal and second[1] > first[1])
 
-        # bounds that the iteration's evidence keeps out
+        # bounds kept from the string's last step
         I = self.model.I[k]
-        low, high = (None, None) if j == 0 else (self.model.low[k], self.model.high[k])
+        low, high = self.model.low[k], self.model.high[k]
+        if j == 0:
+            if fresh or pf.f24_gt(Vin, self.model.vin[k]):
+                low = None
+            if fresh or pf.f24_gt(self.model.vin[k], Vin):
+                high = None
+
+        # bounds that the iteration's evidence keeps out
         left = any(a.low_withheld for a in accumulators)
         fell = any(a.high_withheld for a in accumulators)
         above_only = any(out.above_ip and not out.start_zero and not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn)
@@ -369,6 +381,7 @@ class StringBench:
     def physical_step(self, strings, gaps=False):
         """Four iterations of four strings in the tile's order, lane outputs from the lane model."""
         lane = Lane()
+        fresh = self.config[5]
         for j in range(4):
             for k in range(4):
                 I, dI, cold = self.model.I[k], self.model.dI[k], self.model.cold[k]
@@ -381,7 +394,8 @@ class StringBench:
                             V0 = r0 = ZERO
                         else:
                             V0, r0 = self.state[k][s]
-                        out = lane.evaluate(*model_inputs(strings[k].lane_inputs(s, V0, r0, I, dI)))
+                        out = lane.evaluate(*model_inputs(strings[k].lane_inputs(s, V0, r0, I, dI)),
+                                            fresh=fresh and j == 0)
                         self.state[k][s] = (pf.widen17(pf.narrow17(out.vo)), pf.widen15(pf.narrow15(out.ro)))
                         pair.append(out)
                     outputs.append(pair)
@@ -437,11 +451,11 @@ class StringBench:
             expected.append("%062x" % word)
 
             # inputs of this cycle, early signals from the next record
-            vin, imax, dimax, gceil, enable = record["config"]
+            vin, imax, dimax, gceil, enable, fresh = record["config"]
             following = self.inputs[n + 1] if n + 1 < len(self.inputs) else None
             early_valid = int(following is not None and following["valid"])
             early_issue = (following["tag"] & 0x1F) if early_valid else rng.getrandbits(5)
-            word = record["cold"]
+            word = (int(fresh) << 1) | record["cold"]
             for field in (vin, imax, dimax, gceil):
                 word = (word << 24) | field
             word = (word << 4) | enable
@@ -521,8 +535,14 @@ def string_vectors(rng, random_steps):
             for k in range(4)]
     bench.idle(3)
 
-    def step(strings, vin, cold=False, imax_value=imax, dimax_value=dimax, enable=0xF, gaps=False):
-        bench.step_config(vin, imax_value, dimax_value, gceil, enable)
+    last_strings = [None]
+
+    def step(strings, vin, cold=False, imax_value=imax, dimax_value=dimax, enable=0xF, gaps=False, fresh=None):
+        # physical strings other than the last step's bring new terms, synthetic ones none unless asked
+        if fresh is None:
+            fresh = not isinstance(strings, str) and strings is not last_strings[0]
+        last_strings[0] = strings
+        bench.step_config(vin, imax_value, dimax_value, gceil, enable, fresh)
         bench.idle(2)
         if cold:
             bench.cold_start()
@@ -572,7 +592,8 @@ def string_vectors(rng, random_steps):
     for n in range(random_steps):
         if n % 3 == 2:
             step(rng.choice(("random", "extreme", "bypassed", "ties", "overshoot")), random_f24(rng) if n % 2 else
-                 f24(rng.uniform(-10.0, 800.0)), cold=rng.random() < 0.2, enable=rng.randrange(16), gaps=True)
+                 f24(rng.uniform(-10.0, 800.0)), cold=rng.random() < 0.2, enable=rng.randrange(16), gaps=True,
+                 fresh=rng.random() < 0.5)
             continue
         strings = [PhysicalString(rng, irradiance=[rng.choice((1000.0, 800.0, 300.0, 0.0))] * 20)
                    for _ in range(4)]
