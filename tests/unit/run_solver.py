@@ -206,7 +206,8 @@ def lane_cases(row, out, fresh, j, coverage):
     ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, gsh)
     diode_only = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, ZERO)
     capped = ceiling is not None and pf.f24_gt(V, ceiling)
-    applied = capped and not (fresh and j == 0)
+    skipped = fresh and j == 0
+    applied = capped and not skipped
     available = (pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
                  - pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS))
     cases = {
@@ -217,6 +218,9 @@ def lane_cases(row, out, fresh, j, coverage):
         "start capped at zero by the ceiling": applied and pf.f24_is_zero(ceiling),
         "ceiling out of range": ceiling is None and available > 0,
         "start capped by the shunt": applied and ceiling != diode_only,
+        "ceiling skipped on new terms": capped and skipped,
+        "ceiling kept in iterations 1 to 3 on new terms": capped and fresh and j != 0,
+        "ceiling kept in iteration 0 on old terms": capped and not fresh and j == 0,
         "current above the photocurrent": out.above_ip,
         "bypass": out.start_zero and pf.f24_is_neg(out.vn),
         "start zero, not bypassed": out.start_zero and not pf.f24_is_neg(out.vn),
@@ -280,6 +284,8 @@ class StringBench:
         self.config = (ZERO, ZERO, ZERO, ZERO, 0, False)
         self.results = 0
         self.coverage = {}
+        self.steps = 0
+        self.bound_steps = {"low": [0] * 4, "high": [0] * 4}
 
     def count(self, name, hit):
         self.coverage[name] = self.coverage.get(name, 0) + int(bool(hit))
@@ -300,6 +306,7 @@ class StringBench:
         self.event(len(self.inputs), ("cold",))
 
     def step_config(self, vin, imax, dimax, gceil, enable, fresh):
+        self.steps += 1
         self.config = (f24(vin) if isinstance(vin, float) else vin,
                        f24(imax) if isinstance(imax, float) else imax,
                        f24(dimax) if isinstance(dimax, float) else dimax,
@@ -317,18 +324,33 @@ class StringBench:
 
         vin, imax, dimax, gceil, enable, fresh = self.config
         SV, SR, Vu, ru = self.model.combine(accumulators)
-        unbounded = self.string_cases(accumulators, SV, SR, Vu, ru, k, j)
+        unbounded, kept = self.string_cases(accumulators, SV, SR, Vu, ru, k, j)
         I = self.model.I[k]
         self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, j == 0, any(a.low_withheld for a in accumulators),
                           any(a.high_withheld for a in accumulators), fresh and j == 0)
-        nudged = unbounded == I and abs(self.model.I[k] - I) == 1
-        halved = self.model.I[k] != unbounded and not nudged
-        self.count("nudged to the next value up", nudged and self.model.I[k] > I)
-        self.count("nudged to the next value down", nudged and self.model.I[k] < I)
-        self.count("halved toward the high bound", halved and pf.f24_gt(unbounded, I))
-        self.count("halved toward the low bound", halved and not pf.f24_gt(unbounded, I))
-        self.count("bound below zero", any(bound is not None and pf.f24_is_neg(bound)
-                                           for bound in (self.model.low[k], self.model.high[k])))
+        In, low, high = self.model.I[k], self.model.low[k], self.model.high[k]
+        for side, bound, before in (("low", low, kept[0]), ("high", high, kept[1])):
+            if bound is not None and bound != before:
+                self.bound_steps[side][k] = self.steps
+
+        # halving and nudge
+        rising = pf.f24_gt(unbounded, I)
+        if rising:
+            side, bound = "high", high
+            halved = high is not None and pf.f24_gt(high, I) and not pf.f24_gt(high, unbounded)
+        else:
+            side, bound = "low", low
+            halved = low is not None and pf.f24_gt(I, low) and not pf.f24_gt(unbounded, low)
+        nudged = not halved and unbounded == I and In != I
+        stuck = halved and pf.fmul(pf.fadd(I, bound), pf.F24_HALF) == I
+        self.count("nudged to the next value up", nudged and pf.f24_gt(In, I))
+        self.count("nudged to the next value down", nudged and pf.f24_gt(I, In))
+        self.count("halved toward the high bound", halved and rising)
+        self.count("halved toward the low bound", halved and not rising)
+        self.count("kept bound halves the step", halved and self.bound_steps[side][k] < self.steps)
+        self.count("halfway point at I, high bound taken", stuck and rising)
+        self.count("halfway point at I, low bound taken", stuck and not rising)
+        self.count("bound below zero", any(bound is not None and pf.f24_is_neg(bound) for bound in (low, high)))
         self.event(last + CURRENT_TAIL, ("current", k, self.model.I[k]))
         self.event(last + UPDATE_TAIL, ("change", k, self.model.dI[k]))
         if j == 3:
@@ -361,10 +383,21 @@ class StringBench:
         I = self.model.I[k]
         low, high = self.model.low[k], self.model.high[k]
         if j == 0:
-            if fresh or pf.f24_gt(Vin, self.model.vin[k]):
+            vin_rose = pf.f24_gt(Vin, self.model.vin[k])
+            vin_fell = pf.f24_gt(self.model.vin[k], Vin)
+            both = low is not None and high is not None
+            unchanged = not fresh and not vin_rose and not vin_fell
+            self.count("low kept, Vin unchanged", unchanged and low is not None)
+            self.count("high kept, Vin unchanged", unchanged and high is not None)
+            self.count("low dropped on a Vin rise, high kept", both and not fresh and vin_rose)
+            self.count("high dropped on a Vin fall, low kept", both and not fresh and vin_fell)
+            self.count("both dropped on new terms", both and fresh)
+            if fresh or vin_rose:
                 low = None
-            if fresh or pf.f24_gt(self.model.vin[k], Vin):
+            if fresh or vin_fell:
                 high = None
+
+        kept = (low, high)
 
         # bounds that the iteration's evidence keeps out
         left = any(a.low_withheld for a in accumulators)
@@ -376,7 +409,7 @@ class StringBench:
             self.count("low bound withheld above the photocurrent", above_only and (low is None or pf.f24_gt(I, low)))
         else:
             self.count("high bound withheld on fell", fell and (high is None or pf.f24_gt(high, I)))
-        return pf.f24_min(pf.f24_max0(total), imax)
+        return pf.f24_min(pf.f24_max0(total), imax), kept
 
     def physical_step(self, strings, gaps=False):
         """Four iterations of four strings in the tile's order, lane outputs from the lane model."""
@@ -409,6 +442,9 @@ class StringBench:
         phases = [rng.randrange(2) for _ in range(4)]
         for j in range(4):
             for k in range(4):
+                if kind == "close":
+                    self.string(k, j, self.close_outputs(k, j, (j + phases[k]) % 2 == 0))
+                    continue
                 tie = f24(rng.uniform(-2.0, 9.0))
                 left_share = rng.choice((0.0, 0.0, 0.02, 0.3))
                 fell_allowed = rng.random() < 0.5
@@ -424,6 +460,29 @@ class StringBench:
                 self.string(k, j, outputs)
                 if gaps:
                     self.idle(rng.choice((0, 1, 3, 30)))
+
+    def close_outputs(self, k, j, rising):
+        """Substrings that step I by one or two ulps, up or down by turns, so that the bounds close in to an ulp
+        of I and the halfway point can round back to I. Every Vo but the last is Vin / 60 and every ro is 16, so
+        the last Vo sets d in steps of about a tenth of an ulp. Iteration 0 on new terms first moves I up by 5 to
+        20%, away from the edge of its binade."""
+        rng = self.rng
+        share = pf.to_float(pf.f24_max0(self.config[0])) / (LANES * ISSUES)
+        I = self.model.I[k]
+        ulp = 2.0 ** (pf.exponent(I) - pf.EXP_BIAS - pf.FRAC_BITS) if pf.exponent(I) else 2.0 ** -20
+        d = rng.uniform(0.6, 2.5) * ulp * (1.0 if rising else -1.0)
+        if j == 0 and self.config[5]:
+            d = max(pf.to_float(I), 1.0) * rng.uniform(0.05, 0.2)
+        base = f24(share)
+        last = f24(share + d * 16.0 * LANES * ISSUES)
+        outputs = []
+        for q in range(ISSUES):
+            pair = []
+            for lane in range(LANES):
+                v = last if (q, lane) == (ISSUES - 1, LANES - 1) else base
+                pair.append(LaneOutput(v, f24(16.0), v, f24(16.0), f24(rng.uniform(-8.0, 9.0))))
+            outputs.append(pair)
+        return outputs
 
     def files(self, folder):
         rng = self.rng
@@ -588,6 +647,11 @@ def string_vectors(rng, random_steps):
     step("flat", 300.0)
     step("flat", 300.0, imax_value=9.0)
 
+    # steps of an ulp or two about a settled current, whose halfway points round back to I
+    for vin in (300.0, 420.0):
+        step("close", vin, fresh=True)
+        step("close", vin)
+
     # random steps
     for n in range(random_steps):
         if n % 3 == 2:
@@ -675,9 +739,10 @@ def main():
     counts["string"] = bench.files(BUILD / "string")
     print("vectors: %d lane issues, %d string unit cycles with %d results"
           % (counts["lane"], counts["string"], bench.results))
+    width = max(len(name) for name in list(lane_coverage) + list(bench.coverage))
     for unit, coverage in (("lane", lane_coverage), ("string unit", bench.coverage)):
         for name, hits in coverage.items():
-            print("  %s case %-28s %5d" % (unit, name, hits))
+            print("  %s case %-*s %5d" % (unit, width, name, hits))
             if hits == 0:
                 print("%s case never hit: %s" % (unit, name))
                 ok = False
