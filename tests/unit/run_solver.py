@@ -7,6 +7,7 @@ import os
 import random
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -198,6 +199,7 @@ def ceiling_string(rng):
 
 
 def lane_cases(row, out, fresh, j, coverage):
+    """Counts the cases that one issue hits and returns their names."""
     zero_with_fraction = any(word >> pf.FRAC_BITS == 0 and word != 0 for word in row[-2:])
     V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag = model_inputs(row)
     v = pf.fsub(V0, pf.fmul(r0, dI))
@@ -229,9 +231,10 @@ def lane_cases(row, out, fresh, j, coverage):
     }
     for name, hit in cases.items():
         coverage[name] = coverage.get(name, 0) + int(bool(hit))
+    return [name for name, hit in cases.items() if hit]
 
 
-def lane_vectors(rng, strings, coverage):
+def lane_vectors(rng, strings, coverage, labels):
     kinds = ["warm"] * 6 + ["cold", "vmax", "bypass", "night", "random", "random"] + ["ceiling"] * 4
     model = Lane()
     stimulus = []
@@ -250,7 +253,7 @@ def lane_vectors(rng, strings, coverage):
                 gap = rng.randrange(10, 60)
             tag = tag_value(k, j, q)
             out = model.evaluate(*model_inputs(row), fresh=fresh and j == 0)
-            lane_cases(row, out, fresh, j, coverage)
+            labels.append((k, j, fresh, lane_cases(row, out, fresh, j, coverage)))
             stimulus.append((gap, int(fresh), tag) + row)
             flags = int(out.start_zero) | int(out.above_ip) << 1
             expected.append((flags, tag, out.vo, out.ro, out.vn, out.r, out.id))
@@ -284,11 +287,15 @@ class StringBench:
         self.config = (ZERO, ZERO, ZERO, ZERO, 0, False)
         self.results = 0
         self.coverage = {}
+        self.updates = []
+        self.hits = []
         self.steps = 0
         self.bound_steps = {"low": [0] * 4, "high": [0] * 4}
 
     def count(self, name, hit):
         self.coverage[name] = self.coverage.get(name, 0) + int(bool(hit))
+        if hit:
+            self.hits.append(name)
 
     def event(self, cycle, change):
         self.events.setdefault(cycle, []).append(change)
@@ -323,6 +330,7 @@ class StringBench:
         last = len(self.inputs) - 1
 
         vin, imax, dimax, gceil, enable, fresh = self.config
+        self.hits = []
         SV, SR, Vu, ru = self.model.combine(accumulators)
         unbounded, kept = self.string_cases(accumulators, SV, SR, Vu, ru, k, j)
         I = self.model.I[k]
@@ -351,6 +359,7 @@ class StringBench:
         self.count("halfway point at I, high bound taken", stuck and rising)
         self.count("halfway point at I, low bound taken", stuck and not rising)
         self.count("bound below zero", any(bound is not None and pf.f24_is_neg(bound) for bound in (low, high)))
+        self.updates.append((last + CURRENT_TAIL, k, j, fresh, self.hits))
         self.event(last + CURRENT_TAIL, ("current", k, self.model.I[k]))
         self.event(last + UPDATE_TAIL, ("change", k, self.model.dI[k]))
         if j == 3:
@@ -682,11 +691,25 @@ def lint(top):
     return True
 
 
-def build(name):
+def patched_rtl(patch, folder):
+    """A copy of the solver's RTL under folder with a patch applied, for a deliberate mutation."""
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "rtl").mkdir(parents=True)
+    for name in ARITH + SOLVER:
+        shutil.copyfile(RTL / name, folder / "rtl" / name)
+    with open(patch) as stream:
+        result = subprocess.run(["patch", "-p1", "-d", str(folder), "--no-backup-if-mismatch"], stdin=stream,
+                                capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        return None
+    return folder / "rtl"
+
+
+def build(name, work, rtl):
     top, _ = BENCHES[name]
-    work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
-    files = [str(RTL / f) for f in ARITH + SOLVER] + [str(TESTS / (top + ".sv"))]
+    files = [str(rtl / f) for f in ARITH + SOLVER] + [str(TESTS / (top + ".sv"))]
     command = verilate_command() + [
         "--binary", "--timing", "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-Mdir", str(work / "obj"), "-o", "sim", "--build-jobs", "4",
@@ -695,8 +718,7 @@ def build(name):
     return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
 
 
-def run(name, expected, count):
-    work = BUILD / name
+def run(work, expected, count):
     command = [str(work / "obj" / "sim"), "+stimulus=%s" % (work / "stimulus.hex"),
                "+expected=%s" % expected, "+count=%d" % count]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -707,6 +729,30 @@ def run(name, expected, count):
     passed, failed = int(match.group(1)), int(match.group(2))
     ok = result.returncode == 0 and failed == 0 and passed == count
     return ok, passed, failed, output
+
+
+def first_failure(name, output, lane_labels, updates):
+    """The first vector or string update that a bench reports as failing, with the cases that it hit."""
+    if name == "lane":
+        match = re.search(r"^MISMATCH vector (\d+)", output, re.MULTILINE)
+        if match is None:
+            return None
+        index = int(match.group(1))
+        k, j, fresh, cases = lane_labels[index]
+        where = "vector %d" % index
+    else:
+        match = re.search(r"^MISMATCH cycle (\d+) [a-z_]+(?:\[(\d)\])?", output, re.MULTILINE)
+        if match is None:
+            return None
+        cycle = int(match.group(1))
+        earlier = [update for update in updates
+                   if update[0] <= cycle and (match.group(2) is None or update[1] == int(match.group(2)))]
+        if not earlier:
+            return "first failure at cycle %d, before any update" % cycle
+        _, k, j, fresh, cases = earlier[-1]
+        where = "update seen at cycle %d" % cycle
+    return "first failing %s, string %d iteration %d on %s terms: %s" % (
+        where, k, j, "new" if fresh else "old", ", ".join(cases) or "no listed case")
 
 
 def corrupt(source, target, line_index, bit):
@@ -721,24 +767,40 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--strings", type=int, default=240, help="lane test strings of 30 issues")
     parser.add_argument("--steps", type=int, default=24, help="random string unit steps after the directed ones")
+    parser.add_argument("--patch", help="build from a copy of the RTL with this patch applied")
+    parser.add_argument("benches", nargs="*", help="lane, string or both (the default)")
     args = parser.parse_args()
+    benches = list(dict.fromkeys(args.benches or BENCHES))
+    if any(name not in BENCHES for name in benches):
+        parser.error("the benches are %s" % " and ".join(BENCHES))
+    folders = {name: BUILD / (name + ("_patched" if args.patch else "")) for name in benches}
 
+    # the lint reads the RTL as it stands, so a patched run leaves it out
     ok = True
-    for top in ("pv_lane", "pv_string_unit"):
-        clean = lint(top)
-        print("lint %s: %s" % (top, "clean" if clean else "FAILED"))
-        ok &= clean
+    rtl = RTL
+    if args.patch:
+        rtl = patched_rtl(args.patch, BUILD / "patched")
+        if rtl is None:
+            print("patch %s does not apply" % args.patch)
+            ok = False
+    else:
+        for top in ("pv_lane", "pv_string_unit"):
+            clean = lint(top)
+            print("lint %s: %s" % (top, "clean" if clean else "FAILED"))
+            ok &= clean
 
     rng = random.Random(args.seed)
     lane_coverage = {}
-    stimulus, expected = lane_vectors(rng, args.strings, lane_coverage)
-    write_lane_files(BUILD / "lane", stimulus, expected)
+    lane_labels = []
+    stimulus, expected = lane_vectors(rng, args.strings, lane_coverage, lane_labels)
     counts = {"lane": len(stimulus)}
-
     bench = string_vectors(random.Random(args.seed + 1), args.steps)
-    counts["string"] = bench.files(BUILD / "string")
+    if "lane" in folders:
+        write_lane_files(folders["lane"], stimulus, expected)
+    if "string" in folders:
+        counts["string"] = bench.files(folders["string"])
     print("vectors: %d lane issues, %d string unit cycles with %d results"
-          % (counts["lane"], counts["string"], bench.results))
+          % (counts["lane"], len(bench.inputs), bench.results))
     width = max(len(name) for name in list(lane_coverage) + list(bench.coverage))
     for unit, coverage in (("lane", lane_coverage), ("string unit", bench.coverage)):
         for name, hits in coverage.items():
@@ -746,34 +808,43 @@ def main():
             if hits == 0:
                 print("%s case never hit: %s" % (unit, name))
                 ok = False
+    if not ok:
+        print("solver: 0 passed, %d failed" % len(benches))
+        return 1
 
-    builds = {name: build(name) for name in BENCHES}
+    builds = {name: build(name, folders[name], rtl) for name in benches}
     for name, process in builds.items():
         if process.wait() != 0:
-            print("build %s FAILED, see %s" % (name, BUILD / name / "build.log"))
-            print("\n".join((BUILD / name / "build.log").read_text().splitlines()[-20:]))
+            log = folders[name] / "build.log"
+            print("build %s FAILED, see %s" % (name, log))
+            print("\n".join(log.read_text().splitlines()[-20:]))
             ok = False
     if not ok:
-        print("solver: 0 passed, %d failed" % len(BENCHES))
+        print("solver: 0 passed, %d failed" % len(benches))
         return 1
 
     passed = failed = 0
-    for name in BENCHES:
-        good, bench_passed, bench_failed, output = run(name, BUILD / name / "expected.hex", counts[name])
+    for name in benches:
+        good, bench_passed, bench_failed, output = run(folders[name], folders[name] / "expected.hex", counts[name])
         print(output.strip())
+        if not good:
+            print("%s: %s" % (name, first_failure(name, output, lane_labels, bench.updates) or "no mismatch reported"))
         print("%s: %s" % (name, "PASS" if good else "FAIL"))
         passed += int(good)
         failed += int(not good)
+    if args.patch:
+        print("solver: %d passed, %d failed" % (passed, failed))
+        return 0 if failed == 0 else 1
 
     # one flipped bit in a compared value must fail each bench
-    controls = {
-        "lane": (len(expected) // 2, 96 + 5),
-        "string": (last_update_line(BUILD / "string" / "expected.hex"), 96 + 3),
-    }
-    for name, (line_index, bit) in controls.items():
-        bad = BUILD / name / "expected_corrupt.hex"
-        corrupt(BUILD / name / "expected.hex", bad, line_index, bit)
-        good, _, bench_failed, output = run(name, bad, counts[name])
+    for name in benches:
+        if name == "lane":
+            line_index, bit = len(expected) // 2, 96 + 5
+        else:
+            line_index, bit = last_update_line(folders[name] / "expected.hex"), 96 + 3
+        bad = folders[name] / "expected_corrupt.hex"
+        corrupt(folders[name] / "expected.hex", bad, line_index, bit)
+        good, _, bench_failed, output = run(folders[name], bad, counts[name])
         caught = not good and bench_failed > 0
         first = next((line for line in output.splitlines() if line.startswith("MISMATCH")), "no mismatch reported")
         print("%s with a flipped expected bit: %s (%s)" % (name, "fails as it must" if caught else "NOT CAUGHT", first))
