@@ -15,6 +15,7 @@ ci:
 ci-tests:
 	python3 tests/unit/run_unit.py
 	python3 tests/unit/run_solver.py
+	$(MAKE) solver-mutations
 	python3 tests/unit/run_tile_smoke.py
 	python3 tests/unit/run_config_units.py
 	$(MAKE) link-mutations
@@ -56,6 +57,22 @@ cfg-faults:
 			echo "$$name: the faulty unit passed"; exit 1; fi; \
 		line=$$(grep -h "$$*" $$log) || { tail -5 $$log; echo "$$name: no '$$*'"; exit 1; }; \
 		echo "$$name: caught:$$line,$$(grep -h ' checks, ' $$log)"; \
+	done
+
+# the solver's start on new terms, its bounds kept across steps and its halfway point that rounds back to I, each
+# taken out of a copy of the RTL, which the unit bench must fail at the first vector or update that hits the case
+.PHONY: solver-mutations
+
+solver-mutations:
+	@mkdir -p $(CI_OUT)
+	@for case in "lane_ignores_fresh lane ceiling skipped on new terms" \
+		"string_clears_bounds string kept bound halves the step" \
+		"string_no_escape string halfway point at I"; do \
+		set -- $$case; name=$$1; bench=$$2; shift 2; log=$(CI_OUT)/$$name.log; \
+		if python3 tests/unit/run_solver.py $$bench --patch tests/cases/solver/$$name.patch > $$log 2>&1; then \
+			echo "$$name: the faulty unit passed"; exit 1; fi; \
+		line=$$(grep -h "first failing" $$log | grep -F "$$*") || { tail -5 $$log; echo "$$name: no '$$*'"; exit 1; }; \
+		echo "$$name: caught, $$line"; \
 	done
 
 # bench, mutants and coverage on the RTL

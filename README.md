@@ -128,6 +128,7 @@ replace; the flat timing script gives the clock means but no port skew of its ow
     make signoff       # every level rebuilt, the sign-off command on each at the release bars, and the own scripts
     make mutant-proofs # the kept proofs and the test behind the mutant check's survivors
     make cfg-faults    # the handshake faults put back, each of which its unit bench must catch
+    make solver-mutations  # the skipped ceiling, kept bounds and halfway escape taken out, each caught by its unit bench
     make top-pictures  # the pictures of the routed top and its hub in doc/images
     make flat-timing   # flat timing across the hierarchy
     make power-workloads  # power of the full-load, two-input and idle workloads
