@@ -7,6 +7,7 @@ import os
 import random
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -197,7 +198,8 @@ def ceiling_string(rng):
     return rows
 
 
-def lane_cases(row, out, coverage):
+def lane_cases(row, out, fresh, j, coverage):
+    """Counts the cases that one issue hits and returns their names."""
     zero_with_fraction = any(word >> pf.FRAC_BITS == 0 and word != 0 for word in row[-2:])
     V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag = model_inputs(row)
     v = pf.fsub(V0, pf.fmul(r0, dI))
@@ -206,16 +208,21 @@ def lane_cases(row, out, coverage):
     ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, gsh)
     diode_only = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, ZERO)
     capped = ceiling is not None and pf.f24_gt(V, ceiling)
+    skipped = fresh and j == 0
+    applied = capped and not skipped
     available = (pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
                  - pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS))
     cases = {
         "cold start": pf.f24_is_zero(V0) and pf.f24_is_zero(r0) and pf.f24_is_zero(I),
         "start below zero": pf.f24_is_neg(v),
         "vmax clamp": pf.f24_gt(pf.f24_max0(v), vmax),
-        "start capped at the ceiling": capped and not pf.f24_is_zero(ceiling),
-        "start capped at zero by the ceiling": capped and pf.f24_is_zero(ceiling),
+        "start capped at the ceiling": applied and not pf.f24_is_zero(ceiling),
+        "start capped at zero by the ceiling": applied and pf.f24_is_zero(ceiling),
         "ceiling out of range": ceiling is None and available > 0,
-        "start capped by the shunt": capped and ceiling != diode_only,
+        "start capped by the shunt": applied and ceiling != diode_only,
+        "ceiling skipped on new terms": capped and skipped,
+        "ceiling kept in iterations 1 to 3 on new terms": capped and fresh and j != 0,
+        "ceiling kept in iteration 0 on old terms": capped and not fresh and j == 0,
         "current above the photocurrent": out.above_ip,
         "bypass": out.start_zero and pf.f24_is_neg(out.vn),
         "start zero, not bypassed": out.start_zero and not pf.f24_is_neg(out.vn),
@@ -224,25 +231,30 @@ def lane_cases(row, out, coverage):
     }
     for name, hit in cases.items():
         coverage[name] = coverage.get(name, 0) + int(bool(hit))
+    return [name for name, hit in cases.items() if hit]
 
 
-def lane_vectors(rng, strings, coverage):
+def lane_vectors(rng, strings, coverage, labels):
     kinds = ["warm"] * 6 + ["cold", "vmax", "bypass", "night", "random", "random"] + ["ceiling"] * 4
     model = Lane()
     stimulus = []
     expected = []
+    fresh = False
     for n in range(strings):
         kind = kinds[n % len(kinds)]
         k = n % 4
+        # four strings make a step, on new terms or not
+        if k == 0:
+            fresh = rng.random() < 0.5
         j = rng.randrange(4)
         for q, row in enumerate(lane_string(rng, kind, k)):
             gap = 0 if rng.random() < 0.8 else rng.randrange(1, 6)
             if q == 0 and rng.random() < 0.3:
                 gap = rng.randrange(10, 60)
             tag = tag_value(k, j, q)
-            out = model.evaluate(*model_inputs(row))
-            lane_cases(row, out, coverage)
-            stimulus.append((gap, tag) + row)
+            out = model.evaluate(*model_inputs(row), fresh=fresh and j == 0)
+            labels.append((k, j, fresh, lane_cases(row, out, fresh, j, coverage)))
+            stimulus.append((gap, int(fresh), tag) + row)
             flags = int(out.start_zero) | int(out.above_ip) << 1
             expected.append((flags, tag, out.vo, out.ro, out.vn, out.r, out.id))
     return stimulus, expected
@@ -251,8 +263,8 @@ def lane_vectors(rng, strings, coverage):
 def write_lane_files(folder, stimulus, expected):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stimulus.hex", "w") as f:
-        for gap, tag, *values in stimulus:
-            f.write("%04x%04x" % (gap, tag) + "".join("%06x" % v for v in values) + "\n")
+        for gap, fresh, tag, *values in stimulus:
+            f.write("%04x%x%04x" % (gap, fresh, tag) + "".join("%06x" % v for v in values) + "\n")
     write_rows(folder / "expected.hex", ["%x%04x" % (flags, tag) + "".join("%06x" % v for v in values)
                                          for flags, tag, *values in expected])
 
@@ -272,12 +284,18 @@ class StringBench:
         self.inputs = []
         self.events = {}
         self.model = StringUnit()
-        self.config = (ZERO, ZERO, ZERO, ZERO, 0)
+        self.config = (ZERO, ZERO, ZERO, ZERO, 0, False)
         self.results = 0
         self.coverage = {}
+        self.updates = []
+        self.hits = []
+        self.steps = 0
+        self.bound_steps = {"low": [0] * 4, "high": [0] * 4}
 
     def count(self, name, hit):
         self.coverage[name] = self.coverage.get(name, 0) + int(bool(hit))
+        if hit:
+            self.hits.append(name)
 
     def event(self, cycle, change):
         self.events.setdefault(cycle, []).append(change)
@@ -294,11 +312,12 @@ class StringBench:
         self.model.cold_start()
         self.event(len(self.inputs), ("cold",))
 
-    def step_config(self, vin, imax, dimax, gceil, enable):
+    def step_config(self, vin, imax, dimax, gceil, enable, fresh):
+        self.steps += 1
         self.config = (f24(vin) if isinstance(vin, float) else vin,
                        f24(imax) if isinstance(imax, float) else imax,
                        f24(dimax) if isinstance(dimax, float) else dimax,
-                       f24(gceil) if isinstance(gceil, float) else gceil, enable)
+                       f24(gceil) if isinstance(gceil, float) else gceil, enable, fresh)
 
     def string(self, k, j, outputs):
         """outputs[q][l] is the LaneOutput of issue q of lane l."""
@@ -310,20 +329,37 @@ class StringBench:
             self.record(True, tag_value(k, j, q), outputs[q])
         last = len(self.inputs) - 1
 
-        vin, imax, dimax, gceil, enable = self.config
+        vin, imax, dimax, gceil, enable, fresh = self.config
+        self.hits = []
         SV, SR, Vu, ru = self.model.combine(accumulators)
-        unbounded = self.string_cases(accumulators, SV, SR, Vu, ru, k, j)
+        unbounded, kept = self.string_cases(accumulators, SV, SR, Vu, ru, k, j)
         I = self.model.I[k]
-        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, j == 0,
-                          any(a.low_withheld for a in accumulators), any(a.high_withheld for a in accumulators))
-        nudged = unbounded == I and abs(self.model.I[k] - I) == 1
-        halved = self.model.I[k] != unbounded and not nudged
-        self.count("nudged to the next value up", nudged and self.model.I[k] > I)
-        self.count("nudged to the next value down", nudged and self.model.I[k] < I)
-        self.count("halved toward the high bound", halved and pf.f24_gt(unbounded, I))
-        self.count("halved toward the low bound", halved and not pf.f24_gt(unbounded, I))
-        self.count("bound below zero", any(bound is not None and pf.f24_is_neg(bound)
-                                           for bound in (self.model.low[k], self.model.high[k])))
+        self.model.update(k, SV, SR, Vu, ru, vin, imax, dimax, j == 0, any(a.low_withheld for a in accumulators),
+                          any(a.high_withheld for a in accumulators), fresh and j == 0)
+        In, low, high = self.model.I[k], self.model.low[k], self.model.high[k]
+        for side, bound, before in (("low", low, kept[0]), ("high", high, kept[1])):
+            if bound is not None and bound != before:
+                self.bound_steps[side][k] = self.steps
+
+        # halving and nudge
+        rising = pf.f24_gt(unbounded, I)
+        if rising:
+            side, bound = "high", high
+            halved = high is not None and pf.f24_gt(high, I) and not pf.f24_gt(high, unbounded)
+        else:
+            side, bound = "low", low
+            halved = low is not None and pf.f24_gt(I, low) and not pf.f24_gt(unbounded, low)
+        nudged = not halved and unbounded == I and In != I
+        stuck = halved and pf.fmul(pf.fadd(I, bound), pf.F24_HALF) == I
+        self.count("nudged to the next value up", nudged and pf.f24_gt(In, I))
+        self.count("nudged to the next value down", nudged and pf.f24_gt(I, In))
+        self.count("halved toward the high bound", halved and rising)
+        self.count("halved toward the low bound", halved and not rising)
+        self.count("kept bound halves the step", halved and self.bound_steps[side][k] < self.steps)
+        self.count("halfway point at I, high bound taken", stuck and rising)
+        self.count("halfway point at I, low bound taken", stuck and not rising)
+        self.count("bound below zero", any(bound is not None and pf.f24_is_neg(bound) for bound in (low, high)))
+        self.updates.append((last + CURRENT_TAIL, k, j, fresh, self.hits))
         self.event(last + CURRENT_TAIL, ("current", k, self.model.I[k]))
         self.event(last + UPDATE_TAIL, ("change", k, self.model.dI[k]))
         if j == 3:
@@ -332,7 +368,7 @@ class StringBench:
             self.results += 1
 
     def string_cases(self, accumulators, SV, SR, Vu, ru, k, j):
-        vin, imax, dimax, _, _ = self.config
+        vin, imax, dimax, _, _, fresh = self.config
         first, second = accumulators[0].holder, accumulators[1].holder
         equal = not pf.f24_gt(first[0], second[0]) and not pf.f24_gt(second[0], first[0])
         Vin = pf.f24_max0(vin)
@@ -352,9 +388,27 @@ class StringBench:
         self.count("lane 1 leads, equal Id", equal and second[1] < first[1])
         self.count("lane 0 leads, equal Id", equal and second[1] > first[1])
 
-        # bounds that the iteration's evidence keeps out
+        # bounds kept from the string's last step
         I = self.model.I[k]
-        low, high = (None, None) if j == 0 else (self.model.low[k], self.model.high[k])
+        low, high = self.model.low[k], self.model.high[k]
+        if j == 0:
+            vin_rose = pf.f24_gt(Vin, self.model.vin[k])
+            vin_fell = pf.f24_gt(self.model.vin[k], Vin)
+            both = low is not None and high is not None
+            unchanged = not fresh and not vin_rose and not vin_fell
+            self.count("low kept, Vin unchanged", unchanged and low is not None)
+            self.count("high kept, Vin unchanged", unchanged and high is not None)
+            self.count("low dropped on a Vin rise, high kept", both and not fresh and vin_rose)
+            self.count("high dropped on a Vin fall, low kept", both and not fresh and vin_fell)
+            self.count("both dropped on new terms", both and fresh)
+            if fresh or vin_rose:
+                low = None
+            if fresh or vin_fell:
+                high = None
+
+        kept = (low, high)
+
+        # bounds that the iteration's evidence keeps out
         left = any(a.low_withheld for a in accumulators)
         fell = any(a.high_withheld for a in accumulators)
         above_only = any(out.above_ip and not out.start_zero and not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn)
@@ -364,11 +418,12 @@ class StringBench:
             self.count("low bound withheld above the photocurrent", above_only and (low is None or pf.f24_gt(I, low)))
         else:
             self.count("high bound withheld on fell", fell and (high is None or pf.f24_gt(high, I)))
-        return pf.f24_min(pf.f24_max0(total), imax)
+        return pf.f24_min(pf.f24_max0(total), imax), kept
 
     def physical_step(self, strings, gaps=False):
         """Four iterations of four strings in the tile's order, lane outputs from the lane model."""
         lane = Lane()
+        fresh = self.config[5]
         for j in range(4):
             for k in range(4):
                 I, dI, cold = self.model.I[k], self.model.dI[k], self.model.cold[k]
@@ -381,7 +436,8 @@ class StringBench:
                             V0 = r0 = ZERO
                         else:
                             V0, r0 = self.state[k][s]
-                        out = lane.evaluate(*model_inputs(strings[k].lane_inputs(s, V0, r0, I, dI)))
+                        out = lane.evaluate(*model_inputs(strings[k].lane_inputs(s, V0, r0, I, dI)),
+                                            fresh=fresh and j == 0)
                         self.state[k][s] = (pf.widen17(pf.narrow17(out.vo)), pf.widen15(pf.narrow15(out.ro)))
                         pair.append(out)
                     outputs.append(pair)
@@ -395,6 +451,9 @@ class StringBench:
         phases = [rng.randrange(2) for _ in range(4)]
         for j in range(4):
             for k in range(4):
+                if kind == "close":
+                    self.string(k, j, self.close_outputs(k, j, (j + phases[k]) % 2 == 0))
+                    continue
                 tie = f24(rng.uniform(-2.0, 9.0))
                 left_share = rng.choice((0.0, 0.0, 0.02, 0.3))
                 fell_allowed = rng.random() < 0.5
@@ -410,6 +469,29 @@ class StringBench:
                 self.string(k, j, outputs)
                 if gaps:
                     self.idle(rng.choice((0, 1, 3, 30)))
+
+    def close_outputs(self, k, j, rising):
+        """Substrings that step I by one or two ulps, up or down by turns, so that the bounds close in to an ulp
+        of I and the halfway point can round back to I. Every Vo but the last is Vin / 60 and every ro is 16, so
+        the last Vo sets d in steps of about a tenth of an ulp. Iteration 0 on new terms first moves I up by 5 to
+        20%, away from the edge of its binade."""
+        rng = self.rng
+        share = pf.to_float(pf.f24_max0(self.config[0])) / (LANES * ISSUES)
+        I = self.model.I[k]
+        ulp = 2.0 ** (pf.exponent(I) - pf.EXP_BIAS - pf.FRAC_BITS) if pf.exponent(I) else 2.0 ** -20
+        d = rng.uniform(0.6, 2.5) * ulp * (1.0 if rising else -1.0)
+        if j == 0 and self.config[5]:
+            d = max(pf.to_float(I), 1.0) * rng.uniform(0.05, 0.2)
+        base = f24(share)
+        last = f24(share + d * 16.0 * LANES * ISSUES)
+        outputs = []
+        for q in range(ISSUES):
+            pair = []
+            for lane in range(LANES):
+                v = last if (q, lane) == (ISSUES - 1, LANES - 1) else base
+                pair.append(LaneOutput(v, f24(16.0), v, f24(16.0), f24(rng.uniform(-8.0, 9.0))))
+            outputs.append(pair)
+        return outputs
 
     def files(self, folder):
         rng = self.rng
@@ -437,11 +519,11 @@ class StringBench:
             expected.append("%062x" % word)
 
             # inputs of this cycle, early signals from the next record
-            vin, imax, dimax, gceil, enable = record["config"]
+            vin, imax, dimax, gceil, enable, fresh = record["config"]
             following = self.inputs[n + 1] if n + 1 < len(self.inputs) else None
             early_valid = int(following is not None and following["valid"])
             early_issue = (following["tag"] & 0x1F) if early_valid else rng.getrandbits(5)
-            word = record["cold"]
+            word = (int(fresh) << 1) | record["cold"]
             for field in (vin, imax, dimax, gceil):
                 word = (word << 24) | field
             word = (word << 4) | enable
@@ -521,8 +603,14 @@ def string_vectors(rng, random_steps):
             for k in range(4)]
     bench.idle(3)
 
-    def step(strings, vin, cold=False, imax_value=imax, dimax_value=dimax, enable=0xF, gaps=False):
-        bench.step_config(vin, imax_value, dimax_value, gceil, enable)
+    last_strings = [None]
+
+    def step(strings, vin, cold=False, imax_value=imax, dimax_value=dimax, enable=0xF, gaps=False, fresh=None):
+        # physical strings other than the last step's bring new terms, synthetic ones none unless asked
+        if fresh is None:
+            fresh = not isinstance(strings, str) and strings is not last_strings[0]
+        last_strings[0] = strings
+        bench.step_config(vin, imax_value, dimax_value, gceil, enable, fresh)
         bench.idle(2)
         if cold:
             bench.cold_start()
@@ -568,11 +656,17 @@ def string_vectors(rng, random_steps):
     step("flat", 300.0)
     step("flat", 300.0, imax_value=9.0)
 
+    # steps of an ulp or two about a settled current, whose halfway points round back to I
+    for vin in (300.0, 420.0):
+        step("close", vin, fresh=True)
+        step("close", vin)
+
     # random steps
     for n in range(random_steps):
         if n % 3 == 2:
             step(rng.choice(("random", "extreme", "bypassed", "ties", "overshoot")), random_f24(rng) if n % 2 else
-                 f24(rng.uniform(-10.0, 800.0)), cold=rng.random() < 0.2, enable=rng.randrange(16), gaps=True)
+                 f24(rng.uniform(-10.0, 800.0)), cold=rng.random() < 0.2, enable=rng.randrange(16), gaps=True,
+                 fresh=rng.random() < 0.5)
             continue
         strings = [PhysicalString(rng, irradiance=[rng.choice((1000.0, 800.0, 300.0, 0.0))] * 20)
                    for _ in range(4)]
@@ -597,11 +691,25 @@ def lint(top):
     return True
 
 
-def build(name):
+def patched_rtl(patch, folder):
+    """A copy of the solver's RTL under folder with a patch applied, for a deliberate mutation."""
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "rtl").mkdir(parents=True)
+    for name in ARITH + SOLVER:
+        shutil.copyfile(RTL / name, folder / "rtl" / name)
+    with open(patch) as stream:
+        result = subprocess.run(["patch", "-p1", "-d", str(folder), "--no-backup-if-mismatch"], stdin=stream,
+                                capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        return None
+    return folder / "rtl"
+
+
+def build(name, work, rtl):
     top, _ = BENCHES[name]
-    work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
-    files = [str(RTL / f) for f in ARITH + SOLVER] + [str(TESTS / (top + ".sv"))]
+    files = [str(rtl / f) for f in ARITH + SOLVER] + [str(TESTS / (top + ".sv"))]
     command = verilate_command() + [
         "--binary", "--timing", "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-Mdir", str(work / "obj"), "-o", "sim", "--build-jobs", "4",
@@ -610,8 +718,7 @@ def build(name):
     return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
 
 
-def run(name, expected, count):
-    work = BUILD / name
+def run(work, expected, count):
     command = [str(work / "obj" / "sim"), "+stimulus=%s" % (work / "stimulus.hex"),
                "+expected=%s" % expected, "+count=%d" % count]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -622,6 +729,30 @@ def run(name, expected, count):
     passed, failed = int(match.group(1)), int(match.group(2))
     ok = result.returncode == 0 and failed == 0 and passed == count
     return ok, passed, failed, output
+
+
+def first_failure(name, output, lane_labels, updates):
+    """The first vector or string update that a bench reports as failing, with the cases that it hit."""
+    if name == "lane":
+        match = re.search(r"^MISMATCH vector (\d+)", output, re.MULTILINE)
+        if match is None:
+            return None
+        index = int(match.group(1))
+        k, j, fresh, cases = lane_labels[index]
+        where = "vector %d" % index
+    else:
+        match = re.search(r"^MISMATCH cycle (\d+) [a-z_]+(?:\[(\d)\])?", output, re.MULTILINE)
+        if match is None:
+            return None
+        cycle = int(match.group(1))
+        earlier = [update for update in updates
+                   if update[0] <= cycle and (match.group(2) is None or update[1] == int(match.group(2)))]
+        if not earlier:
+            return "first failure at cycle %d, before any update" % cycle
+        _, k, j, fresh, cases = earlier[-1]
+        where = "update seen at cycle %d" % cycle
+    return "first failing %s, string %d iteration %d on %s terms: %s" % (
+        where, k, j, "new" if fresh else "old", ", ".join(cases) or "no listed case")
 
 
 def corrupt(source, target, line_index, bit):
@@ -636,58 +767,84 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--strings", type=int, default=240, help="lane test strings of 30 issues")
     parser.add_argument("--steps", type=int, default=24, help="random string unit steps after the directed ones")
+    parser.add_argument("--patch", help="build from a copy of the RTL with this patch applied")
+    parser.add_argument("benches", nargs="*", help="lane, string or both (the default)")
     args = parser.parse_args()
+    benches = list(dict.fromkeys(args.benches or BENCHES))
+    if any(name not in BENCHES for name in benches):
+        parser.error("the benches are %s" % " and ".join(BENCHES))
+    folders = {name: BUILD / (name + ("_patched" if args.patch else "")) for name in benches}
 
+    # the lint reads the RTL as it stands, so a patched run leaves it out
     ok = True
-    for top in ("pv_lane", "pv_string_unit"):
-        clean = lint(top)
-        print("lint %s: %s" % (top, "clean" if clean else "FAILED"))
-        ok &= clean
+    rtl = RTL
+    if args.patch:
+        rtl = patched_rtl(args.patch, BUILD / "patched")
+        if rtl is None:
+            print("patch %s does not apply" % args.patch)
+            ok = False
+    else:
+        for top in ("pv_lane", "pv_string_unit"):
+            clean = lint(top)
+            print("lint %s: %s" % (top, "clean" if clean else "FAILED"))
+            ok &= clean
 
     rng = random.Random(args.seed)
     lane_coverage = {}
-    stimulus, expected = lane_vectors(rng, args.strings, lane_coverage)
-    write_lane_files(BUILD / "lane", stimulus, expected)
+    lane_labels = []
+    stimulus, expected = lane_vectors(rng, args.strings, lane_coverage, lane_labels)
     counts = {"lane": len(stimulus)}
-
     bench = string_vectors(random.Random(args.seed + 1), args.steps)
-    counts["string"] = bench.files(BUILD / "string")
+    if "lane" in folders:
+        write_lane_files(folders["lane"], stimulus, expected)
+    if "string" in folders:
+        counts["string"] = bench.files(folders["string"])
     print("vectors: %d lane issues, %d string unit cycles with %d results"
-          % (counts["lane"], counts["string"], bench.results))
+          % (counts["lane"], len(bench.inputs), bench.results))
+    width = max(len(name) for name in list(lane_coverage) + list(bench.coverage))
     for unit, coverage in (("lane", lane_coverage), ("string unit", bench.coverage)):
         for name, hits in coverage.items():
-            print("  %s case %-28s %5d" % (unit, name, hits))
+            print("  %s case %-*s %5d" % (unit, width, name, hits))
             if hits == 0:
                 print("%s case never hit: %s" % (unit, name))
                 ok = False
+    if not ok:
+        print("solver: 0 passed, %d failed" % len(benches))
+        return 1
 
-    builds = {name: build(name) for name in BENCHES}
+    builds = {name: build(name, folders[name], rtl) for name in benches}
     for name, process in builds.items():
         if process.wait() != 0:
-            print("build %s FAILED, see %s" % (name, BUILD / name / "build.log"))
-            print("\n".join((BUILD / name / "build.log").read_text().splitlines()[-20:]))
+            log = folders[name] / "build.log"
+            print("build %s FAILED, see %s" % (name, log))
+            print("\n".join(log.read_text().splitlines()[-20:]))
             ok = False
     if not ok:
-        print("solver: 0 passed, %d failed" % len(BENCHES))
+        print("solver: 0 passed, %d failed" % len(benches))
         return 1
 
     passed = failed = 0
-    for name in BENCHES:
-        good, bench_passed, bench_failed, output = run(name, BUILD / name / "expected.hex", counts[name])
+    for name in benches:
+        good, bench_passed, bench_failed, output = run(folders[name], folders[name] / "expected.hex", counts[name])
         print(output.strip())
+        if not good:
+            print("%s: %s" % (name, first_failure(name, output, lane_labels, bench.updates) or "no mismatch reported"))
         print("%s: %s" % (name, "PASS" if good else "FAIL"))
         passed += int(good)
         failed += int(not good)
+    if args.patch:
+        print("solver: %d passed, %d failed" % (passed, failed))
+        return 0 if failed == 0 else 1
 
     # one flipped bit in a compared value must fail each bench
-    controls = {
-        "lane": (len(expected) // 2, 96 + 5),
-        "string": (last_update_line(BUILD / "string" / "expected.hex"), 96 + 3),
-    }
-    for name, (line_index, bit) in controls.items():
-        bad = BUILD / name / "expected_corrupt.hex"
-        corrupt(BUILD / name / "expected.hex", bad, line_index, bit)
-        good, _, bench_failed, output = run(name, bad, counts[name])
+    for name in benches:
+        if name == "lane":
+            line_index, bit = len(expected) // 2, 96 + 5
+        else:
+            line_index, bit = last_update_line(folders[name] / "expected.hex"), 96 + 3
+        bad = folders[name] / "expected_corrupt.hex"
+        corrupt(folders[name] / "expected.hex", bad, line_index, bit)
+        good, _, bench_failed, output = run(folders[name], bad, counts[name])
         caught = not good and bench_failed > 0
         first = next((line for line in output.splitlines() if line.startswith("MISMATCH")), "no mismatch reported")
         print("%s with a flipped expected bit: %s (%s)" % (name, "fails as it must" if caught else "NOT CAUGHT", first))
