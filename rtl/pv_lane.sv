@@ -305,22 +305,21 @@ module pv_lane
     assign zero_high = 24'h800000 > vmax_order;
     assign take_vmax = v_low ? zero_high : v_high;
 
-    // iteration 0 of a step on new terms takes no ceiling
-    logic skip_ceiling;
-
     always_ff @(posedge clk) begin
         if (valid[STAGE_V]) begin
             v_clamp <= take_vmax ? vmax_v : (v_low ? F24_ZERO : v);
-            skip_ceiling <= fresh && tag[STAGE_V].iteration == 2'd0;
         end
     end
 
     // V = min(V, ceiling)
+    logic        skip_ceiling;
     logic        take_ceiling;
     logic [23:0] v_start;
     logic        start_zero;
     logic        above_ip;
 
+    // iteration 0 of a step on new terms takes no ceiling
+    assign skip_ceiling = fresh && tag[STAGE_VM].iteration == 2'd0;
     assign take_ceiling = !skip_ceiling && f24_order(v_clamp) > {1'b1, ceiling[22:0]};
 
     always_ff @(posedge clk) begin

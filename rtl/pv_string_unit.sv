@@ -217,7 +217,7 @@ module pv_string_unit
     logic [23:0] bypass_v;
     logic [23:0] bypass_r;
     logic [23:0] vin;
-    logic [3:0][23:0] last_vin;
+    logic [23:0] last_vin;
     logic        vin_rose;
     logic        vin_fell;
 
@@ -245,8 +245,8 @@ module pv_string_unit
             bypass_v <= lane1_leads ? lead_vn[1] : lead_vn[0];
             bypass_r <= lane1_leads ? lead_rn[1] : lead_rn[0];
             vin <= f24_max0(step_vin);
-            vin_rose <= f24_gt(f24_max0(step_vin), last_vin[end_string]);
-            vin_fell <= f24_gt(last_vin[end_string], f24_max0(step_vin));
+            vin_rose <= f24_gt(f24_max0(step_vin), last_vin);
+            vin_fell <= f24_gt(last_vin, f24_max0(step_vin));
         end
     end
 
@@ -289,6 +289,14 @@ module pv_string_unit
     assign new_low = sum_above && !end_left && (!low_kept || f24_gt(current_start, low_bound[end_string]));
     assign new_high = !sum_above && !end_fell && (!high_kept || f24_gt(high_bound[end_string], current_start));
 
+    // Every string runs iteration 0 of every step at one Vin, so the Vin of string 3's iteration 0 is every string's
+    // Vin of the last step.
+    always_ff @(posedge clk) begin
+        if (update_valid[0] && end_string == 2'd3 && end_iteration == 2'd0) begin
+            last_vin <= vin;
+        end
+    end
+
     for (genvar k = 0; k < 4; k++) begin : g_bounds
         always_ff @(posedge clk) begin
             if (!rst_n || cold_start) begin
@@ -301,9 +309,6 @@ module pv_string_unit
         end
 
         always_ff @(posedge clk) begin
-            if (update_valid[0] && end_string == 2'(k) && end_iteration == 2'd0) begin
-                last_vin[k] <= vin;
-            end
             if (update_valid[0] && end_string == 2'(k) && new_low) begin
                 low_bound[k] <= current_start;
             end
