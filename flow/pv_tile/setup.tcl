@@ -7,7 +7,7 @@ set hold_margin 6
 
 # floorplan
 set site asap7sc7p5t
-set utilization 0.71
+set utilization 0.68
 set aspect 1.80
 set layout_growth 1.02
 set core_margin 1.08
