@@ -340,6 +340,7 @@ def string_updates(tile, vin):
 
     class RecordingLane(en.Lane):
         def __init__(self, lane):
+            super().__init__()
             self.lane = lane
 
         def evaluate(self, *operands):
@@ -1171,15 +1172,18 @@ def sweep_sky(photocurrent_step):
     return irradiance, [sw.TEMPERATURE] * len(irradiance)
 
 
-# partial shading: inputs 0 to 3 hold strings of type 6 with modules 0 and 1 at 100 W/m2, inputs 4 to 7
-# random arrays with 15% of the modules shaded to 10 to 50%
+# partial shading: inputs 0 and 1 hold strings of type 6 with modules 0 and 1 at 100 W/m2, inputs 2 and 3 strings
+# of type 2 with the modules below, inputs 4 to 7 random arrays with 15% of the modules shaded to 10 to 50%
 SHADED_SEEDS = (4, 10, 12, 20)
-SHADED_SETTLE = (750.0, 750.0, 750.0, 750.0, 300.0, 300.0, 300.0, 300.0)
+SHADED_SETTLE = (750.0, 750.0, 300.0, 300.0, 300.0, 300.0, 300.0, 300.0)
+SHADED_LOW = [100.0, 100.0, pf.to_float(0x4212BA), pf.to_float(0x4212BA), 17.0, 46.0, 83.0, 108.0]
 SHADED_STEPS = 12
+SHADED_TYPE2 = [1021.75, 102.875, 670.0, 793.75, 268.5, 226.5, 953.5, 790.5, 987.75, 1012.25, 902.5, 1039.5, 204.9375,
+                675.75, 895.75, 801.25, 1066.5, 815.0, 809.0, 948.75]
 
 
 def shaded_types():
-    types = [6] * (4 * en.STRINGS)
+    types = [6] * (2 * en.STRINGS) + [2] * (2 * en.STRINGS)
     for seed in SHADED_SEEDS:
         rng = random.Random(seed)
         types += [rng.randrange(len(ph.MODULE_TYPES)) for _ in range(en.STRINGS)]
@@ -1189,8 +1193,11 @@ def shaded_types():
 def shaded_sky(_index):
     irradiance = []
     for u in range(en.INPUTS):
-        if u < 4:
+        if u < 2:
             irradiance += ([100.0, 100.0] + [1000.0] * 18) * en.STRINGS
+            continue
+        if u < 4:
+            irradiance += SHADED_TYPE2 * en.STRINGS
             continue
         rng = random.Random(SHADED_SEEDS[u - 4])
         for _ in range(en.STRINGS):
@@ -1206,12 +1213,13 @@ def shaded_sky(_index):
 def shaded_voltages(n):
     if n < en.INPUTS + sw.SETTLE_STEPS:
         return list(SHADED_SETTLE)
-    return [100.0] * 4 + [17.0, 46.0, 83.0, 108.0]
+    return list(SHADED_LOW)
 
 
 def shaded(s):
-    s.comment("partial shading: inputs 0 to 3 hold strings of type 6 with modules 0 and 1 at 100 W/m2, settled at")
-    s.comment("750 V and then at 100 V; inputs 4 to 7 random arrays, settled at 300 V, then at 17, 46, 83 and 108 V")
+    s.comment("partial shading: inputs 0 and 1 hold strings of type 6 with modules 0 and 1 at 100 W/m2, settled at")
+    s.comment("750 V and then at 100 V; inputs 2 and 3 strings of type 2 with two to four modules shaded, settled at")
+    s.comment("300 V and then at 36.68 V; inputs 4 to 7 random arrays, settled at 300 V, then at 17, 46, 83 and 108 V")
     s.idle(1100)
     for index, string_type in enumerate(shaded_types()):
         s.write(en.STRING_BASE + index, en.string_word(1, string_type))
