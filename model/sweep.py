@@ -74,6 +74,7 @@ class StringBench:
             self.tile.write_cfg(address, data)
         self.irradiance = [0.0] * en.MODULES
         self.temperature = TEMPERATURE
+        self.reference = None
 
     def set_irradiance(self, irradiance, temperature=TEMPERATURE):
         self.irradiance = list(irradiance)
@@ -117,6 +118,17 @@ class StringBench:
                                            pf.to_float(parameters["gsh"]), pf.to_float(self.config.imax)))
         return solvers
 
+    def solutions(self, vin):
+        """Solvers, currents and conductances of the float64 solution at vin."""
+        # the bisection takes several times as long as a tile step, so it is kept until the terms or Vin change
+        key = (vin, tuple(self.tile.op_memory), tuple(self.tile.cfg))
+        if self.reference is None or self.reference[0] != key:
+            solvers = self.solvers()
+            targets = [solver.solve(vin) for solver in solvers]
+            conductances = [solver.conductance(target) for solver, target in zip(solvers, targets)]
+            self.reference = (key, solvers, targets, conductances)
+        return self.reference[1:]
+
 
 def ulp(value):
     if value <= 0.0:
@@ -142,11 +154,9 @@ def iterations_needed(iterations, target, limit):
 
 def evaluate(bench, vin, results, iterations):
     outcome = []
-    for k, solver in enumerate(bench.solvers()):
+    for k, (solver, target, target_conductance) in enumerate(zip(*bench.solutions(vin))):
         current = pf.to_float(results[k][0])
         conductance = pf.to_float(results[k][1])
-        target = solver.solve(vin)
-        target_conductance = solver.conductance(target)
         limit = tolerance(vin, target_conductance)
 
         # one-sided conductance at a bypass knee: either side is accepted
