@@ -189,22 +189,21 @@ def settle(bench, vin, limit=SETTLE_STEPS):
     return None, outcome
 
 
-def run_sweep(lanes=2):
+def sweep_vin(vin, lanes=2):
+    bench = StringBench(lanes=lanes)
+    bench.set_irradiance(bench.uniform(IRRADIANCE))
+    steps, _ = settle(bench, vin)
     rows = []
-    for vin in VINS:
-        bench = StringBench(lanes=lanes)
-        bench.set_irradiance(bench.uniform(IRRADIANCE))
-        steps, _ = settle(bench, vin)
-        for photocurrent_step in PHOTOCURRENT_STEPS:
-            trial = copy.deepcopy(bench)
-            trial.set_irradiance(trial.uniform(IRRADIANCE, photocurrent_step))
-            results, iterations = trial.step(vin)
-            outcome = evaluate(trial, vin, results, iterations)
-            needed = [row["iterations"] for row in outcome]
-            passed = (steps is not None and all(n is not None and n <= SWEEP_ITERATIONS for n in needed)
-                      and all(abs(row["conductance_error"]) <= CONDUCTANCE_TOLERANCE for row in outcome))
-            rows.append({"vin": vin, "step": photocurrent_step, "settle": steps, "outcome": outcome,
-                         "iterations": None if None in needed else max(needed), "passed": passed})
+    for photocurrent_step in PHOTOCURRENT_STEPS:
+        trial = copy.deepcopy(bench)
+        trial.set_irradiance(trial.uniform(IRRADIANCE, photocurrent_step))
+        results, iterations = trial.step(vin)
+        outcome = evaluate(trial, vin, results, iterations)
+        needed = [row["iterations"] for row in outcome]
+        passed = (steps is not None and all(n is not None and n <= SWEEP_ITERATIONS for n in needed)
+                  and all(abs(row["conductance_error"]) <= CONDUCTANCE_TOLERANCE for row in outcome))
+        rows.append({"vin": vin, "step": photocurrent_step, "settle": steps, "outcome": outcome,
+                     "iterations": None if None in needed else max(needed), "passed": passed})
     return rows
 
 
@@ -249,7 +248,6 @@ def run_limits(lanes=2):
                 break
         rows.append({"name": name, "vin": vin, "irradiance": irradiance, "steps": steps, "outcome": outcome,
                      "at_imax": at_imax, "passed": steps is not None})
-    rows.append(run_above_open_circuit(lanes))
     return rows
 
 
@@ -298,14 +296,6 @@ def settle_from(start, irradiance, vin, lanes=2):
     return steps
 
 
-def run_grid(lanes=2):
-    rows = []
-    for label, start in GRID_STARTS:
-        for irradiance in GRID_IRRADIANCE:
-            rows.append((label, irradiance, [settle_from(start, irradiance, vin, lanes) for vin in GRID_VINS]))
-    return rows
-
-
 # partial shading: the strings settle from a warm start at a new Vin within LIMIT_STEPS and stay there
 SHADED_STEPS = 16
 SHADED_SETTLE_VIN = 300.0
@@ -345,9 +335,8 @@ def shaded_array(seed):
     return bench, vin
 
 
-def shaded_run(case):
+def shaded_run(name, build, argument):
     """Steps to settle for good (None if not within SHADED_STEPS), the worst error at the end, and Vin."""
-    name, build, argument = case
     bench, vin = build(*argument)
     settled = None
     for n in range(1, SHADED_STEPS + 1):
@@ -363,13 +352,19 @@ def shaded_run(case):
             "passed": settled is not None and settled <= LIMIT_STEPS}
 
 
-def run_shaded(arrays, jobs):
-    cases = [("type 6, modules 0 and 1 at 100 W/m2", mono_aged_case, ())]
-    cases += [("random array %d" % seed, shaded_array, (seed,)) for seed in range(arrays)]
-    if jobs > 1:
-        with multiprocessing.Pool(jobs) as pool:
-            return pool.map(shaded_run, cases)
-    return [shaded_run(case) for case in cases]
+class Finished:
+    def __init__(self, results):
+        self.results = results
+
+    def get(self):
+        return self.results
+
+
+def submit(pool, function, arguments):
+    """function over the argument tuples, on the pool where there is one; get() returns the results in order."""
+    if pool is None:
+        return Finished([function(*item) for item in arguments])
+    return pool.starmap_async(function, arguments, chunksize=1)
 
 
 def table(header, lines):
@@ -386,8 +381,33 @@ def milliamperes(value):
     return "%+.2f" % (1000.0 * value)
 
 
-def main():
+def worst_text(worst):
+    return "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"])
+
+
+def currents_text(currents):
+    return " ".join("%.3f" % current for current in currents)
+
+
+def types_text(types):
+    return " ".join(str(t) for t in types)
+
+
+def shaded_lines(rows):
+    return [(row["name"], types_text(row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
+             currents_text(row["currents"]), worst_text(row["worst"]), "pass" if row["passed"] else "FAIL")
+            for row in rows]
+
+
+SHADED_HEADER = ("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result")
+
+
+def set_tolerance(tolerance_ma):
     global TOLERANCE_A
+    TOLERANCE_A = tolerance_ma / 1000.0
+
+
+def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--detail", action="store_true", help="print every string of every case")
@@ -396,14 +416,28 @@ def main():
     parser.add_argument("--no-shaded", dest="shaded", action="store_false",
                         help="leave out the partially shaded strings moved from a settled point to a new Vin")
     parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays")
-    parser.add_argument("-j", type=int, default=4, help="processes for the shaded arrays")
+    parser.add_argument("-j", type=int, default=8, help="processes")
     arguments = parser.parse_args()
-    TOLERANCE_A = arguments.tolerance_ma / 1000.0
+    set_tolerance(arguments.tolerance_ma)
+    lanes = arguments.lanes
 
+    # the longest tasks go first
     start = time.time()
-    sweep = run_sweep(arguments.lanes)
-    limits = run_limits(arguments.lanes)
+    pool = None
+    if arguments.j > 1:
+        pool = multiprocessing.Pool(arguments.j, set_tolerance, (arguments.tolerance_ma,))
+    limits = submit(pool, run_limits, [(lanes,)])
+    sweep = submit(pool, sweep_vin, [(vin, lanes) for vin in VINS])
+    above = submit(pool, run_above_open_circuit, [(lanes,)])
+    if arguments.shaded:
+        shaded = submit(pool, shaded_run, [("type 6, modules 0 and 1 at 100 W/m2", mono_aged_case, ())]
+                        + [("random array %d" % seed, shaded_array, (seed,)) for seed in range(arguments.arrays)])
+    if arguments.grid:
+        grid_jobs = submit(pool, settle_from, [(level, irradiance, vin, lanes) for _, level in GRID_STARTS
+                                               for irradiance in GRID_IRRADIANCE for vin in GRID_VINS])
 
+    sweep = [row for rows in sweep.get() for row in rows]
+    limits = limits.get()[0] + above.get()
     print("Photocurrent steps around a converged point, %g W/m2, %.2f K, strings of types %s, "
           "string %d shaded (modules 0 to 3 at %d%%)" % (IRRADIANCE, TEMPERATURE, SWEEP_TYPES, SHADED_STRING,
                                                            100 * SHADED_FRACTION))
@@ -413,10 +447,8 @@ def main():
         worst = max(row["outcome"], key=lambda item: abs(item["error"]) / item["limit"])
         worst_g = max(abs(item["conductance_error"]) for item in row["outcome"])
         lines.append(("%g" % row["vin"], "%+g" % row["step"], row["settle"] or "-",
-                      " ".join("%.3f" % item["current"] for item in row["outcome"]),
-                      "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"]), "%.2f" % (100 * worst_g),
-                      row["iterations"] or "-",
-                      "pass" if row["passed"] else "FAIL"))
+                      currents_text(item["current"] for item in row["outcome"]), worst_text(worst),
+                      "%.2f" % (100 * worst_g), row["iterations"] or "-", "pass" if row["passed"] else "FAIL"))
     print(table(("Vin (V)", "dIph (A)", "settle", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "worst dG (%)",
                  "iterations", "result"), lines))
     print()
@@ -425,35 +457,39 @@ def main():
     for row in limits:
         worst = max(row["outcome"], key=lambda item: abs(item["error"]) / item["limit"])
         lines.append((row["name"], "%g" % row["vin"], "%g" % row["irradiance"], row["steps"] or "-",
-                      " ".join("%.3f" % item["current"] for item in row["outcome"]),
-                      "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"]), row["at_imax"],
+                      currents_text(item["current"] for item in row["outcome"]), worst_text(worst), row["at_imax"],
                       "pass" if row["passed"] else "FAIL"))
     print(table(("case", "Vin (V)", "G (W/m2)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)",
                  "steps at Imax", "result"), lines))
 
-    shaded = run_shaded(arguments.arrays, arguments.j) if arguments.shaded else []
-    if shaded:
+    failures = sum(not row["passed"] for row in sweep + limits)
+    cases = len(sweep) + len(limits)
+    if arguments.shaded:
+        shaded = shaded.get()
         print()
         print("Partial shading: steps from a warm start at a new Vin until every string stays within tolerance "
               "(of %d, limit %d)" % (SHADED_STEPS, LIMIT_STEPS))
         print()
-        lines = []
-        for row in shaded:
-            lines.append((row["name"], " ".join(str(t) for t in row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
-                          " ".join("%.3f" % current for current in row["currents"]),
-                          "%s / %.2f" % (milliamperes(row["worst"]["error"]), 1000 * row["worst"]["limit"]),
-                          "pass" if row["passed"] else "FAIL"))
-        print(table(("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result"),
-                    lines))
+        print(table(SHADED_HEADER, shaded_lines(shaded)))
+        failures += sum(not row["passed"] for row in shaded)
+        cases += len(shaded)
 
-    grid = run_grid(arguments.lanes) if arguments.grid else []
-    if grid:
+    if arguments.grid:
+        results = iter(grid_jobs.get())
+        grid = [(label, irradiance, [next(results) for _ in GRID_VINS]) for label, _ in GRID_STARTS
+                for irradiance in GRID_IRRADIANCE]
         print()
         print("Steps to settle and stay settled (of %d) after a change from each start state" % GRID_STEPS)
         print()
-        lines = [(label, "%g" % irradiance) + tuple(steps or "never" for steps in results)
-                 for label, irradiance, results in grid]
+        lines = [(label, "%g" % irradiance) + tuple(steps or "never" for steps in row)
+                 for label, irradiance, row in grid]
         print(table(("start", "G (W/m2)") + tuple("%g V" % vin for vin in GRID_VINS), lines))
+        failures += sum(steps is None for _, _, row in grid for steps in row)
+        cases += sum(len(row) for _, _, row in grid)
+
+    if pool is not None:
+        pool.close()
+        pool.join()
 
     if arguments.detail:
         print()
@@ -463,13 +499,10 @@ def main():
                     row["vin"], row["step"], k, item["current"], item["target"],
                     100 * item["conductance_error"], item["iterations"]))
 
-    failures = sum(not row["passed"] for row in sweep + limits + shaded)
-    failures += sum(steps is None for _, _, results in grid for steps in results)
-    cases = len(sweep) + len(limits) + len(shaded) + sum(len(results) for _, _, results in grid)
     print()
     print("tolerance: %.1f mA plus two ulp of Vin times the conductance on the current, %.0f%% on the "
-          "conductance; %d of %d cases failed; %.1f s" % (1000 * TOLERANCE_A, 100 * CONDUCTANCE_TOLERANCE, failures,
-                                                          cases, time.time() - start))
+          "conductance; %d of %d cases failed; %.1f s with -j %d" % (
+              1000 * TOLERANCE_A, 100 * CONDUCTANCE_TOLERANCE, failures, cases, time.time() - start, arguments.j))
     return 1 if failures else 0
 
 

@@ -294,7 +294,7 @@ def test_start_ceiling_lies_above_the_solution():
 
 
 def test_mono_aged_strings_settle():
-    result = sw.shaded_run(("type 6", sw.mono_aged_case, ()))
+    result = sw.shaded_run("type 6", sw.mono_aged_case, ())
     assert result["passed"] and result["steps"] <= 3, result
 
 
