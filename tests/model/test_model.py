@@ -168,29 +168,30 @@ def test_largest_id_tie_rules():
 # string update
 
 def test_string_update_hand_cases():
+    # every call is the first iteration of a step on new terms, so no bound is kept from the one before
     unit = en.StringUnit()
     unit.I[0] = F(5.0)
 
     # (620 - 600) / 2 = 10, bounded to dimax
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, fresh=True)
     assert unit.I[0] == F(6.0) and unit.dI[0] == F(1.0) and not unit.cold[0]
 
     # (598 - 600) / 4 = -0.5
-    unit.update(0, F(598.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    unit.update(0, F(598.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, fresh=True)
     assert unit.I[0] == F(5.5) and unit.dI[0] == F(-0.5)
 
     # the ceiling holds and the change is the clamped one
-    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(6.0), F(8.0), True)
+    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(6.0), F(8.0), True, fresh=True)
     assert unit.I[0] == F(6.0) and unit.dI[0] == F(0.5)
 
     # negative Vin counts as zero, and with every substring bypassed the largest-Id substring steers
-    unit.update(0, ZERO, ZERO, F(-100.0), F(200.0), F(-0.001), F(14.0), F(8.0), True)
+    unit.update(0, ZERO, ZERO, F(-100.0), F(200.0), F(-0.001), F(14.0), F(8.0), True, fresh=True)
     assert unit.I[0] == F(5.5) and unit.SR[0] == ZERO
     assert unit.result(0, 1, F(64.0)) == (F(5.5), F(64.0))
     assert unit.result(0, 0, F(64.0)) == (ZERO, ZERO)
 
     # the current never goes below zero
-    unit.update(0, ZERO, ZERO, F(-100.0), F(1.0), ZERO, F(14.0), F(8.0), True)
+    unit.update(0, ZERO, ZERO, F(-100.0), F(1.0), ZERO, F(14.0), F(8.0), True, fresh=True)
     assert unit.I[0] == ZERO
 
 
@@ -199,7 +200,7 @@ def test_string_update_bounds():
     unit.I[0] = F(5.0)
 
     # SV above Vin at 5 A, then below it at 6 A: a step back past 5 A halves the distance instead
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, fresh=True)
     assert unit.I[0] == F(6.0) and unit.low[0] == F(5.0) and unit.high[0] is None
     unit.update(0, F(590.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
     assert unit.I[0] == F(5.5) and unit.high[0] == F(6.0)
@@ -211,16 +212,73 @@ def test_string_update_bounds():
     whole = pf.fadd(F(5.75), pf.fmul(pf.fsub(F(600.4), F(600.0)), pf.recip(F(4.0))))
     assert unit.I[0] == whole and unit.low[0] == F(5.75)
 
-    # the first iteration of a step forgets the bounds
-    unit.update(0, F(500.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(8.0), True)
-    assert unit.I[0] == ZERO and unit.low[0] is None and unit.high[0] == whole
-
     # no low bound where a substring left bypass, no high bound where one fell below zero
+    unit = en.StringUnit()
     unit.I[0] = F(5.0)
     unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, low_withheld=True)
     assert unit.low[0] is None
     unit.update(0, F(590.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), high_withheld=True)
     assert unit.high[0] is None and unit.I[0] == F(5.0)
+
+
+def bounded_unit():
+    """String 0 at 5.5 A between bounds of 5 and 6 A, last stepped at 600 V."""
+    unit = en.StringUnit()
+    unit.I[0], unit.low[0], unit.high[0], unit.vin[0] = F(5.5), F(5.0), F(6.0), F(600.0)
+    return unit
+
+
+def first_iteration(unit, sv, vin, fresh=False):
+    """Iteration 0 of a step at vin, with SR = 4 ohm and dimax = 8 A, so that the Newton step passes either
+    bound."""
+    unit.update(0, F(sv), F(4.0), ZERO, ZERO, F(vin), F(14.0), F(8.0), True, fresh=fresh)
+    return unit
+
+
+def test_string_update_bounds_across_steps():
+    # at the same Vin both bounds are kept, so steps up and down halve toward them
+    unit = first_iteration(bounded_unit(), 700.0, 600.0)
+    assert unit.I[0] == F(5.75) and unit.low[0] == F(5.5) and unit.high[0] == F(6.0)
+    unit = first_iteration(bounded_unit(), 500.0, 600.0)
+    assert unit.I[0] == F(5.25) and unit.low[0] == F(5.0) and unit.high[0] == F(5.5)
+
+    # a rise of Vin drops the low bound and keeps the high one
+    unit = first_iteration(bounded_unit(), 500.0, 610.0)
+    assert unit.I[0] == ZERO and unit.low[0] is None and unit.high[0] == F(5.5) and unit.vin[0] == F(610.0)
+    unit = first_iteration(bounded_unit(), 700.0, 610.0)
+    assert unit.I[0] == F(5.75) and unit.high[0] == F(6.0)
+
+    # a fall of Vin drops the high bound and keeps the low one
+    unit = first_iteration(bounded_unit(), 700.0, 590.0)
+    assert unit.I[0] == F(13.5) and unit.high[0] is None and unit.low[0] == F(5.5) and unit.vin[0] == F(590.0)
+    unit = first_iteration(bounded_unit(), 500.0, 590.0)
+    assert unit.I[0] == F(5.25) and unit.low[0] == F(5.0)
+
+    # new terms drop both at the same Vin
+    unit = first_iteration(bounded_unit(), 700.0, 600.0, fresh=True)
+    assert unit.I[0] == F(13.5) and unit.high[0] is None and unit.low[0] == F(5.5)
+    unit = first_iteration(bounded_unit(), 500.0, 600.0, fresh=True)
+    assert unit.I[0] == ZERO and unit.low[0] is None and unit.high[0] == F(5.5)
+
+    # later iterations keep both whatever Vin does
+    unit = bounded_unit()
+    unit.update(0, F(500.0), F(4.0), ZERO, ZERO, F(610.0), F(14.0), F(8.0))
+    assert unit.I[0] == F(5.25) and unit.vin[0] == F(600.0)
+
+
+def test_string_update_halfway_rounding_to_the_current():
+    # 8 A and the next value up have a halfway point that rounds to 8 A, so the step takes the high bound
+    unit = en.StringUnit()
+    unit.I[0], unit.high[0], unit.vin[0] = F(8.0), F(8.0) + 1, F(600.0)
+    unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(8.0), True)
+    assert unit.I[0] == F(8.0) + 1
+
+    # from two ulp above 8 A toward a low bound one ulp above, the halfway point rounds to the even value, which is
+    # the current, so the step takes the low bound
+    unit = en.StringUnit()
+    unit.I[0], unit.low[0], unit.vin[0] = F(8.0) + 2, F(8.0) + 1, F(600.0)
+    unit.update(0, F(500.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(8.0), True)
+    assert unit.I[0] == F(8.0) + 1
 
 
 def test_string_update_nudge():
@@ -256,6 +314,44 @@ def test_knee_false_fixed_point():
     for _ in range(8):
         results, iterations = bench.step(520.9823)
     assert sw.within(sw.evaluate(bench, 520.9823, results, iterations))
+
+
+def test_fresh_step_skips_the_ceiling():
+    # Ip - I = 2 A and no shunt give a ceiling of 15.5625 V, below the start of 16.5 V
+    operands = (F(16.5), ZERO, F(6.0), ZERO, ZERO, ZERO, F(17.0), F(1.0), F(8.0), F(2.0), F(30.0))
+    capped = en.Lane().evaluate(*operands)
+    assert capped == en.Lane().evaluate(F(15.5625), *operands[1:])
+    fresh = en.Lane().evaluate(*operands, fresh=True)
+    assert fresh == en.Lane(safeguards=False).evaluate(*operands) and fresh != capped
+
+    # only iteration 0 of a step after new terms goes without it, in the lanes and the string unit
+    bench = sw.StringBench()
+    bench.set_irradiance(bench.uniform(800.0))
+    flags = []
+    for lane in bench.tile.lanes:
+        def record(V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag, fresh=False, evaluate=lane.evaluate):
+            flags.append(("lane", fresh))
+            return evaluate(V0, r0, I, dI, rs, gsh, vmax, scale, iph, b, c_mag, fresh)
+        lane.evaluate = record
+    update = bench.tile.string_unit.update
+
+    def record_update(k, SV, SR, Vu, ru, step_vin, imax, dimax, first=False, low_withheld=False,
+                      high_withheld=False, fresh=False):
+        flags.append(("string", first, fresh))
+        update(k, SV, SR, Vu, ru, step_vin, imax, dimax, first, low_withheld, high_withheld, fresh)
+    bench.tile.string_unit.update = record_update
+
+    def flags_of_step():
+        flags.clear()
+        bench.step(300.0)
+        per_iteration = len(flags) // en.ITERATIONS
+        return [set(flags[per_iteration * j:per_iteration * (j + 1)]) for j in range(en.ITERATIONS)]
+
+    later = [{("lane", False), ("string", False, False)}] * 3
+    assert flags_of_step() == [{("lane", True), ("string", True, True)}] + later
+    assert flags_of_step() == [{("lane", False), ("string", True, False)}] + later
+    bench.tile.write_op(5, bench.tile.op_memory[5])
+    assert flags_of_step()[0] == {("lane", True), ("string", True, True)}
 
 
 def test_start_ceiling_hand_case():
@@ -296,6 +392,7 @@ def test_start_ceiling_lies_above_the_solution():
 def test_mono_aged_strings_settle():
     result = sw.shaded_run("type 6", sw.mono_aged_case, ())
     assert result["passed"] and result["steps"] <= 3, result
+
 
 
 # tile
