@@ -76,6 +76,13 @@ class StringBench:
         self.temperature = TEMPERATURE
         self.reference = None
 
+    def set_shunt(self, gsh):
+        """gsh of every type, written to the tile with a cold start."""
+        for parameters in self.config.types:
+            parameters["gsh"] = gsh
+        for address, data in en.ConfigUnit().tile_writes(self.config, 0, cold=True):
+            self.tile.write_cfg(address, data)
+
     def set_irradiance(self, irradiance, temperature=TEMPERATURE):
         self.irradiance = list(irradiance)
         self.temperature = temperature
@@ -302,6 +309,21 @@ SHADED_SETTLE_VIN = 300.0
 SHADED_TEMPERATURE = 298.15
 SHADED_LOW_VIN = 111.0
 
+# random arrays at 5% of their lowest open-circuit voltage, from two seed streams
+LOW_VIN_FRACTION = 0.05
+LOW_VIN_SEEDS = (range(0, 320), range(5000, 5320))
+
+# random arrays with every type's gsh at the lower bound of the register table
+SHUNT_BOUND = 2.0 ** -12
+SHUNT_BOUND_SEEDS = range(10000, 10080)
+
+# random arrays settled at a Vin of 50 to 650 V, then every irradiance 2 to 15% lower or higher for one step
+CHANGE_SEEDS = range(20000, 20200)
+CHANGE_VINS = (50.0, 650.0)
+CHANGE_TEMPERATURES = (270.0, 330.0)
+CHANGE_FRACTIONS = (0.02, 0.15)
+CHANGE_SETTLE_STEPS = 26
+
 
 def mono_aged_case():
     """Four strings of type 6 with modules 0 and 1 at 100 W/m2 and the rest at 1000 W/m2, settled at 750 V."""
@@ -315,24 +337,82 @@ def mono_aged_case():
     return bench, 100.0
 
 
-def shaded_array(seed):
-    """Random types, 600 to 1100 W/m2, 15% of the modules shaded to 10 to 50%, settled at 300 V; then a Vin
-    below 111 V for even seeds and up to the lowest string open-circuit voltage for odd ones."""
-    rng = random.Random(seed)
+# modules 0 to 19 of every string of the named cases, in W/m2
+PERC_SHADED = (1021.75, 102.875, 670.0, 793.75, 268.5, 226.5, 953.5, 790.5, 987.75, 1012.25, 902.5, 1039.5,
+               204.9375, 675.75, 895.75, 801.25, 1066.5, 815.0, 809.0, 948.75)
+MONO_BEFORE = (616.0, 718.75, 928.0, 605.25, 769.5, 698.25, 917.25, 1080.0, 208.375, 1098.5, 919.25, 780.25,
+               1018.25, 662.75, 681.75, 879.75, 883.0, 1052.5, 613.25, 977.0)
+MONO_AFTER = (561.75, 655.5, 846.25, 552.0, 701.75, 636.75, 836.5, 985.0, 190.0625, 1001.75, 838.25, 711.5,
+              928.75, 604.5, 621.75, 802.25, 805.25, 960.0, 559.25, 891.0)
+
+
+def perc_low_vin_case():
+    """Four shaded strings of type 2 settled at 300 V and moved to 36.68 V. With the bounds cleared at every step
+    the current cycled between 9.4 and 10.9 A around 9.97 A."""
+    bench = StringBench(types=(2, 2, 2, 2))
+    bench.set_irradiance(PERC_SHADED * en.STRINGS, SHADED_TEMPERATURE)
+    for _ in range(16):
+        bench.step(SHADED_SETTLE_VIN)
+    return bench, pf.to_float(0x4212BA)
+
+
+def mono_fall_case():
+    """Four shaded strings of type 0 at 301.75 K settled at 525.05 V, with the irradiance then 8.8% lower. The
+    start ceiling, taken from the current before the fall, held the first step at 4.71 A against 5.41 A."""
+    bench = StringBench(types=(0, 0, 0, 0))
+    vin = pf.to_float(0x440343)
+    bench.set_irradiance(MONO_BEFORE * en.STRINGS, 301.75)
+    for _ in range(26):
+        bench.step(vin)
+    bench.set_irradiance(MONO_AFTER * en.STRINGS, 301.75)
+    return bench, vin
+
+
+def random_array(rng):
+    """Random types, 600 to 1100 W/m2, 15% of the modules shaded to 10 to 50%."""
     types = tuple(rng.randrange(len(ph.MODULE_TYPES)) for _ in range(en.STRINGS))
-    bench = StringBench(types=types)
     irradiance = []
     for _ in range(en.MODULES):
         g = rng.uniform(600.0, 1100.0)
         if rng.random() < 0.15:
             g *= rng.uniform(0.1, 0.5)
         irradiance.append(g)
+    return types, irradiance
+
+
+def open_circuit(bench):
+    return min(solver.voltage(0.0) for solver in bench.solvers())
+
+
+def settled_array(rng, gsh=None):
+    types, irradiance = random_array(rng)
+    bench = StringBench(types=types)
+    if gsh is not None:
+        bench.set_shunt(gsh)
     bench.set_irradiance(irradiance, SHADED_TEMPERATURE)
     for _ in range(12):
         bench.step(SHADED_SETTLE_VIN)
-    open_circuit = min(solver.voltage(0.0) for solver in bench.solvers())
-    vin = rng.uniform(0.0, SHADED_LOW_VIN if seed % 2 == 0 else open_circuit)
+    return bench
+
+
+def shaded_array(seed):
+    """A random array settled at 300 V, then a Vin below 111 V for even seeds and up to the lowest string
+    open-circuit voltage for odd ones."""
+    rng = random.Random(seed)
+    bench = settled_array(rng)
+    vin = rng.uniform(0.0, SHADED_LOW_VIN if seed % 2 == 0 else open_circuit(bench))
     return bench, vin
+
+
+def low_vin_array(seed):
+    bench = settled_array(random.Random(seed))
+    return bench, LOW_VIN_FRACTION * open_circuit(bench)
+
+
+def shunt_bound_array(seed):
+    rng = random.Random(seed)
+    bench = settled_array(rng, F(SHUNT_BOUND))
+    return bench, rng.uniform(0.0, open_circuit(bench))
 
 
 def shaded_run(name, build, argument):
@@ -350,6 +430,44 @@ def shaded_run(name, build, argument):
     return {"name": name, "vin": vin, "types": bench.types, "steps": settled, "worst": worst,
             "currents": [item["current"] for item in outcome],
             "passed": settled is not None and settled <= LIMIT_STEPS}
+
+
+def photocurrent_step_run(name, build, argument):
+    """Iterations of one step after new terms until each string stays within tolerance."""
+    bench, vin = build(*argument)
+    results, iterations = bench.step(vin)
+    outcome = evaluate(bench, vin, results, iterations)
+    worst = max(outcome, key=lambda item: abs(item["error"]) / item["limit"])
+    needed = [item["iterations"] for item in outcome]
+    return {"name": name, "vin": vin, "types": bench.types, "iterations": needed, "worst": worst,
+            "currents": [item["current"] for item in outcome],
+            "passed": all(n is not None and n <= SWEEP_ITERATIONS for n in needed)}
+
+
+def change_run(seed, safeguards):
+    """A random array at a random temperature, settled at a random Vin, then every irradiance lower (fall) and
+    higher (rise) by the same fraction, each for one step from a copy of the settled tile."""
+    rng = random.Random(seed)
+    types, irradiance = random_array(rng)
+    temperature = rng.uniform(*CHANGE_TEMPERATURES)
+    fraction = rng.uniform(*CHANGE_FRACTIONS)
+    bench = StringBench(types=types, safeguards=safeguards)
+    bench.set_irradiance(irradiance, temperature)
+    vin = rng.uniform(CHANGE_VINS[0], min(CHANGE_VINS[1], open_circuit(bench)))
+    for _ in range(CHANGE_SETTLE_STEPS):
+        bench.step(vin)
+
+    run = {"seed": seed, "types": types, "vin": vin, "temperature": temperature, "fraction": fraction}
+    for change, scale in (("fall", 1.0 - fraction), ("rise", 1.0 + fraction)):
+        trial = copy.deepcopy(bench)
+        trial.set_irradiance([g * scale for g in irradiance], temperature)
+        results, iterations = trial.step(vin)
+        run[change] = [item["iterations"] for item in evaluate(trial, vin, results, iterations)]
+    return run
+
+
+def missed(needed):
+    return sum(n is None or n > SWEEP_ITERATIONS for n in needed)
 
 
 class Finished:
@@ -393,6 +511,10 @@ def types_text(types):
     return " ".join(str(t) for t in types)
 
 
+def seeds_text(seeds):
+    return "%d to %d" % (seeds[0], seeds[-1])
+
+
 def shaded_lines(rows):
     return [(row["name"], types_text(row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
              currents_text(row["currents"]), worst_text(row["worst"]), "pass" if row["passed"] else "FAIL")
@@ -400,6 +522,15 @@ def shaded_lines(rows):
 
 
 SHADED_HEADER = ("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result")
+
+
+def settle_counts(rows):
+    """Arrays that settled in 1, 2, 3, 4 and 5 to 8 steps."""
+    counts = [0] * 5
+    for row in rows:
+        if row["passed"]:
+            counts[min(row["steps"], 5) - 1] += 1
+    return " ".join(str(count) for count in counts)
 
 
 def set_tolerance(tolerance_ma):
@@ -414,8 +545,8 @@ def main():
     parser.add_argument("--tolerance-ma", type=float, default=1000 * TOLERANCE_A)
     parser.add_argument("--grid", action="store_true", help="also settle from three start states over a grid")
     parser.add_argument("--no-shaded", dest="shaded", action="store_false",
-                        help="leave out the partially shaded strings moved from a settled point to a new Vin")
-    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays")
+                        help="leave out every partially shaded case")
+    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays of the first table")
     parser.add_argument("-j", type=int, default=8, help="processes")
     arguments = parser.parse_args()
     set_tolerance(arguments.tolerance_ma)
@@ -430,8 +561,15 @@ def main():
     sweep = submit(pool, sweep_vin, [(vin, lanes) for vin in VINS])
     above = submit(pool, run_above_open_circuit, [(lanes,)])
     if arguments.shaded:
+        named = submit(pool, shaded_run, [("type 2 shaded at 36.7 V", perc_low_vin_case, ())])
+        named_step = submit(pool, photocurrent_step_run, [("type 0 shaded, 8.8% fall at 525 V", mono_fall_case, ())])
+        changes = submit(pool, change_run, [(seed, safeguards) for seed in CHANGE_SEEDS
+                                            for safeguards in (True, False)])
         shaded = submit(pool, shaded_run, [("type 6, modules 0 and 1 at 100 W/m2", mono_aged_case, ())]
                         + [("random array %d" % seed, shaded_array, (seed,)) for seed in range(arguments.arrays)])
+        low_vin = [submit(pool, shaded_run, [("seed %d" % seed, low_vin_array, (seed,)) for seed in seeds])
+                   for seeds in LOW_VIN_SEEDS]
+        shunt = submit(pool, shaded_run, [("seed %d" % seed, shunt_bound_array, (seed,)) for seed in SHUNT_BOUND_SEEDS])
     if arguments.grid:
         grid_jobs = submit(pool, settle_from, [(level, irradiance, vin, lanes) for _, level in GRID_STARTS
                                                for irradiance in GRID_IRRADIANCE for vin in GRID_VINS])
@@ -471,8 +609,87 @@ def main():
               "(of %d, limit %d)" % (SHADED_STEPS, LIMIT_STEPS))
         print()
         print(table(SHADED_HEADER, shaded_lines(shaded)))
-        failures += sum(not row["passed"] for row in shaded)
-        cases += len(shaded)
+
+        # random arrays at low Vin and at the shunt bound
+        low_vin = [jobs.get() for jobs in low_vin]
+        shunt = shunt.get()
+        sets = [("5%% of open circuit, seeds %s" % seeds_text(seeds), rows)
+                for seeds, rows in zip(LOW_VIN_SEEDS, low_vin)]
+        sets.append(("gsh of 2^-12 S, seeds %s" % seeds_text(SHUNT_BOUND_SEEDS), shunt))
+        print()
+        print("Random shaded arrays settled at %g V and moved to a new Vin: arrays that settle within %d steps and "
+              "stay through step %d" % (SHADED_SETTLE_VIN, LIMIT_STEPS, SHADED_STEPS))
+        print()
+        lines = []
+        for label, rows in sets:
+            worst = max((row["worst"] for row in rows), key=lambda item: abs(item["error"]) / item["limit"])
+            failed = sum(not row["passed"] for row in rows)
+            lines.append((label, len(rows), "%.1f to %.1f" % (min(row["vin"] for row in rows),
+                                                               max(row["vin"] for row in rows)),
+                          settle_counts(rows), worst_text(worst), failed, "FAIL" if failed else "pass"))
+        print(table(("arrays", "count", "Vin (V)", "settled in 1 2 3 4 5-8 steps", "worst dI / limit (mA)",
+                     "failed", "result"), lines))
+        failed_rows = [row for _, rows in sets for row in rows if not row["passed"]]
+        if failed_rows:
+            print()
+            print(table(SHADED_HEADER, shaded_lines(failed_rows)))
+
+        # falls and rises against release 1.4's iteration
+        runs = changes.get()
+        mended, release = runs[0::2], runs[1::2]
+        print()
+        print("Random shaded arrays at %g to %g K settled at %g to %g V, then every irradiance %g to %g%% lower or "
+              "higher: strings not within tolerance after %d iterations of that step" % (
+                  CHANGE_TEMPERATURES + CHANGE_VINS + tuple(100 * f for f in CHANGE_FRACTIONS) + (SWEEP_ITERATIONS,)))
+        print()
+        lines = []
+        worse = []
+        for change in ("fall", "rise"):
+            missed_mended = sum(missed(run[change]) for run in mended)
+            missed_release = sum(missed(run[change]) for run in release)
+            worse.append(missed_mended > missed_release)
+            needed = [n for run in mended for n in run[change] if n is not None]
+            lines.append((change, len(mended), en.STRINGS * len(mended), max(needed), missed_mended, missed_release,
+                          "FAIL" if worse[-1] else "pass"))
+        print(table(("change", "arrays", "strings", "most iterations", "missed", "missed by release 1.4", "result"),
+                    lines))
+        lines = []
+        for ours, theirs in zip(mended, release):
+            for change in ("fall", "rise"):
+                if missed(ours[change]) > missed(theirs[change]):
+                    lines.append(("seed %d" % ours["seed"], change, types_text(ours["types"]), "%.1f" % ours["vin"],
+                                  "%.2f" % ours["temperature"], "%.1f" % (100 * ours["fraction"]),
+                                  " ".join(str(n or "-") for n in ours[change]),
+                                  " ".join(str(n or "-") for n in theirs[change])))
+        if lines:
+            print()
+            print("Cases in which more strings miss than with release 1.4's iteration, with the iterations of each "
+                  "string")
+            print()
+            print(table(("case", "change", "types", "Vin (V)", "T (K)", "change (%)", "iterations",
+                         "release 1.4"), lines))
+
+        # named cases
+        named = named.get()[0]
+        named_step = named_step.get()[0]
+        needed = named_step["iterations"]
+        print()
+        print("Named cases: steps to settle within %d and stay through step %d, or iterations of the step after the "
+              "change until every string stays within tolerance (limit %d)" % (LIMIT_STEPS, SHADED_STEPS,
+                                                                                SWEEP_ITERATIONS))
+        print()
+        lines = [(named["name"], types_text(named["types"]), "%.2f" % named["vin"], "steps",
+                  named["steps"] or "never", currents_text(named["currents"]), worst_text(named["worst"]),
+                  "pass" if named["passed"] else "FAIL"),
+                 (named_step["name"], types_text(named_step["types"]), "%.2f" % named_step["vin"], "iterations",
+                  "never" if None in needed else max(needed), currents_text(named_step["currents"]),
+                  worst_text(named_step["worst"]), "pass" if named_step["passed"] else "FAIL")]
+        print(table(("case", "types", "Vin (V)", "measure", "value", "I of strings 0 to 3 (A)",
+                     "worst dI / limit (mA)", "result"), lines))
+
+        moved = shaded + [row for _, rows in sets for row in rows] + [named, named_step]
+        failures += sum(not row["passed"] for row in moved) + sum(worse)
+        cases += len(moved) + len(worse)
 
     if arguments.grid:
         results = iter(grid_jobs.get())
