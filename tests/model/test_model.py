@@ -394,6 +394,17 @@ def test_mono_aged_strings_settle():
     assert result["passed"] and result["steps"] <= 3, result
 
 
+def test_perc_shaded_strings_settle_at_low_vin():
+    # the bounds cleared at every step let this case cycle between 9.40 and 10.86 A around 9.97 A
+    result = sw.shaded_run("type 2", sw.perc_low_vin_case, ())
+    assert result["passed"], result
+
+
+def test_mono_fall_within_four_iterations():
+    # a start ceiling from the current before the fall held this step at 4.71 A against 5.41 A
+    result = sw.photocurrent_step_run("type 0", sw.mono_fall_case, ())
+    assert result["passed"], result
+
 
 # tile
 
