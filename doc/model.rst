@@ -227,14 +227,37 @@ strings (random types, 600 to 1100 W/m2, 15% of the modules shaded to 10 to 50%,
 below 111 V for even seeds and up to the lowest open-circuit voltage for odd ones. A case passes when every string
 settles within eight steps and stays within tolerance through step 16.
 
+Larger sets of such arrays are run under the same rule. 640 arrays (seeds 0 to 319 and 5000 to 5319) are moved to 5% of
+their lowest string open-circuit voltage, where the strings run near short circuit with several bypass knees close to
+the solution. 80 arrays (seeds 10000 to 10079) are run with the gsh of every type at 2^-12 S, the lowest gsh that a
+configuration may use, and moved to a random Vin up to the lowest open-circuit voltage.
+
+Irradiance changes are run on 200 further arrays (seeds 20000 to 20199) at a random temperature from 270 to 330 K. Each
+is settled for 26 steps at a random Vin from 50 to 650 V, below its lowest open-circuit voltage, and then every
+irradiance is made 2 to 15% lower (a fall) or as much higher (a rise) for one step. A string meets the rule of the
+photocurrent steps when it is within tolerance after at most four iterations of that step. Many strings miss it with
+any iteration, so the rule is not required of each string. Instead every case is run a second time with release 1.4's
+iteration (``StringBench(safeguards=False)``, without the start ceiling, the bounds and the one-ulp move), and the sweep
+fails when more strings miss with the model's iteration than with release 1.4's, counted for falls and rises
+separately.
+
+Two cases are run by name. Four strings of type 2 with the same shading, settled at 300 V and moved to 36.68 V
+(``0x4212ba`` in f24), must settle within eight steps and stay through step 16. With the bounds cleared at every step they
+cycled between 9.40 and 10.86 A around 9.969 A. Four strings of type 0 at 301.75 K, settled at 525.05 V (``0x440343``)
+and then given about 0.912 times their irradiance, must be within tolerance after four iterations of that step. With the
+start ceiling in its first iteration the step ended at 4.71 A against 5.41 A. The irradiances of both cases are listed
+in ``model/sweep.py``.
+
 A current is within tolerance when it is within 1 mA of the reference plus the reference conductance times two ulp of Vin
 in f24. The second term is the resolution of the string voltage sum (15.6 mV between 512 and 1024 V), which limits every
 f24 solution near open circuit. The conductance must be within 2% of the reference on either side of a bypass knee within
 the current tolerance. A photocurrent step passes when every string is within tolerance after at most four iterations
 and stays there. A limit case passes when it settles within eight steps, before the input's next refresh.
 
-The tables below are the output of ``python3 model/sweep.py --grid`` on the model of commit ``9af80d3``, which took
-443 s, the grid most of it. Without ``--grid`` it takes about 60 s.
+The sweep spreads its cases over eight processes by default (``-j``). The tables below are the output of
+``python3 model/sweep.py --grid`` on the model of commit ``9af80d3``, which took 443 s, the grid most of it. The tables
+of the random arrays, the irradiance changes and the named cases are from the default run on the model of commit
+``43e2519``, which took 293 s with ``-j 8`` on a shared 15-core machine.
 
 Photocurrent steps from a settled point. The settle column is the number of steps from a cold start, and the iterations
 column the iterations after the step until every string stays within tolerance.
@@ -334,6 +357,38 @@ random array 14                      1 3 4 4  80.5     3      8.209 8.747 8.682 
 random array 15                      3 0 0 2  334.1    1      7.035 7.172 7.651 8.558    +0.20 / 1.21           pass
 ===================================  =======  =======  =====  =========================  =====================  ======
 
+Random shaded arrays settled at 300 V and moved to a new Vin, with the arrays that settled in one to four and in five
+to eight steps.
+
+======================================  =====  =============  ============================  =====================  ======
+arrays                                  count  Vin (V)        settled in 1 2 3 4 5-8 steps  worst dI / limit (mA)  failed
+======================================  =====  =============  ============================  =====================  ======
+5% of open circuit, seeds 0 to 319      320    36.1 to 43.9   0 0 137 180 3                 +0.39 / 1.02           0
+5% of open circuit, seeds 5000 to 5319  320    35.9 to 42.0   0 0 141 167 12                -0.41 / 1.02           0
+gsh of 2^-12 S, seeds 10000 to 10079    80     11.1 to 752.8  2 5 20 23 30                  -1.53 / 4.09           0
+======================================  =====  =============  ============================  =====================  ======
+
+Irradiance falls and rises, with the strings that were not within tolerance after four iterations of the step.
+
+======  ======  =======  ===============  ======  =====================  ======
+change  arrays  strings  most iterations  missed  missed by release 1.4  result
+======  ======  =======  ===============  ======  =====================  ======
+fall    200     800      4                44      70                     pass
+rise    200     800      4                469     568                    pass
+======  ======  =======  ===============  ======  =====================  ======
+
+The sweep also lists the cases in which more strings miss than with release 1.4. There were four, two falls and two rises
+with one string more each (seeds 20046, 20113, 20136 and 20192).
+
+The cases run by name.
+
+=================================  =======  =======  ==========  =====  =======================  =====================
+case                               types    Vin (V)  measure     value  I of strings 0 to 3 (A)  worst dI / limit (mA)
+=================================  =======  =======  ==========  =====  =======================  =====================
+type 2 shaded at 36.7 V            2 2 2 2  36.68    steps       3      9.969 9.969 9.969 9.969  +0.31 / 1.00
+type 0 shaded, 8.8% fall at 525 V  0 0 0 0  525.05   iterations  1      5.406 5.406 5.406 5.406  -0.09 / 1.22
+=================================  =======  =======  ==========  =====  =======================  =====================
+
 Steps to settle, and stay settled, after a change of irradiance at constant Vin from three start states (a cold tile, a
 tile settled in the dark, a tile settled at 800 W/m2).
 
@@ -369,6 +424,10 @@ Tests
 ``python3 tests/model/test_model.py`` runs hand-checked lane and string-update cases, the bypass and start clamps, the
 reduction tree, the summation order against a cycle model of an accumulator with one to four adder stages padded to a
 four-cycle loop (and against accumulators without the padding, whose bits differ), the largest-Id tie rules, the frame
-slots and weight, bad frames, register widths, commits at once and input by input, refusal, the refresh schedule during a
-transfer, a transfer whose requests stop, the cases that raise ``TimingError``, each reset alone and both together, hand cases of the start ceiling and of the string update's bounds and nudge, the ceiling above the solution of diode and shunt in 20,000 random cases, the type 6 case of design review P1 and the knee case of P2.
+slots and weight, bad frames, register widths, commits at once and input by input, refusal, the refresh schedule during
+a transfer, a transfer whose requests stop, the cases that raise ``TimingError``, each reset alone and both together,
+hand cases of the start ceiling and of the string update's bounds and nudge, the bounds kept or dropped from one step to
+the next, a step on new terms without the start ceiling in its first iteration, the ceiling above the solution of diode
+and shunt in 20,000 random cases, the type 6 case of design review P1, the knee case of P2, and the two cases that the
+sweep runs by name.
 It prints one line per test and exits with 1 if any fails.
