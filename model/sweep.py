@@ -74,6 +74,14 @@ class StringBench:
             self.tile.write_cfg(address, data)
         self.irradiance = [0.0] * en.MODULES
         self.temperature = TEMPERATURE
+        self.reference = None
+
+    def set_shunt(self, gsh):
+        """gsh of every type, written to the tile with a cold start."""
+        for parameters in self.config.types:
+            parameters["gsh"] = gsh
+        for address, data in en.ConfigUnit().tile_writes(self.config, 0, cold=True):
+            self.tile.write_cfg(address, data)
 
     def set_irradiance(self, irradiance, temperature=TEMPERATURE):
         self.irradiance = list(irradiance)
@@ -117,6 +125,17 @@ class StringBench:
                                            pf.to_float(parameters["gsh"]), pf.to_float(self.config.imax)))
         return solvers
 
+    def solutions(self, vin):
+        """Solvers, currents and conductances of the float64 solution at vin."""
+        # the bisection takes several times as long as a tile step, so it is kept until the terms or Vin change
+        key = (vin, tuple(self.tile.op_memory), tuple(self.tile.cfg))
+        if self.reference is None or self.reference[0] != key:
+            solvers = self.solvers()
+            targets = [solver.solve(vin) for solver in solvers]
+            conductances = [solver.conductance(target) for solver, target in zip(solvers, targets)]
+            self.reference = (key, solvers, targets, conductances)
+        return self.reference[1:]
+
 
 def ulp(value):
     if value <= 0.0:
@@ -142,11 +161,9 @@ def iterations_needed(iterations, target, limit):
 
 def evaluate(bench, vin, results, iterations):
     outcome = []
-    for k, solver in enumerate(bench.solvers()):
+    for k, (solver, target, target_conductance) in enumerate(zip(*bench.solutions(vin))):
         current = pf.to_float(results[k][0])
         conductance = pf.to_float(results[k][1])
-        target = solver.solve(vin)
-        target_conductance = solver.conductance(target)
         limit = tolerance(vin, target_conductance)
 
         # one-sided conductance at a bypass knee: either side is accepted
@@ -179,22 +196,21 @@ def settle(bench, vin, limit=SETTLE_STEPS):
     return None, outcome
 
 
-def run_sweep(lanes=2):
+def sweep_vin(vin, lanes=2):
+    bench = StringBench(lanes=lanes)
+    bench.set_irradiance(bench.uniform(IRRADIANCE))
+    steps, _ = settle(bench, vin)
     rows = []
-    for vin in VINS:
-        bench = StringBench(lanes=lanes)
-        bench.set_irradiance(bench.uniform(IRRADIANCE))
-        steps, _ = settle(bench, vin)
-        for photocurrent_step in PHOTOCURRENT_STEPS:
-            trial = copy.deepcopy(bench)
-            trial.set_irradiance(trial.uniform(IRRADIANCE, photocurrent_step))
-            results, iterations = trial.step(vin)
-            outcome = evaluate(trial, vin, results, iterations)
-            needed = [row["iterations"] for row in outcome]
-            passed = (steps is not None and all(n is not None and n <= SWEEP_ITERATIONS for n in needed)
-                      and all(abs(row["conductance_error"]) <= CONDUCTANCE_TOLERANCE for row in outcome))
-            rows.append({"vin": vin, "step": photocurrent_step, "settle": steps, "outcome": outcome,
-                         "iterations": None if None in needed else max(needed), "passed": passed})
+    for photocurrent_step in PHOTOCURRENT_STEPS:
+        trial = copy.deepcopy(bench)
+        trial.set_irradiance(trial.uniform(IRRADIANCE, photocurrent_step))
+        results, iterations = trial.step(vin)
+        outcome = evaluate(trial, vin, results, iterations)
+        needed = [row["iterations"] for row in outcome]
+        passed = (steps is not None and all(n is not None and n <= SWEEP_ITERATIONS for n in needed)
+                  and all(abs(row["conductance_error"]) <= CONDUCTANCE_TOLERANCE for row in outcome))
+        rows.append({"vin": vin, "step": photocurrent_step, "settle": steps, "outcome": outcome,
+                     "iterations": None if None in needed else max(needed), "passed": passed})
     return rows
 
 
@@ -239,7 +255,6 @@ def run_limits(lanes=2):
                 break
         rows.append({"name": name, "vin": vin, "irradiance": irradiance, "steps": steps, "outcome": outcome,
                      "at_imax": at_imax, "passed": steps is not None})
-    rows.append(run_above_open_circuit(lanes))
     return rows
 
 
@@ -288,19 +303,26 @@ def settle_from(start, irradiance, vin, lanes=2):
     return steps
 
 
-def run_grid(lanes=2):
-    rows = []
-    for label, start in GRID_STARTS:
-        for irradiance in GRID_IRRADIANCE:
-            rows.append((label, irradiance, [settle_from(start, irradiance, vin, lanes) for vin in GRID_VINS]))
-    return rows
-
-
 # partial shading: the strings settle from a warm start at a new Vin within LIMIT_STEPS and stay there
 SHADED_STEPS = 16
 SHADED_SETTLE_VIN = 300.0
 SHADED_TEMPERATURE = 298.15
 SHADED_LOW_VIN = 111.0
+
+# random arrays at 5% of their lowest open-circuit voltage, from two seed streams
+LOW_VIN_FRACTION = 0.05
+LOW_VIN_SEEDS = (range(0, 320), range(5000, 5320))
+
+# random arrays with every type's gsh at the lower bound of the register table
+SHUNT_BOUND = 2.0 ** -12
+SHUNT_BOUND_SEEDS = range(10000, 10080)
+
+# random arrays settled at a Vin of 50 to 650 V, then every irradiance 2 to 15% lower or higher for one step
+CHANGE_SEEDS = range(20000, 20200)
+CHANGE_VINS = (50.0, 650.0)
+CHANGE_TEMPERATURES = (270.0, 330.0)
+CHANGE_FRACTIONS = (0.02, 0.15)
+CHANGE_SETTLE_STEPS = 26
 
 
 def mono_aged_case():
@@ -315,29 +337,86 @@ def mono_aged_case():
     return bench, 100.0
 
 
-def shaded_array(seed):
-    """Random types, 600 to 1100 W/m2, 15% of the modules shaded to 10 to 50%, settled at 300 V; then a Vin
-    below 111 V for even seeds and up to the lowest string open-circuit voltage for odd ones."""
-    rng = random.Random(seed)
+# modules 0 to 19 of every string of the named cases, in W/m2
+PERC_SHADED = (1021.75, 102.875, 670.0, 793.75, 268.5, 226.5, 953.5, 790.5, 987.75, 1012.25, 902.5, 1039.5,
+               204.9375, 675.75, 895.75, 801.25, 1066.5, 815.0, 809.0, 948.75)
+MONO_BEFORE = (616.0, 718.75, 928.0, 605.25, 769.5, 698.25, 917.25, 1080.0, 208.375, 1098.5, 919.25, 780.25,
+               1018.25, 662.75, 681.75, 879.75, 883.0, 1052.5, 613.25, 977.0)
+MONO_AFTER = (561.75, 655.5, 846.25, 552.0, 701.75, 636.75, 836.5, 985.0, 190.0625, 1001.75, 838.25, 711.5,
+              928.75, 604.5, 621.75, 802.25, 805.25, 960.0, 559.25, 891.0)
+
+
+def perc_low_vin_case():
+    """Four shaded strings of type 2 settled at 300 V and moved to 36.68 V. With the bounds cleared at every step
+    the current cycled between 9.4 and 10.9 A around 9.97 A."""
+    bench = StringBench(types=(2, 2, 2, 2))
+    bench.set_irradiance(PERC_SHADED * en.STRINGS, SHADED_TEMPERATURE)
+    for _ in range(16):
+        bench.step(SHADED_SETTLE_VIN)
+    return bench, pf.to_float(0x4212BA)
+
+
+def mono_fall_case():
+    """Four shaded strings of type 0 at 301.75 K settled at 525.05 V, with the irradiance then 8.8% lower. The
+    start ceiling, taken from the current before the fall, held the first step at 4.71 A against 5.41 A."""
+    bench = StringBench(types=(0, 0, 0, 0))
+    vin = pf.to_float(0x440343)
+    bench.set_irradiance(MONO_BEFORE * en.STRINGS, 301.75)
+    for _ in range(26):
+        bench.step(vin)
+    bench.set_irradiance(MONO_AFTER * en.STRINGS, 301.75)
+    return bench, vin
+
+
+def random_array(rng):
+    """Random types, 600 to 1100 W/m2, 15% of the modules shaded to 10 to 50%."""
     types = tuple(rng.randrange(len(ph.MODULE_TYPES)) for _ in range(en.STRINGS))
-    bench = StringBench(types=types)
     irradiance = []
     for _ in range(en.MODULES):
         g = rng.uniform(600.0, 1100.0)
         if rng.random() < 0.15:
             g *= rng.uniform(0.1, 0.5)
         irradiance.append(g)
+    return types, irradiance
+
+
+def open_circuit(bench):
+    return min(solver.voltage(0.0) for solver in bench.solvers())
+
+
+def settled_array(rng, gsh=None):
+    types, irradiance = random_array(rng)
+    bench = StringBench(types=types)
+    if gsh is not None:
+        bench.set_shunt(gsh)
     bench.set_irradiance(irradiance, SHADED_TEMPERATURE)
     for _ in range(12):
         bench.step(SHADED_SETTLE_VIN)
-    open_circuit = min(solver.voltage(0.0) for solver in bench.solvers())
-    vin = rng.uniform(0.0, SHADED_LOW_VIN if seed % 2 == 0 else open_circuit)
+    return bench
+
+
+def shaded_array(seed):
+    """A random array settled at 300 V, then a Vin below 111 V for even seeds and up to the lowest string
+    open-circuit voltage for odd ones."""
+    rng = random.Random(seed)
+    bench = settled_array(rng)
+    vin = rng.uniform(0.0, SHADED_LOW_VIN if seed % 2 == 0 else open_circuit(bench))
     return bench, vin
 
 
-def shaded_run(case):
+def low_vin_array(seed):
+    bench = settled_array(random.Random(seed))
+    return bench, LOW_VIN_FRACTION * open_circuit(bench)
+
+
+def shunt_bound_array(seed):
+    rng = random.Random(seed)
+    bench = settled_array(rng, F(SHUNT_BOUND))
+    return bench, rng.uniform(0.0, open_circuit(bench))
+
+
+def shaded_run(name, build, argument):
     """Steps to settle for good (None if not within SHADED_STEPS), the worst error at the end, and Vin."""
-    name, build, argument = case
     bench, vin = build(*argument)
     settled = None
     for n in range(1, SHADED_STEPS + 1):
@@ -353,13 +432,57 @@ def shaded_run(case):
             "passed": settled is not None and settled <= LIMIT_STEPS}
 
 
-def run_shaded(arrays, jobs):
-    cases = [("type 6, modules 0 and 1 at 100 W/m2", mono_aged_case, ())]
-    cases += [("random array %d" % seed, shaded_array, (seed,)) for seed in range(arrays)]
-    if jobs > 1:
-        with multiprocessing.Pool(jobs) as pool:
-            return pool.map(shaded_run, cases)
-    return [shaded_run(case) for case in cases]
+def photocurrent_step_run(name, build, argument):
+    """Iterations of one step after new terms until each string stays within tolerance."""
+    bench, vin = build(*argument)
+    results, iterations = bench.step(vin)
+    outcome = evaluate(bench, vin, results, iterations)
+    worst = max(outcome, key=lambda item: abs(item["error"]) / item["limit"])
+    needed = [item["iterations"] for item in outcome]
+    return {"name": name, "vin": vin, "types": bench.types, "iterations": needed, "worst": worst,
+            "currents": [item["current"] for item in outcome],
+            "passed": all(n is not None and n <= SWEEP_ITERATIONS for n in needed)}
+
+
+def change_run(seed, safeguards):
+    """A random array at a random temperature, settled at a random Vin, then every irradiance lower (fall) and
+    higher (rise) by the same fraction, each for one step from a copy of the settled tile."""
+    rng = random.Random(seed)
+    types, irradiance = random_array(rng)
+    temperature = rng.uniform(*CHANGE_TEMPERATURES)
+    fraction = rng.uniform(*CHANGE_FRACTIONS)
+    bench = StringBench(types=types, safeguards=safeguards)
+    bench.set_irradiance(irradiance, temperature)
+    vin = rng.uniform(CHANGE_VINS[0], min(CHANGE_VINS[1], open_circuit(bench)))
+    for _ in range(CHANGE_SETTLE_STEPS):
+        bench.step(vin)
+
+    run = {"seed": seed, "types": types, "vin": vin, "temperature": temperature, "fraction": fraction}
+    for change, scale in (("fall", 1.0 - fraction), ("rise", 1.0 + fraction)):
+        trial = copy.deepcopy(bench)
+        trial.set_irradiance([g * scale for g in irradiance], temperature)
+        results, iterations = trial.step(vin)
+        run[change] = [item["iterations"] for item in evaluate(trial, vin, results, iterations)]
+    return run
+
+
+def missed(needed):
+    return sum(n is None or n > SWEEP_ITERATIONS for n in needed)
+
+
+class Finished:
+    def __init__(self, results):
+        self.results = results
+
+    def get(self):
+        return self.results
+
+
+def submit(pool, function, arguments):
+    """function over the argument tuples, on the pool where there is one; get() returns the results in order."""
+    if pool is None:
+        return Finished([function(*item) for item in arguments])
+    return pool.starmap_async(function, arguments, chunksize=1)
 
 
 def table(header, lines):
@@ -376,24 +499,83 @@ def milliamperes(value):
     return "%+.2f" % (1000.0 * value)
 
 
-def main():
+def worst_text(worst):
+    return "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"])
+
+
+def currents_text(currents):
+    return " ".join("%.3f" % current for current in currents)
+
+
+def types_text(types):
+    return " ".join(str(t) for t in types)
+
+
+def seeds_text(seeds):
+    return "%d to %d" % (seeds[0], seeds[-1])
+
+
+def shaded_lines(rows):
+    return [(row["name"], types_text(row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
+             currents_text(row["currents"]), worst_text(row["worst"]), "pass" if row["passed"] else "FAIL")
+            for row in rows]
+
+
+SHADED_HEADER = ("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result")
+
+
+def settle_counts(rows):
+    """Arrays that settled in 1, 2, 3, 4 and 5 to 8 steps."""
+    counts = [0] * 5
+    for row in rows:
+        if row["passed"]:
+            counts[min(row["steps"], 5) - 1] += 1
+    return " ".join(str(count) for count in counts)
+
+
+def set_tolerance(tolerance_ma):
     global TOLERANCE_A
+    TOLERANCE_A = tolerance_ma / 1000.0
+
+
+def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--detail", action="store_true", help="print every string of every case")
     parser.add_argument("--tolerance-ma", type=float, default=1000 * TOLERANCE_A)
     parser.add_argument("--grid", action="store_true", help="also settle from three start states over a grid")
     parser.add_argument("--no-shaded", dest="shaded", action="store_false",
-                        help="leave out the partially shaded strings moved from a settled point to a new Vin")
-    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays")
-    parser.add_argument("-j", type=int, default=4, help="processes for the shaded arrays")
+                        help="leave out every partially shaded case")
+    parser.add_argument("--arrays", type=int, default=16, help="random partially shaded arrays of the first table")
+    parser.add_argument("-j", type=int, default=8, help="processes")
     arguments = parser.parse_args()
-    TOLERANCE_A = arguments.tolerance_ma / 1000.0
+    set_tolerance(arguments.tolerance_ma)
+    lanes = arguments.lanes
 
+    # the longest tasks go first
     start = time.time()
-    sweep = run_sweep(arguments.lanes)
-    limits = run_limits(arguments.lanes)
+    pool = None
+    if arguments.j > 1:
+        pool = multiprocessing.Pool(arguments.j, set_tolerance, (arguments.tolerance_ma,))
+    limits = submit(pool, run_limits, [(lanes,)])
+    sweep = submit(pool, sweep_vin, [(vin, lanes) for vin in VINS])
+    above = submit(pool, run_above_open_circuit, [(lanes,)])
+    if arguments.shaded:
+        named = submit(pool, shaded_run, [("type 2 shaded at 36.7 V", perc_low_vin_case, ())])
+        named_step = submit(pool, photocurrent_step_run, [("type 0 shaded, 8.8% fall at 525 V", mono_fall_case, ())])
+        changes = submit(pool, change_run, [(seed, safeguards) for seed in CHANGE_SEEDS
+                                            for safeguards in (True, False)])
+        shaded = submit(pool, shaded_run, [("type 6, modules 0 and 1 at 100 W/m2", mono_aged_case, ())]
+                        + [("random array %d" % seed, shaded_array, (seed,)) for seed in range(arguments.arrays)])
+        low_vin = [submit(pool, shaded_run, [("seed %d" % seed, low_vin_array, (seed,)) for seed in seeds])
+                   for seeds in LOW_VIN_SEEDS]
+        shunt = submit(pool, shaded_run, [("seed %d" % seed, shunt_bound_array, (seed,)) for seed in SHUNT_BOUND_SEEDS])
+    if arguments.grid:
+        grid_jobs = submit(pool, settle_from, [(level, irradiance, vin, lanes) for _, level in GRID_STARTS
+                                               for irradiance in GRID_IRRADIANCE for vin in GRID_VINS])
 
+    sweep = [row for rows in sweep.get() for row in rows]
+    limits = limits.get()[0] + above.get()
     print("Photocurrent steps around a converged point, %g W/m2, %.2f K, strings of types %s, "
           "string %d shaded (modules 0 to 3 at %d%%)" % (IRRADIANCE, TEMPERATURE, SWEEP_TYPES, SHADED_STRING,
                                                            100 * SHADED_FRACTION))
@@ -403,10 +585,8 @@ def main():
         worst = max(row["outcome"], key=lambda item: abs(item["error"]) / item["limit"])
         worst_g = max(abs(item["conductance_error"]) for item in row["outcome"])
         lines.append(("%g" % row["vin"], "%+g" % row["step"], row["settle"] or "-",
-                      " ".join("%.3f" % item["current"] for item in row["outcome"]),
-                      "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"]), "%.2f" % (100 * worst_g),
-                      row["iterations"] or "-",
-                      "pass" if row["passed"] else "FAIL"))
+                      currents_text(item["current"] for item in row["outcome"]), worst_text(worst),
+                      "%.2f" % (100 * worst_g), row["iterations"] or "-", "pass" if row["passed"] else "FAIL"))
     print(table(("Vin (V)", "dIph (A)", "settle", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "worst dG (%)",
                  "iterations", "result"), lines))
     print()
@@ -415,35 +595,118 @@ def main():
     for row in limits:
         worst = max(row["outcome"], key=lambda item: abs(item["error"]) / item["limit"])
         lines.append((row["name"], "%g" % row["vin"], "%g" % row["irradiance"], row["steps"] or "-",
-                      " ".join("%.3f" % item["current"] for item in row["outcome"]),
-                      "%s / %.2f" % (milliamperes(worst["error"]), 1000 * worst["limit"]), row["at_imax"],
+                      currents_text(item["current"] for item in row["outcome"]), worst_text(worst), row["at_imax"],
                       "pass" if row["passed"] else "FAIL"))
     print(table(("case", "Vin (V)", "G (W/m2)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)",
                  "steps at Imax", "result"), lines))
 
-    shaded = run_shaded(arguments.arrays, arguments.j) if arguments.shaded else []
-    if shaded:
+    failures = sum(not row["passed"] for row in sweep + limits)
+    cases = len(sweep) + len(limits)
+    if arguments.shaded:
+        shaded = shaded.get()
         print()
         print("Partial shading: steps from a warm start at a new Vin until every string stays within tolerance "
               "(of %d, limit %d)" % (SHADED_STEPS, LIMIT_STEPS))
         print()
-        lines = []
-        for row in shaded:
-            lines.append((row["name"], " ".join(str(t) for t in row["types"]), "%.1f" % row["vin"], row["steps"] or "never",
-                          " ".join("%.3f" % current for current in row["currents"]),
-                          "%s / %.2f" % (milliamperes(row["worst"]["error"]), 1000 * row["worst"]["limit"]),
-                          "pass" if row["passed"] else "FAIL"))
-        print(table(("case", "types", "Vin (V)", "steps", "I of strings 0 to 3 (A)", "worst dI / limit (mA)", "result"),
-                    lines))
+        print(table(SHADED_HEADER, shaded_lines(shaded)))
 
-    grid = run_grid(arguments.lanes) if arguments.grid else []
-    if grid:
+        # random arrays at low Vin and at the shunt bound
+        low_vin = [jobs.get() for jobs in low_vin]
+        shunt = shunt.get()
+        sets = [("5%% of open circuit, seeds %s" % seeds_text(seeds), rows)
+                for seeds, rows in zip(LOW_VIN_SEEDS, low_vin)]
+        sets.append(("gsh of 2^-12 S, seeds %s" % seeds_text(SHUNT_BOUND_SEEDS), shunt))
+        print()
+        print("Random shaded arrays settled at %g V and moved to a new Vin: arrays that settle within %d steps and "
+              "stay through step %d" % (SHADED_SETTLE_VIN, LIMIT_STEPS, SHADED_STEPS))
+        print()
+        lines = []
+        for label, rows in sets:
+            worst = max((row["worst"] for row in rows), key=lambda item: abs(item["error"]) / item["limit"])
+            failed = sum(not row["passed"] for row in rows)
+            lines.append((label, len(rows), "%.1f to %.1f" % (min(row["vin"] for row in rows),
+                                                               max(row["vin"] for row in rows)),
+                          settle_counts(rows), worst_text(worst), failed, "FAIL" if failed else "pass"))
+        print(table(("arrays", "count", "Vin (V)", "settled in 1 2 3 4 5-8 steps", "worst dI / limit (mA)",
+                     "failed", "result"), lines))
+        failed_rows = [row for _, rows in sets for row in rows if not row["passed"]]
+        if failed_rows:
+            print()
+            print(table(SHADED_HEADER, shaded_lines(failed_rows)))
+
+        # falls and rises against release 1.4's iteration
+        runs = changes.get()
+        mended, release = runs[0::2], runs[1::2]
+        print()
+        print("Random shaded arrays at %g to %g K settled at %g to %g V, then every irradiance %g to %g%% lower or "
+              "higher: strings not within tolerance after %d iterations of that step" % (
+                  CHANGE_TEMPERATURES + CHANGE_VINS + tuple(100 * f for f in CHANGE_FRACTIONS) + (SWEEP_ITERATIONS,)))
+        print()
+        lines = []
+        worse = []
+        for change in ("fall", "rise"):
+            missed_mended = sum(missed(run[change]) for run in mended)
+            missed_release = sum(missed(run[change]) for run in release)
+            worse.append(missed_mended > missed_release)
+            needed = [n for run in mended for n in run[change] if n is not None]
+            lines.append((change, len(mended), en.STRINGS * len(mended), max(needed), missed_mended, missed_release,
+                          "FAIL" if worse[-1] else "pass"))
+        print(table(("change", "arrays", "strings", "most iterations", "missed", "missed by release 1.4", "result"),
+                    lines))
+        lines = []
+        for ours, theirs in zip(mended, release):
+            for change in ("fall", "rise"):
+                if missed(ours[change]) > missed(theirs[change]):
+                    lines.append(("seed %d" % ours["seed"], change, types_text(ours["types"]), "%.1f" % ours["vin"],
+                                  "%.2f" % ours["temperature"], "%.1f" % (100 * ours["fraction"]),
+                                  " ".join(str(n or "-") for n in ours[change]),
+                                  " ".join(str(n or "-") for n in theirs[change])))
+        if lines:
+            print()
+            print("Cases in which more strings miss than with release 1.4's iteration, with the iterations of each "
+                  "string")
+            print()
+            print(table(("case", "change", "types", "Vin (V)", "T (K)", "change (%)", "iterations",
+                         "release 1.4"), lines))
+
+        # named cases
+        named = named.get()[0]
+        named_step = named_step.get()[0]
+        needed = named_step["iterations"]
+        print()
+        print("Named cases: steps to settle within %d and stay through step %d, or iterations of the step after the "
+              "change until every string stays within tolerance (limit %d)" % (LIMIT_STEPS, SHADED_STEPS,
+                                                                                SWEEP_ITERATIONS))
+        print()
+        lines = [(named["name"], types_text(named["types"]), "%.2f" % named["vin"], "steps",
+                  named["steps"] or "never", currents_text(named["currents"]), worst_text(named["worst"]),
+                  "pass" if named["passed"] else "FAIL"),
+                 (named_step["name"], types_text(named_step["types"]), "%.2f" % named_step["vin"], "iterations",
+                  "never" if None in needed else max(needed), currents_text(named_step["currents"]),
+                  worst_text(named_step["worst"]), "pass" if named_step["passed"] else "FAIL")]
+        print(table(("case", "types", "Vin (V)", "measure", "value", "I of strings 0 to 3 (A)",
+                     "worst dI / limit (mA)", "result"), lines))
+
+        moved = shaded + [row for _, rows in sets for row in rows] + [named, named_step]
+        failures += sum(not row["passed"] for row in moved) + sum(worse)
+        cases += len(moved) + len(worse)
+
+    if arguments.grid:
+        results = iter(grid_jobs.get())
+        grid = [(label, irradiance, [next(results) for _ in GRID_VINS]) for label, _ in GRID_STARTS
+                for irradiance in GRID_IRRADIANCE]
         print()
         print("Steps to settle and stay settled (of %d) after a change from each start state" % GRID_STEPS)
         print()
-        lines = [(label, "%g" % irradiance) + tuple(steps or "never" for steps in results)
-                 for label, irradiance, results in grid]
+        lines = [(label, "%g" % irradiance) + tuple(steps or "never" for steps in row)
+                 for label, irradiance, row in grid]
         print(table(("start", "G (W/m2)") + tuple("%g V" % vin for vin in GRID_VINS), lines))
+        failures += sum(steps is None for _, _, row in grid for steps in row)
+        cases += sum(len(row) for _, _, row in grid)
+
+    if pool is not None:
+        pool.close()
+        pool.join()
 
     if arguments.detail:
         print()
@@ -453,13 +716,10 @@ def main():
                     row["vin"], row["step"], k, item["current"], item["target"],
                     100 * item["conductance_error"], item["iterations"]))
 
-    failures = sum(not row["passed"] for row in sweep + limits + shaded)
-    failures += sum(steps is None for _, _, results in grid for steps in results)
-    cases = len(sweep) + len(limits) + len(shaded) + sum(len(results) for _, _, results in grid)
     print()
     print("tolerance: %.1f mA plus two ulp of Vin times the conductance on the current, %.0f%% on the "
-          "conductance; %d of %d cases failed; %.1f s" % (1000 * TOLERANCE_A, 100 * CONDUCTANCE_TOLERANCE, failures,
-                                                          cases, time.time() - start))
+          "conductance; %d of %d cases failed; %.1f s with -j %d" % (
+              1000 * TOLERANCE_A, 100 * CONDUCTANCE_TOLERANCE, failures, cases, time.time() - start, arguments.j))
     return 1 if failures else 0
 
 
