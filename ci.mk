@@ -65,7 +65,7 @@ cfg-faults:
 
 solver-mutations:
 	@mkdir -p $(CI_OUT)
-	@for case in "lane_ignores_fresh lane ceiling skipped on new terms" \
+	@for case in "lane_ignores_fresh lane widen" \
 		"string_clears_bounds string kept bound halves the step" \
 		"string_no_escape string halfway point at I"; do \
 		set -- $$case; name=$$1; bench=$$2; shift 2; log=$(CI_OUT)/$$name.log; \

@@ -34,8 +34,7 @@ Step Operation                          Note
 ==== ================================== =================================================================
 1    t1 = r0 * dI
 2    v = V0 - t1                        start correction along the string's last change
-3    V = min(min(max(v, 0), vmax), C)   C is the start ceiling below, not applied in iteration 0 of a fresh
-                                        step; start_zero when V is zero
+3    V = min(min(max(v, 0), vmax), C)   C is the start ceiling below, start_zero when V is zero
 4    t2 = I * Rs
 5    Vj = V + t2                        junction voltage
 6    t3 = b * Vj
@@ -80,7 +79,9 @@ negative a, saturated at 2^w - 1.
 ==== ===================================================== =====================================================
 Step Operation                                             Note
 ==== ===================================================== =====================================================
-1    A = fix(Ip, 12, 17) - fix(I, 12, 17)                  available current, in units of 2^-12 A
+1    A = fix(Ip, 12, 17) - fix(I, 12, 17) + W, at most     available current, in units of 2^-12 A, with W =
+     2^17 - 1                                              4,096 (1 A) in iteration 0 of a fresh step and 0
+                                                           otherwise
 2    n is the position of the leading one of A, and m the  the linear-mantissa log2 of A is n - 12 + m / 256
      8 bits below it, with zeros where A has fewer
 3    L = 256 (n - 12) + m + 32 + fix(\|c\|, 8, 15)         in units of 2^-8
@@ -99,9 +100,11 @@ not below the voltage it stands for. The truncation of Ip and I to A is not cove
 about 38 and Gsh below 2^-13 S, where the shunt's bound is weak or absent, C can lie up to 0.4 V below the substring's
 solution (design review P6).
 
-A fresh step takes no ceiling in its iteration 0. After new terms the string's current can lie far from the new
-solution. After a fall of the photocurrent it lies above the solution, Ip - I is then small, and C would hold the
-substrings near their knee low on the shunt line, which understates SV and overstates SR for several iterations.
+Iteration 0 of a fresh step (see the string update) widens the available current by 1 A. After new terms the string's
+current can lie far from the new solution. After a fall of the photocurrent it lies above the solution, Ip - I is then
+small, and C would hold the substrings near their knee low on the shunt line, which understates SV and overstates SR
+for several iterations. With no ceiling at all in that iteration, a substring that was still settling could start far
+above its solution and throw the string's current amperes off, so the ceiling is widened rather than dropped.
 
 There is no ceiling, and V keeps its clamp, when A is not positive, when Ip is positive and 32 A or more, when the
 exponent field of \|c\| is 134 or more (128 and above), when b is zero or its exponent field is below 121 (2^-6), or when
@@ -127,8 +130,7 @@ Stage Work
 5     n, m, fix(\|c\|) and L, and the range of \|c\|; S, with Gsh read from the string context
 6     L x R shifted by the exponent of b, and the ranges of b and J
 7     the lower of J and S less fix(t2) as f24, or ``F24_MAX`` where there is no ceiling, which the min leaves
-      unchanged. The vmax clamp of v loads in the same stage, with the flag that skips the ceiling in iteration 0
-      of a fresh step.
+      unchanged. The vmax clamp of v loads in the same stage.
 8     V = min(V, C) and start_zero
 ===== ================================================================================================
 

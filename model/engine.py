@@ -260,9 +260,9 @@ class Lane:
         t2 = fmul(I, rs)
         Ip = fmul(iph, scale)
 
-        ceiling = pf.start_ceiling(Ip, I, t2, b, c_mag, gsh)
+        ceiling = pf.start_ceiling(Ip, I, t2, b, c_mag, gsh, fresh)
         above_ip = pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS) <= pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
-        if ceiling is not None and not fresh and self.safeguards:
+        if ceiling is not None and self.safeguards:
             V = pf.f24_min(V, ceiling)
         start_zero = pf.f24_is_zero(V)
 
@@ -497,8 +497,9 @@ class Tile:
             self.string_unit.cold_start()
             self.cold_request = False
 
-        # Iteration 0 of a step on terms written since the last step takes no start ceiling and no earlier bound,
-        # since both rest on the string's current, which the new terms have left behind.
+        # Iteration 0 of a step on terms written since the last step takes no bound of an earlier step, and its
+        # start ceiling allows 1 A more, since both rest on the string's current, which the new terms have left
+        # behind.
         fresh = self.terms_written
         self.terms_written = False
         for iteration in range(ITERATIONS):

@@ -286,6 +286,9 @@ CEIL_V_BITS = 16
 # 1/8 in units of 2**-8: above the largest error of the linear mantissa (0.0861) and the truncations together
 CEIL_BIAS = 32
 
+# 1 A more available current in iteration 0 of a step on new terms
+CEIL_WIDEN = 1 << CEIL_I_FRAC
+
 # |c| below 2**7, b at least 2**-6 and Gsh at least 2**-14 S
 CEIL_C_LIMIT = 7
 CEIL_B_SHIFT = 6
@@ -307,7 +310,7 @@ def to_fixed(a, frac, bits):
     return min(value, (1 << bits) - 1)
 
 
-def start_ceiling(ip, i, t2, b, c_mag, gsh):
+def start_ceiling(ip, i, t2, b, c_mag, gsh, widen=False):
     """Upper bound of the start voltage from the lower of the junction voltages at which the diode alone and the
     shunt alone carry Ip - I, or None where Ip - I is not positive or a term lies outside the fixed-point ranges."""
     if sign(ip) == 0 and exponent(ip) - EXP_BIAS >= CEIL_I_BITS - CEIL_I_FRAC:
@@ -318,6 +321,8 @@ def start_ceiling(ip, i, t2, b, c_mag, gsh):
         return None
 
     available = to_fixed(ip, CEIL_I_FRAC, CEIL_I_BITS) - to_fixed(i, CEIL_I_FRAC, CEIL_I_BITS)
+    if widen:
+        available = min(available + CEIL_WIDEN, (1 << CEIL_I_BITS) - 1)
     if available <= 0:
         return None
 

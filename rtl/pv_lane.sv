@@ -263,6 +263,7 @@ module pv_lane
         .enable(enable[STAGE_VM-1:STAGE_T1]),
         .ip(ip),
         .i_cur(context_i[tag[STAGE_T1].string_index]),
+        .widen(fresh && tag[STAGE_T1].iteration == 2'd0),
         .c_mag(c_ceiling),
         .b(b_ceiling),
         .t2(t2_ceiling),
@@ -312,15 +313,12 @@ module pv_lane
     end
 
     // V = min(V, ceiling)
-    logic        skip_ceiling;
     logic        take_ceiling;
     logic [23:0] v_start;
     logic        start_zero;
     logic        above_ip;
 
-    // iteration 0 of a step on new terms takes no ceiling
-    assign skip_ceiling = fresh && tag[STAGE_VM].iteration == 2'd0;
-    assign take_ceiling = !skip_ceiling && f24_order(v_clamp) > {1'b1, ceiling[22:0]};
+    assign take_ceiling = f24_order(v_clamp) > {1'b1, ceiling[22:0]};
 
     always_ff @(posedge clk) begin
         if (valid[STAGE_VM]) begin

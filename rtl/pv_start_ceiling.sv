@@ -6,6 +6,7 @@ module pv_start_ceiling
     input  logic [CEIL_LAT-1:0] enable,
     input  logic [23:0]         ip,
     input  logic [23:0]         i_cur,
+    input  logic                widen,
     input  logic [23:0]         c_mag,
     // the sign of b is not read, nor the fraction below the table's index
     /* verilator lint_off UNUSEDSIGNAL */
@@ -50,11 +51,11 @@ module pv_start_ceiling
         return {1'b1, a[14:0], 1'b0} >> shift[4:0];
     endfunction
 
-    // available current Ip - I
-    // A zero marks no ceiling, where Ip is out of range or not above I.
+    // available current Ip - I, 1 A more where widened
+    // A zero marks no ceiling, where Ip is out of range or the current is not positive.
     logic [16:0] ip_fixed;
     logic [16:0] i_fixed;
-    logic [17:0] difference;
+    logic [18:0] difference;
     logic        ip_range;
     logic [16:0] ip_saturated;
     logic [16:0] s1_available;
@@ -63,12 +64,12 @@ module pv_start_ceiling
     assign ip_fixed = ip[23] ? '0 : aligned(ip, CURRENT_ALIGN);
     assign i_fixed = i_cur[23] ? '0 : (i_cur[22:15] >= CURRENT_LIMIT ? '1 : aligned(i_cur, CURRENT_ALIGN));
     assign ip_range = ip[23] || ip[22:15] < CURRENT_LIMIT;
-    assign difference = {1'b0, ip_fixed} - {1'b0, i_fixed};
+    assign difference = {2'b0, ip_fixed} - {2'b0, i_fixed} + (19'(widen) << CEIL_I_FRAC);
     assign ip_saturated = ip_range ? ip_fixed : '1;
 
     always_ff @(posedge clk) begin
         if (enable[0]) begin
-            s1_available <= (ip_range && !difference[17]) ? difference[16:0] : '0;
+            s1_available <= (!ip_range || difference[18]) ? '0 : (difference[17] ? '1 : difference[16:0]);
             s1_above_ip <= ip_saturated <= i_fixed;
         end
     end

@@ -316,15 +316,24 @@ def test_knee_false_fixed_point():
     assert sw.within(sw.evaluate(bench, 520.9823, results, iterations))
 
 
-def test_fresh_step_skips_the_ceiling():
-    # Ip - I = 2 A and no shunt give a ceiling of 15.5625 V, below the start of 16.5 V
+def test_fresh_step_widens_the_ceiling():
+    # Ip - I = 2 A and no shunt give a ceiling of 15.5625 V, below the start of 16.5 V; on new terms the ceiling is
+    # that of 3 A, which still lies below the start
     operands = (F(16.5), ZERO, F(6.0), ZERO, ZERO, ZERO, F(17.0), F(1.0), F(8.0), F(2.0), F(30.0))
     capped = en.Lane().evaluate(*operands)
     assert capped == en.Lane().evaluate(F(15.5625), *operands[1:])
+    widened = pf.start_ceiling(F(8.0), F(6.0), ZERO, F(2.0), F(30.0), ZERO, True)
+    assert widened == pf.start_ceiling(F(9.0), F(6.0), ZERO, F(2.0), F(30.0), ZERO)
+    assert pf.f24_gt(F(16.5), widened) and pf.f24_gt(widened, F(15.5625))
     fresh = en.Lane().evaluate(*operands, fresh=True)
-    assert fresh == en.Lane(safeguards=False).evaluate(*operands) and fresh != capped
+    assert fresh == en.Lane().evaluate(widened, *operands[1:], fresh=True) and fresh != capped
 
-    # only iteration 0 of a step after new terms goes without it, in the lanes and the string unit
+    # a current up to 1 A above Ip still gets a ceiling on new terms
+    assert pf.start_ceiling(F(8.0), F(8.5), ZERO, F(2.0), F(30.0), ZERO) is None
+    assert pf.start_ceiling(F(8.0), F(8.5), ZERO, F(2.0), F(30.0), ZERO, True) == \
+        pf.start_ceiling(F(8.5), F(8.0), ZERO, F(2.0), F(30.0), ZERO)
+
+    # only iteration 0 of a step after new terms is marked, in the lanes and the string unit
     bench = sw.StringBench()
     bench.set_irradiance(bench.uniform(800.0))
     flags = []

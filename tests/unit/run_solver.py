@@ -205,11 +205,12 @@ def lane_cases(row, out, fresh, j, coverage):
     v = pf.fsub(V0, pf.fmul(r0, dI))
     V = pf.f24_min(pf.f24_max0(v), vmax)
     Ip = pf.fmul(iph, scale)
-    ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, gsh)
-    diode_only = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, ZERO)
-    capped = ceiling is not None and pf.f24_gt(V, ceiling)
-    skipped = fresh and j == 0
-    applied = capped and not skipped
+    widened = fresh and j == 0
+    normal = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, gsh)
+    ceiling = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, gsh, widened)
+    diode_only = pf.start_ceiling(Ip, I, pf.fmul(I, rs), b, c_mag, ZERO, widened)
+    capped = normal is not None and pf.f24_gt(V, normal)
+    applied = ceiling is not None and pf.f24_gt(V, ceiling)
     available = (pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
                  - pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS))
     cases = {
@@ -220,7 +221,8 @@ def lane_cases(row, out, fresh, j, coverage):
         "start capped at zero by the ceiling": applied and pf.f24_is_zero(ceiling),
         "ceiling out of range": ceiling is None and available > 0,
         "start capped by the shunt": applied and ceiling != diode_only,
-        "ceiling skipped on new terms": capped and skipped,
+        "ceiling widened on new terms": capped and widened and ceiling != normal,
+        "ceiling from the widening alone": widened and normal is None and applied,
         "ceiling kept in iterations 1 to 3 on new terms": capped and fresh and j != 0,
         "ceiling kept in iteration 0 on old terms": capped and not fresh and j == 0,
         "current above the photocurrent": out.above_ip,
