@@ -34,6 +34,7 @@ TILE_FLOORPLAN_SETTINGS := site,utilization,aspect,layout_growth,core_margin,mac
 TILE_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,port_buffer
 TILE_CTS_SETTINGS := clock_root_buffer,clock_buffers,cts_setup_margin
 TILE_GROUTE_SETTINGS := route_adjustment,route_setup_margin
+TILE_ROUTE_SETTINGS := eco_setup_margin
 TILE_FINAL_SETTINGS := fill_cells
 
 # stage, database before it, further scripts, settings
@@ -53,7 +54,7 @@ $(eval $(call tile_stage,2_floorplan,1_synth.v,flow/lib/floorplan.tcl flow/lib/p
 $(eval $(call tile_stage,3_place,2_floorplan.odb,flow/lib/floorplan.tcl flow/lib/scan.tcl,$(TILE_PLACE_SETTINGS)))
 $(eval $(call tile_stage,4_cts,3_place.odb,flow/lib/clock_gates.tcl $(TILE_FLOW)/clock.tcl,$(TILE_CTS_SETTINGS)))
 $(eval $(call tile_stage,5_1_groute,4_cts.odb,,$(TILE_GROUTE_SETTINGS)))
-$(eval $(call tile_stage,5_route,5_1_groute.odb,$(TILE_FLOW)/eco.tcl,))
+$(eval $(call tile_stage,5_route,5_1_groute.odb,$(TILE_FLOW)/eco.tcl,$(TILE_ROUTE_SETTINGS)))
 $(eval $(call tile_stage,6_final,5_route.odb,,$(TILE_FINAL_SETTINGS)))
 
 tile-floorplan: $(TILE)/2_floorplan.odb $(TILE)/2_floorplan.png

@@ -52,6 +52,7 @@ set cts_setup_margin 0
 # routing
 set route_adjustment 0.25
 set route_setup_margin 0
+set eco_setup_margin 5
 
 # final
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
