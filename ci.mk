@@ -1,14 +1,14 @@
 CI_OUT := build/ci
 
-.PHONY: ci ci-tests ci-function ci-tile ci-top
+.PHONY: ci ci-tests ci-sweep ci-function ci-tile ci-top
 
 # The top's part runs in a make of its own, which reads the tile's views once they exist: in one make
 # the top's synthesis was first built without them and then again by the equivalence step. The kept
 # proofs of the mutant survivors take about 25 minutes on one core, most of it the zero_above case, so
-# they run beside the bench's sign-off items and the tile's flow.
+# they run beside the bench's sign-off items, the model's sweep and the tile's flow.
 ci:
 	$(MAKE) ci-tests
-	$(MAKE) -j 3 mutant-proofs ci-function ci-tile
+	$(MAKE) -j 4 mutant-proofs ci-function ci-sweep ci-tile
 	$(MAKE) ci-top
 
 # unit, model and arithmetic tests
@@ -27,7 +27,10 @@ ci-tests:
 	python3 tests/scripts/test_handoff.py
 	python3 scripts/reset_x.py
 	python3 model/gen_tables.py --check
-	python3 model/sweep.py
+
+# the model's convergence sweep, about 800 cases
+ci-sweep:
+	python3 model/sweep.py -j 4
 
 # the link's held-result cases against two deliberate mutations of its ready logic, each of which must
 # fail the lk_in_ready check
