@@ -116,7 +116,7 @@ resets to zero.
 Address        Name         Content
 ============== ============ =============================================================================
 16y+0          rs           series resistance of a substring of module type y (y = 0 to 7), ohm
-16y+1          gsh          shunt conductance of a substring, S, at least 2^-12 S (see below)
+16y+1          gsh          shunt conductance of a substring, S, at least 2^-10 S (see below)
 16y+2          scale0       photocurrent scale of substring 0 of each module
 16y+3          scale1       photocurrent scale of substring 1
 16y+4          scale2       photocurrent scale of substring 2
@@ -141,9 +141,10 @@ Address        Name         Content
 0x200          status       read only, bits below
 ============== ============ =============================================================================
 
-The solver is specified for a gsh of at least 2^-12 S, a module shunt resistance of up to about 12 kohm. With a smaller
-or zero gsh a substring's knee is so sharp that a partially shaded string may not settle within eight steps. Such a
-value is accepted and used as written, and the results are then outside this specification.
+The solver is specified for a gsh of at least 2^-10 S, a module shunt resistance of up to about 3 kohm. With a smaller
+or zero gsh a substring's knee is so sharp that a partially shaded string may not settle within eight steps, and at
+2^-12 S a refresh of unchanged terms can already delay it by a step. Such a value is accepted and used as written, and
+the results are then outside this specification.
 
 ===== ============== ==================================================================================
 Bit   Name           Meaning

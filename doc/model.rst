@@ -229,8 +229,10 @@ settles within eight steps and stays within tolerance through step 16.
 
 Larger sets of such arrays are run under the same rule. 640 arrays (seeds 0 to 319 and 5000 to 5319) are moved to 5% of
 their lowest string open-circuit voltage, where the strings run near short circuit with several bypass knees close to
-the solution. 80 arrays (seeds 10000 to 10079) are run with the gsh of every type at 2^-12 S, the lowest gsh that a
-configuration may use, and moved to a random Vin up to the lowest open-circuit voltage.
+the solution. 80 arrays (seeds 10000 to 10079) are run with the gsh of every type at 2^-10 S, the lowest gsh that a
+configuration may use, and moved to a random Vin up to the lowest open-circuit voltage. Each has its operating-point
+terms written again unchanged before one of steps 1 to 7 (seed mod 7 plus 1), as the engine's refresh does every eight
+steps, which makes the next step a fresh one.
 
 Irradiance changes are run on 200 further arrays (seeds 20000 to 20199) at a random temperature from 270 to 330 K. Each
 is settled for 26 steps at a random Vin from 50 to 650 V, below its lowest open-circuit voltage, and then every
@@ -242,11 +244,9 @@ fails when more strings miss with the model's iteration than with release 1.4's,
 separately.
 
 Two cases are run by name. Four strings of type 2 with the same shading, settled at 300 V and moved to 36.68 V
-(``0x4212ba`` in f24), must settle within eight steps and stay through step 16. With the bounds cleared at every step they
-cycled between 9.40 and 10.86 A around 9.969 A. Four strings of type 0 at 301.75 K, settled at 525.05 V (``0x440343``)
-and then given about 0.912 times their irradiance, must be within tolerance after four iterations of that step. With the
-start ceiling in its first iteration the step ended at 4.71 A against 5.41 A. The irradiances of both cases are listed
-in ``model/sweep.py``.
+(``0x4212ba`` in f24), must settle within eight steps and stay through step 16. Four strings of type 0 at 301.75 K,
+settled at 525.05 V (``0x440343``) and then given about 0.912 times their irradiance, must be within tolerance after four
+iterations of that step. The irradiances of both cases are listed in ``model/sweep.py``.
 
 A current is within tolerance when it is within 1 mA of the reference plus the reference conductance times two ulp of Vin
 in f24. The second term is the resolution of the string voltage sum (15.6 mV between 512 and 1024 V), which limits every

@@ -313,8 +313,9 @@ SHADED_LOW_VIN = 111.0
 LOW_VIN_FRACTION = 0.05
 LOW_VIN_SEEDS = (range(0, 320), range(5000, 5320))
 
-# random arrays with every type's gsh at the lower bound of the register table
-SHUNT_BOUND = 2.0 ** -12
+# random arrays with every type's gsh at the lower bound of the register table, each with its terms written again
+# unchanged before one of steps 1 to 7, as the engine's refresh does
+SHUNT_BOUND = 2.0 ** -10
 SHUNT_BOUND_SEEDS = range(10000, 10080)
 
 # random arrays settled at a Vin of 50 to 650 V, then every irradiance 2 to 15% lower or higher for one step
@@ -415,11 +416,15 @@ def shunt_bound_array(seed):
     return bench, rng.uniform(0.0, open_circuit(bench))
 
 
-def shaded_run(name, build, argument):
-    """Steps to settle for good (None if not within SHADED_STEPS), the worst error at the end, and Vin."""
+def shaded_run(name, build, argument, refresh=None):
+    """Steps to settle for good (None if not within SHADED_STEPS), the worst error at the end, and Vin. The terms
+    are written again unchanged before step refresh."""
     bench, vin = build(*argument)
     settled = None
     for n in range(1, SHADED_STEPS + 1):
+        if n == refresh:
+            for m in range(en.MODULES):
+                bench.tile.write_op(m, bench.tile.op_memory[m])
         results, iterations = bench.step(vin)
         outcome = evaluate(bench, vin, results, iterations)
         if within(outcome):
@@ -569,7 +574,8 @@ def main():
                         + [("random array %d" % seed, shaded_array, (seed,)) for seed in range(arguments.arrays)])
         low_vin = [submit(pool, shaded_run, [("seed %d" % seed, low_vin_array, (seed,)) for seed in seeds])
                    for seeds in LOW_VIN_SEEDS]
-        shunt = submit(pool, shaded_run, [("seed %d" % seed, shunt_bound_array, (seed,)) for seed in SHUNT_BOUND_SEEDS])
+        shunt = submit(pool, shaded_run, [("seed %d" % seed, shunt_bound_array, (seed,), seed % 7 + 1)
+                                               for seed in SHUNT_BOUND_SEEDS])
     if arguments.grid:
         grid_jobs = submit(pool, settle_from, [(level, irradiance, vin, lanes) for _, level in GRID_STARTS
                                                for irradiance in GRID_IRRADIANCE for vin in GRID_VINS])
@@ -615,7 +621,7 @@ def main():
         shunt = shunt.get()
         sets = [("5%% of open circuit, seeds %s" % seeds_text(seeds), rows)
                 for seeds, rows in zip(LOW_VIN_SEEDS, low_vin)]
-        sets.append(("gsh of 2^-12 S, seeds %s" % seeds_text(SHUNT_BOUND_SEEDS), shunt))
+        sets.append(("gsh of 2^-10 S, seeds %s" % seeds_text(SHUNT_BOUND_SEEDS), shunt))
         print()
         print("Random shaded arrays settled at %g V and moved to a new Vin: arrays that settle within %d steps and "
               "stay through step %d" % (SHADED_SETTLE_VIN, LIMIT_STEPS, SHADED_STEPS))
