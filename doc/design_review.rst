@@ -14,7 +14,9 @@ phases, and partially shaded strings at low Vin. A seventh set (P2 to P4) came f
 requirements, the plan and the changed specification, which found these faults in the solver as it stands; its
 findings on the mend itself are in the mend's run record. An eighth set (P5 and P6) came from the same kind of review of
 the mend that was kept (the start ceiling with the shunt's bound, and the bounds with their filters), worked through the
-model on about 1,900 cases.
+model on about 1,900 cases. A ninth set (P7 and P8) came from the same kind of review of the second mend (bounds kept
+across steps, the fresh step and the lower limit on gsh), given the requirements and the specification and worked
+through the model on about 900 cases.
 
 .. list-table::
    :header-rows: 1
@@ -284,13 +286,17 @@ model on about 1,900 cases.
        knees with dimax-bounded steps.
      - high
      - Each start is capped at the start ceiling, the lower of the junction voltages at which the diode alone and the
-       shunt alone carry Ip - I, in fixed point. Within each step the string update keeps bounds on the current and
-       halves a step that would reach one, with no low bound from an iteration in which a substring left bypass or kept
-       a positive voltage above its photocurrent, and no high bound from one in which a substring fell below zero. The
-       case settles in the second step. Still open: 3 of 640 random shaded arrays moved to 5% of their open-circuit
-       voltage (arrays 24, 43 and 45 at 37 to 41 V, strings with several knees near the solution) cycle over two
-       steps.
-     - ``model/sweep.py`` (17 shaded cases), the model test of the case, the ``sweep`` bench run's shaded part
+       shunt alone carry Ip - I, in fixed point. The string update keeps bounds on the current and halves a step that
+       would reach one, with no low bound from an iteration in which a substring left bypass or kept a positive voltage
+       above its photocurrent, and no high bound from one in which a substring fell below zero. The bounds are kept
+       across steps, low until Vin rises and high until Vin falls, and both until new terms arrive, since at a low Vin
+       a shaded string sets a bound in only one or two iterations of a step: four strings of type 2 moved to 36.68 V
+       cycled between 9.40 and 10.86 A around 9.969 A while the bounds were cleared at every step. A halfway point
+       that rounds back to I takes the bound, so a bound from an overstated SV cannot hold I. The case settles in the
+       third step, and 640 random arrays at 5% of open circuit settle within eight steps.
+     - ``model/sweep.py`` (17 shaded cases, 640 arrays at 5% of open circuit, the type 2 case), the model tests of
+       both cases, the ``sweep`` bench run's inputs 0 to 3 (fails on the RTL before the mend), the solver benches'
+       kept-bound and halfway cases, ``make solver-mutations``
    * - P2
      - Four strings of type 6 at 1000 W/m2 and 248.15 K, settled at 521.9823 V and moved to 520.9823 V, stay at
        8.039062 A against 8.042785 A, 3.72 mA off against a tolerance of 1.33 mA. Twenty substrings hold a start of
@@ -308,10 +314,12 @@ model on about 1,900 cases.
      - Open. The start ceiling makes falls on shaded strings slower (P5).
      - no test yet
    * - P4
-     - With gsh = 0 a string stays at a fixed error (7.357 A off at 524.2 V).
+     - With gsh = 0 a string stays at a fixed error (7.357 A off at 524.2 V). With the first mend of P1, 120 of 320
+       random shaded strings with gsh = 0 at a random Vin are not settled after eight steps.
      - low
-     - Open. The specification could require gsh > 0.
-     - no test yet
+     - The register table requires a gsh of at least 2^-10 S (a module shunt resistance of up to about 3 kohm). At that
+       limit, random shaded arrays settle within eight steps with a refresh of unchanged terms at any step (P7).
+     - ``model/sweep.py`` (80 arrays at the limit, each with a refresh)
    * - P5
      - A photocurrent fall on a partially shaded string often needs two to five steps where the unmended solver took
        one: types 4, 0, 3 and 4 at 276.35 K, settled at 446.08 V, every photocurrent 0.166 A lower, string 3 reads
@@ -320,13 +328,34 @@ model on about 1,900 cases.
        overshoots. Of 77 random falls, 40 miss the four-iteration rule against 8 unmended; rises improve (59 of 73
        against 65).
      - medium
-     - Open. The sweep's photocurrent steps pass, with less margin (400 V and -1 A now needs four iterations).
-     - no test yet
+     - Iteration 0 of a step on new terms widens the ceiling's available current by 1 A, so the substrings near their
+       knee start near the diode's knee instead of low on the shunt line. Four strings of type 0 at 525.05 V given
+       0.912 times their irradiance are within tolerance after one iteration (4.71 A against 5.41 A before). Over 200
+       random falls and 200 rises the four-iteration rule is missed less often than by release 1.4's iteration.
+     - ``model/sweep.py`` (the type 0 case, 400 falls and rises against release 1.4's iteration), the model test of
+       the case, the lane bench's widened-ceiling cases, ``make solver-mutations``
    * - P6
      - The start ceiling can lie below the solution where Ip - I is under about 38 units of 2^-12 A and Gsh is below
        2^-13 S: type 7 at 358.15 K and 50 W/m2 with Gsh = 0 gives C = 3.486 V against 3.887 V, since A is truncated
        by up to one unit and the bias does not cover it there. No string current was seen to move (r is 2,000 to
        2,800 ohm there).
      - low
-     - Open. The specification states the exception.
-     - no test yet
+     - Outside the specified range: the register table requires a gsh of at least 2^-10 S (P4).
+     - the model test of the ceiling against the solution, at gsh of 2^-13 S and above
+   * - P7
+     - The first form of the P5 mend took no start ceiling at all in iteration 0 of a step on new terms. With gsh at
+       2^-12 S, types 1, 0, 2 and 6 at 248.15 K, settled at 300 V and moved to 31.69 V, a refresh of unchanged terms
+       before step 5 threw string 3 from 15.7 mA to 3,984 mA off, and the strings settled at step 9. A substring still
+       settling started far above its solution with no ceiling, which overstated SV. Six of 88 such runs missed the
+       eight-step rule.
+     - high
+     - The ceiling is widened by 1 A on new terms instead of dropped, and the register table requires a gsh of at
+       least 2^-10 S. At 2^-12 S, 3 of 40 arrays with a refresh at each of steps 1 to 8 still settle at step 9 or 10,
+       and none at 2^-10 S.
+     - ``model/sweep.py`` (80 arrays at the gsh limit, each with a refresh of unchanged terms)
+   * - P8
+     - "Written since the tile's last step" left open whether the start or the end of that step was meant, while the
+       feeder writes the terms from cycle 500 and the string updates of the step run to about cycle 555.
+     - low
+     - The specification says after the start of the tile's last step, which is where the tile takes the flag.
+     - the solver benches and the tile smoke test, which follow the model

@@ -181,8 +181,9 @@ voltage. Step 2 instead takes the Newton step of the substring that will leave b
 disabled string still runs and reports +0 and +0. A cold start sets I and dI to +0 and marks the string cold, so its first
 iteration starts every substring from zero without reading the state memory. Reset leaves every string cold.
 
-A step is fresh when the tile's operating-point memory was written since the tile's last step, so that every step
-after a refresh, an initialization or an applied configuration is fresh. Vp is the string's Vin at its last iteration
+A step is fresh when the tile's operating-point memory was written after the start of the tile's last step, so that
+every step after a refresh, an initialization or an applied configuration is fresh. The tile takes the flag at the
+start of each step. Vp is the string's Vin at its last iteration
 0. Reset and a cold start clear both bounds.
 
 Low is the highest current at which SV lay above Vin and high the lowest at which it did not, so the solution lies
