@@ -46,7 +46,7 @@ TOP_FLOORPLAN_SETTINGS := site,utilization,layout_growth,core_margin,macro_halo,
 TOP_PLACE_SETTINGS := place_density,place_setup_margin,scan_in_port,scan_out_port,scan_plan,scan_avoid_last,scan_end_chains,scan_end_exclude,port_buffer
 TOP_CTS_SETTINGS := clock_trunk_buffer,clock_root_buffer,clock_buffers,clock_repeater_distance,memory_clock_levels,clock_balance_buffer,clock_balance_stages,clock_balance_sizes,band_strip_rows,cts_setup_margin,tile_pattern,tile_count,memory_master,macro_halo
 TOP_GROUTE_SETTINGS := route_adjustment,route_setup_margin
-TOP_ROUTE_SETTINGS := eco_setup_margin,port_skew_target,port_skew_passes,port_hold_margin,parasitics_extractor
+TOP_ROUTE_SETTINGS := eco_setup_margin,port_skew_target,port_skew_passes,port_hold_margin,port_hold_output_margin,parasitics_extractor
 TOP_FINAL_SETTINGS := fill_cells,parasitics_extractor
 TOP_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF) $(TOP_TILE_CLOCK)
 

@@ -1,9 +1,9 @@
-read_routed_parasitics 5_route
-
 # Setup and hold on the extracted wires. The ring's copies from the written set to the held set lose
 # about 15 ps of hold between the global routes and extraction, more than the margin of the earlier
-# repairs, and setup can lose as much on the long band nets.
+# repairs, and setup can lose as much on the long band nets. The incremental route starts before the
+# extraction is read, since starting it puts the timing back on the global routes' estimate.
 global_route -start_incremental
+read_routed_parasitics 5_route
 
 # Case analysis holds scan_en in the functional constraints, which hides its slew from repair, and
 # timing repair would strip the buffers of a net it takes as constant. The enable's tree to every
@@ -182,6 +182,11 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # clock's inputs port_hold_margin early, and their minimum input delay is set back after it.
 set core_inputs [get_ports -filter "direction == input" {lk_* fs_* rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $core_inputs
+
+# The top's own chains end on hub registers beside their scan_out pins, so those paths are short. Timed
+# flat, the port reference is a tile register that clocks up to 28 ps later than the top's own view
+# assumes, and on top-28 five of them missed hold at FF by up to 17.1 ps.
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_output_margin}] $core_scan_outputs
 repair_timing -hold -hold_margin $hold_margin
 read_constraints
 set_propagated_clock [all_clocks]

@@ -94,6 +94,7 @@ set eco_setup_margin 20
 set port_skew_target 30
 set port_skew_passes 2
 set port_hold_margin 20
+set port_hold_output_margin 40
 set parasitics_extractor open
 
 # final
