@@ -179,8 +179,10 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # Sign-off counts the port budgets from the register nearest the mean clock arrival on its own
 # extraction. On top-26 that register sat some 18 ps ahead of the flow's reference, and 28 of the
 # link's port registers missed hold by up to 11.5 ps at FF. The hold repair takes the data of the core
-# clock's inputs port_hold_margin early, and their minimum input delay is set back after it.
-set core_inputs [get_ports -filter "direction == input" {lk_* fs_* rst_n}]
+# clock's inputs port_hold_margin early, and their minimum input delay is set back after it. rst_n is
+# left out: its path to lk_in_ready crosses the block's edge in one cycle, and on top-28 the hold
+# buffers that the margin put on it left setup 4.2 ps short when timed flat.
+set core_inputs [get_ports -filter "direction == input" {lk_* fs_*}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $core_inputs
 
 # The top's own chains end on hub registers beside their scan_out pins, so those paths are short. Timed
