@@ -415,6 +415,40 @@ def test_mono_fall_within_four_iterations():
     assert result["passed"], result
 
 
+def test_refresh_at_the_gsh_limit():
+    # random types with 20% of the modules shaded and every gsh at the register table's limit of 2^-10 S, settled at
+    # 300 V and moved to a low Vin, with the terms written again unchanged before the third step; with no ceiling in
+    # the first iteration of that step a settling substring started far above its solution and the strings settled
+    # only in step 9
+    rng = random.Random(7004)
+    types = tuple(rng.randrange(len(ph.MODULE_TYPES)) for _ in range(en.STRINGS))
+    temperature = rng.choice([248.15, 298.15, 358.15])
+    irradiance = []
+    for _ in range(en.MODULES):
+        g = rng.uniform(600.0, 1100.0)
+        if rng.random() < 0.2:
+            g *= rng.uniform(0.1, 0.5)
+        irradiance.append(g)
+    bench = sw.StringBench(types=types)
+    for k in range(en.STRINGS):
+        bench.tile.write_cfg(8 * k + en.CFG_GSH, F(2.0 ** -10))
+    for t in set(types):
+        bench.config.types[t]["gsh"] = F(2.0 ** -10)
+    bench.set_irradiance(irradiance, temperature)
+    for _ in range(12):
+        bench.step(300.0)
+    vin = rng.uniform(0.0, 0.12 * min(solver.voltage(0.0) for solver in bench.solvers()))
+
+    settled = None
+    for n in range(1, 17):
+        if n == 3:
+            for m in range(en.MODULES):
+                bench.tile.write_op(m, bench.tile.op_memory[m])
+        results, iterations = bench.step(vin)
+        settled = (settled or n) if sw.within(sw.evaluate(bench, vin, results, iterations)) else None
+    assert settled is not None and settled <= 4, (types, temperature, vin, settled)
+
+
 # tile
 
 def test_cold_start_ignores_state_memory():
