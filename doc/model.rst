@@ -255,9 +255,8 @@ the current tolerance. A photocurrent step passes when every string is within to
 and stays there. A limit case passes when it settles within eight steps, before the input's next refresh.
 
 The sweep spreads its cases over eight processes by default (``-j``). The tables below are the output of
-``python3 model/sweep.py --grid`` on the model of commit ``9af80d3``, which took 443 s, the grid most of it. The tables
-of the random arrays, the irradiance changes and the named cases are from the default run on the model of commit
-``43e2519``, which took 293 s with ``-j 8`` on a shared 15-core machine.
+``python3 model/sweep.py --grid -j 4`` on the model of commit ``d7d40dd`` (unchanged since ``a8cdab8``), which took 652 s
+on a shared 15-core machine.
 
 Photocurrent steps from a settled point. The settle column is the number of steps from a cold start, and the iterations
 column the iterations after the step until every string stays within tolerance.
@@ -268,45 +267,45 @@ Vin (V)  dIph (A)  settle  I of strings 0 to 3 (A)  worst dI / limit (mA)  worst
 6        -1        3       6.312 6.749 6.522 6.915  +0.11 / 1.00           0.00          1           pass
 6        -0.5      3       6.812 7.249 7.021 7.415  +0.15 / 1.00           0.00          1           pass
 6        +0.5      3       7.811 8.248 8.019 8.414  -0.16 / 1.00           0.00          1           pass
-6        +1        3       8.311 8.748 8.519 8.914  -0.34 / 1.00           0.00          1           pass
+6        +1        3       8.311 8.748 8.519 8.914  +0.34 / 1.00           0.00          1           pass
 50       -1        3       6.307 6.745 6.509 6.910  +0.17 / 1.00           0.00          1           pass
 50       -0.5      3       6.807 7.244 7.008 7.410  -0.12 / 1.00           0.00          1           pass
 50       +0.5      3       7.806 8.244 8.006 8.410  +0.20 / 1.00           0.00          1           pass
-50       +1        3       8.306 8.744 8.505 8.909  -0.28 / 1.00           0.00          1           pass
-100      -1        3       6.301 6.740 6.494 6.904  -0.14 / 1.00           0.01          1           pass
-100      -0.5      3       6.800 7.239 6.993 7.404  -0.13 / 1.00           0.01          1           pass
-100      +0.5      3       7.799 8.239 7.991 8.404  -0.23 / 1.00           0.00          1           pass
-100      +1        3       8.299 8.739 8.490 8.903  -0.32 / 1.00           0.03          1           pass
-200      -1        3       6.288 6.730 6.461 6.893  -0.14 / 1.00           0.12          1           pass
-200      -0.5      3       6.788 7.229 6.960 7.393  +0.11 / 1.00           0.01          1           pass
-200      +0.5      3       7.787 8.229 7.958 8.392  -0.30 / 1.00           0.13          1           pass
-200      +1        3       8.287 8.729 8.456 8.892  -0.32 / 1.00           0.05          1           pass
-300      -1        3       6.276 6.720 6.360 6.881  +0.19 / 1.00           0.11          2           pass
+50       +1        3       8.305 8.744 8.505 8.909  -0.28 / 1.00           0.00          1           pass
+100      -1        3       6.301 6.740 6.494 6.904  +0.06 / 1.00           0.01          1           pass
+100      -0.5      3       6.801 7.239 6.993 7.404  +0.14 / 1.00           0.00          1           pass
+100      +0.5      3       7.799 8.239 7.991 8.404  -0.23 / 1.00           0.01          1           pass
+100      +1        3       8.299 8.739 8.490 8.903  +0.27 / 1.00           0.01          1           pass
+200      -1        3       6.288 6.730 6.462 6.893  -0.12 / 1.00           0.09          1           pass
+200      -0.5      3       6.788 7.229 6.960 7.393  -0.11 / 1.00           0.00          1           pass
+200      +0.5      3       7.787 8.229 7.958 8.392  -0.30 / 1.00           0.17          1           pass
+200      +1        3       8.287 8.728 8.456 8.892  -0.29 / 1.00           0.05          1           pass
+300      -1        3       6.276 6.719 6.360 6.881  +0.06 / 1.04           0.18          2           pass
 300      -0.5      3       6.775 7.219 6.850 7.381  +0.16 / 1.00           0.01          1           pass
-300      +0.5      3       7.774 8.219 7.828 8.381  -0.16 / 1.00           0.09          1           pass
-300      +1        3       8.274 8.718 8.315 8.880  -0.26 / 1.00           0.21          2           pass
-400      -1        3       6.260 6.709 5.531 6.865  +0.31 / 1.01           0.33          4           pass
-400      -0.5      3       6.760 7.209 5.955 7.364  -0.16 / 1.00           0.39          1           pass
-400      +0.5      3       7.758 8.208 6.802 8.363  -0.31 / 1.00           0.83          1           pass
-400      +1        3       8.257 8.708 7.226 8.863  +0.41 / 1.01           1.22          1           pass
-500      -1        3       6.197 6.685 5.464 6.748  +0.17 / 1.02           0.63          3           pass
-500      -0.5      3       6.692 7.184 5.886 7.240  -0.21 / 1.02           0.48          1           pass
-500      +0.5      3       7.681 8.181 6.731 8.223  -0.19 / 1.02           0.48          1           pass
-500      +1        3       8.175 8.679 7.153 8.713  +0.35 / 1.04           0.49          2           pass
-550      -1        3       6.025 6.630 5.275 6.371  +0.06 / 1.20           0.25          3           pass
-550      -0.5      3       6.506 7.125 5.679 6.839  -0.20 / 1.30           0.56          3           pass
-550      +0.5      3       7.462 8.113 6.476 7.770  +0.33 / 1.52           0.17          2           pass
+300      +0.5      3       7.774 8.219 7.828 8.381  +0.22 / 1.00           0.49          1           pass
+300      +1        3       8.274 8.719 8.315 8.880  +0.24 / 1.00           0.26          2           pass
+400      -1        3       6.260 6.709 5.531 6.865  -0.09 / 1.00           0.56          1           pass
+400      -0.5      3       6.760 7.208 5.955 7.364  -0.10 / 1.00           0.39          1           pass
+400      +0.5      3       7.758 8.208 6.802 8.363  -0.21 / 1.00           0.31          1           pass
+400      +1        3       8.258 8.708 7.226 8.862  -0.14 / 1.00           0.48          1           pass
+500      -1        3       6.197 6.685 5.464 6.748  -0.13 / 1.01           0.63          1           pass
+500      -0.5      3       6.693 7.184 5.887 7.240  -0.11 / 1.01           0.62          1           pass
+500      +0.5      3       7.681 8.181 6.731 8.223  -0.19 / 1.02           0.59          1           pass
+500      +1        3       8.175 8.679 7.153 8.713  +0.11 / 1.04           0.49          2           pass
+550      -1        3       6.025 6.630 5.275 6.371  -0.07 / 1.28           0.25          2           pass
+550      -0.5      3       6.506 7.125 5.679 6.839  +0.13 / 1.46           0.61          2           pass
+550      +0.5      3       7.462 8.114 6.476 7.770  +0.33 / 1.52           0.14          2           pass
 550      +1        3       7.937 8.607 6.869 8.231  -0.14 / 1.55           0.39          2           pass
-600      -1        3       5.401 6.406 4.404 5.016  +0.28 / 1.66           1.78          4           pass
-600      -0.5      3       5.835 6.885 4.746 5.414  +0.75 / 2.46           0.03          2           pass
+600      -1        3       5.401 6.406 4.405 5.015  -0.21 / 1.66           0.14          2           pass
+600      -0.5      3       5.835 6.885 4.746 5.413  +0.33 / 1.88           0.02          2           pass
 600      +0.5      3       6.690 7.837 5.408 6.196  +0.68 / 1.98           0.03          2           pass
 600      +1        3       7.110 8.310 5.728 6.579  +0.21 / 1.86           0.17          2           pass
-650      -1        2       3.619 5.549 2.602 1.588  +0.83 / 1.92           0.25          3           pass
-650      -0.5      2       3.960 5.972 2.864 1.876  -1.36 / 3.98           0.30          2           pass
+650      -1        2       3.619 5.548 2.601 1.589  -0.25 / 2.63           0.21          2           pass
+650      -0.5      2       3.960 5.973 2.864 1.878  +1.07 / 1.98           0.32          2           pass
 650      +0.5      2       4.622 6.808 3.369 2.872  +0.64 / 2.83           0.25          1           pass
 650      +1        2       4.943 7.219 3.612 3.371  +0.61 / 2.59           0.27          2           pass
-700      -1        2       0.147 3.098 0.000 1.353  -0.54 / 3.20           0.23          2           pass
-700      -0.5      2       0.387 3.419 0.145 1.852  +0.76 / 2.92           0.29          1           pass
+700      -1        2       0.147 3.098 0.000 1.353  -0.84 / 3.20           0.23          2           pass
+700      -0.5      2       0.387 3.418 0.145 1.852  -0.86 / 3.27           0.25          2           pass
 700      +0.5      2       0.853 4.044 0.524 2.850  +0.39 / 2.98           0.25          2           pass
 700      +1        2       1.075 4.346 0.706 3.348  -3.30 / 3.89           0.27          2           pass
 750      -1        2       0.000 0.000 0.000 1.329  +0.04 / 1.02           0.10          1           pass
@@ -329,7 +328,7 @@ night, Vin = 0                               0        0         1      0.000 0.0
 night, Vin = -1 mV                           -0.001   0         1      0.000 0.000 0.000 0.000  +0.00 / 1.00           0              pass
 sunrise at Vin = 0                           0        800       3      7.312 7.749 7.522 7.915  +0.04 / 1.00           0              pass
 back to normal operation                     600      800       2      6.264 7.361 5.081 5.806  +0.20 / 1.93           0              pass
-cold start in low light                      300      100       2      0.877 0.939 0.829 0.955  -0.02 / 1.00           0              pass
+cold start in low light                      300      100       4      0.877 0.939 0.829 0.955  +0.25 / 1.02           0              pass
 all bypassed at 0 V, Vin above open circuit  900      150       2      0.000 0.000 0.000 0.000  +0.00 / 1.96           0              pass
 ===========================================  =======  ========  =====  =======================  =====================  =============  ======
 
@@ -340,19 +339,19 @@ case                                 types    Vin (V)  steps  I of strings 0 to 
 ===================================  =======  =======  =====  =========================  =====================  ======
 type 6, modules 0 and 1 at 100 W/m2  6 6 6 6  100.0    3      8.633 8.633 8.633 8.633    -0.18 / 1.00           pass
 random array 0                       6 6 0 4  14.7     4      9.343 8.995 9.839 10.563   +0.28 / 1.00           pass
-random array 1                       2 1 4 1  542.8    3      5.766 5.567 6.040 5.224    -0.12 / 1.18           pass
+random array 1                       2 1 4 1  542.8    3      5.766 5.568 6.040 5.224    +0.06 / 1.05           pass
 random array 2                       0 1 1 5  12.3     4      9.918 8.753 8.410 9.846    +0.32 / 1.00           pass
 random array 3                       3 2 5 7  602.2    3      5.878 5.861 2.682 6.664    +0.09 / 1.06           pass
-random array 4                       3 4 1 6  76.4     4      9.017 10.181 8.447 8.740   -0.24 / 1.03           pass
-random array 5                       4 5 0 7  107.1    4      10.659 7.973 8.230 10.437  -0.12 / 1.01           pass
+random array 4                       3 4 1 6  76.4     4      9.017 10.181 8.447 8.740   +0.28 / 1.02           pass
+random array 5                       4 5 0 7  107.1    4      10.659 7.973 8.230 10.437  +0.12 / 1.01           pass
 random array 6                       1 7 4 0  7.1      3      8.839 10.677 10.842 9.699  +0.26 / 1.00           pass
 random array 7                       5 2 6 0  21.8     4      8.819 9.918 9.168 9.878    +0.28 / 1.01           pass
 random array 8                       3 5 6 2  102.0    3      8.693 7.841 8.269 9.733    -0.17 / 1.01           pass
 random array 9                       7 5 4 2  608.2    3      6.078 4.572 5.082 6.309    +0.71 / 2.86           pass
-random array 10                      0 6 7 0  69.8     3      9.469 8.534 10.308 9.563   +0.27 / 1.01           pass
-random array 11                      7 7 7 3  366.0    3      7.800 6.894 8.542 7.234    +0.16 / 1.13           pass
-random array 12                      7 4 5 2  75.3     4      9.891 9.811 9.235 9.197    -0.21 / 1.01           pass
-random array 13                      4 4 2 3  71.1     4      10.485 9.513 9.681 9.173   +0.32 / 1.00           pass
+random array 10                      0 6 7 0  69.8     3      9.469 8.533 10.308 9.563   +0.21 / 1.00           pass
+random array 11                      7 7 7 3  366.0    4      7.800 6.893 8.542 7.234    -0.13 / 1.03           pass
+random array 12                      7 4 5 2  75.3     4      9.891 9.810 9.236 9.198    +0.19 / 1.01           pass
+random array 13                      4 4 2 3  71.1     3      10.485 9.513 9.681 9.173   +0.32 / 1.00           pass
 random array 14                      1 3 4 4  80.5     3      8.209 8.747 8.682 10.083   -0.19 / 1.01           pass
 random array 15                      3 0 0 2  334.1    1      7.035 7.172 7.651 8.558    +0.20 / 1.21           pass
 ===================================  =======  =======  =====  =========================  =====================  ======
@@ -360,34 +359,34 @@ random array 15                      3 0 0 2  334.1    1      7.035 7.172 7.651 
 Random shaded arrays settled at 300 V and moved to a new Vin, with the arrays that settled in one to four and in five
 to eight steps.
 
-======================================  =====  =============  ============================  =====================  ======
-arrays                                  count  Vin (V)        settled in 1 2 3 4 5-8 steps  worst dI / limit (mA)  failed
-======================================  =====  =============  ============================  =====================  ======
-5% of open circuit, seeds 0 to 319      320    36.1 to 43.9   0 0 137 180 3                 +0.39 / 1.02           0
-5% of open circuit, seeds 5000 to 5319  320    35.9 to 42.0   0 0 141 167 12                -0.41 / 1.02           0
-gsh of 2^-12 S, seeds 10000 to 10079    80     11.1 to 752.8  2 5 20 23 30                  -1.53 / 4.09           0
-======================================  =====  =============  ============================  =====================  ======
+======================================  =====  =============  ============================  =====================  ======  ======
+arrays                                  count  Vin (V)        settled in 1 2 3 4 5-8 steps  worst dI / limit (mA)  failed  result
+======================================  =====  =============  ============================  =====================  ======  ======
+5% of open circuit, seeds 0 to 319      320    36.1 to 43.9   0 0 137 180 3                 +0.39 / 1.02           0       pass
+5% of open circuit, seeds 5000 to 5319  320    35.9 to 42.0   0 0 141 167 12                -0.41 / 1.02           0       pass
+gsh of 2^-10 S, seeds 10000 to 10079    80     11.1 to 752.8  2 9 20 21 28                  -0.38 / 1.01           0       pass
+======================================  =====  =============  ============================  =====================  ======  ======
 
 Irradiance falls and rises, with the strings that were not within tolerance after four iterations of the step.
 
 ======  ======  =======  ===============  ======  =====================  ======
 change  arrays  strings  most iterations  missed  missed by release 1.4  result
 ======  ======  =======  ===============  ======  =====================  ======
-fall    200     800      4                44      70                     pass
+fall    200     800      4                41      70                     pass
 rise    200     800      4                469     568                    pass
 ======  ======  =======  ===============  ======  =====================  ======
 
 The sweep also lists the cases in which more strings miss than with release 1.4. There were four, two falls and two rises
-with one string more each (seeds 20046, 20113, 20136 and 20192).
+with one string more each (seeds 20046, 20099, 20136 and 20192).
 
 The cases run by name.
 
-=================================  =======  =======  ==========  =====  =======================  =====================
-case                               types    Vin (V)  measure     value  I of strings 0 to 3 (A)  worst dI / limit (mA)
-=================================  =======  =======  ==========  =====  =======================  =====================
-type 2 shaded at 36.7 V            2 2 2 2  36.68    steps       3      9.969 9.969 9.969 9.969  +0.31 / 1.00
-type 0 shaded, 8.8% fall at 525 V  0 0 0 0  525.05   iterations  1      5.406 5.406 5.406 5.406  -0.09 / 1.22
-=================================  =======  =======  ==========  =====  =======================  =====================
+=================================  =======  =======  ==========  =====  =======================  =====================  ======
+case                               types    Vin (V)  measure     value  I of strings 0 to 3 (A)  worst dI / limit (mA)  result
+=================================  =======  =======  ==========  =====  =======================  =====================  ======
+type 2 shaded at 36.7 V            2 2 2 2  36.68    steps       3      9.969 9.969 9.969 9.969  +0.31 / 1.00           pass
+type 0 shaded, 8.8% fall at 525 V  0 0 0 0  525.05   iterations  1      5.406 5.406 5.406 5.406  -0.09 / 1.22           pass
+=================================  =======  =======  ==========  =====  =======================  =====================  ======
 
 Steps to settle, and stay settled, after a change of irradiance at constant Vin from three start states (a cold tile, a
 tile settled in the dark, a tile settled at 800 W/m2).
@@ -395,27 +394,27 @@ tile settled in the dark, a tile settled at 800 W/m2).
 ========  ========  ===  =====  =====  =====  =====  =====
 start     G (W/m2)  0 V  100 V  300 V  500 V  600 V  700 V
 ========  ========  ===  =====  =====  =====  =====  =====
-cold      30        1    1      1      2      1      1
-cold      100       1    1      2      1      2      1
+cold      30        1    1      1      4      1      1
+cold      100       1    1      4      1      2      1
 cold      300       2    2      2      2      2      1
 cold      800       3    3      3      3      3      2
 cold      1100      4    4      4      4      3      2
-dark      30        1    1      1      2      1      1
-dark      100       1    1      2      1      2      1
+dark      30        1    1      1      4      1      1
+dark      100       1    1      4      1      2      1
 dark      300       2    2      2      2      2      1
 dark      800       3    3      3      3      3      2
 dark      1100      4    4      4      4      3      2
-800 W/m2  30        2    3      3      4      3      2
-800 W/m2  100       2    3      4      3      3      2
+800 W/m2  30        2    3      3      6      3      2
+800 W/m2  100       2    3      6      3      3      2
 800 W/m2  300       2    2      2      3      2      2
 800 W/m2  800       1    1      1      1      1      1
 800 W/m2  1100      2    2      2      2      2      1
 ========  ========  ===  =====  =====  =====  =====  =====
 
 The model passes every case. The worst step errors are those near open circuit, where the current error is set by the
-voltage resolution. Photocurrent falls take more iterations than before the start ceiling (design review P5): at 400 V a
-fall of 1 A needs all four. The slowest limit cases take three steps, and every start state of the grid settles within
-four. The ``limits`` bench run has a harder case: a string at Vin = -1 mV whose modules are half under a cloud edge
+voltage resolution. Every photocurrent step is within tolerance after at most two iterations. The slowest limit case, a
+cold start in low light, takes four steps, and the slowest changes of the grid take six (a tile settled at 800 W/m2 moved
+to 30 W/m2 at 500 V and to 100 W/m2 at 300 V). The ``limits`` bench run has a harder case: a string at Vin = -1 mV whose modules are half under a cloud edge
 reaches Imax once before it settles.
 
 Tests

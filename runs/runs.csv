@@ -61,3 +61,7 @@ tile-16a,626f5ae,pv_tile,route,-169.2,-53230.9,1.6,,0,,"first layout of the mend
 tile-16,f6896f5,pv_tile,route,13.6,0.0,6.6,,0,13563.8,"mended tile with Gsh's and b's tables registered a stage earlier: 75921 cells and 16732 flops in synthesis, die 104.8 x 186.8 um (19573 um2 against 18600), utilization 70.4%, chains of 1045 and 1046 flops, 0 of 35 floorplan misses; SLVT 19.9% placed, 18.1% of 85236 final cells; flow figures"
 top-26,f6896f5,pv_engine,route,21.6,0.0,7.0,,0,12239.0,"top on tile-16 with the balance's last stage sized (BUFx2, lag 5.0 ps estimated, 18.3 ps routed): die 971.7 x 193.3 um (187844 um2 against 186100), utilization 60.1%, 0 of 208 floorplan misses; SLVT 4.5% placed, 12.7% of 74907 final cells; clock-gating 98.4% of 15050 flops; bench 16 of 16 at latency 580; scan shift 144 chains, reset_x 6 runs, hand-off 16 of 16, flat timing passes (hold +5.0 ps at FF); sign-off with --record, stopped before drc ended: slack failed hold at FF by 11.5 ps on 28 ends (lk_in_data to u_link.step_vin), clocks failed port skew at 49.3 ps (u_link.step_vin[28]), and bench, equiv, rtl, lvs, power, ir, routing, coverage, gatesim and mutants passed"
 top-27,cea71bc,pv_engine,route,18.0,0.0,7.0,,0,12298.7,"top-26 with the route ECO keeping 20 ps of hold in hand on the core clock's inputs and moving late port registers up to two buffers: die 971.7 x 193.3 um; sign-off in parts (a whole --record run killed by the out-of-memory killer after 14 checks had passed, the rest with --only): slack, clocks, lvs, routing, rtl, sdc, constrained, exceptions, power, ir, gatesim and mutants (27 of 30, 14 of 20) passed, levels open on the tile, goals and record not run; flat timing passes (setup +13.6 ps at SS, hold +4.7 ps at FF)"
+tile-17a,9dd92e0 and eafa7fa,pv_tile,route,-2.8,-41.6,6.5,,0,,"first layouts of the second mend (bounds kept across steps, no ceiling in fresh iteration 0), placed at the specification's 68%: die 106.8 x 190.4 um; at 9dd92e0 the 16 scan chains held 1053 flops, over the check's 1050 (one Vin per string); at eafa7fa (one Vin per tile) 1048, and setup 2.8 ps short in the ceiling's shunt stage with the launch clock 60 ps after the capture"
+tile-17,9a6fb65,pv_tile,route,7.6,0.0,9.2,,0,13562.4,"second mend with the ceiling widened by 1 A on fresh steps and one Vin of the last step per tile: 75589 cells and 16768 flops in synthesis, die 106.8 x 190.6 um (20360 um2 against 20400), utilization 67.7%, chains of 1048 flops, 0 of 35 floorplan misses; setup repaired again on the extracted wires in the route stage; SLVT 19.5% placed, 20.3% of 85721 final cells; clock-gating 99.9%; flow figures"
+top-28a,9a6fb65,pv_engine,route,4.5,0.0,7.5,,0,12368.4,"first top on tile-17: die 987.0 x 197.1 um (194540 um2 against 194800), utilization 60.6%, 0 of 208 floorplan misses; worst setup rst_n to lk_in_ready (+4.5 ps); SLVT 3.9% placed, 14.0% of 77219 final cells; clock-gating 98.4% of 15050 flops; flat timing failed (setup -5.9 ps rst_n to lk_in_ready, hold -17.1 ps at FF to five of the top's scan outputs), and the route ECO had repaired on the global routes' estimate"
+top-28,35f89b2,pv_engine,route,19.9,0.0,7.5,,0,12374.4,"top-28a with the route ECO repairing on the extracted wires, rst_n out of the input hold margin and 40 ps of hold on the top's own scan outputs: die 987.0 x 197.1 um (194540 um2 against 194800), utilization 60.6%, 0 of 208 floorplan misses; SLVT 14.0% of 77302 final cells; flat timing passes (+7.6 ps setup inside a tile, +19.9 ps on the top's paths, +2.8 ps hold at FF); flow figures"
