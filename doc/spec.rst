@@ -402,31 +402,31 @@ the placed layout and passes it within 3 points of the target.
 ================================ ===================================================== ===============
 Item                             Derivation                                            Result
 ================================ ===================================================== ===============
-tile cells                       synthesized cells with scan flops (11,345 um2),       11,572 um2
+tile cells                       synthesized cells with scan flops (12,250 um2),       12,495 um2
                                  grown by 1.02
-tile core for cells              11,572 / 0.68                                         17,017 um2
+tile core for cells              12,495 / 0.68                                         18,375 um2
 tile macros                      two register files with 2.16 um keep-outs             962 um2
-tile core                        17,979 um2 at a height of 1.80 times the width,       99.9 x 179.9 um
+tile core                        19,337 um2 at a height of 1.80 times the width,       104.65 x 188.46 um
                                  in whole rows and sites
-tile die                         core and 1.08 um on each side                         102.1 x 182.0 um
-tile die area                                                                          18,583 um2
-top cells                        own cells with scan flops, grown by 1.14              10,692 um2
-top core for cells               10,692 / 0.62                                         17,245 um2
-top core height                  tile of 181.98 um, and on each side a keep-out of     186.30 um
+tile die                         core and 1.08 um on each side                         106.8 x 190.6 um
+tile die area                                                                          20,360 um2
+top cells                        own cells with scan flops, grown by 1.14              10,686 um2
+top core for cells               10,686 / 0.62                                         17,235 um2
+top core height                  tile of 190.62 um, and on each side a keep-out of     194.94 um
                                  1.08 um and a strip of four rows (1.08 um)
-tile row                         8 tiles of 102.114 um, six channels of 2.16 um, the   834.19 um
+tile row                         8 tiles of 106.812 um, six channels of 2.16 um, the   871.78 um
                                  keep-outs at the row's ends and at the hub
 memory columns                   two columns of four upright memories (42.0 um,        6,670 um2
                                  2.16 um apart), each with a 1.08 um keep-out:
                                  18.88 x 176.64 um
-hub width                        (17,245 + 6,670 - 834.19 x 2 x 1.08) / 186.30, in     118.80 um
+hub width                        (17,235 + 6,670 - 871.78 x 2 x 1.08) / 194.94, in     113.08 um
                                  pairs of sites
-top core                         tile row and hub                                      952.99 x 186.30 um
-top die                          core and 1.08 um on each side                         955.15 x 188.46 um
-top die area                                                                           180,008 um2
+top core                         tile row and hub                                      984.86 x 194.94 um
+top die                          core and 1.08 um on each side                         987.02 x 197.10 um
+top die area                                                                           194,540 um2
 ================================ ===================================================== ===============
 
-The block's aspect is 5.07:1. Eight tiles side by side set the block's width and one tile most of its height, so the
+The block's aspect is 5.01:1. Eight tiles side by side set the block's width and one tile most of its height, so the
 tile's aspect sets the block's, and the tile is 1.80 times as tall as it is wide for that reason. At the plan's first
 proportions (1.30, a tile of 119.8 x 155.0 um) the same hub gives a block of 1,114.6 x 161.5 um, 6.9:1, and memory
 columns only three high.
@@ -523,7 +523,7 @@ wires one buffer up the tree, and a register behind a clock gate takes its gate 
 Power. The strips and the hub have M1 and M2 rails under their rows and M5 and M6 straps (0.216 and 0.288 um wide, a
 pair every 5.4 um). An M7, M8 and M9 mesh covers the block (M7 straps 0.544 um wide, a VDD and a VSS strap
 every 10.08 um, and M8 and M9 straps 1.6 um wide, a VDD and a VSS strap every 5.4 um), and the tiles join it from their M6 supply pins through M7 vias. The eight frame memories (24 mW for
-IR analysis) and the top's logic draw their current in the hub, 118.8 um wide, which the mesh crosses with about 12 M7 straps
+IR analysis) and the top's logic draw their current in the hub, 113.1 um wide, which the mesh crosses with about 12 M7 straps
 a net and feeds from the bumps above it. The drop limit of 2.5% a rail is shared as 2.0% for the top's grid and 0.5%
 inside a tile. The top is fed at bumps, VDD and VSS each on its own 50 um pitch, each bump modelled as the M9 strap
 segments under a 16 um pad. This is an assumption for integration, to be replaced by the chip's bump map.
