@@ -8,12 +8,22 @@ and a top level with the link, the Norton sum, a frame store of eight SRAMs, the
 
 ![The routed top: eight tiles in a row, the hub between tiles 3 and 4 with the two frame memory columns, and the wires of the strips and the hub](doc/images/pv_engine.png)
 
-This commit is **not signed off**. It mends the solver's limit cycle on partially shaded strings (design review P1) in
-the specification, the model and the RTL, bit for bit: each substring's start is capped at a fixed-point start ceiling
-from the diode and the shunt, the string update keeps bounds on the current within each step, and a step too small to
-move the current moves it by one ulp (which also mends P2). It also carries release 1.4's `step_late` flag in the RTL
-and the two repairs of the configuration handshake (C1, C2). Both levels were laid out again from this RTL (runs
-`tile-16` and `top-27`, `runs/tile-16-solver-mend.rst`). The die area goals now follow the mended solver's cells (20,400 um2 for the tile and 194,800 um2 for the top), and both layouts lie inside them: the tile is 19,573 um2 and the top 187,844 um2. The tile's sign-off ran on `tile-16` with `--record` at commit `4532b01`: 27 checks passed, among them slack (+15.1 ps setup, +6.0 ps hold), gatesim, equiv, rtl, drc, lvs, ir, power and mutants, and `goals` was open on the die area goal of that time (18,600 um2), so the tile is **not signed off** (`SIGNOFF OPEN`). The top's sign-off on `top-26` found hold at FF 11.5 ps short at the link's inputs and one port register 49.3 ps from the mean; the route ECO now keeps hold in hand there, and on the rebuilt top (`top-27`) sign-off's `slack` and `clocks` checks pass. On `top-27` a whole run with `--record` was killed by the machine's out-of-memory killer after 14 checks had passed (a CI rehearsal ran beside it); runs of the other checks with `--only`, each in its own folder, passed slack, clocks, lvs, routing, rtl, sdc, constrained, exceptions, power, ir, gatesim and mutants (27 of 30 and 14 of 20), `levels` is open on the tile's open goal, and `goals` and `record` did not run in those parts. `drc` passed alone (392 of 1,960 windows, no judged marker). Every check of the top that ran on `top-27` passed, but with `levels` open and without one whole run the top is **not signed off**.
+This commit is **not signed off**. It mends two faults of the solver's first mend for partially shaded strings in the
+specification, the model and the RTL, bit for bit. The string update now keeps its bounds on the current across steps,
+dropping low on a rise of Vin, high on a fall and both on new terms, and a halfway point that rounds back to I takes the
+bound (design review P1): the type 2 strings that cycled at 36.68 V settle in step 3, and 640 random shaded arrays at 5%
+of their open-circuit voltage settle within eight steps. Iteration 0 of a step on new terms widens the start ceiling's
+available current by 1 A (P5, P7): photocurrent falls on shaded strings again meet the four-iteration rule at least as
+often as release 1.4's iteration (41 against 70 strings missed of 800, rises 469 against 568). The register table
+requires gsh of at least 2^-10 S (P4). Both levels were laid out again from this RTL (runs `tile-17` and `top-28`,
+`runs/tile-17-solver-second-mend.rst`), each inside its die area goal: the tile 20,360 um2 against 20,400 um2 and the
+top 194,540 um2 against 194,800 um2. Sign-off at the release bars is not complete. The tile's run with
+`--release` on `tile-17` (commit `8847607`) passed 28 checks, among them slack (+11.9 ps setup, +9.0 ps hold), gatesim,
+equiv, rtl, drc, lvs, ir, power, coverage and mutants, and failed only `record`, which still held `tile-16`'s figures;
+they are renewed (`7627066`), so the tile needs one more whole release run. The top's whole run with `--record` on
+`top-28` (commit `7627066`) passed every check that finished before this commit had to land: 25 checks, among them
+slack, clocks, lvs, rtl, bench (16 of 16), gatesim (24 of 24), coverage, power and ir; drc, mutants, levels, goals and
+record were still running and were stopped. No `make signoff` ran from a clean checkout of this commit.
 
 Release 1.4 (`c991c1d`) added `step_late` as an ECO on the routed database of release 1.3, with its own sign-off
 configuration, which gave **SIGNOFF PASS at the release bars** (run `eco1-02`, levels reading `tile-12`); the clean
@@ -39,34 +49,34 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Core clock, tile | 1.2 GHz | setup +16.5 ps at SS, hold +5.3 ps at FF | tile sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top | 1.2 GHz | setup +21.5 ps at SS, hold +5.8 ps at FF | top sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top after the ECO (release 1.4) | 1.2 GHz | setup +21.8 ps at SS, hold +5.8 ps at FF | ECO sign-off, SIGNOFF PASS with `--release` |
-| Core clock, this commit's layout | 1.2 GHz | tile +15.1 ps setup at SS, +6.0 ps hold at FF (tile sign-off's `slack`, passed; the flow's figures +13.6 and +6.6 ps); top +18.0 ps setup, +7.0 ps hold (the flow's figures), and sign-off's `slack` and `clocks` passed on it (`--only`); 0 router violations at both levels (`tile-16`, `top-27`) | tile sign-off, `make tile-final top-final` |
+| Core clock, this commit's layout | 1.2 GHz | tile +11.9 ps setup at SS, +9.0 ps hold at FF (sign-off's `slack`, passed); top: sign-off's `slack` and `clocks` passed; flow figures tile +7.6 ps setup, +9.2 ps hold, top +19.9 ps, +7.5 ps; 0 router violations at both levels (`tile-17`, `top-28`) | both sign-offs, `make tile-final top-final` |
 | ECO: cells added, moved, removed; nets rerouted | goals 40, 0, 0; 120 | 31, 0, 0; 76 | ECO sign-off `frozen` |
-| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`); this commit's layout passes: setup +13.6 ps at SS (inside a tile), +16.0 ps on the top's paths; hold +6.6 ps at FF inside a tile, +4.7 ps at the ports (to `scan_out[128]`), +5.7 ps with the tile's Liberty view (`top-27`) | `make flat-timing` |
+| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`); this commit's layout passes: setup +7.6 ps at SS (inside a tile), +19.9 ps on the top's paths; hold +9.2 ps at FF inside a tile, +2.8 ps at the ports, +7.5 ps with the tile's Liberty view (`top-28`) | `make flat-timing` |
 | Port skew at port registers | 41.7 ps (5%) | clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); sign-off's `clocks` check passed; tile 15.4 ps | both sign-offs |
 | One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF), the same after the ECO (`eco1-03`); this commit's top 604.1 ps against 622.4 ps for all registers at SS (379.8 and 398.3 ps at FF): the balance's last stage (BUFx2) left 5.0 ps on the placement's estimate and 18.3 ps after routing (`top-27`) | `make flat-timing` |
 | Clock-pin slew at TT | 60 ps | tile 32.0 ps; top within the limit (`clocks` and `electrical` passed) | both sign-offs |
 | Clock insertion delay at SS | | top registers 618.8 ps mean, tile registers 273.9 to 274.3 ps behind the tile pins, rg_clk 217.4 ps | `make flat-timing` |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`) | bench `full_load` |
 | Request to result latency | 590 cycles | 580 (`bench_latency_cycles`; 578 at release 1.3) | bench `full_load` |
-| Results bit-exact to the model | every result | 12 of 12 bench runs, RTL and both netlists (release 1.3); this commit's RTL 16 of 16 on vectors from the mended model | sign-off bench, gatesim |
-| Die area, tile | 20,400 um2 (goal) | 19,573 um2 (104.8 x 186.8 um, `tile-16`) | tile sign-off, `make tile-final` |
-| Die area, top | 194,800 um2 (goal) | 187,844 um2 (971.7 x 193.3 um, 5.03:1, `top-27`) | top sign-off, `make top-final` |
-| Tile utilization | 68% | release 1.3 67.7% (11,634 um2 over 17,190 um2); this commit 70.4% (12,802 um2 over 18,183 um2, placed at 71% to hold the die near its goal) | `scripts/check_floorplan.py` |
-| Top utilization | 62% | 60.5% (10,461 um2 over 17,282 um2); the ECO adds 3.6 um2 (`eco1-03`); this commit 60.1% (10,223 um2 over 17,017 um2) | `scripts/check_floorplan.py` |
+| Results bit-exact to the model | every result | 12 of 12 bench runs, RTL and both netlists (release 1.3); this commit's RTL 16 of 16 runs on vectors from the mended model, and the tile's netlists 22 of 22 in its gate-level runs (`tile-17`) | sign-off bench, gatesim |
+| Die area, tile | 20,400 um2 (goal) | 20,360 um2 (106.8 x 190.6 um, `tile-17`) | tile sign-off, `make tile-final` |
+| Die area, top | 194,800 um2 (goal) | 194,540 um2 (987.0 x 197.1 um, 5.01:1, `top-28`) | top sign-off, `make top-final` |
+| Tile utilization | 68% | 67.7% (12,812 um2 over 18,929 um2, `tile-17`); release 1.3 67.7% | `scripts/check_floorplan.py` |
+| Top utilization | 62% | 60.6% (10,471 um2 over 17,270 um2, `top-28`); release 1.3 60.5% | `scripts/check_floorplan.py` |
 | Channels between tiles | 10 um | 2.16 um; the hub, which holds macros and logic, is no plain channel | `scripts/check_floorplan.py` |
 | Static IR drop | 2.5% per rail | tile 0.25% (share 0.5%); top within its share of 2.0% (`ir` passed), estimates | both sign-offs |
-| SLVT share | 28% | tile 19.9% placed and 18.1% of the routed tile's 85,236 cells (`tile-16`); top 4.5% placed and 12.6% of the routed top's 75,618 cells (`top-27`); release 1.3's tile 9.5% and 12.8%, top 3.2% and 11.9% | `make tile-check tile-final-check top-check top-final-check` |
-| Clock-gating share | 90% | tile 99.9%, top 98.4% (this commit's top 98.4% of 15,050 flops); after the ECO 98.4% of 15,047 flops, the four new ones counted (`eco1-03`) | `scripts/cg_share.py` |
-| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW); after the ECO the same (`eco1-03`); this commit 4.6% (18.3 of 400.5 mW, `top-26`) | `make power-workloads` |
-| Partial load, two inputs | 40% of full load | 29.2% (127.1 of 435.8 mW, estimate); after the ECO the same (`eco1-03`); this commit 28.8% (132.4 of 460.3 mW, estimate, `top-26`) | `make power-workloads` |
-| Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again); tile 99.6%, 99.7%; this commit's tile 97.1%, 95.0% (`tile-16`) | both sign-offs |
-| Mutants, all and control | 85%, 70% | tile 90%, 95% (and on this commit's tile, 27 of 30 and 19 of 20, its four survivors those of the kept proofs); top 27 of 30, 14 of 20 (`top-23`, and again on this commit's RTL); every survivor of both levels kept as a proof or a test | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
+| SLVT share | 28% | tile 19.5% placed and 20.3% of the routed tile's 85,721 cells (`tile-17`); top 3.9% placed and 14.0% of the routed top's 77,302 cells (`top-28`) | `make tile-check tile-final-check top-check top-final-check` |
+| Clock-gating share | 90% | tile 99.9% of 16,768 flops, top 98.4% of 15,050 flops (`tile-17`, `top-28`) | `scripts/cg_share.py` |
+| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW, release 1.3); this commit 4.9% (19.5 of 396.2 mW, `top-28`) | `make power-workloads` |
+| Partial load, two inputs | 40% of full load | 29.2% (release 1.3, estimate); this commit 28.9% of the standard cells (114.6 of 396.2 mW) and 29.0% in all (132.2 of 456.0 mW, estimate, `top-28`) | `make power-workloads` |
+| Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again on this commit); tile 97.2%, 94.9% (`tile-17`) | both sign-offs |
+| Mutants, all and control | 85%, 70% | tile 27 of 30 and 19 of 20 on this commit (`tile-17`), its four survivors those of the kept proofs; top 27 of 30, 14 of 20 (`top-23`, and on the RTL of `top-27`); every survivor of both levels kept as a proof or a test | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
 | Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
-| Scan chains shift | every chain | tile 16 of 16, top 144 of 144, top after the ECO 144 of 144 (`eco1-03`), this commit's tile and top 16 and 144 (`tile-16`, `top-27`) | `scripts/scan_shift.py` |
-| No unknown control output after reset | | RTL and routed netlist, 6 runs; the ECO's netlist, 3 runs (`eco1-03`); this commit's RTL and routed top, 6 runs (`top-27`) | `scripts/reset_x.py` |
-| Reset runs from random starts | | 17 of 17 runs (release 1.3); not run on this commit's netlists | `scripts/reset_random.py` |
+| Scan chains shift | every chain | tile 16 of 16 (1,048 flops each), top 144 of 144 (`tile-17`, `top-28`) | `scripts/scan_shift.py` |
+| No unknown control output after reset | | RTL and routed netlist, 6 runs (`top-28`) | `scripts/reset_x.py` |
+| Reset runs from random starts | | 17 of 17 runs (release 1.3); the first mend's netlists 8 of 8 (commit `683ed79`, 3,093 s); this commit 7 of 8 runs (`top-28`; reset_cross from a random start took 6,636 s, and the run of reset_cross from all ones was stopped unfinished after about 105 minutes when this commit landed) | `scripts/reset_random.py` |
 | DRC beyond the sample | every window | 0 judged markers in 3 runs of the ECO's GDS (default seed, 11, 12), 603 of 1,824 windows seen | `drc` alone (`eco1-02`, `eco1-drc11`, `eco1-drc12`) |
-| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block; the ECO's folder 16 of 16 (`eco1-03`); this commit's top 16 of 16 (`top-27`) | `make handoff-check` |
+| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block (`top-28`) | `make handoff-check` |
 
 Power figures are at the typical corner over each workload's sustained block, from a simulation of the routed netlists
 with both levels' extracted parasitics. Figures that include the memories rest on their typical-only models and are
@@ -94,26 +104,31 @@ the RTL and the model; the top-level bench has no command for a request at a fix
 checked by the model's tests and the link's unit bench. The design review's E1 is tested in the transfer unit bench
 (`make link-mutations`, in CI).
 
-Closed in this commit: the solver settles partially shaded strings (review P1): the type 6 case settles in its third
-step, and the sweep's 17 shaded cases, 400 random shaded arrays, 210 random jumps and sunrises and a grid of 368 low-Vin
-cases all settle within eight steps in the model, which the RTL matches bit for bit (`runs/tile-16-solver-mend.rst`).
-A step too small to move the current now moves it by one ulp, which mends the false fixed point at a bypass knee
-(review P2). A commit right behind a status read that shows `pending` clear is accepted (C1), and a ring reset across the
-end of an initialization keeps the held set at every phase of the clocks (C2); `make cfg-faults` (in CI) puts each fault
-back and requires its bench to catch it. The SLVT share of each level's final layout is measured in CI and by `make
-signoff`. The top's clock balance takes the size of its last stage, and flat timing passes again.
+Closed in this commit: the second mend of the solver (review P1, P4, P5, P6, and P7 and P8 from its review). The
+model's default sweep passes 800 of 800 cases, among them 640 random shaded arrays at 5% of their open-circuit voltage
+from two seed streams, 80 arrays at the gsh limit each with a refresh of unchanged terms, 200 falls and 200 rises
+counted against release 1.4's iteration, and the two named cases; the model tests of the named cases and of a refresh
+at the gsh limit fail on the models before the mend; the `sweep` bench run puts the type 2 case on inputs 2 and 3 and
+fails on the RTL before it; the solver benches count every new case, and `make solver-mutations` (in CI) takes each
+change out of the RTL and requires its bench to catch it. The die area goals follow the mended solver's cells, and both
+layouts meet them. The tile's route stage repairs setup on the extracted wires, and the top's route ECO now repairs on
+the extracted wires and keeps hold in hand on the top's own scan outputs, so flat timing passes again.
 
 Open:
-- Sign-off of this commit at the release bars: the tile has no run against the present die area goal, and the top has no whole run on `top-27`: its checks passed in parts, `levels` is open on the tile, and `goals` and `record` still need a whole run.
-- The solver: 3 of 640 random shaded arrays moved to 5% of their open-circuit voltage still cycle over two steps (P1);
-  photocurrent falls on shaded strings are slower than before the start ceiling (P5); the ceiling can lie below the
-  solution where Ip - I is a few units and Gsh is below 2^-13 S (P6); P3 and P4 stay open.
-- The balance's estimate reads 13 ps less lag than the routed top shows, so the top's registers still lead the tiles'
-  by 18 ps after routing; the route ECO keeps 20 ps of hold in hand on the inputs to cover it.
-- The random-start reset runs have not run on this commit's netlists. The clean run of release 1.4 (`eco1-03`) did not
-  finish; its record says what ran.
+- Sign-off at the release bars: one `make signoff` from a clean checkout, with one whole release run of each level.
+  The tile's last run failed only `record` on the figures of `tile-16`, which are renewed; the top's whole run passed
+  every check that finished, and drc, mutants, levels, goals and record did not finish. Of the random-start reset runs
+  on this commit's netlists, the run of reset_cross from all ones did not finish.
+- The solver: P3 stays open (1 A photocurrent steps on mixed-scale types need a second step). Rises of 2 to 15% of the
+  irradiance miss the four-iteration rule on 469 of 800 strings (568 with release 1.4's iteration), and falls on 41.
+  Below the gsh limit, at 2^-12 S, 3 of 40 random arrays with a refresh settle only in step 9 or 10.
+- The balance's estimate reads about 13 ps less lag than the routed top shows, so the top's registers lead the tiles'
+  after routing; the route ECO keeps 20 ps of hold in hand on the link and frame inputs and 40 ps on the top's own scan
+  outputs to cover it.
 
-Weaknesses that are known and not closed: the sign-off's `rtl` check leaves 916 of the tile's 50,544 compare points, the start ceiling's registers behind its two multipliers, to 20,000 random cycles instead of a proof; the kept proof of the `zero_above` survivor takes about 25 minutes (induction length 33) on the grown string unit; the engine's control mutants meet their bar with little margin, and two of
+Weaknesses that are known and not closed: the widened ceiling's saturation at 2^17 - 1 units (Ip above 31 A) is
+reached by no test; a one-ulp move can leave low above high, and such crossed bounds now last until Vin or the terms
+change, which by reasoning never holds the current and was seen only with synthetic lane outputs; the sign-off's `rtl` check leaves 916 of the tile's 50,544 compare points, the start ceiling's registers behind its two multipliers, to 20,000 random cycles instead of a proof; the kept proof of the `zero_above` survivor takes about 25 minutes (induction length 33) on the grown string unit; the engine's control mutants meet their bar with little margin, and two of
 the survivors' proofs hold only under an input protocol written as assumptions; the reset tests do not catch a reset
 shorter than its minimum but longer than 16 `clk` or 3 `rg_clk` cycles, and the other gaps listed in the
 specification's reset test plan; the handshake's three-cycle margin against the crossing paths rests on the
@@ -128,7 +143,7 @@ replace; the flat timing script gives the clock means but no port skew of its ow
     make signoff       # every level rebuilt, the sign-off command on each at the release bars, and the own scripts
     make mutant-proofs # the kept proofs and the test behind the mutant check's survivors
     make cfg-faults    # the handshake faults put back, each of which its unit bench must catch
-    make solver-mutations  # the skipped ceiling, kept bounds and halfway escape taken out, each caught by its unit bench
+    make solver-mutations  # the widened ceiling, kept bounds and halfway escape taken out, each caught by its unit bench
     make top-pictures  # the pictures of the routed top and its hub in doc/images
     make flat-timing   # flat timing across the hierarchy
     make power-workloads  # power of the full-load, two-input and idle workloads
