@@ -152,8 +152,8 @@ the flow, and flat timing passes (+7.6 ps setup inside a tile, +19.9 ps on the t
 Own scripts on tile-17 and the rebuilt top-28 (make own-scripts): scan shift (16 and 144 chains), the tile's and the
 top's final checks, the four-state reset check (6 runs), the kept mutant proofs (20 of 20), the hand-off read-back (16
 of 16) and flat timing passed. The workloads' power passed (idle 4.9% of full load, two inputs 28.9%,
-both of the standard cells). The random-start reset runs passed 7 of 8 (reset_cross from a random start took 6,636 s);
-reset_cross from all ones was still running after about 105 minutes when the commit had to land, and was stopped.
+both of the standard cells). The random-start reset runs passed 8 of 8 in 9,264 s (reset_cross took 6,636 s from a random start
+and 6,351 s from all ones, about three times the first mend's).
 
 The top's whole run with ``--record`` on the rebuilt top-28 (commit ``7627066``, 4 cores) passed every check that had
 finished when the commit had to land, and was then stopped:
@@ -165,9 +165,13 @@ finished when the commit had to land, and was then stopped:
     PASS  clocks       16 of 16 items passed, 2664 s
     PASS  ir           2 of 2 items passed, 2920 s
     PASS  gatesim      24 of 24 items passed, 4067 s
+    PASS  mutants      2 of 2 items passed, 6044 s
+            note: survivor 94 (control): rtl/pv_start_ceiling.sv:179: u_tile3.g_lane[1].u_lane.u_ceiling.enable[2]
+            stuck at 1 as the condition of 'if (enable[2]) begin'
 
-25 checks passed (lock, placement, size, structure, design, grid, equiv, crossings, lvs, rtl, routing, parasitics,
-electrical, slack, corners, bench, power, macros, coverage, exceptions, clocks, constrained, sdc, ir, gatesim). drc,
-mutants, levels, goals and record did not finish.
+26 checks passed (lock, placement, size, structure, design, grid, equiv, crossings, lvs, rtl, routing, parasitics,
+electrical, slack, corners, bench, power, macros, coverage, exceptions, clocks, constrained, sdc, ir, gatesim, mutants).
+drc, levels, goals and record did not finish. Four of the mutant check's five survivors are those of kept proofs;
+survivor 94, a pipeline enable of the start ceiling held at 1, is new and has no proof or test yet.
 
 Not run: ``make signoff`` from a clean checkout, and a CI rehearsal on a clean clone.

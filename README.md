@@ -21,9 +21,9 @@ top 194,540 um2 against 194,800 um2. Sign-off at the release bars is not complet
 `--release` on `tile-17` (commit `8847607`) passed 28 checks, among them slack (+11.9 ps setup, +9.0 ps hold), gatesim,
 equiv, rtl, drc, lvs, ir, power, coverage and mutants, and failed only `record`, which still held `tile-16`'s figures;
 they are renewed (`7627066`), so the tile needs one more whole release run. The top's whole run with `--record` on
-`top-28` (commit `7627066`) passed every check that finished before this commit had to land: 25 checks, among them
-slack, clocks, lvs, rtl, bench (16 of 16), gatesim (24 of 24), coverage, power and ir; drc, mutants, levels, goals and
-record were still running and were stopped. No `make signoff` ran from a clean checkout of this commit.
+`top-28` (commit `7627066`) passed every check that finished before this commit had to land: 26 checks, among them
+slack, clocks, lvs, rtl, bench (16 of 16), gatesim (24 of 24), mutants, coverage, power and ir; drc, levels, goals and
+record were still running and were stopped. The random-start reset runs passed 8 of 8 on this commit's netlists. No `make signoff` ran from a clean checkout of this commit.
 
 Release 1.4 (`c991c1d`) added `step_late` as an ECO on the routed database of release 1.3, with its own sign-off
 configuration, which gave **SIGNOFF PASS at the release bars** (run `eco1-02`, levels reading `tile-12`); the clean
@@ -70,11 +70,11 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW, release 1.3); this commit 4.9% (19.5 of 396.2 mW, `top-28`) | `make power-workloads` |
 | Partial load, two inputs | 40% of full load | 29.2% (release 1.3, estimate); this commit 28.9% of the standard cells (114.6 of 396.2 mW) and 29.0% in all (132.2 of 456.0 mW, estimate, `top-28`) | `make power-workloads` |
 | Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again on this commit); tile 97.2%, 94.9% (`tile-17`) | both sign-offs |
-| Mutants, all and control | 85%, 70% | tile 27 of 30 and 19 of 20 on this commit (`tile-17`), its four survivors those of the kept proofs; top 27 of 30, 14 of 20 (`top-23`, and on the RTL of `top-27`); every survivor of both levels kept as a proof or a test | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
+| Mutants, all and control | 85%, 70% | tile 27 of 30 and 19 of 20 on this commit (`tile-17`), its four survivors those of the kept proofs; the top's check passed on this commit (`top-28`), and four of its five survivors are those of kept proofs, while survivor 94 (the start ceiling's stage-3 enable held at 1) has none yet | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
 | Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
 | Scan chains shift | every chain | tile 16 of 16 (1,048 flops each), top 144 of 144 (`tile-17`, `top-28`) | `scripts/scan_shift.py` |
 | No unknown control output after reset | | RTL and routed netlist, 6 runs (`top-28`) | `scripts/reset_x.py` |
-| Reset runs from random starts | | 17 of 17 runs (release 1.3); the first mend's netlists 8 of 8 (commit `683ed79`, 3,093 s); this commit 7 of 8 runs (`top-28`; reset_cross from a random start took 6,636 s, and the run of reset_cross from all ones was stopped unfinished after about 105 minutes when this commit landed) | `scripts/reset_random.py` |
+| Reset runs from random starts | | 17 of 17 runs (release 1.3); the first mend's netlists 8 of 8 (commit `683ed79`, 3,093 s); this commit 8 of 8 runs (`top-28`, 9,264 s; reset_cross took 6,636 s from a random start and 6,351 s from all ones) | `scripts/reset_random.py` |
 | DRC beyond the sample | every window | 0 judged markers in 3 runs of the ECO's GDS (default seed, 11, 12), 603 of 1,824 windows seen | `drc` alone (`eco1-02`, `eco1-drc11`, `eco1-drc12`) |
 | Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block (`top-28`) | `make handoff-check` |
 
@@ -117,8 +117,8 @@ the extracted wires and keeps hold in hand on the top's own scan outputs, so fla
 Open:
 - Sign-off at the release bars: one `make signoff` from a clean checkout, with one whole release run of each level.
   The tile's last run failed only `record` on the figures of `tile-16`, which are renewed; the top's whole run passed
-  every check that finished, and drc, mutants, levels, goals and record did not finish. Of the random-start reset runs
-  on this commit's netlists, the run of reset_cross from all ones did not finish.
+  every check that finished, and drc, levels, goals and record did not finish. The top's mutant check has a new
+  survivor (94, the start ceiling's stage-3 enable held at 1), which has no kept proof or test yet.
 - The solver: P3 stays open (1 A photocurrent steps on mixed-scale types need a second step). Rises of 2 to 15% of the
   irradiance miss the four-iteration rule on 469 of 800 strings (568 with release 1.4's iteration), and falls on 41.
   Below the gsh limit, at 2^-12 S, 3 of 40 random arrays with a refresh settle only in step 9 or 10.
