@@ -62,15 +62,19 @@ cfg-faults:
 		echo "$$name: caught:$$line,$$(grep -h ' checks, ' $$log)"; \
 	done
 
-# the solver's start on new terms, its bounds kept across steps and its halfway point that rounds back to I, each
-# taken out of a copy of the RTL, which the unit bench must fail at the first vector or update that hits the case
+# the solver's start on new terms, its bounds kept across steps, its halfway point that rounds back to I, the
+# positive Vn of a start lowered to the ceiling that withholds the low bound, and the low bound withheld in
+# iteration 0 on new terms, each taken out of a copy of the RTL, which the unit bench must fail at the first vector
+# or update that hits the case (a low bound wrongly taken in iteration 0 shows in iteration 1)
 .PHONY: solver-mutations
 
 solver-mutations:
 	@mkdir -p $(CI_OUT)
 	@for case in "lane_ignores_fresh lane widen" \
 		"string_clears_bounds string kept bound halves the step" \
-		"string_no_escape string halfway point at I"; do \
+		"string_no_escape string halfway point at I" \
+		"lane_no_ceiling_over lane positive Vn over from a start at the ceiling" \
+		"string_low_on_fresh string iteration 1 on new terms"; do \
 		set -- $$case; name=$$1; bench=$$2; shift 2; log=$(CI_OUT)/$$name.log; \
 		if python3 tests/unit/run_solver.py $$bench --patch tests/cases/solver/$$name.patch > $$log 2>&1; then \
 			echo "$$name: the faulty unit passed"; exit 1; fi; \

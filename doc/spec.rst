@@ -104,16 +104,19 @@ Iteration 0 of a fresh step (see the string update) widens the available current
 current can lie far from the new solution. After a fall of the photocurrent it lies above the solution, Ip - I is then
 small, and C would hold the substrings near their knee low on the shunt line, which understates SV and overstates SR
 for several iterations. With no ceiling at all in that iteration, a substring that was still settling could start far
-above its solution and throw the string's current amperes off, so the ceiling is widened rather than dropped.
+above its solution and throw the string's current amperes off, so the ceiling is widened rather than dropped. The
+widened ceiling lets the substrings start higher, so that iteration takes no low bound (string update, step 7).
 
 There is no ceiling, and V keeps its clamp, when A is not positive, when Ip is positive and 32 A or more, when the
 exponent field of \|c\| is 134 or more (128 and above), when b is zero or its exponent field is below 121 (2^-6), or when
 J is 2^16 or more (64 V) after step 6. The signs of b and \|c\| are not read. A ceiling of zero makes the start zero, so the
 substring can be bypassed in step 21.
 
-The lane also reports above_ip, set where fix(Ip, 12, 17) is not above fix(I, 12, 17), with Ip of 32 A or more taken as
-2^17 - 1. A substring with above_ip and Vn above zero has yet to fall to its bypass, so the string update takes no low
-bound from that iteration.
+The lane also reports vn_over, set where fix(Ip, 12, 17) is not above fix(I, 12, 17), with Ip of 32 A or more taken as
+2^17 - 1, or where the min with C lowered the start (V above C). In the first case the substring has yet to fall to its
+bypass; in the second it starts above its solution, and one Newton step of the diode's characteristic from above lands
+between the solution and the start. Either way a Vn above zero overstates the substring's voltage, so the string update
+takes no low bound from that iteration.
 
 ``pv_lane`` computes C in ``pv_start_ceiling``, beside the start correction. Ip and t2 leave their multipliers at stage
 3, I is read from the lane's string context, and \|c\|, b and t2 are taken from their delay lines at the stage that
@@ -163,7 +166,8 @@ Step Operation
 5    S = I + d, In = min(max(S, 0), imax)
 6    in iteration 0: low is cleared if the step is fresh or Vin > Vp, high is cleared if the step is fresh or
      Vin < Vp, then Vp = Vin
-7    if SV > Vin: low = I, where no substring withholds the low bound and low is clear or I > low
+7    if SV > Vin: low = I, where no substring withholds the low bound, the iteration is not iteration 0 of a fresh
+     step, and low is clear or I > low
 8    if SV <= Vin: high = I, where no substring of the iteration fell and high is clear or high > I
 9    if In > I: In = (I + high) * 0.5, where high is set, high > I and high <= In, and In = high where that
      value equals I,
@@ -192,13 +196,24 @@ partially shaded string from cycling around its solution. The bounds hold across
 string can set a bound in only one or two iterations of a step, and the last iteration of the next step must not jump
 by dimax past the bracket. A rise of Vin moves the solution to a lower current, so low no longer holds, and a fall moves
 it to a higher current, so high no longer holds. New terms move it either way. Where a bound lies within an ulp of I,
-the halfway point rounds back to I, and I moves to the bound instead. A bound that rests on an overstated SV can thus
-hold I an ulp from it for one iteration only, after which the step passes it.
+the halfway point rounds back to I, and I moves to the bound instead.
 
-A substring withholds the low bound when its Vn is above zero and it started at zero (it left bypass and lands on the
-shunt line) or has above_ip (it has yet to fall to its bypass), since either overstates SV. A substring fell when it did
-not start at zero and its Vn is below zero, which lands it far below. A bound is an earlier value of I, so it is negative
-when imax was.
+SV sums one Newton step of each substring from its start. For the diode's concave characteristic that step lands at or
+above the substring's solution from either side, so SV at or below Vin shows that the solution lies at or below I,
+while SV above Vin shows the opposite only where no substring can lie far above its solution. A low bound above the
+solution turns every later step towards the solution into a halving towards the bound, so I closes on it over about
+log2(distance / ulp) iterations and passes it only when equal to it, and since the bounds hold across steps, such a
+bound can hold a string off its solution for several steps. The low bound is therefore withheld wherever SV can
+overstate by more than the solution's distance from I:
+
+- a substring started at zero and its Vn is above zero: it left bypass and lands on the shunt line;
+- a substring has vn_over and its Vn is above zero: its current lies above its photocurrent, or its start was lowered
+  to the ceiling, which lies above its solution;
+- the iteration is iteration 0 of a fresh step, whose widened ceiling lets every substring near its knee start higher.
+
+A smaller overstatement, from substrings that start below their ceilings, can still set a low bound slightly above the
+solution; I then closes on the bound by halving and passes it from there. A substring fell when it did not start at zero
+and its Vn is below zero, which lands it far below. A bound is an earlier value of I, so it is negative when imax was.
 
 Near a bypass knee SR can hold the shunt slope of several substrings, and d can then fall below half an ulp of I, so
 that I + d rounds back to I short of the solution. The last rule of step 9 moves I by one ulp in the direction of d

@@ -244,7 +244,7 @@ class Feeder:
             tile.write_op(m, self.word(*self.terms(config, parameters, g, t)))
 
 
-LaneOutput = namedtuple("LaneOutput", "vo ro vn r id start_zero above_ip", defaults=(False, False))
+LaneOutput = namedtuple("LaneOutput", "vo ro vn r id start_zero vn_over", defaults=(False, False))
 
 
 class Lane:
@@ -262,7 +262,11 @@ class Lane:
 
         ceiling = pf.start_ceiling(Ip, I, t2, b, c_mag, gsh, fresh)
         above_ip = pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS) <= pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
+        # A substring whose current lies above its photocurrent has yet to fall to its bypass, and one whose start
+        # is lowered to the ceiling starts above its solution, so a positive Vn of either overstates its voltage.
+        vn_over = above_ip
         if ceiling is not None and self.safeguards:
+            vn_over = vn_over or pf.f24_gt(V, ceiling)
             V = pf.f24_min(V, ceiling)
         start_zero = pf.f24_is_zero(V)
 
@@ -288,8 +292,8 @@ class Lane:
         r = fadd(rg, rs)
 
         if start_zero and pf.f24_is_neg(Vn):
-            return LaneOutput(ZERO, ZERO, Vn, r, Id, True, above_ip)
-        return LaneOutput(Vn, r, Vn, r, Id, start_zero, above_ip)
+            return LaneOutput(ZERO, ZERO, Vn, r, Id, True, vn_over)
+        return LaneOutput(Vn, r, Vn, r, Id, start_zero, vn_over)
 
 
 class LaneAccumulator:
@@ -302,7 +306,7 @@ class LaneAccumulator:
 
     def add(self, q, s, out):
         positive = not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn)
-        if positive and (out.start_zero or out.above_ip):
+        if positive and (out.start_zero or out.vn_over):
             self.low_withheld = True
         if not out.start_zero and pf.f24_is_neg(out.vn):
             self.high_withheld = True
@@ -378,9 +382,12 @@ class StringUnit:
 
     def safeguard(self, k, I, In, total, d, SV, Vin, imax, first, low_withheld, high_withheld, fresh):
         # bounds of the solution
-        # A substring that leaves bypass lands on the shunt line, and one that keeps a positive voltage at a current
-        # above its photocurrent has not yet fallen, so either overstates SV. One that falls below zero from a start
-        # above it lands far below. An iteration with such a substring gives no evidence on that side.
+        # SV sums one Newton step of each substring, which lands above the substring's solution, so SV above Vin
+        # is evidence of a low bound only where no substring can lie far above: none left bypass (it lands on the
+        # shunt line), none has a positive Vn that overstates (a current above its photocurrent, or a start lowered
+        # to the ceiling), and the iteration is not iteration 0 of a fresh step, whose widened ceiling lets the
+        # substrings start higher. One that falls below zero from a start above it lands far below, so an iteration
+        # with such a substring gives no evidence of a high bound.
         low, high = self.low[k], self.high[k]
         if first:
             # A rise of Vin lowers the solution and a fall raises it, and new terms move it either way.
@@ -389,6 +396,8 @@ class StringUnit:
             if fresh or pf.f24_gt(self.vin[k], Vin):
                 high = None
             self.vin[k] = Vin
+        if first and fresh:
+            low_withheld = True
         if pf.f24_gt(SV, Vin):
             if not low_withheld and (low is None or pf.f24_gt(I, low)):
                 low = I

@@ -1235,6 +1235,48 @@ def shaded(s):
         check_settled(s, u, shaded_voltages(steps - 1)[u], "has not settled at its low Vin")
 
 
+# moves to a high Vin: inputs 0 to 3 hold strings of type 2 and inputs 4 to 7 strings of type 3 at a gsh of 2^-10 S,
+# with the modules and registers of the model's named cases; the engine's refresh falls at a different step of the
+# move on each input
+MOVED_TYPES = [2] * (4 * en.STRINGS) + [3] * (4 * en.STRINGS)
+MOVED_SETTLE_VIN = 300.0
+MOVED_VIN = [pf.to_float(0x442A3E)] * 4 + [pf.to_float(0x443E9A)] * 4
+MOVED_SETTLE = 12
+MOVED_STEPS = 8
+
+
+def moved_sky(_index):
+    irradiance = []
+    for u in range(en.INPUTS):
+        irradiance += list(sw.PERC_HIGH_VIN if u < 4 else sw.GSH_BOUND_SHADED) * en.STRINGS
+    return irradiance, [sw.NAMED_TEMPERATURE] * len(irradiance)
+
+
+def moved(s):
+    s.comment("moves to a high Vin: inputs 0 to 3 strings of type 2 with modules 6, 7 and 10 shaded, settled at 300 V")
+    s.comment("and then at 680.97 V; inputs 4 to 7 strings of type 3 at a gsh of 2^-10 S with modules 5, 12 and 18")
+    s.comment("shaded, settled at 300 V and then at 762.41 V; every input settled in step 8 of the move")
+    s.idle(1100)
+    for field, value in sorted(sw.PERC_HIGH_VIN_REGISTERS.items()):
+        s.write(en.type_address(2, field), value)
+    for field, value in sorted(sw.GSH_BOUND_REGISTERS.items()):
+        s.write(en.type_address(3, field), value)
+    for index, string_type in enumerate(MOVED_TYPES):
+        s.write(en.STRING_BASE + index, en.string_word(1, string_type))
+    s.commit(1)
+    s.wait_ready()
+    s.frame(*moved_sky(0))
+    s.step([MOVED_SETTLE_VIN] * en.INPUTS)
+    s.frame(*moved_sky(1))
+    for _ in range(1, MOVED_SETTLE):
+        s.step([MOVED_SETTLE_VIN] * en.INPUTS)
+    for n in range(1, MOVED_STEPS + 1):
+        s.step(MOVED_VIN)
+        if n == sw.LIMIT_STEPS:
+            for u in range(en.INPUTS):
+                check_settled(s, u, MOVED_VIN[u], "has not settled in step %d of its move" % n)
+
+
 def sweep():
     s = Scenario("sweep", "convergence sweep points: Vin from 6 to 750 V, photocurrent steps, a shaded string, "
                           "partially shaded strings at low Vin")
@@ -1255,6 +1297,7 @@ def sweep():
             s.step(sweep_voltages(n))
         n += 1
     shaded(s)
+    moved(s)
     return s
 
 

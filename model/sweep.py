@@ -437,6 +437,80 @@ def shaded_run(name, build, argument, refresh=None):
             "passed": settled is not None and settled <= LIMIT_STEPS}
 
 
+# the engine writes each enabled input's terms again unchanged every eight steps, which makes the next step fresh;
+# the moved arrays below run once at each phase of that refresh
+REFRESH_EVERY = 8
+REFRESH_SEEDS = (range(30000, 30024), range(31000, 31024))
+
+# modules 0 to 19 of every string of the named cases at a high Vin, in W/m2, with the type registers of the case
+# that differ from the reference model's
+PERC_HIGH_VIN = (1052.0, 848.25, 779.75, 873.75, 1064.5, 1077.0, 111.71875, 116.375, 626.5, 892.0, 160.125, 987.5,
+                 923.0, 645.0, 730.5, 1086.5, 782.0, 850.75, 855.25, 1000.25)
+PERC_HIGH_VIN_REGISTERS = {"c0": 0xC2091F, "c1": 0x3E72B4}
+GSH_BOUND_SHADED = (876.25, 506.375, 788.75, 991.0, 1026.0, 140.8125, 892.25, 874.5, 996.25, 685.75, 873.75, 899.0,
+                    133.3125, 791.0, 1021.5, 1011.25, 949.75, 986.5, 66.3125, 1060.0)
+GSH_BOUND_REGISTERS = {"c0": 0xC1FD71, "c1": 0x3E564F, "gsh": 0x3A8000}
+NAMED_TEMPERATURE = 298.125
+
+
+def named_bench(string_type, registers, irradiance, vin):
+    """Four strings of one type with some of its registers set, settled at 300 V over sixteen steps."""
+    bench = StringBench(types=(string_type,) * en.STRINGS)
+    bench.config.types[string_type].update(registers)
+    for address, data in en.ConfigUnit().tile_writes(bench.config, 0, cold=True):
+        bench.tile.write_cfg(address, data)
+    bench.set_irradiance(irradiance * en.STRINGS, NAMED_TEMPERATURE)
+    for _ in range(16):
+        bench.step(SHADED_SETTLE_VIN)
+    return bench, vin
+
+
+def perc_high_vin_case():
+    """Four shaded strings of type 2 moved from 300 V to 680.97 V. Where the refresh made the fifth step fresh, a
+    low bound taken on an overstated SV held the current 16 mA above the solution until step 9."""
+    return named_bench(2, PERC_HIGH_VIN_REGISTERS, PERC_HIGH_VIN, pf.to_float(0x442A3E))
+
+
+def gsh_bound_case():
+    """Four shaded strings of type 3 at a gsh of 2^-10 S moved from 300 V to 762.41 V. A substring started at its
+    ceiling overstated SV in step 8, and the low bound it set held the string until step 9 or 10."""
+    return named_bench(3, GSH_BOUND_REGISTERS, GSH_BOUND_SHADED, pf.to_float(0x443E9A))
+
+
+def moved_array(seed, gsh=None):
+    """A random array settled at 300 V, then a Vin up to the lowest string open-circuit voltage."""
+    rng = random.Random(seed)
+    bench = settled_array(rng, gsh)
+    return bench, rng.uniform(0.0, open_circuit(bench))
+
+
+def moved_array_at_bound(seed):
+    return moved_array(seed, F(SHUNT_BOUND))
+
+
+def refresh_run(name, build, argument):
+    """shaded_run at every phase of the engine's refresh: the row of the phase that settles last."""
+    bench, vin = build(*argument)
+    rows = []
+    for phase in range(REFRESH_EVERY):
+        trial = copy.deepcopy(bench)
+        settled = None
+        for n in range(1, SHADED_STEPS + 1):
+            if (n - 1) % REFRESH_EVERY == phase:
+                for m in range(en.MODULES):
+                    trial.tile.write_op(m, trial.tile.op_memory[m])
+            results, iterations = trial.step(vin)
+            outcome = evaluate(trial, vin, results, iterations)
+            settled = (settled or n) if within(outcome) else None
+        worst = max(outcome, key=lambda item: abs(item["error"]) / item["limit"])
+        rows.append({"name": name, "vin": vin, "types": bench.types, "steps": settled, "worst": worst,
+                     "currents": [item["current"] for item in outcome], "phase": phase,
+                     "passed": settled is not None and settled <= LIMIT_STEPS})
+    row = max(rows, key=lambda item: (item["steps"] is None, item["steps"] or 0))
+    row = dict(row, phases=[item["steps"] for item in rows], passed=all(item["passed"] for item in rows))
+    return row
+
+
 def photocurrent_step_run(name, build, argument):
     """Iterations of one step after new terms until each string stays within tolerance."""
     bench, vin = build(*argument)
@@ -576,6 +650,10 @@ def main():
                    for seeds in LOW_VIN_SEEDS]
         shunt = submit(pool, shaded_run, [("seed %d" % seed, shunt_bound_array, (seed,), seed % 7 + 1)
                                                for seed in SHUNT_BOUND_SEEDS])
+        refreshed = [submit(pool, refresh_run, [("seed %d" % seed, build, (seed,)) for seed in seeds])
+                     for build, seeds in zip((moved_array, moved_array_at_bound), REFRESH_SEEDS)]
+        named_refresh = submit(pool, refresh_run, [("type 2 shaded at 681.0 V", perc_high_vin_case, ()),
+                                                   ("type 3 shaded at 762.4 V, gsh 2^-10 S", gsh_bound_case, ())])
     if arguments.grid:
         grid_jobs = submit(pool, settle_from, [(level, irradiance, vin, lanes) for _, level in GRID_STARTS
                                                for irradiance in GRID_IRRADIANCE for vin in GRID_VINS])
@@ -635,6 +713,24 @@ def main():
                           settle_counts(rows), worst_text(worst), failed, "FAIL" if failed else "pass"))
         print(table(("arrays", "count", "Vin (V)", "settled in 1 2 3 4 5-8 steps", "worst dI / limit (mA)",
                      "failed", "result"), lines))
+        refreshed = [jobs.get() for jobs in refreshed]
+        refresh_sets = [("gsh of each type, seeds %s" % seeds_text(REFRESH_SEEDS[0]), refreshed[0]),
+                        ("gsh of 2^-10 S, seeds %s" % seeds_text(REFRESH_SEEDS[1]), refreshed[1])]
+        print()
+        print("Random shaded arrays settled at %g V and moved to a Vin up to the lowest open-circuit voltage, each run "
+              "at every one of the %d phases of the refresh: arrays that settle within %d steps at every phase and "
+              "stay through step %d" % (SHADED_SETTLE_VIN, REFRESH_EVERY, LIMIT_STEPS, SHADED_STEPS))
+        print()
+        lines = []
+        for label, rows in refresh_sets:
+            worst = max((row["worst"] for row in rows), key=lambda item: abs(item["error"]) / item["limit"])
+            failed = sum(not row["passed"] for row in rows)
+            lines.append((label, len(rows), "%.1f to %.1f" % (min(row["vin"] for row in rows),
+                                                               max(row["vin"] for row in rows)),
+                          settle_counts(rows), worst_text(worst), failed, "FAIL" if failed else "pass"))
+        print(table(("arrays", "count", "Vin (V)", "last phase settled in 1 2 3 4 5-8 steps",
+                     "worst dI / limit (mA)", "failed", "result"), lines))
+        sets += refresh_sets
         failed_rows = [row for _, rows in sets for row in rows if not row["passed"]]
         if failed_rows:
             print()
@@ -690,10 +786,18 @@ def main():
                  (named_step["name"], types_text(named_step["types"]), "%.2f" % named_step["vin"], "iterations",
                   "never" if None in needed else max(needed), currents_text(named_step["currents"]),
                   worst_text(named_step["worst"]), "pass" if named_step["passed"] else "FAIL")]
+        named_refresh = named_refresh.get()
+        for row in named_refresh:
+            lines.append((row["name"], types_text(row["types"]), "%.2f" % row["vin"], "steps, last of 8 phases",
+                          row["steps"] or "never", currents_text(row["currents"]), worst_text(row["worst"]),
+                          "pass" if row["passed"] else "FAIL"))
         print(table(("case", "types", "Vin (V)", "measure", "value", "I of strings 0 to 3 (A)",
                      "worst dI / limit (mA)", "result"), lines))
+        for row in named_refresh:
+            print("%s: steps to settle at refresh phases 0 to 7: %s" % (
+                row["name"], " ".join(str(n or "never") for n in row["phases"])))
 
-        moved = shaded + [row for _, rows in sets for row in rows] + [named, named_step]
+        moved = shaded + [row for _, rows in sets for row in rows] + [named, named_step] + named_refresh
         failures += sum(not row["passed"] for row in moved) + sum(worse)
         cases += len(moved) + len(worse)
 

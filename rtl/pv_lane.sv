@@ -31,7 +31,7 @@ module pv_lane
     output logic [23:0] rn,
     output logic [23:0] id,
     output logic        out_start_zero,
-    output logic        out_above_ip
+    output logic        out_vn_over
 );
 
     // stage valids and tags
@@ -316,7 +316,7 @@ module pv_lane
     logic        take_ceiling;
     logic [23:0] v_start;
     logic        start_zero;
-    logic        above_ip;
+    logic        vn_over;
 
     assign take_ceiling = f24_order(v_clamp) > {1'b1, ceiling[22:0]};
 
@@ -324,7 +324,8 @@ module pv_lane
         if (valid[STAGE_VM]) begin
             v_start <= take_ceiling ? ceiling : v_clamp;
             start_zero <= take_ceiling ? f24_is_zero(ceiling) : f24_is_zero(v_clamp);
-            above_ip <= ceiling_above_ip;
+            // a positive Vn overstates where I is above Ip or the start is lowered to the ceiling
+            vn_over <= ceiling_above_ip || take_ceiling;
         end
     end
 
@@ -536,7 +537,7 @@ module pv_lane
     logic [23:0] v_t7;
     logic [23:0] v_next;
     logic        start_zero_vn;
-    logic        above_ip_vn;
+    logic        vn_over_vn;
 
     pv_delay #(.WIDTH(24), .DEPTH(STAGE_T7 - STAGE_VC)) u_delay_v (
         .clk(clk),
@@ -548,8 +549,8 @@ module pv_lane
     pv_delay #(.WIDTH(2), .DEPTH(STAGE_VN - STAGE_VC)) u_delay_start_zero (
         .clk(clk),
         .enable(enable[STAGE_VN-1:STAGE_VC]),
-        .in_data({above_ip, start_zero}),
-        .out_data({above_ip_vn, start_zero_vn})
+        .in_data({vn_over, start_zero}),
+        .out_data({vn_over_vn, start_zero_vn})
     );
 
     pv_fadd u_add_vn (
@@ -575,7 +576,7 @@ module pv_lane
             rn <= r_vn;
             id <= id_vn;
             out_start_zero <= start_zero_vn;
-            out_above_ip <= above_ip_vn;
+            out_vn_over <= vn_over_vn;
         end
     end
 

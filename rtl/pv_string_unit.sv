@@ -27,7 +27,7 @@ module pv_string_unit
     input  logic [LANES-1:0][23:0] lane_rn,
     input  logic [LANES-1:0][23:0] lane_id,
     input  logic [LANES-1:0]       lane_start_zero,
-    input  logic [LANES-1:0]       lane_above_ip,
+    input  logic [LANES-1:0]       lane_vn_over,
     input  logic                   fresh,
 
     input  logic [23:0]            step_vin,
@@ -182,7 +182,8 @@ module pv_string_unit
         end
     end
 
-    // substrings that left bypass or fell below zero in this iteration
+    // substrings whose positive Vn overstates (left bypass, I above Ip or a start at the ceiling), and substrings
+    // that fell below zero, in this iteration
     logic [LANES-1:0] left_now;
     logic [LANES-1:0] fell_now;
     logic             left_seen;
@@ -191,7 +192,7 @@ module pv_string_unit
     logic             string_fell;
 
     for (genvar l = 0; l < LANES; l++) begin : g_evidence
-        assign left_now[l] = (lane_start_zero[l] || lane_above_ip[l]) && !lane_vn[l][23] && !f24_is_zero(lane_vn[l]);
+        assign left_now[l] = (lane_start_zero[l] || lane_vn_over[l]) && !lane_vn[l][23] && !f24_is_zero(lane_vn[l]);
         assign fell_now[l] = !lane_start_zero[l] && f24_is_neg(lane_vn[l]);
     end
 
@@ -270,7 +271,8 @@ module pv_string_unit
     // bounds of the current
     // A bound is an earlier I, which is negative after a step with a negative imax, so whole words are kept.
     // Iteration 0 keeps low unless Vin rose and high unless Vin fell since the string's last step, and neither
-    // on new terms.
+    // on new terms. Iteration 0 on new terms takes no low bound, since its widened start ceiling lets the
+    // substrings start high and SV overstate.
     logic [3:0]       low_set;
     logic [3:0]       high_set;
     logic [3:0][23:0] low_bound;
@@ -286,7 +288,8 @@ module pv_string_unit
     assign sum_above = f24_gt(sv, vin);
     assign low_kept = low_set[end_string] && (end_iteration != 2'd0 || (!fresh && !vin_rose));
     assign high_kept = high_set[end_string] && (end_iteration != 2'd0 || (!fresh && !vin_fell));
-    assign new_low = sum_above && !end_left && (!low_kept || f24_gt(current_start, low_bound[end_string]));
+    assign new_low = sum_above && !end_left && !(fresh && end_iteration == 2'd0)
+                     && (!low_kept || f24_gt(current_start, low_bound[end_string]));
     assign new_high = !sum_above && !end_fell && (!high_kept || f24_gt(high_bound[end_string], current_start));
 
     // Every string runs iteration 0 of every step at one Vin, so the Vin of string 3's iteration 0 is every string's

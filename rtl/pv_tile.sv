@@ -101,8 +101,9 @@ module pv_tile #(
     );
 
     // terms written since the last step
-    // Iteration 0 of a step on new terms takes no start ceiling and no bound of an earlier step. The flag
-    // runs on the free clock, since the feeder writes a tile whose root gate is closed.
+    // Iteration 0 of a step on new terms keeps no bound of an earlier step, takes no low bound and widens the
+    // start ceiling's available current by 1 A. The flag runs on the free clock, since the feeder writes a tile
+    // whose root gate is closed.
     logic terms_written;
     logic step_fresh;
 
@@ -246,7 +247,7 @@ module pv_tile #(
     logic [LANES-1:0][23:0] lane_rn;
     logic [LANES-1:0][23:0] lane_id;
     logic [LANES-1:0]       lane_start_zero;
-    logic [LANES-1:0]       lane_above_ip;
+    logic [LANES-1:0]       lane_vn_over;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         // operand registers
@@ -346,7 +347,7 @@ module pv_tile #(
             .rn(lane_rn[l]),
             .id(lane_id[l]),
             .out_start_zero(lane_start_zero[l]),
-            .out_above_ip(lane_above_ip[l])
+            .out_vn_over(lane_vn_over[l])
         );
 
         // state write-back in the narrow forms
@@ -392,7 +393,7 @@ module pv_tile #(
         .lane_rn(lane_rn),
         .lane_id(lane_id),
         .lane_start_zero(lane_start_zero),
-        .lane_above_ip(lane_above_ip),
+        .lane_vn_over(lane_vn_over),
         .fresh(step_fresh),
         .step_vin(step_vin_q),
         .imax(imax),

@@ -200,7 +200,7 @@ def test_string_update_bounds():
     unit.I[0] = F(5.0)
 
     # SV above Vin at 5 A, then below it at 6 A: a step back past 5 A halves the distance instead
-    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True, fresh=True)
+    unit.update(0, F(620.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0), True)
     assert unit.I[0] == F(6.0) and unit.low[0] == F(5.0) and unit.high[0] is None
     unit.update(0, F(590.0), F(2.0), ZERO, ZERO, F(600.0), F(14.0), F(1.0))
     assert unit.I[0] == F(5.5) and unit.high[0] == F(6.0)
@@ -254,9 +254,9 @@ def test_string_update_bounds_across_steps():
     unit = first_iteration(bounded_unit(), 500.0, 590.0)
     assert unit.I[0] == F(5.25) and unit.low[0] == F(5.0)
 
-    # new terms drop both at the same Vin
+    # new terms drop both at the same Vin, and iteration 0 on new terms takes no low bound
     unit = first_iteration(bounded_unit(), 700.0, 600.0, fresh=True)
-    assert unit.I[0] == F(13.5) and unit.high[0] is None and unit.low[0] == F(5.5)
+    assert unit.I[0] == F(13.5) and unit.high[0] is None and unit.low[0] is None
     unit = first_iteration(bounded_unit(), 500.0, 600.0, fresh=True)
     assert unit.I[0] == ZERO and unit.low[0] is None and unit.high[0] == F(5.5)
 
@@ -264,6 +264,49 @@ def test_string_update_bounds_across_steps():
     unit = bounded_unit()
     unit.update(0, F(500.0), F(4.0), ZERO, ZERO, F(610.0), F(14.0), F(8.0))
     assert unit.I[0] == F(5.25) and unit.vin[0] == F(600.0)
+
+
+def test_low_bound_only_on_sound_evidence():
+    # SV above Vin sets low in iteration 0 on old terms and in later iterations on new terms, but not in iteration 0
+    # on new terms, whose widened ceiling lets the substrings start high
+    for first, fresh, expected in ((True, False, F(5.5)), (False, True, F(5.5)), (True, True, None)):
+        unit = en.StringUnit()
+        unit.I[0], unit.vin[0] = F(5.5), F(600.0)
+        unit.update(0, F(700.0), F(4.0), ZERO, ZERO, F(600.0), F(14.0), F(8.0), first, fresh=fresh)
+        assert unit.low[0] == expected and unit.I[0] == F(13.5), (first, fresh)
+
+    # a substring whose start is lowered to the ceiling reports a positive Vn as one that overstates, and the
+    # iteration takes no low bound from it; the same start below the ceiling does not
+    operands = (F(16.5), ZERO, F(6.0), ZERO, ZERO, ZERO, F(17.0), F(1.0), F(8.0), F(2.0), F(30.0))
+    capped = en.Lane().evaluate(*operands)
+    assert capped.vn_over and not capped.start_zero and pf.f24_gt(capped.vn, ZERO)
+    assert not en.Lane().evaluate(F(15.0), *operands[1:]).vn_over
+    accumulator = en.LaneAccumulator()
+    accumulator.add(0, 0, capped)
+    assert accumulator.low_withheld and not accumulator.high_withheld
+
+
+def test_perc_shaded_strings_settle_at_every_refresh_phase():
+    # with the refresh in the gap of the fourth step at 681 V, iteration 0 of the fresh fifth step took a low bound
+    # 16.5 mA above the solution on an SV that its widened ceiling overstated, and the string settled only in step 9
+    result = sw.refresh_run("type 2", sw.perc_high_vin_case, ())
+    assert result["passed"] and result["steps"] <= 5, result["phases"]
+
+
+def test_gsh_bound_strings_settle_at_every_refresh_phase():
+    # a substring started at its ceiling overstated SV in step 8, and the low bound it set held the strings until
+    # step 10 at six of the eight phases of the refresh
+    result = sw.refresh_run("type 3", sw.gsh_bound_case, ())
+    assert result["passed"], result["phases"]
+
+
+def test_low_light_changes_of_the_grid():
+    # a low bound on an overstated SV held string 2 (at 300 V) and string 3 (at 500 V) for twelve iterations, and
+    # both changes from 800 W/m2 settled only in step 6
+    assert sw.settle_from(800.0, 100.0, 300.0) <= 4
+    assert sw.settle_from(800.0, 30.0, 500.0) <= 4
+    steps = {row["name"]: row["steps"] for row in sw.run_limits()}
+    assert all(n is not None and n <= 3 for n in steps.values()), steps
 
 
 def test_string_update_halfway_rounding_to_the_current():
@@ -320,13 +363,14 @@ def test_fresh_step_widens_the_ceiling():
     # Ip - I = 2 A and no shunt give a ceiling of 15.5625 V, below the start of 16.5 V; on new terms the ceiling is
     # that of 3 A, which still lies below the start
     operands = (F(16.5), ZERO, F(6.0), ZERO, ZERO, ZERO, F(17.0), F(1.0), F(8.0), F(2.0), F(30.0))
+    # the same but for vn_over, which marks the start that the ceiling lowered
     capped = en.Lane().evaluate(*operands)
-    assert capped == en.Lane().evaluate(F(15.5625), *operands[1:])
+    assert capped[:6] == en.Lane().evaluate(F(15.5625), *operands[1:])[:6] and capped.vn_over
     widened = pf.start_ceiling(F(8.0), F(6.0), ZERO, F(2.0), F(30.0), ZERO, True)
     assert widened == pf.start_ceiling(F(9.0), F(6.0), ZERO, F(2.0), F(30.0), ZERO)
     assert pf.f24_gt(F(16.5), widened) and pf.f24_gt(widened, F(15.5625))
     fresh = en.Lane().evaluate(*operands, fresh=True)
-    assert fresh == en.Lane().evaluate(widened, *operands[1:], fresh=True) and fresh != capped
+    assert fresh[:6] == en.Lane().evaluate(widened, *operands[1:], fresh=True)[:6] and fresh != capped
 
     # a current up to 1 A above Ip still gets a ceiling on new terms
     assert pf.start_ceiling(F(8.0), F(8.5), ZERO, F(2.0), F(30.0), ZERO) is None

@@ -30,7 +30,7 @@ module pv_lane_tb;
     logic [23:0] rn;
     logic [23:0] id;
     logic        out_start_zero;
-    logic        out_above_ip;
+    logic        out_vn_over;
 
     pv_lane dut (.*);
 
@@ -39,7 +39,7 @@ module pv_lane_tb;
     // {gap, fresh, tag, v0, r0, i_cur, di, rs, gsh, vmax, scale, iph, b_op, c_op}, fresh in a 4-bit field and
     // the op words in 24-bit fields
     logic [299:0] stimulus [MAX_VECTORS];
-    // {above_ip, start_zero, tag, vo, ro, vn, rn, id}
+    // {vn_over, start_zero, tag, vo, ro, vn, rn, id}
     logic [139:0] expected [MAX_VECTORS];
     int           due [$];
 
@@ -125,11 +125,11 @@ module pv_lane_tb;
                                      want[136]);
                         end
                     end
-                    if (out_above_ip !== want[137]) begin
+                    if (out_vn_over !== want[137]) begin
                         errors++;
                         vector_bad = 1'b1;
                         if (errors <= 10) begin
-                            $display("MISMATCH vector %0d above_ip: got %b, expected %b", checked, out_above_ip,
+                            $display("MISMATCH vector %0d vn_over: got %b, expected %b", checked, out_vn_over,
                                      want[137]);
                         end
                     end

@@ -17,7 +17,7 @@ module pv_string_unit_tb;
     logic [LANES-1:0][23:0] lane_rn;
     logic [LANES-1:0][23:0] lane_id;
     logic [LANES-1:0]       lane_start_zero;
-    logic [LANES-1:0]       lane_above_ip;
+    logic [LANES-1:0]       lane_vn_over;
     logic                   fresh;
     logic [23:0]            step_vin;
     logic [23:0]            imax;
@@ -39,7 +39,7 @@ module pv_string_unit_tb;
 
     // one record per cycle
     // stimulus: {fresh, cold_start, step_vin, imax, dimax, gceil, string_enable, early_valid, early_issue,
-    //            lane_valid, lane_tag, lane_above_ip, lane_start_zero, lane 1 {vo, ro, vn, rn, id},
+    //            lane_valid, lane_tag, lane_vn_over, lane_start_zero, lane 1 {vo, ro, vn, rn, id},
     //            lane 0 {vo, ro, vn, rn, id}}
     // expected: {res_valid, res_string, res_current, res_conductance, cold, i_cur[3:0], di[3:0]}
     logic [363:0] stimulus [MAX_CYCLES];
@@ -126,7 +126,7 @@ module pv_string_unit_tb;
 
             // inputs of this cycle
             {fresh, cold_start, step_vin, imax, dimax, gceil, string_enable, early_valid, early_issue, lane_valid,
-             lane_tag, lane_above_ip, lane_start_zero, lane_vo[1], lane_ro[1], lane_vn[1], lane_rn[1], lane_id[1],
+             lane_tag, lane_vn_over, lane_start_zero, lane_vo[1], lane_ro[1], lane_vn[1], lane_rn[1], lane_id[1],
              lane_vo[0], lane_ro[0], lane_vn[0], lane_rn[0], lane_id[0]} = stimulus[n][361:0];
         end
 

@@ -213,6 +213,8 @@ def lane_cases(row, out, fresh, j, coverage):
     applied = ceiling is not None and pf.f24_gt(V, ceiling)
     available = (pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
                  - pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS))
+    above_ip = pf.to_fixed(Ip, pf.CEIL_I_FRAC, pf.CEIL_I_BITS) <= pf.to_fixed(I, pf.CEIL_I_FRAC, pf.CEIL_I_BITS)
+    positive = not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn)
     cases = {
         "cold start": pf.f24_is_zero(V0) and pf.f24_is_zero(r0) and pf.f24_is_zero(I),
         "start below zero": pf.f24_is_neg(v),
@@ -225,7 +227,8 @@ def lane_cases(row, out, fresh, j, coverage):
         "ceiling from the widening alone": widened and normal is None and applied,
         "ceiling kept in iterations 1 to 3 on new terms": capped and fresh and j != 0,
         "ceiling kept in iteration 0 on old terms": capped and not fresh and j == 0,
-        "current above the photocurrent": out.above_ip,
+        "current above the photocurrent": above_ip,
+        "positive Vn over from a start at the ceiling": applied and not above_ip and out.vn_over and positive,
         "bypass": out.start_zero and pf.f24_is_neg(out.vn),
         "start zero, not bypassed": out.start_zero and not pf.f24_is_neg(out.vn),
         "diode term saturated": out.id == (pf.SIGN_BIT | pf.F24_MAX),
@@ -257,7 +260,7 @@ def lane_vectors(rng, strings, coverage, labels):
             out = model.evaluate(*model_inputs(row), fresh=fresh and j == 0)
             labels.append((k, j, fresh, lane_cases(row, out, fresh, j, coverage)))
             stimulus.append((gap, int(fresh), tag) + row)
-            flags = int(out.start_zero) | int(out.above_ip) << 1
+            flags = int(out.start_zero) | int(out.vn_over) << 1
             expected.append((flags, tag, out.vo, out.ro, out.vn, out.r, out.id))
     return stimulus, expected
 
@@ -413,11 +416,13 @@ class StringBench:
         # bounds that the iteration's evidence keeps out
         left = any(a.low_withheld for a in accumulators)
         fell = any(a.high_withheld for a in accumulators)
-        above_only = any(out.above_ip and not out.start_zero and not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn)
-                         for out in self.last_outputs)
+        over_only = any(out.vn_over and not out.start_zero and not pf.f24_is_neg(out.vn) and not pf.f24_is_zero(out.vn)
+                        for out in self.last_outputs)
         if pf.f24_gt(SV, Vin):
-            self.count("low bound withheld on left", left and (low is None or pf.f24_gt(I, low)))
-            self.count("low bound withheld above the photocurrent", above_only and (low is None or pf.f24_gt(I, low)))
+            open_low = low is None or pf.f24_gt(I, low)
+            self.count("low bound withheld on left", left and open_low)
+            self.count("low bound withheld on a positive Vn over", over_only and open_low)
+            self.count("low bound withheld in iteration 0 on new terms", not left and fresh and j == 0 and open_low)
         else:
             self.count("high bound withheld on fell", fell and (high is None or pf.f24_gt(high, I)))
         return pf.f24_min(pf.f24_max0(total), imax), kept
@@ -535,7 +540,7 @@ class StringBench:
             word = (word << 9) | (record["tag"] if record["valid"] else rng.getrandbits(9))
             if record["valid"]:
                 lanes = record["lanes"]
-                word = (word << 2) | (int(lanes[1].above_ip) << 1) | int(lanes[0].above_ip)
+                word = (word << 2) | (int(lanes[1].vn_over) << 1) | int(lanes[0].vn_over)
                 word = (word << 2) | (int(lanes[1].start_zero) << 1) | int(lanes[0].start_zero)
             else:
                 word = (word << 4) | rng.getrandbits(4)
@@ -589,8 +594,8 @@ def synthetic_output(rng, kind, tie, left_share, fell_allowed, level):
     if pf.f24_is_neg(vn) and not fell_allowed:
         return LaneOutput(ZERO, ZERO, vn, r, id_value, True)
     start_zero = not pf.f24_is_neg(vn) and rng.random() < left_share
-    above_ip = rng.random() < left_share / 2
-    return LaneOutput(vn, r, vn, r, id_value, start_zero, above_ip)
+    vn_over = rng.random() < left_share / 2
+    return LaneOutput(vn, r, vn, r, id_value, start_zero, vn_over)
 
 
 def string_vectors(rng, random_steps):
