@@ -16,7 +16,11 @@ findings on the mend itself are in the mend's run record. An eighth set (P5 and 
 the mend that was kept (the start ceiling with the shunt's bound, and the bounds with their filters), worked through the
 model on about 1,900 cases. A ninth set (P7 and P8) came from the same kind of review of the second mend (bounds kept
 across steps, the fresh step and the lower limit on gsh), given the requirements and the specification and worked
-through the model on about 900 cases.
+through the model on about 900 cases. P9 came from host runs at the block's ports on the second mend, with shaded
+strings moved at every phase of the engine's refresh. A tenth set (P10 and P11) came from the same kind of review of the
+mend of P9, worked through the model on about 1,560 runs in nine families (low Vin, 248 and 358 K at the gsh limit,
+every module type, jumps between 0 V and open circuit, Vin ramps, irradiance changes every few steps, sunrise and
+sunset, bounds above the solution).
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +292,14 @@ through the model on about 900 cases.
      - Each start is capped at the start ceiling, the lower of the junction voltages at which the diode alone and the
        shunt alone carry Ip - I, in fixed point. The string update keeps bounds on the current and halves a step that
        would reach one, with no low bound from an iteration in which a substring left bypass or kept a positive voltage
-       above its photocurrent, and no high bound from one in which a substring fell below zero. The bounds are kept
+       above its photocurrent (and, since P9, started at its ceiling), and no high bound from one in which a substring
+       fell below zero. The bounds are kept
        across steps, low until Vin rises and high until Vin falls, and both until new terms arrive, since at a low Vin
        a shaded string sets a bound in only one or two iterations of a step: four strings of type 2 moved to 36.68 V
        cycled between 9.40 and 10.86 A around 9.969 A while the bounds were cleared at every step. A halfway point
-       that rounds back to I takes the bound, so a bound from an overstated SV cannot hold I. The case settles in the
-       third step, and 640 random arrays at 5% of open circuit settle within eight steps.
+       that rounds back to I takes the bound, so a bound within an ulp of I cannot hold it. The case settles in the
+       third step, and 640 random arrays at 5% of open circuit settle within eight steps. Low bounds from an
+       overstated SV are the subject of P9.
      - ``model/sweep.py`` (17 shaded cases, 640 arrays at 5% of open circuit, the type 2 case), the model tests of
        both cases, the ``sweep`` bench run's inputs 0 to 3 (fails on the RTL before the mend), the solver benches'
        kept-bound and halfway cases, ``make solver-mutations``
@@ -350,8 +356,8 @@ through the model on about 900 cases.
        eight-step rule.
      - high
      - The ceiling is widened by 1 A on new terms instead of dropped, and the register table requires a gsh of at
-       least 2^-10 S. At 2^-12 S, 3 of 40 arrays with a refresh at each of steps 1 to 8 still settle at step 9 or 10,
-       and none at 2^-10 S.
+       least 2^-10 S. At 2^-12 S, 3 of 40 arrays with a refresh at each of steps 1 to 8 still settle at step 9 or 10.
+       At 2^-10 S a few arrays still settled after step 8 until P9 was mended.
      - ``model/sweep.py`` (80 arrays at the gsh limit, each with a refresh of unchanged terms)
    * - P8
      - "Written since the tile's last step" left open whether the start or the end of that step was meant, while the
@@ -359,3 +365,42 @@ through the model on about 900 cases.
      - low
      - The specification says after the start of the tile's last step, which is where the tile takes the flag.
      - the solver benches and the tile smoke test, which follow the model
+   * - P9
+     - A low bound taken where SV lies above Vin can lie above the solution, because SV sums one Newton step of each
+       substring and that step lands at or above the substring's solution. Every later step towards the solution then
+       halves towards the bound, and with the bounds kept across steps the string stays off for up to three steps.
+       Four strings of type 2 moved from 300 V to 680.97 V settled only in step 9 where the refresh made step 5 fresh
+       (a low bound 16.5 mA above the solution from the widened ceiling), and four of type 3 at a gsh of 2^-10 S moved
+       to 762.41 V settled in step 9 or 10 at seven of the eight refresh phases (a substring started at its ceiling,
+       0.75 V above its solution). The grid's changes from 800 W/m2 to 30 and 100 W/m2 took six steps, and the cold
+       start in low light four.
+     - high
+     - No low bound is taken in iteration 0 of a fresh step, nor in an iteration in which a substring whose start was
+       lowered to the ceiling ends above zero. Both cases settle within eight steps at every refresh phase (steps 5 and
+       8), 800 random arrays moved at every phase with each type's gsh or 2^-10 S all settle within eight steps, every
+       start state of the grid settles within four steps and every limit case within three. A smaller overstatement,
+       from substrings that start below their ceilings, can still set a low bound slightly above the solution.
+     - ``model/sweep.py`` (both cases at every phase, 48 random arrays at every phase), the model tests of both cases,
+       of the grid's changes and of the two rules, the ``sweep`` bench run's inputs 0 to 7 after its shaded part (fails
+       on the RTL before the mend), ``make solver-mutations``
+   * - P10
+     - The ceiling rule of P9 also withholds sound low bounds. Seed 128 of the sweep's random arrays (types 3, 6, 5 and
+       2 at 248.15 K, every gsh at 2^-10 S), settled at 300 V and moved to 43.8184 V with the refresh making steps 3
+       and 11 fresh, has string 1 settle only in step 9 (8.019, 8.302, 8.758, 8.252, 8.403, 8.640, 8.661, 8.653,
+       8.622 A against 8.622 A), where the iteration before the P9 mend settled it in step 6: 1 to 12 substrings start
+       at their ceilings in nearly every iteration near that Vin, also where I lies below the solution. Over 480 runs
+       at 5% of open circuit the mended iteration needs 3.81 steps on average against 3.63 before, and 49 runs need 5
+       or 6 steps against 10.
+     - medium
+     - Open. Taking the rule out again brings back P9's type 3 case (step 9 or 10), and a finer test of how far a
+       start at the ceiling can overstate needs the step of each such substring summed in the lanes.
+     - no test yet; the case is listed in the README's open items
+   * - P11
+     - At a gsh of 2^-10 S, Vin jumps between 0 V and 90 to 99.5% of open circuit miss the eight-step rule: seed 301
+       (types 6, 7, 7 and 3 at 298.15 K), settled at 0 V and moved to 775.898 V, has string 0 settle in step 9 (8.359,
+       7.581, 6.829, 5.341, 4.967, 2.061, 1.947, 1.9137 A against 1.91319 A), and back at 0 V in step 9 or 10. 57 of
+       96 such runs miss, against 58 of 96 before the P9 mend; with each type's own gsh none miss, in 5 to 8 steps.
+       The current moves well under dimax per step across the shaded substrings' knees.
+     - high
+     - Open. The sweep has no jump of this size at the gsh limit.
+     - no test yet; listed in the README's open items

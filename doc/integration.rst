@@ -9,9 +9,9 @@ what remains.
 Outline and pins
 ----------------
 
-The die is 987.02 x 197.10 um (194,540 um2) and the core 984.86 x 194.94 um, 1.08 um inside it on each side. The block
+The die is 986.04 x 196.56 um (193,816 um2) and the core 983.88 x 194.40 um, 1.08 um inside it on each side. The block
 is placed unturned (R0), with the link edge to the north. The eight tiles stand in one row, tile t at position t from
-west to east, with a hub 113.1 um wide between tiles 3 and 4 that holds the top's logic and the eight frame memories,
+west to east, with a hub 113.4 um wide between tiles 3 and 4 that holds the top's logic and the eight frame memories,
 and a strip of four rows along the north and south edges. :doc:`spec`, section Outline, derives these sizes.
 
 Every signal pin is on M5, the kit's north-south layer, 0.192 um from its neighbours. Pins therefore lie on the north

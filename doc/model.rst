@@ -232,7 +232,10 @@ their lowest string open-circuit voltage, where the strings run near short circu
 the solution. 80 arrays (seeds 10000 to 10079) are run with the gsh of every type at 2^-10 S, the lowest gsh that a
 configuration may use, and moved to a random Vin up to the lowest open-circuit voltage. Each has its operating-point
 terms written again unchanged before one of steps 1 to 7 (seed mod 7 plus 1), as the engine's refresh does every eight
-steps, which makes the next step a fresh one.
+steps, which makes the next step a fresh one. 48 more arrays are moved to a random Vin up to the lowest open-circuit
+voltage and run once at each of the eight phases of that refresh, 24 with each type's own gsh (seeds 30000 to 30023) and
+24 with every gsh at 2^-10 S (seeds 31000 to 31023). Such an array passes when it settles within eight steps and stays
+through step 16 at every phase.
 
 Irradiance changes are run on 200 further arrays (seeds 20000 to 20199) at a random temperature from 270 to 330 K. Each
 is settled for 26 steps at a random Vin from 50 to 650 V, below its lowest open-circuit voltage, and then every
@@ -243,10 +246,13 @@ iteration (``StringBench(safeguards=False)``, without the start ceiling, the bou
 fails when more strings miss with the model's iteration than with release 1.4's, counted for falls and rises
 separately.
 
-Two cases are run by name. Four strings of type 2 with the same shading, settled at 300 V and moved to 36.68 V
+Four cases are run by name. Four strings of type 2 with the same shading, settled at 300 V and moved to 36.68 V
 (``0x4212ba`` in f24), must settle within eight steps and stay through step 16. Four strings of type 0 at 301.75 K,
 settled at 525.05 V (``0x440343``) and then given about 0.912 times their irradiance, must be within tolerance after four
-iterations of that step. The irradiances of both cases are listed in ``model/sweep.py``.
+iterations of that step. Four strings of type 2 moved from 300 V to 680.97 V (``0x442a3e``), and four of type 3 at a
+gsh of 2^-10 S moved from 300 V to 762.41 V (``0x443e9a``), both at 298.125 K and with c0 and c1 set as listed, must
+settle within eight steps at every phase of the refresh. The irradiances and registers of the cases are listed in
+``model/sweep.py``.
 
 A current is within tolerance when it is within 1 mA of the reference plus the reference conductance times two ulp of Vin
 in f24. The second term is the resolution of the string voltage sum (15.6 mV between 512 and 1024 V), which limits every
@@ -255,8 +261,7 @@ the current tolerance. A photocurrent step passes when every string is within to
 and stays there. A limit case passes when it settles within eight steps, before the input's next refresh.
 
 The sweep spreads its cases over eight processes by default (``-j``). The tables below are the output of
-``python3 model/sweep.py --grid -j 4`` on the model of commit ``d7d40dd`` (unchanged since ``a8cdab8``), which took 652 s
-on a shared 15-core machine.
+``python3 model/sweep.py --grid -j 14`` on the model of commit ``a382275``, which took 200 s on a 15-core machine.
 
 Photocurrent steps from a settled point. The settle column is the number of steps from a cold start, and the iterations
 column the iterations after the step until every string stays within tolerance.
@@ -272,18 +277,18 @@ Vin (V)  dIph (A)  settle  I of strings 0 to 3 (A)  worst dI / limit (mA)  worst
 50       -0.5      3       6.807 7.244 7.008 7.410  -0.12 / 1.00           0.00          1           pass
 50       +0.5      3       7.806 8.244 8.006 8.410  +0.20 / 1.00           0.00          1           pass
 50       +1        3       8.305 8.744 8.505 8.909  -0.28 / 1.00           0.00          1           pass
-100      -1        3       6.301 6.740 6.494 6.904  +0.06 / 1.00           0.01          1           pass
-100      -0.5      3       6.801 7.239 6.993 7.404  +0.14 / 1.00           0.00          1           pass
-100      +0.5      3       7.799 8.239 7.991 8.404  -0.23 / 1.00           0.01          1           pass
-100      +1        3       8.299 8.739 8.490 8.903  +0.27 / 1.00           0.01          1           pass
-200      -1        3       6.288 6.730 6.462 6.893  -0.12 / 1.00           0.09          1           pass
+100      -1        3       6.301 6.740 6.494 6.904  -0.07 / 1.00           0.01          1           pass
+100      -0.5      3       6.801 7.239 6.993 7.404  +0.14 / 1.00           0.01          1           pass
+100      +0.5      3       7.799 8.239 7.991 8.404  -0.23 / 1.00           0.00          1           pass
+100      +1        3       8.299 8.739 8.490 8.903  +0.27 / 1.00           0.03          1           pass
+200      -1        3       6.288 6.730 6.462 6.893  -0.06 / 1.00           0.09          1           pass
 200      -0.5      3       6.788 7.229 6.960 7.393  -0.11 / 1.00           0.00          1           pass
-200      +0.5      3       7.787 8.229 7.958 8.392  -0.30 / 1.00           0.17          1           pass
-200      +1        3       8.287 8.728 8.456 8.892  -0.29 / 1.00           0.05          1           pass
-300      -1        3       6.276 6.719 6.360 6.881  +0.06 / 1.04           0.18          2           pass
+200      +0.5      3       7.787 8.229 7.958 8.393  +0.16 / 1.00           0.17          1           pass
+200      +1        3       8.287 8.729 8.456 8.892  -0.32 / 1.00           0.05          1           pass
+300      -1        3       6.276 6.719 6.360 6.881  -0.11 / 1.00           0.11          2           pass
 300      -0.5      3       6.775 7.219 6.850 7.381  +0.16 / 1.00           0.01          1           pass
-300      +0.5      3       7.774 8.219 7.828 8.381  +0.22 / 1.00           0.49          1           pass
-300      +1        3       8.274 8.719 8.315 8.880  +0.24 / 1.00           0.26          2           pass
+300      +0.5      3       7.774 8.219 7.828 8.381  +0.22 / 1.00           0.09          1           pass
+300      +1        3       8.274 8.718 8.315 8.880  -0.26 / 1.00           0.21          2           pass
 400      -1        3       6.260 6.709 5.531 6.865  -0.09 / 1.00           0.56          1           pass
 400      -0.5      3       6.760 7.208 5.955 7.364  -0.10 / 1.00           0.39          1           pass
 400      +0.5      3       7.758 8.208 6.802 8.363  -0.21 / 1.00           0.31          1           pass
@@ -328,7 +333,7 @@ night, Vin = 0                               0        0         1      0.000 0.0
 night, Vin = -1 mV                           -0.001   0         1      0.000 0.000 0.000 0.000  +0.00 / 1.00           0              pass
 sunrise at Vin = 0                           0        800       3      7.312 7.749 7.522 7.915  +0.04 / 1.00           0              pass
 back to normal operation                     600      800       2      6.264 7.361 5.081 5.806  +0.20 / 1.93           0              pass
-cold start in low light                      300      100       4      0.877 0.939 0.829 0.955  +0.25 / 1.02           0              pass
+cold start in low light                      300      100       1      0.877 0.939 0.829 0.955  -0.01 / 1.00           0              pass
 all bypassed at 0 V, Vin above open circuit  900      150       2      0.000 0.000 0.000 0.000  +0.00 / 1.96           0              pass
 ===========================================  =======  ========  =====  =======================  =====================  =============  ======
 
@@ -362,10 +367,20 @@ to eight steps.
 ======================================  =====  =============  ============================  =====================  ======  ======
 arrays                                  count  Vin (V)        settled in 1 2 3 4 5-8 steps  worst dI / limit (mA)  failed  result
 ======================================  =====  =============  ============================  =====================  ======  ======
-5% of open circuit, seeds 0 to 319      320    36.1 to 43.9   0 0 137 180 3                 +0.39 / 1.02           0       pass
-5% of open circuit, seeds 5000 to 5319  320    35.9 to 42.0   0 0 141 167 12                -0.41 / 1.02           0       pass
-gsh of 2^-10 S, seeds 10000 to 10079    80     11.1 to 752.8  2 9 20 21 28                  -0.38 / 1.01           0       pass
+5% of open circuit, seeds 0 to 319      320    36.1 to 43.9   0 0 113 183 24                -0.41 / 1.01           0       pass
+5% of open circuit, seeds 5000 to 5319  320    35.9 to 42.0   0 0 129 163 28                -0.41 / 1.02           0       pass
+gsh of 2^-10 S, seeds 10000 to 10079    80     11.1 to 752.8  2 9 18 24 27                  -0.38 / 1.01           0       pass
 ======================================  =====  =============  ============================  =====================  ======  ======
+
+Random shaded arrays moved to a new Vin and run at each of the eight phases of the refresh, with the arrays whose last
+phase to settle did so in one to four and in five to eight steps.
+
+======================================  =====  =============  =======================================  =====================  ======  ======
+arrays                                  count  Vin (V)        last phase settled in 1 2 3 4 5-8 steps  worst dI / limit (mA)  failed  result
+======================================  =====  =============  =======================================  =====================  ======  ======
+gsh of each type, seeds 30000 to 30023  24     59.1 to 725.9  0 5 8 6 5                                -0.30 / 1.06           0       pass
+gsh of 2^-10 S, seeds 31000 to 31023    24     18.9 to 740.2  0 1 5 7 11                               -0.28 / 1.00           0       pass
+======================================  =====  =============  =======================================  =====================  ======  ======
 
 Irradiance falls and rises, with the strings that were not within tolerance after four iterations of the step.
 
@@ -379,14 +394,16 @@ rise    200     800      4                469     568                    pass
 The sweep also lists the cases in which more strings miss than with release 1.4. There were four, two falls and two rises
 with one string more each (seeds 20046, 20099, 20136 and 20192).
 
-The cases run by name.
+The cases run by name. The two moved to a high Vin settle in steps 5 and 8 at every phase of the refresh.
 
-=================================  =======  =======  ==========  =====  =======================  =====================  ======
-case                               types    Vin (V)  measure     value  I of strings 0 to 3 (A)  worst dI / limit (mA)  result
-=================================  =======  =======  ==========  =====  =======================  =====================  ======
-type 2 shaded at 36.7 V            2 2 2 2  36.68    steps       3      9.969 9.969 9.969 9.969  +0.31 / 1.00           pass
-type 0 shaded, 8.8% fall at 525 V  0 0 0 0  525.05   iterations  1      5.406 5.406 5.406 5.406  -0.09 / 1.22           pass
-=================================  =======  =======  ==========  =====  =======================  =====================  ======
+=====================================  =======  =======  =======================  =====  =======================  =====================  ======
+case                                   types    Vin (V)  measure                  value  I of strings 0 to 3 (A)  worst dI / limit (mA)  result
+=====================================  =======  =======  =======================  =====  =======================  =====================  ======
+type 2 shaded at 36.7 V                2 2 2 2  36.68    steps                    3      9.969 9.969 9.969 9.969  +0.31 / 1.00           pass
+type 0 shaded, 8.8% fall at 525 V      0 0 0 0  525.05   iterations               1      5.406 5.406 5.406 5.406  -0.09 / 1.22           pass
+type 2 shaded at 681.0 V               2 2 2 2  680.97   steps, last of 8 phases  5      1.508 1.508 1.508 1.508  -0.03 / 1.06           pass
+type 3 shaded at 762.4 V, gsh 2^-10 S  3 3 3 3  762.41   steps, last of 8 phases  8      1.214 1.214 1.214 1.214  -0.04 / 1.02           pass
+=====================================  =======  =======  =======================  =====  =======================  =====================  ======
 
 Steps to settle, and stay settled, after a change of irradiance at constant Vin from three start states (a cold tile, a
 tile settled in the dark, a tile settled at 800 W/m2).
@@ -394,28 +411,28 @@ tile settled in the dark, a tile settled at 800 W/m2).
 ========  ========  ===  =====  =====  =====  =====  =====
 start     G (W/m2)  0 V  100 V  300 V  500 V  600 V  700 V
 ========  ========  ===  =====  =====  =====  =====  =====
-cold      30        1    1      1      4      1      1
-cold      100       1    1      4      1      2      1
+cold      30        1    1      1      1      1      1
+cold      100       1    1      1      1      2      1
 cold      300       2    2      2      2      2      1
 cold      800       3    3      3      3      3      2
 cold      1100      4    4      4      4      3      2
-dark      30        1    1      1      4      1      1
-dark      100       1    1      4      1      2      1
+dark      30        1    1      1      1      1      1
+dark      100       1    1      1      1      2      1
 dark      300       2    2      2      2      2      1
 dark      800       3    3      3      3      3      2
 dark      1100      4    4      4      4      3      2
-800 W/m2  30        2    3      3      6      3      2
-800 W/m2  100       2    3      6      3      3      2
+800 W/m2  30        2    3      3      3      3      2
+800 W/m2  100       2    3      3      3      3      2
 800 W/m2  300       2    2      2      3      2      2
 800 W/m2  800       1    1      1      1      1      1
 800 W/m2  1100      2    2      2      2      2      1
 ========  ========  ===  =====  =====  =====  =====  =====
 
 The model passes every case. The worst step errors are those near open circuit, where the current error is set by the
-voltage resolution. Every photocurrent step is within tolerance after at most two iterations. The slowest limit case, a
-cold start in low light, takes four steps, and the slowest changes of the grid take six (a tile settled at 800 W/m2 moved
-to 30 W/m2 at 500 V and to 100 W/m2 at 300 V). The ``limits`` bench run has a harder case: a string at Vin = -1 mV whose modules are half under a cloud edge
-reaches Imax once before it settles.
+voltage resolution. Every photocurrent step is within tolerance after at most two iterations. The slowest limit cases,
+a cold start and sunrise at Vin = 0, take three steps, and every start state of the grid settles within four. The
+``limits`` bench run has a harder case: a string at Vin = -1 mV whose modules are half under a cloud edge reaches Imax
+once before it settles.
 
 Tests
 -----
@@ -426,7 +443,8 @@ four-cycle loop (and against accumulators without the padding, whose bits differ
 slots and weight, bad frames, register widths, commits at once and input by input, refusal, the refresh schedule during
 a transfer, a transfer whose requests stop, the cases that raise ``TimingError``, each reset alone and both together,
 hand cases of the start ceiling and of the string update's bounds and nudge, the bounds kept or dropped from one step to
-the next, a step on new terms without the start ceiling in its first iteration, the ceiling above the solution of diode
-and shunt in 20,000 random cases, the type 6 case of design review P1, the knee case of P2, and the two cases that the
-sweep runs by name.
+the next, a step on new terms with the start ceiling widened in its first iteration, the two conditions that withhold the
+low bound (a start lowered to the ceiling, iteration 0 of a fresh step), the ceiling above the solution of diode and
+shunt in 20,000 random cases, the type 6 case of design review P1, the knee case of P2, the four cases that the sweep
+runs by name, at every refresh phase where it applies, and the grid's low-light changes with the limit cases.
 It prints one line per test and exits with 1 if any fails.

@@ -115,8 +115,9 @@ substring can be bypassed in step 21.
 The lane also reports vn_over, set where fix(Ip, 12, 17) is not above fix(I, 12, 17), with Ip of 32 A or more taken as
 2^17 - 1, or where the min with C lowered the start (V above C). In the first case the substring has yet to fall to its
 bypass; in the second it starts above its solution, and one Newton step of the diode's characteristic from above lands
-between the solution and the start. Either way a Vn above zero overstates the substring's voltage, so the string update
-takes no low bound from that iteration.
+between the solution and the start, which can leave it volts above the solution where the ceiling lies far above (the
+shunt and the diode sharing Ip - I). Either way a Vn above zero can overstate the substring's voltage by far more than a
+substring that starts near its solution does, so the string update takes no low bound from that iteration.
 
 ``pv_lane`` computes C in ``pv_start_ceiling``, beside the start correction. Ip and t2 leave their multipliers at stage
 3, I is read from the lane's string context, and \|c\|, b and t2 are taken from their delay lines at the stage that
@@ -203,8 +204,8 @@ above the substring's solution from either side, so SV at or below Vin shows tha
 while SV above Vin shows the opposite only where no substring can lie far above its solution. A low bound above the
 solution turns every later step towards the solution into a halving towards the bound, so I closes on it over about
 log2(distance / ulp) iterations and passes it only when equal to it, and since the bounds hold across steps, such a
-bound can hold a string off its solution for several steps. The low bound is therefore withheld wherever SV can
-overstate by more than the solution's distance from I:
+bound can hold a string off its solution for several steps. The low bound is therefore withheld where a substring or
+the iteration is known to overstate SV by far more than usual:
 
 - a substring started at zero and its Vn is above zero: it left bypass and lands on the shunt line;
 - a substring has vn_over and its Vn is above zero: its current lies above its photocurrent, or its start was lowered
@@ -417,31 +418,31 @@ the placed layout and passes it within 3 points of the target.
 ================================ ===================================================== ===============
 Item                             Derivation                                            Result
 ================================ ===================================================== ===============
-tile cells                       synthesized cells with scan flops (12,250 um2),       12,495 um2
+tile cells                       synthesized cells with scan flops (12,450 um2),       12,699 um2
                                  grown by 1.02
-tile core for cells              12,495 / 0.68                                         18,375 um2
+tile core for cells              12,699 / 0.68                                         18,675 um2
 tile macros                      two register files with 2.16 um keep-outs             962 um2
-tile core                        19,337 um2 at a height of 1.80 times the width,       104.65 x 188.46 um
+tile core                        19,637 um2 at a height of 1.80 times the width,       104.49 x 187.92 um
                                  in whole rows and sites
-tile die                         core and 1.08 um on each side                         106.8 x 190.6 um
-tile die area                                                                          20,360 um2
-top cells                        own cells with scan flops, grown by 1.14              10,686 um2
-top core for cells               10,686 / 0.62                                         17,235 um2
-top core height                  tile of 190.62 um, and on each side a keep-out of     194.94 um
+tile die                         core and 1.08 um on each side                         106.65 x 190.08 um
+tile die area                                                                          20,272 um2
+top cells                        own cells with scan flops, grown by 1.14              10,693 um2
+top core for cells               10,693 / 0.62                                         17,247 um2
+top core height                  tile of 190.08 um, and on each side a keep-out of     194.40 um
                                  1.08 um and a strip of four rows (1.08 um)
-tile row                         8 tiles of 106.812 um, six channels of 2.16 um, the   871.78 um
+tile row                         8 tiles of 106.65 um, six channels of 2.16 um, the    870.48 um
                                  keep-outs at the row's ends and at the hub
 memory columns                   two columns of four upright memories (42.0 um,        6,670 um2
                                  2.16 um apart), each with a 1.08 um keep-out:
                                  18.88 x 176.64 um
-hub width                        (17,235 + 6,670 - 871.78 x 2 x 1.08) / 194.94, in     113.08 um
+hub width                        (17,247 + 6,670 - 870.48 x 2 x 1.08) / 194.40, in     113.40 um
                                  pairs of sites
-top core                         tile row and hub                                      984.86 x 194.94 um
-top die                          core and 1.08 um on each side                         987.02 x 197.10 um
-top die area                                                                           194,540 um2
+top core                         tile row and hub                                      983.88 x 194.40 um
+top die                          core and 1.08 um on each side                         986.04 x 196.56 um
+top die area                                                                           193,816 um2
 ================================ ===================================================== ===============
 
-The block's aspect is 5.01:1. Eight tiles side by side set the block's width and one tile most of its height, so the
+The block's aspect is 5.02:1. Eight tiles side by side set the block's width and one tile most of its height, so the
 tile's aspect sets the block's, and the tile is 1.80 times as tall as it is wide for that reason. At the plan's first
 proportions (1.30, a tile of 119.8 x 155.0 um) the same hub gives a block of 1,114.6 x 161.5 um, 6.9:1, and memory
 columns only three high.
@@ -538,7 +539,7 @@ wires one buffer up the tree, and a register behind a clock gate takes its gate 
 Power. The strips and the hub have M1 and M2 rails under their rows and M5 and M6 straps (0.216 and 0.288 um wide, a
 pair every 5.4 um). An M7, M8 and M9 mesh covers the block (M7 straps 0.544 um wide, a VDD and a VSS strap
 every 10.08 um, and M8 and M9 straps 1.6 um wide, a VDD and a VSS strap every 5.4 um), and the tiles join it from their M6 supply pins through M7 vias. The eight frame memories (24 mW for
-IR analysis) and the top's logic draw their current in the hub, 113.1 um wide, which the mesh crosses with about 12 M7 straps
+IR analysis) and the top's logic draw their current in the hub, 113.4 um wide, which the mesh crosses with about 12 M7 straps
 a net and feeds from the bumps above it. The drop limit of 2.5% a rail is shared as 2.0% for the top's grid and 0.5%
 inside a tile. The top is fed at bumps, VDD and VSS each on its own 50 um pitch, each bump modelled as the M9 strap
 segments under a 16 um pad. This is an assumption for integration, to be replaced by the chip's bump map.
