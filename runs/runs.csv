@@ -65,3 +65,7 @@ tile-17a,9dd92e0 and eafa7fa,pv_tile,route,-2.8,-41.6,6.5,,0,,"first layouts of 
 tile-17,9a6fb65,pv_tile,route,7.6,0.0,9.2,,0,13562.4,"second mend with the ceiling widened by 1 A on fresh steps and one Vin of the last step per tile: 75589 cells and 16768 flops in synthesis, die 106.8 x 190.6 um (20360 um2 against 20400), utilization 67.7%, chains of 1048 flops, 0 of 35 floorplan misses; setup repaired again on the extracted wires in the route stage; SLVT 19.5% placed, 20.3% of 85721 final cells; clock-gating 99.9%; flow figures"
 top-28a,9a6fb65,pv_engine,route,4.5,0.0,7.5,,0,12368.4,"first top on tile-17: die 987.0 x 197.1 um (194540 um2 against 194800), utilization 60.6%, 0 of 208 floorplan misses; worst setup rst_n to lk_in_ready (+4.5 ps); SLVT 3.9% placed, 14.0% of 77219 final cells; clock-gating 98.4% of 15050 flops; flat timing failed (setup -5.9 ps rst_n to lk_in_ready, hold -17.1 ps at FF to five of the top's scan outputs), and the route ECO had repaired on the global routes' estimate"
 top-28,35f89b2,pv_engine,route,19.9,0.0,7.5,,0,12374.4,"top-28a with the route ECO repairing on the extracted wires, rst_n out of the input hold margin and 40 ps of hold on the top's own scan outputs: die 987.0 x 197.1 um (194540 um2 against 194800), utilization 60.6%, 0 of 208 floorplan misses; SLVT 14.0% of 77302 final cells; flat timing passes (+7.6 ps setup inside a tile, +19.9 ps on the top's paths, +2.8 ps hold at FF); flow figures"
+tile-18,a382275,pv_tile,route,11.3,0.0,8.6,,0,13912.4,"third mend (no low bound in fresh iteration 0 or from a start at the ceiling): 75302 cells and 16768 flops in synthesis, die 106.65 x 190.08 um (20272 um2 against 20400), utilization 68.0%, 0 of 35 floorplan misses; SLVT 18.8% placed; clock-gating 99.9%; equivalence 31 s; flow figures"
+top-29,c2932be,pv_engine,route,-100.9,-528.0,1.6,,0,12357.9,"first top on tile-18: die 986.04 x 196.56 um (193816 um2 against 194800), hub 113.40 um; setup missed on three link inputs (lk_in_data[162] to [164]) whose registers stand 127 um east of the pins and clock 50 ps early at SS and 97 ps late at FF against the port reference; 23 endpoints fail"
+top-29b,c2932be with a changed route ECO,pv_engine,route,-81.8,-573.1,-3.2,,0,12367.2,"top-29 with the moved clock nets routed and extracted again before the route ECO's repairs: the setup repair already saw -136 ps on the same link input, so the estimate was not the cause; taken out"
+top-29c,c2932be with the link registers placed,pv_engine,route,-171.4,-2160.7,5.2,,0,12243.2,"top-29 with the link's 192 input registers placed in the north strip over their pins after the scan swap: worse (60 link inputs and the hop into tile 3 fail), since the strip's leaves clock them earlier still at SS; taken out; the band registers' strip placement is undone by the scan swap"

@@ -37,15 +37,15 @@ pv_tile,bench_latency_cycles,580
 pv_tile,bench_step_cycles,600
 pv_tile,bench_sustain_end_ns,28343.9
 pv_tile,bench_sustain_start_ns,16834.7
-pv_tile,cell_area_um2,13472.6
-pv_tile,core_area_um2,19722.7
-pv_tile,die_area_um2,20360.5
+pv_tile,cell_area_um2,13822.8
+pv_tile,core_area_um2,19635.8
+pv_tile,die_area_um2,20272
 pv_tile,excepted_endpoints,0
 pv_tile,exceptions,2
-pv_tile,hold_slack_ns,0.005992
+pv_tile,hold_slack_ns,0.008576
 pv_tile,period_ns,0.8333
-pv_tile,power_mw,36.3568
-pv_tile,setup_slack_ns,0.015088
-pv_tile,synth_cells,75587
-pv_tile,timed_endpoints,72748
-pv_tile,wire_length_um,323803
+pv_tile,power_mw,37.9902
+pv_tile,setup_slack_ns,0.014671
+pv_tile,synth_cells,75300
+pv_tile,timed_endpoints,72902
+pv_tile,wire_length_um,320612
