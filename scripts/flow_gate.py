@@ -18,6 +18,9 @@ CHECKS = [
 ]
 EQUIVALENCE = ("equivalence", "equivalence", "unproved", "final netlist not proved equal to the RTL", None)
 SLACKS = {"setup", "hold"}
+# Sign-off's items that the flow's slacks stand for. A pending row of the sign-off item, the form that a
+# locked pending list allows, opens the gate's check as well.
+SIGNOFF_ITEMS = {"slack:setup/func/SS": "setup", "slack:hold/func/FF": "hold"}
 SHOWN = 5
 
 
@@ -40,7 +43,8 @@ def read_figures(path):
 
 
 def read_pending(path, level):
-    """{check: reason} of the rows LEVEL.flow.CHECK; any other row is left to its owner."""
+    """{check: reason} of the rows LEVEL.flow.CHECK and LEVEL:ITEM for the sign-off items in SIGNOFF_ITEMS; any
+    other row is left to its owner."""
     rows, problems = {}, []
     if not path.is_file():
         return rows, problems
@@ -49,9 +53,13 @@ def read_pending(path, level):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         key, _, reason = line.strip().partition(" ")
-        if not key.startswith(prefix):
+        name, _, item = key.partition(":")
+        if name == level and item in SIGNOFF_ITEMS:
+            check = SIGNOFF_ITEMS[item]
+        elif key.startswith(prefix):
+            check = key[len(prefix):]
+        else:
             continue
-        check = key[len(prefix):]
         if check not in {entry[0] for entry in CHECKS + [EQUIVALENCE]}:
             problems.append(f"{path}: {key} names no check of the gate")
         elif len(reason.split()) < 3:

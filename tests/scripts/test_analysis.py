@@ -102,6 +102,32 @@ def blocked_band(folder):
     return def_path, lef_path
 
 
+def flow_gate_cases(folder):
+    """A level whose last stage misses setup: the gate fails it, a sign-off row for the setup item opens it, and
+    the same row over a stage that meets setup is stale."""
+    reports = os.path.join(folder, "level", "reports")
+    os.makedirs(reports)
+    with open(os.path.join(reports, "6_final.checks.rpt"), "w") as handle:
+        for name in ("unconstrained_endpoints", "unclocked_registers", "unmatched_constraints", "placement_faults",
+                     "macro_faults", "unconnected_supply_pins", "route_violations"):
+            handle.write("%s 0\n" % name)
+    summary = os.path.join(reports, "6_final.summary.rpt")
+    pending = os.path.join(folder, "pending")
+    arguments = ["scripts/flow_gate.py", "level", "--dir", os.path.join(folder, "level"), "--pending", pending]
+    row = "level:slack:setup/func/SS three link inputs miss setup\n"
+    results = []
+    for name, wns, rows, code, text in (
+            ("flow_gate fails a missed setup", -12.5, "", 1, "FAIL  level.flow.setup"),
+            ("flow_gate opens a missed setup under a sign-off row", -12.5, row, 0, "OPEN  level.flow.setup"),
+            ("flow_gate fails a sign-off row over a met setup", 3.0, row, 1, "nothing fails under the pending row")):
+        with open(summary, "w") as handle:
+            handle.write("wns_ps %.1f\ntns_ps 0\nhold_ps 2.0\n" % wns)
+        with open(pending, "w") as handle:
+            handle.write(rows)
+        results.append(expect(name, arguments, code, text))
+    return results
+
+
 def kit_lefs():
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     names = ["asap7_tech_1x_201209.lef"] + ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
@@ -134,6 +160,8 @@ def main():
                      "--lef"] + lefs + [block_lef]
         results.append(expect("check_floorplan fails a low utilization behind placement blockages", arguments,
                               1, "MISS  utilization 19.5% (77 um2 of cells over 392 um2"))
+    with tempfile.TemporaryDirectory() as folder:
+        results += flow_gate_cases(folder)
     if args.def_file:
         with tempfile.TemporaryDirectory() as folder:
             bad = os.path.join(folder, "moved_pin.def")
