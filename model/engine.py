@@ -506,9 +506,9 @@ class Tile:
             self.string_unit.cold_start()
             self.cold_request = False
 
-        # Iteration 0 of a step on terms written since the last step takes no bound of an earlier step, and its
-        # start ceiling allows 1 A more, since both rest on the string's current, which the new terms have left
-        # behind.
+        # Iteration 0 of a step on terms written since the last step keeps no bound of an earlier step and takes
+        # no low bound, and its start ceiling allows 1 A more, since the bounds and the ceiling rest on the
+        # string's current, which the new terms have left behind.
         fresh = self.terms_written
         self.terms_written = False
         for iteration in range(ITERATIONS):

@@ -8,22 +8,17 @@ and a top level with the link, the Norton sum, a frame store of eight SRAMs, the
 
 ![The routed top: eight tiles in a row, the hub between tiles 3 and 4 with the two frame memory columns, and the wires of the strips and the hub](doc/images/pv_engine.png)
 
-This commit is **not signed off**. It mends two faults of the solver's first mend for partially shaded strings in the
-specification, the model and the RTL, bit for bit. The string update now keeps its bounds on the current across steps,
-dropping low on a rise of Vin, high on a fall and both on new terms, and a halfway point that rounds back to I takes the
-bound (design review P1): the type 2 strings that cycled at 36.68 V settle in step 3, and 640 random shaded arrays at 5%
-of their open-circuit voltage settle within eight steps. Iteration 0 of a step on new terms widens the start ceiling's
-available current by 1 A (P5, P7): photocurrent falls on shaded strings again meet the four-iteration rule at least as
-often as release 1.4's iteration (41 against 70 strings missed of 800, rises 469 against 568). The register table
-requires gsh of at least 2^-10 S (P4). Both levels were laid out again from this RTL (runs `tile-17` and `top-28`,
-`runs/tile-17-solver-second-mend.rst`), each inside its die area goal: the tile 20,360 um2 against 20,400 um2 and the
-top 194,540 um2 against 194,800 um2. Sign-off at the release bars is not complete. The tile's run with
-`--release` on `tile-17` (commit `8847607`) passed 28 checks, among them slack (+11.9 ps setup, +9.0 ps hold), gatesim,
-equiv, rtl, drc, lvs, ir, power, coverage and mutants, and failed only `record`, which still held `tile-16`'s figures;
-they are renewed (`7627066`), so the tile needs one more whole release run. The top's whole run with `--record` on
-`top-28` (commit `7627066`) passed every check that finished before this commit had to land: 26 checks, among them
-slack, clocks, lvs, rtl, bench (16 of 16), gatesim (24 of 24), mutants, coverage, power and ir; drc, levels, goals and
-record were still running and were stopped. The random-start reset runs passed 8 of 8 on this commit's netlists. No `make signoff` ran from a clean checkout of this commit.
+This commit is **not signed off**. It mends a third fault of the solver's bounds for partially shaded strings in the
+specification, the model and the RTL, bit for bit (design review P9): a low bound taken where SV, which sums one
+Newton step of each substring, overstated the string voltage held strings off their solution past step 8. Iteration 0
+of a fresh step now takes no low bound, and a substring whose start was lowered to its ceiling withholds it as one above
+its photocurrent does. The type 2 strings moved to 680.97 V settle in step 5 and the type 3 strings at the gsh limit
+moved to 762.41 V in step 8, at every phase of the refresh; every start state of the grid settles within four steps
+and every limit case within three. The review of the mend found a slower case that it causes (P10) and large Vin jumps
+at the gsh limit that miss the eight-step rule with or without it (P11); both are open. The tile was laid out again
+(`tile-18`, `runs/tile-18-solver-third-mend.rst`): 106.65 x 190.08 um, 20,272 um2 against its goal of 20,400 um2, setup
++11.3 ps and hold +8.6 ps in the flow. The top on it (`top-29`, 986.04 x 196.56 um, 193,816 um2 against 194,800 um2)
+misses setup by 100.9 ps on three link inputs and is not closed. One `make signoff` ran from a clean checkout of `7f2c314` with an empty `build/`: the layouts came out as in the development build, the tile's release run gave **SIGNOFF PASS** (29 checks; rerun alone with the same make target after its first run lost the routing, power and IR checks to the out-of-memory killer while a mutant run of the top ran beside it), and the own scripts passed but flat timing, which fails the top's setup (-127.8 ps). The top's release run had not finished when this commit was written.
 
 Release 1.4 (`c991c1d`) added `step_late` as an ECO on the routed database of release 1.3, with its own sign-off
 configuration, which gave **SIGNOFF PASS at the release bars** (run `eco1-02`, levels reading `tile-12`); the clean
@@ -49,34 +44,34 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Core clock, tile | 1.2 GHz | setup +16.5 ps at SS, hold +5.3 ps at FF | tile sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top | 1.2 GHz | setup +21.5 ps at SS, hold +5.8 ps at FF | top sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top after the ECO (release 1.4) | 1.2 GHz | setup +21.8 ps at SS, hold +5.8 ps at FF | ECO sign-off, SIGNOFF PASS with `--release` |
-| Core clock, this commit's layout | 1.2 GHz | tile +11.9 ps setup at SS, +9.0 ps hold at FF (sign-off's `slack`, passed); top: sign-off's `slack` and `clocks` passed; flow figures tile +7.6 ps setup, +9.2 ps hold, top +19.9 ps, +7.5 ps; 0 router violations at both levels (`tile-17`, `top-28`) | both sign-offs, `make tile-final top-final` |
+| Core clock, this commit's layout | 1.2 GHz | tile +14.7 ps setup at SS, +8.6 ps hold at FF (sign-off's `slack`, passed); flow figures tile +11.3 ps, +8.6 ps, top **-100.9 ps** setup (23 endpoints, three link inputs worst) and +1.6 ps hold; 0 router violations at both levels (`tile-18`, `top-29`) | tile sign-off, `make tile-final top-final` |
 | ECO: cells added, moved, removed; nets rerouted | goals 40, 0, 0; 120 | 31, 0, 0; 76 | ECO sign-off `frozen` |
-| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`); this commit's layout passes: setup +7.6 ps at SS (inside a tile), +19.9 ps on the top's paths; hold +9.2 ps at FF inside a tile, +2.8 ps at the ports, +7.5 ps with the tile's Liberty view (`top-28`) | `make flat-timing` |
-| Port skew at port registers | 41.7 ps (5%) | clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); sign-off's `clocks` check passed; tile 15.4 ps | both sign-offs |
+| Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`); the previous commit's layout passed: setup +7.6 ps at SS (inside a tile), +19.9 ps on the top's paths; hold +9.2 ps at FF inside a tile, +2.8 ps at the ports, +7.5 ps with the tile's Liberty view (`top-28`); on `top-29` flat setup fails, -127.8 ps at SS with 55 endpoints, the worst from ports (from the clean checkout of `7f2c314`) | `make flat-timing` |
+| Port skew at port registers | 41.7 ps (5%) | release 1.3: clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); `top-29` not measured; tile 9.8 ps (`tile-18`) | both sign-offs |
 | One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF), the same after the ECO (`eco1-03`); this commit's top 604.1 ps against 622.4 ps for all registers at SS (379.8 and 398.3 ps at FF): the balance's last stage (BUFx2) left 5.0 ps on the placement's estimate and 18.3 ps after routing (`top-27`) | `make flat-timing` |
-| Clock-pin slew at TT | 60 ps | tile 32.0 ps; top within the limit (`clocks` and `electrical` passed) | both sign-offs |
-| Clock insertion delay at SS | | top registers 618.8 ps mean, tile registers 273.9 to 274.3 ps behind the tile pins, rg_clk 217.4 ps | `make flat-timing` |
+| Clock-pin slew at TT | 60 ps | tile 30.9 ps (`tile-18`); top within the limit at release 1.3 (`clocks` and `electrical` passed) | both sign-offs |
+| Clock insertion delay at SS | | release 1.3: top registers 618.8 ps mean, tile registers 273.9 to 274.3 ps behind the tile pins, rg_clk 217.4 ps; `tile-18` 294.1 ps mean behind its pin (sign-off) | `make flat-timing`, tile sign-off |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`) | bench `full_load` |
 | Request to result latency | 590 cycles | 580 (`bench_latency_cycles`; 578 at release 1.3) | bench `full_load` |
-| Results bit-exact to the model | every result | 12 of 12 bench runs, RTL and both netlists (release 1.3); this commit's RTL 16 of 16 runs on vectors from the mended model, and the tile's netlists 22 of 22 in its gate-level runs (`tile-17`) | sign-off bench, gatesim |
-| Die area, tile | 20,400 um2 (goal) | 20,360 um2 (106.8 x 190.6 um, `tile-17`) | tile sign-off, `make tile-final` |
-| Die area, top | 194,800 um2 (goal) | 194,540 um2 (987.0 x 197.1 um, 5.01:1, `top-28`) | top sign-off, `make top-final` |
-| Tile utilization | 68% | 67.7% (12,812 um2 over 18,929 um2, `tile-17`); release 1.3 67.7% | `scripts/check_floorplan.py` |
-| Top utilization | 62% | 60.6% (10,471 um2 over 17,270 um2, `top-28`); release 1.3 60.5% | `scripts/check_floorplan.py` |
+| Results bit-exact to the model | every result | 12 of 12 bench runs, RTL and both netlists (release 1.3); this commit's RTL 16 of 16 runs on vectors from the mended model, and the tile's netlists 22 of 22 in its gate-level runs (`tile-18`, release run from the clean checkout of `7f2c314`) | sign-off bench, gatesim |
+| Die area, tile | 20,400 um2 (goal) | 20,272 um2 (106.65 x 190.08 um, `tile-18`) | tile sign-off, `make tile-final` |
+| Die area, top | 194,800 um2 (goal) | 193,816 um2 (986.04 x 196.56 um, 5.02:1, `top-29`) | `make top-final` |
+| Tile utilization | 68% | 68.0% (12,826 um2 over 18,870 um2, `tile-18`); release 1.3 67.7% | `scripts/check_floorplan.py` |
+| Top utilization | 62% | 60.5% (10,439 um2 over 17,259 um2, `top-29`); release 1.3 60.5% | `scripts/check_floorplan.py` |
 | Channels between tiles | 10 um | 2.16 um; the hub, which holds macros and logic, is no plain channel | `scripts/check_floorplan.py` |
-| Static IR drop | 2.5% per rail | tile 0.25% (share 0.5%); top within its share of 2.0% (`ir` passed), estimates | both sign-offs |
-| SLVT share | 28% | tile 19.5% placed and 20.3% of the routed tile's 85,721 cells (`tile-17`); top 3.9% placed and 14.0% of the routed top's 77,302 cells (`top-28`) | `make tile-check tile-final-check top-check top-final-check` |
-| Clock-gating share | 90% | tile 99.9% of 16,768 flops, top 98.4% of 15,050 flops (`tile-17`, `top-28`) | `scripts/cg_share.py` |
-| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW, release 1.3); this commit 4.9% (19.5 of 396.2 mW, `top-28`) | `make power-workloads` |
-| Partial load, two inputs | 40% of full load | 29.2% (release 1.3, estimate); this commit 28.9% of the standard cells (114.6 of 396.2 mW) and 29.0% in all (132.2 of 456.0 mW, estimate, `top-28`) | `make power-workloads` |
-| Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again on this commit); tile 97.2%, 94.9% (`tile-17`) | both sign-offs |
-| Mutants, all and control | 85%, 70% | tile 27 of 30 and 19 of 20 on this commit (`tile-17`), its four survivors those of the kept proofs; the top's check passed on this commit (`top-28`), and four of its five survivors are those of kept proofs, while survivor 94 (the start ceiling's stage-3 enable held at 1) has none yet | both sign-offs, `make mutant-proofs` (20 of 20 cases) |
-| Equivalence of the final netlists | proved | tile 41 s, top 39 s | `make tile-equivalence top-equivalence` |
-| Scan chains shift | every chain | tile 16 of 16 (1,048 flops each), top 144 of 144 (`tile-17`, `top-28`) | `scripts/scan_shift.py` |
-| No unknown control output after reset | | RTL and routed netlist, 6 runs (`top-28`) | `scripts/reset_x.py` |
-| Reset runs from random starts | | 17 of 17 runs (release 1.3); the first mend's netlists 8 of 8 (commit `683ed79`, 3,093 s); this commit 8 of 8 runs (`top-28`, 9,264 s; reset_cross took 6,636 s from a random start and 6,351 s from all ones) | `scripts/reset_random.py` |
+| Static IR drop | 2.5% per rail | tile 0.29% (share 0.5%, `tile-18`); top within its share of 2.0% at release 1.3 (`ir` passed), estimates | both sign-offs |
+| SLVT share | 28% | tile 18.8% placed of 79,443 cells and 18.8% of the routed tile's 87,926 cells (`tile-18`); top 5.4% placed of 61,006 and 9.0% of the routed top's 79,007 cells (`top-29`) | `make tile-check tile-final-check top-check top-final-check` |
+| Clock-gating share | 90% | tile 99.9% of 16,768 flops, top 98.4% of 15,050 flops (`tile-18`, `top-29`) | `scripts/cg_share.py` |
+| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW, release 1.3); the previous commit 4.9% (19.5 of 396.2 mW, `top-28`) | `make power-workloads` |
+| Partial load, two inputs | 40% of full load | 29.2% (release 1.3, estimate); the previous commit 28.9% of the standard cells (114.6 of 396.2 mW) and 29.0% in all (132.2 of 456.0 mW, estimate, `top-28`) | `make power-workloads` |
+| Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again on the previous commit); this commit's RTL: top 97.9%, 96.0% (`coverage` alone), tile 97.2%, 94.9% (`tile-18` release run) | both sign-offs |
+| Mutants, all and control | 85%, 70% | tile 28 of 30 and 19 of 20 (`tile-18` release run), its survivors those of kept proofs; top 29 of 30 and 18 of 20 on this commit's RTL (`mutants` alone), its three survivors those of kept proofs; survivor 94 of the previous commit's run has a kept proof (`ceiling_stage3_enable`) | both sign-offs, `make mutant-proofs` (22 of 22 cases, from the clean checkout of `7f2c314`) |
+| Equivalence of the final netlists | proved | tile 31 s (`tile-18`), top 16 s (`top-29`) | `make tile-equivalence top-equivalence` |
+| Scan chains shift | every chain | tile 16 of 16 (1,048 flops each), top 144 of 144 (`tile-18`, `top-29`, from the clean checkout of `7f2c314`) | `scripts/scan_shift.py` |
+| No unknown control output after reset | | RTL and routed netlist, 6 runs (`top-29`, from the clean checkout of `7f2c314`) | `scripts/reset_x.py` |
+| Reset runs from random starts | | 17 of 17 runs (release 1.3); the first mend's netlists 8 of 8 (commit `683ed79`, 3,093 s); the previous commit 8 of 8 runs (`top-28`, 9,264 s); this commit 8 of 8 runs (`top-29`, from the clean checkout of `7f2c314`, 2,822 s) | `scripts/reset_random.py` |
 | DRC beyond the sample | every window | 0 judged markers in 3 runs of the ECO's GDS (default seed, 11, 12), 603 of 1,824 windows seen | `drc` alone (`eco1-02`, `eco1-drc11`, `eco1-drc12`) |
-| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block (`top-28`) | `make handoff-check` |
+| Hand-off views read back | | 16 of 16 checks, each cell defined once, Liberty within 0.1 ps of the block (`top-29`, from the clean checkout of `7f2c314`) | `make handoff-check` |
 
 Power figures are at the typical corner over each workload's sustained block, from a simulation of the routed netlists
 with both levels' extracted parasitics. Figures that include the memories rest on their typical-only models and are
@@ -104,31 +99,41 @@ the RTL and the model; the top-level bench has no command for a request at a fix
 checked by the model's tests and the link's unit bench. The design review's E1 is tested in the transfer unit bench
 (`make link-mutations`, in CI).
 
-Closed in this commit: the second mend of the solver (review P1, P4, P5, P6, and P7 and P8 from its review). The
-model's default sweep passes 800 of 800 cases, among them 640 random shaded arrays at 5% of their open-circuit voltage
-from two seed streams, 80 arrays at the gsh limit each with a refresh of unchanged terms, 200 falls and 200 rises
-counted against release 1.4's iteration, and the two named cases; the model tests of the named cases and of a refresh
-at the gsh limit fail on the models before the mend; the `sweep` bench run puts the type 2 case on inputs 2 and 3 and
-fails on the RTL before it; the solver benches count every new case, and `make solver-mutations` (in CI) takes each
-change out of the RTL and requires its bench to catch it. The die area goals follow the mended solver's cells, and both
-layouts meet them. The tile's route stage repairs setup on the extracted wires, and the top's route ECO now repairs on
-the extracted wires and keeps hold in hand on the top's own scan outputs, so flat timing passes again.
+Closed in this commit: the third mend of the solver (design review P9). Iteration 0 of a fresh step takes no low
+bound, and a substring whose start was lowered to its ceiling withholds it. The model's sweep with the grid passes 940
+of 940 cases, among them 48 random shaded arrays moved to a new Vin and run at each of the eight phases of the refresh
+(with each type's gsh and at 2^-10 S), the two cases of P9 by name at every phase, the 640 arrays at 5% of open
+circuit, the 80 arrays at the gsh limit and the falls and rises counted against release 1.4's iteration (41 and 469
+strings miss, against 70 and 568). Every start state of the grid settles within four steps and every limit case within
+three. The model tests of both cases, of the grid's low-light changes and of the two rules fail on the model before
+the mend, and so does the `sweep` bench run's new part (the type 2 case on inputs 0 to 3, the type 3 case on inputs 4
+to 7, each checked in step 8 of its move). `make solver-mutations` takes each new rule out of the RTL, and its unit
+bench catches it. The top's mutant survivor 94 (the start ceiling's stage-3 enable held at 1) has a kept proof under
+the lane's enable chain. The tile meets its timing and area goal on the outline that the specification's rule derives.
 
 Open:
-- Sign-off at the release bars: one `make signoff` from a clean checkout, with one whole release run of each level.
-  The tile's last run failed only `record` on the figures of `tile-16`, which are renewed; the top's whole run passed
-  every check that finished, and drc, levels, goals and record did not finish. The top's mutant check has a new
-  survivor (94, the start ceiling's stage-3 enable held at 1), which has no kept proof or test yet.
-- The solver: P3 stays open (1 A photocurrent steps on mixed-scale types need a second step). Rises of 2 to 15% of the
-  irradiance miss the four-iteration rule on 469 of 800 strings (568 with release 1.4's iteration), and falls on 41.
-  Below the gsh limit, at 2^-12 S, 3 of 40 random arrays with a refresh settle only in step 9 or 10.
+- The top is not closed: `top-29` misses setup by 100.9 ps on three link inputs (`lk_in_data[162]` to `[164]`), 23
+  endpoints in all, and is listed in `signoff/pending` for the flow gate. Their port registers stand 127 um east of
+  the pins, beside the broadcast that they feed, and clock 50 ps before the port reference at SS and 97 ps after it at
+  FF, so the hold padding that FF asks for costs setup at SS. Routing and extracting the moved clock nets again in the
+  route ECO (-81.8 ps) and placing the link's registers in the north strip over their pins (-171.4 ps) did not close
+  it. The strip placement of the band registers is undone by the scan swap that follows it, so the band registers
+  stand where the placer puts them.
+- Sign-off at the release bars: the top fails its setup, and its release run on `top-29` had not finished when this commit was written; the tile passes.
+- The solver: P10 (the ceiling rule withholds sound low bounds: seed 128 at 248.15 K and the gsh limit, moved to
+  43.82 V, settles in step 9 against step 6 before the mend, and low-Vin settling takes 3.81 steps on average against
+  3.63) and P11 (at the gsh limit, Vin jumps between 0 V and 90 to 99.5% of open circuit miss the eight-step rule in
+  57 of 96 runs, as before the mend) have no test yet. P3 stays open (1 A photocurrent steps on mixed-scale types need
+  a second step). Rises of 2 to 15% of the irradiance miss the four-iteration rule on 469 of 800 strings (568 with
+  release 1.4's iteration), and falls on 41. Below the gsh limit, at 2^-12 S, 3 of 40 random arrays with a refresh
+  settle only in step 9 or 10.
 - The balance's estimate reads about 13 ps less lag than the routed top shows, so the top's registers lead the tiles'
   after routing; the route ECO keeps 20 ps of hold in hand on the link and frame inputs and 40 ps on the top's own scan
   outputs to cover it.
 
 Weaknesses that are known and not closed: the widened ceiling's saturation at 2^17 - 1 units (Ip above 31 A) is
 reached by no test; a one-ulp move can leave low above high, and such crossed bounds now last until Vin or the terms
-change, which by reasoning never holds the current and was seen only with synthetic lane outputs; the sign-off's `rtl` check leaves 916 of the tile's 50,544 compare points, the start ceiling's registers behind its two multipliers, to 20,000 random cycles instead of a proof; the kept proof of the `zero_above` survivor takes about 25 minutes (induction length 33) on the grown string unit; the engine's control mutants meet their bar with little margin, and two of
+change, which by reasoning never holds the current and was seen only with synthetic lane outputs; the sign-off's `rtl` check leaves 916 of the tile's 50,544 compare points, the start ceiling's registers behind its two multipliers, to 20,000 random cycles instead of a proof; the kept proof of the `zero_above` survivor takes about 25 minutes (induction length 33) on the grown string unit; the engine's control mutants meet their bar with little margin, and three of
 the survivors' proofs hold only under an input protocol written as assumptions; the reset tests do not catch a reset
 shorter than its minimum but longer than 16 `clk` or 3 `rg_clk` cycles, and the other gaps listed in the
 specification's reset test plan; the handshake's three-cycle margin against the crossing paths rests on the
@@ -143,7 +148,7 @@ replace; the flat timing script gives the clock means but no port skew of its ow
     make signoff       # every level rebuilt, the sign-off command on each at the release bars, and the own scripts
     make mutant-proofs # the kept proofs and the test behind the mutant check's survivors
     make cfg-faults    # the handshake faults put back, each of which its unit bench must catch
-    make solver-mutations  # the widened ceiling, kept bounds and halfway escape taken out, each caught by its unit bench
+    make solver-mutations  # the widened ceiling, kept bounds, halfway escape and both low-bound rules taken out, each caught by its unit bench
     make top-pictures  # the pictures of the routed top and its hub in doc/images
     make flat-timing   # flat timing across the hierarchy
     make power-workloads  # power of the full-load, two-input and idle workloads
