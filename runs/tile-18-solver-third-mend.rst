@@ -122,4 +122,38 @@ out again, and the top's setup miss stands as a pending row of the flow gate.
 Sign-off
 --------
 
-Not complete: see the README for what ran from a clean checkout of this commit.
+One ``make signoff`` ran from a clean checkout of ``7f2c314`` with an empty build folder. The layouts came out with the
+same flow figures as in the development build (tile +11.3/+8.6 ps, top -100.9/+1.6 ps). The tile's first release run
+in it lost its routing, power and IR checks to the out-of-memory killer, because a mutant and coverage run of the top
+ran beside it in the development build, and failed ``record`` for want of the power figure. Run again alone with the
+same make target, it passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed        (28 of 30, 19 of 20)
+    PASS  power        3 of 3 items passed        (37.99 mW on full_load)
+    PASS  ir           2 of 2 items passed        (0.29%)
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS pv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The tile's figures had been recorded beforehand in a run with ``--only`` and ``--record``, since a release run cannot
+record. The own scripts in the same checkout: scan shift of 16 and 144 chains, mutant proofs 22 of 22 (1,863 s), reset
+checks in 6 runs, random-start reset runs 8 of 8 (2,822 s), hand-off read-back 16 of 16, final SLVT (tile 18.8% of
+87,926 cells, top 9.0% of 79,007) and clock gating (top 98.4%), and workload power (idle 4.1% and two inputs 28.3% of
+the standard cells' 424.2 mW) passed. Flat timing failed on the top's setup (-127.8 ps at SS, 55 endpoints, the worst
+from ports).
+
+The top's release run, with ``make build/signed/pv_engine.pass`` in the same checkout, failed as the layout does, and
+on its clock tree besides::
+
+    FAIL  slack        35 of 36 items passed     setup/func/SS -114.1 ps, lk_in_data[164] (open)
+    FAIL  electrical   7 of 13 items passed      slew/func/SS 51 pins over, worst hold39322/A 0.349 ns
+    FAIL  clocks       11 of 16 items passed     port_skew/func/SS/clk 64.7 ps, 173 of 700 port registers over;
+                                                 slew/func/TT 97.3 ps at u_bcast.g_pair[0].band_vin[45]/CLK
+    PASS  lock, size, placement, structure, design, equiv, grid, crossings, rtl, lvs, parasitics, macros,
+          corners, power, bench (16 of 16), coverage, exceptions, constrained, sdc, ir, routing,
+          gatesim (24 of 24)
+
+drc, mutants, levels, goals and record were still running after 78 minutes and were stopped. The port skew and the
+clock slew fail on this layout where top-28's passed, so the top's clock tree on the new outline needs work as well as
+the link inputs' setup.

@@ -18,7 +18,7 @@ and every limit case within three. The review of the mend found a slower case th
 at the gsh limit that miss the eight-step rule with or without it (P11); both are open. The tile was laid out again
 (`tile-18`, `runs/tile-18-solver-third-mend.rst`): 106.65 x 190.08 um, 20,272 um2 against its goal of 20,400 um2, setup
 +11.3 ps and hold +8.6 ps in the flow. The top on it (`top-29`, 986.04 x 196.56 um, 193,816 um2 against 194,800 um2)
-misses setup by 100.9 ps on three link inputs and is not closed. One `make signoff` ran from a clean checkout of `7f2c314` with an empty `build/`: the layouts came out as in the development build, the tile's release run gave **SIGNOFF PASS** (29 checks; rerun alone with the same make target after its first run lost the routing, power and IR checks to the out-of-memory killer while a mutant run of the top ran beside it), and the own scripts passed but flat timing, which fails the top's setup (-127.8 ps). The top's release run had not finished when this commit was written.
+misses setup by 100.9 ps on three link inputs and is not closed. One `make signoff` ran from a clean checkout of `7f2c314` with an empty `build/`: the layouts came out as in the development build, the tile's release run gave **SIGNOFF PASS** (29 checks; rerun alone with the same make target after its first run lost the routing, power and IR checks to the out-of-memory killer while a mutant run of the top ran beside it), and every own script passed but flat timing, which fails the top's setup (-127.8 ps). The top's release run in the same checkout fails `slack` (the open setup item, -114.1 ps), `electrical` (51 pins over the slew limit at SS) and `clocks` (port skew 64.7 ps against 41.7 ps, clock slew 97.3 ps at TT) and passed 22 other checks, among them lvs, rtl, equiv, bench (16 of 16), gatesim (24 of 24), coverage, power, ir and routing; drc, mutants, levels, goals and record were still running after 78 minutes and were stopped so that this commit could land. Since `7f2c314` only documents, records and one model comment have changed.
 
 Release 1.4 (`c991c1d`) added `step_late` as an ECO on the routed database of release 1.3, with its own sign-off
 configuration, which gave **SIGNOFF PASS at the release bars** (run `eco1-02`, levels reading `tile-12`); the clean
@@ -44,12 +44,12 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Core clock, tile | 1.2 GHz | setup +16.5 ps at SS, hold +5.3 ps at FF | tile sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top | 1.2 GHz | setup +21.5 ps at SS, hold +5.8 ps at FF | top sign-off, SIGNOFF PASS with `--release` |
 | Core clock, top after the ECO (release 1.4) | 1.2 GHz | setup +21.8 ps at SS, hold +5.8 ps at FF | ECO sign-off, SIGNOFF PASS with `--release` |
-| Core clock, this commit's layout | 1.2 GHz | tile +14.7 ps setup at SS, +8.6 ps hold at FF (sign-off's `slack`, passed); flow figures tile +11.3 ps, +8.6 ps, top **-100.9 ps** setup (23 endpoints, three link inputs worst) and +1.6 ps hold; 0 router violations at both levels (`tile-18`, `top-29`) | tile sign-off, `make tile-final top-final` |
+| Core clock, this commit's layout | 1.2 GHz | tile +14.7 ps setup at SS, +8.6 ps hold at FF (sign-off's `slack`, passed); flow figures tile +11.3 ps, +8.6 ps, top **-100.9 ps** setup (23 endpoints, three link inputs worst) and +1.6 ps hold; the top's sign-off **-114.1 ps** setup (36 endpoints); 0 router violations at both levels (`tile-18`, `top-29`) | both sign-offs, `make tile-final top-final` |
 | ECO: cells added, moved, removed; nets rerouted | goals 40, 0, 0; 120 | 31, 0, 0; 76 | ECO sign-off `frozen` |
 | Core clock, flat across the hierarchy | 1.2 GHz | setup +13.3 ps at SS (inside a tile), +15.5 ps on the top's paths; hold +5.5 ps at FF (inside a tile), +7.5 ps at the ports; after the ECO +13.3 and +15.7 ps, hold +5.5 and +5.8 ps, both modes (`eco1-03`); the previous commit's layout passed: setup +7.6 ps at SS (inside a tile), +19.9 ps on the top's paths; hold +9.2 ps at FF inside a tile, +2.8 ps at the ports, +7.5 ps with the tile's Liberty view (`top-28`); on `top-29` flat setup fails, -127.8 ps at SS with 55 endpoints, the worst from ports (from the clean checkout of `7f2c314`) | `make flat-timing` |
-| Port skew at port registers | 41.7 ps (5%) | release 1.3: clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); `top-29` not measured; tile 9.8 ps (`tile-18`) | both sign-offs |
+| Port skew at port registers | 41.7 ps (5%) | release 1.3: clk 31.6 ps at SS and 28.4 ps at FF at the farthest of 684 port registers (own measurement on the final SPEF); `top-29` 64.7 ps at SS at `u_link.step_vin[53]` (173 of 700 port registers over, sign-off's `clocks` failed); tile 9.8 ps (`tile-18`) | both sign-offs |
 | One clock mean for both levels | | top's registers 618.8 ps, all registers 616.9 ps at SS (390.0 and 393.2 ps at FF), the same after the ECO (`eco1-03`); this commit's top 604.1 ps against 622.4 ps for all registers at SS (379.8 and 398.3 ps at FF): the balance's last stage (BUFx2) left 5.0 ps on the placement's estimate and 18.3 ps after routing (`top-27`) | `make flat-timing` |
-| Clock-pin slew at TT | 60 ps | tile 30.9 ps (`tile-18`); top within the limit at release 1.3 (`clocks` and `electrical` passed) | both sign-offs |
+| Clock-pin slew at TT | 60 ps | tile 30.9 ps (`tile-18`); top within the limit at release 1.3, **97.3 ps** at `u_bcast.g_pair[0].band_vin[45]` on `top-29` (7 pins over) | both sign-offs |
 | Clock insertion delay at SS | | release 1.3: top registers 618.8 ps mean, tile registers 273.9 to 274.3 ps behind the tile pins, rg_clk 217.4 ps; `tile-18` 294.1 ps mean behind its pin (sign-off) | `make flat-timing`, tile sign-off |
 | Step throughput | 600 cycles | 600 (`bench_step_cycles`) | bench `full_load` |
 | Request to result latency | 590 cycles | 580 (`bench_latency_cycles`; 578 at release 1.3) | bench `full_load` |
@@ -62,8 +62,8 @@ The SS corner is 0.63 V and 100 C with 5% OCV.
 | Static IR drop | 2.5% per rail | tile 0.29% (share 0.5%, `tile-18`); top within its share of 2.0% at release 1.3 (`ir` passed), estimates | both sign-offs |
 | SLVT share | 28% | tile 18.8% placed of 79,443 cells and 18.8% of the routed tile's 87,926 cells (`tile-18`); top 5.4% placed of 61,006 and 9.0% of the routed top's 79,007 cells (`top-29`) | `make tile-check tile-final-check top-check top-final-check` |
 | Clock-gating share | 90% | tile 99.9% of 16,768 flops, top 98.4% of 15,050 flops (`tile-18`, `top-29`) | `scripts/cg_share.py` |
-| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW, release 1.3); the previous commit 4.9% (19.5 of 396.2 mW, `top-28`) | `make power-workloads` |
-| Partial load, two inputs | 40% of full load | 29.2% (release 1.3, estimate); the previous commit 28.9% of the standard cells (114.6 of 396.2 mW) and 29.0% in all (132.2 of 456.0 mW, estimate, `top-28`) | `make power-workloads` |
+| Idle standard-cell power | 15% of full load | 5.0% (18.9 of 376.1 mW, release 1.3); the previous commit 4.9% (19.5 of 396.2 mW, `top-28`); this commit 4.1% (17.6 of 424.2 mW, `top-29`, from the clean checkout of `7f2c314`) | `make power-workloads` |
+| Partial load, two inputs | 40% of full load | 29.2% (release 1.3, estimate); the previous commit 28.9% of the standard cells (114.6 of 396.2 mW) and 29.0% in all (132.2 of 456.0 mW, estimate, `top-28`); this commit 28.3% of the standard cells (120.2 of 424.2 mW) and 28.5% in all (137.8 of 484.1 mW, estimate, `top-29`) | `make power-workloads` |
 | Coverage, lines and branches | 90% | top 99.4%, 99.1% (release 1.1, `coverage` passed again on the previous commit); this commit's RTL: top 97.9%, 96.0% (`coverage` alone), tile 97.2%, 94.9% (`tile-18` release run) | both sign-offs |
 | Mutants, all and control | 85%, 70% | tile 28 of 30 and 19 of 20 (`tile-18` release run), its survivors those of kept proofs; top 29 of 30 and 18 of 20 on this commit's RTL (`mutants` alone), its three survivors those of kept proofs; survivor 94 of the previous commit's run has a kept proof (`ceiling_stage3_enable`) | both sign-offs, `make mutant-proofs` (22 of 22 cases, from the clean checkout of `7f2c314`) |
 | Equivalence of the final netlists | proved | tile 31 s (`tile-18`), top 16 s (`top-29`) | `make tile-equivalence top-equivalence` |
@@ -119,7 +119,7 @@ Open:
   route ECO (-81.8 ps) and placing the link's registers in the north strip over their pins (-171.4 ps) did not close
   it. The strip placement of the band registers is undone by the scan swap that follows it, so the band registers
   stand where the placer puts them.
-- Sign-off at the release bars: the top fails its setup, and its release run on `top-29` had not finished when this commit was written; the tile passes.
+- Sign-off at the release bars: the tile passes; the top's release run on `top-29` fails `slack`, `electrical` and `clocks` (see the first paragraph), so its clock tree on the new floorplan needs work beside the link inputs' setup.
 - The solver: P10 (the ceiling rule withholds sound low bounds: seed 128 at 248.15 K and the gsh limit, moved to
   43.82 V, settles in step 9 against step 6 before the mend, and low-Vin settling takes 3.81 steps on average against
   3.63) and P11 (at the gsh limit, Vin jumps between 0 V and 90 to 99.5% of open circuit miss the eight-step rule in
