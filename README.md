@@ -113,7 +113,7 @@ the lane's enable chain. The tile meets its timing and area goal on the outline 
 
 Open:
 - The top is not closed: `top-29` misses setup by 100.9 ps on three link inputs (`lk_in_data[162]` to `[164]`), 23
-  endpoints in all, and is listed in `signoff/pending` for the flow gate. Their port registers stand 127 um east of
+  endpoints in all, and is listed in `signoff/pending` as the sign-off item `slack:setup/func/SS`, which the flow gate reads too. Their port registers stand 127 um east of
   the pins, beside the broadcast that they feed, and clock 50 ps before the port reference at SS and 97 ps after it at
   FF, so the hold padding that FF asks for costs setup at SS. Routing and extracting the moved clock nets again in the
   route ECO (-81.8 ps) and placing the link's registers in the north strip over their pins (-171.4 ps) did not close
@@ -133,7 +133,7 @@ Open:
 
 Weaknesses that are known and not closed: the widened ceiling's saturation at 2^17 - 1 units (Ip above 31 A) is
 reached by no test; a one-ulp move can leave low above high, and such crossed bounds now last until Vin or the terms
-change, which by reasoning never holds the current and was seen only with synthetic lane outputs; the sign-off's `rtl` check leaves 916 of the tile's 50,544 compare points, the start ceiling's registers behind its two multipliers, to 20,000 random cycles instead of a proof; the kept proof of the `zero_above` survivor takes about 25 minutes (induction length 33) on the grown string unit; the engine's control mutants meet their bar with little margin, and three of
+change, which by reasoning never holds the current and was seen only with synthetic lane outputs; the sign-off's `rtl` check leaves 914 of the tile's 50,652 compare points, the start ceiling's registers behind its two multipliers, to 20,000 random cycles instead of a proof; the kept proof of the `zero_above` survivor takes about 25 minutes (induction length 33) on the grown string unit; the engine's control mutants meet their bar with little margin, and three of
 the survivors' proofs hold only under an input protocol written as assumptions; the reset tests do not catch a reset
 shorter than its minimum but longer than 16 `clk` or 3 `rg_clk` cycles, and the other gaps listed in the
 specification's reset test plan; the handshake's three-cycle margin against the crossing paths rests on the
